@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan was reviewed before any design work by engineers who had no part in it. They were given the
+requirements and the plan only, and each worked concrete cases through it. This table keeps every finding with
+its failing case, the fix that is now part of the specification, and the bench run or flow run that covers it.
+Bench runs are named by their plusargs (see the testbench section of the specification).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - serious
+     - The error pass of slot n+1 read e(n) after its 128 zeros. Uplink sample 128n+256+j overwrites the same
+       delay-line word about 34.6(j+1) cycles after slot n+1 starts, so the first errors of every block were
+       lost, and more with a late downlink. A longer line is not possible, because 256 samples already take
+       8,854 cycles.
+     - The error pass runs at the end of slot n, two frames after the inverse pass. E(n) waits in the spectra
+       store for slot n+1. The slot is 3,200 cycles at six terms.
+     - ``test=lag`` (bit-exact over many blocks with the downlink at the lag limit and uplink samples at the
+       fastest accepted spacing of 32 cycles)
+   * - R2
+     - serious
+     - After ``rst_n`` only the weight store and uplink line were cleared. Slot 0 read block -1 from the basis
+       window, which held power-up, pre-reset or March data, so Y(0) was unknown in four-state simulation and
+       later weights depended on old memory contents.
+     - A 256-cycle sweep after ``rst_n`` clears the basis window, weight store, spectra store and uplink delay
+       line in parallel. Both inputs stay not ready until it ends.
+     - ``test=reset`` (reset in mid-traffic, then bit-exact comparison), gate-level bench runs from random and
+       all-ones starts, the four-state check after reset
+   * - R3
+     - serious
+     - A stall that gated the transform pipeline's clock lost a macro read in flight when a sample-side access
+       followed an engine read of the uplink macro in the next cycle. This happened about 11 times a block.
+     - The stall works by enables. Macros and the registers that capture their read data stay on the free
+       clock, the enable of the capture side lags the address side by the read latency, and a one-word hold
+       register sits at each read port that a stall can interrupt. The error former is inside the stalled set.
+     - ``test=phases`` (uplink arrivals at every phase of the inverse and error passes with random spacing,
+       and sample-side accesses in consecutive cycles of each pass, bit-exact)
+   * - R4
+     - serious
+     - With a toggle start, a core reset alone cleared the core's copy and MBIST restarted at every release,
+       and a TAP reset alone started MBIST over live traffic.
+     - MBIST starts on the rising edge of a synchronised level bit. While the core is in reset the edge
+       register follows the level, and a falling edge starts nothing.
+     - ``test=mbist`` (each reset alone after a run and in each cycle of the start transfer, at minimum length)
+   * - R5
+     - serious
+     - IR drop did not close. At 2.4 to 3.3 W/mm\ :sup:`2` with alternating VDD and VSS bumps, and with the
+       sign-off's macro power added on top of the macros' Liberty power, a scaled estimate gave 4% or more
+       against a 2.4% bar.
+     - Each macro counts at the larger of its Liberty power and the given figure, idle macro clocks are gated,
+       and wide M8 and M9 straps are fed over each bump's footprint. The grid is sized by an IR estimate on
+       the placed floorplan against a budget by layer.
+     - IR estimate at placement (runs records), sign-off ``ir`` on the routed block
+   * - R6
+     - minor
+     - "e = d - y for the last 128 outputs" read as the last 128 output cycles. Inverse output position p
+       carries time bitrev8(p), so the wanted times are on the odd positions.
+     - The specification states the odd positions and the delay-line address (128n + bitrev8(p) - 128) mod 256.
+       Reads and writes alternate.
+     - ``test=workload`` (bit-exact)
+   * - R7
+     - minor
+     - The stream skew had no bounds. A downlink lag of more than about 40 samples ended the slot after its
+       errors were overwritten, and a lead of more than two blocks overwrote block n-1 in the basis window
+       before the last term pass read it.
+     - The lead is limited to two blocks by ``dl_tready``. A slot whose start finds the uplink more than
+       LAG_MAX samples ahead is skipped, its samples leave uncancelled and a sticky status bit is set.
+     - ``test=lag`` (at the limit, just beyond it, and at the maximum lead)
+   * - R8
+     - minor
+     - MBIST started during traffic still let the stall gate close on uplink conflicts, so March cycles were
+       dropped and macros failed falsely.
+     - During and after MBIST both inputs are not ready and no stall is raised. Macros are on the free clock.
+     - ``test=mbist`` (MBIST started in mid-traffic passes, inputs stay not ready until ``rst_n``)
+   * - R9
+     - serious as reported
+     - The cell ceiling of 100,000 lets synthesis reach three times the estimate, where ASAP7 sign-off runs out
+       of memory.
+     - No change to the ceiling, because synthesis settings alone move the count by half. The plan budgets
+       about 60,000 cells after repair, and a count far above the estimate is treated as a design fault.
+     - Cell count by unit at the first synthesis (specification, size section), the size check
+   * - R10
+     - minor
+     - At eight terms the north macro row needs about 259 um against an outline about 244 um wide.
+     - The floorplan is for six terms. Another size is a derivative with a floorplan of its own.
+     - None needed at six terms
+   * - R11
+     - minor
+     - ``tck`` was set to 10 ns in shift, a tester choice that the requirements do not fix.
+     - ``tck`` is 20 ns in every mode.
+     - Sign-off ``sdc`` check in shift mode

@@ -1,0 +1,320 @@
+Interface
+=========
+
+The block has two AXI4-Stream inputs and one AXI4-Stream output on the core clock, an IEEE 1149.1 test access
+port on its own clock, and the scan ports. This note gives everything that can be observed at the ports and
+in the registers. The numbers that the testbench needs are given here once.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 12 58
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - Core clock, 1.0625 GHz (941 ps) in the functional and capture modes, 100 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - Core reset, asynchronous, active low, synchronised inside
+   * - ``dl_tdata``
+     - in
+     - 64
+     - west
+     - Downlink sample (``[15:0]`` x0 I, ``[31:16]`` x0 Q, ``[47:32]`` x1 I, ``[63:48]`` x1 Q) or configuration beat
+   * - ``dl_tuser``
+     - in
+     - 1
+     - west
+     - High for a configuration beat
+   * - ``dl_tvalid``
+     - in
+     - 1
+     - west
+     - Beat offered
+   * - ``dl_tready``
+     - out
+     - 1
+     - west
+     - Beat accepted in a cycle where both are high; driven by a register
+   * - ``ul_in_tdata``
+     - in
+     - 32
+     - east
+     - Uplink sample (``[15:0]`` I, ``[31:16]`` Q)
+   * - ``ul_in_tvalid``
+     - in
+     - 1
+     - east
+     - Sample offered
+   * - ``ul_in_tready``
+     - out
+     - 1
+     - east
+     - Driven by a register
+   * - ``ul_out_tdata``
+     - out
+     - 32
+     - east
+     - Cleaned sample (``[15:0]`` I, ``[31:16]`` Q) or read response data
+   * - ``ul_out_tuser``
+     - out
+     - 1
+     - east
+     - High for a read response
+   * - ``ul_out_tvalid``
+     - out
+     - 1
+     - east
+     - Beat present. There is no TREADY: the receiver takes every beat.
+   * - ``tck``, ``tms``, ``tdi``, ``trst_n``
+     - in
+     - 1
+     - south
+     - Test access port, ``trst_n`` asynchronous and active low
+   * - ``tdo``
+     - out
+     - 1
+     - south
+     - Test data out, changes on the falling edge of ``tck``
+   * - ``scan_in``
+     - in
+     - 16
+     - south
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - south
+     - Scan chain outputs (low in the RTL, connected when the chains are stitched)
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - Scan shift enable, also the test enable of every clock gate
+   * - ``test_mode``
+     - in
+     - 1
+     - south
+     - High in both scan modes. It hands the core reset directly to ``rst_n``.
+
+Every east-edge port meets a register next to its pin with no logic in between, because the channel filters
+leave only about 300 ps inside the block.
+
+Streams
+-------
+
+A beat is accepted at the rising clock edge where TVALID and TREADY are both high. This is the beat's
+acceptance cycle, and every latency below counts from it.
+
+Downlink samples and uplink samples are each accepted at most once every 32 cycles. After a sample beat is
+accepted, that stream's TREADY is low for the next 31 cycles. The line rate of 30.72 Msps is one sample every
+34.59 cycles, so a stream may run up to 8% faster than line rate.
+
+``dl_tready`` is low in these cases, and high otherwise:
+
+- while the core is in reset or the clear sweep after reset runs (256 cycles after the synchronised reset ends),
+- from the start of an MBIST run until the next ``rst_n``,
+- for 31 cycles after an accepted sample beat, and for 1 cycle after an accepted configuration beat,
+- while a read response is pending,
+- while the next downlink sample would pass the lead limit. Sample i belongs to block b = floor(i / 128), and
+  may be accepted only if b <= T + 2, where T counts the slots whose term passes have ended or that were
+  skipped. The downlink can therefore lead the uplink by two blocks.
+
+``ul_in_tready`` is low while the core is in reset or the sweep runs, from an MBIST start until the next
+``rst_n``, and for 31 cycles after an accepted beat. Nothing else holds the uplink back. When the downlink lags
+by more than the lag limit, blocks are skipped (see the specification) and their samples leave uncancelled.
+
+Cleaned samples
+---------------
+
+Uplink samples are counted from 0 after reset. Accepting sample s (s >= 255) makes cleaned sample s - 255 appear
+on ``ul_out`` exactly P_OUT cycles later, with ``ul_out_tvalid`` high and ``ul_out_tuser`` low. Samples 0 to 254
+produce no beat. At line rate a cleaned sample therefore leaves 255 x 34.59 + P_OUT cycles after it arrived.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Value
+     - Meaning
+   * - P_OUT
+     - see the specification, "Fixed latencies"
+     - Uplink acceptance to the cleaned output beat
+   * - R_LAT
+     - see the specification, "Fixed latencies"
+     - Read beat acceptance to the response being ready
+
+Configuration
+-------------
+
+A downlink beat with ``dl_tuser`` high is a configuration beat. It shares the downlink's order with the
+samples, so a setting takes effect at a known sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``dl_tdata``
+     - Field
+   * - 63
+     - 1 for a write, 0 for a read
+   * - 62:40
+     - Reserved, write 0
+   * - 39:32
+     - Register address
+   * - 31:0
+     - Write data (ignored for a read)
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 12 14 48
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x50494D43
+     - Block identifier
+   * - 0x01
+     - VERSION
+     - RO
+     - 0x00010006
+     - ``[7:0]`` NUM_TERMS, ``[31:16]`` version 1
+   * - 0x02
+     - CONTROL
+     - RW
+     - 0
+     - ``[0]`` ADAPT_EN, weight adaptation on
+   * - 0x03
+     - STEP
+     - RW
+     - 0
+     - ``[3:0]`` MU_M, ``[8:4]`` MU_S. The step is MU_M x 2^-MU_S.
+   * - 0x04
+     - STATUS
+     - RO, write 1 to clear
+     - 0
+     - ``[0]`` SKIPPED, sticky, set when a slot is skipped
+   * - 0x05
+     - SLOT_COUNT
+     - RO
+     - 0
+     - ``[15:0]`` slots run, ``[31:16]`` slots skipped, each wrapping
+   * - 0x06
+     - BLOCK_CYCLES
+     - RO
+     - 0
+     - ``[15:0]`` longest slot since reset, from slot start to the last E(n) write, in cycles
+   * - 0x10 + k
+     - NCO_FREQ[k]
+     - RW
+     - 0
+     - ``[23:0]`` phase increment of term k's oscillator per sample, k < NUM_TERMS
+
+Unused bits read 0 and ignore writes. An address that is not in the table reads 0 and ignores writes.
+
+The values of CONTROL, STEP and NCO_FREQ that apply to block b are the ones written by configuration beats
+accepted before downlink sample 128b, the block's first sample. The basis generator uses block b's oscillator
+increments for samples 128b to 128b + 127, and slot n adapts with block n's ADAPT_EN and step.
+
+Reads
+~~~~~
+
+A read returns the register's value R_LAT cycles after the read beat was accepted. The response is sent on
+``ul_out`` in the first cycle from then on that carries no cleaned sample, with ``ul_out_tvalid`` and
+``ul_out_tuser`` high and the value on ``ul_out_tdata``. One response can be pending. ``dl_tready`` stays low
+while it is, so a second read waits on the stream until the first response has been sent.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Configuration write during a block
+     - Takes effect at the first sample of the next downlink block (stream order), never inside a block.
+       The slot of the block in flight keeps the values of its own first sample.
+   * - Back-to-back configuration beats
+     - Accepted one every two cycles. Writes apply in stream order.
+   * - Read while a response is pending
+     - Not accepted until the pending response has been sent. No response is lost or reordered.
+   * - Write then read of one register, back to back
+     - The read returns the written value.
+   * - Read response and cleaned sample due in one cycle
+     - The cleaned sample goes first, and the response takes the next cycle without a sample. Cleaned samples
+       are never delayed.
+   * - MBIST start during traffic
+     - Both TREADY fall within a few cycles of the start and stay low until the next ``rst_n``. Beats in flight
+       are dropped, no stall is raised, and the run passes. After ``rst_n`` the clear sweep removes the March
+       data, and the block starts from its reset state.
+   * - Uplink sample-side accesses and the engine on the uplink delay macro
+     - The sample side owns the macro in two fixed cycles after each uplink acceptance (output read and
+       input write). An inverse-pass or error-pass access that falls in such a cycle waits: the transform
+       pipeline stalls for that cycle. Two sample-side accesses in consecutive cycles cost two stall cycles.
+       Outputs are bit-exact whatever the phase.
+   * - Downlink more than two blocks ahead
+     - ``dl_tready`` is low until the slot two blocks behind has finished its term passes.
+   * - Downlink later than the lag limit
+     - The slot is skipped, its 128 samples leave uncancelled (the error field equals the uplink sample), STATUS
+       SKIPPED is set, the skip count rises, and the next slot does not adapt.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads 0001.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 10 56
+
+   * - IR
+     - Instruction
+     - Length
+     - Data register
+   * - 0001
+     - IDCODE
+     - 32
+     - 0x15043001, selected in Test-Logic-Reset. The manufacturer field is left for the chip to assign.
+   * - 1000
+     - MBIST_CTRL
+     - 1
+     - Start level. A rising edge of this bit, seen in the core clock domain, starts one MBIST run.
+   * - 1001
+     - MBIST_STATUS
+     - 13
+     - Read only. ``[0]`` done, ``[1]`` any fail, ``[12:2]`` fail per macro in the order basis window 0 to 2,
+       weight store 0 to 2, spectra, uplink delay, delay line 128, 64 and 32
+   * - 1111 and all others
+     - BYPASS
+     - 1
+     -
+
+The status bits are held stable from the end of a run until ``rst_n``. Done crosses to ``tck`` through a
+two-stage synchroniser, and the fail bits are read once done is seen.
+
+Scan
+----
+
+Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]`` while ``scan_en`` and ``test_mode`` are high. The
+chains are stitched in placement order, and their order and lengths are delivered with the layout as the scan
+description. Every chain inverts its data, because the library's scan flop has only an inverted output.

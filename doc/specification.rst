@@ -1,0 +1,615 @@
+PIM canceller specification
+===========================
+
+The block cancels passive intermodulation (PIM) on one uplink path of an FDD radio unit. It forms third- and
+fifth-order products of the two downlink carriers, filters them with an adaptive filter in the frequency
+domain, and subtracts the estimate from the uplink samples. The front-end chip carries eight copies, one for
+each receive path. This document specifies one copy: the flat block ``pimc`` in ASAP7 at 1.0625 GHz.
+
+The filter is an overlap-save filter on blocks of 128 samples with 256-point transforms. Each basis term has one
+complex weight per bin, and the weights adapt by unconstrained block LMS with a configured step. The number of
+terms, ``NUM_TERMS`` (even, 4 to 8), sets the size. This specification and the floorplan are for six terms.
+The ports, the configuration packet and the registers are specified in the interface note.
+
+Main numbers
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Core clock
+     - 1062.5 MHz, 941 ps
+     - Slow corner (SS, 0.63 V, 100 C) with 5% OCV, 28 ps setup and 8 ps hold uncertainty
+   * - Line rate
+     - 30.72 Msps
+     - 34.59 cycles a sample
+   * - Block
+     - 128 samples
+     - 4,427 cycles at line rate
+   * - Slot length, T_SLOT
+     - (K + 6) x 256 + 128 cycles
+     - 3,200 at six terms, below the 4,427 that a block lasts
+   * - Cleaned-sample delay
+     - 255 samples plus P_OUT
+     - 8,820 + P_OUT cycles at line rate, limit 8,854
+   * - Lag limit, LAG_MAX
+     - 40 + 8 x (6 - K) samples
+     - 40 at six terms, see "Skipped slots"
+   * - Lead limit
+     - 2 blocks
+     - The basis window holds four blocks
+   * - Sample spacing
+     - at least 32 cycles on each stream
+     - The shared multiplier's program is 32 cycles long
+   * - Macros
+     - 11 at six terms
+     - Table in "Memories"
+
+K stands for ``NUM_TERMS`` below.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Unit
+     - Module
+     - Function
+   * - Downlink port
+     - ``pimc_dl_port``
+     - Downlink stream slave. Splits configuration beats from samples, and applies the ready rules.
+   * - Basis generator
+     - ``pimc_basis``
+     - Forms K products a sample on one pipelined complex multiplier, rotates each to the uplink centre with
+       its own oscillator, and writes the basis window.
+   * - Sequencer
+     - ``pimc_sequencer``
+     - Starts and skips slots, runs the frames, owns every functional macro address, raises the stall, runs
+       the clear sweep, and gates idle clocks.
+   * - Transform engine
+     - ``pimc_fft``
+     - Streaming radix-2\ :sup:`2` single-delay-feedback FFT, 256 points. An inverse transform is the same
+       pass on conjugated data.
+   * - Weight unit
+     - ``pimc_weight``
+     - Updates every weight from the previous block's basis and error bins, and accumulates the cancellation
+       spectrum.
+   * - Cancellation
+     - ``pimc_cancel``
+     - Uplink input, uplink delay line, error forming, cleaned-sample output and read-response merge.
+   * - Configuration
+     - ``pimc_config``
+     - Registers, stream-ordered block settings, read responses.
+   * - MBIST
+     - ``pimc_mbist``
+     - March C- over all macros at speed through their collars.
+   * - Test access port
+     - ``pimc_tap``
+     - IEEE 1149.1 controller, IDCODE, BYPASS, MBIST control and status.
+   * - Wrappers
+     - ``pimc_sram_sp``, ``pimc_sram_tp``, ``pimc_clock_gate``, ``pimc_sync``, ``pimc_reset_sync``
+     - Every macro (with its MBIST collar and clock gate), clock gate and synchroniser sits behind one of
+       these.
+
+Data enters on the west edge and leaves on the east edge. The downlink port and basis generator are in the
+west, the transform engine in the middle, the weight unit and cancellation in the east, and the TAP and MBIST
+controller by the south edge.
+
+Number formats
+--------------
+
+All samples are complex, with each component in two's complement. We use these operations, each on integers
+of unlimited width, with ``>>>`` an arithmetic shift right (a floor division by a power of two):
+
+- sat\ *w*\ (v) clamps v to [-2\ :sup:`w-1`, 2\ :sup:`w-1` - 1], applied to each component.
+- conj(a) = (a.re, sat16(-a.im)) for 16-bit values.
+- cm(a, b), the product of two 16-bit values with 2\ :sup:`15` as 1.0:
+
+  - re = sat16((a.re b.re - a.im b.im + 2\ :sup:`14`) >>> 15)
+  - im = sat16((a.re b.im + a.im b.re + 2\ :sup:`14`) >>> 15)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width a component
+     - Rounding and saturation
+   * - Stream samples d, x0, x1, cleaned e
+     - 16
+     - e = sat16(d - y)
+   * - Basis samples u
+     - 16
+     - cm at every product and rotation
+   * - Engine words
+     - 23
+     - sat23 at stages 1 to 7, rounding halves at stage 8, sat23 at the twiddles
+   * - Basis bins X
+     - 12
+     - sat12((o + 64) >>> 7)
+   * - Weights W
+     - 20
+     - sat20 after each update
+   * - Cancellation spectrum Y
+     - 16
+     - sat16 at each accumulation
+   * - Inverse output y
+     - 16
+     - sat16 of the engine output's conjugate
+   * - Error bins E
+     - 16
+     - sat16((o + 4) >>> 3)
+
+Basis generator
+---------------
+
+For each downlink sample the generator takes x0 = (``dl_tdata[15:0]``, ``dl_tdata[31:16]``) and
+x1 = (``dl_tdata[47:32]``, ``dl_tdata[63:48]``) and forms these products in order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Product
+     - Term
+   * - a2, b2
+     - cm(x0, x0), cm(x1, x1)
+     -
+   * - p0
+     - cm(a2, conj(x1))
+     - x0\ :sup:`2` x1\*
+   * - p1
+     - cm(b2, conj(x0))
+     - x1\ :sup:`2` x0\*
+   * - a3, b3
+     - cm(a2, x0), cm(b2, x1)
+     -
+   * - p2
+     - cm(a3, conj(b2))
+     - x0\ :sup:`3` x1\*\ :sup:`2`
+   * - p3
+     - cm(b3, conj(a2))
+     - x1\ :sup:`3` x0\*\ :sup:`2`
+   * - ma, mb
+     - cm(x0, conj(x0)), cm(x1, conj(x1))
+     - real, the imaginary part is 0
+   * - p4
+     - cm(p0, ma)
+     - x0\ :sup:`2` x1\* \|x0\|\ :sup:`2`
+   * - p5
+     - cm(p1, mb)
+     - x1\ :sup:`2` x0\* \|x1\|\ :sup:`2`
+   * - p6, p7 (eight terms)
+     - cm(p0, mb), cm(p1, ma)
+     - x0\ :sup:`2` x1\* \|x1\|\ :sup:`2`, x1\ :sup:`2` x0\* \|x0\|\ :sup:`2`
+
+Four terms use p0 to p3, six use p0 to p5. Term k's basis sample is u_k = cm(p_k, rot_k). Each term has a
+24-bit phase accumulator, cleared by reset and advanced after every sample by the term's NCO_FREQ value for that
+sample's block. The rotation takes the top ten bits of the phase, idx = phase[23:14]:
+
+- sin10(idx): with q = idx[9:8] and r = idx[7:0], it is S[r], S[256 - r], -S[r] and -S[256 - r] for q = 0 to 3,
+  where S[i] = round(32767 sin(2 pi i / 1024)) for i = 0 to 256 (round half away from zero).
+- cos10(idx) = sin10((idx + 256) mod 1024), and rot = (cos10(idx), sin10(idx)).
+
+At six terms that is 18 products a sample, all on one complex multiplier of four 16 x 16 multipliers,
+pipelined and run from a fixed 32-cycle program. Eight terms need 22.
+
+Transform engine
+----------------
+
+The engine is a streaming radix-2\ :sup:`2` single-delay-feedback FFT of 256 points on 23-bit words. Inputs of
+16 bits are sign-extended. Its results equal this in-place algorithm on x[0..255], with stages s = 1 to 8 and
+span h = 256 >> s:
+
+1. For every block start b (a multiple of 2h) and i = 0 to h - 1, with a = x[b+i] and c = x[b+i+h]:
+   stages 1 to 7 set x[b+i] = sat23(a + c) and x[b+i+h] = sat23(a - c). Stage 8 sets
+   x[b+i] = (a + c + 1) >>> 1 and x[b+i+h] = (a - c + 1) >>> 1.
+2. In the odd stages, for i >= h/2, x[b+i+h] is multiplied by -j: (re, im) becomes (im, sat23(-re)).
+3. After stages 2, 4 and 6 every position q is multiplied by a twiddle. With sub-block size g = 64, 16 and 4,
+   m = floor(q / g) mod 4 and i = q mod g, the exponent is k = (i x bitrev2(m) x 64 / g) mod 256, where
+   bitrev2 maps 0, 1, 2, 3 to 0, 2, 1, 3. With C = round(16384 cos(2 pi k / 256)) and
+   S = round(16384 sin(2 pi k / 256)):
+
+   - re = sat23((x.re C + x.im S + 2\ :sup:`13`) >>> 14)
+   - im = sat23((x.im C - x.re S + 2\ :sup:`13`) >>> 14)
+
+Output position p holds bin bitrev8(p). The engine therefore computes the DFT scaled by one half, with the
+other stages unscaled. The growth of seven bits from a 16-bit input fits the 23-bit word, so saturation inside
+the engine is reached only by inputs far beyond the stored formats' range. The twiddle tables and the quarter
+sine are generated into ``rtl/pimc_tables_pkg.sv`` by ``scripts/gen_tables.py``.
+
+Scaling by pass type
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Engine input at position t
+     - Conversion of the output o at position p
+   * - Term k
+     - u_k(128(n - 1) + t)
+     - X_k(n)[p] = sat12((o + 64) >>> 7), the DFT / 256
+   * - Inverse
+     - conj(Y(n)[t]), natural bin order
+     - y(bitrev8(p)) = (sat16(o.re), sat16(-o.im))
+   * - Error
+     - 0 for t < 128, e(n, t - 128) for t >= 128
+     - E(n)[p] = sat16((o + 4) >>> 3), the DFT / 16
+
+With Y held as the DFT of the wanted output divided by 128, the inverse pass returns the time samples
+themselves. The weights carry the factor 2\ :sup:`17` (see "Weight unit"), so a weight of 2\ :sup:`17` is a
+gain of one from basis to uplink and the 20-bit weight reaches a gain of 4.
+
+Delay lines
+~~~~~~~~~~~
+
+The delays of 128, 64 and 32 words are the two-port macros fakeregfile_128x64, fakeregfile_64x64 and
+fakeregfile_32x46. A word occupies bits 45:0 (re in 22:0, im in 45:23), and bits 63:46 of the wider lines are
+written as zero. The delays of 16 words and below are registers. Each line writes and reads once in every
+advancing cycle.
+
+Block schedule
+--------------
+
+Blocks and slots
+~~~~~~~~~~~~~~~~
+
+Block n holds uplink samples 128n to 128n + 127 and the basis samples of the same indices. Slot n processes
+block n. It may start in the first cycle in which all of these hold:
+
+- uplink sample 128n + 127 was accepted at least U_UL cycles before,
+- basis block n is complete, which is G_BASIS cycles after downlink sample 128n + 127 was accepted,
+- slot n - 1 has ended (T_SLOT cycles after its start) or was skipped.
+
+Frames
+~~~~~~
+
+A slot is a fixed sequence of engine frames of 256 advancing cycles each. The first frame starts C0 cycles after
+the slot starts, and frames follow back to back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Frame
+     - Input
+     - Output (leaves during the next frame)
+   * - 0 to K - 1
+     - Term k's window, blocks n - 1 and n
+     - Weight unit: update and accumulation
+   * - K, K + 1
+     - Zeros
+     - Term K - 1's bins leave in frame K
+   * - K + 2
+     - conj(Y(n)) in natural bin order
+     - Cancellation: e = d - y on the odd positions
+   * - K + 3
+     - Zeros
+     -
+   * - K + 4
+     - 128 zeros, then e(n) in natural order
+     - Spectra store: E(n) written and Y cleared
+   * - K + 5
+     - Zeros
+     -
+
+Two fill frames stand before the inverse pass because it reads bin b at position b, while term K - 1's bin b
+leaves at position bitrev8(b). The margin is 256 + b - bitrev8(b) cycles less the engine and weight unit
+pipelines, smallest at b = 15 (31 cycles less the pipelines). One fill frame would leave no margin.
+
+The slot occupies T_SLOT cycles. The engine runs (K + 6) x 256 advancing cycles and the stalls, and then
+idles until T_SLOT. The error pass runs in slot n, not at the start of slot n + 1, because from about 35 cycles
+after slot n + 1 would start, each arriving uplink sample overwrites the oldest delay-line word, which holds
+e(n) (finding R1).
+
+Block n's error sets block n + 1's weights. The first sample of block n leaves when uplink sample 128n + 255 is
+accepted, more than 1,000 cycles after e(n) is written.
+
+Stalls
+~~~~~~
+
+The uplink delay macro serves the sample side in two fixed cycles after each uplink acceptance: a read of the
+oldest word for output and a write of the new sample. When an inverse-pass or error-pass access falls in one of
+those cycles, the sequencer stalls the transform pipeline (engine, weight unit, sequencer counters and error
+former) by clock enables. Macros and the registers that capture their read data stay on the free-running clock.
+The stall holds the address side in cycle c and the read capture in cycle c + 1, so a read in flight is kept in
+a one-word hold register. Term passes never stall. At most 12 uplink samples arrive during the inverse and
+error traffic, so a slot sees at most 24 stall cycles, and 96 are allowed for in T_SLOT.
+
+Skipped slots
+~~~~~~~~~~~~~
+
+When slot n starts, let A be the number of uplink samples accepted at least U_UL cycles before. If
+A - (128n + 128) > LAG_MAX, slot n is skipped. It runs no frames. Its samples keep their error field equal to
+the uplink sample, so they leave uncancelled. STATUS SKIPPED and the skip count are set, T (the lead-limit
+count) counts the slot, and slot n + 1 does not adapt because E(n) does not exist. Slot n + 1 is then
+considered from the next cycle on.
+
+The limit follows from the error pass. It reads e(n, 0) (K + 4) x 256 + 128 + C0 cycles plus at most 24 stall
+cycles after the start, and uplink sample 128n + 256 overwrites that word no earlier than 32 x (128 - lag)
+cycles after the start. At six terms that allows a lag of 42, and LAG_MAX = 40 keeps two samples of margin.
+The inverse pass writes e(n, j) at most (K + 3) x 256 + 255 plus the pipelines after the start, well before
+sample 128n + j leaves.
+
+Weight unit
+-----------
+
+In term pass k of slot n, for every engine position p (one bin a cycle):
+
+1. Read W and X_k(n - 1) from the weight store, and E(n - 1) and Y from the spectra store. E is taken as zero
+   if slot n's ADAPT_EN is 0 or slot n - 1 was skipped.
+2. g = conj(X_k(n - 1)) E, that is g.re = X.re E.re + X.im E.im and g.im = X.re E.im - X.im E.re.
+3. W' = sat20(W + ((MU_M g + R) >>> MU_S)) with R = 2\ :sup:`MU_S - 1` for MU_S > 0 and 0 otherwise.
+4. v = W' X_k(n) with the new bin, and Y' = sat16(Y + ((v + 2\ :sup:`15`) >>> 16)).
+5. Write (W', X_k(n)) back and write Y' with E unchanged.
+
+The step is mu = MU_M x 2\ :sup:`-MU_S`. In real terms a relative step per block of about 4 mu times the basis
+power per bin (in X units) is stable, which puts useful values of MU_S between about 8 and 16 for basis terms
+near an eighth of full scale.
+
+Cancellation
+------------
+
+The uplink delay line holds 256 samples at address s mod 256. Accepting sample s writes (d, d) there, so a
+sample's error field equals the sample until its slot writes it, and reads the word at (s + 1) mod 256, the
+oldest, whose error field leaves as cleaned sample s - 255.
+
+In the inverse pass, odd position p carries time t = bitrev8(p) in 128 to 255. For j = t - 128 and s = 128n + j
+the cancellation reads the word at s mod 256 and writes back (d, e) with e = sat16(d - y). Reads and writes
+alternate, 256 accesses in 256 cycles. The error pass reads the 128 error fields of block n in natural order.
+
+The output register carries a cleaned sample in the cycle its output read completes, and a pending read
+response in any other cycle.
+
+Fixed latencies
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Cycles
+     - From, to
+   * - P_OUT
+     - TBD
+     - Uplink acceptance to the cleaned output beat
+   * - U_UL
+     - TBD
+     - Uplink acceptance to the sequencer's count
+   * - G_BASIS
+     - TBD
+     - Downlink acceptance of a block's last sample to the block being complete
+   * - R_LAT
+     - TBD
+     - Read beat acceptance to the response being ready
+   * - C0
+     - TBD
+     - Slot start to the first engine frame
+   * - L_FFT
+     - TBD
+     - Engine input position 0 to output position 0, in advancing cycles
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 8 40 20
+
+   * - Store
+     - Macro
+     - Count
+     - Word
+     - Address
+   * - Basis window
+     - fakeram_256x128
+     - K / 2
+     - Macro m holds terms 2m and 2m + 1: [31:0] term 2m even sample, [63:32] term 2m odd sample,
+       [95:64] and [127:96] the same for term 2m + 1. Each sample has re in [15:0] and im in [31:16].
+     - (i >> 1) mod 256 for samples i and i + 1
+   * - Weight store
+     - fakeram_256x128
+     - K / 2
+     - Two engine positions of one term. Even p: [19:0] W.re, [39:20] W.im, [51:40] X.re, [63:52] X.im.
+       Odd p: the same 64 bits higher.
+     - (k & 1) x 128 + (p >> 1)
+   * - Spectra
+     - fakeram7_64x256
+     - 1
+     - Four positions. Position p with p mod 4 = i at [64i + 63 : 64i]: [15:0] E.re, [31:16] E.im,
+       [47:32] Y.re, [63:48] Y.im
+     - p >> 2
+   * - Uplink delay
+     - fakeram_256x64
+     - 1
+     - [15:0] d.re, [31:16] d.im, [47:32] e.re, [63:48] e.im
+     - s mod 256
+   * - Engine lines
+     - fakeregfile_128x64, fakeregfile_64x64, fakeregfile_32x46
+     - 1 each
+     - [22:0] re, [45:23] im
+     - Engine's own
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Store
+     - Port use in a slot
+   * - Basis window
+     - The engine reads one word every two cycles in the term passes. The generator writes one word every two
+       samples in the other cycles, and is granted within two cycles.
+   * - Weight store
+     - One read and one write every two cycles throughout the term passes.
+   * - Spectra
+     - Term passes read and write one word every four cycles. The inverse pass reads one word a cycle. The
+       error pass writes one word every four cycles.
+   * - Uplink delay
+     - Two sample-side accesses a sample. The inverse pass reads and writes on alternate cycles for 256
+       cycles, and the error pass reads 128 words.
+   * - Engine lines
+     - One read and one write every advancing cycle.
+
+No single-port macro is written and read in one cycle. A fakeram's read data is valid only in the cycle after
+the read, so it goes straight into a register. Each further pair of terms adds one macro to the basis window
+and one to the weight store.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - func
+     - shift
+     - capture
+   * - ``clk``
+     - ``clk``
+     - 941 ps
+     - 10 ns
+     - 941 ps
+   * - ``tck``
+     - ``tck``
+     - 20 ns
+     - 20 ns
+     - 20 ns
+
+The clocks are asynchronous in every mode. Two signals cross between them: the MBIST start level (TAP to core,
+through ``pimc_sync``) and the MBIST done bit (core to TAP, through ``pimc_sync``, with the fail bits held stable
+and read once done is seen).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Timed
+   * - func
+     - 0
+     - 0
+     - Datapath, MBIST at speed, TAP at 50 MHz
+   * - shift
+     - 1
+     - 1
+     - Scan chains at 100 MHz on both clocks
+   * - capture
+     - 1
+     - 0
+     - At-speed capture at 941 ps
+
+Clock gates are ICG cells behind ``pimc_clock_gate`` with their test enable on ``scan_en``. They serve idle
+power only: the engine and weight unit between slots, and each macro's clock outside the passes and sample
+cycles that use it, MBIST and the sweep. Their enables come from registers.
+
+Resets
+~~~~~~
+
+``rst_n`` is the core reset. It passes through a two-stage synchroniser, and every core register has a
+synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. In test mode the synchroniser
+is bypassed so that the tester owns the reset. ``rst_n`` must be held low for at least 16 clock cycles, which
+covers the two synchroniser stages, the registered reset distribution and the MBIST start synchroniser's two
+stages with margin. On its own it resets the whole core (streams, counters, registers, MBIST state and the hold
+after MBIST) and leaves the TAP as it is. After the synchronised reset ends, the sequencer clears the basis
+window, the weight store, the spectra store and the uplink delay line in one 256-cycle sweep, all in parallel.
+No input is ready until the sweep ends, so block -1 reads as zeros in slot 0 (finding R2).
+
+``trst_n`` resets the TAP controller and instruction register asynchronously, and the TAP's data registers
+return to their reset values through Test-Logic-Reset, which clears the MBIST start bit. It must be held low
+for at least two ``tck`` periods (40 ns). On its own it does not touch the core. A running MBIST finishes, and
+the falling start level starts nothing.
+
+MBIST and TAP
+-------------
+
+MBIST runs March C- on all macros in parallel at speed, through a collar in each wrapper: a 2:1 multiplexer on
+every macro input and a comparator on the read data with a sticky fail flag. One 256-address sequence serves
+every macro, and a macro ignores addresses beyond its depth. The elements are up(w0), up(r0, w1), up(r1, w0),
+down(r0, w1), down(r1, w0) and down(r0), with all-zero and all-one words. The two-port lines write through their
+write port and read through their read port, one operation a cycle.
+
+The core starts a run on the rising edge of the synchronised start level. While the core is in reset, the edge
+register follows the synchronised level, so neither reset alone starts a run and a falling edge starts nothing
+(finding R4). From the start both inputs are not ready, no stall is raised, and the sequencer stays idle
+(finding R8). The macros then hold March data, so the inputs stay not ready until the next ``rst_n``.
+
+The TAP's instructions and registers are listed in the interface note. A run takes about 2,600 core cycles, and
+with the TAP accesses well under the 50,000-cycle limit.
+
+Floorplan and clocking
+----------------------
+
+The outline is a rectangle of 1.5 : 1 at 54% starting utilization, counting standard cells after scan insertion
+and the macros. The floorplan is for six terms. Another size is a derivative with a floorplan of its own,
+because the north macro row for eight terms would need about 259 um.
+
+- The six 256x128 macros stand in a row along the north edge, flush with it: the basis window in the west half,
+  the weight store in the east half. Their pins are on one vertical edge, so they stand in back-to-back pairs
+  (R0 and MY) with each pin edge facing a logic channel of about 25 um.
+- The spectra macro sits south of the weight store, pins facing the weight unit. The uplink delay macro sits
+  near the east edge with its pins facing west. The three delay lines sit in the middle.
+- Pins: ``dl_*`` on the west edge, ``ul_*`` on the east edge, the TAP, scan, ``test_mode``, ``clk`` and
+  ``rst_n`` on the south edge.
+- Signals route on M1 to M7. M8 and M9 carry power only.
+- ``clk`` enters on the south edge. The macros' clock pins hang on the register tree, not on a tree of their
+  own, so that a macro and the registers that exchange data with it see the same clock.
+
+Power
+-----
+
+The grid has M1 and M2 rails, M5 straps over the macros to reach their M4 supply pins, M6 and M7 straps, and
+wide M8 and M9 straps fed from a bump array at a 50 um pitch with VDD and VSS alternating. The limit is a
+static drop of 3% at 1.25 times full-load power, the same bar as 2.4% at the workload's power. We budget 1.0%
+from the bumps through M9 and M8 to M7, 0.9% from M7 to M2, and 0.5% in the rails and their vias.
+
+Each macro counts at the larger of its Liberty power at the workload and the given figure, 2.5 mW for a
+256x128 or 64x256 macro and 1.5 mW for the others. The kit's fakeram Liberty charges 1.3 pJ a clock edge on
+every clock pin, so a 256x128 macro clocked in every cycle at 1.0625 GHz already draws about 1.4 mW, and gating
+idle macro clocks matters. The sign-off configuration adds only the shortfall between the two figures as macro
+power.
+
+Sizes and margins
+-----------------
+
+The plan's estimate is 11,300 um\ :sup:`2` of macros and about 7,000 um\ :sup:`2` of standard cells, which
+gives a core of about 230 x 155 um. The first synthesis sets the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Planned cells
+     - First synthesis
+   * - Transform engine
+     - 22,000
+     - TBD
+   * - Basis generator
+     - 8,000
+     - TBD
+   * - Weight unit
+     - 10,000
+     - TBD
+   * - Cancellation
+     - 2,000
+     - TBD
+   * - Configuration
+     - 2,000
+     - TBD
+   * - MBIST and collars
+     - 5,000
+     - TBD
+   * - TAP
+     - 1,000
+     - TBD
+
+Logic between registers has about 770 ps after uncertainty, derates, clock-to-output and setup. A 16 x 16
+multiply takes two stages and a complex multiply three or four. A macro read takes 218 ps in the typical-only
+model, 240 ps with its 10% derate, and goes straight into a register. Every macro input needs 50 ps of hold at
+every corner.
