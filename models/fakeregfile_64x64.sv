@@ -1,0 +1,39 @@
+// Simulation model of the kit's 64x64 two-port register file.
+module fakeregfile_64x64 (
+  output reg [63:0] rdata_out,
+  input [5:0] raddr_in,
+  input ren_in,
+  input [63:0] wdata_in,
+  input [5:0] waddr_in,
+  input wen_in,
+  input [63:0] wmask_in,
+  input rclk,
+  input wclk
+);
+
+  reg [63:0] mem [0:63];
+
+  // WRITE PORT
+  // Bits with wmask_in high take the new data, the rest keep theirs. An unknown enable or address corrupts
+  // the whole array.
+  always @(posedge wclk) begin
+    if ((^wen_in === 1'bx) || (wen_in && (^waddr_in === 1'bx))) begin
+      for (int j = 0; j < 64; j++) begin
+        mem[j] <= 'x;
+      end
+    end else if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // READ PORT
+  // The output holds its word until the next read.
+  always @(posedge rclk) begin
+    if (^ren_in === 1'bx) begin
+      rdata_out <= 'x;
+    end else if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end
+  end
+
+endmodule

@@ -1,0 +1,23 @@
+// Core reset from rst_n, synchronised to clk, with a test-mode bypass.
+module pimc_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst
+);
+
+  logic rst_n_sync;
+
+  pimc_sync #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_sync (
+    .clk (clk),
+    .d   (rst_n),
+    .q   (rst_n_sync)
+  );
+
+  // The tester drives the reset directly in test mode, so scan capture sees no synchroniser.
+  assign rst = test_mode ? !rst_n : !rst_n_sync;
+
+endmodule
