@@ -1,0 +1,24 @@
+ROOT := $(abspath ../../..)
+BUILD := $(ROOT)/build/model/unit
+SOURCES := $(ROOT)/rtl/pimc_tables_pkg.sv $(ROOT)/model/pimc_model_pkg.sv $(CURDIR)/model_tb.sv
+
+.PHONY: run sweep simulator clean
+
+run: $(BUILD)/obj_dir/Vmodel_tb
+	cd $(ROOT) && $(BUILD)/obj_dir/Vmodel_tb
+
+sweep: $(BUILD)/obj_dir/Vmodel_tb
+	cd $(ROOT) && $(BUILD)/obj_dir/Vmodel_tb +sweep
+
+$(BUILD)/obj_dir/Vmodel_tb: $(SOURCES)
+	mkdir -p $(BUILD)
+	verilator --binary --timing -Wno-fatal -Wno-WIDTH --build-jobs 1 --top-module model_tb \
+	  -Mdir $(BUILD)/obj_dir $(SOURCES)
+
+# four-state run in the simulator
+simulator:
+	mkdir -p $(BUILD)/simulator
+	cd $(BUILD)/simulator && poppy sim --threads 1 --build-threads 1 --top model_tb $(SOURCES)
+
+clean:
+	rm -rf $(BUILD)
