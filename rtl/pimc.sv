@@ -105,12 +105,8 @@ module pimc #(
   logic engine_clk_en;
   logic signed [15:0] engine_in_re;
   logic signed [15:0] engine_in_im;
-  logic [TAG_WIDTH-1:0] engine_in_tag;
-  logic [7:0] engine_in_position;
   logic signed [22:0] engine_out_re;
   logic signed [22:0] engine_out_im;
-  logic [7:0] engine_out_position;
-  logic [TAG_WIDTH-1:0] engine_out_tag;
   logic term_valid;
   logic [1:0] term_lane;
   logic [1:0] term_macro;
@@ -348,7 +344,6 @@ module pimc #(
     .engine_clk_en   (engine_clk_en),
     .in_re           (engine_in_re),
     .in_im           (engine_in_im),
-    .in_tag          (engine_in_tag),
     .term_valid      (term_valid),
     .term_lane       (term_lane),
     .term_macro      (term_macro),
@@ -368,20 +363,14 @@ module pimc #(
   );
 
   // TRANSFORM ENGINE AND WEIGHT UNIT
-  pimc_fft #(
-    .TAG_WIDTH (TAG_WIDTH)
-  ) u_fft (
+  pimc_fft u_fft (
     .clk           (clk_engine),
     .rst           (engine_rst),
     .en            (engine_en),
     .in_re         (engine_in_re),
     .in_im         (engine_in_im),
-    .in_tag        (engine_in_tag),
-    .in_position   (engine_in_position),
     .out_re        (engine_out_re),
     .out_im        (engine_out_im),
-    .out_position  (engine_out_position),
-    .out_tag       (engine_out_tag),
     .line128_wen   (line128_wen),
     .line128_waddr (line128_waddr),
     .line128_wdata (line128_wdata),

@@ -1,18 +1,12 @@
 // Streaming 256-point radix-2^2 transform engine with single-delay-feedback stages.
-module pimc_fft #(
-  parameter int TAG_WIDTH = 6
-) (
+module pimc_fft (
   input  logic clk,
   input  logic rst,
   input  logic en,
   input  logic signed [15:0] in_re,
   input  logic signed [15:0] in_im,
-  input  logic [TAG_WIDTH-1:0] in_tag,
-  output logic [7:0] in_position,
   output logic signed [22:0] out_re,
   output logic signed [22:0] out_im,
-  output logic [7:0] out_position,
-  output logic [TAG_WIDTH-1:0] out_tag,
 
   // DELAY LINES
   output logic line128_wen,
@@ -38,7 +32,8 @@ module pimc_fft #(
   // PIPELINE OFFSETS
   // Advancing edges from the input register to the input of each stage. A butterfly stage of span h takes
   // h + 1 edges and a twiddle multiplier two, so the last output register is 269 edges behind the input
-  // register and a word leaves 270 edges after it was taken (pimc_pkg::FFT_LATENCY).
+  // register and a word leaves 270 edges after it was taken (pimc_pkg::FFT_LATENCY). Callers count their own
+  // frame positions from that figure.
   localparam int DELAY_STAGE1 = 0;
   localparam int DELAY_STAGE2 = DELAY_STAGE1 + 129;
   localparam int DELAY_TWIDDLE2 = DELAY_STAGE2 + 65;
@@ -50,24 +45,13 @@ module pimc_fft #(
   localparam int DELAY_TWIDDLE6 = DELAY_STAGE6 + 5;
   localparam int DELAY_STAGE7 = DELAY_TWIDDLE6 + 2;
   localparam int DELAY_STAGE8 = DELAY_STAGE7 + 3;
-  localparam int DELAY_OUTPUT = DELAY_STAGE8 + 2;
-  localparam int LATENCY = DELAY_OUTPUT + 1;
 
   logic signed [15:0] input_re;
   logic signed [15:0] input_im;
   logic signed [22:0] stage_re [1:11];           // output of stage or multiplier n, in pipeline order
   logic signed [22:0] stage_im [1:11];
-  logic [TAG_WIDTH-1:0] tag_line [LATENCY];
 
   // INPUT REGISTER
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      in_position <= 8'd0;
-    end else if (en) begin
-      in_position <= in_position + 8'd1;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (en) begin
       input_re <= in_re;
@@ -257,28 +241,7 @@ module pimc_fft #(
   );
 
   // OUTPUT
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      out_position <= 8'(-LATENCY);
-    end else if (en) begin
-      out_position <= out_position + 8'd1;
-    end
-  end
-
   assign out_re = stage_re[11];
   assign out_im = stage_im[11];
-
-  // TAG LINE
-  // Each tag follows the word it came with, so the line is as long as the engine's latency.
-  always_ff @(posedge clk) begin
-    if (en) begin
-      tag_line[0] <= in_tag;
-      for (int i = 1; i < LATENCY; i++) begin
-        tag_line[i] <= tag_line[i-1];
-      end
-    end
-  end
-
-  assign out_tag = tag_line[LATENCY-1];
 
 endmodule

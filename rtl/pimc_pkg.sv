@@ -3,7 +3,6 @@ package pimc_pkg;
 
   // ENGINE
   localparam int FRAME_POINTS = 256;
-  localparam int TAG_WIDTH = 6;
   localparam int FFT_LATENCY = 270;             // advancing edges from an input word to its output word
 
   // SLOT SCHEDULE

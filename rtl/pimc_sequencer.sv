@@ -54,7 +54,6 @@ module pimc_sequencer #(
   output logic engine_clk_en,
   output logic signed [15:0] in_re,
   output logic signed [15:0] in_im,
-  output logic [pimc_pkg::TAG_WIDTH-1:0] in_tag,
 
   // OUTPUT STROBES
   output logic term_valid,
@@ -110,7 +109,6 @@ module pimc_sequencer #(
     logic [2:0] term;
     logic [1:0] macro;
     logic [1:0] lane;
-    logic block;
   } input_control_t;
 
   // Slot state
@@ -193,7 +191,6 @@ module pimc_sequencer #(
   logic signed [15:0] y_im_negated;
   logic signed [15:0] in_re_q;
   logic signed [15:0] in_im_q;
-  logic [TAG_WIDTH-1:0] in_tag_q;
 
   // Registered outputs
   logic [PAIRS-1:0] bw_ce_q;
@@ -555,7 +552,6 @@ module pimc_sequencer #(
   // register at the end of that step.
   always_comb begin
     control_next = '0;
-    control_next.block = block_q[0];
     control_next.term = input_step[10:8];
     control_next.macro = input_step[10:9];
     if (in_term(input_step)) begin
@@ -617,7 +613,6 @@ module pimc_sequencer #(
     if (rst) begin
       in_re_q <= 16'sd0;
       in_im_q <= 16'sd0;
-      in_tag_q <= '0;
     end else if (en_q) begin
       case (control_q[2].pass)
         PASS_TERM: begin
@@ -637,7 +632,6 @@ module pimc_sequencer #(
           in_im_q <= 16'sd0;
         end
       endcase
-      in_tag_q <= {control_q[2].block, control_q[2].pass, control_q[2].term};
     end
   end
 
@@ -664,7 +658,6 @@ module pimc_sequencer #(
   assign engine_clk_en = engine_clk_en_q;
   assign in_re = in_re_q;
   assign in_im = in_im_q;
-  assign in_tag = in_tag_q;
   assign term_valid = term_valid_q;
   assign term_lane = term_lane_q;
   assign term_macro = term_macro_q;

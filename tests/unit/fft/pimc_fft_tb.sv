@@ -5,7 +5,6 @@ module pimc_fft_tb;
   import pimc_tables_pkg::TWIDDLE_COS;
   import pimc_tables_pkg::TWIDDLE_SIN;
 
-  localparam int TAG_WIDTH = 6;
   localparam int LATENCY = 270;
   localparam int POINTS = 256;
   localparam int CLOCK_LOW = 470;
@@ -17,7 +16,6 @@ module pimc_fft_tb;
   localparam longint WORD_MIN = -64'sd4194304;
 
   typedef longint frame_t [POINTS];
-  typedef logic [TAG_WIDTH-1:0] tags_t [POINTS];
 
   // DUT
   logic clk = 1'b0;
@@ -25,12 +23,8 @@ module pimc_fft_tb;
   logic en = 1'b0;
   logic signed [15:0] in_re = '0;
   logic signed [15:0] in_im = '0;
-  logic [TAG_WIDTH-1:0] in_tag = '0;
-  logic [7:0] in_position;
   logic signed [22:0] out_re;
   logic signed [22:0] out_im;
-  logic [7:0] out_position;
-  logic [TAG_WIDTH-1:0] out_tag;
   logic line128_wen;
   logic [6:0] line128_waddr;
   logic [63:0] line128_wdata;
@@ -50,20 +44,14 @@ module pimc_fft_tb;
   logic [4:0] line32_raddr;
   logic [45:0] line32_rdata;
 
-  pimc_fft #(
-    .TAG_WIDTH (TAG_WIDTH)
-  ) dut (
+  pimc_fft dut (
     .clk           (clk),
     .rst           (rst),
     .en            (en),
     .in_re         (in_re),
     .in_im         (in_im),
-    .in_tag        (in_tag),
-    .in_position   (in_position),
     .out_re        (out_re),
     .out_im        (out_im),
-    .out_position  (out_position),
-    .out_tag       (out_tag),
     .line128_wen   (line128_wen),
     .line128_waddr (line128_waddr),
     .line128_wdata (line128_wdata),
@@ -286,8 +274,6 @@ module pimc_fft_tb;
   // CHECKING
   frame_t expected_re [$];
   frame_t expected_im [$];
-  tags_t expected_tags [$];
-  tags_t feed_tags;
   frame_t feed_re;
   frame_t feed_im;
   longint advanced = 0;
@@ -308,33 +294,21 @@ module pimc_fft_tb;
       longint index;
       int position;
       index = advanced - LATENCY;
-      position = int'(advanced % POINTS);
-      if (in_position != 8'(position)) begin
-        report($sformatf("in_position %0d, expected %0d", in_position, position));
-      end
-      if (out_position != 8'(index)) begin
-        report($sformatf("out_position %0d, expected %0d", out_position, 8'(index)));
-      end
       if (index >= 0 && expected_re.size() == 0) begin
         report($sformatf("output word %0d has no frame", index));
       end else if (index >= 0) begin
         position = int'(index % POINTS);
-        if ($isunknown({out_re, out_im, out_tag})) begin
+        if ($isunknown({out_re, out_im})) begin
           report($sformatf("frame word %0d, position %0d: unknown bits", index / POINTS, position));
         end
         if (longint'(out_re) != expected_re[0][position] || longint'(out_im) != expected_im[0][position]) begin
           report($sformatf("frame word %0d, position %0d: (%0d, %0d), expected (%0d, %0d)", index / POINTS,
                            position, out_re, out_im, expected_re[0][position], expected_im[0][position]));
         end
-        if (out_tag != expected_tags[0][position]) begin
-          report($sformatf("frame word %0d, position %0d: tag %0d, expected %0d", index / POINTS, position,
-                           out_tag, expected_tags[0][position]));
-        end
         checked_words++;
         if (position == POINTS - 1) begin
           void'(expected_re.pop_front());
           void'(expected_im.pop_front());
-          void'(expected_tags.pop_front());
         end
       end
       advanced++;
@@ -363,15 +337,11 @@ module pimc_fft_tb;
     end else begin
       make_frame(kind, feed_re, feed_im);
     end
-    for (int t = 0; t < POINTS; t++) begin
-      feed_tags[t] = TAG_WIDTH'($urandom);
-    end
     y_re = feed_re;
     y_im = feed_im;
     transform(y_re, y_im);
     expected_re.push_back(y_re);
     expected_im.push_back(y_im);
-    expected_tags.push_back(feed_tags);
     kind_count[kind]++;
 
     for (int t = 0; t < POINTS; t++) begin
@@ -380,14 +350,12 @@ module pimc_fft_tb;
           en <= 1'b0;
           in_re <= 16'($urandom);
           in_im <= 16'($urandom);
-          in_tag <= TAG_WIDTH'($urandom);
           @(negedge clk);
         end
       end
       en <= 1'b1;
       in_re <= 16'(feed_re[t]);
       in_im <= 16'(feed_im[t]);
-      in_tag <= feed_tags[t];
       @(negedge clk);
     end
   endtask
@@ -404,7 +372,6 @@ module pimc_fft_tb;
     repeat (cycles) @(negedge clk);
     expected_re.delete();
     expected_im.delete();
-    expected_tags.delete();
     advanced = 0;
     checking = 1'b1;
     rst <= 1'b0;

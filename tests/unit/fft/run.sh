@@ -2,7 +2,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-work=$root/build/engine/unit
+work=${BUILD_DIR:-$root/build/engine/unit}
 mkdir -p "$work"
 
 cd "$root"
