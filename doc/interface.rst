@@ -128,8 +128,9 @@ accepted, that stream's TREADY is low for the next 31 cycles. The line rate of 3
 - for 31 cycles after an accepted sample beat, and for 1 cycle after an accepted configuration beat,
 - while a read response is pending,
 - while the next downlink sample would pass the lead limit. Sample i belongs to block b = floor(i / 128), and
-  may be accepted only if b <= T + 2, where T counts the slots whose term passes have ended or that were
-  skipped. The downlink can therefore lead the uplink by two blocks.
+  may be accepted only if b <= T + 2, where T counts the slots whose term-pass input has ended (256 x K
+  cycles after the slot start) or that were skipped (at the decision). The downlink can therefore lead the
+  uplink by two blocks.
 
 ``ul_in_tready`` is low while the core is in reset or the sweep runs, from an MBIST start until the next
 ``rst_n``, and for 31 cycles after an accepted beat. Nothing else holds the uplink back. When the downlink lags
@@ -138,9 +139,12 @@ by more than the lag limit, blocks are skipped (see the specification) and their
 Cleaned samples
 ---------------
 
+Every TREADY condition takes effect one cycle after the event that causes it, because TREADY is a register.
+
 Uplink samples are counted from 0 after reset. Accepting sample s (s >= 255) makes cleaned sample s - 255 appear
 on ``ul_out`` exactly P_OUT cycles later, with ``ul_out_tvalid`` high and ``ul_out_tuser`` low. Samples 0 to 254
-produce no beat. At line rate a cleaned sample therefore leaves 255 x 34.59 + P_OUT cycles after it arrived.
+produce no beat. While ``ul_out_tvalid`` is low, ``ul_out_tdata`` and ``ul_out_tuser`` carry no meaning. At
+line rate a cleaned sample therefore leaves 255 x 34.59 + P_OUT cycles after it arrived.
 
 .. list-table::
    :header-rows: 1
@@ -149,11 +153,12 @@ produce no beat. At line rate a cleaned sample therefore leaves 255 x 34.59 + P_
      - Value
      - Meaning
    * - P_OUT
-     - see the specification, "Fixed latencies"
+     - 4 edges
      - Uplink acceptance to the cleaned output beat
    * - R_LAT
-     - see the specification, "Fixed latencies"
-     - Read beat acceptance to the response being ready
+     - 1 edge
+     - Read beat acceptance to the register values that the response carries. The response can leave on
+       ``ul_out`` from two edges after acceptance.
 
 Configuration
 -------------
@@ -308,6 +313,13 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads 
      - BYPASS
      - 1
      -
+
+Two points differ from IEEE 1149.1. The instruction register and MBIST_CTRL update on the rising edge of
+``tck`` that leaves Update-IR or Update-DR, half a period after the falling edge that the standard names, so
+that every TAP data register is a rising-edge scan flop. ``tdo`` is driven low outside the shift states,
+because the block has no output-enable port. ``trst_n`` must be asserted at power-up together with ``rst_n``:
+the MBIST start bit is reset only through Test-Logic-Reset, and an unknown start level would leave the inputs'
+ready state unknown.
 
 The status bits are held stable from the end of a run until ``rst_n``. Done crosses to ``tck`` through a
 two-stage synchroniser, and the fail bits are read once done is seen.

@@ -176,7 +176,8 @@ x1 = (``dl_tdata[47:32]``, ``dl_tdata[63:48]``) and forms these products in orde
      - x1\ :sup:`3` x0\*\ :sup:`2`
    * - ma, mb
      - cm(x0, conj(x0)), cm(x1, conj(x1))
-     - real, the imaginary part is 0
+     - |x0|\ :sup:`2`, |x1|\ :sup:`2`, kept complex: the imaginary part is 0 except when an imaginary
+       input is -32768, where conj saturates
    * - p4
      - cm(p0, ma)
      - x0\ :sup:`2` x1\* \|x0\|\ :sup:`2`
@@ -207,7 +208,8 @@ span h = 256 >> s:
 
 1. For every block start b (a multiple of 2h) and i = 0 to h - 1, with a = x[b+i] and c = x[b+i+h]:
    stages 1 to 7 set x[b+i] = sat23(a + c) and x[b+i+h] = sat23(a - c). Stage 8 sets
-   x[b+i] = (a + c + 1) >>> 1 and x[b+i+h] = (a - c + 1) >>> 1.
+   x[b+i] = sat23((a + c + 1) >>> 1) and x[b+i+h] = sat23((a - c + 1) >>> 1). The clamp matters only for
+   a - c = 2\ :sup:`23` - 1, whose half rounds up to 2\ :sup:`22`.
 2. In the odd stages, for i >= h/2, x[b+i+h] is multiplied by -j: (re, im) becomes (im, sat23(-re)).
 3. After stages 2, 4 and 6 every position q is multiplied by a twiddle. With sub-block size g = 64, 16 and 4,
    m = floor(q / g) mod 4 and i = q mod g, the exponent is k = (i x bitrev2(m) x 64 / g) mod 256, where
@@ -298,12 +300,15 @@ the slot starts, and frames follow back to back.
      - Zeros
      -
 
-Two fill frames stand before the inverse pass because it reads bin b at position b, while term K - 1's bin b
-leaves at position bitrev8(b). The margin is 256 + b - bitrev8(b) cycles less the engine and weight unit
-pipelines, smallest at b = 15 (31 cycles less the pipelines). One fill frame would leave no margin.
+Two fill frames stand before the inverse pass because it reads bin b at input position b, while term K - 1's
+bin b leaves at output position bitrev8(b), L_FFT cycles after its frame started. The margin is
+3 x 256 + b - bitrev8(b) - L_FFT = 498 + b - bitrev8(b) cycles less the weight unit's pipeline, smallest at
+b = 15 (273, and 257 once the spectra store's read-modify-write is counted). With one fill frame it would be
+negative.
 
-The slot occupies T_SLOT cycles. The engine runs (K + 6) x 256 advancing cycles and the stalls, and then
-idles until T_SLOT. The error pass runs in slot n, not at the start of slot n + 1, because from about 35 cycles
+The slot occupies T_SLOT cycles. The error frame's last output leaves 14 cycles after frame K + 5 ends, so the
+engine runs (K + 6) x 256 + 20 advancing cycles and the stalls, and then idles until T_SLOT. Its counters are
+restarted at the beginning of every slot, which keeps each slot's frames aligned to the slot start. The error pass runs in slot n, not at the start of slot n + 1, because from about 35 cycles
 after slot n + 1 would start, each arriving uplink sample overwrites the oldest delay-line word, which holds
 e(n) (finding R1).
 
@@ -313,13 +318,15 @@ accepted, more than 1,000 cycles after e(n) is written.
 Stalls
 ~~~~~~
 
-The uplink delay macro serves the sample side in two fixed cycles after each uplink acceptance: a read of the
-oldest word for output and a write of the new sample. When an inverse-pass or error-pass access falls in one of
+The uplink delay macro serves the sample side in two fixed cycles after each uplink acceptance in cycle a: the
+read of the oldest word for output in cycle a + 2 and the write of the new sample in cycle a + 3. When an inverse-pass or error-pass access falls in one of
 those cycles, the sequencer stalls the transform pipeline (engine, weight unit, sequencer counters and error
 former) by clock enables. Macros and the registers that capture their read data stay on the free-running clock.
 The stall holds the address side in cycle c and the read capture in cycle c + 1, so a read in flight is kept in
 a one-word hold register. Term passes never stall. At most 12 uplink samples arrive during the inverse and
-error traffic, so a slot sees at most 24 stall cycles, and 96 are allowed for in T_SLOT.
+error traffic, so a slot sees at most 28 stall cycles (18 in the inverse window and 10 in the error window),
+and 108 are allowed for in T_SLOT. BLOCK_CYCLES is 256 (K + 6) + 20 plus the stalls, 3,092 to 3,120 at six
+terms.
 
 Skipped slots
 ~~~~~~~~~~~~~
@@ -348,9 +355,10 @@ In term pass k of slot n, for every engine position p (one bin a cycle):
 4. v = W' X_k(n) with the new bin, and Y' = sat16(Y + ((v + 2\ :sup:`15`) >>> 16)).
 5. Write (W', X_k(n)) back and write Y' with E unchanged.
 
-The step is mu = MU_M x 2\ :sup:`-MU_S`. In real terms a relative step per block of about 4 mu times the basis
-power per bin (in X units) is stable, which puts useful values of MU_S between about 8 and 16 for basis terms
-near an eighth of full scale.
+The step is mu = MU_M x 2\ :sup:`-MU_S`. The usable range depends on the basis power. With carriers of 6,500
+LSB rms per component the testbench's workload converges at MU_M = 3 and MU_S = 2 (about 1 dB a block), and
+with carriers of 8,192 LSB rms the model's own scenario converges at MU_M = 9 and MU_S = 6 and diverges above a
+step of about 0.35. A step of 2\ :sup:`-10` or less gives no visible fall within 16 blocks.
 
 Cancellation
 ------------
@@ -372,26 +380,33 @@ Fixed latencies
 .. list-table::
    :header-rows: 1
 
+Each latency counts rising clock edges from the edge that accepts the beat (edge a) to the edge whose
+result is meant, so an output with latency 4 is driven by the register loaded at edge a + 4.
+
+.. list-table::
+   :header-rows: 1
+
    * - Constant
-     - Cycles
+     - Edges
      - From, to
    * - P_OUT
-     - TBD
+     - 4
      - Uplink acceptance to the cleaned output beat
    * - U_UL
-     - TBD
+     - 2
      - Uplink acceptance to the sequencer's count
    * - G_BASIS
-     - TBD
+     - 48
      - Downlink acceptance of a block's last sample to the block being complete
    * - R_LAT
-     - TBD
-     - Read beat acceptance to the response being ready
+     - 1
+     - Read beat acceptance to the cycle whose register values the response carries. The response is offered
+       one cycle later and leaves on ``ul_out`` one cycle after the output register takes it
    * - C0
-     - TBD
+     - 5
      - Slot start to the first engine frame
    * - L_FFT
-     - TBD
+     - 270
      - Engine input position 0 to output position 0, in advancing cycles
 
 Memories
