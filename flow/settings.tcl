@@ -1,0 +1,171 @@
+# DESIGN AND PATHS
+set DESIGN_NAME pimc
+set FLOW_DIR [file dirname [file normalize [info script]]]
+set PROJECT_DIR [file dirname $FLOW_DIR]
+
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set FLOW_HOME [setting_from_env FLOW_HOME /opt/orfs/flow]
+set PLATFORM_DIR [setting_from_env PLATFORM_DIR $FLOW_HOME/platforms/asap7]
+set RESULTS_DIR [setting_from_env RESULTS_DIR $PROJECT_DIR/build/pnr]
+set REPORTS_DIR $RESULTS_DIR/reports
+set SYNTH_NETLIST_FILES [setting_from_env SYNTH_NETLIST_FILES $PROJECT_DIR/build/synth/pimc.v]
+set CONSTRAINTS_DIR [setting_from_env CONSTRAINTS_DIR $PROJECT_DIR/constraints]
+set MODES {func shift capture}
+set SDC_FILE $CONSTRAINTS_DIR/func.sdc
+set THREADS 4
+
+file mkdir $RESULTS_DIR $REPORTS_DIR
+
+# LIBRARIES
+set TECH_LEF $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef
+set VT_TAGS {R L SL}
+set SC_LEF {}
+foreach vt $VT_TAGS {
+  lappend SC_LEF $PLATFORM_DIR/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+set MACRO_NAMES {
+  fakeram_256x128 fakeram7_64x256 fakeram_256x64
+  fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46
+}
+set ADDITIONAL_LEFS {}
+set MACRO_LIB_FILES {}
+foreach macro $MACRO_NAMES {
+  lappend ADDITIONAL_LEFS $PLATFORM_DIR/lef/$macro.lef
+  lappend MACRO_LIB_FILES $PLATFORM_DIR/lib/NLDM/$macro.lib
+}
+
+proc cell_lib_files {corner} {
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend files {*}[glob $::PLATFORM_DIR/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]
+    }
+    lappend files $::PLATFORM_DIR/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return [lsort -unique $files]
+}
+set SLOW_LIB_FILES [concat [cell_lib_files SS] $MACRO_LIB_FILES]
+set TYPICAL_LIB_FILES [concat [cell_lib_files TT] $MACRO_LIB_FILES]
+
+# Single-fin and half-size cells are kept out as the platform does. Scan flops, lockup latches and clock gates are
+# placed by the flow's own scripts and are never chosen by repair.
+set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DLL* DHL*}
+
+# FLOORPLAN
+# Utilization counts standard cells after scan insertion, plus macros, over the core.
+set CORE_UTILIZATION 54
+set CORE_ASPECT_RATIO [expr {1.0 / 1.5}]
+set CORE_MARGIN 2.16
+set PLACE_SITE asap7sc7p5t
+
+# MACROS
+# The six 256x128 macros stand along the north edge in back-to-back pairs: basis window west, weight store
+# east. Instances are found by master and by these name patterns.
+set BASIS_WINDOW_PATTERN *u_bw*
+set WEIGHT_STORE_PATTERN *u_ws*
+set SPECTRA_PATTERN *spectra*
+set UPLINK_DELAY_PATTERN *uplink*
+set LINE_PATTERNS {*line128* *line64* *line32*}
+set MACRO_CHANNEL 25.0
+set MACRO_HALO 2.16
+set LINE_SPACING 20.0
+set MACRO_GRID_X 0.048
+set MACRO_GRID_Y 0.270
+
+# A row piece narrower than this beside a macro gets no tap, so macros sit flush with an edge or leave more.
+set MIN_ROW_PIECE 14.0
+
+# PINS
+set IO_PLACER_H M4
+set IO_PLACER_V M5
+set WEST_PINS {dl_tdata* dl_tuser dl_tvalid dl_tready}
+set EAST_PINS {ul_in_tdata* ul_in_tvalid ul_in_tready ul_out_tdata* ul_out_tuser ul_out_tvalid}
+set SOUTH_PINS {clk rst_n tck tms tdi tdo trst_n scan_in* scan_out* scan_en test_mode}
+
+# TAPS
+set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
+set TAP_DISTANCE 25
+
+# POWER GRID
+# Widths and pitches in microns, sized by the IR estimate on the placed floorplan. M8 and M9 carry power only, so
+# their straps are as wide as the kit allows without double cuts, and M6 and M7 give up about a fifth of their
+# tracks. The macros' M4 bars get an M5 pair every 1.08 um, since the engine lines draw several mW each.
+set PDN_RAIL_WIDTH 0.018
+set PDN_M5_WIDTH 0.12
+set PDN_M5_SPACING 0.072
+set PDN_M5_PITCH 5.4
+set PDN_M6_WIDTH 0.288
+set PDN_M6_SPACING 0.096
+set PDN_M6_PITCH 2.7
+set PDN_M7_WIDTH 0.544
+set PDN_M7_SPACING 0.48
+set PDN_M7_PITCH 5.4
+set PDN_M8_WIDTH 1.6
+set PDN_M8_SPACING 1.0
+set PDN_M8_PITCH 5.2
+set PDN_M9_WIDTH 1.6
+set PDN_M9_SPACING 1.0
+set PDN_M9_PITCH 5.2
+set PDN_MACRO_M5_PITCH 1.08
+
+# Core straps stop this far from a macro, inside the rows' keep-out, so that the rails next to it still get vias.
+set PDN_MACRO_HALO 1.0
+
+# The kit's deck wants 45 nm between V6 cuts and pdngen's default arrays stand 34 nm apart, and V8 arrays at the
+# default pitch fail the GDS wire check.
+set PDN_V6_CUT_PITCH 0.078
+set PDN_V8_CUT_PITCH 0.114
+
+# SCAN
+set SCAN_CHAINS 16
+set SCAN_SWAP_MAP {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+set SCAN_MAIN_CLOCK clk
+set SCAN_ENABLE_PORT scan_en
+set SCAN_IN_PORT scan_in
+set SCAN_OUT_PORT scan_out
+set LOCKUP_LATCH_RISING DLLx1_ASAP7_75t_L
+set LOCKUP_LATCH_FALLING DHLx1_ASAP7_75t_L
+set SYNCHRONIZER_FIRST_STAGE *sync_first_q*
+set SCAN_ENABLE_BUFFER BUFx4f_ASAP7_75t_L
+set SCAN_ENABLE_ROOT_BUFFER BUFx12f_ASAP7_75t_L
+set SCAN_ENABLE_LEAF_FANOUT 32
+set SCAN_CHAINS_FILE $RESULTS_DIR/scan_chains.json
+
+# PLACEMENT
+set PLACE_DENSITY 0.62
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M7
+set SETUP_SLACK_MARGIN 0.0
+
+# IR ESTIMATE
+# Power at the typical corner. Each macro counts at the larger of its Liberty power and its figure below.
+set IR_SUPPLY_VOLTAGE 0.7
+set IR_BUDGET_PCT 2.4
+set IR_INPUT_ACTIVITY 0.2
+set IR_GLOBAL_ACTIVITY 0.15
+set IR_MACRO_POWER_W {
+  fakeram_256x128 0.0025
+  fakeram7_64x256 0.0025
+  fakeram_256x64 0.0015
+  fakeregfile_128x64 0.0015
+  fakeregfile_64x64 0.0015
+  fakeregfile_32x46 0.0015
+}
+set BUMP_PITCH 50.0
+set BUMP_SIZE 16.0
+
+# M8 and M9 have no resistance in the platform. These are the extraction rules' values, in the units of the
+# platform's other layers.
+set M8_RESISTANCE 8.4e-3
+set M9_RESISTANCE 8.9e-3

@@ -1,0 +1,399 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import json
+import os
+import re
+import subprocess
+import sys
+
+PROJECT_DIR = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SETTING_NAMES = [
+    "PLATFORM_DIR", "TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "CORE_UTILIZATION", "CORE_ASPECT_RATIO",
+    "MACRO_HALO", "MIN_ROW_PIECE", "BASIS_WINDOW_PATTERN", "WEIGHT_STORE_PATTERN", "WEST_PINS", "EAST_PINS",
+    "SOUTH_PINS", "SCAN_CHAINS", "SCAN_IN_PORT", "SCAN_OUT_PORT", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
+    "IO_PLACER_H", "IO_PLACER_V", "TAP_CELL_NAME", "SYNCHRONIZER_FIRST_STAGE",
+]
+SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+UTILIZATION_BELOW = 2.0
+UTILIZATION_ABOVE = 8.0
+ASPECT_TOLERANCE = 0.03
+
+
+# SETTINGS
+def read_settings(path):
+    """Evaluate the Tcl settings and return the values that the checks use."""
+    names = " ".join(SETTING_NAMES)
+    script = (
+        f"set ::env(RESULTS_DIR) [file normalize /tmp/check_floorplan_results]\n"
+        f"source {{{path}}}\n"
+        f"foreach name {{{names}}} {{ puts \"$name\\t[set $name]\" }}\n"
+    )
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
+    settings = {}
+    for line in result.stdout.splitlines():
+        name, _, value = line.partition("\t")
+        settings[name] = value
+    return settings
+
+
+def tcl_list(value):
+    return value.split()
+
+
+# LEF
+def read_lef_masters(paths):
+    masters = {}
+    name = None
+    for path in paths:
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name = words[1]
+                    masters[name] = {"class": "", "width": 0.0, "height": 0.0}
+                elif name and words[0] == "CLASS":
+                    masters[name]["class"] = " ".join(w for w in words[1:] if w != ";")
+                elif name and words[0] == "SIZE":
+                    masters[name]["width"] = float(words[1])
+                    masters[name]["height"] = float(words[3])
+                elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
+                    name = None
+    return masters
+
+
+# DEF
+def def_statements(text, section):
+    match = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.S | re.M)
+    if not match:
+        return []
+    statements = []
+    current = []
+    for token in match.group(1).split():
+        if token == ";":
+            if current:
+                statements.append(current)
+            current = []
+        else:
+            current.append(token)
+    return statements
+
+
+def read_def(path):
+    with open(path) as def_file:
+        text = def_file.read()
+    design = {}
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    design["dbu"] = int(units.group(1))
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    design["die"] = [int(v) / design["dbu"] for v in die.groups()]
+
+    design["rows"] = []
+    for row in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+) ;", text, re.M):
+        x, y, count_x, count_y, step_x, step_y = (int(v) for v in row.groups())
+        design["rows"].append((x / design["dbu"], y / design["dbu"], count_x * step_x / design["dbu"]))
+
+    design["components"] = {}
+    for statement in def_statements(text, "COMPONENTS"):
+        name, master = unescape(statement[1]), statement[2]
+        component = {"master": master, "status": None, "x": None, "y": None, "orient": None}
+        for i, token in enumerate(statement):
+            if token in ("PLACED", "FIXED", "COVER") and statement[i + 1] == "(":
+                component["status"] = token
+                component["x"] = int(statement[i + 2]) / design["dbu"]
+                component["y"] = int(statement[i + 3]) / design["dbu"]
+                component["orient"] = statement[i + 5]
+        design["components"][name] = component
+
+    design["pins"] = {}
+    for statement in def_statements(text, "PINS"):
+        name = unescape(statement[1])
+        pin = {"layer": None, "x": None, "y": None, "special": "SPECIAL" in statement}
+        for i, token in enumerate(statement):
+            if token == "LAYER":
+                pin["layer"] = statement[i + 1]
+            if token in ("PLACED", "FIXED", "COVER") and statement[i + 1] == "(":
+                pin["x"] = int(statement[i + 2]) / design["dbu"]
+                pin["y"] = int(statement[i + 3]) / design["dbu"]
+        design["pins"][name] = pin
+
+    design["nets"] = {}
+    design["routing_layers"] = set()
+    for statement in def_statements(text, "NETS"):
+        name = unescape(statement[1])
+        connections = []
+        i = 2
+        while i < len(statement) and statement[i] == "(":
+            connections.append((unescape(statement[i + 1]), statement[i + 2]))
+            i += 4
+        for j, token in enumerate(statement):
+            if token in ("ROUTED", "NEW", "FIXED", "COVER") and j + 1 < len(statement):
+                design["routing_layers"].add(statement[j + 1])
+        design["nets"][name] = connections
+    return design
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+# CHECKS
+class Checker:
+    def __init__(self):
+        self.misses = []
+        self.passes = []
+
+    def expect(self, condition, key, text):
+        if condition:
+            self.passes.append(key)
+        else:
+            self.misses.append(f"{key}: {text}")
+
+
+def check_outline_and_utilization(check, design, masters, settings):
+    rows = design["rows"]
+    core_x0 = min(r[0] for r in rows)
+    core_y0 = min(r[1] for r in rows)
+    core_x1 = max(r[0] + r[2] for r in rows)
+    row_height = min(masters[c["master"]]["height"] for c in design["components"].values()
+                     if masters.get(c["master"], {}).get("class", "").startswith("CORE"))
+    core_y1 = max(r[1] for r in rows) + row_height
+    macros = {n: c for n, c in design["components"].items() if masters[c["master"]]["class"].startswith("BLOCK")}
+    for c in macros.values():
+        width, height = oriented_size(masters[c["master"]], c["orient"])
+        core_x0 = min(core_x0, c["x"])
+        core_y0 = min(core_y0, c["y"])
+        core_x1 = max(core_x1, c["x"] + width)
+        core_y1 = max(core_y1, c["y"] + height)
+    core = (core_x0, core_y0, core_x1, core_y1)
+    core_area = (core_x1 - core_x0) * (core_y1 - core_y0)
+
+    cell_area = 0.0
+    for c in design["components"].values():
+        master = masters[c["master"]]
+        if master["class"].startswith("CORE SPACER"):
+            continue
+        cell_area += master["width"] * master["height"]
+    utilization = 100.0 * cell_area / core_area
+    target = float(settings["CORE_UTILIZATION"])
+    check.expect(target - UTILIZATION_BELOW <= utilization <= target + UTILIZATION_ABOVE, "utilization",
+                 f"{utilization:.1f}% of the core, target {target:.0f}% (-{UTILIZATION_BELOW}/+{UTILIZATION_ABOVE})")
+
+    aspect = (core_x1 - core_x0) / (core_y1 - core_y0)
+    wanted = 1.0 / float(settings["CORE_ASPECT_RATIO"])
+    check.expect(abs(aspect - wanted) <= ASPECT_TOLERANCE * wanted, "aspect",
+                 f"core is {aspect:.3f} : 1, wanted {wanted:.2f} : 1")
+    print(f"core {core_x1 - core_x0:.2f} x {core_y1 - core_y0:.2f} um, utilization {utilization:.1f}%, "
+          f"{len(macros)} macros")
+    return core, macros
+
+
+def oriented_size(master, orient):
+    if orient in ("E", "W", "FE", "FW"):
+        return master["height"], master["width"]
+    return master["width"], master["height"]
+
+
+def box_of(component, masters):
+    width, height = oriented_size(masters[component["master"]], component["orient"])
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def check_macros(check, design, masters, settings, core, macros):
+    halo = float(settings["MACRO_HALO"])
+    min_piece = float(settings["MIN_ROW_PIECE"])
+    tolerance = 0.001
+    boxes = {name: box_of(c, masters) for name, c in macros.items()}
+
+    # PLACEMENT AND ORIENTATION
+    for name, c in macros.items():
+        box = boxes[name]
+        check.expect(c["status"] in ("FIXED", "COVER"), f"macro_fixed/{name}", f"status {c['status']}")
+        check.expect(c["orient"] in ("N", "FN"), f"macro_orientation/{name}",
+                     f"orientation {c['orient']}; only R0 (N) and MY (FN) keep the pins on a vertical edge")
+        check.expect(box[0] >= core[0] - tolerance and box[1] >= core[1] - tolerance and
+                     box[2] <= core[2] + tolerance and box[3] <= core[3] + tolerance,
+                     f"macro_inside/{name}", f"box {box} outside the core {core}")
+    names = sorted(boxes)
+    for i, first in enumerate(names):
+        for second in names[i + 1:]:
+            check.expect(not overlaps(boxes[first], boxes[second]), f"macro_overlap/{first}/{second}", "overlap")
+
+    # NORTH ROW
+    north = sorted((n for n, c in macros.items() if c["master"] == "fakeram_256x128"), key=lambda n: boxes[n][0])
+    check.expect(len(north) == 6, "north_row_count", f"{len(north)} 256x128 macros, wanted 6")
+    for index, name in enumerate(north):
+        check.expect(abs(boxes[name][3] - core[3]) <= tolerance, f"north_row_flush/{name}",
+                     f"top edge {boxes[name][3]:.3f}, core top {core[3]:.3f}")
+        wanted = "N" if index % 2 == 0 else "FN"
+        check.expect(macros[name]["orient"] == wanted, f"north_row_pairs/{name}",
+                     f"orientation {macros[name]['orient']}, wanted {wanted} in back-to-back pairs")
+    basis = [n for n in north if fnmatch.fnmatchcase(n, settings["BASIS_WINDOW_PATTERN"])]
+    weight = [n for n in north if fnmatch.fnmatchcase(n, settings["WEIGHT_STORE_PATTERN"])]
+    check.expect(len(basis) == 3 and len(weight) == 3 and north[:3] == basis and north[3:] == weight,
+                 "north_row_order", "basis window must fill the west half and the weight store the east half")
+
+    # KEEP-OUTS
+    halos = {name: (b[0] - halo + tolerance, b[1] - halo + tolerance, b[2] + halo - tolerance, b[3] + halo - tolerance)
+             for name, b in boxes.items()}
+    intruders = []
+    for name, c in design["components"].items():
+        if name in macros or c["x"] is None:
+            continue
+        box = box_of(c, masters)
+        for macro, keep_out in halos.items():
+            if overlaps(box, keep_out):
+                intruders.append(f"{name} in the keep-out of {macro}")
+                break
+    check.expect(not intruders, "keep_out", f"{len(intruders)} cells, such as {intruders[:3]}")
+
+    # ROW PIECES BESIDE MACROS
+    # A horizontal gap between a macro and the core edge or another macro is either closed or wide enough for taps.
+    short = []
+    for name, box in boxes.items():
+        edges = [(core[0], "west core edge"), (core[2], "east core edge")]
+        for other, other_box in boxes.items():
+            if other != name and other_box[1] < box[3] and box[1] < other_box[3]:
+                edges.append((other_box[2], other))
+                edges.append((other_box[0], other))
+        left_gap = min((box[0] - x for x, _ in edges if x <= box[0] + tolerance), default=None)
+        right_gap = min((x - box[2] for x, _ in edges if x >= box[2] - tolerance), default=None)
+        for gap in (left_gap, right_gap):
+            if gap is not None and tolerance < gap < min_piece + 2 * halo - tolerance:
+                short.append(f"{name} ({gap:.2f} um)")
+    check.expect(not short, "row_pieces", f"gaps under {min_piece + 2 * halo:.2f} um beside {short}")
+
+
+def check_pins(check, design, settings):
+    die_x0, die_y0, die_x1, die_y1 = design["die"]
+    sides = {"west": settings["WEST_PINS"], "east": settings["EAST_PINS"], "south": settings["SOUTH_PINS"]}
+    signal_pins = {n: p for n, p in design["pins"].items() if not p["special"]}
+    covered = set()
+    for side, patterns in sides.items():
+        for pattern in tcl_list(patterns):
+            names = [n for n in signal_pins if fnmatch.fnmatchcase(n, pattern)]
+            check.expect(names, f"pin_pattern/{pattern}", "matches no port")
+            for name in names:
+                covered.add(name)
+                pin = signal_pins[name]
+                if side == "west":
+                    on_side = abs(pin["x"] - die_x0) < 1.0
+                elif side == "east":
+                    on_side = abs(pin["x"] - die_x1) < 1.0
+                else:
+                    on_side = abs(pin["y"] - die_y0) < 1.0
+                check.expect(on_side, f"pin_side/{name}", f"at ({pin['x']}, {pin['y']}), wanted the {side} edge")
+    check.expect(set(signal_pins) == covered, "pin_sides_complete",
+                 f"ports on no side list: {sorted(set(signal_pins) - covered)[:5]}")
+
+
+def check_layers(check, design, settings):
+    check.expect(settings["MAX_ROUTING_LAYER"] == "M7", "max_routing_layer",
+                 f"signals may use up to {settings['MAX_ROUTING_LAYER']}, wanted M7")
+    check.expect(settings["MIN_ROUTING_LAYER"] in SIGNAL_LAYERS, "min_routing_layer", settings["MIN_ROUTING_LAYER"])
+    for layer in (settings["IO_PLACER_H"], settings["IO_PLACER_V"]):
+        check.expect(layer in SIGNAL_LAYERS, f"pin_layer_setting/{layer}", "pins must stay on M1 to M7")
+    high_pins = [n for n, p in design["pins"].items() if not p["special"] and p["layer"] not in SIGNAL_LAYERS]
+    check.expect(not high_pins, "pin_layers", f"signal pins above M7: {high_pins[:5]}")
+    high_routes = sorted(design["routing_layers"] - set(SIGNAL_LAYERS))
+    check.expect(not high_routes, "signal_route_layers", f"signal wires on {high_routes}")
+
+
+def check_chains(check, design, settings, chains_path):
+    with open(chains_path) as chains_file:
+        description = json.load(chains_file)
+    chains = description["chains"]
+    wanted = int(settings["SCAN_CHAINS"])
+    check.expect(len(chains) == wanted, "chain_count", f"{len(chains)} chains, wanted {wanted}")
+    lengths = [chain["length"] for chain in chains]
+    if lengths:
+        check.expect(max(lengths) - min(lengths) <= 1, "chain_balance",
+                     f"lengths {min(lengths)} to {max(lengths)} differ by more than one flop")
+
+    # Each chain is traced through the DEF's nets from its scan input to its scan output, through the buffers and
+    # inverters that repair may have put on a link.
+    pin_net = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            pin_net[(instance, pin)] = net
+    components = design["components"]
+
+    def reaches(net, target):
+        nets = [net]
+        for _ in range(8):
+            following = []
+            for current in nets:
+                for instance, pin in design["nets"].get(current, []):
+                    if (instance, pin) == target:
+                        return True
+                    master = components.get(instance, {}).get("master", "")
+                    if pin == "A" and re.match(r"(BUF|HB|INV|CKINV)", master) and (instance, "Y") in pin_net:
+                        following.append(pin_net[(instance, "Y")])
+            nets = following
+        return False
+
+    for chain in chains:
+        name = chain["name"]
+        net = chain["scan_in"]
+        for cell in chain["cells"]:
+            instance = cell["instance"]
+            data_pin = "D" if cell["kind"] == "lockup" else "SI"
+            if not reaches(net, (instance, data_pin)):
+                check.expect(False, f"chain_trace/{name}", f"{instance}/{data_pin} is not reached from net {net}")
+                break
+            net = pin_net.get((instance, "Q" if cell["kind"] == "lockup" else "QN"))
+        else:
+            check.expect(reaches(net, ("PIN", chain["scan_out"])), f"chain_trace/{name}",
+                         f"last net {net} does not reach {chain['scan_out']}")
+        flops = sum(1 for cell in chain["cells"] if cell["kind"] == "flop")
+        check.expect(flops == chain["length"], f"chain_length/{name}",
+                     f"{flops} flops listed, length says {chain['length']}")
+        last = chain["cells"][-1]["instance"] if chain["cells"] else ""
+        check.expect(not fnmatch.fnmatchcase(last, settings["SYNCHRONIZER_FIRST_STAGE"]), f"chain_end/{name}",
+                     f"ends on synchroniser stage {last}")
+        clocks = [cell["clock"] for cell in chain["cells"] if cell["kind"] == "flop"]
+        crossings = sum(1 for a, b in zip(clocks, clocks[1:]) if a != b)
+        lockups = sum(1 for cell in chain["cells"] if cell["kind"] == "lockup")
+        check.expect(crossings == lockups, f"chain_lockups/{name}",
+                     f"{crossings} clock changes but {lockups} lockup latches")
+    print(f"{len(chains)} chains, lengths {min(lengths, default=0)} to {max(lengths, default=0)}")
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Holds a placed DEF, its scan description and the flow's settings to the floorplan targets.")
+    parser.add_argument("def_file")
+    parser.add_argument("--chains", help="scan description; default scan_chains.json beside the DEF")
+    parser.add_argument("--settings", default=os.path.join(PROJECT_DIR, "flow", "settings.tcl"))
+    args = parser.parse_args()
+    chains_path = args.chains or os.path.join(os.path.dirname(os.path.abspath(args.def_file)), "scan_chains.json")
+
+    settings = read_settings(args.settings)
+    masters = read_lef_masters(tcl_list(settings["SC_LEF"]) + tcl_list(settings["ADDITIONAL_LEFS"]))
+    design = read_def(args.def_file)
+    unknown = sorted({c["master"] for c in design["components"].values()} - set(masters))
+    if unknown:
+        print(f"FAIL: masters without a LEF: {unknown[:5]}")
+        return 1
+
+    check = Checker()
+    core, macros = check_outline_and_utilization(check, design, masters, settings)
+    check_macros(check, design, masters, settings, core, macros)
+    check_pins(check, design, settings)
+    check_layers(check, design, settings)
+    check_chains(check, design, settings, chains_path)
+
+    for miss in check.misses:
+        print(f"MISS {miss}")
+    print(f"{len(check.passes)} passed, {len(check.misses)} failed")
+    return 1 if check.misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
