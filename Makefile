@@ -1,0 +1,57 @@
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -ec
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+THREADS ?= 4
+
+# SOURCES
+FILE_LIST ?= rtl/files.f
+RTL_FILES := $(shell sed -e 's/[#].*//' -e '/^\s*$$/d' $(FILE_LIST) 2>/dev/null)
+SDC_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
+MACROS = fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46
+
+# BUILD
+SYNTH_DIR = build/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/pimc.v
+PNR_DIR = build/pnr
+FLOORPLAN_SCRIPTS = flow/settings.tcl flow/floorplan.tcl $(wildcard flow/floorplan_*.tcl)
+FLOORPLAN_DB = $(PNR_DIR)/2_floorplan.odb
+PLACE_SCRIPTS = flow/place.tcl $(wildcard flow/place_*.tcl)
+PLACED_DEF = $(PNR_DIR)/3_place.def
+PLACED_NETLIST = $(PNR_DIR)/3_place.v
+SIGNOFF = signoff run signoff/pimc.toml -j $(THREADS)
+
+include tools/tools.mk
+
+# STEPS
+synth: $(SYNTH_NETLIST)
+
+floorplan: $(FLOORPLAN_DB)
+
+place: $(PLACED_DEF)
+
+eqcheck: eqcheck-synth
+
+check-floorplan: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py $(PLACED_DEF)
+
+early: $(PLACED_DEF)
+	$(SIGNOFF) --early $(PLACED_DEF)
+
+bench:
+	$(SIGNOFF) --only lock,design,bench
+
+mutants:
+	$(SIGNOFF) --only lock,design,bench,mutants
+
+# CONTINUOUS INTEGRATION
+# Sources, bench and mutants first, then the flow through global placement, its constraints, the floorplan
+# targets and the proof that the placed netlist still equals the RTL.
+ci: mutants place early check-floorplan eqcheck-placed
+
+clean:
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/signoff
+
+.PHONY: synth floorplan place eqcheck check-floorplan early bench mutants ci clean
