@@ -32,7 +32,7 @@ Bench runs are named by their plusargs (see the testbench section of the specifi
        later weights depended on old memory contents.
      - A 256-cycle sweep after ``rst_n`` clears the basis window, weight store, spectra store and uplink delay
        line in parallel. Both inputs stay not ready until it ends.
-     - ``test=reset`` (reset in mid-traffic, then bit-exact comparison), gate-level bench runs from random and
+     - ``test=reset`` (reset in mid-traffic and inside the sweep, then bit-exact comparison), gate-level bench runs from random and
        all-ones starts, the four-state check after reset
    * - R3
      - serious
@@ -41,7 +41,7 @@ Bench runs are named by their plusargs (see the testbench section of the specifi
      - The stall works by enables. Macros and the registers that capture their read data stay on the free
        clock, the enable of the capture side lags the address side by the read latency, and a one-word hold
        register sits at each read port that a stall can interrupt. The error former is inside the stalled set.
-     - ``test=phases`` (uplink arrivals at every phase of the inverse and error passes with random spacing,
+     - ``test=stall`` (uplink arrivals at every phase of the inverse and error passes with random spacing,
        and sample-side accesses in consecutive cycles of each pass, bit-exact)
    * - R4
      - serious
@@ -49,7 +49,8 @@ Bench runs are named by their plusargs (see the testbench section of the specifi
        and a TAP reset alone started MBIST over live traffic.
      - MBIST starts on the rising edge of a synchronised level bit. While the core is in reset the edge
        register follows the level, and a falling edge starts nothing.
-     - ``test=mbist`` (each reset alone after a run and in each cycle of the start transfer, at minimum length)
+     - ``test=transfer`` (each reset in each cycle of the start transfer, at minimum length) and ``test=tap``
+       (each reset alone after a run)
    * - R5
      - serious
      - IR drop did not close. At 2.4 to 3.3 W/mm\ :sup:`2` with alternating VDD and VSS bumps, and with the
@@ -79,7 +80,7 @@ Bench runs are named by their plusargs (see the testbench section of the specifi
      - MBIST started during traffic still let the stall gate close on uplink conflicts, so March cycles were
        dropped and macros failed falsely.
      - During and after MBIST both inputs are not ready and no stall is raised. Macros are on the free clock.
-     - ``test=mbist`` (MBIST started in mid-traffic passes, inputs stay not ready until ``rst_n``)
+     - ``test=tap`` (MBIST started in mid-traffic passes, inputs stay not ready until ``rst_n``)
    * - R9
      - serious as reported
      - The cell ceiling of 100,000 lets synthesis reach three times the estimate, where ASAP7 sign-off runs out

@@ -604,25 +604,42 @@ gives a core of about 230 x 155 um. The first synthesis sets the outline.
      - First synthesis
    * - Transform engine
      - 22,000
-     - TBD
+     - 23,385
    * - Basis generator
      - 8,000
-     - TBD
+     - 7,204
    * - Weight unit
      - 10,000
-     - TBD
+     - 14,139
    * - Cancellation
      - 2,000
-     - TBD
-   * - Configuration
+     - 1,259
+   * - Configuration and downlink port
      - 2,000
-     - TBD
-   * - MBIST and collars
+     - 919
+   * - Sequencer
+     - (in the engine's share)
+     - 2,654
+   * - MBIST, collars and wrappers
      - 5,000
-     - TBD
+     - 3,228
    * - TAP
      - 1,000
-     - TBD
+     - 185
+   * - Top-level glue and synchronisers
+     -
+     - 1,628
+   * - Total
+     - about 50,000
+     - 54,598
+
+The first synthesis at six terms (slow corner, flat, registers kept for equivalence) gives 54,598 cells. The
+rows come from a second run that keeps the modules apart and differ from the flat total by a few cells. There
+are 54,598 cells in all, of
+which 8,878 are registers, and 18,480 um\ :sup:`2` of cell area. The weight unit is over its estimate because its
+multiplier operands are registered twice to meet the clock at the macro boundary. Six terms are kept: they
+give the requirements' 11 macros, and the count is within 10% of the planned 50,000. Four terms would drop
+two macros and about 8,000 cells, eight terms would add two macros that the north row cannot hold.
 
 Logic between registers has about 770 ps after uncertainty, derates, clock-to-output and setup. A 16 x 16
 multiply takes two stages and a complex multiply three or four. A macro read takes 218 ps in the typical-only
