@@ -24,6 +24,7 @@ PLACED_NETLIST = $(PNR_DIR)/3_place.v
 SIGNOFF = signoff run signoff/pimc.toml -j $(THREADS)
 
 include tools/tools.mk
+include tools/hooks/ownchecks.mk
 
 # STEPS
 synth: $(SYNTH_NETLIST)
@@ -46,6 +47,14 @@ bench:
 mutants:
 	$(SIGNOFF) --only lock,design,bench,mutants
 
+# OWN CHECKS
+# The project's own checks of the final layout, for the targets that the sign-off command does not measure
+ownchecks:
+	OWNCHECK_THREADS=$(THREADS) scripts/signoff/run_all.sh
+
+ownchecks-selftest:
+	tests/cases/ownchecks/run.sh
+
 # CONTINUOUS INTEGRATION
 # Sources, bench and mutants first, then the flow through global placement, its constraints, the floorplan
 # targets and the proof that the placed netlist still equals the RTL.
@@ -54,4 +63,4 @@ ci: mutants place early check-floorplan eqcheck-placed
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/signoff
 
-.PHONY: synth floorplan place eqcheck check-floorplan early bench mutants ci clean
+.PHONY: synth floorplan place eqcheck check-floorplan early bench mutants ownchecks ownchecks-selftest ci clean

@@ -1,0 +1,47 @@
+#!/bin/bash
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+cases=$root/tests/cases/ownchecks
+checks=$root/scripts/signoff
+netlist=${OWNCHECK_NETLIST:-$root/build/pnr/final.v}
+shown=0
+missed=0
+
+# Runs one check on a bad input and wants its verdict to be FAIL for the named reason, not for any other.
+expect_fail() {
+  local name=$1
+  local reason=$2
+  shift 2
+  local verdict
+  verdict=$("$@" 2>&1 | grep '^OWNCHECK ' | tail -n 1)
+  if [[ $verdict == *" FAIL "* && $verdict == *"$reason"* ]]; then
+    echo "$name: $verdict"
+    shown=$((shown + 1))
+  else
+    echo "$name: expected a FAIL on '$reason', got: ${verdict:-no verdict}"
+    missed=$((missed + 1))
+  fi
+}
+
+cd "$root"
+expect_fail "slvt_share, two of three cells SLVT" "66.7% SLVT" \
+  python3 "$checks/slvt_share.py" "$cases/slvt_share/pimc.v"
+expect_fail "utilization, far below the starting target" "starting 22.8%" \
+  python3 "$checks/utilization.py" --floorplan "$cases/chains/pimc.def" --final "$cases/chains/pimc.def"
+expect_fail "chains, one chain two flops longer" "lengths 1 to 3 differ by 2 flops" \
+  python3 "$checks/chains.py" "$cases/chains/pimc.def"
+expect_fail "scan_shift, a flop that the description leaves out" "chain 5 of 1 flops shifts out after 2 cycles" \
+  python3 "$checks/scan_shift.py" "$cases/scan_shift/pimc.v" --chains "$cases/scan_shift/scan_chains.json"
+expect_fail "xcheck, dl_tready from a flop without reset" "unknown control outputs over" \
+  python3 "$checks/xcheck.py" "$cases/xcheck/pimc.v"
+expect_fail "mbist_netlist, no TAP behind the pins" "IDCODE after reset reads 00000000" \
+  python3 "$checks/mbist_netlist.py" "$cases/mbist_netlist/pimc.v"
+expect_fail "mbist_netlist, uplink macro with a stuck read bit" "MBIST fails on uplink" \
+  python3 "$checks/mbist_netlist.py" "$netlist" --macro-model "fakeram_256x64=$cases/mbist_netlist/fakeram_256x64_stuck.v"
+expect_fail "clock_tree, clock-path slew limit below any cell" "ps over 1 ps at clock_buffer/Y" \
+  python3 "$checks/clock_tree.py" "$cases/chains/pimc.def" --mode "func=$cases/clock_tree/clock_limit.sdc" \
+  --corners slow --estimate-parasitics
+
+echo "$shown of $((shown + missed)) bad inputs fail as they should"
+[ "$missed" -eq 0 ]
