@@ -25,6 +25,7 @@ SIGNOFF = signoff run signoff/pimc.toml -j $(THREADS)
 
 include tools/tools.mk
 include tools/hooks/ownchecks.mk
+include flow/stages.mk
 
 # STEPS
 synth: $(SYNTH_NETLIST)

@@ -165,10 +165,12 @@ set line_width [expr {$line_width + ([llength $lines] - 1) * $LINE_SPACING}]
 set x [expr {min(($core_llx + $core_urx - $line_width) / 2.0,
                $spectra_x - $min_macro_gap - $line_width - 2 * $MACRO_GRID_X)}]
 set x [expr {floor($x / $MACRO_GRID_X) * $MACRO_GRID_X}]
-set line_y [snap [expr {$core_lly + ($row_y - $core_lly - $line_height) / 2.0}] $MACRO_GRID_Y]
+# The lines' pins sit on M4 tracks only if each origin is on the 0.048 um M4 pitch as well as the row grid,
+# so the row is snapped to 2.16 um (a multiple of both) and each line's y is rounded down to the pitch.
+set line_y [snap [expr {$core_lly + ($row_y - $core_lly - $line_height) / 2.0}] 2.16]
 foreach line $lines {
   set master [[$block findInst $line] getMaster]
-  set y [expr {$line_y + $line_height - [$master getHeight] / double($dbu)}]
+  set y [expr {floor(($line_y + $line_height - [$master getHeight] / double($dbu)) / $MACRO_GRID_X) * $MACRO_GRID_X}]
   place_macro -macro_name $line -location [list $x $y] -orientation R0 -exact
   set x [snap [expr {$x + [$master getWidth] / double($dbu) + $LINE_SPACING}] $MACRO_GRID_X]
 }

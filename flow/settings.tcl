@@ -169,3 +169,51 @@ set BUMP_SIZE 16.0
 # platform's other layers.
 set M8_RESISTANCE 8.4e-3
 set M9_RESISTANCE 8.9e-3
+
+# CORNERS AFTER PLACEMENT
+# From the clock tree on, setup is repaired at the slow corner and hold at both. The platform ships the RVT
+# SIMPLE library at FF twice under two file names with the same content, so one copy is read.
+set FAST_LIB_FILES [concat [lsearch -all -inline -not [cell_lib_files FF] *_250407.lib.gz] $MACRO_LIB_FILES]
+set LAYOUT_THREADS 8
+
+# PORT BUFFERS
+set PORT_BUFFER BUFx4_ASAP7_75t_L
+set PORT_BUFFER_SKIP {clk tck}
+
+# CLOCK TREE
+# The tree is built of SLVT buffers, so that its insertion delay, and the 5% derate on it, stay small. Slew is
+# aimed at the slow corner, which leaves margin under the 60 ps that sign-off allows at typical.
+set CTS_BUFFERS {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set CTS_ROOT_BUFFER BUFx24_ASAP7_75t_SL
+set CTS_MAX_SKEW 30
+set CTS_MAX_SLEW 55
+set CTS_CLOCK_WIRE_LAYER M5
+set SETUP_REPAIR_MARGIN 10
+set HOLD_REPAIR_MARGIN 10
+
+# GLOBAL ROUTING
+# Clock nets stay on M4 and above, where the tree's wire estimate was made. Each routing layer gives up a quarter
+# of its tracks in the global router's count, for what the detailed router needs around pins and vias.
+set MIN_CLOCK_ROUTING_LAYER M4
+set GLOBAL_ROUTE_ADJUSTMENT 0.25
+
+# Routing keep-out along the pin edge of the register files, outside and inside the macro, in microns.
+set PIN_EDGE_KEEPOUT_MASTERS fakeregfile_*
+set PIN_EDGE_KEEPOUT_LAYER M5
+set PIN_EDGE_KEEPOUT_OUTSIDE 0.04
+set PIN_EDGE_KEEPOUT_INSIDE 0.10
+
+# DETAILED ROUTING
+set DETAILED_ROUTE_ITERATIONS 64
+set EXTRACTION_RULES $PLATFORM_DIR/rcx_patterns.rules
+
+# FINISHING
+# Every row gap takes a filler of its neighbours' threshold flavour, so all three are offered. Decap cells fill
+# the wide gaps, which keeps the instance count of the fill down.
+set FILL_CELLS {}
+foreach vt $VT_TAGS {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend FILL_CELLS ${cell}_ASAP7_75t_$vt
+  }
+}
+set PHYSICAL_ONLY_CELLS [concat $TAP_CELL_NAME $FILL_CELLS]

@@ -1,3 +1,5 @@
 run,netlist,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,DRC count,area with macros (um2),utilization (%),records
 1,first synthesis (50613 cells),placement and IR estimate,+37.5,0.0,-8.9 (ideal clocks),0.0995,not routed,19176,54.6,placement_first.rst scan_stitch_order.rst ir_grid.rst
 2,second synthesis (54598 cells),placement and IR estimate,+32.6,0.0,-8.5 (ideal clocks),0.0994,not routed,19744,54.6,placement_first.rst scan_stitch_order.rst ir_grid.rst
+3,second synthesis (54598 cells),routed and filled (floorplan with lines on the M4 grid),+32.5,0.0,-89.3 (shift),0,0 by the router; deck not run,19934,55.2,route_first.rst
+4,second synthesis (54598 cells),routed and filled with port buffers and hold repair in every mode,+26.9,0.0,+9.4,0,0 by the router; deck not run,19981,55.3,route_first.rst
