@@ -140,6 +140,10 @@ Cleaned samples
 ---------------
 
 Every TREADY condition takes effect one cycle after the event that causes it, because TREADY is a register.
+After ``rst_n`` falls, a TREADY can stay high up to the third rising clock edge. The core's own registers take
+the reset from the fourth edge on, one edge after both TREADY are low, so no beat is accepted at an edge where
+the logic behind the port is in reset. A beat accepted in those three edges is lost with the rest of the
+core's state.
 
 Uplink samples are counted from 0 after reset. Accepting sample s (s >= 255) makes cleaned sample s - 255 appear
 on ``ul_out`` exactly P_OUT cycles later, with ``ul_out_tvalid`` high and ``ul_out_tuser`` low. Samples 0 to 254

@@ -46,6 +46,7 @@ module pimc #(
   localparam int FAIL_LINE32 = 2 * PAIRS + 4;
 
   logic rst;
+  logic ready_rst;
   logic clk_engine;
 
   // Test logic
@@ -173,8 +174,14 @@ module pimc #(
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
-    .rst       (rst)
+    .rst       (ready_rst)
   );
+
+  // The two input-ready registers take the reset one cycle before the rest of the core, so no beat is
+  // accepted at an edge where the logic behind the port is already in reset.
+  always_ff @(posedge clk) begin
+    rst <= ready_rst;
+  end
 
   pimc_clock_gate u_engine_gate (
     .clk     (clk),
@@ -240,6 +247,7 @@ module pimc #(
   pimc_dl_port u_dl_port (
     .clk             (clk),
     .rst             (rst),
+    .ready_rst       (ready_rst),
     .dl_tdata        (dl_tdata),
     .dl_tuser        (dl_tuser),
     .dl_tvalid       (dl_tvalid),
@@ -420,6 +428,7 @@ module pimc #(
   pimc_cancel u_cancel (
     .clk           (clk),
     .rst           (rst),
+    .ready_rst     (ready_rst),
     .hold          (stream_hold),
     .ul_in_tdata   (ul_in_tdata),
     .ul_in_tvalid  (ul_in_tvalid),

@@ -2,6 +2,7 @@
 module pimc_cancel (
   input  logic clk,
   input  logic rst,
+  input  logic ready_rst,                        // reset one cycle ahead of rst
   input  logic hold,
 
   // UPLINK STREAMS
@@ -98,7 +99,7 @@ module pimc_cancel (
   end
 
   always_ff @(posedge clk) begin
-    if (rst || hold) begin
+    if (rst || ready_rst || hold) begin
       ready_q <= 1'b0;
       gap_q <= 5'd0;
     end else if (ready_q && ul_in_tvalid) begin

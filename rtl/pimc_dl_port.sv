@@ -2,6 +2,7 @@
 module pimc_dl_port (
   input  logic clk,
   input  logic rst,
+  input  logic ready_rst,                        // reset one cycle ahead of rst
 
   // STREAM
   input  logic [63:0] dl_tdata,
@@ -102,7 +103,7 @@ module pimc_dl_port (
   // READY
   // rsp_pending is high already in the cfg_valid cycle of a read.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || ready_rst) begin
       dl_tready <= 1'b0;
     end else begin
       dl_tready <= !hold && !rsp_pending && !accept && gap <= 5'd1 && lead_ok;

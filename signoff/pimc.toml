@@ -117,3 +117,14 @@ reason = "in test mode the tester drives the core reset through the bypass, in s
 scheme = "other"
 from = ["trst_n"]
 reason = "asynchronous clear of the TAP controller; TMS is held high while it is released, so the controller stays in Test-Logic-Reset whichever tck edge follows"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "pimc_sram_sp"
+text = ["bist_check && bist_read_in_range && mismatch"]
+reason = "a collar flags a mismatch only when its macro returns a wrong word, which a working macro model never does"
+
+[[coverage.exclude]]
+module = "pimc_sram_tp"
+text = ["bist_check && bist_read_in_range && mismatch"]
+reason = "a collar flags a mismatch only when its macro returns a wrong word, which a working macro model never does"

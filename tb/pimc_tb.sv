@@ -25,16 +25,18 @@ module pimc_tb;
   localparam int RESET_CYCLES = 16;
   localparam real TCK_PERIOD = 20.0;
   localparam int TERM_CYCLES = NUM_TERMS * 256;
-  localparam int SLOT_MIN_CYCLES = (NUM_TERMS + 6) * 256 - 1;
+  localparam int BLOCK_CYCLES_MIN = (NUM_TERMS + 6) * 256 + 20;
+  localparam int BLOCK_CYCLES_MAX = BLOCK_CYCLES_MIN + 28;   // at most 28 stall cycles a slot
   localparam bit [31:0] IDCODE = 32'h1504_3001;
   localparam int MACROS = NUM_TERMS + 5;
   localparam int STATUS_BITS = MACROS + 2;
   localparam int MBIST_LIMIT = 50000;
+  localparam int MARCH_CYCLES = 10 * 256;       // March C- on a 256-word single-port macro, one access a cycle
   localparam longint LINE_NUMERATOR = 53125;     // 1062.5 MHz / 30.72 Msps = 53125 / 1536 cycles a sample
   localparam longint LINE_DENOMINATOR = 1536;
 
   // BENCH MARGINS
-  localparam int ENTRY_CYCLES = 6;               // rst_n low until the core must refuse beats
+  localparam int ENTRY_CYCLES = 3;               // rst_n low until the core must refuse beats
   localparam int SETTLE = 12;                    // late end of a window whose exact cycle the RTL chooses
   localparam int TOLERANCE = 4;                  // counters of cycle-timed events, read near an event
   localparam int LIVENESS = 4;
@@ -413,6 +415,18 @@ module pimc_tb;
     dl_mode = STREAM_FOLLOW;
   endfunction
 
+  // Unlike set_dl_lag, this puts the uplink beat that makes the lag LAG_MAX + 1 exactly U_UL cycles before
+  // the slot start, where it counts and the slot is skipped, or one cycle later, where it does not count.
+  function automatic void set_dl_boundary(bit counted);
+    int margin;
+    int beats;
+    margin = G_BASIS - U_UL;
+    beats = (margin + SAMPLE_GAP) / SAMPLE_GAP;
+    dl_follow_offset = beats * SAMPLE_GAP - margin - (counted ? 0 : 1);
+    dl_follow_distance = LAG_MAX + 1 - beats;
+    dl_mode = STREAM_FOLLOW;
+  endfunction
+
   function automatic void drive_ul();
     if (!ul_busy && ul_sample_due(ul_next))
       ul_busy = 1;
@@ -720,11 +734,11 @@ module pimc_tb;
       bit in_range;
       started = slots_started(taken + TOLERANCE, 0, 0);
       finished = slots_started(taken - TOLERANCE, 0, T_SLOT);
-      in_range = value >= SLOT_MIN_CYCLES && value <= T_SLOT;
+      in_range = value >= BLOCK_CYCLES_MIN && value <= BLOCK_CYCLES_MAX;
       if (value[31:16] != 0 || (started == 0 && value != 0) || (finished > 0 && !in_range)
           || (value != 0 && !in_range) || int'(value) < last_block_cycles)
         fail($sformatf("BLOCK_CYCLES read %0d, expected 0 or %0d..%0d (previous read %0d, %0d slots ended)",
-                       value, SLOT_MIN_CYCLES, T_SLOT, last_block_cycles, finished));
+                       value, BLOCK_CYCLES_MIN, BLOCK_CYCLES_MAX, last_block_cycles, finished));
       last_block_cycles = int'(value);
     end else begin
       fail($sformatf("no prediction for a read of 0x%02h", response_address));
@@ -815,7 +829,7 @@ module pimc_tb;
     if (block >= 3) begin
       if (block - 3 >= slot_start.size())
         return NEVER;
-      bound = maximum(bound, slot_start[block - 3] + (slot_skipped[block - 3] ? SETTLE : T_SLOT + SETTLE));
+      bound = maximum(bound, slot_start[block - 3] + (slot_skipped[block - 3] ? SETTLE : TERM_CYCLES + SETTLE));
     end
     return bound;
   endfunction
@@ -1141,27 +1155,45 @@ module pimc_tb;
     status = captured[STATUS_BITS-1:0];
   endtask
 
+  // Done is the first bit out of MBIST_STATUS, so a scan of one bit polls it every six tck periods.
+  task automatic mbist_done_poll(output bit done);
+    bit out;
+    tap_leave_reset();
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+    tap_step(0, 0, out);
+    tap_step(1, 0, done);
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+  endtask
+
+  // A run needs at least MARCH_CYCLES after the start level updates, one tck after Update-DR is entered, and
+  // done needs at least one more tck to cross back.
   task automatic mbist_wait(string when);
     bit [STATUS_BITS-1:0] status;
+    bit done;
     longint started;
+    longint seen;
+    longint earliest;
     started = tap_update_cycle;
+    earliest = MARCH_CYCLES + 2 * longint'($floor(TCK_PERIOD / period_ns));
     tap_select(4'h9);
     forever begin
-      bit [63:0] captured;
-      bit complete;
-      tap_data(STATUS_BITS, 64'h0, captured, complete);
-      status = captured[STATUS_BITS-1:0];
-      if (status[0])
+      mbist_done_poll(done);
+      if (done)
         break;
       if (cycle - started > MBIST_LIMIT) begin
         fail($sformatf("MBIST %s not done after %0d cycles", when, cycle - started));
         return;
       end
     end
-    $display("MBIST %s: done seen through the TAP %0d cycles after the start, status %b", when, cycle - started,
-             status);
-    if (status[STATUS_BITS-1:1] != 0)
-      fail($sformatf("MBIST %s reports failures %b", when, status));
+    seen = cycle - started;
+    mbist_status(status);
+    $display("MBIST %s: done seen through the TAP %0d cycles after the start, status %b", when, seen, status);
+    if (seen < earliest)
+      fail($sformatf("MBIST %s done after %0d cycles, too few for March C- over 256 words", when, seen));
+    if (status[0] !== 1'b1 || status[STATUS_BITS-1:1] != 0)
+      fail($sformatf("MBIST %s reports status %b", when, status));
   endtask
 
   // TEST HELPERS
@@ -1301,6 +1333,30 @@ module pimc_tb;
     epoch_configs.push_back(beat(1, ADDR_CONTROL, {31'b0, adapt}));
   endfunction
 
+  // A cycle of four block settings in which each field changes at least twice, with MU_S = 0 among them
+  function automatic bit [31:0] order_step(int block);
+    case (block % 4)
+      0: return 32'(2 << 4 | 3);
+      1: return 32'(0 << 4 | 1);
+      2: return 32'(4 << 4 | 5);
+      default: return 32'(2 << 4 | 3);
+    endcase
+  endfunction
+
+  function automatic bit order_adapt(int block);
+    return block % 4 != 3;
+  endfunction
+
+  // The settings of block b + 1 are written in the middle of block b, so every slot starts while the
+  // registers already hold the next block's values.
+  function automatic void order_settings(int blocks);
+    workload_settings(3, 2, 1);
+    for (int b = 0; b + 1 < blocks; b++) begin
+      epoch_configs.push_back(beat(1, ADDR_CONTROL, {31'b0, order_adapt(b + 1)}, b * BLOCK + BLOCK / 2));
+      epoch_configs.push_back(beat(1, ADDR_STEP, order_step(b + 1), b * BLOCK + BLOCK / 2));
+    end
+  endfunction
+
   task automatic initial_reset();
     enter_reset();
     bench_running = 1;
@@ -1321,6 +1377,7 @@ module pimc_tb;
   int workload_blocks = 16;
   int workload_mu_m = 3;
   int workload_mu_s = 2;
+  int order_blocks = 12;
 
   task automatic test_workload();
     bit [31:0] value;
@@ -1408,6 +1465,29 @@ module pimc_tb;
       skips += slot_skipped[n];
     if (skips != 1)
       fail($sformatf("%0d slots skipped, the run plans exactly one", skips));
+
+    // Skip decisions on their exact cycle in a new epoch. Slots 0 to 2 see the deciding beat one cycle too
+    // late and run, slot 3 sees it in time and is skipped, and a pause of the uplink lets slots 4 and 5 run.
+    pulse_reset(RESET_CYCLES);
+    wait_live();
+    set_ul_mode(STREAM_FAST);
+    set_dl_boundary(0);
+    wait_slot_decided(2);
+    set_dl_boundary(1);
+    wait_slot_decided(3);
+    set_ul_mode(STREAM_STOP);
+    set_dl_boundary(0);
+    wait_cycles(4 * SAMPLE_GAP);
+    set_ul_mode(STREAM_FAST);
+    wait_slot_decided(5);
+    for (int n = 0; n <= 5; n++)
+      if (slot_skipped[n] != (n == 3))
+        fail($sformatf("slot %0d on the skip boundary was predicted %s", n, slot_skipped[n] ? "skipped" : "run"));
+    wait_ul(6 * BLOCK + 255);
+    drain();
+    read_register(ADDR_STATUS, value);
+    if (value !== 32'h1)
+      fail($sformatf("STATUS 0x%08h after the skip on the boundary", value));
   endtask
 
   task automatic test_reset();
@@ -1448,6 +1528,7 @@ module pimc_tb;
   endtask
 
   task automatic test_stall();
+    bit [31:0] value;
     print_slots = 1;
     workload_settings(workload_mu_m, workload_mu_s, 1);
     set_ul_mode(STREAM_JITTER, 7);
@@ -1461,6 +1542,8 @@ module pimc_tb;
     set_ul_mode(STREAM_FAST);
     wait_ul(10 * BLOCK + 255);
     drain();
+    read_register(ADDR_BLOCK_CYCLES, value);
+    $display("BLOCK_CYCLES %0d", value[15:0]);
   endtask
 
   task automatic read_all();
@@ -1559,6 +1642,15 @@ module pimc_tb;
     if (responses_delayed == 0)
       fail("no read response met a cleaned sample");
     $display("%0d read responses waited a cycle for a cleaned sample", responses_delayed);
+
+    // stream order against the live registers, in a new epoch
+    order_settings(order_blocks);
+    pulse_reset(RESET_CYCLES);
+    wait_live();
+    set_ul_mode(STREAM_LINE);
+    set_dl_mode(STREAM_LINE);
+    wait_ul(order_blocks * BLOCK + 255);
+    drain();
   endtask
 
   // MBIST in mid-traffic, the resets alone afterwards, IDCODE and BYPASS.
@@ -1760,6 +1852,7 @@ module pimc_tb;
   endtask
 
   task automatic test_stress();
+    bit [31:0] value;
     workload_settings(workload_mu_m, workload_mu_s, 1);
     set_ul_mode(STREAM_LINE);
     set_dl_mode(STREAM_FAST);
@@ -1824,6 +1917,8 @@ module pimc_tb;
     wait_ul(ul_count + 2 * BLOCK);
     tap_traffic = 0;
     drain();
+    read_register(ADDR_BLOCK_CYCLES, value);
+    $display("BLOCK_CYCLES %0d", value[15:0]);
   endtask
 
   // MAIN

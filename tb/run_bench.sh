@@ -2,7 +2,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=$root/build/bench
+work=${BENCH_DIR:-$root/build/bench}
 tests=(
   "+test=workload"
   "+test=lag"

@@ -1,0 +1,257 @@
+Verification
+============
+
+The top-level testbench (``tb/pimc_tb.sv``) drives the block through its ports alone and predicts every
+output beat from the bit-exact reference model. It was written from the specification and the interface note,
+not from the RTL. Each run starts with both resets asserted, and from then on the bench checks in every cycle:
+
+- each cleaned sample on ``ul_out``, bit for bit, in exactly the cycle that P_OUT gives,
+- each read response, in the first free cycle from R_LAT on, against the register value that the model holds,
+- both TREADY signals against every rule of the interface note, including the lead limit and the holds after
+  reset, during the clear sweep and after an MBIST start,
+- the slot schedule, which the bench derives from the acceptance cycles it saw with the start and skip rules
+  of the specification, so that each skipped block leaves uncancelled,
+- the TAP's IDCODE, BYPASS, Capture-IR value and MBIST status, and ``tdo`` only changing while ``tck`` is low.
+
+A run passes when its last line is ``BENCH PASS``. A watchdog ends a run that hangs with ``BENCH FAIL``. The
+bench uses no DPI, writes no files and does not reach inside the design.
+
+Runs
+----
+
+Each run is named by its plusargs. The figures in the last column come from the run itself, as printed by
+``tb/run_bench.sh`` on the current RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 28
+
+   * - Run
+     - Stimulus and checks
+     - Result
+   * - ``test=workload``
+     - Both streams at line rate for 16 blocks, adaptation on with MU_M = 3 and MU_S = 2. Prints the slowest
+       block and the longest cleaned-sample delay, and requires the cleaned power to fall by 10 dB.
+     - 2,048 samples checked; ``block_cycles`` 3,116, ``latency_cycles`` 8,824; power from -28.1 to
+       -40.4 dBFS
+   * - ``test=lag``
+     - Downlink three blocks ahead against a stopped uplink (lead limit), then the downlink at the lag limit
+       and one block just beyond it with the uplink at its 32-cycle spacing. In a second epoch the deciding
+       uplink beat of each slot lands exactly U_UL cycles before the start (skipped) or one cycle later (run).
+       STATUS, its write-1 clear and SLOT_COUNT are read.
+     - 2,591 samples; 2 slots skipped, both as predicted; 7 decisions within one cycle of the count
+   * - ``test=reset``
+     - ``rst_n`` at its minimum length in the middle of a slot, twice inside the clear sweep, and in test mode,
+       with beats offered in every cycle around each release.
+     - 1,485 samples over 18 slots
+   * - ``test=stall``
+     - Uplink with random spacing of 32 to 39 cycles, then a spacing of 33 that walks the sample-side accesses
+       one cycle a sample across the inverse and error passes, then the fastest spacing. BLOCK_CYCLES is
+       read at the end.
+     - 1,281 samples over 12 slots; BLOCK_CYCLES 3,118
+   * - ``test=config``
+     - Every register read, every address written with all ones, back-to-back beats, write then read of one
+       register, reads timed to meet a cleaned sample, settings changed at and inside block boundaries, and
+       full-scale tones that drive the transform into saturation. A second epoch writes the settings of each
+       block in the middle of the block before, with MU_S = 0 among them, so that only stream order gives
+       the right step.
+     - 3,328 samples and 88 responses; 15 responses waited for a sample
+   * - ``test=tap``
+     - IDCODE, BYPASS, scans with a pause and empty scans, then MBIST over live traffic, ``trst_n`` alone after
+       the run, ``rst_n`` alone, a second run and ``rst_n`` with the start level still high. The bench polls
+       the done bit every six ``tck`` periods and fails a run that ends too soon for March C- over 256 words.
+     - Done seen 2,784 cycles after Update-DR, no fail bit
+   * - ``test=transfer``
+     - ``rst_n`` at minimum length asserted 0 to 40 core cycles after the start level's Update-DR, then
+       ``trst_n`` at minimum length 14 to 34 cycles after it, then both resets together.
+     - A run starts for ``rst_n`` offsets 0 to 5 (after the reset) and ``trst_n`` offsets 21 to 34 (before
+       it), and each passes
+   * - ``test=stress +seed=1``, ``+seed=2``
+     - Twelve rounds of random stream modes, full-scale samples, and minimum-length resets alone and together
+       over background TAP scans. BLOCK_CYCLES is read at the end.
+     - 1,055 and 696 samples; BLOCK_CYCLES 3,118 in both
+
+We run the bench with ``tb/run_bench.sh`` (all runs, or those named, such as ``lag`` or ``stress:2``), which
+builds it in ``build/bench`` or in ``$BENCH_DIR``. The nine runs take 1.9 s together on the simulator, after a
+build of about 25 s. The sign-off bench check, build included, took 25 s.
+
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. A mutant counts as
+caught when a run fails or hangs. Besides the default draw we ran three more with other seeds, because the
+default draw had passed its bar with no margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Draw
+     - All, before
+     - Control, before
+     - All, after
+     - Control, after
+   * - default
+     - 26 of 30
+     - 17 of 20
+     - 26 of 30
+     - 17 of 20
+   * - seed 2
+     - 22 of 30 (fail)
+     - 19 of 20
+     - 26 of 30
+     - 19 of 20
+   * - seed 3
+     - not run
+     - not run
+     - 27 of 30
+     - 20 of 20
+   * - seed 4
+     - not run
+     - not run
+     - 27 of 30
+     - 19 of 20
+
+The bars are 26 of 30 and 14 of 20. "Before" is the bench as it stood, "after" is the bench with the checks
+below. The runs were ``signoff run signoff/pimc.toml --only lock,design,bench,mutants -j 4`` for the default
+draw and ``--only mutants -j 4 --seed N`` for the others.
+
+The seed 2 draw showed four gaps and the seed 4 draw one more, each now closed by a check of specified
+behaviour:
+
+- The block table's MU_S was loaded in every cycle (``pimc_config.sv:110``). No run had changed the step
+  between a block's first sample and its slot start with a difference large enough to reach the output. The
+  second epoch of ``test=config`` does this in every block.
+- A rounding constant for MU_S = 0 was wrong (``pimc_weight.sv:227``). No run adapted with MU_S = 0. The same
+  epoch now does.
+- The basis unit's completion came one cycle early (``pimc_basis.sv:396``). Every skip decision had been kept
+  away from the deciding cycle. The second epoch of ``test=lag`` puts the deciding beat on that cycle and one
+  cycle after it.
+- The MBIST down elements stopped after one address (``pimc_mbist.sv:73``). The bench only bounded the run
+  from above. It now fails a run whose done bit shows sooner than 2,560 cycles of March C- plus two ``tck``
+  periods (the start level's update and the done synchroniser) after Update-DR. The seed 4 draw then showed
+  a last element cut to one address (``pimc_mbist.sv:75``), 255 cycles short, which the old polling of the
+  whole status register every 18 ``tck`` periods could not resolve. The bench now polls the done bit alone.
+
+We also tightened two windows to the specification's figures, and ``test=stall`` and ``test=stress`` now read
+BLOCK_CYCLES at their end. BLOCK_CYCLES must read 0 or between
+256 (K + 6) + 20 and that plus 28 stall cycles (3,092 to 3,120), where the bench had allowed up to T_SLOT.
+The downlink must be ready within 16 cycles of a slot's term passes ending, where the bench had waited for the
+end of the slot.
+
+Survivors
+~~~~~~~~~
+
+No survivor below changes a specified output. The RTL is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Mutant
+     - Why no test can catch it
+   * - ``pimc_dl_port.sv:61``, reset of ``cfg_valid`` lost
+     - ``cfg_valid`` differs only after a beat that was accepted in the first cycle of core reset, and it is
+       then high for one cycle while reset is still asserted. Every register that it feeds resets with
+       priority, and ``rsp_data`` is loaded again by any later read before it is sent. The reset lasts at
+       least 16 cycles.
+   * - ``pimc_weight.sv:325``, reset of ``error_valid_q`` lost
+     - The register copies the sequencer's strobe, which is itself reset, and the engine clock runs during
+       reset. It is low one cycle into any reset, and the spectra write data that it steers resets with
+       priority.
+   * - ``pimc_fft_butterfly.sv:22``, saturation sign of stage 3 (two draws)
+     - Engine inputs are 16 bits. After two stages and the first twiddle a component is at most
+       2\ :sup:`17` x 1.42, so a stage 3 difference stays below 2\ :sup:`19` and never saturates.
+   * - ``pimc_fft_twiddle.sv:28``, one bit of the low clamp of the first twiddle
+     - The input of the first twiddle is at most 2\ :sup:`17` in each component, so its output never comes
+       near -2\ :sup:`22`, where the mutated bit could change the comparison.
+   * - ``pimc_sram_sp.sv:52``, spectra macro out of range for MBIST
+     - The spectra macro then takes no March accesses and its collar never compares. The status is still a
+       pass, the run length is the same, and the sweep after ``rst_n`` clears the macro. Only a faulty macro
+       would show the difference.
+   * - ``pimc_cancel.sv:234``, reset value of ``ul_out_tuser``
+     - ``ul_out_tuser`` is high during reset while ``ul_out_tvalid`` is low. The interface note gives TUSER
+       no meaning while TVALID is low, and the first cycle after reset loads the register again.
+   * - ``pimc_sequencer.sv:407``, grant repeated in the cycle after a grant
+     - The basis window is written twice, with the same address and data, because the generator's next
+       result is more than ten cycles away. A grant never takes the cycle of an engine read.
+   * - ``pimc_weight.sv:317``, ``valid`` of the weight write taken from the next stage
+     - The valid bits of stages 6 and 7 differ only at the first and the last bin of the term passes, and
+       there stage 6 holds an even position, so the load condition does not change.
+   * - ``pimc_clock_gate.sv:9``, spectra macro's clock gate always enabled
+     - The gate saves power only. The macro sees ``ce_in`` low in the extra cycles, and its read data are
+       captured only in the cycle after a read.
+   * - Sequencer ``control_q[2]`` not reset
+     - The register keeps a stale pass code through reset, which can load one engine input word at the first
+       advancing step of the next slot. That word enters before the slot's first frame, so it leaves with the
+       outputs of the frame before, which nothing uses.
+   * - ``pimc_sequencer.sv:451``, weight store read during a stall
+     - Stalls come only from the inverse and error passes' uplink accesses, which start more than 500 steps
+       after the last weight store read of the term passes.
+   * - ``pimc_sequencer.sv:222``, start allowed while a slot is busy
+     - Each stream delivers a block in at least 128 x 32 = 4,096 cycles, so the next block is never complete
+       before the running slot's T_SLOT of 3,200 cycles has passed. The condition is redundant within the
+       stream rules.
+   * - ``pimc_fft_twiddle.sv:97``, bit 3 of the low partial product forced high
+     - The high partial product enters shifted by eight bits, so bit 3 of the sum is bit 3 of the low
+       product. Setting it where it is low adds 8 without a carry and leaves bits 14 and up unchanged.
+   * - ``pimc_weight.sv:134``, spectra read captured in every cycle without a write
+     - The spectra macro's clock is gated off while ``ce_in`` is low, so its output keeps the last read word.
+       In the term passes each spectra write is followed at once by the next read, so the old word that a
+       write returns is never taken.
+   * - ``pimc_config.sv:151``, response value taken in every cycle
+     - The value then comes from the cycle before the response leaves, not from R_LAT. That differs only for a
+       response that waited for a cleaned sample, and only if the register changed in that one cycle. The
+       writable registers cannot change while a response is pending, because the downlink is not ready, and
+       the specification does not fix the cycle in which STATUS, SLOT_COUNT or BLOCK_CYCLES take a new value.
+   * - ``pimc_basis.sv:143``, operand strobe of the basis multiplier always set
+     - An idle step has all fields zero, which is the code of a2 = cm(x0, x0), so a2 is written with x0
+       squared after each program ends. Nothing reads it before step 0 of the next sample computes it again.
+       At six terms the two unused steps inside the program carry a result code that no register takes.
+   * - ``pimc_sram_tp.sv:45``, line 32's clock gate always enabled
+     - The two-port model changes nothing on an edge without ``ren_in`` or ``wen_in``, and the gate saves
+       power only.
+   * - ``pimc_clock_gate.sv:9``, test enable of the engine's clock gate inverted
+     - The engine and weight unit are then clocked between slots as well. There the engine waits for its
+       advance enable and the weight unit's pipeline holds only invalid entries, so the gate saves power
+       only.
+
+For the last three mutants in the table we also made each change by hand in a copy of the RTL. All nine runs
+passed on each copy, and the twiddle's rounded output never changed in about 265,000 nonzero words.
+
+Coverage
+--------
+
+The sign-off coverage check runs every bench run on the RTL and counts lines and branches, with a module's
+instances counted once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Lines
+     - Branches
+   * - Bench as it stood, no exclusion
+     - 958 of 962 (99.6%)
+     - 459 of 461 (99.6%)
+   * - Bench after, with the exclusion below
+     - 958 of 958 (100%)
+     - 457 of 457 (100%)
+
+Both were ``signoff run signoff/pimc.toml --only coverage -j 4``. The one exclusion in the sign-off
+configuration is the mismatch branch of the MBIST collar in ``pimc_sram_sp`` and ``pimc_sram_tp``, which a
+macro reaches only by returning a wrong word. The macro models never do, and the bench cannot inject a fault.
+
+Open points
+-----------
+
+- A beat can be accepted in the first cycle of core reset, because TREADY is a register that falls one cycle
+  after the reset it follows. In functional mode the synchroniser adds two more cycles after ``rst_n`` falls.
+  Such beats are lost. The interface note does not bound this window, and the bench allows six cycles from
+  ``rst_n`` falling.
+- The bench cannot show that MBIST exercises every macro, since no port can make a macro fail. The collar
+  branches stay excluded for this reason.
+- The release of the lead limit is checked within 16 cycles of the end of the term passes, and BLOCK_CYCLES
+  only against the specification's range. Neither is checked to the cycle.
+- The slowest slot in ``test=stall`` took 3,118 cycles, two under the specification's bound of 3,120 (28 stall
+  cycles). The bound holds in every run, with little margin.
