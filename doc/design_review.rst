@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before any design work by engineers who had no part in it. They were given the
 requirements and the plan only, and each worked concrete cases through it. This table keeps every finding with
 its failing case, the fix that is now part of the specification, and the bench run or flow run that covers it.
-Bench runs are named by their plusargs (see the testbench section of the specification).
+Bench runs are named by their plusargs, as listed in the verification note.
 
 .. list-table::
    :header-rows: 1
