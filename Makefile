@@ -48,6 +48,15 @@ bench:
 mutants:
 	$(SIGNOFF) --only lock,design,bench,mutants
 
+verify:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants
+
+# SIGN-OFF
+# The whole block from a clean checkout to GDS, the sign-off command, then the project's own checks.
+signoff: $(FINAL_GDS) $(FINAL_DEF)
+	$(SIGNOFF)
+	$(MAKE) ownchecks
+
 # OWN CHECKS
 # The project's own checks of the final layout, for the targets that the sign-off command does not measure
 ownchecks:
@@ -57,11 +66,11 @@ ownchecks-selftest:
 	tests/cases/ownchecks/run.sh
 
 # CONTINUOUS INTEGRATION
-# Sources, bench and mutants first, then the flow through global placement, its constraints, the floorplan
+# Sources, bench, coverage and mutants first, then the flow through global placement, its constraints, the floorplan
 # targets and the proof that the placed netlist still equals the RTL.
-ci: mutants place early check-floorplan eqcheck-placed
+ci: verify place early check-floorplan eqcheck-placed
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/signoff
 
-.PHONY: synth floorplan place eqcheck check-floorplan early bench mutants ownchecks ownchecks-selftest ci clean
+.PHONY: synth floorplan place eqcheck check-floorplan early bench mutants verify signoff ownchecks ownchecks-selftest ci clean

@@ -1,6 +1,7 @@
 # SCAN STITCH
-# Chain i takes the i-th sixteenth of the scan flops from west to east, and ends where it starts, on the south
-# edge by scan_in[i] and scan_out[i].
+# Chain i holds a stripe of the die, about the i-th sixteenth of the scan flops from west to east, and starts and
+# ends on the south edge by scan_in[i] and scan_out[i].
+source $FLOW_DIR/place_scan_order.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -45,125 +46,35 @@ proc pin_location {iterm} {
   return [list $x $y]
 }
 
-# Columns a few microns wide keep both the vertical and the sideways steps between flops short.
-proc column_order {flops column_count} {
-  set by_x [lsort -integer -index 1 $flops]
-  set count [llength $by_x]
-  set order {}
-  for {set column 0} {$column < $column_count} {incr column} {
-    set first [expr {$column * $count / $column_count}]
-    set last [expr {($column + 1) * $count / $column_count - 1}]
-    set members [lsort -integer -index 2 [lrange $by_x $first $last]]
-    if {$column % 2 == 1} {
-      set members [lreverse $members]
-    }
-    lappend order {*}$members
-  }
-  return $order
+proc port_location {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Two-opt on an open path between fixed ends: a stretch is reversed where that shortens the path. Only nearby
-# stretches are tried, because the column order is already close.
-proc shorten_path {elements start end window} {
-  set path [concat [list [end_element $start]] $elements [list [end_element $end]]]
-  set count [llength $path]
-  for {set pass 0} {$pass < 20} {incr pass} {
-    set improved 0
-    for {set i 0} {$i < $count - 3} {incr i} {
-      lassign [lindex $path $i] - ax ay
-      lassign [lindex $path [expr {$i + 1}]] - bx by
-      set last [expr {min($count - 2, $i + $window)}]
-      for {set j [expr {$i + 2}]} {$j <= $last} {incr j} {
-        lassign [lindex $path $j] - cx cy
-        lassign [lindex $path [expr {$j + 1}]] - dx dy
-        set gain [expr {abs($ax - $bx) + abs($ay - $by) + abs($cx - $dx) + abs($cy - $dy)
-                        - abs($ax - $cx) - abs($ay - $cy) - abs($bx - $dx) - abs($by - $dy)}]
-        if {$gain > 0} {
-          set path [lreplace $path [expr {$i + 1}] $j {*}[lreverse [lrange $path [expr {$i + 1}] $j]]]
-          lassign [lindex $path [expr {$i + 1}]] - bx by
-          set improved 1
-        }
-      }
-    }
-    if {!$improved} {
-      break
-    }
-  }
-  return [lrange $path 1 end-1]
-}
-
-# The SI pin joins a QN net that already reaches its loads, so a link costs the distance from the SI pin to the
-# box around that net, not to the QN pin. Single flops are then moved along the path where that costs less.
+# Box of the net on a pin, ports included, before stitching adds to it.
 proc net_box {iterm} {
   lassign [pin_location $iterm] x0 y0
   set x1 $x0
   set y1 $y0
   set net [$iterm getNet]
-  if {$net ne "NULL"} {
-    foreach other [$net getITerms] {
-      lassign [pin_location $other] x y
-      set x0 [expr {min($x0, $x)}]
-      set y0 [expr {min($y0, $y)}]
-      set x1 [expr {max($x1, $x)}]
-      set y1 [expr {max($y1, $y)}]
-    }
+  if {$net eq "NULL"} {
+    return [list $x0 $y0 $x1 $y1]
+  }
+  set points {}
+  foreach other [$net getITerms] {
+    lappend points [pin_location $other]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend points [port_location [$bterm getName]]
+  }
+  foreach point $points {
+    lassign $point x y
+    set x0 [expr {min($x0, $x)}]
+    set y0 [expr {min($y0, $y)}]
+    set x1 [expr {max($x1, $x)}]
+    set y1 [expr {max($y1, $y)}]
   }
   return [list $x0 $y0 $x1 $y1]
-}
-
-proc end_element {location} {
-  lassign $location x y
-  return [list {} $x $y {} $x $y $x $y]
-}
-
-proc link_cost {from to} {
-  lassign $from - - - - x0 y0 x1 y1
-  lassign $to - x y
-  return [expr {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)}]
-}
-
-proc relocate_flops {elements start end window} {
-  set path [concat [list [end_element $start]] $elements [list [end_element $end]]]
-  set count [llength $path]
-  for {set pass 0} {$pass < 10} {incr pass} {
-    set improved 0
-    for {set k 1} {$k < $count - 1} {incr k} {
-      set element [lindex $path $k]
-      set before [lindex $path [expr {$k - 1}]]
-      set after [lindex $path [expr {$k + 1}]]
-      set saving [expr {[link_cost $before $element] + [link_cost $element $after] - [link_cost $before $after]}]
-      set rest [lreplace $path $k $k]
-      set best_gain 0
-      set best_at -1
-      set first [expr {max(0, $k - $window)}]
-      set last [expr {min($count - 3, $k + $window)}]
-      for {set i $first} {$i <= $last} {incr i} {
-        if {$i == $k - 1} {
-          continue
-        }
-        set left [lindex $rest $i]
-        set right [lindex $rest [expr {$i + 1}]]
-        set gain [expr {$saving - [link_cost $left $element] - [link_cost $element $right] + [link_cost $left $right]}]
-        if {$gain > $best_gain} {
-          set best_gain $gain
-          set best_at $i
-        }
-      }
-      if {$best_at >= 0} {
-        set path [linsert $rest [expr {$best_at + 1}] $element]
-        set improved 1
-      }
-    }
-    if {!$improved} {
-      break
-    }
-  }
-  return [lrange $path 1 end-1]
-}
-
-proc port_location {name} {
-  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # SCAN FLOPS
@@ -178,53 +89,76 @@ foreach inst [$block getInsts] {
     utl::error FLW 30 "cannot trace the clock of [$inst getName] to a port"
   }
   set domain [join $source :]
-  lassign [pin_location [$inst findITerm QN]] x y
+  lassign [pin_location [$inst findITerm SI]] x y
   lappend scan_flops [list $inst $x $y $domain {*}[net_box [$inst findITerm QN]]]
   dict incr domains $domain
 }
 set flop_count [llength $scan_flops]
 utl::info FLW 31 "$flop_count scan flops in domains [dict get $domains]"
 
-# CHAINS
-set columns_per_chain 4
+# STRIPES
+# The flops of each other clock (the TAP's) stay together in the stripe that holds their middle one, and the main
+# clock's flops fill the rest of every stripe.
+set main_domain $SCAN_MAIN_CLOCK:rise
 set by_x [lsort -integer -index 1 $scan_flops]
-set chains {}
+set stripe_groups [lrepeat $SCAN_CHAINS {}]
+set stripe_sizes {}
 for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
-  set first [expr {$chain * $flop_count / $SCAN_CHAINS}]
-  set last [expr {($chain + 1) * $flop_count / $SCAN_CHAINS - 1}]
-  set members [lrange $by_x $first $last]
-
-  # The core clock's flops come first and the others last, since the TAP sits by the south edge where the
-  # chain ends.
-  set main_domain $SCAN_MAIN_CLOCK:rise
-  set scan_in_location [port_location "${SCAN_IN_PORT}\[$chain\]"]
-  set scan_out_location [port_location "${SCAN_OUT_PORT}\[$chain\]"]
-  set main [column_order [lsearch -all -inline -exact -index 3 $members $main_domain] $columns_per_chain]
-  set others {}
-  foreach domain [lsort [dict keys $domains]] {
-    set group [lsearch -all -inline -exact -index 3 $members $domain]
-    if {$domain ne $main_domain && [llength $group] > 0} {
-      lappend others {*}[shorten_path [column_order $group 2] [lrange [lindex $main end] 1 2] $scan_out_location 30]
-    }
+  lappend stripe_sizes [expr {($chain + 1) * $flop_count / $SCAN_CHAINS - $chain * $flop_count / $SCAN_CHAINS}]
+}
+foreach domain [lsort [dict keys $domains]] {
+  if {$domain eq $main_domain} {
+    continue
   }
-  set main_end [expr {[llength $others] > 0 ? [lrange [lindex $others 0] 1 2] : $scan_out_location}]
-  set main [shorten_path $main $scan_in_location $main_end 60]
-  set ordered [concat [relocate_flops $main $scan_in_location $main_end 40] $others]
+  set positions [lsearch -all -exact -index 3 $by_x $domain]
+  set middle [lindex $positions [expr {[llength $positions] / 2}]]
+  set chain [expr {$middle * $SCAN_CHAINS / $flop_count}]
+  lset stripe_groups $chain [concat [lindex $stripe_groups $chain] [list [lsearch -all -inline -exact -index 3 $by_x $domain]]]
+  lset stripe_sizes $chain [expr {[lindex $stripe_sizes $chain] - [llength $positions]}]
+}
+set main_flops [lsearch -all -inline -exact -index 3 $by_x $main_domain]
 
-  # A chain must not end on a synchroniser's first stage, so such a flop trades places with the one before it.
-  set tail [expr {[llength $ordered] - 1}]
-  while {$tail > 0 && [string match $SYNCHRONIZER_FIRST_STAGE [[lindex $ordered $tail 0] getName]]} {
-    set before [expr {$tail - 1}]
-    if {[lindex $ordered $before 3] ne [lindex $ordered $tail 3]} {
-      break
-    }
-    set swap [lindex $ordered $tail]
-    lset ordered $tail [lindex $ordered $before]
-    lset ordered $before $swap
-    set tail $before
+# CHAINS
+# Other clocks' flops close their chain behind the main clock's, each group behind one lockup latch. A chain is
+# ordered from its end backwards, so that each part ends at the first SI pin of the part after it. The main
+# clock's parts of all chains are then improved together, and may trade flops across the stripes' borders. A
+# second round orders each part again with the flops that it holds then, and trades again.
+set parts {}
+set tails {}
+set first 0
+for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
+  set last [expr {$first + [lindex $stripe_sizes $chain] - 1}]
+  set main [lrange $main_flops $first $last]
+  set first [expr {$last + 1}]
+
+  set end [port_location "${SCAN_OUT_PORT}\[$chain\]"]
+  set barred_last $SYNCHRONIZER_FIRST_STAGE
+  set tail {}
+  foreach group [lreverse [lindex $stripe_groups $chain]] {
+    set tail [concat [scan_order::order_chain $group {} $end $barred_last] $tail]
+    set end [lrange [lindex $tail 0] 1 2]
+    set barred_last ""
   }
+  lappend parts [list $main [port_location "${SCAN_IN_PORT}\[$chain\]"] $end $barred_last]
+  lappend tails $tail
+}
+
+set exchange_slack 10    ;# flops that a part may hold over or under its length while trading
+foreach round {1 2} {
+  set ordered_parts {}
+  foreach part $parts {
+    lassign $part main start end barred_last
+    lappend ordered_parts [list [scan_order::order_chain $main $start $end $barred_last] $start $end $barred_last]
+  }
+  set mains [scan_order::exchange_between_parts $ordered_parts [lmap tail $tails {llength $tail}] $exchange_slack]
+  set parts [lmap part $parts main $mains {lreplace $part 0 0 $main}]
+}
+
+set chains {}
+foreach main $mains tail $tails {
+  set ordered [concat $main $tail]
   if {[string match $SYNCHRONIZER_FIRST_STAGE [[lindex $ordered end 0] getName]]} {
-    utl::error FLW 32 "chain $chain would end on synchroniser stage [[lindex $ordered end 0] getName]"
+    utl::error FLW 32 "a chain would end on synchroniser stage [[lindex $ordered end 0] getName]"
   }
   lappend chains $ordered
 }
@@ -402,41 +336,43 @@ global_connect
 utl::info FLW 34 "$SCAN_CHAINS chains, $lockup_count lockup latches, $buffer_count scan enable buffers"
 
 # STITCH LENGTH
-# Distance from each SI pin to the box of the net that now drives it, a close guess of the wire that stitching
-# adds, against the placer's wire length of the whole design.
+# What each SI pin adds to the box of the net that now drives it, a close guess of the wire that stitching adds,
+# against the half perimeters of all signal and clock nets.
 set stitch_length 0
 for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
-  set path [concat [list [end_element [port_location "${SCAN_IN_PORT}\[$chain\]"]]] [lindex $chains $chain] \
-    [list [end_element [port_location "${SCAN_OUT_PORT}\[$chain\]"]]]]
-  for {set i 1} {$i < [llength $path]} {incr i} {
-    incr stitch_length [link_cost [lindex $path [expr {$i - 1}]] [lindex $path $i]]
+  set ordered [lindex $chains $chain]
+  lassign [port_location "${SCAN_IN_PORT}\[$chain\]"] x y
+  lassign [lindex $ordered 0] - first_x first_y
+  incr stitch_length [expr {abs($first_x - $x) + abs($first_y - $y)}]
+  foreach from [lrange $ordered 0 end-1] to [lrange $ordered 1 end] {
+    incr stitch_length [scan_order::box_distance [lrange $from 4 7] {*}[lrange $to 1 2]]
   }
+  incr stitch_length [scan_order::box_distance [lrange [lindex $ordered end] 4 7] \
+    {*}[port_location "${SCAN_OUT_PORT}\[$chain\]"]]
 }
 set signal_length 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
   set xs {}
   set ys {}
   foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if {$found} {
-      lappend xs $x
-      lappend ys $y
-    }
+    lassign [pin_location $iterm] x y
+    lappend xs $x
+    lappend ys $y
   }
   foreach bterm [$net getBTerms] {
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    lappend xs [$box xMin]
-    lappend ys [$box yMin]
+    lassign [port_location [$bterm getName]] x y
+    lappend xs $x
+    lappend ys $y
   }
   if {[llength $xs] > 1} {
     incr signal_length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
                               [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   }
 }
-utl::info FLW 37 [format "scan stitching adds about %.0f um of wire, %.1f%% of the %.0f um of signal nets" \
+utl::info FLW 37 [format "scan stitching adds about %.0f um of wire, %.2f%% of the %.0f um of signal nets" \
   [expr {double($stitch_length) / $dbu}] [expr {100.0 * $stitch_length / $signal_length}] \
   [expr {double($signal_length) / $dbu}]]
 

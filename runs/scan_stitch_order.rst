@@ -59,3 +59,36 @@ The 2.7% is a placement estimate, close to the 3% target, and the routed share h
 plain OpenROAD, whose placer spreads the flops differently, the same scripts gave 9,903 um, 3.3% of 303,984 um,
 with the TAP's flops split over two chains and two lockup latches; that is over the target. No simulation has shifted data
 through the chains yet.
+
+Second ordering
+---------------
+
+The estimate above measured each link to the next flop's QN pin instead of its SI pin and left clock nets out
+of the signal total, so it read 2.7% where the chain check read 3.35% on the detailed-placed DEF. The ordering
+was rewritten: the die is cut into 16 stripes of equal flop count, each chain is ordered inside its stripe by a
+cheapest-successor path improved by segment moves and reversals (a link costs what the SI pin adds to the
+driving net's box), and neighbouring chains then trade flops where that shortens the total. The 35 ``tck``
+flops stay together at the end of chain 8 behind one DLLx1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (same floorplan database)
+     - Before
+     - After
+   * - Stitching share, detailed-placed DEF (chain check)
+     - 3.35% (11,536 of 344,335 um)
+     - 2.23% (7,596 of 340,956 um)
+   * - Chain lengths, lockup latches
+     - 554 to 555, 1
+     - 554 to 555, 1
+   * - Setup WNS at placement, func and capture
+     - +32.6 ps
+     - +31.2 ps
+   * - Placement step on 4 threads
+     - 19 s
+     - 45 s
+
+An incremental global placement after stitching brought the share to 1.97% in a trial, but was not taken into
+the flow, because it was not run through repair and routing. Equivalence of the re-stitched netlist was not
+run in the trial.
