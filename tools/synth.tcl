@@ -57,6 +57,10 @@ if {$by_unit} {
   set_keep_hierarchy -all -across
 }
 
+# The reset synchroniser keeps its border, so that its test-mode bypass is not merged into the logic that it
+# resets, where a consensus term would give rst_n a path around the synchroniser.
+set_keep_hierarchy -ports pimc_reset_sync
+
 # MARGIN
 # Paths between registers are built 5% longer than the constraints' derate, as room for what placement and
 # routing lose.
@@ -96,7 +100,7 @@ report_checks -path_count 20 > $out_dir/paths.txt
 report_cell_usage -flat > $out_dir/cells.txt
 
 # NETLIST
-write_netlist $out_dir/pimc.v
+write_netlist -flat -paths $out_dir/pimc.v
 
 # FLAVOURS
 set flavours [dict create L 0 R 0 SL 0]
