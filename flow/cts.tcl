@@ -15,7 +15,7 @@ set buffer_master [[ord::get_db] findMaster $PORT_BUFFER]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $PORT_BUFFER_SKIP} {
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in $PORT_BUFFER_SKIP} {
     continue
   }
   set cells [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
@@ -25,12 +25,16 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] eq "INPUT"} {
     insert_buffer -net [$net getName] -buffer_cell $PORT_BUFFER -buffer_name port_in_buffer -net_name port_in_net
   } else {
-    set port_net [odb::dbNet_create $block "port_out_net_$port_buffers"]
+    # The port keeps its own net and the logic moves to a new one: a netlist written from the DEF joins nets
+    # that share a port's name, which would short the buffer's input to its output.
+    set inner_net [odb::dbNet_create $block "port_out_net_$port_buffers"]
     set buffer [odb::dbInst_create $block $buffer_master "port_out_buffer_$port_buffers"]
-    $bterm disconnect
-    $bterm connect $port_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner_net
+    }
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm Y] connect $net
     lassign [$bterm getFirstPinLocation] found x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED

@@ -17,7 +17,14 @@ module pimc_reset_sync (
     .q   (rst_n_sync)
   );
 
-  // The tester drives the reset directly in test mode, so scan capture sees no synchroniser.
-  assign rst = test_mode ? !rst_n : !rst_n_sync;
+  // The tester drives the reset directly in test mode, so scan capture sees no synchroniser. The bypass is
+  // written as gates, not as a choice, because synthesis adds the consensus term of a choice, which would
+  // leave rst_n a path to the core around the synchroniser even with test_mode low.
+  logic bypass_rst;
+  logic synced_rst;
+
+  assign bypass_rst = test_mode & ~rst_n;
+  assign synced_rst = ~test_mode & ~rst_n_sync;
+  assign rst = bypass_rst | synced_rst;
 
 endmodule

@@ -107,6 +107,13 @@ from = ["*.bist_fail*"]
 reason = "per-macro MBIST fail flags, stable once done is set and read by the TAP only behind the synchronised done"
 
 [[crossing]]
+scheme = "other"
+from = ["u_tap.*"]
+to = ["scan_out*"]
+modes = ["func", "capture"]
+reason = "the TAP's data registers end scan chain 8; scan_out is read by the tester in shift mode only, where both clocks are timed together"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
