@@ -59,8 +59,14 @@ signoff: $(FINAL_GDS) $(FINAL_DEF)
 
 # OWN CHECKS
 # The project's own checks of the final layout, for the targets that the sign-off command does not measure
+# Clock-tree figures use the parasitics that the sign-off command extracted for each corner.
+SIGNOFF_PARASITICS = build/signoff/pimc/parasitics
 ownchecks:
-	OWNCHECK_THREADS=$(THREADS) scripts/signoff/run_all.sh
+	OWNCHECK_THREADS=$(THREADS) \
+	OWNCHECK_SPEF_SLOW=$(SIGNOFF_PARASITICS)/SS.spef \
+	OWNCHECK_SPEF_TYPICAL=$(SIGNOFF_PARASITICS)/TT.spef \
+	OWNCHECK_SPEF_FAST=$(SIGNOFF_PARASITICS)/FF.spef \
+	scripts/signoff/run_all.sh
 
 ownchecks-selftest:
 	tests/cases/ownchecks/run.sh
