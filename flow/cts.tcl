@@ -24,6 +24,7 @@ foreach bterm [$block getBTerms] {
   }
   if {[$bterm getIoType] eq "INPUT"} {
     insert_buffer -net [$net getName] -buffer_cell $PORT_BUFFER -buffer_name port_in_buffer -net_name port_in_net
+    set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
   } else {
     # The port keeps its own net and the logic moves to a new one: a netlist written from the DEF joins nets
     # that share a port's name, which would short the buffer's input to its output.
@@ -39,6 +40,8 @@ foreach bterm [$block getBTerms] {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
   }
+  # Timing repair removes a buffer on a path that is bounded only by set_max_delay (rst_n, trst_n).
+  $buffer setDoNotTouch 1
   incr port_buffers
 }
 utl::info FLW 88 "$port_buffers ports got a buffer"
