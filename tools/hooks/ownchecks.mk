@@ -3,3 +3,7 @@
 # (a file list) and {plusargs}. Timing is left out, because the netlist runs without delays from an unknown start.
 OWNCHECK_FOUR_STATE_SIM = poppy sim -nospecify --threads $(THREADS) --seed 1 --top {top} -f {files} {plusargs}
 export OWNCHECK_FOUR_STATE_SIM
+
+# Layout sessions of the own checks (chains, utilization, clock tree) run in the place-and-route tool.
+OWNCHECK_LAYOUT_TOOL = laypnr
+export OWNCHECK_LAYOUT_TOOL
