@@ -42,7 +42,11 @@ proc routed_length {net} {
   if {$wire eq "NULL"} {
     return -1
   }
-  return [$wire getLength]
+  set length [$wire getLength]
+  if {![string is integer -strict $length]} {
+    error "net [$net getName] gives a wire length of '$length'"
+  }
+  return $length
 }
 
 # CHAIN TRACE

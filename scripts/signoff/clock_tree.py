@@ -8,7 +8,10 @@ from common import (MACROS, PROJECT_DIR, THREADS, CheckError, asap7_lefs, detail
                     openroad_data, work_dir)
 
 CORNER_LIBRARIES = {"slow": "SS", "fast": "FF", "typical": "TT"}
-DEFAULT_MODES = ["func", "shift", "capture"]
+# Shift mode is left out by default: with scan_en held at 1 the timer passes no rising edge through the clock
+# gates, so two thirds of the registers would show no arrival. The tree is the same in every mode, and the
+# sign-off command's clock check times shift mode itself.
+DEFAULT_MODES = ["func", "capture"]
 TREELESS_SINKS = 10
 
 
@@ -128,6 +131,8 @@ def check(arguments):
                        for name, (skew, low, high, mode, corner) in sorted(worst.items()))
     limits_seen = any(entry["slews"] for clocks in results.values() for entry in clocks.values())
     figure += f"; {'clock-path slew judged' if limits_seen else 'no clock-path slew limit in the SDC'}; {basis}"
+    if "shift" not in modes:
+        figure += "; shift mode not measured here (clock gates held open by scan_en)"
     if misses:
         return False, "; ".join(misses[:3]) + f" ({len(misses)} misses; {figure})"
     return True, figure

@@ -93,7 +93,9 @@ def openroad_data(script, variables, log, timeout):
     env.update({f"OWNCHECK_{name}": str(value) for name, value in variables.items()})
     env["OWNCHECK_THREADS"] = str(THREADS)
     env.setdefault("QT_QPA_PLATFORM", "offscreen")
-    command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(THREADS), str(script)]
+    # The layout tool comes from the tools layer; OpenROAD's own build returns no number for a wire's length.
+    tool = os.environ.get("OWNCHECK_LAYOUT_TOOL", "openroad").split()
+    command = tool + ["-no_init", "-no_splash", "-exit", "-threads", str(THREADS), str(script)]
     code = run(command, log, timeout, env=env)
     lines = Path(log).read_text(errors="replace").splitlines()
     data = [line.split()[1:] for line in lines if line.startswith("DATA ")]
