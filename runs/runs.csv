@@ -4,3 +4,5 @@ run,netlist,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,D
 3,second synthesis (54598 cells),routed and filled (floorplan with lines on the M4 grid),+32.5,0.0,-89.3 (shift),0,0 by the router; deck not run,19934,55.2,route_first.rst
 4,second synthesis (54598 cells),routed and filled with port buffers and hold repair in every mode,+26.9,0.0,+9.4,0,0 by the router; deck not run,19981,55.3,route_first.rst
 5,third synthesis (53900 cells),whole sign-off (commit b9a3021),+36.2,0.0,+10.0 (FF),0,0 (deck),19721,55.1,signoff_first.rst
+6,third synthesis (53950 cells),whole sign-off (commit 5ffa0bb; layout of d1883fd),+36.0,0.0,+8.5 (FF),0,0 (deck),19732,55.1,signoff_first.rst signoff_pass.rst
+7,third synthesis (53950 cells),whole sign-off SIGNOFF PASS (commit 3293331),+40.8,0.0,+10.0 (FF),0,0 (deck),19732,55.1,signoff_pass.rst

@@ -4,36 +4,37 @@ A frequency-domain canceller of passive intermodulation for one uplink path of a
 third- and fifth-order products of the two downlink carriers, filters them with an overlap-save adaptive
 filter (128-sample blocks, 256-point transforms, one complex weight per bin and term, block LMS), and
 subtracts the estimate from the uplink. The block `pimc` is flat, built in ASAP7 for a 941 ps core clock, with
-11 SRAM macros and about 54,000 cells after synthesis (64,000 instances after the clock tree and repair).
+11 SRAM macros and about 54,000 cells after synthesis (58,800 placed cells after the clock tree and repair).
 
 ![routed block](runs/pimc_routed_small.png)
 
-The block has been taken through the whole sign-off once with every check passing but one (see below), so it
-is **not signed off**. Figures that rest on the kit's typical-only SRAM views are estimates.
+The block is **signed off**: a whole run of the sign-off command on a layout rebuilt from a clean checkout gave
+SIGNOFF PASS, and the project's own checks all pass on the same layout. Figures that rest on the kit's
+typical-only SRAM views are estimates.
 
 ## Targets and results
 
-Measured on the layout rebuilt from a clean checkout by `make gds`, sign-off run `signoff run
-signoff/pimc.toml -j 4 --record` (results in `runs/signoff.csv`, record in `runs/signoff_first.rst`).
+Sign-off run `signoff run signoff/pimc.toml -j 4 --record` on commit 3293331, after `make gds` from a clean
+checkout (main figures in `runs/signoff.csv`, record in `runs/signoff_pass.rst`). Own checks by `make
+ownchecks` on the same layout.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, func and capture | 941 ps met | +36.0 ps | whole sign-off, commit 5ffa0bb |
-| setup at SS, shift (10 ns) | met | +1,824 ps | same |
-| hold at SS and FF, every mode | met | +26.8 ps at SS, +8.5 ps at FF | same |
-| static IR drop per rail at the workload's power | 2.4% (3% at 1.25 times) | VDD 1.10%, VSS 1.01% at 38.7 mW | same |
-| SLVT share of cells | 35% | 10.3% | `make ownchecks` on that layout |
+| setup at SS, func and capture | 941 ps met | +40.8 ps | whole sign-off, 3293331 |
+| setup at SS, shift (10 ns) | met | +1,824.7 ps | same |
+| hold at SS and FF, every mode | met | +26.7 ps at SS, +10.0 ps at FF | same |
+| static IR drop per rail at the workload's power | 2.4% (3% at 1.25 times) | VDD 1.23%, VSS 0.99% at 38.6 mW | same |
+| SLVT share of cells | 35% | 9.4% | own checks, same layout |
 | scan chains | 16, within one flop | 16 chains of 554 to 555 flops, one lockup latch | same |
-| scan stitching wirelength | under 3% of signal wire | 2.23% at placement (routed figure in the record) | `scripts/signoff/chains.py` |
-| MBIST on the final netlist | passes within 50,000 cycles | all 11 macros pass, done within 2,954 cycles, IDCODE reads back | `make ownchecks` |
+| scan stitching wirelength | under 3% of signal wire | 2.00% (routed) | same |
+| MBIST on the final netlist | passes within 50,000 cycles | all 11 macros pass, done within 2,954 cycles, IDCODE reads back | same |
 | engine cycles for one block (`block_cycles`) | 4,427 | 3,116 | RTL and gate-level benches |
 | delay of a cleaned sample at line rate (`latency_cycles`) | 8,854 | 8,824 | same |
-| DRC, LVS | no class beyond a stock block's | 0 deck violations, 0 router violations, LVS clean (no device extraction in ASAP7) | whole sign-off |
-| size | about 50,000 instances | 53,950 cells after synthesis, 58,797 placed with the tree and repair (55.1% of the core) | same |
+| DRC, LVS | no class beyond a stock block's | 0 deck violations, 0 router violations, LVS clean (ASAP7 has no device extraction) | whole sign-off |
+| size | about 50,000 instances | 53,950 cells after synthesis, 58,763 placed (55.1% of the core) | same |
 
-The open item of that run was `electrical/port_buffers`: `rst_n` and `trst_n` met logic with no buffer,
-because timing repair removed their port buffers. The fix (port buffers kept through repair) is in the flow,
-and `signoff/pending` is empty. Core 232.0 x 155.5 um, die 236.3 x 159.8 um.
+Core 232.0 x 155.5 um, die 236.3 x 159.8 um. Clock skew 24 ps, insertion 219 ps at SS, clock-pin slew 40 ps
+at typical. `signoff/pending` is empty.
 
 ## Status
 
