@@ -73,3 +73,9 @@ max = 4427
 [[goal]]
 figure = "bench_latency_cycles"
 max = 8854
+
+# Outline, fixed at RTL freeze: a 1.5 : 1 rectangle at 54% starting utilization gives a core of 232.0 x 155.5 um
+# and a die of 236.3 x 159.8 um (37,771 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 37800
