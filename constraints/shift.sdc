@@ -1,6 +1,7 @@
 # CLOCKS
 set clk_period 10000
-set tck_period 20000
+# The tester shifts chain 8, whose tail is the TAP's data registers, with tck on the same 10 ns edges as clk.
+set tck_period 10000
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name tck -period $tck_period [get_ports tck]
 set_clock_uncertainty -setup 28 [all_clocks]
