@@ -2,6 +2,7 @@
 SYNTH_TOOL = gatesyn
 PNR_TOOL = laypnr -no_init -no_splash -exit -threads $(THREADS)
 EQUIV_TOOL = eqcheck
+include $(dir $(lastword $(MAKEFILE_LIST)))simulator.mk
 
 # LIBRARIES AT THE SLOW CORNER
 LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -49,10 +50,10 @@ define equiv_job
 	grep "Verdict" $(1)/out/run.txt
 endef
 
-eqcheck-synth: $(SYNTH_NETLIST)
-	$(call equiv_job,$(SYNTH_DIR)/eqcheck,$(SYNTH_NETLIST))
+equivalence-synth: $(SYNTH_NETLIST)
+	$(call equiv_job,$(SYNTH_DIR)/equivalence,$(SYNTH_NETLIST))
 
-eqcheck-placed: $(PLACED_NETLIST)
-	$(call equiv_job,$(SYNTH_DIR)/eqcheck-placed,$(PLACED_NETLIST))
+equivalence-placed: $(PLACED_NETLIST)
+	$(call equiv_job,$(SYNTH_DIR)/equivalence-placed,$(PLACED_NETLIST))
 
-.PHONY: eqcheck-synth eqcheck-placed
+.PHONY: equivalence-synth equivalence-placed
