@@ -26,6 +26,7 @@ SIGNOFF = signoff run signoff/pimc.toml -j $(THREADS)
 include tools/tools.mk
 include tools/hooks/ownchecks.mk
 include flow/stages.mk
+include flow/handoff.mk
 
 # STEPS
 synth: $(SYNTH_NETLIST)
@@ -34,7 +35,7 @@ floorplan: $(FLOORPLAN_DB)
 
 place: $(PLACED_DEF)
 
-eqcheck: eqcheck-synth
+equivalence: equivalence-synth
 
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
@@ -74,9 +75,9 @@ ownchecks-selftest:
 # CONTINUOUS INTEGRATION
 # Sources, bench, coverage and mutants first, then the flow through global placement, its constraints, the floorplan
 # targets and the proof that the placed netlist still equals the RTL.
-ci: verify place early check-floorplan eqcheck-placed
+ci: verify place early check-floorplan equivalence-placed
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/signoff
 
-.PHONY: synth floorplan place eqcheck check-floorplan early bench mutants verify signoff ownchecks ownchecks-selftest ci clean
+.PHONY: synth floorplan place equivalence check-floorplan early bench mutants verify signoff ownchecks ownchecks-selftest ci clean

@@ -1,5 +1,6 @@
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/model/unit
+include $(ROOT)/tools/simulator.mk
 SOURCES := $(ROOT)/rtl/pimc_tables_pkg.sv $(ROOT)/model/pimc_model_pkg.sv $(CURDIR)/model_tb.sv
 
 .PHONY: run sweep simulator clean
@@ -18,7 +19,7 @@ $(BUILD)/obj_dir/Vmodel_tb: $(SOURCES)
 # four-state run in the simulator
 simulator:
 	mkdir -p $(BUILD)/simulator
-	cd $(BUILD)/simulator && poppy sim --threads 1 --build-threads 1 --top model_tb $(SOURCES)
+	cd $(BUILD)/simulator && $(SIM_RUN_TOP) model_tb $(SOURCES)
 
 clean:
 	rm -rf $(BUILD)

@@ -73,7 +73,7 @@ Everything runs from the repository's root, and every output goes to `build/`.
 | `make synth` | synthesizes the RTL at the slow corner into `build/synth/pimc.v` |
 | `make floorplan`, `make place` | floorplan and power grid, then scan insertion, placement and stitching, in `build/pnr/` |
 | `make cts`, `make route`, `make finish`, `make gds` | clock tree, routing, fill and the final files, GDS |
-| `make eqcheck` | proves the synthesized netlist equal to the RTL |
+| `make equivalence` | proves the synthesized netlist equal to the RTL |
 | `make early` | runs the sign-off command's early checks on the placed design |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make bench`, `make verify` | the sign-off command's design and bench checks; with coverage and mutants |
