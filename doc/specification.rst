@@ -558,6 +558,74 @@ register follows the synchronised level, so neither reset alone starts a run and
 The TAP's instructions and registers are listed in the interface note. A run takes about 2,600 core cycles, and
 with the TAP accesses well under the 50,000-cycle limit.
 
+Scan protocol
+-------------
+
+The tester shifts the 16 chains at 100 MHz and captures at the core clock's period. Chain 8 ends on the 35
+registers of the ``tck`` domain (the TAP's data registers and the MBIST done synchroniser), behind a lockup latch.
+In shift the tester therefore drives ``tck`` with the waveform of ``clk``, so that both clocks rise on the same
+edges and chain 8 shifts as one chain. This is faster than the 20 ns of the clock table above, which is
+``tck``'s period for TAP accesses (finding R11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Signal
+     - Shift
+     - Capture
+   * - ``clk``
+     - 10 ns period, rising at the start of the cycle and falling at 5 ns
+     - One rising edge, or two 941 ps apart (launch and capture). Low otherwise.
+   * - ``tck``
+     - The waveform of ``clk``, on the same edges
+     - Low
+   * - ``test_mode``
+     - 1
+     - 1
+   * - ``scan_en``
+     - 1
+     - 0
+   * - ``rst_n``
+     - 1
+     - The pattern's value, steady through the capture edges
+   * - ``trst_n``
+     - 0
+     - 0
+   * - ``tms``
+     - 1
+     - 1
+   * - ``scan_in``
+     - Changes within 4 ns after each rising edge
+     - Steady
+   * - ``scan_out``
+     - Valid from 6 ns after each rising edge up to the next one
+     - Not read
+
+The 4 ns and 6 ns are the shift mode's port budget of 40% of the period. ``trst_n`` low holds the TAP
+controller, its instruction register and ``tdo``, which are not scanned, in their reset state. ``tms`` stays
+high so that the controller also stays in Test-Logic-Reset should ``trst_n`` rise. ``tck`` stays low through
+capture, because the capture constraints treat it as the 20 ns TAP clock, asynchronous to ``clk``, and check no
+hold between the two. The registers of the ``tck`` domain therefore keep the bits that the load put into them
+and act only as sources in the capture.
+
+A pattern runs in this order:
+
+1. Load. With ``scan_en`` high, 555 shift cycles fill every chain. A chain of 554 flops takes one padding bit
+   first.
+2. Both clocks stop low after the last shift edge. ``scan_en`` falls, and ``rst_n`` takes the pattern's value.
+3. Capture. One ``clk`` edge for a stuck-at pattern, or two edges 941 ps apart for a transition pattern.
+4. Both clocks stop low again, and ``scan_en`` rises.
+5. Unload. 555 shift cycles bring the captured bits out on ``scan_out`` and load the next pattern.
+
+``scan_en`` changes only while both clocks are stopped, and at least one shift period (10 ns) separates its
+change from the clock edges before and after it. Every mode's constraints hold ``scan_en`` constant, so the
+transition through its buffer tree is timed in none of them. ``rst_n`` changes under the same rule. Every other
+input stays steady from the last load edge to the first unload edge.
+
+A chain of odd length gives back its bits inverted, because the library's scan flop has only an inverted
+output.
+
 Floorplan and clocking
 ----------------------
 
