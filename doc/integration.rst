@@ -249,3 +249,443 @@ at no less than the specification's figure (2.5 mW for a 256x128 or 64x256 macro
 The limit is the specification's: 3% per rail at 1.25 times full-load power, the same bar as 2.4% at full load.
 These drops are the block's own, from ideal bumps to its cells. The chip's drop from its supply to the bumps
 adds to them, so the chip's budget at the bumps is what its total leaves after the block's figure.
+
+Scan
+----
+
+Each block has 16 full-scan chains from ``scan_in[i]`` to ``scan_out[i]``, stitched in placement order after
+global placement. They hold 8,866 scan flops, 8,831 on ``clk`` and 35 on ``tck``. The tester drives them as the
+specification's "Scan protocol" gives: shift at 10 ns with ``tck`` on the edges of ``clk``, capture at 941 ps
+with ``tck`` low, ``test_mode`` high, ``trst_n`` low and ``tms`` high throughout. In test mode ``rst_n`` is the
+core reset (see "Resets").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 20 24
+
+   * - Chains (layout of 3293331)
+     - Flops
+     - Clock
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 3, 5 to 7, 9, 11 to 15
+     - 554
+     - ``clk``
+     - Not inverted
+   * - 4 and 10
+     - 555
+     - ``clk``
+     - Inverted
+   * - 8
+     - 554 (519, lockup latch, 35)
+     - ``clk``, then ``tck``
+     - Not inverted
+
+Which two chains hold 555 flops follows from the stitch and can change in the final layout. The scan
+description in ``build/handoff/`` is the reference: each chain's ports, length and ordered cells with the
+lockup latch, and each cell's clock and inversion.
+
+The library's scan flop (SDFH) has only an inverted output, so every flop inverts the bit that it shifts. A
+chain of odd length therefore gives back ``scan_in`` inverted.
+
+Chain 8 passes from ``clk`` to ``tck`` through one lockup latch (``scan_lockup_8_0``, DLLx1_ASAP7_75t_L) on
+``clk``. The latch is open while ``clk`` is low, so it holds the last ``clk`` flop's bit through the high phase
+and the first ``tck`` flop takes it at the next rising edge. That leaves about half a shift period for the skew
+between the two trees and between the two pins. The latch adds no shift cycle. The ``tck`` part holds the
+TAP's 32-bit data shift register, the MBIST start bit and both stages of the MBIST done synchroniser.
+
+These cells are not in the chains:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Cells
+     - Count
+     - Reason
+   * - TAP controller state
+     - 4
+     - Asynchronous reset on ``trst_n``, and no ASAP7 scan flop has one. ``trst_n`` low holds them in
+       Test-Logic-Reset during test.
+   * - Instruction register and its shift register
+     - 8
+     - As above. They hold IDCODE during test.
+   * - ``tdo`` register
+     - 1
+     - Falling edge of ``tck`` with an asynchronous reset. ``tdo`` stays low during test.
+   * - SRAM macros
+     - 11
+     - Tested by MBIST. Their read data are unknown to a scan pattern.
+   * - Latches inside the clock gates
+     -
+     - Their test enable is ``scan_en``, which holds every gate open in shift.
+
+A flush test shifts a known sequence with the shift levels and no capture. Each ``scan_out[i]`` then repeats
+``scan_in[i]`` L shift cycles late, where L is the chain's length, and inverted on a chain of odd length. The bit
+that ``scan_in[i]`` holds for one shift edge is on ``scan_out[i]`` when the tester strobes before the L-th edge
+after it. With 0011 repeated, a chain of 554 gives back 0011 and a chain of 555 gives 1100. Before the chain is
+filled, ``scan_out[i]`` shows its earlier content, which is unknown after power-up. Chain 8 is 554 cycles late
+like the other chains of 554. At commit 3293331 the own scan shift check (``make ownchecks``) shifted random bits
+through all 16 chains of the routed netlist with these levels and found every chain at its length with this
+inversion.
+
+MBIST and TAP
+-------------
+
+The TAP has a 4-bit instruction register, which captures 0001 in Capture-IR and holds IDCODE after
+Test-Logic-Reset. Every register shifts least significant bit first, on ``tdi`` and on ``tdo``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 62
+
+   * - IR
+     - Instruction
+     - Length
+     - Data register
+   * - 0001
+     - IDCODE
+     - 32
+     - 0x15043001
+   * - 1000
+     - MBIST_CTRL
+     - 1
+     - ``[0]`` start level. Captures the present level. Written at the rising edge that leaves Update-DR, and
+       cleared in Test-Logic-Reset.
+   * - 1001
+     - MBIST_STATUS
+     - 13
+     - Read only. ``[0]`` done, ``[1]`` any fail, ``[12:2]`` fail per macro (table below). Every bit reads 0
+       until done.
+   * - all others
+     - BYPASS
+     - 1
+     - Captures 0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - IDCODE bits
+     - Field
+     - Value
+   * - 31:28
+     - Version
+     - 0x1
+   * - 27:12
+     - Part number
+     - 0x5043
+   * - 11:1
+     - Manufacturer
+     - 0x000
+   * - 0
+     - Fixed
+     - 1
+
+The manufacturer field reads 0. The value is fixed in the RTL, so the maker's code belongs in the chip's own
+IDCODE.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 38 18 22 14
+
+   * - Status bit
+     - Macro instance
+     - Store
+     - Macro
+     - Words x bits
+   * - 2
+     - ``g_bw[0].u_bw.g_256x128.u_macro``
+     - Basis window 0
+     - fakeram_256x128
+     - 256 x 128
+   * - 3
+     - ``g_bw[1].u_bw.g_256x128.u_macro``
+     - Basis window 1
+     - fakeram_256x128
+     - 256 x 128
+   * - 4
+     - ``g_bw[2].u_bw.g_256x128.u_macro``
+     - Basis window 2
+     - fakeram_256x128
+     - 256 x 128
+   * - 5
+     - ``g_ws[0].u_ws.g_256x128.u_macro``
+     - Weight store 0
+     - fakeram_256x128
+     - 256 x 128
+   * - 6
+     - ``g_ws[1].u_ws.g_256x128.u_macro``
+     - Weight store 1
+     - fakeram_256x128
+     - 256 x 128
+   * - 7
+     - ``g_ws[2].u_ws.g_256x128.u_macro``
+     - Weight store 2
+     - fakeram_256x128
+     - 256 x 128
+   * - 8
+     - ``u_spectra.g_64x256.u_macro``
+     - Spectra
+     - fakeram7_64x256
+     - 64 x 256
+   * - 9
+     - ``u_uplink.g_256x64.u_macro``
+     - Uplink delay
+     - fakeram_256x64
+     - 256 x 64
+   * - 10
+     - ``u_line128.g_128x64.u_macro``
+     - Engine line 128
+     - fakeregfile_128x64
+     - 128 x 64
+   * - 11
+     - ``u_line64.g_64x64.u_macro``
+     - Engine line 64
+     - fakeregfile_64x64
+     - 64 x 64
+   * - 12
+     - ``u_line32.g_32x46.u_macro``
+     - Engine line 32
+     - fakeregfile_32x46
+     - 32 x 46
+
+MBIST runs March C- on all 11 macros in parallel, one operation a core cycle through the collar in each
+wrapper. The elements are up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0) and down(r0) over 256
+addresses, with all-zero and all-one words. A macro of fewer words skips the addresses beyond its depth, and
+the two-port lines write through their write port and read through their read port. That is 2,560 operations,
+and done rises 2,562 core cycles after the core's start edge. No other data background is used.
+
+Running a test
+~~~~~~~~~~~~~~
+
+MBIST runs in functional mode: ``test_mode`` and ``scan_en`` low, ``clk`` at 941 ps, ``tck`` at 20 ns or
+slower. The start must leave Update-DR at least 4 core cycles after ``rst_n`` rises (the synchroniser and the
+core's reset register), or its edge meets the core in reset and starts nothing.
+
+The TAP takes ``tms`` and ``tdi`` at the rising edge of ``tck`` and changes ``tdo`` at the falling edge. The
+tester sets ``tms`` and ``tdi`` after a falling edge and reads ``tdo`` at the next rising edge, in the same
+vector. Each row below is one or more rising edges, and the state is the one after the row's last edge.
+
+Start, from Test-Logic-Reset (from Run-Test/Idle the first row is left out):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 14 22 42
+
+   * - Edges
+     - TMS
+     - TDI
+     - State
+     - Note
+   * - 1
+     - 0
+     - 0
+     - Run-Test/Idle
+     -
+   * - 1
+     - 1
+     - 0
+     - Select-DR-Scan
+     -
+   * - 1
+     - 1
+     - 0
+     - Select-IR-Scan
+     -
+   * - 1
+     - 0
+     - 0
+     - Capture-IR
+     -
+   * - 1
+     - 0
+     - 0
+     - Shift-IR
+     - The instruction register loads 0001
+   * - 4
+     - 0, 0, 0, 1
+     - 0, 0, 0, 1
+     - Exit1-IR
+     - MBIST_CTRL (1000). ``tdo`` reads 1, 0, 0, 0.
+   * - 1
+     - 1
+     - 0
+     - Update-IR
+     -
+   * - 1
+     - 0
+     - 0
+     - Run-Test/Idle
+     - MBIST_CTRL takes effect
+   * - 1
+     - 1
+     - 0
+     - Select-DR-Scan
+     -
+   * - 1
+     - 0
+     - 0
+     - Capture-DR
+     -
+   * - 1
+     - 0
+     - 0
+     - Shift-DR
+     - Captures the present start level
+   * - 1
+     - 1
+     - 1
+     - Exit1-DR
+     - Start bit 1. ``tdo`` reads the old level.
+   * - 1
+     - 1
+     - 0
+     - Update-DR
+     -
+   * - 1
+     - 0
+     - 0
+     - Run-Test/Idle
+     - The start level rises at this edge
+
+The core's start edge follows 3 or 4 core cycles later, after the start level's synchroniser. Done rises 2,562
+core cycles after that and reaches MBIST_STATUS through a two-stage synchroniser on ``tck``. The Capture-DR
+edge of the status read must therefore come at least 2,566 core cycles and three ``tck`` periods after the edge
+that left Update-DR, 124 ``tck`` periods at 941 ps and 20 ns. The read takes 13 edges from Run-Test/Idle to that
+Capture-DR edge, so we wait 111 ``tck`` periods in Run-Test/Idle with ``tms`` low.
+
+Read, from Run-Test/Idle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 14 22 42
+
+   * - Edges
+     - TMS
+     - TDI
+     - State
+     - Note
+   * - 1
+     - 1
+     - 0
+     - Select-DR-Scan
+     -
+   * - 1
+     - 1
+     - 0
+     - Select-IR-Scan
+     -
+   * - 1
+     - 0
+     - 0
+     - Capture-IR
+     -
+   * - 1
+     - 0
+     - 0
+     - Shift-IR
+     -
+   * - 4
+     - 0, 0, 0, 1
+     - 1, 0, 0, 1
+     - Exit1-IR
+     - MBIST_STATUS (1001)
+   * - 1
+     - 1
+     - 0
+     - Update-IR
+     -
+   * - 1
+     - 0
+     - 0
+     - Run-Test/Idle
+     -
+   * - 1
+     - 1
+     - 0
+     - Select-DR-Scan
+     -
+   * - 1
+     - 0
+     - 0
+     - Capture-DR
+     -
+   * - 1
+     - 0
+     - 0
+     - Shift-DR
+     - Captures the status
+   * - 13
+     - 0 twelve times, then 1
+     - 0
+     - Exit1-DR
+     - ``tdo`` reads status bits 0 to 12
+   * - 1
+     - 1
+     - 0
+     - Update-DR
+     -
+   * - 1
+     - 0
+     - 0
+     - Run-Test/Idle
+     -
+
+A block that passes reads 1 (done), then twelve zeros. A failing macro sets its bit and bit 1. If done reads
+0, the tester repeats the data register part of the read from Select-DR-Scan, without loading the instruction
+again. IDCODE is read the same way with 32 shifts, and needs no instruction load after Test-Logic-Reset.
+
+The own MBIST check (``make ownchecks``) starts a run the same way on the final netlist in a four-state
+simulation and polls the status until done:
+|FIGURE: MBIST done within N core cycles of the start, own MBIST check on the final netlist (3293331: 2,954)|.
+The figure includes the polling interval of the check.
+
+Streams during and after MBIST
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the start both TREADY fall within a few core cycles and stay low until the next ``rst_n``. Beats in
+flight are dropped and no stall is raised. After the run the macros hold March data and the status stays
+readable until ``rst_n``. The block then needs a core reset and its 256-cycle clear sweep before it takes
+samples again. A second run needs ``rst_n`` and a new rising edge of the start bit (0, then 1), because a level
+that stays high across ``rst_n`` starts nothing.
+
+Deviations from IEEE 1149.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface note ("Test access port") gives two:
+
+- The instruction register and MBIST_CTRL update on the rising edge of ``tck`` that leaves Update-IR or
+  Update-DR, half a period after the falling edge that the standard names. Both following states already act
+  on the new value.
+- ``tdo`` is driven low outside Shift-IR and Shift-DR, because the block has no output-enable port.
+
+The block also has no boundary-scan register, so EXTEST and SAMPLE/PRELOAD belong to the chip's own TAP. The
+chip's TAP link must therefore:
+
+- keep each block's controller in step with the chip's ``tms``, and stop or deselect a block's ``tck`` only
+  after the rising edge that leaves Update-IR or Update-DR, so that the update is not lost,
+- not expect a block's new instruction before that rising edge,
+- select each block's ``tdo`` through a multiplexer or chain it into the next ``tdi``, never join it to another
+  driver, and enable the chip's TDO pad from the chip's own controller,
+- hold each block's ``trst_n`` low at power-up and in the scan modes, whatever the chip's own TAP does, and run
+  the blocks' ``tck`` at 20 ns or slower outside shift.
+
+Estimates and what is not delivered
+-----------------------------------
+
+The kit gives the SRAM macros a typical Liberty view only. Every timing figure on a path into or out of a macro
+(setup at SS, hold at SS and FF, and the 218 ps read access) uses that view with a 10% derate in place of the
+cells' 5%, and is an estimate. No port arc of the block's Liberty passes through a macro. The macro power in
+the power and IR figures is the typical Liberty power, raised for each macro to at least the specification's
+figure, and is an estimate as well.
+
+Not delivered:
+
+- Liberty models of the shift and capture modes.
+- Scan patterns, a fault list or a test coverage figure. No capture has been simulated, since the own scan
+  check shifts only.
+- The power of shift, capture and MBIST, and any dynamic IR drop. The drop above is static, at full-load
+  average power.
+- Parasitics for more than one set of extraction rules, an antenna check (the kit's technology LEF has no
+  antenna rules) and LVS with device extraction (LVS traces the metal to the cells' pins).
+- The block with four or eight terms, which needs a floorplan of its own.
