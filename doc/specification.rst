@@ -564,8 +564,8 @@ Scan protocol
 The tester shifts the 16 chains at 100 MHz and captures at the core clock's period. Chain 8 ends on the 35
 registers of the ``tck`` domain (the TAP's data registers and the MBIST done synchroniser), behind a lockup latch.
 In shift the tester therefore drives ``tck`` with the waveform of ``clk``, so that both clocks rise on the same
-edges and chain 8 shifts as one chain. This is faster than the 20 ns of the clock table above, which is
-``tck``'s period for TAP accesses (finding R11).
+edges and chain 8 shifts as one chain. This is faster than the 20 ns that the clock table above gives ``tck``
+for TAP accesses.
 
 .. list-table::
    :header-rows: 1
