@@ -96,5 +96,6 @@ Bench runs are named by their plusargs, as listed in the verification note.
    * - R11
      - minor
      - ``tck`` was set to 10 ns in shift, a tester choice that the requirements do not fix.
-     - ``tck`` is 20 ns in every mode.
+     - ``tck`` is held to 20 ns in every mode, and the shift constraints run it at 10 ns on ``clk``'s edges, as the
+       tester shifts chain 8 through the TAP's data registers.
      - Sign-off ``sdc`` check in shift mode

@@ -303,7 +303,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads 
    * - 0001
      - IDCODE
      - 32
-     - 0x15043001, selected in Test-Logic-Reset. The manufacturer field is left for the chip to assign.
+     - 0x15043001, selected in Test-Logic-Reset. The manufacturer field reads 0x000, so the chip reports its maker in its own IDCODE.
    * - 1000
      - MBIST_CTRL
      - 1

@@ -176,7 +176,7 @@ x1 = (``dl_tdata[47:32]``, ``dl_tdata[63:48]``) and forms these products in orde
      - x1\ :sup:`3` x0\*\ :sup:`2`
    * - ma, mb
      - cm(x0, conj(x0)), cm(x1, conj(x1))
-     - |x0|\ :sup:`2`, |x1|\ :sup:`2`, kept complex: the imaginary part is 0 except when an imaginary
+     - \|x0\|\ :sup:`2`, \|x1\|\ :sup:`2`, kept complex: the imaginary part is 0 except when an imaginary
        input is -32768, where conj saturates
    * - p4
      - cm(p0, ma)
@@ -377,9 +377,6 @@ response in any other cycle.
 Fixed latencies
 ~~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-
 Each latency counts rising clock edges from the edge that accepts the beat (edge a) to the edge whose
 result is meant, so an output with latency 4 is driven by the register loaded at edge a + 4.
 
@@ -493,10 +490,11 @@ Clocks, resets and modes
    * - ``tck``
      - ``tck``
      - 20 ns
-     - 20 ns
+     - 10 ns, on ``clk``'s edges
      - 20 ns
 
-The clocks are asynchronous in every mode. Two signals cross between them: the MBIST start level (TAP to core,
+The specification's limit on ``tck`` is 20 ns in every mode, and shift runs it faster, in step with ``clk`` (see
+the scan protocol below). Outside shift the clocks are asynchronous. Two signals cross between them: the MBIST start level (TAP to core,
 through ``pimc_sync``) and the MBIST done bit (core to TAP, through ``pimc_sync``, with the fail bits held stable
 and read once done is seen).
 
@@ -536,8 +534,8 @@ after MBIST) and leaves the TAP as it is. After the synchronised reset ends, the
 window, the weight store, the spectra store and the uplink delay line in one 256-cycle sweep, all in parallel.
 No input is ready until the sweep ends, so block -1 reads as zeros in slot 0 (finding R2).
 
-``trst_n`` resets the TAP controller and instruction register asynchronously, and the TAP's data registers
-return to their reset values through Test-Logic-Reset, which clears the MBIST start bit. It must be held low
+``trst_n`` resets the TAP controller and instruction register asynchronously. Test-Logic-Reset clears the MBIST
+start bit, and the data shift register is loaded at the next Capture-DR, so it needs no reset of its own. It must be held low
 for at least two ``tck`` periods (40 ns). On its own it does not touch the core. A running MBIST finishes, and
 the falling start level starts nothing.
 
@@ -564,8 +562,7 @@ Scan protocol
 The tester shifts the 16 chains at 100 MHz and captures at the core clock's period. Chain 8 ends on the 35
 registers of the ``tck`` domain (the TAP's data registers and the MBIST done synchroniser), behind a lockup latch.
 In shift the tester therefore drives ``tck`` with the waveform of ``clk``, so that both clocks rise on the same
-edges and chain 8 shifts as one chain. This is faster than the 20 ns that the clock table above gives ``tck``
-for TAP accesses.
+edges and chain 8 shifts as one chain. TAP accesses in functional mode keep the 20 ns period.
 
 .. list-table::
    :header-rows: 1
