@@ -1,1 +1,107 @@
 # HAND-OFF VIEWS
+# Views for chip integration, written from the final database into HANDOFF_DIR. Each session runs on THREADS
+# threads, so the rules are meant to run one after another.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_MODES = func shift capture
+HANDOFF_ENV = RESULTS_DIR=$(PNR_DIR) HANDOFF_DIR=$(HANDOFF_DIR)
+HANDOFF_COMMON = flow/settings.tcl flow/handoff_common.tcl
+TECH_LEF_FILE = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+HANDOFF_NETLISTS = $(HANDOFF_DIR)/pimc.v $(HANDOFF_DIR)/pimc_pg.v
+HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/pimc_$(corner).spef)
+HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/pimc_$(corner).lib)
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/pimc_$(mode).sdc)
+HANDOFF_PINS = $(HANDOFF_DIR)/pimc_pins.csv $(HANDOFF_DIR)/pins.rst
+HANDOFF_SCAN = $(HANDOFF_DIR)/pimc_scan.def $(HANDOFF_DIR)/pimc_scan_cells.csv
+HANDOFF_VIEWS = $(HANDOFF_DIR)/pimc.gds $(HANDOFF_DIR)/pimc.def $(HANDOFF_NETLISTS) $(HANDOFF_DIR)/pimc.lef \
+  $(HANDOFF_SPEFS) $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_PINS) $(HANDOFF_SCAN)
+
+# Views that are committed under handoff/ and refreshed from a new final database by handoff-commit.
+HANDOFF_COMMITTED = pimc.lef $(foreach corner,$(HANDOFF_CORNERS),pimc_$(corner).lib) pimc_pins.csv pins.rst
+
+handoff: $(HANDOFF_VIEWS)
+
+# LAYOUT AND NETLISTS
+$(HANDOFF_DIR)/pimc.gds: $(FINAL_GDS)
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/pimc.def: $(FINAL_DEF)
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_NETLISTS) &: $(FINAL_DB) $(HANDOFF_COMMON) flow/handoff_netlist.tcl
+	mkdir -p $(HANDOFF_WORK)
+	$(HANDOFF_ENV) $(PNR_TOOL) -log $(HANDOFF_WORK)/netlist.log flow/handoff_netlist.tcl
+
+# ABSTRACT
+# Read back with the technology LEF in a fresh session; every pin must equal the final DEF's.
+$(HANDOFF_DIR)/pimc.lef: $(FINAL_DB) $(FINAL_DEF) $(HANDOFF_COMMON) flow/handoff_lef.tcl scripts/handoff/check_lef.py \
+  scripts/handoff/lef_pins.tcl scripts/handoff/def_pins.py
+	mkdir -p $(HANDOFF_WORK)
+	$(HANDOFF_ENV) $(PNR_TOOL) -log $(HANDOFF_WORK)/lef.log flow/handoff_lef.tcl
+	python3 scripts/handoff/check_lef.py $@ --def $(FINAL_DEF) --tech-lef $(TECH_LEF_FILE) --tool "$(PNR_TOOL)" \
+	  --log $(HANDOFF_WORK)/lef_pins.log
+
+# PARASITICS
+# Extracted as sign-off extracts them, in OpenROAD from the final DEF. The corners share one set of rules.
+$(HANDOFF_DIR)/pimc_SS.spef: $(FINAL_DEF) $(HANDOFF_COMMON) flow/handoff_spef.tcl
+	mkdir -p $(HANDOFF_WORK)
+	$(HANDOFF_ENV) openroad -no_init -no_splash -exit -threads $(THREADS) flow/handoff_spef.tcl \
+	  > $(HANDOFF_WORK)/spef.log 2>&1 || { tail -20 $(HANDOFF_WORK)/spef.log; false; }
+
+$(HANDOFF_DIR)/pimc_TT.spef $(HANDOFF_DIR)/pimc_FF.spef: $(HANDOFF_DIR)/pimc_SS.spef
+	cp $< $@
+
+# CONSTRAINTS
+# Written with the built tree and read back in a fresh session, which must see no message and the same slacks.
+$(HANDOFF_SDCS) $(HANDOFF_WORK)/sdc_slack.txt &: $(FINAL_DB) $(HANDOFF_DIR)/pimc_SS.spef $(HANDOFF_COMMON) \
+  flow/handoff_sdc.tcl flow/handoff_sdc_check.tcl flow/route_common.tcl flow/floorplan_checks.tcl $(SDC_FILES)
+	mkdir -p $(HANDOFF_WORK)
+	$(HANDOFF_ENV) $(PNR_TOOL) -log $(HANDOFF_WORK)/sdc.log flow/handoff_sdc.tcl
+	$(HANDOFF_ENV) $(PNR_TOOL) -log $(HANDOFF_WORK)/sdc_check.log flow/handoff_sdc_check.tcl
+
+# TIMING MODELS
+# One session a corner, from the func constraints less their driving cells.
+$(HANDOFF_WORK)/pimc_func_no_drive.sdc: $(HANDOFF_DIR)/pimc_func.sdc
+	sed '/^set_driving_cell/d' $< > $@
+
+$(HANDOFF_DIR)/pimc_%.lib: $(FINAL_DB) $(HANDOFF_DIR)/pimc_SS.spef $(HANDOFF_WORK)/pimc_func_no_drive.sdc \
+  $(HANDOFF_COMMON) flow/handoff_liberty.tcl
+	$(HANDOFF_ENV) HANDOFF_CORNER=$* $(PNR_TOOL) -log $(HANDOFF_WORK)/liberty_$*.log flow/handoff_liberty.tcl
+
+# PIN ORDER
+$(HANDOFF_PINS) &: $(FINAL_DEF) $(HANDOFF_SDCS) scripts/handoff/pin_order.py scripts/handoff/def_pins.py
+	python3 scripts/handoff/pin_order.py --def $(FINAL_DEF) --sdc $(HANDOFF_DIR)/pimc_func.sdc \
+	  --other-sdc $(filter-out %_func.sdc,$(HANDOFF_SDCS)) --csv $(HANDOFF_DIR)/pimc_pins.csv --rst $(HANDOFF_DIR)/pins.rst
+
+# SCAN DESCRIPTION
+# Traced through the final database, then held to the netlist and to the description that the shift simulation of
+# the own checks reads.
+$(HANDOFF_SCAN) &: $(FINAL_DB) $(HANDOFF_DIR)/pimc.v $(HANDOFF_COMMON) flow/handoff_scan.tcl scripts/handoff/check_scan.py
+	mkdir -p $(HANDOFF_WORK)
+	$(HANDOFF_ENV) $(PNR_TOOL) -log $(HANDOFF_WORK)/scan.log flow/handoff_scan.tcl
+	python3 scripts/handoff/check_scan.py $(HANDOFF_DIR)/pimc_scan.def --netlist $(HANDOFF_DIR)/pimc.v \
+	  --layout-chains $(PNR_DIR)/scan_chains.json
+
+# MODEL AGAINST FLAT TIMING
+# Port arcs and clock pin loads of each timing model against flat timing of the routed block at the same corner.
+handoff-compare: $(HANDOFF_LIBS) $(HANDOFF_WORK)/pimc_func_no_drive.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(HANDOFF_ENV) python3 scripts/handoff/compare_liberty.py --corner $$corner \
+	    --lib $(HANDOFF_DIR)/pimc_$$corner.lib --sdc $(HANDOFF_WORK)/pimc_func_no_drive.sdc --design $(FINAL_DB) \
+	    --spef $(HANDOFF_DIR)/pimc_SS.spef --tool "$(PNR_TOOL)" --work $(HANDOFF_WORK) \
+	    | tee $(HANDOFF_WORK)/compare_$$corner.txt || exit 1; \
+	done
+
+# COMMITTED VIEWS
+handoff-commit: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED))
+	mkdir -p handoff
+	cp $^ handoff/
+
+handoff-selftest:
+	HANDOFF_LAYOUT_TOOL="$(PNR_TOOL)" tests/cases/handoff/run.sh
+
+.PHONY: handoff handoff-compare handoff-commit handoff-selftest

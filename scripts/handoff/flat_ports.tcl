@@ -1,0 +1,46 @@
+source [file join [file dirname [info script]] .. .. flow handoff_common.tcl]
+set corner $::env(HANDOFF_CORNER)
+
+# READ DESIGN
+# Every port delay of these constraints is zero against its clock, so that arrivals count from the edge at the
+# clock port, as the timing model's arcs do.
+foreach lib [corner_lib_files $corner] {
+  read_liberty $lib
+}
+read_db $::env(HANDOFF_DESIGN)
+read_spef $::env(HANDOFF_SPEF)
+read_sdc $::env(HANDOFF_FLAT_SDC)
+
+proc path_words {end} {
+  set first [lindex [get_property $end points] 0]
+  set clock [get_property $end endpoint_clock]
+  return [list [get_property $end arrival] [get_property $end required] [get_property $end slack] \
+    [get_property $first arrival] [expr {$clock eq "" ? "none" : [get_name $clock]}] \
+    [get_full_name [get_property $end endpoint]]]
+}
+
+# PORTS
+# The worst path of each path group from an input and to an output, late and early.
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  set direction [get_property $port direction]
+  foreach side {max min} {
+    if {$direction eq "input"} {
+      set ends [find_timing_paths -from $port -path_delay $side -group_path_count 1]
+    } else {
+      set ends [find_timing_paths -to $port -path_delay $side -group_path_count 1]
+    }
+    foreach end $ends {
+      puts "DATA PATH $name $direction $side [path_words $end]"
+    }
+  }
+}
+
+# CLOCK PORTS
+# Each clock port keeps a net of its own name.
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    puts "DATA CAP [get_full_name $port] [get_property [get_nets [get_full_name $port]] capacitance]"
+  }
+}
+puts "DATA END"
