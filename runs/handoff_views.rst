@@ -4,7 +4,8 @@ Hand-off views
 Chip integration places eight ``pimc`` blocks on the front-end chip. It routes to them by their LEF abstract, times
 them by their Liberty models and constraints, and tests them through the scan description. ``make handoff``
 writes these views into ``build/handoff/`` from the final database, and checks each one on the way. The figures
-below come from the routed block that passed sign-off at commit 3293331, built with the scripts of commit 7116af4:
+below come from the routed block that passed sign-off at commit 3293331, built with the scripts of commit 7116af4
+(the pin table's layout is that of 2213c5d):
 
 .. code-block:: text
 
