@@ -149,3 +149,28 @@ reason = "a collar flags a mismatch only when its macro returns a wrong word, wh
 module = "pimc_sram_tp"
 text = ["bist_check && bist_read_in_range && mismatch"]
 reason = "a collar flags a mismatch only when its macro returns a wrong word, which a working macro model never does"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "handoff/pimc.lef"
+built = "build/handoff/pimc.lef"
+
+[[rebuilt]]
+committed = "handoff/pimc_SS.lib"
+built = "build/handoff/pimc_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/pimc_TT.lib"
+built = "build/handoff/pimc_TT.lib"
+
+[[rebuilt]]
+committed = "handoff/pimc_FF.lib"
+built = "build/handoff/pimc_FF.lib"
+
+[[rebuilt]]
+committed = "handoff/pimc_pins.csv"
+built = "build/handoff/pimc_pins.csv"
+
+[[rebuilt]]
+committed = "handoff/pins.rst"
+built = "build/handoff/pins.rst"
