@@ -53,9 +53,11 @@ verify:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
 # SIGN-OFF
-# The whole block from a clean checkout to GDS, the sign-off command, then the project's own checks.
-signoff: $(FINAL_GDS) $(FINAL_DEF)
-	$(SIGNOFF)
+# The whole block from a clean checkout to GDS and the hand-off views, the sign-off command, then the project's own
+# checks. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+signoff: $(FINAL_GDS) $(FINAL_DEF) handoff
+	$(SIGNOFF) $(SIGNOFF_FLAGS)
 	$(MAKE) ownchecks
 
 # OWN CHECKS
