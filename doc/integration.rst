@@ -30,8 +30,8 @@ same build.
      - One file each for SS, TT and FF. The kit has one set of extraction rules, so the three carry the same
        parasitics, as in sign-off.
    * - LEF abstract (``handoff/pimc.lef``)
-     - Outline, pins as placed (layer and rectangle), obstructions on M1 to M7, ``VDD`` and ``VSS`` as pins on
-       their M9 straps
+     - Outline, pins as placed (layer and rectangle), obstructions on M1 to M8 over the whole block (M8 holds
+       the block's own straps), ``VDD`` and ``VSS`` as pins on their M9 straps
    * - Liberty (``handoff/pimc_SS.lib``, ``handoff/pimc_TT.lib``, ``handoff/pimc_FF.lib``)
      - Timing model in functional mode: port arcs against ``clk`` and ``tck`` (setup, hold, clock to output)
        and the clock pins' capacitance
@@ -46,6 +46,12 @@ same build.
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). The Liberty models cover the
 functional mode only. The shift and capture modes are timed at chip level on the netlist, with its SPEF and the
 mode's SDC.
+
+Each output pin's capacitance in the Liberty models includes the block's own wire from its port buffer to the
+pin (up to 17.6 fF on ``ul_out_tdata``), so the chip's timer must keep that pin load on the net it drives. Left
+out, the east outputs read up to 58 ps early. The models carry no arc for the bounds between ``clk`` and
+``tck`` (set_max_delay between the clocks), since the model writer drops such exceptions, and the two reset
+inputs are bounded by a maximum delay only.
 
 Clocks
 ------
