@@ -46,9 +46,10 @@ Each run is named by its plusargs. The figures in the last column come from the 
      - 1,485 samples over 18 slots
    * - ``test=stall``
      - Uplink with random spacing of 32 to 39 cycles, then a spacing of 33 that walks the sample-side accesses
-       one cycle a sample across the inverse and error passes, then the fastest spacing. BLOCK_CYCLES is
-       read at the end.
-     - 1,281 samples over 12 slots; BLOCK_CYCLES 3,118
+       one cycle a sample across the inverse and error passes, then the fastest spacing. Over the last 32
+       blocks the first sample of each block comes 0, 1 and up to 31 cycles later than the fastest spacing
+       allows, so the uplink takes every phase against the slot start. BLOCK_CYCLES is read at the end.
+     - 5,760 samples over 46 slots; BLOCK_CYCLES 3,120
    * - ``test=config``
      - Every register read, every address written with all ones, back-to-back beats, write then read of one
        register, reads timed to meet a cleaned sample, settings changed at and inside block boundaries, and
@@ -72,14 +73,14 @@ Each run is named by its plusargs. The figures in the last column come from the 
      - 1,055 and 696 samples; BLOCK_CYCLES 3,118 in both
 
 We run the bench with ``tb/run_bench.sh`` (all runs, or those named, such as ``lag`` or ``stress:2``), which
-builds it in ``build/bench`` or in ``$BENCH_DIR``. The nine runs take 1.9 s together on the simulator, after a
-build of about 25 s. The sign-off bench check, build included, took 25 s.
+builds it in ``build/bench`` or in ``$BENCH_DIR``. The nine runs take 2.9 s together on the simulator, after a
+build of about 35 s. The sign-off bench check, build included, took 50 s.
 
 Mutants
 -------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. A mutant counts as
-caught when a run fails or hangs. Besides the default draw we ran three more with other seeds, because the
+caught when a run fails or hangs. Besides the default draw we ran five more with other seeds, because the
 default draw had passed its bar with no margin.
 
 .. list-table::
@@ -111,10 +112,33 @@ default draw had passed its bar with no margin.
      - not run
      - 27 of 30
      - 19 of 20
+   * - default, commit 58b1190
+     - 27 of 30
+     - 16 of 20
+     - 27 of 30
+     - 17 of 20
+   * - seed 5
+     - 28 of 30
+     - 18 of 20
+     - 28 of 30
+     - 18 of 20
+   * - seed 6
+     - 28 of 30
+     - 20 of 20
+     - 28 of 30
+     - 20 of 20
 
 The bars are 26 of 30 and 14 of 20. "Before" is the bench as it stood, "after" is the bench with the checks
 below. The runs were ``signoff run signoff/pimc.toml --only lock,design,bench,mutants -j 4`` for the default
-draw and ``--only mutants -j 4 --seed N`` for the others.
+draw and ``--only mutants -j 4 --seed N`` for the others. The default draw and seeds 2 to 4 were recorded at
+commit 1ab1750.
+
+Seeds 5 and 6 were run at commit 58b1190, whose RTL and bench had not changed since commit d1883fd, and again
+with the phase sweep below, with the same figures (``--only mutants -j 4 --seed N``). Neither draw left a
+survivor that a check at the ports can catch. At commit 58b1190 the default draw gave 27 of 30 and 16 of 20 in
+two runs (``signoff run signoff/pimc.toml --only lock,design,bench,coverage,mutants -j 4``, then
+``--only mutants -j 4``). The RTL change of commit d1883fd had moved the draw, which then held one survivor not
+seen before. With the phase sweep that catches it, the first of these commands gave 27 of 30 and 17 of 20.
 
 The seed 2 draw showed four gaps and the seed 4 draw one more, each now closed by a check of specified
 behaviour:
@@ -133,6 +157,14 @@ behaviour:
   a last element cut to one address (``pimc_mbist.sv:75``), 255 cycles short, which the old polling of the
   whole status register every 18 ``tck`` periods could not resolve. The bench now polls the done bit alone.
 
+At commit 58b1190 the default draw showed one more gap. The inverse pass's uplink reads also came on even
+steps (``pimc_sequencer.sv:380``). Most of these fall on write steps, but the two at the start of the inverse
+window are real reads, and a sample-side access in one of them corrupts cleaned samples. When the uplink
+decides, a slot starts U_UL cycles after the last uplink sample of its block, so every slot of a run at one
+spacing meets the passes in the same phase, and no run had met this one. ``test=stall`` now steps the uplink
+through all 32 phases, one slot each. With the change made by hand in a copy of the RTL, that run fails with
+1,401 wrong cleaned samples.
+
 We also tightened two windows to the specification's figures, and ``test=stall`` and ``test=stress`` now read
 BLOCK_CYCLES at their end. BLOCK_CYCLES must read 0 or between
 256 (K + 6) + 20 and that plus 28 stall cycles (3,092 to 3,120), where the bench had allowed up to T_SLOT.
@@ -142,7 +174,9 @@ end of the slot.
 Survivors
 ~~~~~~~~~
 
-No survivor below changes a specified output. The RTL is unchanged.
+Apart from the two collar mutants, no survivor below changes a specified output. The collar mutants change
+the MBIST status only for a macro that returns a wrong word, which the bench cannot produce (see "Open
+points"). The RTL is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -219,6 +253,38 @@ No survivor below changes a specified output. The RTL is unchanged.
 For the last three mutants in the table we also made each change by hand in a copy of the RTL. All nine runs
 passed on each copy, and the twiddle's rounded output never changed in about 265,000 nonzero words.
 
+The survivors of seeds 5 and 6 are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Mutant
+     - Why no test can catch it
+   * - ``pimc_sram_tp.sv:118``, mismatch of the 32-word line's collar never flagged (seed 5)
+     - The line's fail bit then never rises. Like the spectra mutant above, it shows only for a macro that
+       returns a wrong word.
+   * - ``pimc_fft_butterfly.sv:22``, saturation sign of stage 5 (seed 5)
+     - After four unscaled stages and two twiddles an engine word has a magnitude of at most
+       16 x 2\ :sup:`15` x 1.415, under 742,000. A stage 5 difference therefore stays below 1.49 x 10\ :sup:`6`
+       in each component and never reaches the clamp at 2\ :sup:`22`.
+   * - ``pimc_sequencer.sv:546``, error strobe of the weight unit always set (seed 5)
+     - The weight unit then loads error bins into its spectra write register whenever its lane code is 3,
+       outside the error pass as well. Every spectra write takes the word that was loaded at the edge just
+       before it, so a stray load never reaches the macro. During the clear sweep the lane code is 2 and the
+       register keeps its reset value of zero. A monitor in a copy of the bench found no spectra write after a
+       stray load in 63,644 writes over the nine runs.
+   * - ``pimc_sequencer.sv:309``, bit 9 of the reset value of the term-pass count (seed 5)
+     - Only bits 1:0 of the count are used, by the downlink port's lead limit.
+   * - ``pimc_fft_twiddle.sv:88``, bit 3 of the third twiddle's low real product inverted (seed 6)
+     - Bits 7:0 of the rounded sum are those of the low product, because the high product enters shifted by
+       eight bits and the rounding constant is 2\ :sup:`13`. Inverting bit 3 adds or removes 8 without a carry
+       or borrow, so bits 14 and up do not change.
+   * - ``pimc_fft_twiddle.sv:25``, bit 8 of the third twiddle's upper clamp compare forced high (seed 6)
+     - The compare changes only for a sum from 2\ :sup:`22` - 256 to 2\ :sup:`22` - 1. After six unscaled
+       stages an engine word has a magnitude of at most 64 x 2\ :sup:`15` x 1.415, under 2.97 x 10\ :sup:`6`,
+       and the twiddle raises it by at most 0.005%.
+
 Coverage
 --------
 
@@ -253,5 +319,5 @@ Open points
   branches stay excluded for this reason.
 - The release of the lead limit is checked within 16 cycles of the end of the term passes, and BLOCK_CYCLES
   only against the specification's range. Neither is checked to the cycle.
-- The slowest slot in ``test=stall`` took 3,118 cycles, two under the specification's bound of 3,120 (28 stall
-  cycles). The bound holds in every run, with little margin.
+- The slowest slot in ``test=stall`` takes 3,120 cycles, exactly the specification's bound (28 stall cycles),
+  in the phase sweep. The bound holds in every run, with no margin.

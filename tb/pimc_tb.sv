@@ -1529,6 +1529,7 @@ module pimc_tb;
 
   task automatic test_stall();
     bit [31:0] value;
+    int first;
     print_slots = 1;
     workload_settings(workload_mu_m, workload_mu_s, 1);
     set_ul_mode(STREAM_JITTER, 7);
@@ -1541,6 +1542,16 @@ module pimc_tb;
     wait_ul(9 * BLOCK + 255);
     set_ul_mode(STREAM_FAST);
     wait_ul(10 * BLOCK + 255);
+
+    // The first sample of each block comes 0 to 31 cycles later than the fastest spacing allows, the rest at
+    // the fastest spacing, so over 32 slots the sample-side accesses meet the passes in every phase.
+    set_ul_mode(STREAM_JITTER, 0);
+    first = ul_count / BLOCK + 1;
+    for (int phase = 0; phase < SAMPLE_GAP; phase++) begin
+      wait_ul((first + phase) * BLOCK);
+      ul_due += phase;
+    end
+    wait_ul((first + SAMPLE_GAP + 1) * BLOCK + 255);
     drain();
     read_register(ADDR_BLOCK_CYCLES, value);
     $display("BLOCK_CYCLES %0d", value[15:0]);
