@@ -303,10 +303,15 @@ instances counted once.
    * - Bench after, with the exclusion below
      - 958 of 958 (100%)
      - 457 of 457 (100%)
+   * - Bench with the phase sweep, RTL of commit d1883fd, with the exclusion
+     - 959 of 959 (100%)
+     - 455 of 455 (100%)
 
-Both were ``signoff run signoff/pimc.toml --only coverage -j 4``. The one exclusion in the sign-off
-configuration is the mismatch branch of the MBIST collar in ``pimc_sram_sp`` and ``pimc_sram_tp``, which a
-macro reaches only by returning a wrong word. The macro models never do, and the bench cannot inject a fault.
+The first two were ``signoff run signoff/pimc.toml --only coverage -j 4``, the third came from the run with
+``--only lock,design,bench,coverage,mutants -j 4`` that gave the mutant figures above. The one exclusion in the
+sign-off configuration is the mismatch branch of the MBIST collar in ``pimc_sram_sp`` and ``pimc_sram_tp``,
+which a macro reaches only by returning a wrong word. The macro models never do, and the bench cannot inject a
+fault. It covers two lines and two branches.
 
 Open points
 -----------
@@ -315,8 +320,15 @@ Open points
   after the reset it follows. In functional mode the synchroniser adds two more cycles after ``rst_n`` falls.
   Such beats are lost. The interface note does not bound this window, and the bench allows six cycles from
   ``rst_n`` falling.
-- The bench cannot show that MBIST exercises every macro, since no port can make a macro fail. The collar
-  branches stay excluded for this reason.
+- No port can make a macro return a wrong word, so the bench cannot show that MBIST flags a faulty macro. The
+  collar mismatch branches stay excluded, and the two collar mutants survive. We tried a run that holds one
+  read-data bit of each macro at 0 and then at 1 by force on hierarchical paths. In the simulator it flagged
+  exactly the faulted macro in all 22 runs, each with the done count of a fault-free run, and it reached both
+  branches. The sign-off cannot use it, because its design check refuses a bench that reaches inside the
+  design and the mutant check builds the bench on a flattened design in which those paths do not exist. The
+  form that the sign-off accepts is a macro model that reads its fault from variables in a package of the
+  bench. That needs fault inputs in the macro models, and models of our own for the two fakeram macros whose
+  kit models the sign-off uses now, so the run is not part of the bench.
 - The release of the lead limit is checked within 16 cycles of the end of the term passes, and BLOCK_CYCLES
   only against the specification's range. Neither is checked to the cycle.
 - The slowest slot in ``test=stall`` takes 3,120 cycles, exactly the specification's bound (28 stall cycles),
