@@ -1,6 +1,6 @@
 // Simulation model of the kit's 64x256 single-port RAM, whose own view is a black box.
 module fakeram7_64x256 (
-  output reg [255:0] rd_out,
+  output [255:0] rd_out,
   input [5:0] addr_in,
   input we_in,
   input [255:0] wd_in,
@@ -8,6 +8,7 @@ module fakeram7_64x256 (
   input ce_in
 );
 
+  reg [255:0] read_q;
   reg [255:0] mem [0:63];
 
   // A write replaces the word and returns its old contents, as a read does. An unknown enable or address
@@ -18,16 +19,35 @@ module fakeram7_64x256 (
         for (int j = 0; j < 64; j++) begin
           mem[j] <= 'x;
         end
-        rd_out <= 'x;
+        read_q <= 'x;
       end else begin
         if (we_in) begin
           mem[addr_in] <= wd_in;
         end
-        rd_out <= mem[addr_in];
+        read_q <= mem[addr_in];
       end
     end else begin
-      rd_out <= 'x;
+      read_q <= 'x;
     end
   end
+
+  // READ FAULT
+  // The testbench can hold one read-data bit of this instance at 0 or 1, through pimc_fault_pkg.
+  string path;
+  int fault_seen = -1;
+  reg [255:0] fault_mask = '0;
+  reg [255:0] fault_level = '0;
+
+  initial path = $sformatf("%m");
+
+  always @(posedge clk) begin
+    if (fault_seen != pimc_fault_pkg::fault_change) begin
+      fault_seen = pimc_fault_pkg::fault_change;
+      fault_mask = pimc_fault_pkg::fault_here(path) ? 256'(1) << pimc_fault_pkg::fault_bit : '0;
+      fault_level = pimc_fault_pkg::fault_value ? fault_mask : '0;
+    end
+  end
+
+  assign rd_out = (read_q & ~fault_mask) | fault_level;
 
 endmodule

@@ -1,6 +1,6 @@
 // Simulation model of the kit's 128x64 two-port register file.
 module fakeregfile_128x64 (
-  output reg [63:0] rdata_out,
+  output [63:0] rdata_out,
   input [6:0] raddr_in,
   input ren_in,
   input [63:0] wdata_in,
@@ -11,6 +11,7 @@ module fakeregfile_128x64 (
   input wclk
 );
 
+  reg [63:0] read_q;
   reg [63:0] mem [0:127];
 
   // WRITE PORT
@@ -30,10 +31,29 @@ module fakeregfile_128x64 (
   // The output holds its word until the next read.
   always @(posedge rclk) begin
     if (^ren_in === 1'bx) begin
-      rdata_out <= 'x;
+      read_q <= 'x;
     end else if (ren_in) begin
-      rdata_out <= mem[raddr_in];
+      read_q <= mem[raddr_in];
     end
   end
+
+  // READ FAULT
+  // The testbench can hold one read-data bit of this instance at 0 or 1, through pimc_fault_pkg.
+  string path;
+  int fault_seen = -1;
+  reg [63:0] fault_mask = '0;
+  reg [63:0] fault_level = '0;
+
+  initial path = $sformatf("%m");
+
+  always @(posedge rclk) begin
+    if (fault_seen != pimc_fault_pkg::fault_change) begin
+      fault_seen = pimc_fault_pkg::fault_change;
+      fault_mask = pimc_fault_pkg::fault_here(path) ? 64'(1) << pimc_fault_pkg::fault_bit : '0;
+      fault_level = pimc_fault_pkg::fault_value ? fault_mask : '0;
+    end
+  end
+
+  assign rdata_out = (read_q & ~fault_mask) | fault_level;
 
 endmodule

@@ -9,6 +9,7 @@ import netlist
 from common import PROJECT_DIR, THREADS, CheckError, flow_home, run, tail
 
 BENCH = PROJECT_DIR / "tb" / "netlist" / "pimc_netlist_tb.sv"
+FAULT_PACKAGE = PROJECT_DIR / "tb" / "pimc_fault_pkg.sv"
 BENCH_TOP = "pimc_netlist_tb"
 CELL_NAME = re.compile(r"^(.*)_ASAP7_75t_(R|L|SL)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -141,7 +142,9 @@ def source_files(netlist_path, top, directory, own_sequential, overrides):
     models = macro_models(macros, directory, overrides)
     if not BENCH.is_file():
         raise CheckError(f"bench {BENCH} is missing")
-    return module, macros, [cell_file, *models, Path(netlist_path).resolve(), BENCH]
+    if not FAULT_PACKAGE.is_file():
+        raise CheckError(f"fault package {FAULT_PACKAGE} of the macro models is missing")
+    return module, macros, [FAULT_PACKAGE, cell_file, *models, Path(netlist_path).resolve(), BENCH]
 
 
 def fingerprint(paths, extra):
