@@ -33,7 +33,7 @@
   "more_resets": [{"port": "trst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "pimc_tb",
-    "files": ["model/pimc_model_pkg.sv", "tb/pimc_tb.sv"],
+    "files": ["tb/pimc_fault_pkg.sv", "model/pimc_model_pkg.sv", "tb/pimc_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -47,7 +47,8 @@
       "+test=tap",
       "+test=transfer",
       "+test=stress +seed=1",
-      "+test=stress +seed=2"
+      "+test=stress +seed=2",
+      "+test=mbist_fault"
     ]
   },
   "spec": "doc/specification.rst",

@@ -20,12 +20,13 @@ name = "capture"
 sdc = ["constraints/capture.sdc"]
 
 # MACROS
-# The kit ships models for these two.
 [[macro]]
 name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
 
 # The kit ships no model for fakeram7_64x256 and regfile models whose ports do not match their LEF, so these
 # four use our own models beside the kit's LEF and typical-only Liberty.
@@ -138,17 +139,6 @@ reason = "in test mode the tester drives the core reset through the bypass, in s
 scheme = "other"
 from = ["trst_n"]
 reason = "asynchronous clear of the TAP controller; TMS is held high while it is released, so the controller stays in Test-Logic-Reset whichever tck edge follows"
-
-# COVERAGE
-[[coverage.exclude]]
-module = "pimc_sram_sp"
-text = ["bist_check && bist_read_in_range && mismatch"]
-reason = "a collar flags a mismatch only when its macro returns a wrong word, which a working macro model never does"
-
-[[coverage.exclude]]
-module = "pimc_sram_tp"
-text = ["bist_check && bist_read_in_range && mismatch"]
-reason = "a collar flags a mismatch only when its macro returns a wrong word, which a working macro model never does"
 
 # HAND-OFF VIEWS
 [[rebuilt]]

@@ -1130,10 +1130,33 @@ module pimc_tb;
   endtask
 
   // MBIST THROUGH THE TAP
-  task automatic mbist_level(bit level, bit expect_start, bit relaxed = 0);
+  realtime clk_rise_time = 0;
+
+  always @(posedge clk)
+    clk_rise_time = $realtime;
+
+  // Waits in Run-Test/Idle until the rising tck edge that a following one-bit data scan enters Update-DR on
+  // (five edges on) will fall in the middle of a clk period, within 1% of it. Runs started from the same
+  // phase cross both ways in the same cycles, so their done counts can be compared exactly.
+  task automatic tap_idle_to_phase();
+    bit out;
+    real phase;
+    for (int i = 0; i < 1000; i++) begin
+      tap_step(0, 0, out);
+      phase = $realtime - clk_rise_time + 5.0 * TCK_PERIOD;
+      phase -= period_ns * $floor(phase / period_ns);
+      if (phase > period_ns * 0.49 && phase < period_ns * 0.51)
+        return;
+    end
+    fail("no tck edge found in the middle of a clk period");
+  endtask
+
+  task automatic mbist_level(bit level, bit expect_start, bit relaxed = 0, bit aligned = 0);
     bit [63:0] captured;
     bit complete;
     tap_select(4'h8);
+    if (aligned)
+      tap_idle_to_phase();
     fork
       begin
         @(tap_update_event);
@@ -1169,14 +1192,14 @@ module pimc_tb;
 
   // A run needs at least MARCH_CYCLES after the start level updates, one tck after Update-DR is entered, and
   // done needs at least one more tck to cross back.
-  task automatic mbist_wait(string when);
-    bit [STATUS_BITS-1:0] status;
+  task automatic mbist_finish(input string when, output longint seen, output bit [STATUS_BITS-1:0] status);
     bit done;
     longint started;
-    longint seen;
     longint earliest;
     started = tap_update_cycle;
     earliest = MARCH_CYCLES + 2 * longint'($floor(TCK_PERIOD / period_ns));
+    seen = 0;
+    status = '0;
     tap_select(4'h9);
     forever begin
       mbist_done_poll(done);
@@ -1192,9 +1215,30 @@ module pimc_tb;
     $display("MBIST %s: done seen through the TAP %0d cycles after the start, status %b", when, seen, status);
     if (seen < earliest)
       fail($sformatf("MBIST %s done after %0d cycles, too few for March C- over 256 words", when, seen));
+  endtask
+
+  task automatic mbist_wait(string when);
+    bit [STATUS_BITS-1:0] status;
+    longint seen;
+    mbist_finish(when, seen, status);
     if (status[0] !== 1'b1 || status[STATUS_BITS-1:1] != 0)
       fail($sformatf("MBIST %s reports status %b", when, status));
   endtask
+
+  // MACRO FAULTS
+  // One read-data bit of a macro is held at a value, as a stuck-at cell would return it. The macro models
+  // take the fault from pimc_fault_pkg and match the instance by a part of its path. The bit differs from
+  // macro to macro and is never bit 0.
+  localparam string FAULT_INSTANCE [MACROS] = '{"g_bw[0]", "g_bw[1]", "g_bw[2]", "g_ws[0]", "g_ws[1]", "g_ws[2]",
+                                               "u_spectra", "u_uplink", "u_line128", "u_line64", "u_line32"};
+  localparam int FAULT_BIT [MACROS] = '{5, 70, 127, 12, 64, 101, 200, 33, 63, 17, 45};
+
+  function automatic void set_fault(int macro, bit value);
+    pimc_fault_pkg::fault_instance = macro < 0 ? "" : FAULT_INSTANCE[macro];
+    pimc_fault_pkg::fault_bit = macro < 0 ? 0 : FAULT_BIT[macro];
+    pimc_fault_pkg::fault_value = value;
+    pimc_fault_pkg::fault_change++;
+  endfunction
 
   // TEST HELPERS
   task automatic wait_cycles(int count);
@@ -1932,6 +1976,56 @@ module pimc_tb;
     $display("BLOCK_CYCLES %0d", value[15:0]);
   endtask
 
+  // A stuck-at-0 and then a stuck-at-1 read bit on each macro in turn, each in a run of its own after rst_n.
+  // Every run starts from the same clock phase, so it must end in exactly the fault-free run's count.
+  task automatic mbist_fault_run(int macro, bit value, output longint seen);
+    bit [STATUS_BITS-1:0] status;
+    bit [STATUS_BITS-1:0] expected;
+    string when;
+    pulse_reset(RESET_CYCLES);
+    wait_live();
+    mbist_level(0, 0);
+    expected = 1;
+    when = "with no fault";
+    if (macro >= 0) begin
+      set_fault(macro, value);
+      expected |= 2 | (1 << (macro + 2));
+      when = $sformatf("with macro %0d stuck at %0d", macro, value);
+    end
+    mbist_level(1, 1, 0, 1);
+    mbist_finish(when, seen, status);
+    set_fault(-1, 0);
+    if (status !== expected)
+      fail($sformatf("MBIST %s reports status %b, expected %b", when, status, expected));
+  endtask
+
+  task automatic test_mbist_fault();
+    longint reference;
+    longint seen;
+    workload_settings(0, 0, 0);
+    set_ul_mode(STREAM_STOP);
+    set_dl_mode(STREAM_STOP);
+    initial_reset();
+    wait_live();
+    mbist_fault_run(-1, 0, reference);
+    for (int macro = 0; macro < MACROS; macro++)
+      for (int value = 0; value < 2; value++) begin
+        mbist_fault_run(macro, value[0], seen);
+        if (seen != reference)
+          fail($sformatf("MBIST with macro %0d stuck at %0d done after %0d cycles, the fault-free run after %0d",
+                         macro, value, seen, reference));
+      end
+
+    // the faults are gone and the block works again
+    workload_settings(workload_mu_m, workload_mu_s, 1);
+    pulse_reset(RESET_CYCLES);
+    wait_live();
+    set_ul_mode(STREAM_FAST);
+    set_dl_mode(STREAM_FAST);
+    wait_ul(2 * BLOCK + 255);
+    drain();
+  endtask
+
   // MAIN
   initial begin
     longint watchdog_ns;
@@ -1965,6 +2059,7 @@ module pimc_tb;
       "tap": test_tap();
       "transfer": test_transfer();
       "stress": test_stress();
+      "mbist_fault": test_mbist_fault();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

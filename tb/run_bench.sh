@@ -13,6 +13,7 @@ tests=(
   "+test=transfer"
   "+test=stress +seed=1"
   "+test=stress +seed=2"
+  "+test=mbist_fault"
 )
 if [ $# -gt 0 ]; then
   tests=()
@@ -21,17 +22,7 @@ if [ $# -gt 0 ]; then
   done
 fi
 
-mkdir -p "$work/kit"
-
-# The kit's single-port RAM models OR a write into the old word; the simulation needs a plain write.
-for macro in fakeram_256x128 fakeram_256x64; do
-  sed -E 's/(<= *\(?wd_in\)?) *\| *\(?mem\[addr_in\]\)? *;/\1;/' \
-    "$FLOW_HOME/platforms/asap7/verilog/$macro.v" > "$work/kit/$macro.v"
-  if ! grep -q 'mem\[addr_in\] <= (wd_in);' "$work/kit/$macro.v"; then
-    echo "correction of $macro failed"
-    exit 1
-  fi
-done
+mkdir -p "$work"
 
 if [ ! -f "$root/rtl/files.f" ]; then
   echo "rtl/files.f is missing"
@@ -44,9 +35,9 @@ verilator --binary --timing --timescale 1ns/1ps -j 2 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN \
   --x-initial unique --x-assign unique \
   -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module pimc_tb -Mdir "$work/obj" -o bench \
-  "${rtl[@]}" \
+  tb/pimc_fault_pkg.sv "${rtl[@]}" \
+  models/fakeram_256x128.sv models/fakeram_256x64.sv \
   models/fakeram7_64x256.sv models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv models/fakeregfile_32x46.sv \
-  "$work/kit/fakeram_256x128.v" "$work/kit/fakeram_256x64.v" \
   tb/cells/icg_model.sv \
   model/pimc_model_pkg.sv \
   tb/pimc_tb.sv > "$work/build.log" 2>&1 || { grep -m 20 '%Error' "$work/build.log"; exit 1; }
