@@ -14,7 +14,9 @@ not from the RTL. Each run starts with both resets asserted, and from then on th
 - the TAP's IDCODE, BYPASS, Capture-IR value and MBIST status, and ``tdo`` only changing while ``tck`` is low.
 
 A run passes when its last line is ``BENCH PASS``. A watchdog ends a run that hangs with ``BENCH FAIL``. The
-bench uses no DPI, writes no files and does not reach inside the design.
+bench uses no DPI, writes no files and does not reach inside the design. The one way in is a read fault: our
+macro models read it from the bench's package ``pimc_fault_pkg`` (an instance name, a bit and a level) and hold
+that read-data bit of that macro at 0 or 1. Without a fault set, the models behave as before.
 
 Runs
 ----
@@ -67,14 +69,24 @@ Each run is named by its plusargs. The figures in the last column come from the 
        ``trst_n`` at minimum length 14 to 34 cycles after it, then both resets together.
      - A run starts for ``rst_n`` offsets 0 to 5 (after the reset) and ``trst_n`` offsets 21 to 34 (before
        it), and each passes
+   * - ``test=mbist_fault``
+     - After a fault-free MBIST run, a stuck-at-0 and then a stuck-at-1 read-data bit on each of the 11 macros
+       in turn, each in a run of its own after ``rst_n``, started through the TAP as in ``test=tap`` and from
+       the same phase of ``tck`` against ``clk``. Each run must set exactly that macro's fail bit and the
+       overall fail bit, and finish in the fault-free run's cycle count. The block then cancels two blocks
+       again.
+     - 22 fault runs; each flags only its macro, done 2,784 cycles after Update-DR as without a fault
    * - ``test=stress +seed=1``, ``+seed=2``
      - Twelve rounds of random stream modes, full-scale samples, and minimum-length resets alone and together
        over background TAP scans. BLOCK_CYCLES is read at the end.
      - 1,055 and 696 samples; BLOCK_CYCLES 3,118 in both
 
 We run the bench with ``tb/run_bench.sh`` (all runs, or those named, such as ``lag`` or ``stress:2``), which
-builds it in ``build/bench`` or in ``$BENCH_DIR``. The nine runs take 2.9 s together on the simulator, after a
-build of about 35 s. The sign-off bench check, build included, took 50 s.
+builds it in ``build/bench`` or in ``$BENCH_DIR``. The ten runs take 3.7 s together on the simulator, after a
+build of about 40 s (commit 2a1661d). The sign-off bench check, build included, took 58 s.
+
+``test=mbist_fault`` was seen to fail on a bad input: in a copy of the bench that expected the next macro's
+fail bit, the first fault run stopped with ``reports status ...0111, expected ...1011``.
 
 Mutants
 -------
@@ -175,8 +187,8 @@ Survivors
 ~~~~~~~~~
 
 Apart from the two collar mutants, no survivor below changes a specified output. The collar mutants change
-the MBIST status only for a macro that returns a wrong word, which the bench cannot produce (see "Open
-points"). The RTL is unchanged.
+the MBIST status only for a macro that returns a wrong word, and ``test=mbist_fault`` now catches both (commit
+2a1661d). The RTL is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +214,7 @@ points"). The RTL is unchanged.
    * - ``pimc_sram_sp.sv:52``, spectra macro out of range for MBIST
      - The spectra macro then takes no March accesses and its collar never compares. The status is still a
        pass, the run length is the same, and the sweep after ``rst_n`` clears the macro. Only a faulty macro
-       would show the difference.
+       shows the difference. Caught by ``test=mbist_fault``.
    * - ``pimc_cancel.sv:234``, reset value of ``ul_out_tuser``
      - ``ul_out_tuser`` is high during reset while ``ul_out_tvalid`` is low. The interface note gives TUSER
        no meaning while TVALID is low, and the first cycle after reset loads the register again.
@@ -263,7 +275,7 @@ The survivors of seeds 5 and 6 are these.
      - Why no test can catch it
    * - ``pimc_sram_tp.sv:118``, mismatch of the 32-word line's collar never flagged (seed 5)
      - The line's fail bit then never rises. Like the spectra mutant above, it shows only for a macro that
-       returns a wrong word.
+       returns a wrong word. Caught by ``test=mbist_fault``.
    * - ``pimc_fft_butterfly.sv:22``, saturation sign of stage 5 (seed 5)
      - After four unscaled stages and two twiddles an engine word has a magnitude of at most
        16 x 2\ :sup:`15` x 1.415, under 742,000. A stage 5 difference therefore stays below 1.49 x 10\ :sup:`6`
@@ -306,12 +318,15 @@ instances counted once.
    * - Bench with the phase sweep, RTL of commit d1883fd, with the exclusion
      - 959 of 959 (100%)
      - 455 of 455 (100%)
+   * - Bench with ``test=mbist_fault``, commit 2a1661d, no exclusion
+     - 963 of 963 (100%)
+     - 459 of 459 (100%)
 
 The first two were ``signoff run signoff/pimc.toml --only coverage -j 4``, the third came from the run with
-``--only lock,design,bench,coverage,mutants -j 4`` that gave the mutant figures above. The one exclusion in the
-sign-off configuration is the mismatch branch of the MBIST collar in ``pimc_sram_sp`` and ``pimc_sram_tp``,
-which a macro reaches only by returning a wrong word. The macro models never do, and the bench cannot inject a
-fault. It covers two lines and two branches.
+``--only lock,design,bench,coverage,mutants -j 4`` that gave the mutant figures above, and so did the fourth.
+Until commit 2a1661d the sign-off configuration excluded the mismatch branch of the MBIST collar in
+``pimc_sram_sp`` and ``pimc_sram_tp``, which a macro reaches only by returning a wrong word. ``test=mbist_fault``
+reaches it on every macro, so there is no exclusion now.
 
 Open points
 -----------
@@ -320,15 +335,9 @@ Open points
   after the reset it follows. In functional mode the synchroniser adds two more cycles after ``rst_n`` falls.
   Such beats are lost. The interface note does not bound this window, and the bench allows six cycles from
   ``rst_n`` falling.
-- No port can make a macro return a wrong word, so the bench cannot show that MBIST flags a faulty macro. The
-  collar mismatch branches stay excluded, and the two collar mutants survive. We tried a run that holds one
-  read-data bit of each macro at 0 and then at 1 by force on hierarchical paths. In the simulator it flagged
-  exactly the faulted macro in all 22 runs, each with the done count of a fault-free run, and it reached both
-  branches. The sign-off cannot use it, because its design check refuses a bench that reaches inside the
-  design and the mutant check builds the bench on a flattened design in which those paths do not exist. The
-  form that the sign-off accepts is a macro model that reads its fault from variables in a package of the
-  bench. That needs fault inputs in the macro models, and models of our own for the two fakeram macros whose
-  kit models the sign-off uses now, so the run is not part of the bench.
+- A macro fault is modelled as one read-data bit held at 0 or 1 in the macro models. Coupling, address
+  decoder and write faults are not modelled, and the March C- elements are checked against those only by the
+  run length.
 - The release of the lead limit is checked within 16 cycles of the end of the term passes, and BLOCK_CYCLES
   only against the specification's range. Neither is checked to the cycle.
 - The slowest slot in ``test=stall`` takes 3,120 cycles, exactly the specification's bound (28 stall cycles),
