@@ -139,6 +139,21 @@ default draw had passed its bar with no margin.
      - 20 of 20
      - 28 of 30
      - 20 of 20
+   * - default, commit 2a1661d
+     - 27 of 30
+     - 17 of 20
+     - 27 of 30
+     - 18 of 20
+   * - seed 5, commit 2a1661d
+     - 28 of 30
+     - 18 of 20
+     - 29 of 30
+     - 17 of 20
+   * - seed 6, commit 2a1661d
+     - 28 of 30
+     - 20 of 20
+     - 28 of 30
+     - 20 of 20
 
 The bars are 26 of 30 and 14 of 20. "Before" is the bench as it stood, "after" is the bench with the checks
 below. The runs were ``signoff run signoff/pimc.toml --only lock,design,bench,mutants -j 4`` for the default
@@ -151,6 +166,13 @@ survivor that a check at the ports can catch. At commit 58b1190 the default draw
 two runs (``signoff run signoff/pimc.toml --only lock,design,bench,coverage,mutants -j 4``, then
 ``--only mutants -j 4``). The RTL change of commit d1883fd had moved the draw, which then held one survivor not
 seen before. With the phase sweep that catches it, the first of these commands gave 27 of 30 and 17 of 20.
+
+At commit 2a1661d, "before" is the bench of commit 8e991dc and "after" adds ``test=mbist_fault`` with the
+macro models that take a read fault. The default draw caught the spectra collar mutant, and seed 5 the
+32-word line's. The draws also changed, because the own macro models of the two fakerams let the mutant check
+keep mutants that it had set aside by rule with the kit's models. Seed 5 then drew one such control mutant that
+survives (below). The commands were ``--only lock,design,bench,coverage,mutants -j 4`` for the default draw
+and ``--only mutants -j 4 --seed N`` for the others.
 
 The seed 2 draw showed four gaps and the seed 4 draw one more, each now closed by a check of specified
 behaviour:
@@ -276,6 +298,12 @@ The survivors of seeds 5 and 6 are these.
    * - ``pimc_sram_tp.sv:118``, mismatch of the 32-word line's collar never flagged (seed 5)
      - The line's fail bit then never rises. Like the spectra mutant above, it shows only for a macro that
        returns a wrong word. Caught by ``test=mbist_fault``.
+   * - ``pimc_sram_sp.sv:63``, MBIST chip enable of the spectra macro held high while in range (seed 5,
+       commit 2a1661d)
+     - During MBIST the macro is then enabled in every cycle with an address below 64, not only in the
+       controller's access cycles. The extra cycles are reads, since the write enable still comes from the
+       controller, and the collar compares only the words of the controller's own reads, so the status and run
+       length do not change. Outside MBIST the collar passes the functional enable.
    * - ``pimc_fft_butterfly.sv:22``, saturation sign of stage 5 (seed 5)
      - After four unscaled stages and two twiddles an engine word has a magnitude of at most
        16 x 2\ :sup:`15` x 1.415, under 742,000. A stage 5 difference therefore stays below 1.49 x 10\ :sup:`6`
