@@ -91,15 +91,18 @@ the chip's clock balancing, the insertion delay from the pin to the register clo
      - SS
      - FF
    * - ``clk``
-     - |FIGURE: clk insertion delay at SS, shortest to longest (3293331: 191.3 to 248.9 ps)|
-     - |FIGURE: clk insertion delay at FF, shortest to longest|
+     - 191.6 to 248.1 ps
+     - 118.8 to 160.1 ps
    * - ``tck``
-     - |FIGURE: tck insertion delay at SS, shortest to longest (3293331: 61.5 to 73.6 ps)|
-     - |FIGURE: tck insertion delay at FF, shortest to longest|
+     - 61.8 to 74.1 ps
+     - 37.1 to 44.8 ps
 
-The port budgets count from the mean arrival of the clock at the block's registers,
-|FIGURE: mean clk arrival at the registers at SS and FF|, not from the pin. A chip register that exchanges data
-with the block is balanced to that mean arrival.
+These come from the own clock check (``make ownchecks``) on the layout signed off at commit 0462f66, with
+the extracted parasitics of that run.
+
+The port budgets count from the mean arrival of the clock at the block's registers, not from the pin. The
+sign-off clock check gives that mean as 219.0 ps at SS and 137.0 ps at FF for ``clk``, and 68.4 and 41.3 ps for
+``tck``. A chip register that exchanges data with the block is balanced to that mean arrival.
 
 Resets
 ------
@@ -244,13 +247,15 @@ at no less than the specification's figure (2.5 mW for a 256x128 or 64x256 macro
    * - Figure
      - Value
    * - Full-load power, TT
-     - |FIGURE: full-load power at TT (commit 0cfdf9f on the layout of 3293331: 54.2 mW)|
+     - 54.17 mW, of which 31.28 mW in the macros
    * - Full-load current from each rail at 0.70 V
-     - |FIGURE: full-load current at 0.70 V (54.2 mW: 77 mA)|
+     - 77.4 mA
    * - Worst static drop at full load
-     - |FIGURE: worst static IR drop per rail at full load (0cfdf9f: VDD 1.27%, VSS 1.03%)|
+     - VDD 1.27% (8.87 mV), VSS 1.04% (7.27 mV)
    * - Worst static drop at 1.25 times full load
-     - |FIGURE: worst static IR drop per rail at 1.25 times full load (0cfdf9f: VDD 1.58%)|
+     - VDD 1.58%, VSS 1.30% (static drop scales with the current)
+
+The figures come from the whole sign-off of commit 0462f66 (power and IR checks).
 
 The limit is the specification's: 3% per rail at 1.25 times full-load power, the same bar as 2.4% at full load.
 These drops are the block's own, from ideal bumps to its cells. The chip's drop from its supply to the bumps
@@ -643,7 +648,7 @@ again. IDCODE is read the same way with 32 shifts, and needs no instruction load
 
 The own MBIST check (``make ownchecks``) starts a run the same way on the final netlist in a four-state
 simulation and polls the status until done:
-|FIGURE: MBIST done within N core cycles of the start, own MBIST check on the final netlist (3293331: 2,954)|.
+done within 2,954 core cycles of the start, against the specification's 50,000.
 The figure includes the polling interval of the check.
 
 Streams during and after MBIST

@@ -197,6 +197,24 @@ constraints that source a file and name a missing port. All four fail for the pl
 With the six ``[[rebuilt]]`` entries in a temporary copy of the configuration, ``signoff run --only rebuilt``
 passed six of six between the committed views and a second build.
 
+On the signed-off layout
+------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit 0462f66 built the layout again (with
+``tck`` at 10 ns in shift, so its repair differs from 3293331's) and then ``make handoff``. The built abstract,
+models and pin order equal the committed ones (sign-off's ``rebuilt``, 6 of 6), and the layout and models equal
+those of a second clean build of commit ada6d68 byte for byte. ``make handoff-compare`` on that build:
+
+.. code-block:: text
+
+   HANDOFF lef PASS 178 pins equal to the DEF's, 0 different; blocked M1 M2 M3 M4 M5 M6 M7 M8
+   [INFO FLW-0112] constraints of modes func shift capture read back clean; worst slacks of 6 scenes as written
+   HANDOFF liberty_SS PASS 340 figures of 171 ports compared, largest arc difference -0.52 ps at ul_out_tdata[12] rising_edge
+   HANDOFF liberty_TT PASS 340 figures of 171 ports compared, largest arc difference +0.43 ps at scan_out[4] rising_edge
+   HANDOFF liberty_FF PASS 340 figures of 171 ports compared, largest arc difference +0.29 ps at scan_out[0] rising_edge
+
+Setup and hold of the inputs agree within 0.01 ps at every corner, and the clock pin loads exactly.
+
 Not compared
 ------------
 
