@@ -6,3 +6,4 @@ run,netlist,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,D
 5,third synthesis (53900 cells),whole sign-off (commit b9a3021),+36.2,0.0,+10.0 (FF),0,0 (deck),19721,55.1,signoff_first.rst
 6,third synthesis (53950 cells),whole sign-off (commit 5ffa0bb; layout of d1883fd),+36.0,0.0,+8.5 (FF),0,0 (deck),19732,55.1,signoff_first.rst signoff_pass.rst
 7,third synthesis (53950 cells),whole sign-off SIGNOFF PASS (commit 3293331),+40.8,0.0,+10.0 (FF),0,0 (deck),19732,55.1,signoff_pass.rst
+8,third synthesis (53950 cells),whole sign-off SIGNOFF PASS with tck at 10 ns in shift and the macro IR figures (commit 0462f66),+32.3,0.0,+10.3 (FF),0,0 (deck),19734,55.1,closure.rst ir_signoff.rst handoff_views.rst
