@@ -8,42 +8,56 @@ subtracts the estimate from the uplink. The block `pimc` is flat, built in ASAP7
 
 ![routed block](runs/pimc_routed_small.png)
 
-The block is **signed off**: a whole run of the sign-off command on a layout rebuilt from a clean checkout gave
-SIGNOFF PASS, and the project's own checks all pass on the same layout. Figures that rest on the kit's
-typical-only SRAM views are estimates.
+Release 1.0 of the block is commit e712de2. It is **signed off**: `make signoff` from a clean checkout
+rebuilt the layout and the hand-off views and gave SIGNOFF PASS, the project's own checks all pass on the same
+layout, and `signoff run signoff/pimc.toml --release` then passed with nothing open (`runs/release_1_0.rst`).
+Figures that rest on the kit's typical-only SRAM views are estimates.
 
 ## Targets and results
 
-Sign-off run `signoff run signoff/pimc.toml -j 4 --record` on commit 3293331, after `make gds` from a clean
-checkout (main figures in `runs/signoff.csv`, record in `runs/signoff_pass.rst`). Own checks by `make
-ownchecks` on the same layout.
+Sign-off run `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 0462f66 (main figures in
+`runs/signoff.csv`, record in `runs/closure.rst`). Own checks by `make ownchecks` on the same layout. Commit
+e712de2, which adds only the record of those figures and a verification note, is the release.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, func and capture | 941 ps met | +40.8 ps | whole sign-off, 3293331 |
-| setup at SS, shift (10 ns) | met | +1,824.7 ps | same |
-| hold at SS and FF, every mode | met | +26.7 ps at SS, +10.0 ps at FF | same |
-| static IR drop per rail at the workload's power | 2.4% (3% at 1.25 times) | VDD 1.23%, VSS 0.99% at 38.6 mW | same |
-| SLVT share of cells | 35% | 9.4% | own checks, same layout |
+| setup at SS, func and capture | 941 ps met | +32.3 ps | whole sign-off, 0462f66 |
+| setup at SS, shift (`clk` and `tck` at 10 ns) | met | +817.3 ps | same |
+| hold at SS and FF, every mode | met | +26.3 ps at SS, +10.3 ps at FF | same |
+| static IR drop per rail at full load, macros at the specification's power | 2.4% (3% at 1.25 times) | VDD 1.27%, VSS 1.04% at 54.2 mW | same |
+| outline (`die_area_um2`) | at most 37,800 um2 | 37,771 um2 (236.3 x 159.8 um) | same |
+| SLVT share of cells | 35% | 9.2% | own checks, same layout |
 | scan chains | 16, within one flop | 16 chains of 554 to 555 flops, one lockup latch | same |
-| scan stitching wirelength | under 3% of signal wire | 2.00% (routed) | same |
+| scan stitching wirelength | under 3% of signal wire | 1.98% (routed) | same |
 | MBIST on the final netlist | passes within 50,000 cycles | all 11 macros pass, done within 2,954 cycles, IDCODE reads back | same |
 | engine cycles for one block (`block_cycles`) | 4,427 | 3,116 | RTL and gate-level benches |
 | delay of a cleaned sample at line rate (`latency_cycles`) | 8,854 | 8,824 | same |
 | DRC, LVS | no class beyond a stock block's | 0 deck violations, 0 router violations, LVS clean (ASAP7 has no device extraction) | whole sign-off |
-| size | about 50,000 instances | 53,950 cells after synthesis, 58,763 placed (55.1% of the core) | same |
+| size | about 50,000 instances | 53,950 cells after synthesis, 58,798 placed (55.1% of the core) | same |
 
-Core 232.0 x 155.5 um, die 236.3 x 159.8 um. Clock skew 24 ps, insertion 219 ps at SS, clock-pin slew 40 ps
-at typical. `signoff/pending` is empty.
+Core 232.0 x 155.5 um. Clock skew 24 ps, mean insertion 219 ps at SS, clock-pin slew 40 ps at typical. Coverage
+100% of lines and branches with no exclusion; mutants 90% overall and 90% in control logic on the sign-off draw.
+`signoff/pending` is empty.
+
+## Hand-off
+
+`make handoff` builds every view for chip integration into `build/handoff/` from the final database: GDS,
+DEF, netlists with and without supplies, SPEF for SS, TT and FF, the LEF abstract, Liberty models at SS, TT and
+FF, one stand-alone SDC per mode, the pin order and the scan chain description. The abstract, the three
+models and the pin order are committed under `handoff/`, and sign-off holds them equal to the built ones.
+`doc/integration.rst` holds the integration notes: clocks, resets, port budgets, power, the pin table, and the
+scan and MBIST descriptions. `runs/handoff_views.rst` compares the views with the layout.
 
 ## Status
 
-- RTL freeze: the RTL is frozen at commit d1883fd. From then on an RTL change needs a reason from a report, a
-  review or a failing test, named in its commit message.
-- Verification: nine bench runs predict every output beat from the bit-exact model; 100% of lines and
-  branches are covered, mutants are caught at 90% overall and 80% in control logic (`doc/verification.rst`).
+- Closed: the outline goal, IR at the specification's macro power, shift timed as the tester runs it, MBIST
+  shown to flag a faulty macro on each of the 11 macros, the mutant margin, and the hand-off views
+  (`runs/closure.rst`, `runs/handoff_views.rst`).
+- RTL freeze: the RTL is frozen at commit d1883fd and has not changed since.
+- Open: the own clock check leaves out shift mode, which the sign-off clock check covers. Macro timing and power
+  rest on typical-only views. Capture is checked by its constraints only, not simulated, and `scan_en` is held
+  constant in every mode, so its own transition is not timed. The Liberty models are of the func mode only.
 - The block is flat, so flat timing across a hierarchy does not apply.
-- The hand-off views other than GDS, netlist, DEF and SDC (LEF and Liberty of the block) are not built yet.
 
 ## Layout of the repository
 
@@ -54,11 +68,12 @@ at typical. `signoff/pending` is empty.
 | `model/` | the bit-exact reference model |
 | `tb/` | the top-level testbench and the gate-level bench of the own checks |
 | `constraints/` | the timing constraints, one file per mode (`func`, `shift`, `capture`) |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finishing and GDS scripts |
-| `scripts/` | the floorplan check, the own sign-off checks and the table generator |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finishing, GDS and hand-off scripts |
+| `scripts/` | the floorplan check, the own sign-off checks, the hand-off checks and the table generator |
 | `tools/` | everything that names a particular tool: synthesis script, make rules, equivalence job, hooks, versions |
 | `signoff/` | the sign-off configuration, the specification's locked limits and the list of open items |
-| `doc/` | specification, interface, design review and verification notes |
+| `doc/` | specification, interface, design review, verification and integration notes |
+| `handoff/` | the committed hand-off views: LEF abstract, Liberty models, pin order |
 | `runs/` | the table of runs, a record of each run that decided something, and the layout pictures |
 
 `tools/README.rst` says which tool runs each step. The project needs the installed `signoff` command, which is
@@ -77,7 +92,8 @@ Everything runs from the repository's root, and every output goes to `build/`.
 | `make early` | runs the sign-off command's early checks on the placed design |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make bench`, `make verify` | the sign-off command's design and bench checks; with coverage and mutants |
-| `make signoff` | the block from a clean checkout to GDS, the whole sign-off, then the own checks |
+| `make handoff` | the hand-off views from the final database, checked on the way (`make handoff-compare` against flat timing) |
+| `make signoff` | the block from a clean checkout to GDS and the hand-off views, the whole sign-off, then the own checks |
 | `make ci` | all that continuous integration runs |
 
 The test command is `make ci`. It runs the testbench, coverage and mutants through the sign-off command, the
