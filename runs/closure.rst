@@ -44,7 +44,7 @@ Before and after
      - not drawn
      - seed 5: 29 of 30, 17 of 20; seed 6: 28 of 30, 20 of 20 (commit 2a1661d)
    * - tool names outside ``tools/``
-     - ``make eqcheck`` and the simulator's name in the model's unit bench
+     - the equivalence target named after its checker, and the simulator's name in the model's unit bench
      - ``make equivalence``; the unit bench takes the simulator command from the tool layer
 
 Timing by mode and corner
