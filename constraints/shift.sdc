@@ -8,8 +8,12 @@ set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # TEST CONTROLS
-# Shift mode: every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is timed here as a data input against clk, not held by case analysis: the scan protocol changes it in a
+# tester cycle of the shift rate, within the south edge's 40% of the period after that cycle's start, and the
+# next clock edge comes a whole shift period after the cycle's start. Its path through the buffer tree to every
+# scan flop's SE pin and every clock gate's test enable thus has the setup check of this mode's clk period (at
+# SS) and the hold check against the edge that starts the cycle (at FF). Functional paths, which the scan flops
+# ignore while scan_en is 1, are timed here too, at the shift period.
 # Test mode hands the core reset to the tester, bypassing the synchroniser.
 set_case_analysis 1 [get_ports test_mode]
 
