@@ -187,39 +187,136 @@ tapcell \
   -halo_width_y $MACRO_HALO
 
 # PINS
+# Every port is placed from the pin plan, on its layer's tracks, and nothing is left to the pin placer.
+set die_urx [expr {$core_urx + $CORE_MARGIN}]
+
+proc track_pattern {layer axis} {
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+  if {$axis eq "x"} {
+    lassign [$grid getGridPatternX 0] origin count step
+  } else {
+    lassign [$grid getGridPatternY 0] origin count step
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  return [list [expr {double($origin) / $dbu}] [expr {double($step) / $dbu}]]
+}
+
+proc on_track {value layer axis} {
+  lassign [track_pattern $layer $axis] origin step
+  return [expr {$origin + round(($value - $origin) / $step) * $step}]
+}
+
+proc pin_step {layer axis} {
+  lassign [track_pattern $layer $axis] origin step
+  return [expr {$::PIN_PITCH_TRACKS * $step}]
+}
+
+proc expand_ports {names} {
+  set ports {}
+  foreach name $names {
+    if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $name -> bus first last]} {
+      set direction [expr {$last >= $first ? 1 : -1}]
+      for {set bit $first} {$bit != $last + $direction} {incr bit $direction} {
+        lappend ports "$bus\[$bit\]"
+      }
+    } else {
+      lappend ports $name
+    }
+  }
+  foreach port $ports {
+    if {[llength [get_ports -quiet $port]] != 1} {
+      utl::error FLW 14 "pin plan names $port, which is no port of the design"
+    }
+  }
+  return $ports
+}
+
+# Places ports one pitch apart from the first coordinate along the edge, and returns the last coordinate.
+proc place_pin_row {edge layer ports first} {
+  set axis [expr {$edge eq "south" ? "x" : "y"}]
+  set step [pin_step $layer $axis]
+  set position [on_track $first $layer $axis]
+  foreach port $ports {
+    switch $edge {
+      west { set location [list 0 $position] }
+      east { set location [list $::die_urx $position] }
+      south { set location [list $position 0] }
+    }
+    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+    set last $position
+    set position [expr {$position + $step}]
+  }
+  return $last
+}
+
+foreach {group edge layer names} $PIN_GROUPS {
+  set group_edge($group) $edge
+  set group_layer($group) $layer
+  set group_ports($group) [expand_ports $names]
+}
+
+proc group_span {group} {
+  set axis [expr {$::group_edge($group) eq "south" ? "x" : "y"}]
+  return [expr {([llength $::group_ports($group)] - 1) * [pin_step $::group_layer($group) $axis]}]
+}
+
+# West: the downlink ends two halos under the north macro row, so that it enters beside the downlink port and
+# runs east under the basis window to the basis generator in the channel between the pairs.
+set downlink_top [expr {$row_y - 2 * $MACRO_HALO}]
+place_pin_row west $group_layer(downlink) $group_ports(downlink) [expr {$downlink_top - [group_span downlink]}]
+
+# East: the uplink input starts two halos above the uplink delay macro, whose pins face west, and the cleaned
+# output follows it, both level with the cancellation registers.
+set uplink_in_last [place_pin_row east $group_layer(uplink_in) $group_ports(uplink_in) \
+  [expr {$core_lly + $uplink_height + 2 * $MACRO_HALO}]]
+place_pin_row east $group_layer(uplink_out) $group_ports(uplink_out) [expr {$uplink_in_last + 2.0}]
+
+# South: clk enters at the middle of the core, under the root of its tree. The TAP starts 2 um east of it and the
+# test controls end 2 um west of it, all in the gap between the scan pairs of chains 7 and 8.
+set clock_x [expr {($core_llx + $core_urx) / 2.0}]
+place_pin_row south $group_layer(clock) $group_ports(clock) $clock_x
+place_pin_row south $group_layer(tap) $group_ports(tap) [expr {$clock_x + 2.0}]
+place_pin_row south $group_layer(test) $group_ports(test) [expr {$clock_x - 2.0 - [group_span test]}]
+
 # Scan ports go in pairs along the south edge, chain i under the i-th sixteenth of the width, where the
 # stitching starts and ends it.
 set pair_pitch [expr {$core_width / $SCAN_CHAINS}]
 for {set i 0} {$i < $SCAN_CHAINS} {incr i} {
   set center [expr {$core_llx + ($i + 0.5) * $pair_pitch}]
-  place_pin -pin_name "${SCAN_IN_PORT}\[$i\]" -layer $IO_PLACER_V \
-    -location [list [snap [expr {$center - 1.0}] 0.048] 0] -force_to_die_boundary
-  place_pin -pin_name "${SCAN_OUT_PORT}\[$i\]" -layer $IO_PLACER_V \
-    -location [list [snap [expr {$center + 1.0}] 0.048] 0] -force_to_die_boundary
+  place_pin_row south $IO_PLACER_V [list "${SCAN_IN_PORT}\[$i\]"] [expr {$center - 1.0}]
+  place_pin_row south $IO_PLACER_V [list "${SCAN_OUT_PORT}\[$i\]"] [expr {$center + 1.0}]
 }
 
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
+# Every signal port must now have a placed pin, and pins on one edge and layer must keep the plan's pitch.
+set pin_positions {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] != 1 || [[lindex $bpins 0] getPlacementStatus] eq "NONE"} {
+    utl::error FLW 15 "port [$bterm getName] has no placed pin"
+  }
+  set box [[lindex [[lindex $bpins 0] getBoxes] 0] getBox]
+  set layer [[[lindex [[lindex $bpins 0] getBoxes] 0] getTechLayer] getName]
+  dict lappend pin_positions $layer [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+    [$bterm getName]]
+}
+dict for {layer pins} $pin_positions {
+  set axis [expr {$layer eq $IO_PLACER_V ? "x" : "y"}]
+  set min_gap [expr {round([pin_step $layer $axis] * $dbu)}]
+  foreach pin $pins {
+    foreach other $pins {
+      lassign $pin x y name
+      lassign $other other_x other_y other_name
+      if {$name ne $other_name && abs($x - $other_x) < $min_gap && abs($y - $other_y) < $min_gap} {
+        utl::error FLW 16 "pins $name and $other_name are closer than the plan's pitch"
+      }
     }
   }
-  return $names
 }
-
-set south_free {}
-foreach name [port_names $SOUTH_PINS] {
-  if {![string match "${SCAN_IN_PORT}\\\[*" $name] && ![string match "${SCAN_OUT_PORT}\\\[*" $name]} {
-    lappend south_free $name
-  }
-}
-set_io_pin_constraint -pin_names [port_names $WEST_PINS] -region left:*
-set east_pins_bottom [expr {$core_lly + $uplink_height + $MACRO_HALO}]
-set_io_pin_constraint -pin_names [port_names $EAST_PINS] -region right:$east_pins_bottom-[expr {$core_ury + $CORE_MARGIN}]
-set_io_pin_constraint -pin_names $south_free -region bottom:*
-place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V -corner_avoidance 5.0 -min_distance 2 \
-  -min_distance_in_tracks
+utl::info FLW 17 "[llength [$block getBTerms]] ports placed from the pin plan"
 
 # POWER GRID
 source $FLOW_DIR/floorplan_power_grid.tcl

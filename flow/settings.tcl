@@ -82,9 +82,21 @@ set MACRO_GRID_Y 0.270
 # A row piece narrower than this beside a macro gets no tap, so macros sit flush with an edge or leave more.
 set MIN_ROW_PIECE 14.0
 
-# PINS
+# PIN PLAN
+# Each group is placed in the order given, on one layer, two tracks apart: from south to north on the west and
+# east edges (bit 0 southmost), from west to east on the south edge (chain 0 westmost). floorplan.tcl sets where
+# each group starts. A range name[first:last] stands for its bits in that order.
 set IO_PLACER_H M4
 set IO_PLACER_V M5
+set PIN_PITCH_TRACKS 2
+set PIN_GROUPS {
+  downlink   west  M4 {dl_tdata[0:63] dl_tuser dl_tvalid dl_tready}
+  uplink_in  east  M4 {ul_in_tdata[0:31] ul_in_tvalid ul_in_tready}
+  uplink_out east  M4 {ul_out_tdata[0:31] ul_out_tuser ul_out_tvalid}
+  test       south M5 {rst_n test_mode scan_en}
+  clock      south M5 {clk}
+  tap        south M5 {trst_n tck tms tdi tdo}
+}
 set WEST_PINS {dl_tdata* dl_tuser dl_tvalid dl_tready}
 set EAST_PINS {ul_in_tdata* ul_in_tvalid ul_in_tready ul_out_tdata* ul_out_tuser ul_out_tvalid}
 set SOUTH_PINS {clk rst_n tck tms tdi tdo trst_n scan_in* scan_out* scan_en test_mode}
