@@ -511,8 +511,8 @@ and read once done is seen).
      - Datapath, MBIST at speed, TAP at 50 MHz
    * - shift
      - 1
-     - 1
-     - Scan chains at 100 MHz on both clocks
+     - 1, timed as an input
+     - Scan chains at 100 MHz on both clocks, and the change of ``scan_en``
    * - capture
      - 1
      - 0
@@ -615,10 +615,14 @@ A pattern runs in this order:
 4. Both clocks stop low again, and ``scan_en`` rises.
 5. Unload. 555 shift cycles bring the captured bits out on ``scan_out`` and load the next pattern.
 
-``scan_en`` changes only while both clocks are stopped, and at least one shift period (10 ns) separates its
-change from the clock edges before and after it. Every mode's constraints hold ``scan_en`` constant, so the
-transition through its buffer tree is timed in none of them. ``rst_n`` changes under the same rule. Every other
-input stays steady from the last load edge to the first unload edge.
+The tester drives ``scan_en`` on the cycles of the shift rate, as it drives ``scan_in``. It changes within 4 ns
+after the start of a cycle in which neither clock pulses, one whole cycle after the last shift edge, and the next
+edge of either clock comes at the start of a later cycle. The shift constraints therefore time ``scan_en`` as an
+input against ``clk`` at 10 ns with the south edge's budget: the setup check at SS is made against the edge one
+period after the cycle starts, and the hold check at FF against an edge at the cycle's start. Both are stricter
+than the protocol, which puts no edge at the start of that cycle. The func and capture constraints hold
+``scan_en`` at 0. ``rst_n`` changes under the same rule as ``scan_en``, and its path is bounded by one ``clk``
+period. Every other input stays steady from the last load edge to the first unload edge.
 
 A chain of odd length gives back its bits inverted, because the library's scan flop has only an inverted
 output.
@@ -635,11 +639,77 @@ because the north macro row for eight terms would need about 259 um.
   (R0 and MY) with each pin edge facing a logic channel of about 25 um.
 - The spectra macro sits south of the weight store, pins facing the weight unit. The uplink delay macro sits
   near the east edge with its pins facing west. The three delay lines sit in the middle.
-- Pins: ``dl_*`` on the west edge, ``ul_*`` on the east edge, the TAP, scan, ``test_mode``, ``clk`` and
-  ``rst_n`` on the south edge.
 - Signals route on M1 to M7. M8 and M9 carry power only.
 - ``clk`` enters on the south edge. The macros' clock pins hang on the register tree, not on a tree of their
   own, so that a macro and the registers that exchange data with it see the same clock.
+
+Pin plan
+~~~~~~~~
+
+Every port is placed by the floorplan script from a fixed plan, so that the eight copies on the chip present
+the same pin order. The ``dl_*`` ports are on the west edge, the ``ul_*`` ports on the east edge, and the TAP,
+scan, ``test_mode``, ``clk`` and ``rst_n`` on the south edge. Each group is contiguous, with pins on every second
+track of its layer (0.096 um apart). On the west and east edges the order runs from south to north, so bit 0 of
+every bus is its southmost pin. On the south edge it runs from west to east. Positions are from the die's
+lower left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 30 6 16 28
+
+   * - Edge
+     - Group
+     - Order
+     - Layer
+     - Span
+     - Position
+   * - West
+     - Downlink
+     - ``dl_tdata[0]`` to ``dl_tdata[63]``, ``dl_tuser``, ``dl_tvalid``, ``dl_tready``
+     - M4
+     - y 63.036 to 69.372 um
+     - Ends two halos (4.32 um) under the north macro row. The downlink port registers sit there, and the
+       bus runs east under the basis window to the basis generator between the pairs.
+   * - East
+     - Uplink in
+     - ``ul_in_tdata[0]`` to ``ul_in_tdata[31]``, ``ul_in_tvalid``, ``ul_in_tready``
+     - M4
+     - y 48.492 to 51.660 um
+     - Starts two halos above the uplink delay macro, level with the cancellation registers. The macro's pins
+       face west, so the samples reach it round its north-west corner.
+   * - East
+     - Uplink out
+     - ``ul_out_tdata[0]`` to ``ul_out_tdata[31]``, ``ul_out_tuser``, ``ul_out_tvalid``
+     - M4
+     - y 53.676 to 56.940 um
+     - 2 um north of the uplink input, beside the cancellation's output registers.
+   * - South
+     - Scan
+     - ``scan_in[i]``, ``scan_out[i]`` for chain i = 0 to 15
+     - M5
+     - Pair i about x = 2.16 + 14.5 (i + 0.5) um, in 1 um west and out 1 um east
+     - Under the sixteenth of the core where chain i starts and ends.
+   * - South
+     - Test controls
+     - ``rst_n``, ``test_mode``, ``scan_en``
+     - M5
+     - x 115.980 to 116.172 um
+     - Ends 2 um west of ``clk``. ``rst_n`` and ``test_mode`` meet at the reset synchroniser's bypass. The
+       ``scan_en`` tree's root buffer stands beside its pin, midway between the chains at the two ends.
+   * - South
+     - Clock
+     - ``clk``
+     - M5
+     - x 118.140 um
+     - The middle of the core, under the root of the clock tree.
+   * - South
+     - TAP
+     - ``trst_n``, ``tck``, ``tms``, ``tdi``, ``tdo``
+     - M5
+     - x 120.156 to 120.540 um
+     - Starts 2 um east of ``clk``, beside the TAP controller.
+
+The test controls, the clock and the TAP share the 12 um gap between the scan pairs of chains 7 and 8.
 
 Power
 -----
