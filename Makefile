@@ -40,6 +40,9 @@ equivalence: equivalence-synth
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
 
+check-floorplan-selftest: $(PLACED_DEF)
+	tests/cases/floorplan/run.sh $(PLACED_DEF)
+
 early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF)
 
@@ -77,9 +80,9 @@ ownchecks-selftest:
 # CONTINUOUS INTEGRATION
 # Sources, bench, coverage and mutants first, then the flow through global placement, its constraints, the floorplan
 # targets and the proof that the placed netlist still equals the RTL.
-ci: verify place early check-floorplan equivalence-placed
+ci: verify place early check-floorplan check-floorplan-selftest equivalence-placed
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/signoff
 
-.PHONY: synth floorplan place equivalence check-floorplan early bench mutants verify signoff ownchecks ownchecks-selftest ci clean
+.PHONY: synth floorplan place equivalence check-floorplan check-floorplan-selftest early bench mutants verify signoff ownchecks ownchecks-selftest ci clean

@@ -12,12 +12,15 @@ SETTING_NAMES = [
     "PLATFORM_DIR", "TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "CORE_UTILIZATION", "CORE_ASPECT_RATIO",
     "MACRO_HALO", "MIN_ROW_PIECE", "BASIS_WINDOW_PATTERN", "WEIGHT_STORE_PATTERN", "WEST_PINS", "EAST_PINS",
     "SOUTH_PINS", "SCAN_CHAINS", "SCAN_IN_PORT", "SCAN_OUT_PORT", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
-    "IO_PLACER_H", "IO_PLACER_V", "TAP_CELL_NAME", "SYNCHRONIZER_FIRST_STAGE",
+    "IO_PLACER_H", "IO_PLACER_V", "PIN_PITCH_TRACKS", "TAP_CELL_NAME", "SYNCHRONIZER_FIRST_STAGE",
 ]
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 UTILIZATION_BELOW = 2.0
 UTILIZATION_ABOVE = 8.0
 ASPECT_TOLERANCE = 0.03
+PLAN_EDGES = {"west": ("y", "north", "south"), "east": ("y", "north", "south"), "south": ("x", "east", "west")}
+ORIENTATIONS = {"N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "W": (0, -1, 1, 0), "E": (0, 1, -1, 0),
+                "FN": (-1, 0, 0, 1), "FS": (1, 0, 0, -1), "FW": (0, 1, 1, 0), "FE": (0, -1, -1, 0)}
 
 
 # SETTINGS
@@ -28,13 +31,31 @@ def read_settings(path):
         f"set ::env(RESULTS_DIR) [file normalize /tmp/check_floorplan_results]\n"
         f"source {{{path}}}\n"
         f"foreach name {{{names}}} {{ puts \"$name\\t[set $name]\" }}\n"
+        "foreach {group edge layer names} $PIN_GROUPS { puts \"PIN_GROUP\\t$group $edge $layer [join $names]\" }\n"
     )
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
-    settings = {}
+    settings = {"PIN_GROUPS": []}
     for line in result.stdout.splitlines():
         name, _, value = line.partition("\t")
-        settings[name] = value
+        if name == "PIN_GROUP":
+            group, edge, layer, *names = value.split()
+            settings["PIN_GROUPS"].append((group, edge, layer, expand_ports(names)))
+        else:
+            settings[name] = value
     return settings
+
+
+def expand_ports(names):
+    ports = []
+    for name in names:
+        match = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", name)
+        if not match:
+            ports.append(name)
+            continue
+        bus, first, last = match.group(1), int(match.group(2)), int(match.group(3))
+        direction = 1 if last >= first else -1
+        ports.extend(f"{bus}[{bit}]" for bit in range(first, last + direction, direction))
+    return ports
 
 
 def tcl_list(value):
@@ -88,7 +109,16 @@ def read_def(path):
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
     design["dbu"] = int(units.group(1))
     die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
-    design["die"] = [int(v) / design["dbu"] for v in die.groups()]
+    design["die_dbu"] = [int(v) for v in die.groups()]
+    design["die"] = [v / design["dbu"] for v in design["die_dbu"]]
+
+    design["tracks"] = {}
+    for track in re.finditer(r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+)([^;]*);", text, re.M):
+        words = track.group(5).split()
+        layers = words[words.index("LAYER") + 1:] if "LAYER" in words else []
+        for layer in layers:
+            pattern = (int(track.group(2)), int(track.group(3)), int(track.group(4)))
+            design["tracks"].setdefault((layer, track.group(1).lower()), []).append(pattern)
 
     design["rows"] = []
     for row in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+) ;", text, re.M):
@@ -110,13 +140,20 @@ def read_def(path):
     design["pins"] = {}
     for statement in def_statements(text, "PINS"):
         name = unescape(statement[1])
-        pin = {"layer": None, "x": None, "y": None, "special": "SPECIAL" in statement}
+        pin = {"layer": None, "x": None, "y": None, "box": None, "special": "SPECIAL" in statement}
+        shape = None
         for i, token in enumerate(statement):
             if token == "LAYER":
                 pin["layer"] = statement[i + 1]
+                if shape is None:
+                    j = statement.index("(", i)
+                    shape = [int(statement[k]) for k in (j + 1, j + 2, j + 5, j + 6)]
             if token in ("PLACED", "FIXED", "COVER") and statement[i + 1] == "(":
-                pin["x"] = int(statement[i + 2]) / design["dbu"]
-                pin["y"] = int(statement[i + 3]) / design["dbu"]
+                origin = int(statement[i + 2]), int(statement[i + 3])
+                pin["x"] = origin[0] / design["dbu"]
+                pin["y"] = origin[1] / design["dbu"]
+                if shape:
+                    pin["box"] = place_shape(shape, origin, statement[i + 5])
         design["pins"][name] = pin
 
     design["nets"] = {}
@@ -137,6 +174,14 @@ def read_def(path):
 
 def unescape(name):
     return name.replace("\\", "")
+
+
+def place_shape(shape, origin, orient):
+    a, b, c, d = ORIENTATIONS[orient]
+    x0, y0, x1, y1 = shape
+    xs = sorted((a * x0 + b * y0 + origin[0], a * x1 + b * y1 + origin[0]))
+    ys = sorted((c * x0 + d * y0 + origin[1], c * x1 + d * y1 + origin[1]))
+    return xs[0], ys[0], xs[1], ys[1]
 
 
 # CHECKS
@@ -293,6 +338,107 @@ def check_pins(check, design, settings):
                  f"ports on no side list: {sorted(set(signal_pins) - covered)[:5]}")
 
 
+def pin_edge(pin, die):
+    if pin["box"] is None:
+        return None
+    x0, y0, x1, y1 = pin["box"]
+    for edge, touches in (("west", x0 == die[0]), ("east", x1 == die[2]), ("south", y0 == die[1]),
+                          ("north", y1 == die[3])):
+        if touches:
+            return edge
+    return None
+
+
+def along_edge(pin, axis):
+    x0, y0, x1, y1 = pin["box"]
+    return (x0 + x1) / 2 if axis == "x" else (y0 + y1) / 2
+
+
+def track_step(design, layer, axis):
+    steps = {step for _, _, step in design["tracks"].get((layer, axis), [])}
+    return steps.pop() if len(steps) == 1 else None
+
+
+def on_track(design, layer, axis, value):
+    for start, count, step in design["tracks"].get((layer, axis), []):
+        index = (value - start) / step
+        if index == round(index) and 0 <= index < count:
+            return True
+    return False
+
+
+def check_pin_plan(check, design, settings):
+    die = design["die_dbu"]
+    dbu = design["dbu"]
+    signal_pins = {n: p for n, p in design["pins"].items() if not p["special"]}
+    pitch_tracks = int(settings["PIN_PITCH_TRACKS"])
+    groups = settings["PIN_GROUPS"]
+    check.expect(groups, "pin_plan", "the settings give no pin groups")
+
+    # GROUPS IN ORDER
+    for group, edge, layer, ports in groups:
+        check.expect(edge in PLAN_EDGES, f"pin_group_edge/{group}", f"edge {edge}, the plan knows {sorted(PLAN_EDGES)}")
+        if edge not in PLAN_EDGES:
+            continue
+        axis, ahead, behind = PLAN_EDGES[edge]
+        step = track_step(design, layer, axis)
+        check.expect(step, f"pin_group_tracks/{group}", f"no single {layer} track pitch in {axis} in the DEF")
+        pitch = pitch_tracks * step if step else None
+        previous = None
+        missing = []
+        for port in ports:
+            pin = signal_pins.get(port)
+            if pin is None or pin["box"] is None:
+                missing.append(port)
+                previous = None
+                continue
+            check.expect(pin_edge(pin, die) == edge, f"pin_plan_edge/{port}",
+                         f"box {[v / dbu for v in pin['box']]} um, wanted against the {edge} edge of the die")
+            check.expect(pin["layer"] == layer, f"pin_plan_layer/{port}", f"on {pin['layer']}, wanted {layer}")
+            if previous and pitch:
+                gap = along_edge(pin, axis) - along_edge(signal_pins[previous], axis)
+                check.expect(gap == pitch, f"pin_order/{port}",
+                             f"{abs(gap) / dbu:.3f} um {ahead if gap > 0 else behind} of {previous}, "
+                             f"wanted {pitch / dbu:.3f} um {ahead}")
+            previous = port
+        check.expect(not missing, f"pin_plan_ports/{group}",
+                     f"no placed pin for {len(missing)} of its {len(ports)} ports, such as {missing[:5]}")
+
+        # Another pin inside the group's span, on any layer, would break the bus even with the pitch kept.
+        members = set(ports)
+        placed = [along_edge(signal_pins[p], axis) for p in ports if signal_pins.get(p, {}).get("box")]
+        if placed:
+            low, high = min(placed), max(placed)
+            intruders = sorted(n for n, p in signal_pins.items() if n not in members and pin_edge(p, die) == edge
+                               and low <= along_edge(p, axis) <= high)
+            check.expect(not intruders, f"pin_group_clear/{group}", f"{intruders[:5]} inside the group")
+
+    # TRACKS
+    for name, pin in signal_pins.items():
+        edge = pin_edge(pin, die)
+        if edge is None:
+            check.expect(False, f"pin_track/{name}", "does not abut a die edge")
+            continue
+        axis = "y" if edge in ("west", "east") else "x"
+        value = along_edge(pin, axis)
+        patterns = design["tracks"].get((pin["layer"], axis), [])
+        tracks = ", ".join(f"{start / dbu:g} + n * {step / dbu:g} um" for start, _, step in patterns)
+        check.expect(on_track(design, pin["layer"], axis, value), f"pin_track/{name}",
+                     f"{axis} {value / dbu:.3f} um is off the {pin['layer']} tracks ({tracks or 'none in the DEF'})")
+
+    # PORTS OUTSIDE THE PLAN
+    planned = [port for group in groups for port in group[3]]
+    repeated = sorted({port for port in planned if planned.count(port) > 1})
+    check.expect(not repeated, "pin_plan_unique", f"ports in more than one place of the plan: {repeated[:5]}")
+    chains = int(settings["SCAN_CHAINS"])
+    scan_ports = {f"{settings[name]}[{i}]" for name in ("SCAN_IN_PORT", "SCAN_OUT_PORT") for i in range(chains)}
+    unplanned = sorted(set(signal_pins) - set(planned) - scan_ports)
+    check.expect(not unplanned, "pin_plan_complete",
+                 f"{len(unplanned)} ports in no group and no scan pair, such as {unplanned[:5]}")
+    print(f"{len(groups)} pin groups with {len(planned)} ports, {len(scan_ports)} scan ports, "
+          f"{len(signal_pins)} signal pins in the DEF")
+
+
 def check_layers(check, design, settings):
     check.expect(settings["MAX_ROUTING_LAYER"] == "M7", "max_routing_layer",
                  f"signals may use up to {settings['MAX_ROUTING_LAYER']}, wanted M7")
@@ -386,6 +532,7 @@ def main():
     core, macros = check_outline_and_utilization(check, design, masters, settings)
     check_macros(check, design, masters, settings, core, macros)
     check_pins(check, design, settings)
+    check_pin_plan(check, design, settings)
     check_layers(check, design, settings)
     check_chains(check, design, settings, chains_path)
 
