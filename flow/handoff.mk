@@ -11,7 +11,7 @@ TECH_LEF_FILE = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 HANDOFF_NETLISTS = $(HANDOFF_DIR)/pimc.v $(HANDOFF_DIR)/pimc_pg.v
 HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/pimc_$(corner).spef)
-HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/pimc_$(corner).lib)
+HANDOFF_LIBS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/pimc_$(mode)_$(corner).lib))
 HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/pimc_$(mode).sdc)
 HANDOFF_PINS = $(HANDOFF_DIR)/pimc_pins.csv $(HANDOFF_DIR)/pins.rst
 HANDOFF_SCAN = $(HANDOFF_DIR)/pimc_scan.def $(HANDOFF_DIR)/pimc_scan_cells.csv
@@ -19,7 +19,7 @@ HANDOFF_VIEWS = $(HANDOFF_DIR)/pimc.gds $(HANDOFF_DIR)/pimc.def $(HANDOFF_NETLIS
   $(HANDOFF_SPEFS) $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_PINS) $(HANDOFF_SCAN)
 
 # Views that are committed under handoff/ and refreshed from a new final database by handoff-commit.
-HANDOFF_COMMITTED = pimc.lef $(foreach corner,$(HANDOFF_CORNERS),pimc_$(corner).lib) pimc_pins.csv pins.rst
+HANDOFF_COMMITTED = pimc.lef $(notdir $(HANDOFF_LIBS)) pimc_pins.csv pins.rst
 
 handoff: $(HANDOFF_VIEWS)
 
@@ -64,13 +64,17 @@ $(HANDOFF_SDCS) $(HANDOFF_WORK)/sdc_slack.txt &: $(FINAL_DB) $(HANDOFF_DIR)/pimc
 	$(HANDOFF_ENV) $(PNR_TOOL) -log $(HANDOFF_WORK)/sdc_check.log flow/handoff_sdc_check.tcl
 
 # TIMING MODELS
-# One session a corner, from the func constraints less their driving cells.
-$(HANDOFF_WORK)/pimc_func_no_drive.sdc: $(HANDOFF_DIR)/pimc_func.sdc
+# One session for each mode and corner, from the mode's constraints less their driving cells. The stem is the mode
+# and the corner, as in func_SS. The constraint files are written together, so every model waits for all three.
+HANDOFF_LIBERTY_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/pimc_$(mode)_no_drive.sdc)
+
+$(HANDOFF_WORK)/pimc_%_no_drive.sdc: $(HANDOFF_DIR)/pimc_%.sdc
 	sed '/^set_driving_cell/d' $< > $@
 
-$(HANDOFF_DIR)/pimc_%.lib: $(FINAL_DB) $(HANDOFF_DIR)/pimc_SS.spef $(HANDOFF_WORK)/pimc_func_no_drive.sdc \
-  $(HANDOFF_COMMON) flow/handoff_liberty.tcl
-	$(HANDOFF_ENV) HANDOFF_CORNER=$* $(PNR_TOOL) -log $(HANDOFF_WORK)/liberty_$*.log flow/handoff_liberty.tcl
+$(HANDOFF_DIR)/pimc_%.lib: $(FINAL_DB) $(HANDOFF_DIR)/pimc_SS.spef $(HANDOFF_LIBERTY_SDCS) $(HANDOFF_COMMON) \
+  flow/handoff_liberty.tcl
+	$(HANDOFF_ENV) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(PNR_TOOL) -log $(HANDOFF_WORK)/liberty_$*.log flow/handoff_liberty.tcl
 
 # PIN ORDER
 $(HANDOFF_PINS) &: $(FINAL_DEF) $(HANDOFF_SDCS) scripts/handoff/pin_order.py scripts/handoff/def_pins.py
@@ -87,14 +91,19 @@ $(HANDOFF_SCAN) &: $(FINAL_DB) $(HANDOFF_DIR)/pimc.v $(HANDOFF_COMMON) flow/hand
 	  --layout-chains $(PNR_DIR)/scan_chains.json
 
 # MODEL AGAINST FLAT TIMING
-# Port arcs and clock pin loads of each timing model against flat timing of the routed block at the same corner.
-handoff-compare: $(HANDOFF_LIBS) $(HANDOFF_WORK)/pimc_func_no_drive.sdc
-	for corner in $(HANDOFF_CORNERS); do \
-	  $(HANDOFF_ENV) python3 scripts/handoff/compare_liberty.py --corner $$corner \
-	    --lib $(HANDOFF_DIR)/pimc_$$corner.lib --sdc $(HANDOFF_WORK)/pimc_func_no_drive.sdc --design $(FINAL_DB) \
-	    --spef $(HANDOFF_DIR)/pimc_SS.spef --tool "$(PNR_TOOL)" --work $(HANDOFF_WORK) \
-	    | tee $(HANDOFF_WORK)/compare_$$corner.txt || exit 1; \
-	done
+# Port arcs and clock pin loads of each timing model against flat timing of the routed block in the same mode and
+# at the same corner. Every model is compared before a miss fails the rule, so that each gets its verdict.
+handoff-compare: $(HANDOFF_LIBS) $(HANDOFF_LIBERTY_SDCS)
+	failed=0; \
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    $(HANDOFF_ENV) python3 scripts/handoff/compare_liberty.py --mode $$mode --corner $$corner \
+	      --lib $(HANDOFF_DIR)/pimc_$${mode}_$$corner.lib --sdc $(HANDOFF_WORK)/pimc_$${mode}_no_drive.sdc \
+	      --design $(FINAL_DB) --spef $(HANDOFF_DIR)/pimc_SS.spef --tool "$(PNR_TOOL)" --work $(HANDOFF_WORK) \
+	      | tee $(HANDOFF_WORK)/compare_$${mode}_$$corner.txt || failed=1; \
+	  done; \
+	done; \
+	exit $$failed
 
 # COMMITTED VIEWS
 handoff-commit: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED))

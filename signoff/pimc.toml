@@ -146,16 +146,40 @@ committed = "handoff/pimc.lef"
 built = "build/handoff/pimc.lef"
 
 [[rebuilt]]
-committed = "handoff/pimc_SS.lib"
-built = "build/handoff/pimc_SS.lib"
+committed = "handoff/pimc_func_SS.lib"
+built = "build/handoff/pimc_func_SS.lib"
 
 [[rebuilt]]
-committed = "handoff/pimc_TT.lib"
-built = "build/handoff/pimc_TT.lib"
+committed = "handoff/pimc_func_TT.lib"
+built = "build/handoff/pimc_func_TT.lib"
 
 [[rebuilt]]
-committed = "handoff/pimc_FF.lib"
-built = "build/handoff/pimc_FF.lib"
+committed = "handoff/pimc_func_FF.lib"
+built = "build/handoff/pimc_func_FF.lib"
+
+[[rebuilt]]
+committed = "handoff/pimc_shift_SS.lib"
+built = "build/handoff/pimc_shift_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/pimc_shift_TT.lib"
+built = "build/handoff/pimc_shift_TT.lib"
+
+[[rebuilt]]
+committed = "handoff/pimc_shift_FF.lib"
+built = "build/handoff/pimc_shift_FF.lib"
+
+[[rebuilt]]
+committed = "handoff/pimc_capture_SS.lib"
+built = "build/handoff/pimc_capture_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/pimc_capture_TT.lib"
+built = "build/handoff/pimc_capture_TT.lib"
+
+[[rebuilt]]
+committed = "handoff/pimc_capture_FF.lib"
+built = "build/handoff/pimc_capture_FF.lib"
 
 [[rebuilt]]
 committed = "handoff/pimc_pins.csv"

@@ -18,8 +18,8 @@ class CheckError(Exception):
     pass
 
 
-def verdict(corner, passed, text):
-    print(f"HANDOFF liberty_{corner} {'PASS' if passed else 'FAIL'} {text}", flush=True)
+def verdict(view, passed, text):
+    print(f"HANDOFF liberty_{view} {'PASS' if passed else 'FAIL'} {text}", flush=True)
     return 0 if passed else 1
 
 
@@ -83,12 +83,15 @@ def run_flat(arguments, flat_sdc, log):
 
 
 # The flat figure in the model's terms, and the model arc that it stands against. An input's setup is its data
-# arrival plus the register's setup less the capture clock's latency, its hold the reverse, and an output's delay
-# counts from the launching edge at the clock port. That edge is the multiple of half a period that leaves the
-# clock latency between zero and half a period.
+# arrival plus the register's setup less the capture clock's latency, its hold the reverse, both against the
+# capturing clock. An output's delay counts from the launching edge at the clock port, against the launching
+# clock. That edge is the multiple of half a period that leaves the clock latency between zero and half a period.
+# Paths that end without a clock are bounded by exceptions, not by the port's budget. They are left out, and their
+# ports are returned apart.
 def flat_figures(lines, facts):
     figures = {}
     capacitance = {}
+    bounded = set()
     for line in lines:
         words = line.split()
         if words[1] == "CAP":
@@ -97,32 +100,33 @@ def flat_figures(lines, facts):
         if words[1] != "PATH":
             continue
         port, direction, side = words[2:5]
-        arrival, required, slack, launch = (float(word) for word in words[5:9])
-        clock = words[9]
-        if port not in facts["port_clock"] or clock not in facts["period"] or not math.isfinite(slack):
+        arrival, required, slack, launch, capture = (float(word) for word in words[5:10])
+        start_clock, end_clock = words[10:12]
+        if port not in facts["port_clock"] or not math.isfinite(slack):
             continue
-        half = facts["period"][clock] / 2
+        if end_clock not in facts["period"] or (direction == "output" and start_clock not in facts["period"]):
+            bounded.add(port)
+            continue
         if direction == "input":
+            half = facts["period"][end_clock] / 2
+            edge = round(capture / half)
             if side == "max":
-                uncertainty = facts["setup_uncertainty"].get(clock, 0.0)
-                edge = math.floor((required + uncertainty) / half)
-                value = arrival - required - uncertainty + edge * half
+                value = arrival - required - facts["setup_uncertainty"].get(end_clock, 0.0) + edge * half
                 kind = "setup_" + ("falling" if edge % 2 else "rising")
             else:
-                uncertainty = facts["hold_uncertainty"].get(clock, 0.0)
-                edge = math.floor((required - uncertainty) / half)
-                value = required - uncertainty - edge * half - arrival
+                value = required - facts["hold_uncertainty"].get(end_clock, 0.0) - edge * half - arrival
                 kind = "hold_" + ("falling" if edge % 2 else "rising")
-            related = facts["port_clock"][port][1]
+            related = end_clock
         else:
+            half = facts["period"][start_clock] / 2
             edge = math.floor(launch / half)
             value = arrival - edge * half
             kind = ("falling_edge" if edge % 2 else "rising_edge") + ("" if side == "max" else ":early")
-            related = facts["port_clock"][port][1]
+            related = start_clock
         key = (port, related, kind)
         if key not in figures or (value < figures[key] if kind.endswith(":early") else value > figures[key]):
             figures[key] = value
-    return figures, capacitance
+    return figures, capacitance, bounded
 
 
 # The model's arc at an ideal edge on the clock port and an ideal input. An output's tables count the whole net,
@@ -149,25 +153,27 @@ def model_figure(pin, related, kind, load, derate):
     return max(values)
 
 
-def check(arguments):
+def check(arguments, view):
     work = Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
     facts, flat_sdc_text = read_constraints(arguments.sdc)
     if arguments.flat:
         lines = Path(arguments.flat).read_text().splitlines()
     else:
-        flat_sdc = work / f"flat_{arguments.corner}.sdc"
+        flat_sdc = work / f"flat_{view}.sdc"
         flat_sdc.write_text(flat_sdc_text)
-        lines = run_flat(arguments, flat_sdc, work / f"flat_{arguments.corner}.log")
-        (work / f"flat_{arguments.corner}.txt").write_text("\n".join(lines) + "\n")
+        lines = run_flat(arguments, flat_sdc, work / f"flat_{view}.log")
+        (work / f"flat_{view}.txt").write_text("\n".join(lines) + "\n")
     model = liberty.read(arguments.lib, arguments.cell)
     if model["time_unit"] != "1ps":
         raise CheckError(f"the model's time unit is {model['time_unit']}, not 1ps")
-    figures, capacitance = flat_figures(lines, facts)
+    figures, capacitance, bounded = flat_figures(lines, facts)
 
     # PORT ARCS
     rows = []
     missing = []
+    if model["name"] != f"pimc_{view}":
+        missing.append(f"library {model['name']}, not pimc_{view}")
     for (port, related, kind), flat in sorted(figures.items()):
         pin = model["pins"].get(port)
         value = None if pin is None else model_figure(pin, related, kind, facts["load"].get(port, 0.0),
@@ -186,7 +192,7 @@ def check(arguments):
         else:
             rows.append((port, "", "capacitance", flat, value, value - flat))
 
-    table = work / f"compare_{arguments.corner}.tsv"
+    table = work / f"compare_{view}.tsv"
     with open(table, "w") as output:
         output.write("port\tclock\tarc\tflat\tmodel\tmodel - flat\n")
         for port, related, kind, flat, value, difference in rows:
@@ -204,13 +210,20 @@ def check(arguments):
     for port, related, kind, flat, value, difference in rows:
         allowed = max(arguments.tolerance_ps, arguments.tolerance_pct / 100 * abs(flat))
         if abs(difference) > allowed:
-            misses.append(f"{port} {kind}: model {value:.2f} against flat {flat:.2f}")
+            clock = f" against {related}" if related else ""
+            misses.append(f"{port} {kind}{clock}: model {value:.2f}, flat {flat:.2f}")
     # MODEL ARCS WITHOUT A FLAT FIGURE
+    # An arc at a port with a budget needs a flat path, unless the port's paths are bounded by exceptions. A
+    # model of another mode shows up here, with arcs from a port that this mode holds constant.
     left = {}
     for port, pin in model["pins"].items():
         for arc in pin["arcs"]:
             kind = arc["type"] + (":early" if arc["early"] else "")
-            if (port, arc["related"], kind) not in figures:
+            if (port, arc["related"], kind) in figures:
+                continue
+            if port in facts["port_clock"] and port not in bounded:
+                misses.append(f"{port} {kind} against {arc['related']}: no flat path")
+            else:
                 left.setdefault(kind, set()).add(port)
     for kind, ports in sorted(left.items()):
         print(f"not compared: {kind} of {len(ports)} ports ({', '.join(sorted(ports)[:4])})")
@@ -229,6 +242,7 @@ def check(arguments):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lib", required=True, help="timing model to compare")
+    parser.add_argument("--mode", required=True, choices=["func", "shift", "capture"])
     parser.add_argument("--corner", required=True, choices=["SS", "TT", "FF"])
     parser.add_argument("--sdc", required=True, help="the model's constraints, without driving cells")
     parser.add_argument("--design", help="final database")
@@ -241,13 +255,14 @@ def main():
     parser.add_argument("--tolerance-pct", type=float, default=1.0)
     parser.add_argument("--timeout", type=int, default=900)
     arguments = parser.parse_args()
+    view = f"{arguments.mode}_{arguments.corner}"
     try:
         if not arguments.flat and not (arguments.tool and arguments.design and arguments.spef):
             raise CheckError("give --flat, or --tool, --design and --spef for a flat timing session")
-        passed, text = check(arguments)
+        passed, text = check(arguments, view)
     except (CheckError, liberty.LibertyError, OSError, ValueError, KeyError, IndexError) as error:
-        return verdict(arguments.corner, False, f"cannot run: {error}")
-    return verdict(arguments.corner, passed, text)
+        return verdict(view, False, f"cannot run: {error}")
+    return verdict(view, passed, text)
 
 
 if __name__ == "__main__":

@@ -11,11 +11,17 @@ read_db $::env(HANDOFF_DESIGN)
 read_spef $::env(HANDOFF_SPEF)
 read_sdc $::env(HANDOFF_FLAT_SDC)
 
+proc clock_word {clock} {
+  return [expr {$clock eq "" ? "none" : [get_name $clock]}]
+}
+
+# The capture edge comes from the timer, because a setup larger than the clock latency puts the required time
+# before the edge.
 proc path_words {end} {
   set first [lindex [get_property $end points] 0]
-  set clock [get_property $end endpoint_clock]
   return [list [get_property $end arrival] [get_property $end required] [get_property $end slack] \
-    [get_property $first arrival] [expr {$clock eq "" ? "none" : [get_name $clock]}] \
+    [get_property $first arrival] [sta::time_sta_ui [$end target_clk_time]] \
+    [clock_word [get_property $end startpoint_clock]] [clock_word [get_property $end endpoint_clock]] \
     [get_full_name [get_property $end endpoint]]]
 }
 

@@ -148,5 +148,5 @@ def read(path, cell_name):
                                if "values" in child.attributes},
                 })
             pins[group.names[0]] = {"attributes": group.attributes, "arcs": arcs}
-    return {"time_unit": library.attributes.get("time_unit", ""),
+    return {"name": library.names[0] if library.names else "", "time_unit": library.attributes.get("time_unit", ""),
             "capacitive_load_unit": library.attributes.get("capacitive_load_unit", []), "pins": pins}

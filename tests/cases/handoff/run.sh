@@ -41,9 +41,21 @@ expect_fail "scan description, two flops of chain 3 swapped" "chain3 differs fro
 expect_fail "abstract, scan_in[3] moved by 0.096 um" "33 pins equal to the DEF's, 1 different" \
   python3 "$checks/check_lef.py" "$cases/lef/pimc.lef" --def "$root/tests/cases/ownchecks/chains/pimc.def" \
   --tech-lef "$tech_lef" --tool "$tool" --log "$work/lef_pins.log"
-expect_fail "timing model, an output 23 ps faster than flat timing" "data_out rising_edge: model 357.00 against flat 380.00" \
-  python3 "$checks/compare_liberty.py" --corner SS --lib "$cases/liberty/pimc_SS.lib" --sdc "$cases/liberty/pimc_func.sdc" \
-  --flat "$cases/liberty/flat_SS.txt" --work "$work/liberty"
+expect_fail "timing model, an output 23 ps faster than flat timing" "data_out rising_edge against clk: model 357.00, flat 380.00" \
+  python3 "$checks/compare_liberty.py" --mode func --corner SS --lib "$cases/liberty/pimc_func_SS.lib" \
+  --sdc "$cases/liberty/pimc_func.sdc" --flat "$cases/liberty/flat_SS.txt" --work "$work/liberty"
+expect_fail "timing model, scan_en without its setup against tck in shift" "scan_en setup_rising against tck" \
+  python3 "$checks/compare_liberty.py" --mode shift --corner SS --lib "$cases/liberty/pimc_shift_SS.lib" \
+  --sdc "$cases/liberty/pimc_shift.sdc" --flat "$cases/liberty/flat_shift_SS.txt" --work "$work/liberty"
+expect_fail "timing model, scan_en arcs where the mode holds scan_en constant" "scan_en setup_rising against clk: no flat path" \
+  python3 "$checks/compare_liberty.py" --mode shift --corner SS --lib "$cases/liberty/pimc_shift_SS.lib" \
+  --sdc "$cases/liberty/pimc_shift.sdc" --flat <(grep -v "PATH scan_en" "$cases/liberty/flat_shift_SS.txt") \
+  --work "$work/liberty"
+# The shift model, complete for its paths to clk, stands in for the capture model.
+expect_fail "timing model of another mode" "library pimc_shift_SS, not pimc_capture_SS" \
+  python3 "$checks/compare_liberty.py" --mode capture --corner SS --lib "$cases/liberty/pimc_shift_SS.lib" \
+  --sdc "$cases/liberty/pimc_shift.sdc" --flat <(grep -v tap_flop "$cases/liberty/flat_shift_SS.txt") \
+  --work "$work/liberty"
 expect_fail "constraints, a sourced file and a port that does not exist" "3 misses in the hand-off constraints" \
   env HANDOFF_DIR="$work/sdc" RESULTS_DIR="$work/sdc" HANDOFF_SDC_DESIGN="$root/tests/cases/ownchecks/chains/pimc.def" \
   HANDOFF_SDC_FUNC="$cases/sdc/bad.sdc" HANDOFF_SDC_SHIFT="$cases/sdc/good.sdc" HANDOFF_SDC_CAPTURE="$cases/sdc/good.sdc" \

@@ -1,4 +1,4 @@
-library (pimc_SS) {
+library (pimc_func_SS) {
   delay_model : table_lookup;
   capacitive_load_unit (1,fF);
   time_unit : "1ps";
