@@ -8,10 +8,7 @@ from common import (MACROS, PROJECT_DIR, THREADS, CheckError, asap7_lefs, detail
                     openroad_data, work_dir)
 
 CORNER_LIBRARIES = {"slow": "SS", "fast": "FF", "typical": "TT"}
-# Shift mode is left out by default: with scan_en held at 1 the timer passes no rising edge through the clock
-# gates, so two thirds of the registers would show no arrival. The tree is the same in every mode, and the
-# sign-off command's clock check times shift mode itself.
-DEFAULT_MODES = ["func", "capture"]
+DEFAULT_MODES = ["func", "shift", "capture"]
 TREELESS_SINKS = 10
 
 
@@ -100,7 +97,11 @@ def check(arguments):
                 misses.append(f"{name} reaches {entry['unbuffered']} sinks through no tree buffer in {mode} at {corner}")
             if entry["unclocked"]:
                 misses.append(f"{name} reaches no arrival at {entry['unclocked']} sinks in {mode} at {corner}")
-            sinks = entry["sinks"]
+            stopped = [sink[3] for sink in entry["sinks"] if sink[0] == "stopped"]
+            if stopped:
+                misses.append(f"{name} stops at {len(stopped)} pins that clock no register in {mode} at {corner} "
+                              f"(first {stopped[0]})")
+            sinks = [sink for sink in entry["sinks"] if sink[0] != "stopped"]
             if not sinks:
                 misses.append(f"{name} has no sinks in {mode} at {corner}")
                 continue
@@ -131,8 +132,7 @@ def check(arguments):
                        for name, (skew, low, high, mode, corner) in sorted(worst.items()))
     limits_seen = any(entry["slews"] for clocks in results.values() for entry in clocks.values())
     figure += f"; {'clock-path slew judged' if limits_seen else 'no clock-path slew limit in the SDC'}; {basis}"
-    if "shift" not in modes:
-        figure += "; shift mode not measured here (clock gates held open by scan_en)"
+    figure += f"; {', '.join(modes)} at {', '.join(corners)}"
     if misses:
         return False, "; ".join(misses[:3]) + f" ({len(misses)} misses; {figure})"
     return True, figure

@@ -143,7 +143,14 @@ foreach clock [all_clocks] {
       lappend unclocked [get_full_name $pin]
       continue
     }
-    set kind [expr {[get_property [get_cells -of_objects $pin] ref_name] in $::env(OWNCHECK_MACROS) ? "macro" : "register"}]
+    # A pin that clocks no register shows where the timer stopped the clock, at a closed gate for example.
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $::env(OWNCHECK_MACROS)} {
+      set kind macro
+    } elseif {[get_property $pin is_register_clock]} {
+      set kind register
+    } else {
+      set kind stopped
+    }
     puts [format "DATA SINK %s %s %.3f %.3f %s" $clock_name $kind $late $early [get_full_name $pin]]
   }
   puts "DATA CLOCK $clock_name $period [llength $sinks] $inverted [llength $unclocked] [llength $tree] $unbuffered"

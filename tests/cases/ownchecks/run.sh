@@ -39,8 +39,11 @@ expect_fail "mbist_netlist, no TAP behind the pins" "IDCODE after reset reads 00
   python3 "$checks/mbist_netlist.py" "$cases/mbist_netlist/pimc.v"
 expect_fail "mbist_netlist, uplink macro with a stuck read bit" "MBIST fails on uplink" \
   python3 "$checks/mbist_netlist.py" "$netlist" --macro-model "fakeram_256x64=$cases/mbist_netlist/fakeram_256x64_stuck.v"
-expect_fail "clock_tree, clock-path slew limit below any cell" "ps over 1 ps at clock_buffer/Y" \
+expect_fail "clock_tree, clock-path slew limit below any cell" "ps over 1 ps at" \
   python3 "$checks/clock_tree.py" "$cases/chains/pimc.def" --mode "func=$cases/clock_tree/clock_limit.sdc" \
+  --corners slow --estimate-parasitics
+expect_fail "clock_tree, shift mode with a clock gate held closed" "stops at 1 pins that clock no register" \
+  python3 "$checks/clock_tree.py" "$cases/clock_tree/gated.def" --mode "shift=$cases/clock_tree/closed_gate.sdc" \
   --corners slow --estimate-parasitics
 
 echo "$shown of $((shown + missed)) bad inputs fail as they should"
