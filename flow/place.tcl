@@ -20,6 +20,9 @@ proc report_stage {label} {
 }
 
 # GLOBAL PLACEMENT
+# The scan enable's 8,866 loads would otherwise be buffered by the placer's timing-driven repair, since the net is
+# over every load limit; its tree is built by the stitching below instead, and kept from repair after.
+[[ord::get_db_block] findNet $SCAN_ENABLE_PORT] setDoNotTouch 1
 global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
 
 # SCAN CHAINS

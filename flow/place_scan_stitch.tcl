@@ -264,10 +264,12 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
 global_connect
 
 # SCAN ENABLE TREE
-# Leaf buffers drive runs of neighbouring flops along each chain, one buffer a chain drives the leaves, and a
-# root buffer by the port drives the chain buffers and the clock gates.
+# Leaf buffers drive runs of neighbouring flops along each chain, one buffer a chain drives the leaves, branch
+# buffers drive the chain buffers and the clock gates, and a root buffer by the port drives the branches.
 set scan_enable_net [port_net $SCAN_ENABLE_PORT]
+$scan_enable_net setDoNotTouch 0
 set root_master [$db findMaster $SCAN_ENABLE_ROOT_BUFFER]
+set chain_master [$db findMaster $SCAN_ENABLE_CHAIN_BUFFER]
 set buffer_master [$db findMaster $SCAN_ENABLE_BUFFER]
 set other_loads {}
 foreach iterm [$scan_enable_net getITerms] {
@@ -294,11 +296,36 @@ set root_net [odb::dbNet_create $block scan_enable_root_net]
 [$root findITerm A] connect $scan_enable_net
 [$root findITerm Y] connect $root_net
 set buffer_count 1
-set root_loads $other_loads
+
+# One branch buffer serves each group of neighbouring chains and the clock gates over the same part of the width,
+# so that no net of the tree spans the whole die.
+set chains_per_branch [expr {$SCAN_CHAINS / $SCAN_ENABLE_BRANCHES}]
+set core [$block getCoreArea]
+set branch_width [expr {double([$core xMax] - [$core xMin]) / $SCAN_ENABLE_BRANCHES}]
+set branch_nets {}
+set branch_loads {}
+for {set branch 0} {$branch < $SCAN_ENABLE_BRANCHES} {incr branch} {
+  set branch_buffer [odb::dbInst_create $block $chain_master scan_enable_branch_$branch]
+  set branch_net [odb::dbNet_create $block scan_enable_branch_${branch}_net]
+  [$branch_buffer findITerm A] connect $root_net
+  [$branch_buffer findITerm Y] connect $branch_net
+  lappend branch_nets $branch_net
+  lappend branch_loads {}
+  incr buffer_count
+}
+foreach iterm $other_loads {
+  lassign [pin_location $iterm] x y
+  set branch [expr {min($SCAN_ENABLE_BRANCHES - 1, max(0, int(($x - [$core xMin]) / $branch_width)))}]
+  $iterm disconnect
+  $iterm connect [lindex $branch_nets $branch]
+  lset branch_loads $branch [concat [lindex $branch_loads $branch] [list $iterm]]
+}
+
 for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
-  set chain_buffer [odb::dbInst_create $block $buffer_master scan_enable_chain_$chain]
+  set branch [expr {min($SCAN_ENABLE_BRANCHES - 1, $chain / $chains_per_branch)}]
+  set chain_buffer [odb::dbInst_create $block $chain_master scan_enable_chain_$chain]
   set chain_net [odb::dbNet_create $block scan_enable_chain_${chain}_net]
-  [$chain_buffer findITerm A] connect $root_net
+  [$chain_buffer findITerm A] connect [lindex $branch_nets $branch]
   [$chain_buffer findITerm Y] connect $chain_net
   incr buffer_count
   set flops {}
@@ -323,16 +350,28 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
     lappend leaf_pins [$leaf findITerm A]
   }
   place_at_centroid $chain_buffer $leaf_pins
-  lappend root_loads [$chain_buffer findITerm A]
+  lset branch_loads $branch [concat [lindex $branch_loads $branch] [list [$chain_buffer findITerm A]]]
 }
-foreach iterm $other_loads {
-  $iterm disconnect
-  $iterm connect $root_net
+for {set branch 0} {$branch < $SCAN_ENABLE_BRANCHES} {incr branch} {
+  place_at_centroid [$block findInst scan_enable_branch_$branch] [lindex $branch_loads $branch]
 }
 set port_box [[lindex [[$block findBTerm $SCAN_ENABLE_PORT] getBPins] 0] getBBox]
 $root setLocation [$port_box xMin] [expr {[$port_box yMax] + 2 * $dbu}]
 $root setPlacementStatus PLACED
 global_connect
+
+# Repair leaves the tree as built: its cells and nets are set dont-touch, so that timing repair neither resizes nor
+# rebuffers them.
+set tree_nets [list $scan_enable_net $root_net]
+foreach inst [$block getInsts] {
+  if {[string match scan_enable_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend tree_nets [[$inst findITerm Y] getNet]
+  }
+}
+foreach net [lsort -unique $tree_nets] {
+  $net setDoNotTouch 1
+}
 utl::info FLW 34 "$SCAN_CHAINS chains, $lockup_count lockup latches, $buffer_count scan enable buffers"
 
 # STITCH LENGTH
