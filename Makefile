@@ -74,6 +74,18 @@ ownchecks:
 	OWNCHECK_SPEF_FAST=$(SIGNOFF_PARASITICS)/FF.spef \
 	scripts/signoff/run_all.sh
 
+# PORT PATHS
+# The worst setup path of each edge and direction in every mode at SS, on the sign-off parasitics of the layout.
+# The scan enable's tree, setup at SS and hold at FF, comes with them.
+PORT_PATHS_PARASITICS ?= $(SIGNOFF_PARASITICS)
+PORT_PATHS_LABEL ?= $(shell git rev-parse --short HEAD)
+LIBERTY_FF = $(subst _SS_,_FF_,$(LIBERTY_SS))
+port-paths:
+	python3 scripts/reports/port_paths.py --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) \
+	  --spef $(PORT_PATHS_PARASITICS)/SS.spef --spef-fast $(PORT_PATHS_PARASITICS)/FF.spef \
+	  --lib $(LIBERTY_SS) $(LIBERTY_MACROS) --lib-fast $(LIBERTY_FF) $(LIBERTY_MACROS) \
+	  --work build/reports/port_paths --csv build/reports/port_paths.csv --label $(PORT_PATHS_LABEL)
+
 ownchecks-selftest:
 	tests/cases/ownchecks/run.sh
 
@@ -85,4 +97,4 @@ ci: verify place early check-floorplan check-floorplan-selftest equivalence-plac
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/signoff
 
-.PHONY: synth floorplan place equivalence check-floorplan check-floorplan-selftest early bench mutants verify signoff ownchecks ownchecks-selftest ci clean
+.PHONY: synth floorplan place equivalence check-floorplan check-floorplan-selftest port-paths early bench mutants verify signoff ownchecks ownchecks-selftest ci clean

@@ -1,0 +1,119 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "handoff"))
+import def_pins  # noqa: E402
+
+PROJECT_DIR = Path(__file__).resolve().parents[2]
+MODES = ("func", "shift", "capture")
+EDGE_TOLERANCE = 1.0
+
+
+def edges_of(def_path):
+    design = def_pins.read(def_path)
+    width, height = design["width"], design["height"]
+    tolerance = EDGE_TOLERANCE * design["units"]
+    groups = {}
+    for name, pin in design["pins"].items():
+        if pin["use"] != "SIGNAL":
+            continue
+        x0, y0, x1, y1 = pin["shapes"][0][1]
+        if x0 < tolerance:
+            edge = "west"
+        elif x1 > width - tolerance:
+            edge = "east"
+        elif y0 < tolerance:
+            edge = "south"
+        elif y1 > height - tolerance:
+            edge = "north"
+        else:
+            raise SystemExit(f"port {name} lies on no edge")
+        direction = "input" if pin["direction"] == "INPUT" else "output"
+        groups.setdefault((edge, direction), []).append(name.replace("\\", ""))
+    return groups
+
+
+def session(script, mode, corner, args, groups_file, work):
+    fast = corner == "FF"
+    env = dict(os.environ)
+    env.update({
+        "PORT_PATHS_LIBS": " ".join(args.lib_fast if fast else args.lib),
+        "PORT_PATHS_NETLIST": args.netlist,
+        "PORT_PATHS_SPEF": args.spef_fast if fast else args.spef,
+        "PORT_PATHS_SDC": str(PROJECT_DIR / "constraints" / f"{mode}.sdc"),
+        "PORT_PATHS_GROUPS": str(groups_file),
+        "PORT_PATHS_REPORT": str(work / f"{script}_{mode}_{corner}.txt"),
+    })
+    log = work / f"{script}_{mode}_{corner}.log"
+    with open(log, "w") as output:
+        result = subprocess.run(["sta", "-no_init", "-exit", str(Path(__file__).with_name(f"{script}.tcl"))],
+                                stdout=output, stderr=subprocess.STDOUT, env=env, timeout=1800)
+    tag = "PORTPATH " if script == "port_paths" else "SCANENABLE "
+    lines = [line.split() for line in log.read_text().splitlines() if line.startswith(tag)]
+    if result.returncode != 0 or not lines or "Error" in log.read_text():
+        raise SystemExit(f"{script} {mode} {corner}: timing session failed, see {log}")
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--spef", required=True)
+    parser.add_argument("--spef-fast", required=True)
+    parser.add_argument("--lib", nargs="+", required=True)
+    parser.add_argument("--lib-fast", nargs="+", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--csv", required=True)
+    parser.add_argument("--label", required=True)
+    args = parser.parse_args()
+
+    work = Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
+    groups = edges_of(args.def_path)
+    groups_file = work / "groups.txt"
+    groups_file.write_text("".join(f"{edge} {direction} {' '.join(names)}\n"
+                                   for (edge, direction), names in sorted(groups.items())))
+
+    jobs = [("port_paths", mode, "SS") for mode in MODES] + [("scan_enable", "shift", corner) for corner in ("SS", "FF")]
+    with ThreadPoolExecutor(len(jobs)) as pool:
+        results = list(pool.map(lambda job: session(*job, args, groups_file, work), jobs))
+
+    rows = []
+    for (script, mode, corner), lines in zip(jobs, results):
+        if script == "port_paths":
+            found = {(words[1], words[2]): words[3:] for words in lines}
+            for key in sorted(groups):
+                if key not in found:
+                    raise SystemExit(f"{mode}: no result for the {key[0]} {key[1]}s")
+                slack, start, end = found[key]
+                rows.append([args.label, mode, corner, f"{key[0]} {key[1]}", "setup_slack_ps", slack, start, end])
+        else:
+            found = {words[1]: words[2:] for words in lines}
+            for key in ("buffers", "sinks", "insertion", "slew", "setup", "hold"):
+                if key not in found:
+                    raise SystemExit(f"scan enable at {corner}: no {key} figure")
+            rows.append([args.label, mode, corner, "scan_en tree", "buffers", found["buffers"][0], "", ""])
+            rows.append([args.label, mode, corner, "scan_en tree", "sinks", found["sinks"][0],
+                         " ".join(found["sinks"][1:]), ""])
+            rows.append([args.label, mode, corner, "scan_en tree", "insertion_ps", found["insertion"][0],
+                         found["insertion"][1], ""])
+            rows.append([args.label, mode, corner, "scan_en tree", "max_slew_ps", found["slew"][0], found["slew"][1], ""])
+            for check in ("setup", "hold"):
+                rows.append([args.label, mode, corner, "scan_en", f"{check}_slack_ps", found[check][0],
+                             "scan_en", found[check][1]])
+    with open(args.csv, "w") as output:
+        output.write("layout,mode,corner,item,figure,value,from,to\n")
+        for row in rows:
+            output.write(",".join(row) + "\n")
+    for row in rows:
+        print(" ".join(field for field in row if field))
+
+
+if __name__ == "__main__":
+    main()
