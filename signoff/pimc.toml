@@ -124,6 +124,13 @@ modes = ["func", "capture"]
 reason = "the TAP's data registers end scan chain 8; scan_out is read by the tester in shift mode only, where both clocks are timed together"
 
 [[crossing]]
+scheme = "other"
+from = ["u_tap.*"]
+to = ["scan_out*"]
+modes = ["shift"]
+reason = "the TAP's data registers end scan chain 8; in shift the tester runs tck with the waveform of clk, so the path to scan_out[8] is timed as synchronous against clk with the south edge's budget"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
