@@ -99,3 +99,25 @@ Bench runs are named by their plusargs, as listed in the verification note.
      - ``tck`` is held to 20 ns in every mode, and the shift constraints run it at 10 ns on ``clk``'s edges, as the
        tester shifts chain 8 through the TAP's data registers.
      - Sign-off ``sdc`` check in shift mode
+   * - R12
+     - serious
+     - The plan named only each port's edge, so the pin placer set the order: ``ul_in_tdata`` in the order of
+       its names as strings (bit 0, then 10 to 18, then 1) and ``dl_tdata`` and ``ul_out_tdata`` in none. Each
+       of the chip's eight copies would force crossings on its three buses.
+     - The specification's "Pin plan" fixes each group's order, layer, pitch and place, and the floorplan script
+       places every port from it.
+     - Floorplan check in CI, with its self-test on two swapped bits
+   * - R13
+     - serious
+     - Every mode held ``scan_en`` by case analysis, so its tree to 8,866 SE pins and 12 clock-gate test
+       enables was never timed, although the scan protocol changes it between the last shift edge and the
+       first capture edge.
+     - The shift constraints time ``scan_en`` as an input at the shift rate with the south edge's budget, as
+       the scan protocol drives it, and the tree is built to meet slew at SS.
+     - Sign-off ``slack`` and ``electrical`` in shift mode, ``make port-paths``
+   * - R14
+     - minor
+     - The hand-off had timing models of func mode only, so the chip could time the scan ports and ``scan_en``
+       only on the flat netlist.
+     - Models of func, shift and capture at SS, TT and FF, each compared with flat timing.
+     - ``make handoff-compare``, sign-off ``rebuilt``

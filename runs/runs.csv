@@ -7,3 +7,8 @@ run,netlist,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,D
 6,third synthesis (53950 cells),whole sign-off (commit 5ffa0bb; layout of d1883fd),+36.0,0.0,+8.5 (FF),0,0 (deck),19732,55.1,signoff_first.rst signoff_pass.rst
 7,third synthesis (53950 cells),whole sign-off SIGNOFF PASS (commit 3293331),+40.8,0.0,+10.0 (FF),0,0 (deck),19732,55.1,signoff_pass.rst
 8,third synthesis (53950 cells),whole sign-off SIGNOFF PASS with tck at 10 ns in shift and the macro IR figures (commit 0462f66),+32.3,0.0,+10.3 (FF),0,0 (deck),19734,55.1,closure.rst ir_signoff.rst handoff_views.rst
+9,third synthesis (53950 cells),routed with the pin plan and scan_en timed in shift; sign-off slack electrical and clocks pass (scan_en tree rebuffered by repair),+35.0,0.0,+9.6 (FF),0,0 by the router; deck not run,19849 (flow),not measured,pin_plan.rst
+10,third synthesis (53950 cells),routed with the scan_en tree kept from repair and no branches; sign-off electrical fails (21 scan_en pins over the slew limit at SS),+23.9 (flow),0.0,+9.5 (flow),0,0 by the router; deck not run,19878 (flow),not measured,pin_plan.rst
+11,third synthesis (53950 cells),routed with the scan_en tree in four branches (commit 43d7e01); sign-off slack electrical and clocks pass,+37.6,0.0,+9.5 (FF),0,0 by the router; deck not run,19692,55.0,pin_plan.rst
+12,third synthesis (53950 cells),whole sign-off FAIL on crossings in shift (commit db5ab4d),+37.6,0.0,+9.5 (FF),0,0 (deck),19692,55.0,release_1_1.rst
+13,third synthesis (53950 cells),whole sign-off SIGNOFF PASS (commit ae5f47c),+37.6,0.0,+9.5 (FF),0,0 (deck),19692,55.0,release_1_1.rst
