@@ -2,15 +2,14 @@ Integration notes
 =================
 
 The front-end chip carries eight copies of the flat block ``pimc``, one for each receive path. Each copy is a
-hard block of 236.3 x 159.8 um in ASAP7 (layout of commit 3293331) with 11 SRAM macros, the core clock
-``clk``, the test clock ``tck``, two resets, an IEEE 1149.1 test access port and 16 scan chains. Figures that
-the final run will set are written as markers below, with the value of the signed-off layout (commit 3293331)
-where one exists.
+hard block of 236.3 x 159.8 um in ASAP7 with 11 SRAM macros, the core clock ``clk``, the test clock ``tck``,
+two resets, an IEEE 1149.1 test access port and 16 scan chains. These notes describe release 1.1. Every figure
+in them comes from the whole sign-off of the release's layout, ``make signoff`` on a clean checkout of commit ae5f47c, unless its line names another run.
 
 Views
 -----
 
-``make handoff`` builds every view from the final database into ``build/handoff/``. The LEF, the three Liberty
+``make handoff`` builds every view from the final database into ``build/handoff/``. The LEF, the nine Liberty
 files, the pin order file and the pin table are also committed under ``handoff/`` and are refreshed from the
 same build.
 
@@ -32,9 +31,9 @@ same build.
    * - LEF abstract (``handoff/pimc.lef``)
      - Outline, pins as placed (layer and rectangle), obstructions on M1 to M8 over the whole block (M8 holds
        the block's own straps), ``VDD`` and ``VSS`` as pins on their M9 straps
-   * - Liberty (``handoff/pimc_SS.lib``, ``handoff/pimc_TT.lib``, ``handoff/pimc_FF.lib``)
-     - Timing model in functional mode: port arcs against ``clk`` and ``tck`` (setup, hold, clock to output)
-       and the clock pins' capacitance
+   * - Liberty (``handoff/pimc_MODE_CORNER.lib``, such as ``pimc_func_SS.lib``)
+     - Timing model of each mode (``func``, ``shift``, ``capture``) at each corner: port arcs against ``clk``
+       and ``tck`` (setup, hold, clock to output) and the clock pins' capacitance
    * - SDC
      - One file for each mode (``func``, ``shift``, ``capture``), every number resolved, so that it reads in a
        timer without the project's scripts
@@ -43,13 +42,16 @@ same build.
    * - Scan description
      - The 16 chains as a DEF SCANCHAINS section, and each scan cell's clock and inversion
 
-The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). The Liberty models cover the
-functional mode only. The shift and capture modes are timed at chip level on the netlist, with its SPEF and the
-mode's SDC.
+The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Each Liberty model was written in
+a session of its own, with only its corner's libraries loaded and from its mode's SDC without the driving cells.
+The shift models carry the scan ports' arcs against ``clk``, ``scan_out[8]`` against ``tck``, and the setup
+and hold of ``scan_en`` against both clocks. ``test_mode`` has no arc in any mode, since every mode holds it by
+case analysis. The capture models differ from the func ones only in the ``rst_n`` arc, which the reset bypass
+of test mode changes.
 
 Each output pin's capacitance in the Liberty models includes the block's own wire from its port buffer to the
-pin (up to 17.6 fF on ``ul_out_tdata``), so the chip's timer must keep that pin load on the net it drives. Left
-out, the east outputs read up to 58 ps early. The models carry no arc for the bounds between ``clk`` and
+pin (up to 16.6 fF on ``ul_out_tdata``), so the chip's timer must keep that pin load on the net it drives. Left
+out, the east outputs read early, by up to 58 ps on the layout of release 1.0. The models carry no arc for the bounds between ``clk`` and
 ``tck`` (set_max_delay between the clocks), since the model writer drops such exceptions, and the two reset
 inputs are bounded by a maximum delay only.
 
@@ -91,17 +93,17 @@ the chip's clock balancing, the insertion delay from the pin to the register clo
      - SS
      - FF
    * - ``clk``
-     - 191.6 to 248.1 ps
-     - 118.8 to 160.1 ps
+     - 185.4 to 237.5 ps
+     - 113.0 to 152.1 ps
    * - ``tck``
-     - 61.8 to 74.1 ps
-     - 37.1 to 44.8 ps
+     - 70.3 to 86.2 ps
+     - 43.4 to 53.4 ps
 
-These come from the own clock check (``make ownchecks``) on the layout signed off at commit 0462f66, with
-the extracted parasitics of that run.
+These come from the own clock check (``make ownchecks``) with the extracted parasitics of the sign-off. They
+are the same in func, shift and capture, since the clock gates pass the clock in every mode.
 
 The port budgets count from the mean arrival of the clock at the block's registers, not from the pin. The
-sign-off clock check gives that mean as 219.0 ps at SS and 137.0 ps at FF for ``clk``, and 68.4 and 41.3 ps for
+sign-off clock check gives that mean as 212.1 ps at SS and 133.6 ps at FF for ``clk``, and 79.8 and 49.5 ps for
 ``tck``. A chip register that exchanges data with the block is balanced to that mean arrival.
 
 Resets
@@ -200,15 +202,59 @@ registers (see "Clocks"). The constraints drive every input with a BUFx4_ASAP7_7
 
 Every port but the two clocks meets a buffer beside its pin, which timing repair keeps. On the east edge that
 buffer and a register are all that stand between the pin and the core, because the channel filters leave the
-block about 300 ps. ``scan_en`` and ``test_mode`` are held constant in every mode's constraints, so their
-budget does not bind. The scan protocol gives their timing.
+block about 300 ps. ``scan_en`` is timed in shift mode as an input against ``clk``, with the south edge's budget
+of 4.0 ns (see "Scan enable"), and held at 0 in func and capture. ``test_mode`` is held constant in every mode,
+so its budget does not bind, and the scan protocol gives its timing.
 
 Pin order
 ---------
 
+The pins follow the plan in the specification's "Pin plan" section. Every bus is contiguous and in bit order,
+with bit 0 as its southmost pin on the west and east edges, and its TVALID, TREADY and TUSER pins follow its top
+bit. Every pin sits on a track of its layer, two tracks (0.096 um) from its neighbours: M4 on the west and east
+edges, M5 on the south edge. The chip can therefore run each bus to the eight copies in one order without
+crossings. A copy placed mirrored about the x axis (MX or R180) has bit 0 as its northmost pin instead. The
+floorplan check (``make check-floorplan``) holds the placed layout to this plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 12 48
+
+   * - Edge
+     - Group
+     - Layer
+     - Span (um from the lower left corner)
+   * - west
+     - ``dl_tdata[0]`` to ``[63]``, ``dl_tuser``, ``dl_tvalid``, ``dl_tready``
+     - M4
+     - y 63.036 to 69.372
+   * - east
+     - ``ul_in_tdata[0]`` to ``[31]``, ``ul_in_tvalid``, ``ul_in_tready``
+     - M4
+     - y 48.492 to 51.660
+   * - east
+     - ``ul_out_tdata[0]`` to ``[31]``, ``ul_out_tuser``, ``ul_out_tvalid``
+     - M4
+     - y 53.676 to 56.940
+   * - south
+     - ``rst_n``, ``test_mode``, ``scan_en``
+     - M5
+     - x 115.980 to 116.172
+   * - south
+     - ``clk``
+     - M5
+     - x 118.140
+   * - south
+     - ``trst_n``, ``tck``, ``tms``, ``tdi``, ``tdo``
+     - M5
+     - x 120.156 to 120.540
+   * - south
+     - ``scan_in[i]`` and ``scan_out[i]``, chain 0 westmost
+     - M5
+     - a pair every 14.5 um, 2 um wide, from x 8.412 to 227.916
+
 ``make handoff`` writes the pin order file and the table below from the final DEF. Each pin has its name,
-direction, edge, layer, centre and width, its clock, and its budget in ps and as a share of the period. The
-west and east pins are on M4, the south pins on M5.
+direction, edge, layer, centre and width, its clock, and its budget in ps and as a share of the period.
 
 .. include:: ../handoff/pins.rst
 
@@ -247,15 +293,15 @@ at no less than the specification's figure (2.5 mW for a 256x128 or 64x256 macro
    * - Figure
      - Value
    * - Full-load power, TT
-     - 54.17 mW, of which 31.28 mW in the macros
+     - 54.28 mW, of which 31.28 mW in the macros
    * - Full-load current from each rail at 0.70 V
-     - 77.4 mA
+     - 77.5 mA
    * - Worst static drop at full load
-     - VDD 1.27% (8.87 mV), VSS 1.04% (7.27 mV)
+     - VDD 1.09% (7.66 mV), VSS 1.01% (7.09 mV)
    * - Worst static drop at 1.25 times full load
-     - VDD 1.58%, VSS 1.30% (static drop scales with the current)
+     - VDD 1.37%, VSS 1.27% (static drop scales with the current)
 
-The figures come from the whole sign-off of commit 0462f66 (power and IR checks).
+The figures come from the sign-off's power and IR checks.
 
 The limit is the specification's: 3% per rail at 1.25 times full-load power, the same bar as 2.4% at full load.
 These drops are the block's own, from ideal bumps to its cells. The chip's drop from its supply to the bumps
@@ -274,15 +320,15 @@ core reset (see "Resets").
    :header-rows: 1
    :widths: 30 26 20 24
 
-   * - Chains (layout of 3293331)
+   * - Chains
      - Flops
      - Clock
      - ``scan_out`` against ``scan_in``
-   * - 0 to 3, 5 to 7, 9, 11 to 15
+   * - 1 to 4, 6, 7, 9 to 15
      - 554
      - ``clk``
      - Not inverted
-   * - 4 and 10
+   * - 0 and 5
      - 555
      - ``clk``
      - Inverted
@@ -291,7 +337,7 @@ core reset (see "Resets").
      - ``clk``, then ``tck``
      - Not inverted
 
-Which two chains hold 555 flops follows from the stitch and can change in the final layout. The scan
+Which two chains hold 555 flops follows from the stitch and changes with the layout. The scan
 description in ``build/handoff/`` is the reference: each chain's ports, length and ordered cells with the
 lockup latch, and each cell's clock and inversion.
 
@@ -330,12 +376,43 @@ These cells are not in the chains:
      -
      - Their test enable is ``scan_en``, which holds every gate open in shift.
 
+Scan enable
+~~~~~~~~~~~
+
+``scan_en`` drives the SE pins of the 8,866 scan flops and the test enables of the 12 clock gates through a
+tree of 309 buffers: a root beside the pin, four branch buffers that each serve four neighbouring chains and
+the clock gates over the same quarter of the width, one buffer for each chain, and leaves of 32 flops. Timing
+repair leaves the tree as the stitching built it. The shift constraints time ``scan_en`` as an input against
+``clk`` at 10 ns, with 4.0 ns of input delay (see "Port budgets"), so the chip must deliver its change within
+40% of the shift period after the cycle's start, as the specification's "Scan protocol" gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Insertion, root input to SE pins
+     - 123.1 to 308.3 ps
+     - 89.8 to 208.7 ps
+   * - Largest slew in the tree
+     - 170.5 ps
+     - 151.2 ps
+   * - Worst setup, at 10 ns
+     - +5,459.5 ps
+     -
+   * - Worst hold
+     -
+     - +74.3 ps
+
+The figures come from ``make port-paths`` on the release's layout and sign-off parasitics.
+
 A flush test shifts a known sequence with the shift levels and no capture. Each ``scan_out[i]`` then repeats
 ``scan_in[i]`` L shift cycles late, where L is the chain's length, and inverted on a chain of odd length. The bit
 that ``scan_in[i]`` holds for one shift edge is on ``scan_out[i]`` when the tester strobes before the L-th edge
 after it. With 0011 repeated, a chain of 554 gives back 0011 and a chain of 555 gives 1100. Before the chain is
 filled, ``scan_out[i]`` shows its earlier content, which is unknown after power-up. Chain 8 is 554 cycles late
-like the other chains of 554. At commit 3293331 the own scan shift check (``make ownchecks``) shifted random bits
+like the other chains of 554. On the release's layout the own scan shift check (``make ownchecks``) shifted random bits
 through all 16 chains of the routed netlist with these levels and found every chain at its length with this
 inversion.
 
@@ -692,7 +769,6 @@ figure, and is an estimate as well.
 
 Not delivered:
 
-- Liberty models of the shift and capture modes.
 - Scan patterns, a fault list or a test coverage figure. No capture has been simulated, since the own scan
   check shifts only.
 - The power of shift, capture and MBIST, and any dynamic IR drop. The drop above is static, at full-load

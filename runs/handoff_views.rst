@@ -215,16 +215,50 @@ those of a second clean build of commit ada6d68 byte for byte. ``make handoff-co
 
 Setup and hold of the inputs agree within 0.01 ps at every corner, and the clock pin loads exactly.
 
+Models of every mode (release 1.1)
+----------------------------------
+
+Release 1.1 adds models of the shift and capture modes beside the func ones, nine files named
+``pimc_MODE_CORNER.lib``. Each is written in a session of its own, with only its corner's libraries loaded, from
+its mode's written SDC less the driving cells, and ``make handoff-compare`` compares each with flat timing of its
+own mode. Two changes to the comparison came with them. The flat side now reads the capture edge from the timer's
+path end and ties an input to its capturing clock and an output to its launching clock: ``scan_en`` reaches the
+TAP's data registers on ``tck``, whose setup (92 ps) exceeds that tree's latency (41 ps), and ``scan_out[8]``
+leaves from ``tck`` in shift. And a model arc without a flat path now fails where the port has a budget, where
+before it was only listed. The comparison was seen to fail on four bad inputs: the shift model against the
+capture constraints, the capture model against the shift constraints, the shift model under the capture name,
+and a copy of the shift model with its ``scan_en`` hold tables raised by 5 ps.
+
+On the layout of release 1.1, built by ``make signoff`` on a clean checkout of commit ae5f47c, then ``make handoff-compare``:
+
+.. code-block:: text
+
+   HANDOFF liberty_func_SS PASS 340 figures of 171 ports compared, largest arc difference -0.75 ps at ul_out_tdata[5] rising_edge:early
+   HANDOFF liberty_func_TT PASS 340 figures of 171 ports compared, largest arc difference -0.59 ps at ul_out_tdata[5] rising_edge:early
+   HANDOFF liberty_func_FF PASS 340 figures of 171 ports compared, largest arc difference -0.34 ps at scan_out[15] rising_edge:early
+   HANDOFF liberty_shift_SS PASS 346 figures of 173 ports compared, largest arc difference -0.75 ps at ul_out_tdata[5] rising_edge:early
+   HANDOFF liberty_shift_TT PASS 346 figures of 173 ports compared, largest arc difference -0.59 ps at ul_out_tdata[5] rising_edge:early
+   HANDOFF liberty_shift_FF PASS 346 figures of 173 ports compared, largest arc difference -0.34 ps at scan_out[15] rising_edge:early
+   HANDOFF liberty_capture_SS PASS 340 figures of 171 ports compared, largest arc difference -0.75 ps at ul_out_tdata[5] rising_edge:early
+   HANDOFF liberty_capture_TT PASS 340 figures of 171 ports compared, largest arc difference -0.59 ps at ul_out_tdata[5] rising_edge:early
+   HANDOFF liberty_capture_FF PASS 340 figures of 171 ports compared, largest arc difference -0.34 ps at scan_out[15] rising_edge:early
+
+Setup and hold of the inputs agree within 0.01 ps in every mode and at every corner. The shift models carry
+setup and hold arcs for ``scan_en`` against ``clk`` and against ``tck``, the scan inputs against ``clk`` and
+``scan_out[8]`` against ``tck``. ``test_mode`` has no arc in any mode, since every mode holds it by case analysis.
+The capture models differ from the func ones only in the ``rst_n`` arc. A model takes 4 s to write.
+
 Not compared
 ------------
 
 - Model arcs without a flat figure: the clock tree paths, minimum pulse width and period of ``clk`` and ``tck``,
-  the ``rst_n`` and ``trst_n`` arcs (bounded by a maximum delay, not a budget), the falling-edge setup of
-  ``trst_n``, and ``scan_out[8]`` against ``tck``, which the func constraints time against ``clk``.
+  the ``rst_n`` and ``trst_n`` arcs (bounded by a maximum delay, not a budget) and the falling-edge setup of
+  ``trst_n``.
 - The models at other table points than an ideal slew and the 5 fF load. The flat side runs in the same timer
   as the model; sign-off's timer was checked only through the constraints above.
 - The model leaves out exceptions with ``-to`` or ``-through`` (the timer says so), that is the bounds between
   ``clk`` and ``tck``. Paths across the two clocks may therefore read too tight at the chip.
-- Shift and capture models were not written; the models are of the func mode.
+- The arc of ``scan_out[8]`` against ``tck`` in func and capture. The constraints time that port against
+  ``clk``, and its path from ``tck`` falls under the exception between the two clocks.
 - The abstract was compared with the DEF, not with the GDS. ``pimc_pg.v`` was not put through LVS, and the
   netlists were not simulated here (``pimc.v`` equals the ``final.v`` that the own checks simulate).
