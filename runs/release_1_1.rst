@@ -10,7 +10,7 @@ ae5f47c rebuilt the block from the RTL to GDS, built the hand-off views, ran the
 checks (42 minutes with four threads). The recorded figures went into ``runs/signoff.csv``, and the
 documents that quote them were brought up to date, as commit f2cea8e. The checkout then moved to that
 commit, and ``signoff run signoff/pimc.toml --release -j 4`` judged the same layout and views at the release
-bars, with the record compared.
+bars, with the record compared (37 minutes). Its figures equal those of the first run.
 
 An earlier whole sign-off, of commit db5ab4d, failed one check. With ``scan_en`` no longer held at 1 in shift,
 the crossing check found the path from the TAP's data registers to ``scan_out[8]`` in that mode, which the
@@ -36,7 +36,11 @@ Verdicts
    figures: ... die_area_um2=37771 core_area_um2=36078 cell_area_um2=8389.6 wire_length_um=3.7445e+05 power_mw=54.284 period_ns=0.941 setup_slack_ns=0.037578 hold_slack_ns=0.009537 ...
 
    signoff run --release (f2cea8e):
-   (not yet ended when this record was committed)
+   PASS  rebuilt      12 of 12 items passed, 2 s
+   PASS  mutants      2 of 2 items passed, 2212 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... die_area_um2=37771 core_area_um2=36078 cell_area_um2=8389.6 wire_length_um=3.7445e+05 power_mw=54.284 period_ns=0.941 setup_slack_ns=0.037578 hold_slack_ns=0.009537 ...
+   SIGNOFF PASS pimc: 30 passed; not applicable: frozen, antenna, levels, faults
 
 What changed
 ------------

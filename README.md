@@ -10,8 +10,8 @@ subtracts the estimate from the uplink. The block `pimc` is flat, built in ASAP7
 
 Release 1.1 of the block is commit f2cea8e. It is **signed off**: `make signoff` from a clean checkout of
 ae5f47c rebuilt the layout and the hand-off views and gave SIGNOFF PASS, and the project's own checks all pass
-on the same layout. The release run, `signoff run signoff/pimc.toml --release` on f2cea8e, is recorded in
-`runs/release_1_1.rst`. Figures that rest on the kit's typical-only SRAM views are estimates.
+on the same layout. `signoff run signoff/pimc.toml --release` on f2cea8e then passed with nothing open
+(`runs/release_1_1.rst`). Figures that rest on the kit's typical-only SRAM views are estimates.
 
 ## Targets and results
 
