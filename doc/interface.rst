@@ -318,12 +318,18 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads 
      - 1
      -
 
-Two points differ from IEEE 1149.1. The instruction register and MBIST_CTRL update on the rising edge of
-``tck`` that leaves Update-IR or Update-DR, half a period after the falling edge that the standard names, so
-that every TAP data register is a rising-edge scan flop. ``tdo`` is driven low outside the shift states,
-because the block has no output-enable port. ``trst_n`` must be asserted at power-up together with ``rst_n``:
-the MBIST start bit is reset only through Test-Logic-Reset, and an unknown start level would leave the inputs'
-ready state unknown.
+The instruction register and MBIST_CTRL update on the falling edge of ``tck`` in Update-IR and Update-DR, as
+the standard names (release 1.1 updated them on the rising edge that leaves those states). One point differs
+from IEEE 1149.1: ``tdo`` is driven low outside the shift states, because the block has no output-enable port.
+
+A 1 written to MBIST_CTRL starts MBIST from the falling edge of ``tck`` in Update-DR, with no further ``tck``
+edge. ``dl_tready`` and ``ul_in_tready`` are low no later than 5 ``clk`` periods after that edge: two
+synchroniser stages, the start edge register and the ready register, and one period for the phase between the
+clocks.
+
+``trst_n`` must be asserted at power-up together with ``rst_n``, with ``tck`` running. The MBIST start bit is
+reset only through Test-Logic-Reset, at a falling edge of ``tck`` in that state, and an unknown start level
+would leave the inputs' ready state unknown.
 
 The status bits are held stable from the end of a run until ``rst_n``. Done crosses to ``tck`` through a
 two-stage synchroniser, and the fail bits are read once done is seen.

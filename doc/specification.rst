@@ -627,6 +627,94 @@ period. Every other input stays steady from the last load edge to the first unlo
 A chain of odd length gives back its bits inverted, because the library's scan flop has only an inverted
 output.
 
+Functional ECO: TAP update edge
+-------------------------------
+
+Release 1.2 changes the TAP so that the instruction register and the MBIST_CTRL update stage load on the
+falling edge of ``tck`` in Update-IR and Update-DR, as IEEE 1149.1 names them. Release 1.1 loads them on the
+rising edge that leaves those states. The chip links eight copies into its own 1149.1 network, and its
+retargeting tools assume the standard's edge. The RTL of release 1.1 is frozen, so the change is made as an ECO
+on the routed database of release 1.1.
+
+The change
+~~~~~~~~~~
+
+- The RTL change is a patch to ``pimc_tap`` alone. ``ir_q`` moves to the falling edge and keeps its
+  asynchronous ``trst_n`` reset to IDCODE. ``start_q`` moves to the falling edge and is still cleared in
+  Test-Logic-Reset, now at the falling edge in that state. ``ir_shift_q``, the data shift register, the
+  controller and ``tdo`` are unchanged. An assertion in the patched RTL checks that the rising edge that leaves
+  Update-IR already sees the new instruction, because no port shows the instruction before the next scan.
+- The bench change is a patch that adds the run ``tap_update``. It stops ``tck`` low for 300 core cycles after
+  the falling edge in Update-DR and expects both TREADY low within five core cycles of that edge.
+- make applies both patches to a copy of the sources under ``build/functional_eco``. ``rtl/`` and ``tb/`` stay
+  as release 1.1 has them, and make still rebuilds the release 1.1 layout byte for byte.
+
+Cells touched
+~~~~~~~~~~~~~
+
+The patched RTL is synthesised again with the base's synthesis script. The whole netlist then differs from
+the base's in names and sizes, so the change list is found at the border of ``u_tap`` only: every register of
+``u_tap`` is compared with its namesake in the layout by cell, clock edge and the function of its data, set
+and reset inputs over the module's inputs and registers. Registers that differ are removed and added again in
+their new form. A change in a register's input logic would need its cone copied, which this ECO does not need.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Register
+     - Cell
+     - Change
+   * - ``u_tap.ir_q[3:0]``
+     - DFFASRHQNx1, four
+     - Removed and added under the new name. Same cell in the same site, with its clock pin on the inverted
+       ``tck`` net that already clocks ``tdo_q``. No scan flop has an asynchronous reset, so it stays out of
+       the chains as before.
+   * - ``u_tap.start_q``
+     - SDFHx1 becomes SDFLx1
+     - Removed and added under the new name, in the same site. SDFLx1 is the scan twin of the falling-edge
+       flop that synthesis gives, and has the same size and pins as SDFHx1.
+
+The plan's figures, which are the ECO's goals in its own sign-off configuration: 5 cells removed, 5 added, none
+moved, and 6 nets rerouted. A net is rerouted only where a pin joins or leaves it, or where the new cell's pin
+lies elsewhere. The six are the ``tck`` leaf net that loses the four instruction flops (SDFLx1 also has its
+clock pin elsewhere), the inverted ``tck`` net that gains them, the data net of ``start_q`` (its D pin lies
+elsewhere), the output net of ``start_q`` (its scan load moves), the lockup latch's output and the output of the
+flop that preceded ``start_q`` in chain 8. The instruction flops' data, set, reset and output nets keep their
+wires, because the same cell stands in the same site. No other cell is added for timing: every new path is a
+half-cycle path of ``tck``, with at least 5 ns at the shift period.
+
+Chain 8
+~~~~~~~
+
+``start_q`` stays in chain 8, so every chain keeps its length (554 or 555). A falling-edge flop right behind a
+rising-edge flop of the same clock would take that flop's bit at the same shift cycle and hold no bit of its
+own. ``start_q`` therefore moves to the head of the ``tck`` part, directly behind the lockup latch, which opens
+on the falling edge of ``clk``. In each shift cycle it takes at the falling edge the bit that the latch held
+through the high phase, which is the last ``clk`` flop's bit of the cycle before, and the first rising-edge
+flop of the ``tck`` part takes it at the next rising edge. Three scan inputs are rewired: the new flop's, the
+first data register's and the one that followed ``start_q`` before. In capture ``tck`` stays low, so
+``start_q`` keeps its loaded bit and acts only as a source, as the other ``tck`` registers do.
+
+Frozen layout
+~~~~~~~~~~~~~
+
+The ECO's sign-off configuration starts its frozen comparison from the base's routed layout and keeps the
+ports, pins, pin order, outline, placement and clock tree. The removed and added registers are listed as
+exceptions, because a removed cell counts as moved and an added flop changes the clock tree's sinks. The ECO
+places each new register in the site that its namesake left, with every base cell locked, and routes only the
+touched nets.
+
+Timing
+~~~~~~
+
+The new paths are half-cycle paths of ``tck``: from the controller's state into ``ir_q`` and ``start_q``, from
+``ir_q`` into the data shift register and ``start_q``'s enable, from ``start_q`` into the data shift register
+and the MBIST start synchroniser, and in shift from the lockup latch into ``start_q`` and from ``start_q`` into
+the first data register. At 20 ns (func and capture) they have 10 ns, and at 10 ns (shift) 5 ns. The lockup
+latch into ``start_q`` is checked for hold at the falling edge that opens the latch. No new exception is
+written.
+
 Floorplan and clocking
 ----------------------
 
