@@ -27,6 +27,7 @@ include tools/tools.mk
 include tools/hooks/ownchecks.mk
 include flow/stages.mk
 include flow/handoff.mk
+include flow/functional_eco.mk
 
 # STEPS
 synth: $(SYNTH_NETLIST)
@@ -56,12 +57,17 @@ verify:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
 # SIGN-OFF
-# The whole block from a clean checkout to GDS and the hand-off views, the sign-off command, then the project's own
-# checks. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Both layouts from a clean checkout: the base (release 1.1) and the functional ECO on it (release 1.2), each with
+# its hand-off views, then the sign-off command and the project's own checks on each. Every step runs before
+# the verdict, so that one run lists all misses. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: $(FINAL_GDS) $(FINAL_DEF) handoff
-	$(SIGNOFF) $(SIGNOFF_FLAGS)
-	$(MAKE) ownchecks
+signoff: $(FINAL_GDS) $(FINAL_DEF) handoff $(FECO_FINAL_GDS) $(FECO_FINAL_DEF) functional-eco-handoff
+	status=0; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) ownchecks || status=1; \
+	$(FECO_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) functional-eco-ownchecks || status=1; \
+	exit $$status
 
 # OWN CHECKS
 # The project's own checks of the final layout, for the targets that the sign-off command does not measure

@@ -1,11 +1,16 @@
 # HAND-OFF VIEWS
-# Views for chip integration, written from the final database into HANDOFF_DIR. Each session runs on THREADS
-# threads, so the rules are meant to run one after another.
+# Views for chip integration, written from the final database in HANDOFF_FROM (the base layout's folder, or the
+# functional ECO's) into HANDOFF_DIR. Each session runs on THREADS threads, so the rules are meant to run one
+# after another.
 HANDOFF_DIR ?= build/handoff
+HANDOFF_FROM ?= $(PNR_DIR)
+HANDOFF_DB = $(HANDOFF_FROM)/6_final.odb
+HANDOFF_DEF = $(HANDOFF_FROM)/final.def
+HANDOFF_GDS = $(HANDOFF_FROM)/final.gds
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift capture
-HANDOFF_ENV = RESULTS_DIR=$(PNR_DIR) HANDOFF_DIR=$(HANDOFF_DIR)
+HANDOFF_ENV = RESULTS_DIR=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF_DIR)
 HANDOFF_COMMON = flow/settings.tcl flow/handoff_common.tcl
 TECH_LEF_FILE = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
@@ -24,30 +29,30 @@ HANDOFF_COMMITTED = pimc.lef $(notdir $(HANDOFF_LIBS)) pimc_pins.csv pins.rst
 handoff: $(HANDOFF_VIEWS)
 
 # LAYOUT AND NETLISTS
-$(HANDOFF_DIR)/pimc.gds: $(FINAL_GDS)
+$(HANDOFF_DIR)/pimc.gds: $(HANDOFF_GDS)
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/pimc.def: $(FINAL_DEF)
+$(HANDOFF_DIR)/pimc.def: $(HANDOFF_DEF)
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_NETLISTS) &: $(FINAL_DB) $(HANDOFF_COMMON) flow/handoff_netlist.tcl
+$(HANDOFF_NETLISTS) &: $(HANDOFF_DB) $(HANDOFF_COMMON) flow/handoff_netlist.tcl
 	mkdir -p $(HANDOFF_WORK)
 	$(HANDOFF_ENV) $(PNR_TOOL) -log $(HANDOFF_WORK)/netlist.log flow/handoff_netlist.tcl
 
 # ABSTRACT
 # Read back with the technology LEF in a fresh session; every pin must equal the final DEF's.
-$(HANDOFF_DIR)/pimc.lef: $(FINAL_DB) $(FINAL_DEF) $(HANDOFF_COMMON) flow/handoff_lef.tcl scripts/handoff/check_lef.py \
+$(HANDOFF_DIR)/pimc.lef: $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_COMMON) flow/handoff_lef.tcl scripts/handoff/check_lef.py \
   scripts/handoff/lef_pins.tcl scripts/handoff/def_pins.py
 	mkdir -p $(HANDOFF_WORK)
 	$(HANDOFF_ENV) $(PNR_TOOL) -log $(HANDOFF_WORK)/lef.log flow/handoff_lef.tcl
-	python3 scripts/handoff/check_lef.py $@ --def $(FINAL_DEF) --tech-lef $(TECH_LEF_FILE) --tool "$(PNR_TOOL)" \
+	python3 scripts/handoff/check_lef.py $@ --def $(HANDOFF_DEF) --tech-lef $(TECH_LEF_FILE) --tool "$(PNR_TOOL)" \
 	  --log $(HANDOFF_WORK)/lef_pins.log
 
 # PARASITICS
 # Extracted as sign-off extracts them, in OpenROAD from the final DEF. The corners share one set of rules.
-$(HANDOFF_DIR)/pimc_SS.spef: $(FINAL_DEF) $(HANDOFF_COMMON) flow/handoff_spef.tcl
+$(HANDOFF_DIR)/pimc_SS.spef: $(HANDOFF_DEF) $(HANDOFF_COMMON) flow/handoff_spef.tcl
 	mkdir -p $(HANDOFF_WORK)
 	$(HANDOFF_ENV) openroad -no_init -no_splash -exit -threads $(THREADS) flow/handoff_spef.tcl \
 	  > $(HANDOFF_WORK)/spef.log 2>&1 || { tail -20 $(HANDOFF_WORK)/spef.log; false; }
@@ -57,7 +62,7 @@ $(HANDOFF_DIR)/pimc_TT.spef $(HANDOFF_DIR)/pimc_FF.spef: $(HANDOFF_DIR)/pimc_SS.
 
 # CONSTRAINTS
 # Written with the built tree and read back in a fresh session, which must see no message and the same slacks.
-$(HANDOFF_SDCS) $(HANDOFF_WORK)/sdc_slack.txt &: $(FINAL_DB) $(HANDOFF_DIR)/pimc_SS.spef $(HANDOFF_COMMON) \
+$(HANDOFF_SDCS) $(HANDOFF_WORK)/sdc_slack.txt &: $(HANDOFF_DB) $(HANDOFF_DIR)/pimc_SS.spef $(HANDOFF_COMMON) \
   flow/handoff_sdc.tcl flow/handoff_sdc_check.tcl flow/route_common.tcl flow/floorplan_checks.tcl $(SDC_FILES)
 	mkdir -p $(HANDOFF_WORK)
 	$(HANDOFF_ENV) $(PNR_TOOL) -log $(HANDOFF_WORK)/sdc.log flow/handoff_sdc.tcl
@@ -71,24 +76,24 @@ HANDOFF_LIBERTY_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/pimc_$(mo
 $(HANDOFF_WORK)/pimc_%_no_drive.sdc: $(HANDOFF_DIR)/pimc_%.sdc
 	sed '/^set_driving_cell/d' $< > $@
 
-$(HANDOFF_DIR)/pimc_%.lib: $(FINAL_DB) $(HANDOFF_DIR)/pimc_SS.spef $(HANDOFF_LIBERTY_SDCS) $(HANDOFF_COMMON) \
+$(HANDOFF_DIR)/pimc_%.lib: $(HANDOFF_DB) $(HANDOFF_DIR)/pimc_SS.spef $(HANDOFF_LIBERTY_SDCS) $(HANDOFF_COMMON) \
   flow/handoff_liberty.tcl
 	$(HANDOFF_ENV) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) \
 	  $(PNR_TOOL) -log $(HANDOFF_WORK)/liberty_$*.log flow/handoff_liberty.tcl
 
 # PIN ORDER
-$(HANDOFF_PINS) &: $(FINAL_DEF) $(HANDOFF_SDCS) scripts/handoff/pin_order.py scripts/handoff/def_pins.py
-	python3 scripts/handoff/pin_order.py --def $(FINAL_DEF) --sdc $(HANDOFF_DIR)/pimc_func.sdc \
+$(HANDOFF_PINS) &: $(HANDOFF_DEF) $(HANDOFF_SDCS) scripts/handoff/pin_order.py scripts/handoff/def_pins.py
+	python3 scripts/handoff/pin_order.py --def $(HANDOFF_DEF) --sdc $(HANDOFF_DIR)/pimc_func.sdc \
 	  --other-sdc $(filter-out %_func.sdc,$(HANDOFF_SDCS)) --csv $(HANDOFF_DIR)/pimc_pins.csv --rst $(HANDOFF_DIR)/pins.rst
 
 # SCAN DESCRIPTION
 # Traced through the final database, then held to the netlist and to the description that the shift simulation of
 # the own checks reads.
-$(HANDOFF_SCAN) &: $(FINAL_DB) $(HANDOFF_DIR)/pimc.v $(HANDOFF_COMMON) flow/handoff_scan.tcl scripts/handoff/check_scan.py
+$(HANDOFF_SCAN) &: $(HANDOFF_DB) $(HANDOFF_DIR)/pimc.v $(HANDOFF_COMMON) flow/handoff_scan.tcl scripts/handoff/check_scan.py
 	mkdir -p $(HANDOFF_WORK)
 	$(HANDOFF_ENV) $(PNR_TOOL) -log $(HANDOFF_WORK)/scan.log flow/handoff_scan.tcl
 	python3 scripts/handoff/check_scan.py $(HANDOFF_DIR)/pimc_scan.def --netlist $(HANDOFF_DIR)/pimc.v \
-	  --layout-chains $(PNR_DIR)/scan_chains.json
+	  --layout-chains $(HANDOFF_FROM)/scan_chains.json
 
 # MODEL AGAINST FLAT TIMING
 # Port arcs and clock pin loads of each timing model against flat timing of the routed block in the same mode and
@@ -99,7 +104,7 @@ handoff-compare: $(HANDOFF_LIBS) $(HANDOFF_LIBERTY_SDCS)
 	  for corner in $(HANDOFF_CORNERS); do \
 	    $(HANDOFF_ENV) python3 scripts/handoff/compare_liberty.py --mode $$mode --corner $$corner \
 	      --lib $(HANDOFF_DIR)/pimc_$${mode}_$$corner.lib --sdc $(HANDOFF_WORK)/pimc_$${mode}_no_drive.sdc \
-	      --design $(FINAL_DB) --spef $(HANDOFF_DIR)/pimc_SS.spef --tool "$(PNR_TOOL)" --work $(HANDOFF_WORK) \
+	      --design $(HANDOFF_DB) --spef $(HANDOFF_DIR)/pimc_SS.spef --tool "$(PNR_TOOL)" --work $(HANDOFF_WORK) \
 	      | tee $(HANDOFF_WORK)/compare_$${mode}_$$corner.txt || failed=1; \
 	  done; \
 	done; \
