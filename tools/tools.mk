@@ -50,6 +50,21 @@ define equiv_job
 	grep "Verdict" $(1)/out/run.txt
 endef
 
+# Two netlists of the same design, with no reference from the RTL: the golden first. Scan outputs are taken off
+# both, because synthesis ties them low and the stitched chains drive them.
+define netlist_equiv_job
+	rm -rf $(1) && mkdir -p $(1)/in $(1)/out
+	sed -e '/^module pimc/,/);/ s/\<scan_out, *//' -e 's/^\( *\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/' \
+	  $(2) > $(1)/in/golden.v
+	sed -e '/^module pimc/,/);/ s/\<scan_out, *//' -e 's/^\( *\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/' \
+	  $(3) > $(1)/in/netlist.v
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" \
+	  tools/eqcheck/netlists.yaml.in > $(1)/job.yaml
+	cd $$(cd $(1) && pwd -P) && $(EQUIV_TOOL) --config job.yaml > out/run.txt 2>&1 \
+	  || { tail -20 out/run.txt; false; }
+	grep "Verdict" $(1)/out/run.txt
+endef
+
 equivalence-synth: $(SYNTH_NETLIST)
 	$(call equiv_job,$(SYNTH_DIR)/equivalence,$(SYNTH_NETLIST))
 
