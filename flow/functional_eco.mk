@@ -40,16 +40,17 @@ $(FECO_SYNTH_NETLIST): $(FECO_SOURCES)/files.f tools/synth.tcl $(SDC_FILES)
 	  || { tail -40 $(FECO_SYNTH_DIR)/synth.log; false; }
 
 # CHANGE LIST
-$(FECO_CHANGES) $(FECO_PNR_DIR)/changes.tcl &: $(FECO_SYNTH_NETLIST) $(FINAL_NETLIST) $(FINAL_DB) \
+$(FECO_CHANGES) $(FECO_PNR_DIR)/changes.tcl $(FECO_PNR_DIR)/scan_chains.json &: $(FECO_SYNTH_NETLIST) $(FINAL_NETLIST) $(FINAL_DB) \
   scripts/functional_eco/change_list.py
 	mkdir -p $(FECO_PNR_DIR)
 	python3 scripts/functional_eco/change_list.py --base $(FINAL_NETLIST) --new $(FECO_SYNTH_NETLIST) \
 	  --rtl $(FECO_SOURCES)/rtl $(addprefix --patch ,$(FECO_PATCHES)) --scan $(SCAN_CHAINS_JSON) --inserted-port scan_out \
 	  $(addprefix --lib ,$(LIBERTY_SS) $(LIBERTY_MACROS)) --out $(FECO_CHANGES) --tcl $(FECO_PNR_DIR)/changes.tcl \
+	  --scan-out $(FECO_PNR_DIR)/scan_chains.json \
 	  | tee $(FECO_PNR_DIR)/changes.log
 
 # LAYOUT
-$(FECO_FINAL_DB) $(FECO_FINAL_DEF) $(FECO_FINAL_NETLIST) $(FECO_FINAL_SPEF) $(FECO_PNR_DIR)/scan_chains.json &: $(FINAL_DB) $(FECO_PNR_DIR)/changes.tcl \
+$(FECO_FINAL_DB) $(FECO_FINAL_DEF) $(FECO_FINAL_NETLIST) $(FECO_FINAL_SPEF) &: $(FINAL_DB) $(FECO_PNR_DIR)/changes.tcl \
   flow/functional_eco.tcl $(ROUTE_COMMON)
 	RESULTS_DIR=$(FECO_PNR_DIR) FUNCTIONAL_ECO_BASE_DB=$(FINAL_DB) $(PNR_TOOL) -log $(FECO_PNR_DIR)/functional_eco.log \
 	  flow/functional_eco.tcl
@@ -57,6 +58,12 @@ $(FECO_FINAL_DB) $(FECO_FINAL_DEF) $(FECO_FINAL_NETLIST) $(FECO_FINAL_SPEF) $(FE
 $(FECO_FINAL_GDS): $(FECO_FINAL_DEF) flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $(FECO_FINAL_DEF) --out $@ $(addprefix --lef ,$(MACRO_LEFS)) > $(FECO_PNR_DIR)/gds.log 2>&1 \
 	  || { tail -20 $(FECO_PNR_DIR)/gds.log; false; }
+
+# EQUIVALENCE
+# The ECO's final netlist against the netlist synthesised from the patched RTL, proved outside the sign-off
+# command, whose prover leaves the twiddle products of the two syntheses undecided (signoff/pending).
+functional-eco-equivalence: $(FECO_FINAL_NETLIST) $(FECO_SYNTH_NETLIST)
+	$(call netlist_equiv_job,$(FECO_DIR)/equivalence,$(FECO_SYNTH_NETLIST),$(FECO_FINAL_NETLIST))
 
 # COMPARISON WITH THE BASE
 functional-eco-compare: $(FECO_FINAL_DEF)
@@ -94,4 +101,5 @@ functional-eco-ownchecks:
 	scripts/signoff/run_all.sh
 
 .PHONY: functional-eco-sources functional-eco-synth functional-eco functional-eco-compare functional-eco-handoff \
+  functional-eco-equivalence \
   functional-eco-handoff-compare functional-eco-handoff-commit functional-eco-bench functional-eco-ownchecks

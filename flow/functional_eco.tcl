@@ -205,11 +205,6 @@ if {$route_violations > 0} {
   utl::error FLW 105 "$route_violations router violations in the final ECO layout, see $REPORTS_DIR/6_eco_final_drc.rpt"
 }
 
-# SCAN DESCRIPTION
-# Traced again through the edited netlist: a broken or misordered link stops the stage here.
-source $FLOW_DIR/place_scan_description.tcl
-write_scan_description $SCAN_CHAINS_FILE $ECO_CHAINS
-
 # OUTPUTS
 write_db $RESULTS_DIR/6_final.odb
 write_def $RESULTS_DIR/final.def

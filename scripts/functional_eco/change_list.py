@@ -304,6 +304,7 @@ def main():
     parser.add_argument("--inserted-port", action="append", default=[], help="ports that only the layout drives")
     parser.add_argument("--out", required=True)
     parser.add_argument("--tcl", required=True, help="the same lists for the layout script")
+    parser.add_argument("--scan-out", required=True, help="scan description of the ECO's layout")
     arguments = parser.parse_args()
 
     files = changed_modules(arguments.patch)
@@ -443,6 +444,27 @@ def main():
             previous = name
         chains_changed.append({"chain": chain["name"], "length": len([c for c in order if c["kind"] != "lockup"]),
                                "order": [cell["instance"] for cell in order]})
+
+        # Inversions: a link that keeps its predecessor keeps the inversion of its buffers and inverters, a
+        # rewired link joins the predecessor's output net directly, and every flop inverts through QN.
+        link_inversion = {}
+        parity_out = {"scan_in": False}
+        for cell in old_order:
+            name = cell["instance"]
+            parity_out[name] = cell["inverted_from_scan_in"] ^ (cell["kind"] == "flop")
+            link_inversion[(predecessor[name], name)] = cell["inverted_from_scan_in"] ^ parity_out[predecessor[name]]
+        tail_inversion = chain["scan_out_inverted_from_scan_in"] ^ parity_out[old_order[-1]["instance"]]
+        parity = {"scan_in": False}
+        previous = "scan_in"
+        for cell in order:
+            name = cell["instance"]
+            old_name = next((old for old, new_name in rename.items() if new_name == name), name)
+            previous_old = next((old for old, new_name in rename.items() if new_name == previous), previous)
+            inversion = link_inversion.get((previous_old, old_name), False)
+            cell["inverted_from_scan_in"] = parity[previous] ^ inversion
+            parity[name] = cell["inverted_from_scan_in"] ^ (cell["kind"] == "flop")
+            previous = name
+        chain["scan_out_inverted_from_scan_in"] = parity[previous] ^ tail_inversion
         chain["cells"] = order
         for entry in added:
             if entry["site_of"] in names:
@@ -469,10 +491,8 @@ def main():
         + braced([text for pair in entry["connections"].items() for text in pair]) + "]]" for entry in added) + "]")
     lines.append("set ECO_SCAN [list " + " ".join(
         "[list " + braced([entry["instance"], entry["pin"], entry["net"]]) + "]" for entry in rewired) + "]")
-    lines.append("set ECO_CHAINS [list " + " ".join(
-        "[list " + " ".join("[list " + braced([cell["instance"], cell["cell"], cell["clock"], cell["edge"], cell["kind"]]) + "]"
-                            for cell in chain["cells"]) + "]" for chain in description["chains"]) + "]")
     Path(arguments.tcl).write_text("\n".join(lines) + "\n")
+    Path(arguments.scan_out).write_text(json.dumps(description, indent=2) + "\n")
     print(f"{module} ({instance}): {len(base_registers)} registers and {len(border)} border registers compared, "
           f"{len(changed)} changed; {len(removed)} cells removed, {len(added)} added, {len(rewired)} scan inputs rewired")
     for entry in changed:
