@@ -125,8 +125,8 @@ Resets
    * - ``trst_n``
      - ``tck``
      - 2 ``tck`` periods (40 ns), with ``tck`` running
-     - The TAP controller and instruction register at once, and the MBIST start bit at the next ``tck`` edge
-       in Test-Logic-Reset. The core keeps its state.
+     - The TAP controller and instruction register at once, and the MBIST start bit at the next falling
+       ``tck`` edge in Test-Logic-Reset. The core keeps its state.
 
 Both resets are asynchronous and active low. In functional mode ``rst_n`` passes a two-stage synchroniser, and
 every core register has a synchronous reset or none. After the reset the core clears the basis window, the
@@ -134,8 +134,10 @@ weight store, the spectra store and the uplink delay line in one 256-cycle sweep
 the sweep ends. A TREADY can still be high for a few ``clk`` edges after ``rst_n`` falls (interface note,
 "Cleaned samples"), and a beat accepted then is lost.
 
-At power-up both resets are asserted together with both clocks running, so that a ``tck`` edge in
-Test-Logic-Reset clears the MBIST start bit before the core leaves reset. From then on either reset can be
+At power-up both resets are asserted together with both clocks running, and ``rst_n`` rises at least 3 ``clk``
+periods after ``trst_n``. A falling ``tck`` edge in Test-Logic-Reset then clears the MBIST start bit, and the
+cleared level crosses the start synchroniser, before the core leaves reset. Release 1.1 cleared the bit on a
+rising edge, which its power-up order met by the phase of the two clocks alone. From then on either reset can be
 asserted alone at any time, in mid-traffic or during MBIST, and neither starts an MBIST run.
 
 In test mode (``test_mode`` high) gates bypass the synchroniser, and the core reset follows ``rst_n`` directly.
@@ -345,10 +347,12 @@ The library's scan flop (SDFH) has only an inverted output, so every flop invert
 chain of odd length therefore gives back ``scan_in`` inverted.
 
 Chain 8 passes from ``clk`` to ``tck`` through one lockup latch (``scan_lockup_8_0``, DLLx1_ASAP7_75t_L) on
-``clk``. The latch is open while ``clk`` is low, so it holds the last ``clk`` flop's bit through the high phase
-and the first ``tck`` flop takes it at the next rising edge. That leaves about half a shift period for the skew
-between the two trees and between the two pins. The latch adds no shift cycle. The ``tck`` part holds the
-TAP's 32-bit data shift register, the MBIST start bit and both stages of the MBIST done synchroniser.
+``clk``. The latch is open while ``clk`` is low, so it holds the last ``clk`` flop's bit through the high phase.
+The first cell behind it is the MBIST start bit, a falling-edge scan flop (SDFLx1) since release 1.2. It takes
+the latch's bit at the falling edge, as the latch opens, and the first rising-edge ``tck`` flop takes the start
+bit's at the next rising edge. The latch adds no shift cycle, and every cell holds a bit of its own. The
+``tck`` part then holds the TAP's 32-bit data shift register and both stages of the MBIST done synchroniser.
+In capture ``tck`` stays low, so these 35 cells keep the bits that the load put into them.
 
 These cells are not in the chains:
 
@@ -437,7 +441,7 @@ Test-Logic-Reset. Every register shifts least significant bit first, on ``tdi`` 
    * - 1000
      - MBIST_CTRL
      - 1
-     - ``[0]`` start level. Captures the present level. Written at the rising edge that leaves Update-DR, and
+     - ``[0]`` start level. Captures the present level. Written at the falling edge in Update-DR, and
        cleared in Test-Logic-Reset.
    * - 1001
      - MBIST_STATUS
@@ -547,8 +551,9 @@ Running a test
 ~~~~~~~~~~~~~~
 
 MBIST runs in functional mode: ``test_mode`` and ``scan_en`` low, ``clk`` at 941 ps, ``tck`` at 20 ns or
-slower. The start must leave Update-DR at least 4 core cycles after ``rst_n`` rises (the synchroniser and the
-core's reset register), or its edge meets the core in reset and starts nothing.
+slower. The falling edge in Update-DR that writes the start must come at least 4 core cycles after ``rst_n``
+rises (the synchroniser and the core's reset register), or its edge meets the core in reset and starts
+nothing.
 
 The TAP takes ``tms`` and ``tdi`` at the rising edge of ``tck`` and changes ``tdo`` at the falling edge. The
 tester sets ``tms`` and ``tdi`` after a falling edge and reads ``tdo`` at the next rising edge, in the same
@@ -599,12 +604,12 @@ Start, from Test-Logic-Reset (from Run-Test/Idle the first row is left out):
      - 1
      - 0
      - Update-IR
-     -
+     - MBIST_CTRL takes effect at the falling edge in this state
    * - 1
      - 0
      - 0
      - Run-Test/Idle
-     - MBIST_CTRL takes effect
+     -
    * - 1
      - 1
      - 0
@@ -629,17 +634,17 @@ Start, from Test-Logic-Reset (from Run-Test/Idle the first row is left out):
      - 1
      - 0
      - Update-DR
-     -
+     - The start level rises at the falling edge in this state
    * - 1
      - 0
      - 0
      - Run-Test/Idle
-     - The start level rises at this edge
+     -
 
 The core's start edge follows 3 or 4 core cycles later, after the start level's synchroniser. Done rises 2,562
 core cycles after that and reaches MBIST_STATUS through a two-stage synchroniser on ``tck``. The Capture-DR
-edge of the status read must therefore come at least 2,566 core cycles and three ``tck`` periods after the edge
-that left Update-DR, 124 ``tck`` periods at 941 ps and 20 ns. The read takes 13 edges from Run-Test/Idle to that
+edge of the status read must therefore come at least 2,566 core cycles and three ``tck`` periods after the
+falling edge in Update-DR, 124 ``tck`` periods at 941 ps and 20 ns. The read takes 13 edges from Run-Test/Idle to that
 Capture-DR edge, so we wait 111 ``tck`` periods in Run-Test/Idle with ``tms`` low.
 
 Read, from Run-Test/Idle:
@@ -740,22 +745,20 @@ that stays high across ``rst_n`` starts nothing.
 Deviations from IEEE 1149.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The interface note ("Test access port") gives two:
-
-- The instruction register and MBIST_CTRL update on the rising edge of ``tck`` that leaves Update-IR or
-  Update-DR, half a period after the falling edge that the standard names. Both following states already act
-  on the new value.
-- ``tdo`` is driven low outside Shift-IR and Shift-DR, because the block has no output-enable port.
+The interface note ("Test access port") gives one: ``tdo`` is driven low outside Shift-IR and Shift-DR, because
+the block has no output-enable port. Since release 1.2 the instruction register and MBIST_CTRL update on the
+falling edge of ``tck`` in Update-IR and Update-DR, as the standard names. Release 1.1 updated them on the
+rising edge that leaves those states.
 
 The block also has no boundary-scan register, so EXTEST and SAMPLE/PRELOAD belong to the chip's own TAP. The
 chip's TAP link must therefore:
 
 - keep each block's controller in step with the chip's ``tms``, and stop or deselect a block's ``tck`` only
-  after the rising edge that leaves Update-IR or Update-DR, so that the update is not lost,
-- not expect a block's new instruction before that rising edge,
+  after the falling edge in Update-IR or Update-DR, where the block updates, as the standard expects,
 - select each block's ``tdo`` through a multiplexer or chain it into the next ``tdi``, never join it to another
   driver, and enable the chip's TDO pad from the chip's own controller,
-- hold each block's ``trst_n`` low at power-up and in the scan modes, whatever the chip's own TAP does, and run
+- hold each block's ``trst_n`` low at power-up and in the scan modes, whatever the chip's own TAP does, release
+  ``rst_n`` at least 3 ``clk`` periods after ``trst_n`` at power-up, and run
   the blocks' ``tck`` at 20 ns or slower outside shift.
 
 Estimates and what is not delivered

@@ -327,9 +327,11 @@ edge. ``dl_tready`` and ``ul_in_tready`` are low no later than 5 ``clk`` periods
 synchroniser stages, the start edge register and the ready register, and one period for the phase between the
 clocks.
 
-``trst_n`` must be asserted at power-up together with ``rst_n``, with ``tck`` running. The MBIST start bit is
-reset only through Test-Logic-Reset, at a falling edge of ``tck`` in that state, and an unknown start level
-would leave the inputs' ready state unknown.
+``trst_n`` must be asserted at power-up together with ``rst_n``, with ``tck`` running, and ``rst_n`` must rise
+at least 3 ``clk`` periods after ``trst_n``. The MBIST start bit is reset only through Test-Logic-Reset, at a
+falling edge of ``tck`` in that state, and must have crossed the start synchroniser before the core leaves
+reset. An unknown start level at that moment would leave the inputs' ready state unknown until the next
+``rst_n``.
 
 The status bits are held stable from the end of a run until ``rst_n``. Done crosses to ``tck`` through a
 two-stage synchroniser, and the fail bits are read once done is seen.

@@ -344,9 +344,13 @@ module pimc_netlist_tb;
   task automatic unknown_test();
     logic [63:0] captured;
     logic out;
+    // Power-up order of the interface note: rst_n rises at least 3 clk periods after trst_n, so that the MBIST
+    // start bit, which Test-Logic-Reset clears on a tck edge, has crossed the start synchroniser.
     fork
       begin
         repeat (16) @(posedge clk);
+        wait (trst_n === 1'b1);
+        repeat (3) @(posedge clk);
         @(negedge clk);
         rst_n = 1'b1;
         watch_core = 1'b1;
