@@ -67,6 +67,7 @@ signoff: $(FINAL_GDS) $(FINAL_DEF) handoff $(FECO_FINAL_GDS) $(FECO_FINAL_DEF) f
 	$(MAKE) ownchecks || status=1; \
 	$(FECO_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) functional-eco-ownchecks || status=1; \
+	$(MAKE) functional-eco-equivalence || status=1; \
 	exit $$status
 
 # OWN CHECKS
@@ -97,8 +98,9 @@ ownchecks-selftest:
 
 # CONTINUOUS INTEGRATION
 # Sources, bench, coverage and mutants first, then the flow through global placement, its constraints, the floorplan
-# targets and the proof that the placed netlist still equals the RTL.
-ci: verify place early check-floorplan check-floorplan-selftest equivalence-placed
+# targets and the proof that the placed netlist still equals the RTL. The functional ECO's patches are applied and
+# its configuration's lock, design and bench checks run on the patched copy.
+ci: verify functional-eco-bench place early check-floorplan check-floorplan-selftest equivalence-placed
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/signoff

@@ -46,3 +46,53 @@ max = 6
 name = "tap_update_reverted"
 build = "cp rtl/pimc_tap.sv build/functional_eco/src/rtl/pimc_tap.sv"
 fails = "bench"
+
+# HAND-OFF VIEWS
+# The ECO's views, which handoff/ holds from release 1.2 on.
+[[rebuilt]]
+committed = "handoff/pimc.lef"
+built = "build/functional_eco/handoff/pimc.lef"
+
+[[rebuilt]]
+committed = "handoff/pimc_func_SS.lib"
+built = "build/functional_eco/handoff/pimc_func_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/pimc_func_TT.lib"
+built = "build/functional_eco/handoff/pimc_func_TT.lib"
+
+[[rebuilt]]
+committed = "handoff/pimc_func_FF.lib"
+built = "build/functional_eco/handoff/pimc_func_FF.lib"
+
+[[rebuilt]]
+committed = "handoff/pimc_shift_SS.lib"
+built = "build/functional_eco/handoff/pimc_shift_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/pimc_shift_TT.lib"
+built = "build/functional_eco/handoff/pimc_shift_TT.lib"
+
+[[rebuilt]]
+committed = "handoff/pimc_shift_FF.lib"
+built = "build/functional_eco/handoff/pimc_shift_FF.lib"
+
+[[rebuilt]]
+committed = "handoff/pimc_capture_SS.lib"
+built = "build/functional_eco/handoff/pimc_capture_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/pimc_capture_TT.lib"
+built = "build/functional_eco/handoff/pimc_capture_TT.lib"
+
+[[rebuilt]]
+committed = "handoff/pimc_capture_FF.lib"
+built = "build/functional_eco/handoff/pimc_capture_FF.lib"
+
+[[rebuilt]]
+committed = "handoff/pimc_pins.csv"
+built = "build/functional_eco/handoff/pimc_pins.csv"
+
+[[rebuilt]]
+committed = "handoff/pins.rst"
+built = "build/functional_eco/handoff/pins.rst"
