@@ -68,6 +68,7 @@ signoff: $(FINAL_GDS) $(FINAL_DEF) handoff $(FECO_FINAL_GDS) $(FECO_FINAL_DEF) f
 	$(FECO_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) functional-eco-ownchecks || status=1; \
 	$(MAKE) functional-eco-equivalence || status=1; \
+	$(MAKE) functional-eco-selftest || status=1; \
 	exit $$status
 
 # OWN CHECKS

@@ -65,6 +65,10 @@ $(FECO_FINAL_GDS): $(FECO_FINAL_DEF) flow/gds.py
 functional-eco-equivalence: $(FECO_FINAL_NETLIST) $(FECO_SYNTH_NETLIST)
 	$(call netlist_equiv_job,$(FECO_DIR)/equivalence,$(FECO_SYNTH_NETLIST),$(FECO_FINAL_NETLIST))
 
+# The change list refuses a change that reaches past the changed module's registers.
+functional-eco-selftest: $(FECO_SYNTH_NETLIST) $(FINAL_NETLIST)
+	tests/cases/functional_eco/run.sh $(addprefix --lib ,$(LIBERTY_SS) $(LIBERTY_MACROS))
+
 # COMPARISON WITH THE BASE
 functional-eco-compare: $(FECO_FINAL_DEF)
 	python3 scripts/functional_eco/compare_def.py --base $(FINAL_DEF) --eco $(FECO_FINAL_DEF) \
@@ -101,5 +105,5 @@ functional-eco-ownchecks:
 	scripts/signoff/run_all.sh
 
 .PHONY: functional-eco-sources functional-eco-synth functional-eco functional-eco-compare functional-eco-handoff \
-  functional-eco-equivalence \
+  functional-eco-equivalence functional-eco-selftest \
   functional-eco-handoff-compare functional-eco-handoff-commit functional-eco-bench functional-eco-ownchecks
