@@ -121,3 +121,67 @@ Bench runs are named by their plusargs, as listed in the verification note.
        only on the flat netlist.
      - Models of func, shift and capture at SS, TT and FF, each compared with flat timing.
      - ``make handoff-compare``, sign-off ``rebuilt``
+
+Functional ECO of release 1.2
+-----------------------------
+
+The plan of the TAP update ECO (specification, "Functional ECO: TAP update edge") was reviewed by an engineer who
+had no part in it, given the specification, the interface note and the plan with its RTL patch. The review came
+after the RTL patch was written and before the first layout run of the ECO. It worked the cases below on a copy
+of the routed netlist of release 1.1 with the change applied, with sign-off parasitics and the project's own
+simulations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - R15
+     - serious
+     - The start bit, now a falling-edge flop behind chain 8's lockup latch, takes the latch's bit at the
+       falling edge that opens the latch. Shift hold at FF had +69.9 ps, against about 5 ns for release 1.1's
+       latch into a rising-edge flop. With ``tck`` 100 ps behind ``clk``, the scan shift simulation found chain
+       8 at 553 cycles. Every other place of the bit in the chain gives 553 at zero skew.
+     - The chip must bring ``tck`` no later than 50 ps after ``clk`` to the pins in shift. The shift
+       constraints add the 50 ps to the hold uncertainty from ``clk`` to ``tck``, and the integration notes
+       state the limit. A fix in the design would add cells and nets beyond the plan's figures.
+     - Sign-off ``slack`` (shift hold at FF with the limit), scan shift check at zero skew
+   * - R16
+     - serious
+     - Test-Logic-Reset now clears the start bit at the first falling ``tck`` edge (20 ns in the unknown-output
+       check), after ``rst_n`` had released the core at 17.4 ns. The core's start edge register took an
+       unknown and held both TREADY unknown until the next ``rst_n`` (20,530 unknown outputs).
+     - The interface note requires ``rst_n`` to rise at least 3 ``clk`` periods after ``trst_n``, and the
+       unknown-output check applies that order.
+     - Own unknown-output check on the ECO's final netlist
+   * - R17
+     - minor
+     - The plan gave every new path at least 5 ns in shift, but ``scan_en`` reaches the start bit's SE pin 4 ns
+       into the cycle against the falling edge at 5 ns, about 1 ns.
+     - The specification gives the path. It passes with margin.
+     - Sign-off ``slack`` in shift, ``make port-paths`` on the ECO's layout
+   * - R18
+     - minor
+     - The interface note said that a 1 written to MBIST_CTRL starts MBIST. A 1 written over a 1 after a run
+       and ``rst_n``, or a rise less than 4 ``clk`` periods after ``rst_n``, starts nothing.
+     - The note now names a rise from 0 to 1 at least 4 ``clk`` periods after ``rst_n``.
+     - ``test=tap`` (``rst_n`` alone after a run: the level stays 1 and nothing starts). A write of 1 over 1 has
+       no run of its own.
+   * - R19
+     - minor
+     - The hand-off's scan cell list took a flop's edge from inverters on its clock path only, so it would list
+       the falling-edge start bit as rising.
+     - The list takes the edge from the cell too (SDFL), and the hand-off's scan check compares every flop's
+       clock and edge with the layout's scan description.
+     - ``make handoff`` scan check, seen failing on the old list
+
+The review found no fault in the half-cycle paths of func and shift (at least 9.3 ns of setup in func and 4.3 ns
+in shift at SS, and 5 ns of hold at FF, but for the instruction register into the start bit's enable, a
+full-cycle path with +64.9 ps), in the 5-period TREADY figure (about 125 ps to spare at SS for any phase), in
+the asynchronous ``trst_n`` reset of the instruction register, in the crossing entries (``u_tap.start_q*``
+matches the new cell), or in the planned figures (5 cells removed, 5 added, none moved, 6 nets rerouted).
+

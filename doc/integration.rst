@@ -354,6 +354,11 @@ bit's at the next rising edge. The latch adds no shift cycle, and every cell hol
 ``tck`` part then holds the TAP's 32-bit data shift register and both stages of the MBIST done synchroniser.
 In capture ``tck`` stays low, so these 35 cells keep the bits that the load put into them.
 
+Because the latch and the start bit act on the same falling edge, the chip must bring ``tck`` to the block's
+pin no later than 50 ps after ``clk`` in shift. Release 1.1, whose first ``tck`` cell took the latch's bit at
+the next rising edge, allowed about half a shift period. A later ``tck`` makes chain 8 shift out after 553
+cycles. The shift constraints check the path with these 50 ps.
+
 These cells are not in the chains:
 
 .. list-table::

@@ -322,10 +322,11 @@ The instruction register and MBIST_CTRL update on the falling edge of ``tck`` in
 the standard names (release 1.1 updated them on the rising edge that leaves those states). One point differs
 from IEEE 1149.1: ``tdo`` is driven low outside the shift states, because the block has no output-enable port.
 
-A 1 written to MBIST_CTRL starts MBIST from the falling edge of ``tck`` in Update-DR, with no further ``tck``
-edge. ``dl_tready`` and ``ul_in_tready`` are low no later than 5 ``clk`` periods after that edge: two
-synchroniser stages, the start edge register and the ready register, and one period for the phase between the
-clocks.
+A rise of the MBIST_CTRL bit from 0 to 1, written at least 4 ``clk`` periods after ``rst_n`` rises, starts
+MBIST from the falling edge of ``tck`` in Update-DR, with no further ``tck`` edge. ``dl_tready`` and
+``ul_in_tready`` are low no later than 5 ``clk`` periods after that edge: two synchroniser stages, the start edge
+register and the ready register, and one period for the phase between the clocks. A 1 written over a 1 starts
+nothing.
 
 ``trst_n`` must be asserted at power-up together with ``rst_n``, with ``tck`` running, and ``rst_n`` must rise
 at least 3 ``clk`` periods after ``trst_n``. The MBIST start bit is reset only through Test-Logic-Reset, at a

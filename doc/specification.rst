@@ -682,7 +682,8 @@ clock pin elsewhere), the inverted ``tck`` net that gains them, the data net of 
 elsewhere), the output net of ``start_q`` (its scan load moves), the lockup latch's output and the output of the
 flop that preceded ``start_q`` in chain 8. The instruction flops' data, set, reset and output nets keep their
 wires, because the same cell stands in the same site. No other cell is added for timing: every new path is a
-half-cycle path of ``tck``, with at least 5 ns at the shift period.
+half-cycle path of ``tck``, with at least 5 ns at the shift period, but for ``scan_en`` into ``start_q``'s SE pin,
+which has about 1 ns in shift (below).
 
 Chain 8
 ~~~~~~~
@@ -695,6 +696,16 @@ through the high phase, which is the last ``clk`` flop's bit of the cycle before
 flop of the ``tck`` part takes it at the next rising edge. Three scan inputs are rewired: the new flop's, the
 first data register's and the one that followed ``start_q`` before. In capture ``tck`` stays low, so
 ``start_q`` keeps its loaded bit and acts only as a source, as the other ``tck`` registers do.
+
+The latch and ``start_q`` act on the same falling edge, so the hold of that path, which release 1.1's latch
+held with about half a shift period, now rests on the two clock trees alone. A ``tck`` that reaches the pin
+later than ``clk`` by more than that margin lets ``start_q`` take the latch's new bit, and chain 8 then shifts
+out after 553 cycles. The chip must keep ``tck`` within 50 ps after ``clk`` at the pins in shift. The shift
+constraints add those 50 ps to the hold uncertainty from ``clk`` to ``tck``, so that sign-off checks the path
+with them. A falling-edge flop elsewhere in the chain has no shift cycle of its own: right behind a rising-edge
+flop, at the head of the chain or at its tail it repeats its neighbour's bit, and the chain shifts out after 553
+cycles. Moving the bit to a rising edge in test mode or out of the chain would add cells and nets beyond the
+plan's figures.
 
 Frozen layout
 ~~~~~~~~~~~~~
@@ -711,9 +722,34 @@ Timing
 The new paths are half-cycle paths of ``tck``: from the controller's state into ``ir_q`` and ``start_q``, from
 ``ir_q`` into the data shift register and ``start_q``'s enable, from ``start_q`` into the data shift register
 and the MBIST start synchroniser, and in shift from the lockup latch into ``start_q`` and from ``start_q`` into
-the first data register. At 20 ns (func and capture) they have 10 ns, and at 10 ns (shift) 5 ns. The lockup
-latch into ``start_q`` is checked for hold at the falling edge that opens the latch. No new exception is
-written.
+the first data register. At 20 ns (func and capture) they have 10 ns, and at 10 ns (shift) 5 ns. In shift
+``scan_en`` reaches ``start_q``'s SE pin with its 4 ns of input delay against the falling edge at 5 ns, so that
+path has about 1 ns. The lockup latch into ``start_q`` is checked for hold at the falling edge that opens the
+latch, with the 50 ps of ``tck`` lag above. No new exception is written.
+
+Power-up
+~~~~~~~~
+
+Test-Logic-Reset now clears the start bit at a falling edge of ``tck``. Release 1.1 cleared it at a rising edge,
+and a power-up in which ``rst_n`` rises before that edge has passed the start synchroniser leaves the core's
+start edge register, and with it both TREADY, unknown until the next ``rst_n``. The interface note therefore
+requires ``rst_n`` to rise at least 3 ``clk`` periods after ``trst_n``, which holds for both releases. The
+unknown-output check of the netlist found the hazard on the ECO's netlist with the old order and applies the new
+order.
+
+Verification
+~~~~~~~~~~~~
+
+- The bench run ``tap_update`` holds ``tck`` low after the falling edge in Update-DR and expects both TREADY
+  low within 5 ``clk`` periods of it. It fails on the RTL of release 1.1 and passes on the patched RTL and on
+  the ECO's netlists. The run ``transfer`` now times its reset windows from Exit1-DR, so that they straddle the
+  new update edge as they straddled the old one.
+- The sign-off command's rtl check compares the ECO's final netlist with the patched RTL. Its equiv check, which
+  compares that netlist with the new synthesis of the patched RTL, leaves the twiddle products undecided,
+  because the two syntheses build them differently. The project's own prover shows the two netlists equal,
+  and the item stands open as a fault of the tool.
+- The [[fault]] of the ECO's configuration puts the TAP of release 1.1 back into the patched copy, and the bench
+  must fail.
 
 Floorplan and clocking
 ----------------------
