@@ -69,6 +69,25 @@ functional-eco-equivalence: $(FECO_FINAL_NETLIST) $(FECO_SYNTH_NETLIST)
 functional-eco-selftest: $(FECO_SYNTH_NETLIST) $(FINAL_NETLIST)
 	tests/cases/functional_eco/run.sh $(addprefix --lib ,$(LIBERTY_SS) $(LIBERTY_MACROS))
 
+# TAP UPDATE PATHS
+# The paths into and out of the update registers at SS (setup) and FF (hold), in func and shift, on the base and
+# on the ECO's layout, each with its sign-off parasitics.
+tap-paths:
+	python3 scripts/reports/tap_paths.py --netlist $(FINAL_NETLIST) \
+	  --spef $(SIGNOFF_PARASITICS)/SS.spef --spef-fast $(SIGNOFF_PARASITICS)/FF.spef \
+	  --lib $(LIBERTY_SS) $(LIBERTY_MACROS) --lib-fast $(LIBERTY_FF) $(LIBERTY_MACROS) \
+	  --work build/reports/tap_paths/base --csv build/reports/tap_paths_base.csv --label base
+	python3 scripts/reports/tap_paths.py --netlist $(FECO_FINAL_NETLIST) \
+	  --spef $(FECO_SIGNOFF_PARASITICS)/SS.spef --spef-fast $(FECO_SIGNOFF_PARASITICS)/FF.spef \
+	  --lib $(LIBERTY_SS) $(LIBERTY_MACROS) --lib-fast $(LIBERTY_FF) $(LIBERTY_MACROS) \
+	  --work build/reports/tap_paths/eco --csv build/reports/tap_paths_eco.csv --label eco
+
+# PICTURE
+# The rerouted nets over the cells around the new registers.
+functional-eco-picture: $(FECO_FINAL_DEF)
+	RESULTS_DIR=$(FECO_PNR_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/functional_eco_picture.tcl \
+	  > $(FECO_PNR_DIR)/picture.log 2>&1 || { tail -20 $(FECO_PNR_DIR)/picture.log; false; }
+
 # COMPARISON WITH THE BASE
 functional-eco-compare: $(FECO_FINAL_DEF)
 	python3 scripts/functional_eco/compare_def.py --base $(FINAL_DEF) --eco $(FECO_FINAL_DEF) \
@@ -105,5 +124,5 @@ functional-eco-ownchecks:
 	scripts/signoff/run_all.sh
 
 .PHONY: functional-eco-sources functional-eco-synth functional-eco functional-eco-compare functional-eco-handoff \
-  functional-eco-equivalence functional-eco-selftest \
+  functional-eco-equivalence functional-eco-selftest tap-paths functional-eco-picture \
   functional-eco-handoff-compare functional-eco-handoff-commit functional-eco-bench functional-eco-ownchecks

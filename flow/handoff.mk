@@ -93,7 +93,7 @@ $(HANDOFF_SCAN) &: $(HANDOFF_DB) $(HANDOFF_DIR)/pimc.v $(HANDOFF_COMMON) flow/ha
 	mkdir -p $(HANDOFF_WORK)
 	$(HANDOFF_ENV) $(PNR_TOOL) -log $(HANDOFF_WORK)/scan.log flow/handoff_scan.tcl
 	python3 scripts/handoff/check_scan.py $(HANDOFF_DIR)/pimc_scan.def --netlist $(HANDOFF_DIR)/pimc.v \
-	  --layout-chains $(HANDOFF_FROM)/scan_chains.json
+	  --layout-chains $(HANDOFF_FROM)/scan_chains.json --cells-csv $(HANDOFF_DIR)/pimc_scan_cells.csv
 
 # MODEL AGAINST FLAT TIMING
 # Port arcs and clock pin loads of each timing model against flat timing of the routed block in the same mode and

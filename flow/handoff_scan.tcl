@@ -111,6 +111,10 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
     if {$clock eq ""} {
       utl::error FLW 94 "cannot trace the clock of [$inst getName] to a port"
     }
+    # A falling-edge scan flop (SDFL) takes its bit on the edge opposite to the one at its clock pin.
+    if {[regexp {^SDFL} $master]} {
+      lset clock 1 [expr {[lindex $clock 1] eq "rise" ? "fall" : "rise"}]
+    }
     if {[regexp {^SDF} $master]} {
       lappend cells [list [$inst getName] $master flop SI QN {*}$clock $parity]
       set parity [expr {!$parity}]

@@ -93,6 +93,22 @@ def check(arguments):
             elif chain["flops"] != other["length"]:
                 misses.append(f"{chain['name']} has {chain['flops']} bits against {other['length']}")
 
+    # CLOCK EDGES AGAINST THE SHIFT CHECK'S DESCRIPTION
+    if arguments.layout_chains and arguments.cells_csv:
+        import csv
+        import json
+        expected = {}
+        for chain in json.loads(Path(arguments.layout_chains).read_text())["chains"]:
+            for cell in chain["cells"]:
+                if cell["kind"] == "flop":
+                    expected[scan_chains.plain_name(cell["instance"])] = (cell["clock"], cell["edge"])
+        rows = [line for line in Path(arguments.cells_csv).read_text().splitlines() if not line.startswith("#")]
+        for row in csv.DictReader(rows):
+            name = scan_chains.plain_name(row["instance"])
+            if row["kind"] == "flop" and expected.get(name) != (row["clock"], row["clock_edge"]):
+                misses.append(f"{name} is on {row['clock']} {row['clock_edge']} in the cell list, "
+                              f"not {expected.get(name)}")
+
     lengths = [chain["flops"] for chain in described]
     if lengths and max(lengths) - min(lengths) > 1:
         misses.append(f"lengths {min(lengths)} to {max(lengths)} differ by more than one flop")
@@ -112,6 +128,7 @@ def main():
     parser.add_argument("scan_def", help="scan chains in DEF, written by the hand-off")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--layout-chains", help="scan description that the shift simulation reads")
+    parser.add_argument("--cells-csv", help="scan cell list of the hand-off, whose clock edges are compared")
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--top", default="pimc")
     arguments = parser.parse_args()

@@ -1,0 +1,80 @@
+#!/usr/bin/env python3
+"""Worst setup (SS) and hold (FF) of the TAP's update paths, in func and shift, on one layout."""
+
+import argparse
+import os
+import subprocess
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+PROJECT_DIR = Path(__file__).resolve().parents[2]
+
+# Paths into and out of the update registers, named as both releases name their cells.
+GROUPS = [
+    ("state_to_ir", "u_tap.state_q*", "u_tap.ir_q*"),
+    ("state_to_start", "u_tap.state_q*", "u_tap.start_q*"),
+    ("ir_to_data", "u_tap.ir_q*", "u_tap.dr_shift_q*"),
+    ("ir_to_start", "u_tap.ir_q*", "u_tap.start_q*"),
+    ("start_to_data", "u_tap.start_q*", "u_tap.dr_shift_q*"),
+    ("start_to_synchroniser", "u_tap.start_q*", "u_mbist_start_sync.sync_first_q*"),
+    ("lockup_to_start", "scan_lockup_8_0", "u_tap.start_q*"),
+    ("lockup_to_data", "scan_lockup_8_0", "u_tap.dr_shift_q*"),
+]
+SESSIONS = [(mode, corner) for mode in ("func", "shift") for corner in ("SS", "FF")]
+
+
+def session(mode, corner, args, work):
+    fast = corner == "FF"
+    env = dict(os.environ)
+    env.update({
+        "TAP_PATHS_LIBS": " ".join(args.lib_fast if fast else args.lib),
+        "TAP_PATHS_NETLIST": args.netlist,
+        "TAP_PATHS_SPEF": args.spef_fast if fast else args.spef,
+        "TAP_PATHS_SDC": str(PROJECT_DIR / "constraints" / f"{mode}.sdc"),
+        "TAP_PATHS_CHECK": "min" if fast else "max",
+        "TAP_PATHS_GROUPS": str(work / "groups.txt"),
+        "TAP_PATHS_REPORT": str(work / f"tap_paths_{mode}_{corner}.txt"),
+    })
+    log = work / f"tap_paths_{mode}_{corner}.log"
+    with open(log, "w") as output:
+        result = subprocess.run(["sta", "-no_init", "-exit", str(Path(__file__).with_name("tap_paths.tcl"))],
+                                stdout=output, stderr=subprocess.STDOUT, env=env, timeout=1800)
+    lines = [line.split() for line in log.read_text().splitlines() if line.startswith("TAPPATH ")]
+    if result.returncode != 0 or len(lines) != len(GROUPS) or "Error" in log.read_text():
+        raise SystemExit(f"{mode} {corner}: timing session failed, see {log}")
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--spef", required=True)
+    parser.add_argument("--spef-fast", required=True)
+    parser.add_argument("--lib", nargs="+", required=True)
+    parser.add_argument("--lib-fast", nargs="+", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--csv", required=True)
+    parser.add_argument("--label", required=True)
+    args = parser.parse_args()
+
+    work = Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
+    (work / "groups.txt").write_text("".join(f"{name} {source} {target}\n" for name, source, target in GROUPS))
+    with ThreadPoolExecutor(len(SESSIONS)) as pool:
+        results = list(pool.map(lambda job: session(*job, args, work), SESSIONS))
+
+    rows = []
+    for (mode, corner), lines in zip(SESSIONS, results):
+        check = "hold" if corner == "FF" else "setup"
+        for words in lines:
+            rows.append([args.label, mode, corner, words[1], f"{check}_slack_ps", *words[2:5]])
+    with open(args.csv, "w") as output:
+        output.write("layout,mode,corner,group,figure,value,from,to\n")
+        for row in rows:
+            output.write(",".join(row) + "\n")
+    for row in rows:
+        print(" ".join(row))
+
+
+if __name__ == "__main__":
+    main()
