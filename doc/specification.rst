@@ -673,7 +673,7 @@ their new form. A change in a register's input logic would need its cone copied,
    * - ``u_tap.start_q``
      - SDFHx1 becomes SDFLx1
      - Removed and added under the new name, in the same site. SDFLx1 is the scan twin of the falling-edge
-       flop that synthesis gives, and has the same size and pins as SDFHx1.
+       flop that synthesis gives, with the size and pin names of SDFHx1.
 
 The plan's figures, which are the ECO's goals in its own sign-off configuration: 5 cells removed, 5 added, none
 moved, and 6 nets rerouted. A net is rerouted only where a pin joins or leaves it, or where the new cell's pin
