@@ -88,6 +88,53 @@ build of about 40 s (commit 2a1661d). The sign-off bench check, build included, 
 ``test=mbist_fault`` was seen to fail on a bad input: in a copy of the bench that expected the next macro's
 fail bit, the first fault run stopped with ``reports status ...0111, expected ...1011``.
 
+Bench of the functional ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's bench is ``tb/pimc_tb.sv`` with the patch ``eco/tap_update_bench.patch``, which make applies to a
+copy under ``build/functional_eco``. It adds one run and moves the reference of another:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 28
+
+   * - Run
+     - What it does
+     - Figures
+   * - ``test=tap_update``
+     - Writes 1 to MBIST_CTRL from Run-Test/Idle, gives the falling ``tck`` edge in Update-DR and holds ``tck``
+       low for 300 ``clk`` cycles. Both TREADY must be high at that edge, low by the fifth ``clk`` edge after
+       it and low to the end of the hold. ``tck`` then runs again, the run must end with no fail bit, and after
+       ``rst_n`` both streams run and two blocks are cancelled.
+     - Both TREADY low from the fourth ``clk`` edge, 3.95 periods after the falling edge; done 2,688 cycles
+       after it
+   * - ``test=transfer``
+     - As above, with the reset windows timed from the falling ``tck`` edge in Exit1-DR, so that they run from
+       21 cycles before the update edge to 19 after it, as they did around release 1.1's later update edge.
+     - A run starts for ``rst_n`` offsets 0 to 4 and ``trst_n`` offsets 21 to 34, and each passes
+
+``test=tap_update`` fails on the RTL of release 1.1, which starts nothing while ``tck`` is held low:
+
+.. code-block:: text
+
+   ERROR cycle 647: dl_tready still high 5 clk edges after the falling tck edge in Update-DR, tck held low
+   ERROR cycle 647: ul_in_tready still high 5 clk edges after the falling tck edge in Update-DR, tck held low
+   BENCH FAIL
+
+The four-state simulator gives the same two errors on release 1.1 and a pass on the patched RTL. The patched RTL
+also holds an assertion that the rising ``tck`` edge that leaves Update-IR already sees the new instruction, since
+no port shows the instruction before the next scan. Every run that scans an instruction exercises it. Added
+alone to the RTL of release 1.1, it stops ``test=tap`` at the first Update-IR:
+
+.. code-block:: text
+
+   [1014000] %Error: pimc_tap.sv:112: Assertion failed in pimc_tb.dut.u_tap: 'assert' failed.
+
+Without the move of ``test=transfer``'s reference, that run failed on the patched RTL: at ``trst_n`` offset 14 an uplink beat
+was accepted a cycle before the now earlier start and dropped, as the specification allows, but the bench saw
+the start only through TREADY. The sign-off configuration of the ECO plants the TAP of release 1.1 in the
+patched copy as a fault, and the bench must fail.
+
 Mutants
 -------
 
