@@ -54,6 +54,13 @@ def read_constraints(path):
             facts["period"][words[words.index("-name") + 1]] = float(words[words.index("-period") + 1])
         elif command.startswith("set_clock_uncertainty") and len(words) == 4:
             facts[f"{words[1][1:]}_uncertainty"][words[3]] = float(words[2])
+        elif command.startswith("set_clock_uncertainty") and re.search(r"-(rise_|fall_)?from .* -(rise_|fall_)?to ", command):
+            # Between two clocks, the largest over the edges stands for the pair.
+            clocks = re.findall(r"\[get_clocks \{(\S+)\}\]", command)
+            check = "setup" if "-setup" in words else "hold"
+            pair = (clocks[0], clocks[1])
+            value = float(words[words.index(f"-{check}") + 1])
+            facts[f"{check}_uncertainty"][pair] = max(value, facts[f"{check}_uncertainty"].get(pair, value))
         elif command.startswith("set_load"):
             port = re.search(r"\[get_ports \{(\S+)\}\]", command)
             if port:
@@ -110,11 +117,24 @@ def flat_figures(lines, facts):
         if direction == "input":
             half = facts["period"][end_clock] / 2
             edge = round(capture / half)
+            # The timer may time a hold check of a falling-edge register from the next launching edge, a whole
+            # period on (the TAP's start bit). Arrivals are taken from their launching edge, which lies within a
+            # half period before them, since every input delay here is zero, and the capture edge of a hold check
+            # from the required time, which lies within a clock latency and a hold time of it.
+            if start_clock in facts["period"]:
+                start_half = facts["period"][start_clock] / 2
+                arrival -= math.floor(arrival / start_half) * start_half
+            if side == "min":
+                edge = round(required / half)
+            setup_uncertainty = facts["setup_uncertainty"].get((start_clock, end_clock),
+                                                               facts["setup_uncertainty"].get(end_clock, 0.0))
+            hold_uncertainty = facts["hold_uncertainty"].get((start_clock, end_clock),
+                                                             facts["hold_uncertainty"].get(end_clock, 0.0))
             if side == "max":
-                value = arrival - required - facts["setup_uncertainty"].get(end_clock, 0.0) + edge * half
+                value = arrival - required - setup_uncertainty + edge * half
                 kind = "setup_" + ("falling" if edge % 2 else "rising")
             else:
-                value = required - facts["hold_uncertainty"].get(end_clock, 0.0) - edge * half - arrival
+                value = required - hold_uncertainty - edge * half - arrival
                 kind = "hold_" + ("falling" if edge % 2 else "rising")
             related = end_clock
         else:

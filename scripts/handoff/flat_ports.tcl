@@ -26,13 +26,19 @@ proc path_words {end} {
 }
 
 # PORTS
-# The worst path of each path group from an input and to an output, late and early.
+# The worst path of each path group from an input and to an output, late and early. An input is also taken to
+# each edge of each clock apart, because registers of both edges of one clock (the TAP's start bit falls) each
+# give the model an arc of their own.
 foreach port [get_ports *] {
   set name [get_full_name $port]
   set direction [get_property $port direction]
   foreach side {max min} {
     if {$direction eq "input"} {
       set ends [find_timing_paths -from $port -path_delay $side -group_path_count 1]
+      foreach clock [all_clocks] {
+        lappend ends {*}[find_timing_paths -from $port -rise_to $clock -path_delay $side -group_path_count 1]
+        lappend ends {*}[find_timing_paths -from $port -fall_to $clock -path_delay $side -group_path_count 1]
+      }
     } else {
       set ends [find_timing_paths -to $port -path_delay $side -group_path_count 1]
     }
