@@ -3,8 +3,9 @@ Integration notes
 
 The front-end chip carries eight copies of the flat block ``pimc``, one for each receive path. Each copy is a
 hard block of 236.3 x 159.8 um in ASAP7 with 11 SRAM macros, the core clock ``clk``, the test clock ``tck``,
-two resets, an IEEE 1149.1 test access port and 16 scan chains. These notes describe release 1.1. Every figure
-in them comes from the whole sign-off of the release's layout, ``make signoff`` on a clean checkout of commit ae5f47c, unless its line names another run.
+two resets, an IEEE 1149.1 test access port and 16 scan chains. These notes describe release 1.2, the block
+after the functional ECO of its TAP update edge. Every figure in them comes from the whole sign-off of that
+layout in ``make signoff`` on a clean checkout of commit f5451f3, unless its line names another run.
 
 Views
 -----
@@ -96,14 +97,14 @@ the chip's clock balancing, the insertion delay from the pin to the register clo
      - 185.4 to 237.5 ps
      - 113.0 to 152.1 ps
    * - ``tck``
-     - 70.3 to 86.2 ps
-     - 43.4 to 53.4 ps
+     - 72.8 to 87.9 ps
+     - 45.5 to 54.2 ps
 
 These come from the own clock check (``make ownchecks``) with the extracted parasitics of the sign-off. They
 are the same in func, shift and capture, since the clock gates pass the clock in every mode.
 
 The port budgets count from the mean arrival of the clock at the block's registers, not from the pin. The
-sign-off clock check gives that mean as 212.1 ps at SS and 133.6 ps at FF for ``clk``, and 79.8 and 49.5 ps for
+sign-off clock check gives that mean as 212.1 ps at SS and 133.6 ps at FF for ``clk``, and 80.6 and 49.7 ps for
 ``tck``. A chip register that exchanges data with the block is balanced to that mean arrival.
 
 Resets
@@ -408,13 +409,15 @@ repair leaves the tree as the stitching built it. The shift constraints time ``s
      - 170.5 ps
      - 151.2 ps
    * - Worst setup, at 10 ns
-     - +5,459.5 ps
+     - +531.1 ps
      -
    * - Worst hold
      -
      - +74.3 ps
 
-The figures come from ``make port-paths`` on the release's layout and sign-off parasitics.
+The figures come from ``make port-paths`` on the ECO's layout and sign-off parasitics. The worst setup is the
+start bit's SE pin, which takes ``scan_en`` at the falling edge of ``tck``, 5 ns into the cycle, against the
+4 ns of input delay. Release 1.1, whose ``tck`` cells all take it at the rising edge, had +5,459.5 ps.
 
 A flush test shifts a known sequence with the shift levels and no capture. Each ``scan_out[i]`` then repeats
 ``scan_in[i]`` L shift cycles late, where L is the chain's length, and inverted on a chain of odd length. The bit

@@ -262,3 +262,33 @@ Not compared
   ``clk``, and its path from ``tck`` falls under the exception between the two clocks.
 - The abstract was compared with the DEF, not with the GDS. ``pimc_pg.v`` was not put through LVS, and the
   netlists were not simulated here (``pimc.v`` equals the ``final.v`` that the own checks simulate).
+
+Release 1.2
+-----------
+
+``handoff/`` now holds the views of the ECO'd block, built by ``make functional-eco-handoff`` from its final
+database. Release 1.1's views moved to ``handoff/release_1_1/``, where the base configuration holds ``make
+handoff``'s views of the base layout equal to them. Against release 1.1, the LEF, the pin order and the pin table
+are equal byte for byte (``cmp`` found no difference). The nine models change in the ``tck`` arcs: the minimum
+period of ``tck`` rises from 771.7 to 1,312.9 ps at SS in func, because the new half-cycle paths count twice, and
+the shift models gain the start bit's falling-edge setup and hold arcs of ``scan_en``.
+
+The comparison with flat timing first failed on the ECO's shift models. The flat side took each input's worst
+path to a clock, which for ``scan_en`` against ``tck`` was the start bit's falling-edge check in setup and a
+rising-edge flop's in hold, so two model arcs had no flat figure. It also kept the 50 ps of ``tck`` lag that the
+shift constraints add between the two clocks, which the model leaves to the chip's own clock skew (50.00 ps at
+``scan_en`` hold against ``tck``). The flat side now takes each edge of each clock apart, places a hold check from
+the required time, since the timer times the start bit's hold from the next launching edge, and takes uncertainty
+between two clocks off as it does a clock's own. ``make handoff-compare`` and ``make
+functional-eco-handoff-compare`` then gave:
+
+.. code-block:: text
+
+   release 1.1 (base layout)  all 9 PASS; shift models 346 figures of 173 ports, largest arc difference -0.75 ps
+   release 1.2 (ECO layout)   all 9 PASS; shift models 348 figures of 173 ports, largest arc difference -0.75 ps
+   HANDOFF liberty_shift_SS PASS 348 figures of 173 ports compared, largest arc difference -0.75 ps at ul_out_tdata[5] rising_edge:early
+
+``make handoff-selftest`` still shows the checks failing on all 7 bad inputs. The hand-off's scan check also
+compares each flop's clock and edge with the layout's scan description now. It failed on the ECO's first cell
+list, which gave the start bit as rising, and passes since the list takes a falling-edge scan flop's edge from
+its cell.
