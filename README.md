@@ -47,7 +47,7 @@ on the same layout.
 Core 232.0 x 155.5 um. The new half-cycle paths of `tck` keep at least 4,375 ps of setup at SS in shift and
 5,027 ps of hold at FF, but the lockup latch into the start bit, whose hold at FF is +19.4 ps with the 50 ps lag
 of `tck` behind `clk` that the chip must not exceed in shift (`runs/eco_tap_update.rst`). Coverage 100% of
-lines and branches with no exclusion; mutants within the bars on the sign-off draw. `signoff/pending` holds the
+lines and branches of the patched RTL with no exclusion; mutants 27 of 30 overall and 18 of 20 in control logic on the sign-off draw. `signoff/pending` holds the
 one tool item.
 
 ## Releases
