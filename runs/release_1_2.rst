@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 of ``pimc`` is the commit that adds this record. It moves the TAP's instruction register and MBIST_CTRL update to
+Release 1.2 of ``pimc`` is commit 60f28e4. It moves the TAP's instruction register and MBIST_CTRL update to
 the falling edge of ``tck`` in Update-IR and Update-DR by a functional ECO on the routed layout of release 1.1
 (``runs/eco_tap_update.rst``). The RTL in ``rtl/`` and the base's stage scripts are those of release 1.1; the RTL
 and bench changes are the patches in ``eco/``.
@@ -10,8 +10,8 @@ and bench changes are the patches in ``eco/``.
 layout and the hand-off views of both, then ran the whole sign-off of each configuration and the own checks on
 each layout, the equivalence of the ECO's netlists and the change list's self-test (112 minutes with four
 threads). The recorded figures went into ``runs/signoff.csv``, and the documents that quote them were brought up
-to date, in the release commit. The checkout then moves to that commit, and ``signoff run --release -j 4``
-judges each configuration at the release bars, with the record compared.
+to date, as commit 60f28e4. The checkout then moved to that commit, and ``signoff run --release -j 4``
+judged each configuration at the release bars, with the record compared.
 
 Verdicts
 --------
@@ -36,6 +36,20 @@ Verdicts
    figures: synth_cells=52483 die_area_um2=37771 cell_area_um2=8389.6 wire_length_um=3.7446e+05 power_mw=54.284 setup_slack_ns=0.037578 hold_slack_ns=0.009537
    cells_added=5 cells_removed=5 cells_moved=0 nets_rerouted=6
 
+   signoff run signoff/pimc.toml --release (60f28e4), 40 minutes:
+   PASS  rebuilt      12 of 12 items passed, 2 s
+   PASS  mutants      2 of 2 items passed, 2383 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pimc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+   signoff run signoff/pimc_eco.toml --release (60f28e4), 44 minutes:
+   PASS  rebuilt      12 of 12 items passed, 2 s
+   PASS  frozen       7 of 7 items passed, 180 s
+   ERROR equiv        5 of 6 items passed, 1487 s
+   PASS  faults       1 of 1 items passed, 92 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL pimc_eco (not signed off): 31 passed; failed: equiv; not applicable: antenna, levels
+
 The base gives the figures of release 1.1's record: the same setup and hold slack, die, cell area, wire length
 and power, and the own checks give the same figures as on release 1.1's layout. Its layout is the same byte for
 byte as before the ECO's work began, also with the 50 ps ``tck`` lag in the shift constraints.
@@ -45,8 +59,8 @@ stops at its conflict limit on 150 registers of the twiddle products, between th
 logic is release 1.1's synthesis, and the new synthesis of the patched RTL, which builds those products in
 another structure. ``patience = 4`` changed neither the limit nor the verdict. ``make functional-eco-equivalence``
 proves the two netlists equal with the project's own equivalence checker in its place, and the command's rtl
-check compares the final netlist with the patched RTL. A release run of the ECO therefore cannot pass while
-that item stands.
+check compares the final netlist with the patched RTL. The release bars take no pending row, so the ECO's release
+run failed on that item alone, with its other 31 checks passing and its record equal to the figures above.
 
 What changed
 ------------

@@ -15,3 +15,4 @@ run,netlist,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,D
 14,ECO synthesis of the patched RTL (52494 cells) on the layout of release 1.1,functional ECO routed (5 cells removed and added in the same sites; 6 nets rerouted; router clean),+27.9 (flow),0.0,+10.4 (flow),0,0 by the router; deck not run,19841 (flow),55.0,eco_tap_update.rst
 15,ECO synthesis of the patched RTL (52494 cells),whole sign-off of the ECO FAIL on exceptions (shift constraints edited during the run) and record (no row yet); equiv open (commit 4630a89),+37.6,0.0,+9.5 (FF),0,0 (deck),19692,55.0,eco_tap_update.rst
 16,third synthesis (53950 cells) and ECO,make signoff from a clean checkout of f5451f3: base SIGNOFF PASS (29 passed); ECO SIGNOFF OPEN (30 passed; open equiv); own checks 7 of 7 on each,+37.6 (both),0.0,+9.5 (FF; both),0,0 (deck),19692,55.0,release_1_2.rst eco_tap_update.rst
+17,third synthesis (53950 cells) and ECO,signoff run --release on 60f28e4: base SIGNOFF PASS (30 passed; record 17 of 17); ECO SIGNOFF FAIL on equiv alone (31 passed; record 17 of 17),+37.6 (both),0.0,+9.5 (FF; both),0,0 (deck),19692,55.0,release_1_2.rst

@@ -8,7 +8,7 @@ subtracts the estimate from the uplink. The block `pimc` is flat, built in ASAP7
 
 ![routed block](runs/pimc_routed_small.png)
 
-Release 1.2 of the block moves the TAP's instruction register and MBIST_CTRL update to
+Release 1.2 of the block is commit 60f28e4. It moves the TAP's instruction register and MBIST_CTRL update to
 the falling edge of `tck` in Update-IR and Update-DR, as IEEE 1149.1 names it, by a functional ECO on the routed
 layout of release 1.1: 5 registers removed and added in the same sites, no cell moved, 6 nets rerouted
 (`runs/eco_tap_update.rst`). `make signoff` from a clean checkout of f5451f3 rebuilt both layouts and their
@@ -18,7 +18,9 @@ equivalence of its final netlist with the new synthesis of the patched RTL, wher
 stops at its conflict limit on the twiddle products. That item stays open in `signoff/pending` as a fault of the
 tool, and the project's own equivalence checker proves the two netlists equal in its place (`make
 functional-eco-equivalence`). The project's own checks pass on both layouts. The ECO'd block is therefore not
-signed off by the sign-off command alone (`runs/release_1_2.rst`). Figures that rest on the kit's typical-only
+signed off by the sign-off command alone. `signoff run --release` at 60f28e4 gave SIGNOFF PASS for the base (30
+passed, record 17 of 17) and SIGNOFF FAIL for the ECO on `equiv` alone (31 passed, record 17 of 17), since the
+release bars take no pending row (`runs/release_1_2.rst`). Figures that rest on the kit's typical-only
 SRAM views are estimates.
 
 ## Targets and results
@@ -56,7 +58,7 @@ one tool item.
 |---|---|---|
 | 1.0 | e712de2 | the signed-off block, hand-off views (GDS, DEF, netlists, SPEF, LEF, func Liberty models, SDC per mode, pin order, scan description) and integration notes |
 | 1.1 | f2cea8e | a designed pin plan (every bus contiguous and in bit order), `scan_en` timed in shift with a tree built for it, Liberty models of func, shift and capture at SS, TT and FF, and integration notes with the release's own figures |
-| 1.2 | the commit that records the run of f5451f3 | the TAP's instruction register and MBIST_CTRL updated on the falling edge of `tck`, by a functional ECO on release 1.1's layout, with its own sign-off configuration, and the hand-off views of the ECO'd block |
+| 1.2 | 60f28e4 | the TAP's instruction register and MBIST_CTRL updated on the falling edge of `tck`, by a functional ECO on release 1.1's layout, with its own sign-off configuration, and the hand-off views of the ECO'd block |
 
 Releases 1.0 and 1.1 stay reproducible from their commits, and `make` still rebuilds release 1.1's layout byte
 for byte as the base of the ECO. What 1.2 changed and what it cost is in `runs/release_1_2.rst`.
