@@ -48,7 +48,8 @@
       "+test=transfer",
       "+test=stress +seed=1",
       "+test=stress +seed=2",
-      "+test=mbist_fault"
+      "+test=mbist_fault",
+      "+test=tap_update"
     ]
   },
   "spec": "doc/specification.rst",

@@ -14,6 +14,7 @@ tests=(
   "+test=stress +seed=1"
   "+test=stress +seed=2"
   "+test=mbist_fault"
+  "+test=tap_update"
 )
 if [ $# -gt 0 ]; then
   tests=()
