@@ -328,11 +328,12 @@ MBIST from the falling edge of ``tck`` in Update-DR, with no further ``tck`` edg
 register and the ready register, and one period for the phase between the clocks. A 1 written over a 1 starts
 nothing.
 
-``trst_n`` must be asserted at power-up together with ``rst_n``, with ``tck`` running, and ``rst_n`` must rise
-at least 3 ``clk`` periods after ``trst_n``. The MBIST start bit is reset only through Test-Logic-Reset, at a
-falling edge of ``tck`` in that state, and must have crossed the start synchroniser before the core leaves
-reset. An unknown start level at that moment would leave the inputs' ready state unknown until the next
-``rst_n``.
+``trst_n`` low resets the controller to Test-Logic-Reset, the instruction register to IDCODE, ``tdo`` to 0 and
+the MBIST_CTRL bit to 0 at once, with ``tck`` running or stopped, and leaves the core as it is. It must be low
+for at least 40 ns. After it rises, ``tms`` must be high at every rising ``tck`` edge that comes within half a
+``tck`` period of the rise. A read of MBIST_CTRL after ``trst_n`` gives 0, also when the controller leaves
+Test-Logic-Reset at the first rising edge that it may. At power-up both resets are asserted, and they may be
+released in either order, with ``tck`` running or stopped.
 
 The status bits are held stable from the end of a run until ``rst_n``. Done crosses to ``tck`` through a
 two-stage synchroniser, and the fail bits are read once done is seen.

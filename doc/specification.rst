@@ -534,10 +534,11 @@ after MBIST) and leaves the TAP as it is. After the synchronised reset ends, the
 window, the weight store, the spectra store and the uplink delay line in one 256-cycle sweep, all in parallel.
 No input is ready until the sweep ends, so block -1 reads as zeros in slot 0 (finding R2).
 
-``trst_n`` resets the TAP controller and instruction register asynchronously. Test-Logic-Reset clears the MBIST
-start bit, and the data shift register is loaded at the next Capture-DR, so it needs no reset of its own. It must be held low
-for at least two ``tck`` periods (40 ns). On its own it does not touch the core. A running MBIST finishes, and
-the falling start level starts nothing.
+``trst_n`` resets the TAP controller, the instruction register, ``tdo`` and the MBIST start bit asynchronously,
+with ``tck`` running or stopped. Test-Logic-Reset also clears the start bit at a falling ``tck`` edge. The data
+shift register is loaded at the next Capture-DR, so it needs no reset of its own. ``trst_n`` must be held low for
+at least 40 ns. On its own it does not touch the core. A running MBIST finishes, and the falling start level
+starts nothing (see "Revision B: TAP update registers").
 
 MBIST and TAP
 -------------
@@ -559,8 +560,9 @@ with the TAP accesses well under the 50,000-cycle limit.
 Scan protocol
 -------------
 
-The tester shifts the 16 chains at 100 MHz and captures at the core clock's period. Chain 8 ends on the 35
-registers of the ``tck`` domain (the TAP's data registers and the MBIST done synchroniser), behind a lockup latch.
+The tester shifts the 16 chains at 100 MHz and captures at the core clock's period. Chain 8 ends on the 34
+registers of the ``tck`` domain (the TAP's data shift register and the MBIST done synchroniser), behind a lockup
+latch.
 In shift the tester therefore drives ``tck`` with the waveform of ``clk``, so that both clocks rise on the same
 edges and chain 8 shifts as one chain. TAP accesses in functional mode keep the 20 ns period.
 
@@ -600,7 +602,8 @@ edges and chain 8 shifts as one chain. TAP accesses in functional mode keep the 
      - Not read
 
 The 4 ns and 6 ns are the shift mode's port budget of 40% of the period. ``trst_n`` low holds the TAP
-controller, its instruction register and ``tdo``, which are not scanned, in their reset state. ``tms`` stays
+controller, its instruction register, ``tdo`` and the MBIST start bit, which are not scanned, in their reset
+state. ``tms`` stays
 high so that the controller also stays in Test-Logic-Reset should ``trst_n`` rise. ``tck`` stays low through
 capture, because the capture constraints treat it as the 20 ns TAP clock, asynchronous to ``clk``, and check no
 hold between the two. The registers of the ``tck`` domain therefore keep the bits that the load put into them
@@ -627,129 +630,118 @@ period. Every other input stays steady from the last load edge to the first unlo
 A chain of odd length gives back its bits inverted, because the library's scan flop has only an inverted
 output.
 
-Functional ECO: TAP update edge
--------------------------------
+Revision B: TAP update registers
+--------------------------------
 
-Release 1.2 changes the TAP so that the instruction register and the MBIST_CTRL update stage load on the
-falling edge of ``tck`` in Update-IR and Update-DR, as IEEE 1149.1 names them. Release 1.1 loads them on the
-rising edge that leaves those states. The chip links eight copies into its own 1149.1 network, and its
-retargeting tools assume the standard's edge. The RTL of release 1.1 is frozen, so the change is made as an ECO
-on the routed database of release 1.1.
+Release 2.0 is revision B of the block. It takes release 1.2's update edge into the RTL and removes the two
+integration rules that release 1.2's ECO left behind (design review R15 and R16). Both came from one cause:
+the MBIST_CTRL update stage (``u_tap.start_q``) was a scan flop with no asynchronous clear, so only a ``tck``
+edge in Test-Logic-Reset could clear it, and in chain 8 it took its bit on the same falling edge that opened the
+lockup latch in front of it.
 
-The change
-~~~~~~~~~~
-
-- The RTL change is a patch to ``pimc_tap`` alone. ``ir_q`` moves to the falling edge and keeps its
-  asynchronous ``trst_n`` reset to IDCODE. ``start_q`` moves to the falling edge and is still cleared in
-  Test-Logic-Reset, now at the falling edge in that state. ``ir_shift_q``, the data shift register, the
-  controller and ``tdo`` are unchanged. An assertion in the patched RTL checks that the rising edge that leaves
-  Update-IR already sees the new instruction, because no port shows the instruction before the next scan.
-- The bench change is a patch that adds the run ``tap_update``. It stops ``tck`` low for 300 core cycles after
-  the falling edge in Update-DR and expects both TREADY low within five core cycles of that edge.
-- make applies both patches to a copy of the sources under ``build/functional_eco``. ``rtl/`` and ``tb/`` stay
-  as release 1.1 has them, and make still rebuilds the release 1.1 layout byte for byte.
-
-Cells touched
-~~~~~~~~~~~~~
-
-The patched RTL is synthesised again with the base's synthesis script. The whole netlist then differs from
-the base's in names and sizes, so the change list is found at the border of ``u_tap`` only: every register of
-``u_tap`` is compared with its namesake in the layout by cell, clock edge and the function of its data, set
-and reset inputs over the module's inputs and registers. Registers that differ are removed and added again in
-their new form. A change in a register's input logic would need its cone copied, which this ECO does not need.
+What changes against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 22 48
+   :widths: 24 38 38
 
-   * - Register
-     - Cell
-     - Change
-   * - ``u_tap.ir_q[3:0]``
-     - DFFASRHQNx1, four
-     - Removed and added under the new name. Same cell in the same site, with its clock pin on the inverted
-       ``tck`` net that already clocks ``tdo_q``. No scan flop has an asynchronous reset, so it stays out of
-       the chains as before.
+   * - Item
+     - Release 1.2
+     - Revision B
+   * - ``u_tap.ir_q``
+     - Falling edge of ``tck``, cleared to IDCODE by ``trst_n``, not scanned (ECO)
+     - The same, in the RTL
    * - ``u_tap.start_q``
-     - SDFHx1 becomes SDFLx1
-     - Removed and added under the new name, in the same site. SDFLx1 is the scan twin of the falling-edge
-       flop that synthesis gives, with the size and pin names of SDFHx1.
+     - Falling-edge scan flop (SDFLx1) in chain 8, cleared at a falling edge in Test-Logic-Reset
+     - Falling-edge flop with an asynchronous clear on ``trst_n`` (DFFASRHQNx1 on the inverted ``tck``, as
+       ``ir_q``), also cleared at a falling edge in Test-Logic-Reset, not scanned
+   * - Chain 8
+     - Lockup latch, then ``start_q``, then 34 rising-edge ``tck`` flops
+     - Lockup latch, then the 34 rising-edge ``tck`` flops
+   * - Shift constraints
+     - 50 ps of ``tck`` lag added to the hold uncertainty from ``clk`` to ``tck``
+     - 8 ps, as every other clock pair
+   * - Power-up
+     - Both clocks running, ``rst_n`` at least 3 ``clk`` periods after ``trst_n``
+     - Either clock may be parked during ``trst_n``; the resets are released in either order
 
-The plan's figures, which are the ECO's goals in its own sign-off configuration: 5 cells removed, 5 added, none
-moved, and 6 nets rerouted. A net is rerouted only where a pin joins or leaves it, or where the new cell's pin
-lies elsewhere. The six are the ``tck`` leaf net that loses the four instruction flops (SDFLx1 also has its
-clock pin elsewhere), the inverted ``tck`` net that gains them, the data net of ``start_q`` (its D pin lies
-elsewhere), the output net of ``start_q`` (its scan load moves), the lockup latch's output and the output of the
-flop that preceded ``start_q`` in chain 8. The instruction flops' data, set, reset and output nets keep their
-wires, because the same cell stands in the same site. No other cell is added for timing: every new path is a
-half-cycle path of ``tck``, with at least 5 ns at the shift period, but for ``scan_en`` into ``start_q``'s SE pin,
-which has about 1 ns in shift (below).
+The controller, ``ir_shift_q``, the data shift register, the MBIST done synchroniser and ``tdo`` are as in
+release 1.2. The block is synthesised, placed and routed again from the new RTL with release 1.1's floorplan,
+macro places, pin plan, power grid and outline, so the LEF abstract and the pin order do not change.
 
-Chain 8
-~~~~~~~
-
-``start_q`` stays in chain 8, so every chain keeps its length (554 or 555). A falling-edge flop right behind a
-rising-edge flop of the same clock would take that flop's bit at the same shift cycle and hold no bit of its
-own. ``start_q`` therefore moves to the head of the ``tck`` part, directly behind the lockup latch, which opens
-on the falling edge of ``clk``. In each shift cycle it takes at the falling edge the bit that the latch held
-through the high phase, which is the last ``clk`` flop's bit of the cycle before, and the first rising-edge
-flop of the ``tck`` part takes it at the next rising edge. Three scan inputs are rewired: the new flop's, the
-first data register's and the one that followed ``start_q`` before. In capture ``tck`` stays low, so
-``start_q`` keeps its loaded bit and acts only as a source, as the other ``tck`` registers do.
-
-The latch and ``start_q`` act on the same falling edge, so the hold of that path, which release 1.1's latch
-held with about half a shift period, now rests on the two clock trees alone. A ``tck`` that reaches the pin
-later than ``clk`` by more than that margin lets ``start_q`` take the latch's new bit, and chain 8 then shifts
-out after 553 cycles. The chip must keep ``tck`` within 50 ps after ``clk`` at the pins in shift. The shift
-constraints add those 50 ps to the hold uncertainty from ``clk`` to ``tck``, so that sign-off checks the path
-with them. A falling-edge flop elsewhere in the chain has no shift cycle of its own: right behind a rising-edge
-flop, at the head of the chain or at its tail it repeats its neighbour's bit, and the chain shifts out after 553
-cycles. Moving the bit to a rising edge in test mode or out of the chain would add cells and nets beyond the
-plan's figures.
-
-Frozen layout
+The start bit
 ~~~~~~~~~~~~~
 
-The ECO's sign-off configuration starts its frozen comparison from the base's routed layout and keeps the
-ports, pins, pin order, outline, placement and clock tree. The removed and added registers are listed as
-exceptions, because a removed cell counts as moved and an added flop changes the clock tree's sinks. The ECO
-places each new register in the site that its namesake left, with every base cell locked, and routes only the
-touched nets.
+``start_q`` loads ``dr_shift_q[0]`` at the falling edge of ``tck`` in Update-DR when the instruction is
+MBIST_CTRL, and loads 0 at the falling edge in Test-Logic-Reset. ``trst_n`` low clears it at once. ASAP7 has no
+scan flop with an asynchronous clear, so the bit leaves the chains, as the instruction register did. During scan
+``trst_n`` is low, so the bit stays 0 through shift and capture and the MBIST start synchroniser sees a steady 0.
 
-Timing
-~~~~~~
+When ``trst_n`` rises the controller is in Test-Logic-Reset, where the bit's next value is 0 whatever it holds. A
+rise of ``trst_n`` close to a falling ``tck`` edge therefore leaves the bit at 0, and its recovery and removal
+need no margin of their own. Static timing bounds the path from ``trst_n`` to every TAP register to half a
+``tck`` period, as before.
 
-The new paths are half-cycle paths of ``tck``: from the controller's state into ``ir_q`` and ``start_q``, from
-``ir_q`` into the data shift register and ``start_q``'s enable, from ``start_q`` into the data shift register
-and the MBIST start synchroniser, and in shift from the lockup latch into ``start_q`` and from ``start_q`` into
-the first data register. At 20 ns (func and capture) they have 10 ns, and at 10 ns (shift) 5 ns. In shift
-``scan_en`` reaches ``start_q``'s SE pin with its 4 ns of input delay against the falling edge at 5 ns, so that
-path has about 1 ns. The lockup latch into ``start_q`` is checked for hold at the falling edge that opens the
-latch, with the 50 ps of ``tck`` lag above. No new exception is written.
+What ``trst_n`` alone does
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Power-up
-~~~~~~~~
+``trst_n`` low puts the controller in Test-Logic-Reset, the instruction register to IDCODE, ``tdo`` low and the
+start bit to 0, all at once and with ``tck`` running or stopped. The core keeps its state.
 
-Test-Logic-Reset now clears the start bit at a falling edge of ``tck``. Release 1.1 cleared it at a rising edge,
-and a power-up in which ``rst_n`` rises before that edge has passed the start synchroniser leaves the core's
-start edge register, and with it both TREADY, unknown until the next ``rst_n``. The interface note therefore
-requires ``rst_n`` to rise at least 3 ``clk`` periods after ``trst_n``, which holds for both releases. The
-unknown-output check of the netlist found the hazard on the ECO's netlist with the old order and applies the new
-order.
+- In mid-traffic the start bit is already 0, so the core sees nothing and traffic goes on.
+- During an MBIST run the start level falls. The core's start edge register sees a falling edge, which starts
+  nothing, and the run goes on to done. The status stays readable until the next ``rst_n``. Since the start bit
+  now reads 0, writing MBIST_CTRL = 1 after the run gives a rising level, but the core starts a second run only
+  after ``rst_n`` has reset it, as before.
+- After MBIST has finished, with the start bit still 1, ``trst_n`` clears the bit. A read of MBIST_CTRL after
+  ``trst_n`` ends gives 0 even when the controller leaves Test-Logic-Reset at the first rising ``tck`` edge, so
+  that no falling edge ever occurs in that state.
+- In the first ``tck`` cycles after ``trst_n`` rises, the controller follows ``tms`` from the first rising edge
+  that comes at least half a ``tck`` period after the rise. ``tms`` must be high at any edge closer to the rise.
+  The start bit is 0 and stays 0 until an Update-DR with MBIST_CTRL writes it.
+- In the first ``clk`` cycles after ``trst_n`` rises, nothing changes in the core. The start level reached 0 at
+  the fall of ``trst_n`` and its synchroniser has two ``clk`` stages, so the core has seen 0 within three ``clk``
+  periods of that fall.
+
+Chains after restitching
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chains are stitched again from the new netlist with the same rules, so they hold one flop fewer than in
+release 1.2 and stay within one flop of each other. Chain 8 still ends on the ``tck`` part behind one lockup
+latch on ``clk``, which is open while ``clk`` is low. The first cell behind the latch is a rising-edge flop again,
+as in release 1.1. In shift it takes the latch's bit at its rising edge. If ``tck`` lags ``clk``, the latch holds
+that bit through ``clk``'s high phase, and if ``tck`` leads ``clk``, the open latch already shows it. Chain 8
+therefore shifts at its length for any offset between the two clocks of less than half a shift period, less the
+clock trees' skew. The hold from ``clk`` to ``tck`` in shift is the lockup latch into that flop, with about half
+a shift period of margin.
+
+What the chip no longer has to do
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Keep ``tck`` within 50 ps after ``clk`` at the pins in shift (R15). ``tck`` must still be driven with the
+  waveform of ``clk`` in shift, and the two clocks' skew at the pins enters the timing as an ordinary clock skew.
+- Run ``tck`` at power-up and release ``rst_n`` at least 3 ``clk`` periods after ``trst_n`` (R16).
+
+At power-up the chip must assert both resets, hold ``rst_n`` low for at least 16 ``clk`` cycles with ``clk``
+running and ``trst_n`` low for at least 40 ns, and release them in either order. ``tck`` may be stopped.
 
 Verification
 ~~~~~~~~~~~~
 
-- The bench run ``tap_update`` holds ``tck`` low after the falling edge in Update-DR and expects both TREADY
-  low within 5 ``clk`` periods of it. It fails on the RTL of release 1.1 and passes on the patched RTL and on
-  the ECO's netlists. The run ``transfer`` now times its reset windows from Exit1-DR, so that they straddle the
-  new update edge as they straddled the old one.
-- The sign-off command's rtl check compares the ECO's final netlist with the patched RTL. Its equiv check, which
-  compares that netlist with the new synthesis of the patched RTL, leaves the twiddle products undecided,
-  because the two syntheses build them differently. The project's own prover shows the two netlists equal,
-  and the item stands open as a fault of the tool.
-- The [[fault]] of the ECO's configuration puts the TAP of release 1.1 back into the patched copy, and the bench
-  must fail.
+- The bench run ``tap_reset`` writes the start bit to 1, asserts ``trst_n`` alone with ``tck`` stopped, leaves
+  Test-Logic-Reset at the first rising edge after the release, and reads MBIST_CTRL back as 0. It fails on
+  release 1.2's RTL.
+- The four-state check of the final netlist powers the block up with ``tck`` stopped and with ``tck`` running,
+  releasing the resets in each order, and then passes traffic. It fails on release 1.2's final netlist.
+- The scan shift check shifts every chain with ``tck`` at 0, 100 and 1,000 ps after and before ``clk``. It fails
+  on release 1.2's final netlist with ``tck`` 100 ps late.
+- The runs ``tap_update`` and ``transfer`` of release 1.2 and the assertion on the update edge of the
+  instruction stay in the bench and the RTL.
+
+Release 1.2 made the update-edge change as an ECO on release 1.1's routed layout, with the RTL and bench changes
+as patches. Its run record is "Functional ECO: TAP update edge", and its sources and sign-off configuration stay at its
+commit.
 
 Floorplan and clocking
 ----------------------
