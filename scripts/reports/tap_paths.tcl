@@ -16,8 +16,16 @@ set groups [open $::env(TAP_PATHS_GROUPS)]
 close [open $::env(TAP_PATHS_REPORT) w]
 while {[gets $groups line] >= 0} {
   lassign $line name from to
-  set paths [find_timing_paths -from [get_cells $from] -to [get_cells $to] -path_delay $check -group_path_count 1 \
-    -sort_by_slack]
+  # A pattern clock:NAME stands for every register of that clock.
+  set ends {}
+  foreach {option pattern} [list -from $from -to $to] {
+    if {[string match clock:* $pattern]} {
+      lappend ends $option [get_clocks [string range $pattern 6 end]]
+    } else {
+      lappend ends $option [get_cells $pattern]
+    }
+  }
+  set paths [find_timing_paths {*}$ends -path_delay $check -group_path_count 1 -sort_by_slack]
   if {[llength $paths] == 0} {
     puts "TAPPATH $name none - -"
     continue
