@@ -57,18 +57,15 @@ verify:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
 # SIGN-OFF
-# Both layouts from a clean checkout: the base (release 1.1) and the functional ECO on it (release 1.2), each with
-# its hand-off views, then the sign-off command and the project's own checks on each. Every step runs before
-# the verdict, so that one run lists all misses. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# The layout from a clean checkout with its hand-off views, then the sign-off command, the project's own checks
+# and the TAP paths. Every step runs before the verdict, so that one run lists all misses. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: $(FINAL_GDS) $(FINAL_DEF) handoff $(FECO_FINAL_GDS) $(FECO_FINAL_DEF) functional-eco-handoff
+signoff: $(FINAL_GDS) $(FINAL_DEF) handoff
 	status=0; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) ownchecks || status=1; \
-	$(FECO_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) functional-eco-ownchecks || status=1; \
-	$(MAKE) functional-eco-equivalence || status=1; \
-	$(MAKE) functional-eco-selftest || status=1; \
+	$(MAKE) tap-paths || status=1; \
 	exit $$status
 
 # OWN CHECKS
@@ -94,16 +91,26 @@ port-paths:
 	  --lib $(LIBERTY_SS) $(LIBERTY_MACROS) --lib-fast $(LIBERTY_FF) $(LIBERTY_MACROS) \
 	  --work build/reports/port_paths --csv build/reports/port_paths.csv --label $(PORT_PATHS_LABEL)
 
+# TAP PATHS
+# The paths into and out of the TAP's update registers at SS (setup) and FF (hold), in func and shift, on the
+# sign-off parasitics. The hold from clk to tck in shift at FF must cover the 1,000 ps offsets of the scan check.
+TAP_PATHS_NETLIST ?= $(FINAL_NETLIST)
+TAP_PATHS_PARASITICS ?= $(SIGNOFF_PARASITICS)
+tap-paths:
+	python3 scripts/reports/tap_paths.py --netlist $(TAP_PATHS_NETLIST) \
+	  --spef $(TAP_PATHS_PARASITICS)/SS.spef --spef-fast $(TAP_PATHS_PARASITICS)/FF.spef \
+	  --lib $(LIBERTY_SS) $(LIBERTY_MACROS) --lib-fast $(LIBERTY_FF) $(LIBERTY_MACROS) \
+	  --work build/reports/tap_paths --csv build/reports/tap_paths.csv --label $(PORT_PATHS_LABEL)
+
 ownchecks-selftest:
 	tests/cases/ownchecks/run.sh
 
 # CONTINUOUS INTEGRATION
 # Sources, bench, coverage and mutants first, then the flow through global placement, its constraints, the floorplan
-# targets and the proof that the placed netlist still equals the RTL. The functional ECO's patches are applied and
-# its configuration's lock, design and bench checks run on the patched copy.
-ci: verify functional-eco-bench place early check-floorplan check-floorplan-selftest equivalence-placed
+# targets and the proof that the placed netlist still equals the RTL.
+ci: verify place early check-floorplan check-floorplan-selftest equivalence-placed
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/signoff
 
-.PHONY: synth floorplan place equivalence check-floorplan check-floorplan-selftest port-paths early bench mutants verify signoff ownchecks ownchecks-selftest ci clean
+.PHONY: synth floorplan place equivalence check-floorplan check-floorplan-selftest port-paths tap-paths early bench mutants verify signoff ownchecks ownchecks-selftest ci clean

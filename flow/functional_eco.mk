@@ -1,8 +1,10 @@
 # FUNCTIONAL ECO
-# The RTL and bench changes of release 1.2 stand as patches in eco/. They are applied to a copy of the sources
-# under FECO_DIR, which is synthesised again with the base's script; the change list is found from that netlist
-# and the base's routed layout, and the layout script edits a copy of the base's final database. rtl/, tb/ and
-# the base's build stay as release 1.1 has them. Not to be confused with `make eco`, the base's repair round.
+# A functional ECO on the routed layout: the RTL and bench changes stand as patches in eco/ and the ECO's own sign-off
+# configuration as FECO_CONFIG. The patches are applied to a copy of the sources under FECO_DIR, which is
+# synthesised again with the block's script; the change list is found from that netlist and the routed layout, and
+# the layout script edits a copy of the final database. rtl/, tb/ and the block's build stay as they are. Release
+# 1.2 was the last to use it, and its patches and configuration stay at its commit. Not to be confused with `make
+# eco`, the block's repair round.
 FECO_DIR = build/functional_eco
 FECO_SOURCES = $(FECO_DIR)/src
 FECO_PATCHES = $(sort $(wildcard eco/*.patch))
@@ -16,7 +18,8 @@ FECO_FINAL_NETLIST = $(FECO_PNR_DIR)/final.v
 FECO_FINAL_SPEF = $(FECO_PNR_DIR)/final.spef
 FECO_FINAL_GDS = $(FECO_PNR_DIR)/final.gds
 SCAN_CHAINS_JSON = $(PNR_DIR)/scan_chains.json
-FECO_SIGNOFF = signoff run signoff/pimc_eco.toml -j $(THREADS)
+FECO_CONFIG ?= signoff/pimc_eco.toml
+FECO_SIGNOFF = signoff run $(FECO_CONFIG) -j $(THREADS)
 
 functional-eco-sources: $(FECO_SOURCES)/files.f
 
@@ -26,6 +29,7 @@ functional-eco: $(FECO_FINAL_DEF) $(FECO_FINAL_GDS)
 
 # PATCHED SOURCES
 $(FECO_SOURCES)/files.f: $(FILE_LIST) $(RTL_FILES) tb/pimc_tb.sv $(FECO_PATCHES)
+	@test -n "$(FECO_PATCHES)" || { echo "no ECO patches in eco/"; false; }
 	rm -rf $(FECO_SOURCES)
 	mkdir -p $(FECO_SOURCES)
 	cp -r rtl tb $(FECO_SOURCES)/
@@ -69,19 +73,6 @@ functional-eco-equivalence: $(FECO_FINAL_NETLIST) $(FECO_SYNTH_NETLIST)
 functional-eco-selftest: $(FECO_SYNTH_NETLIST) $(FINAL_NETLIST)
 	tests/cases/functional_eco/run.sh $(addprefix --lib ,$(LIBERTY_SS) $(LIBERTY_MACROS))
 
-# TAP UPDATE PATHS
-# The paths into and out of the update registers at SS (setup) and FF (hold), in func and shift, on the base and
-# on the ECO's layout, each with its sign-off parasitics.
-tap-paths:
-	python3 scripts/reports/tap_paths.py --netlist $(FINAL_NETLIST) \
-	  --spef $(SIGNOFF_PARASITICS)/SS.spef --spef-fast $(SIGNOFF_PARASITICS)/FF.spef \
-	  --lib $(LIBERTY_SS) $(LIBERTY_MACROS) --lib-fast $(LIBERTY_FF) $(LIBERTY_MACROS) \
-	  --work build/reports/tap_paths/base --csv build/reports/tap_paths_base.csv --label base
-	python3 scripts/reports/tap_paths.py --netlist $(FECO_FINAL_NETLIST) \
-	  --spef $(FECO_SIGNOFF_PARASITICS)/SS.spef --spef-fast $(FECO_SIGNOFF_PARASITICS)/FF.spef \
-	  --lib $(LIBERTY_SS) $(LIBERTY_MACROS) --lib-fast $(LIBERTY_FF) $(LIBERTY_MACROS) \
-	  --work build/reports/tap_paths/eco --csv build/reports/tap_paths_eco.csv --label eco
-
 # PICTURE
 # The rerouted nets over the cells around the new registers.
 functional-eco-picture: $(FECO_FINAL_DEF)
@@ -108,7 +99,7 @@ functional-eco-handoff-commit: functional-eco-handoff
 # SIGN-OFF OF THE ECO
 # The own checks run on the ECO's netlist, layout and scan description, with the floorplan of the base, which
 # the ECO keeps, and the parasitics that the sign-off command extracted from the ECO's layout.
-FECO_SIGNOFF_PARASITICS = build/signoff/pimc_eco/parasitics
+FECO_SIGNOFF_PARASITICS = build/signoff/$(basename $(notdir $(FECO_CONFIG)))/parasitics
 functional-eco-bench: $(FECO_SOURCES)/files.f
 	$(FECO_SIGNOFF) --only lock,design,bench --out build/signoff/pimc_eco_bench
 
@@ -124,5 +115,5 @@ functional-eco-ownchecks:
 	scripts/signoff/run_all.sh
 
 .PHONY: functional-eco-sources functional-eco-synth functional-eco functional-eco-compare functional-eco-handoff \
-  functional-eco-equivalence functional-eco-selftest tap-paths functional-eco-picture \
+  functional-eco-equivalence functional-eco-selftest functional-eco-picture \
   functional-eco-handoff-compare functional-eco-handoff-commit functional-eco-bench functional-eco-ownchecks

@@ -7,51 +7,50 @@ def = "build/pnr/final.def"
 gds = "build/pnr/final.gds"
 
 # HAND-OFF VIEWS
-# The views of release 1.1, kept beside the ECO's views of release 1.2, which handoff/ holds.
 [[rebuilt]]
-committed = "handoff/release_1_1/pimc.lef"
+committed = "handoff/pimc.lef"
 built = "build/handoff/pimc.lef"
 
 [[rebuilt]]
-committed = "handoff/release_1_1/pimc_func_SS.lib"
+committed = "handoff/pimc_func_SS.lib"
 built = "build/handoff/pimc_func_SS.lib"
 
 [[rebuilt]]
-committed = "handoff/release_1_1/pimc_func_TT.lib"
+committed = "handoff/pimc_func_TT.lib"
 built = "build/handoff/pimc_func_TT.lib"
 
 [[rebuilt]]
-committed = "handoff/release_1_1/pimc_func_FF.lib"
+committed = "handoff/pimc_func_FF.lib"
 built = "build/handoff/pimc_func_FF.lib"
 
 [[rebuilt]]
-committed = "handoff/release_1_1/pimc_shift_SS.lib"
+committed = "handoff/pimc_shift_SS.lib"
 built = "build/handoff/pimc_shift_SS.lib"
 
 [[rebuilt]]
-committed = "handoff/release_1_1/pimc_shift_TT.lib"
+committed = "handoff/pimc_shift_TT.lib"
 built = "build/handoff/pimc_shift_TT.lib"
 
 [[rebuilt]]
-committed = "handoff/release_1_1/pimc_shift_FF.lib"
+committed = "handoff/pimc_shift_FF.lib"
 built = "build/handoff/pimc_shift_FF.lib"
 
 [[rebuilt]]
-committed = "handoff/release_1_1/pimc_capture_SS.lib"
+committed = "handoff/pimc_capture_SS.lib"
 built = "build/handoff/pimc_capture_SS.lib"
 
 [[rebuilt]]
-committed = "handoff/release_1_1/pimc_capture_TT.lib"
+committed = "handoff/pimc_capture_TT.lib"
 built = "build/handoff/pimc_capture_TT.lib"
 
 [[rebuilt]]
-committed = "handoff/release_1_1/pimc_capture_FF.lib"
+committed = "handoff/pimc_capture_FF.lib"
 built = "build/handoff/pimc_capture_FF.lib"
 
 [[rebuilt]]
-committed = "handoff/release_1_1/pimc_pins.csv"
+committed = "handoff/pimc_pins.csv"
 built = "build/handoff/pimc_pins.csv"
 
 [[rebuilt]]
-committed = "handoff/release_1_1/pins.rst"
+committed = "handoff/pins.rst"
 built = "build/handoff/pins.rst"
