@@ -6,11 +6,6 @@ create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name tck -period $tck_period [get_ports tck]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
-# Chain 8's MBIST start bit, a falling-edge tck flop behind the lockup latch, takes the latch's bit at the falling
-# edge that opens the latch. The chip must therefore bring tck to its pin no later than 50 ps after clk in shift,
-# and that skew is added to the hold uncertainty from clk to tck.
-set tck_lag_limit 50
-set_clock_uncertainty -hold [expr {8 + $tck_lag_limit}] -from [get_clocks clk] -to [get_clocks tck]
 
 # TEST CONTROLS
 # scan_en is timed here as a data input against clk, not held by case analysis: the scan protocol changes it in a

@@ -140,9 +140,12 @@ module pimc_tap #(
     end
   end
 
-  // MBIST_CTRL updates on the falling edge of tck in Update-DR.
-  always_ff @(negedge tck) begin
-    if (state_q == TEST_LOGIC_RESET) begin
+  // MBIST_CTRL updates on the falling edge of tck in Update-DR. trst_n clears it at once, also with tck stopped,
+  // so that no power-up or TAP reset depends on a tck edge. The clear keeps the bit out of the scan chains.
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      start_q <= 1'b0;
+    end else if (state_q == TEST_LOGIC_RESET) begin
       start_q <= 1'b0;
     end else if (state_q == UPDATE_DR && ir_q == IR_MBIST_CTRL) begin
       start_q <= dr_shift_q[0];

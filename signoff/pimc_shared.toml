@@ -96,7 +96,7 @@ reason = "scan flops replace the plain flops after the floorplan and the chains 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap.start_q*"]
-reason = "MBIST start level from the TAP into clk, held for the whole run"
+reason = "MBIST start level from the TAP into clk; it rises at an Update-DR and may fall at any time (Test-Logic-Reset, a write of 0, or trst_n at once), and the core acts only on a rise"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -137,5 +137,5 @@ reason = "in test mode the tester drives the core reset through the bypass, in s
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "asynchronous clear of the TAP controller; TMS is held high while it is released, so the controller stays in Test-Logic-Reset whichever tck edge follows"
+reason = "asynchronous clear of the TAP controller, instruction register, tdo and MBIST start bit; TMS is held high while it is released, so the controller stays in Test-Logic-Reset, where each cleared register's next value is its reset value, whichever tck edge follows; the start bit's fall reaches clk only through the start synchroniser"
 
