@@ -19,12 +19,13 @@ GROUPS = [
     ("start_to_synchroniser", "u_tap.start_q*", "u_mbist_start_sync.sync_first_q*"),
     ("lockup_to_start", "scan_lockup_8_0", "u_tap.start_q*"),
     ("lockup_to_data", "scan_lockup_8_0", "u_tap.dr_shift_q*"),
-    ("clk_to_tck", "clock:clk", "clock:tck"),
+    ("lockup_to_tck", "scan_lockup_*", "clock:tck"),
 ]
 
-# A tck that lags or leads clk at the pins in shift must not break chain 8, whose shift check runs with offsets of
-# up to 1,000 ps. The hold from clk to tck in shift at FF must cover that offset.
-SHIFT_HOLD_GROUP = "clk_to_tck"
+# A tck that lags or leads clk at the pins in shift must not break the chain that passes into the tck registers,
+# whose shift check runs with offsets of up to 1,000 ps. The hold of its lockup latch into the tck registers in
+# shift at FF must cover that offset. Other paths from clk to tck end on D pins, which scan_en cuts off in shift.
+SHIFT_HOLD_GROUP = "lockup_to_tck"
 SESSIONS = [(mode, corner) for mode in ("func", "shift") for corner in ("SS", "FF")]
 
 
@@ -84,10 +85,10 @@ def main():
     # SHIFT HOLD FROM CLK TO TCK
     hold = [row for row in rows if row[1:4] == ["shift", "FF", SHIFT_HOLD_GROUP]]
     if len(hold) != 1 or hold[0][5] in ("none", "-"):
-        raise SystemExit("TAPPATHS FAIL no clk to tck hold path in shift at FF")
+        raise SystemExit("TAPPATHS FAIL no hold path from a lockup latch into tck in shift at FF")
     slack = float(hold[0][5])
     verdict = "PASS" if slack >= args.shift_hold_bar else "FAIL"
-    print(f"TAPPATHS {verdict} shift hold from clk to tck at FF {slack:.1f} ps ({hold[0][6]} to {hold[0][7]}), "
+    print(f"TAPPATHS {verdict} shift hold from the lockup latch into tck at FF {slack:.1f} ps ({hold[0][6]} to {hold[0][7]}), "
           f"bar {args.shift_hold_bar:.0f} ps")
     if verdict == "FAIL":
         raise SystemExit(1)
