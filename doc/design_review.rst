@@ -125,7 +125,7 @@ Bench runs are named by their plusargs, as listed in the verification note.
 Functional ECO of release 1.2
 -----------------------------
 
-The plan of the TAP update ECO (specification, "Functional ECO: TAP update edge") was reviewed by an engineer who
+The plan of the TAP update ECO (the run record "Functional ECO: TAP update edge") was reviewed by an engineer who
 had no part in it, given the specification, the interface note and the plan with its RTL patch. The review came
 after the RTL patch was written and before the first layout run of the ECO. It worked the cases below on a copy
 of the routed netlist of release 1.1 with the change applied, with sign-off parasitics and the project's own
@@ -146,18 +146,24 @@ simulations.
        falling edge that opens the latch. Shift hold at FF had +69.9 ps, against about 5 ns for release 1.1's
        latch into a rising-edge flop. With ``tck`` 100 ps behind ``clk``, the scan shift simulation found chain
        8 at 553 cycles. Every other place of the bit in the chain gives 553 at zero skew.
-     - The chip must bring ``tck`` no later than 50 ps after ``clk`` to the pins in shift. The shift
-       constraints add the 50 ps to the hold uncertainty from ``clk`` to ``tck``, and the integration notes
-       state the limit. A fix in the design would add cells and nets beyond the plan's figures.
-     - Sign-off ``slack`` (shift hold at FF with the limit), scan shift check at zero skew
+     - Release 1.2: the chip had to bring ``tck`` no later than 50 ps after ``clk`` to the pins in shift, and
+       the shift constraints added the 50 ps to the hold uncertainty from ``clk`` to ``tck``, because a fix in
+       the design would have added cells and nets beyond the ECO's figures. Revision B: the start bit is cleared
+       by ``trst_n`` and leaves the chains, so the latch feeds a rising-edge flop again and the limit and the
+       50 ps term are gone.
+     - Scan shift check with ``tck`` 100 and 1,000 ps after and before ``clk``; ``make tap-paths`` (hold of
+       the lockup latch into ``tck`` in shift at FF of at least 1,000 ps). Both fail on release 1.2's final
+       netlist and layout.
    * - R16
      - serious
      - Test-Logic-Reset now clears the start bit at the first falling ``tck`` edge (20 ns in the unknown-output
        check), after ``rst_n`` had released the core at 17.4 ns. The core's start edge register took an
        unknown and held both TREADY unknown until the next ``rst_n`` (20,530 unknown outputs).
-     - The interface note requires ``rst_n`` to rise at least 3 ``clk`` periods after ``trst_n``, and the
-       unknown-output check applies that order.
-     - Own unknown-output check on the ECO's final netlist
+     - Release 1.2: the interface note required ``rst_n`` to rise at least 3 ``clk`` periods after
+       ``trst_n``, with ``tck`` running. Revision B: ``trst_n`` clears the start bit at once, so ``tck`` may be
+       stopped and the resets may be released in either order.
+     - Own unknown-output check with ``tck`` stopped and running and the resets released in each order. The
+       runs with ``tck`` stopped fail on release 1.2's final netlist.
    * - R17
      - minor
      - The plan gave every new path at least 5 ns in shift, but ``scan_en`` reaches the start bit's SE pin 4 ns
@@ -185,3 +191,79 @@ full-cycle path with +64.9 ps), in the 5-period TREADY figure (about 125 ps to s
 the asynchronous ``trst_n`` reset of the instruction register, in the crossing entries (``u_tap.start_q*``
 matches the new cell), or in the planned figures (5 cells removed, 5 added, none moved, 6 nets rerouted).
 
+Revision B
+----------
+
+The plan of revision B (specification, "Revision B: TAP update registers", with the interface note and a plan
+of the RTL, scan, constraint and test changes) was reviewed by an engineer who had no part in it, before the RTL
+change was written. It worked the cases below on the layout of a trial build from release 1.2's RTL, in which
+the start bit already fell out of the chains, with the router's parasitics and its own timing runs. Rows R15 and
+R16 above carry the revision's fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - R20
+     - serious
+     - Revision B plan: the 1,000 ps shift hold bar on every path from ``clk`` to ``tck`` would fail every
+       layout, because ``bist_fail`` and the MBIST done bit reach ``tck`` D pins with about 107 to 139 ps of
+       hold at FF. Those D pins are cut off by ``scan_en`` in shift. Hold buffers of 1 ns would break the paths'
+       941 ps bound in func.
+     - The bar applies to the lockup latch into the ``tck`` registers only, and the specification says which
+       path it is.
+     - ``make tap-paths``
+   * - R21
+     - minor
+     - ``scan_out[8]`` is launched by ``tck``. With ``tck`` 1 ns ahead of ``clk``, it changes about 800 ps
+       before the end of a window counted from ``clk``, and a late strobe reads chain 8 one flop short.
+     - The scan protocol counts ``scan_out[8]``'s window from ``tck``'s edges.
+     - Specification and integration notes. The scan shift check strobes in mid-cycle only.
+   * - R22
+     - minor
+     - Power-up with ``rst_n`` released before ``trst_n`` is first asserted leaves the start level unknown when
+       the core leaves reset, and both TREADY unknown until the next ``rst_n``.
+     - ``trst_n`` must fall at least 10 ns before ``rst_n`` rises at power-up.
+     - Own unknown-output check (every scenario asserts both resets together)
+   * - R23
+     - minor
+     - A ``trst_n`` within about two ``clk`` periods after the update edge that writes a 1 now cuts the start
+       level short, so the run may or may not start. Release 1.2 always started it.
+     - The interface note states the window and that MBIST_STATUS shows the outcome.
+     - ``test=transfer`` (accepts either outcome inside the window)
+   * - R24
+     - minor
+     - The specification said that the core sees the start level's fall within three ``clk`` periods. No
+       timing check bounds the clear-to-output arc.
+     - The figure is removed. The core ignores a fall.
+     - None needed
+   * - R25
+     - minor
+     - The crossing reasons still said that the start level is held for the whole run, and covered only the
+       release of ``trst_n``.
+     - The reasons name the asynchronous fall and the synchroniser that it passes.
+     - Sign-off ``crossings``
+   * - R26
+     - minor
+     - The integration notes still gave release 1.2's power-up order, the 50 ps limit, the start bit in chain
+       8 and its flop counts.
+     - The notes follow revision B, with counts from the new scan description.
+     - Hand-off scan check
+   * - R27
+     - minor
+     - The specification implied that a 1 written to MBIST_CTRL before ``rst_n`` starts a run after it. The
+       edge register follows the level through reset, so a new write of 0 and then 1 is needed.
+     - The specification says so.
+     - ``test=tap``
+
+The review found no fault in the recovery and removal of the new clear (in Test-Logic-Reset every cleared
+register's next value is its reset value), in the rule that ``tms`` stays high within half a ``tck`` period of
+the release, in ``trst_n`` at any phase during a run, before the update edge or during ``rst_n``, in the scan
+modes with ``trst_n`` low (the start bit is a constant 0, which costs the synchroniser's D a little fault
+coverage), in the chain lengths (15 of 554 and one of 555 on the trial build), in the lockup latch for a lag or
+lead of ``tck``, or in the power-up state of every TAP register with both resets asserted together.

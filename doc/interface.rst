@@ -332,8 +332,10 @@ nothing.
 the MBIST_CTRL bit to 0 at once, with ``tck`` running or stopped, and leaves the core as it is. It must be low
 for at least 40 ns. After it rises, ``tms`` must be high at every rising ``tck`` edge that comes within half a
 ``tck`` period of the rise. A read of MBIST_CTRL after ``trst_n`` gives 0, also when the controller leaves
-Test-Logic-Reset at the first rising edge that it may. At power-up both resets are asserted, and they may be
-released in either order, with ``tck`` running or stopped.
+Test-Logic-Reset at the first rising edge that it may. A ``trst_n`` that falls within 3 ``clk`` periods after the
+falling ``tck`` edge in Update-DR that writes a 1 may cancel that start: the run then starts or not, and
+MBIST_STATUS shows which. At power-up both resets are asserted, with ``trst_n`` falling at least 10 ns before
+``rst_n`` rises. They may be released in either order, with ``tck`` running or stopped.
 
 The status bits are held stable from the end of a run until ``rst_n``. Done crosses to ``tck`` through a
 two-stage synchroniser, and the fail bits are read once done is seen.

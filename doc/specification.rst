@@ -598,7 +598,7 @@ edges and chain 8 shifts as one chain. TAP accesses in functional mode keep the 
      - Changes within 4 ns after each rising edge
      - Steady
    * - ``scan_out``
-     - Valid from 6 ns after each rising edge up to the next one
+     - Valid from 6 ns after each rising edge up to the next one, of ``tck`` for ``scan_out[8]``
      - Not read
 
 The 4 ns and 6 ns are the shift mode's port budget of 40% of the period. ``trst_n`` low holds the TAP
@@ -691,18 +691,21 @@ start bit to 0, all at once and with ``tck`` running or stopped. The core keeps 
 
 - In mid-traffic the start bit is already 0, so the core sees nothing and traffic goes on.
 - During an MBIST run the start level falls. The core's start edge register sees a falling edge, which starts
-  nothing, and the run goes on to done. The status stays readable until the next ``rst_n``. Since the start bit
-  now reads 0, writing MBIST_CTRL = 1 after the run gives a rising level, but the core starts a second run only
-  after ``rst_n`` has reset it, as before.
+  nothing, and the run goes on to done. The status stays readable until the next ``rst_n``. A 1 written to
+  MBIST_CTRL before that ``rst_n`` starts nothing, during the reset or after it, because the edge register
+  follows the level while the core is in reset. A second run needs a write of 0 and then 1 at least 4 ``clk``
+  periods after ``rst_n`` rises, as before.
+- Within about two ``clk`` periods after the falling ``tck`` edge in Update-DR that writes a 1, ``trst_n`` cuts
+  the start level short, and the start synchroniser may or may not see it. The run then starts or not, and
+  MBIST_STATUS shows which. From then on the level has passed the synchroniser and the run goes on.
 - After MBIST has finished, with the start bit still 1, ``trst_n`` clears the bit. A read of MBIST_CTRL after
   ``trst_n`` ends gives 0 even when the controller leaves Test-Logic-Reset at the first rising ``tck`` edge, so
   that no falling edge ever occurs in that state.
 - In the first ``tck`` cycles after ``trst_n`` rises, the controller follows ``tms`` from the first rising edge
   that comes at least half a ``tck`` period after the rise. ``tms`` must be high at any edge closer to the rise.
   The start bit is 0 and stays 0 until an Update-DR with MBIST_CTRL writes it.
-- In the first ``clk`` cycles after ``trst_n`` rises, nothing changes in the core. The start level reached 0 at
-  the fall of ``trst_n`` and its synchroniser has two ``clk`` stages, so the core has seen 0 within three ``clk``
-  periods of that fall.
+- In the first ``clk`` cycles after ``trst_n`` rises, nothing changes in the core. The start level fell with
+  ``trst_n``, and the core ignores a fall.
 
 Chains after restitching
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -713,8 +716,12 @@ latch on ``clk``, which is open while ``clk`` is low. The first cell behind the 
 as in release 1.1. In shift it takes the latch's bit at its rising edge. If ``tck`` lags ``clk``, the latch holds
 that bit through ``clk``'s high phase, and if ``tck`` leads ``clk``, the open latch already shows it. Chain 8
 therefore shifts at its length for any offset between the two clocks of less than half a shift period, less the
-clock trees' skew. The hold from ``clk`` to ``tck`` in shift is the lockup latch into that flop, with about half
-a shift period of margin.
+clock trees' skew. The hold from the lockup latch into that flop in shift has about half a shift period of
+margin. Other paths from ``clk`` to ``tck`` end on D pins, which ``scan_en`` cuts off in shift.
+
+``scan_out[8]`` is launched by ``tck``, so its window in the scan protocol counts from ``tck``'s rising edges. With
+``tck`` ahead of ``clk`` by some amount, that window ends earlier by the same amount, and the tester strobes
+chain 8 against ``tck``.
 
 What the chip no longer has to do
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -724,7 +731,9 @@ What the chip no longer has to do
 - Run ``tck`` at power-up and release ``rst_n`` at least 3 ``clk`` periods after ``trst_n`` (R16).
 
 At power-up the chip must assert both resets, hold ``rst_n`` low for at least 16 ``clk`` cycles with ``clk``
-running and ``trst_n`` low for at least 40 ns, and release them in either order. ``tck`` may be stopped.
+running and ``trst_n`` low for at least 40 ns, and let ``trst_n`` fall at least 10 ns before ``rst_n`` rises, so
+that the cleared start level has passed the start synchroniser before the core leaves reset. The resets may then
+be released in either order, and ``tck`` may be stopped.
 
 Verification
 ~~~~~~~~~~~~
