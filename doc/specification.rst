@@ -748,6 +748,13 @@ Verification
 - The runs ``tap_update`` and ``transfer`` of release 1.2 and the assertion on the update edge of the
   instruction stay in the bench and the RTL.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL was frozen at commit d1883fd through release 1.2. The freeze was lifted for exactly two changes to
+``pimc_tap``: release 1.2's update edge (commit 50a55ef) and the start bit's asynchronous clear (commit 3968141),
+for the 1.2 change and for findings R15 and R16. The RTL is frozen again at commit 3968141.
+
 Release 1.2 made the update-edge change as an ECO on release 1.1's routed layout, with the RTL and bench changes
 as patches. Its run record is "Functional ECO: TAP update edge", and its sources and sign-off configuration stay at its
 commit.
