@@ -51,6 +51,11 @@ set height_step 2.16
 set width_step 0.432
 set core_width [expr {ceil($core_width / $width_step) * $width_step}]
 set core_height [expr {ceil($core_height / $height_step) * $height_step}]
+utl::info FLW 14 [format "utilization gives a core of %.3f x %.3f um; the fixed outline is %.3f x %.3f um, at %.1f%%" \
+  $core_width $core_height $CORE_WIDTH $CORE_HEIGHT \
+  [expr {100.0 * ($cell_area + $macro_area) / ($CORE_WIDTH * $CORE_HEIGHT)}]]
+set core_width $CORE_WIDTH
+set core_height $CORE_HEIGHT
 
 # MACRO QUERIES
 proc find_macros {master_pattern name_pattern} {

@@ -62,6 +62,10 @@ set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DLL* DHL*}
 # Utilization counts standard cells after scan insertion, plus macros, over the core.
 set CORE_UTILIZATION 54
 set CORE_ASPECT_RATIO [expr {1.0 / 1.5}]
+# The outline was fixed at RTL freeze from release 1.1's netlist at that utilization, and the chip's abstract
+# holds it, so later netlists keep it.
+set CORE_WIDTH 231.984
+set CORE_HEIGHT 155.520
 set CORE_MARGIN 2.16
 set PLACE_SITE asap7sc7p5t
 
