@@ -49,7 +49,8 @@
       "+test=stress +seed=1",
       "+test=stress +seed=2",
       "+test=mbist_fault",
-      "+test=tap_update"
+      "+test=tap_update",
+      "+test=tap_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -24,6 +24,7 @@ module pimc_tb;
   localparam int SWEEP_CYCLES = 256;
   localparam int RESET_CYCLES = 16;
   localparam real TCK_PERIOD = 20.0;
+  localparam real TRST_NS = 40.0;
   localparam int TERM_CYCLES = NUM_TERMS * 256;
   localparam int BLOCK_CYCLES_MIN = (NUM_TERMS + 6) * 256 + 20;
   localparam int BLOCK_CYCLES_MAX = BLOCK_CYCLES_MIN + 28;   // at most 28 stall cycles a slot
@@ -769,6 +770,11 @@ module pimc_tb;
     if (sample_due) begin
       expected_t expected;
       expected = cleaned_queue.pop_front();
+      // A start drops the beats in flight, and the sample can go missing before any TREADY shows the hold.
+      if (hold_detect && ul_out_tvalid === 1'b0) begin
+        detect_hold("cleaned output");
+        return;
+      end
       if (ul_out_tvalid !== 1'b1 || ul_out_tuser !== 1'b0 || ul_out_tdata !== expected.word)
         fail($sformatf("cleaned sample %0d (uplink %0d accepted at %0d): valid %b user %b data 0x%08h, expected 0x%08h",
                        expected.sample, expected.sample + 255, cycle - P_OUT, ul_out_tvalid, ul_out_tuser,
@@ -2141,6 +2147,91 @@ module pimc_tb;
     drain();
   endtask
 
+  // TAP RESET WITH TCK STOPPED
+  // trst_n alone at its minimum length while tck is held low. tck rises again half a period after the release,
+  // with tms low, so the controller leaves Test-Logic-Reset on its first edge and no falling edge ever comes in
+  // that state.
+  task automatic trst_with_tck_stopped();
+    tck_held = 1;
+    if (tck)
+      @(negedge tck);
+    #(TCK_PERIOD / 4.0);
+    pulse_trst(TRST_NS);
+    #(TCK_PERIOD / 2.0);
+    tms = 0;
+    tck_held = 0;
+    @(posedge tck);
+    tap_at_reset = 0;
+  endtask
+
+  // The capture of MBIST_CTRL shows the start level, and the scan writes the expected level back.
+  task automatic expect_start_level(bit level, string when);
+    bit [63:0] captured;
+    bit complete;
+    tap_select(4'h8);
+    tap_data(1, {63'b0, level}, captured, complete);
+    if (!complete || tap_scan_ir != 4'h8)
+      fail($sformatf("MBIST_CTRL read %s did not complete", when));
+    else if (captured[0] !== level)
+      fail($sformatf("MBIST_CTRL reads %b %s, expected %b", captured[0], when, level));
+  endtask
+
+  task automatic test_tap_reset();
+    bit [STATUS_BITS-1:0] status;
+    longint run_start;
+    workload_settings(workload_mu_m, workload_mu_s, 1);
+    set_ul_mode(STREAM_LINE);
+    set_dl_mode(STREAM_LINE);
+    initial_reset();
+    wait_ul(BLOCK + 255);
+
+    // in mid-traffic: the level is already 0, and the core sees nothing
+    trst_with_tck_stopped();
+    expect_start_level(0, "after trst_n in mid-traffic");
+    mbist_status(status);
+    if (status !== '0)
+      fail($sformatf("MBIST status %b after trst_n in mid-traffic", status));
+    wait_ul(ul_count + BLOCK);
+
+    // during a run: the level falls, which starts nothing, and the run goes on to done
+    mbist_level(1, 1);
+    run_start = tap_update_cycle;
+    trst_with_tck_stopped();
+    expect_start_level(0, "after trst_n during an MBIST run");
+
+    // The read moved the update cycle that the run is timed from.
+    tap_update_cycle = run_start;
+    mbist_wait("with trst_n during the run");
+
+    // rst_n alone: no run, traffic again
+    pulse_reset(RESET_CYCLES);
+    wait_live();
+    wait_ul(BLOCK + 255);
+    mbist_status(status);
+    if (status !== '0)
+      fail($sformatf("MBIST status %b after rst_n that followed trst_n during a run", status));
+
+    // after a finished run with the level still 1
+    mbist_level(1, 1);
+    mbist_wait("second run");
+    expect_start_level(1, "after the second run");
+    trst_with_tck_stopped();
+    expect_start_level(0, "after trst_n that followed a finished MBIST run");
+    mbist_status(status);
+    if (status[0] !== 1'b1 || status[STATUS_BITS-1:1] != 0)
+      fail($sformatf("MBIST status %b after trst_n alone, expected the finished run", status));
+
+    // a 1 written before rst_n starts nothing, during the reset or after it
+    mbist_level(1, 0);
+    pulse_reset(RESET_CYCLES);
+    wait_live();
+    wait_ul(BLOCK + 255);
+    mbist_status(status);
+    if (status !== '0)
+      fail($sformatf("MBIST status %b after rst_n with the level written to 1 while the core was held", status));
+    drain();
+  endtask
+
   // MAIN
   initial begin
     longint watchdog_ns;
@@ -2176,6 +2267,7 @@ module pimc_tb;
       "stress": test_stress();
       "mbist_fault": test_mbist_fault();
       "tap_update": test_tap_update();
+      "tap_reset": test_tap_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -15,6 +15,7 @@ tests=(
   "+test=stress +seed=2"
   "+test=mbist_fault"
   "+test=tap_update"
+  "+test=tap_reset"
 )
 if [ $# -gt 0 ]; then
   tests=()
