@@ -31,9 +31,11 @@ module pimc_netlist_tb;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
 
-  // The tester drives tck with clk during shift.
+  // The tester drives tck with clk during shift, tck_offset later (earlier when negative).
   logic shift_clocks = 1'b0;
-  wire tck = shift_clocks ? clk : tck_free;
+  logic tck_shift = 1'b0;
+  realtime tck_offset = 0.0;
+  wire tck = !shift_clocks ? tck_free : tck_offset == 0.0 ? clk : tck_shift;
 
   pimc dut (
     .clk(clk),
@@ -69,7 +71,27 @@ module pimc_netlist_tb;
     #(clk_high) clk = 1'b0;
   end
 
-  always #10.0 tck_free = ~tck_free;
+  // A parked tck stays low, and rises again on its own grid.
+  bit tck_parked = 1'b0;
+
+  always #10.0 begin
+    if (tck_free || !tck_parked) begin
+      tck_free = ~tck_free;
+    end
+  end
+
+  // Each clk edge sets the matching tck edge. A lead is timed from the clk edge half a period before.
+  always @(clk) begin
+    if (shift_clocks && tck_offset != 0.0) begin
+      fork
+        begin
+          automatic logic level = tck_offset > 0.0 ? clk : ~clk;
+          #(tck_offset > 0.0 ? tck_offset : (clk ? clk_high : clk_low) + tck_offset);
+          tck_shift = level;
+        end
+      join_none
+    end
+  end
 
   longint cycle = 0;
   always @(posedge clk) cycle <= cycle + 1;
@@ -109,6 +131,7 @@ module pimc_netlist_tb;
     int length [CHAINS];
     int longest = 0;
     int total;
+    int offset_ps = 0;
     bit stimulus [CHAINS][$];
     bit response [CHAINS][$];
     logic [15:0] bits;
@@ -123,6 +146,13 @@ module pimc_netlist_tb;
 
     clk_low = 5.0;
     clk_high = 5.0;
+    void'($value$plusargs("tck_offset_ps=%d", offset_ps));
+    if (offset_ps <= -5000 || offset_ps >= 5000) begin
+      $display("RESULT FAIL tck offset %0d ps is not within half a shift period", offset_ps);
+      return;
+    end
+    tck_offset = offset_ps / 1000.0;
+    $display("SCAN tck offset %0d ps", offset_ps);
     shift_clocks = 1'b1;
     test_mode = 1'b1;
     scan_en = 1'b1;
@@ -270,8 +300,13 @@ module pimc_netlist_tb;
   endtask
 
   // CONTROL OUTPUTS AFTER RESET
-  // Both resets at their minimum length from an unknown start, then light traffic on every interface. No
-  // control output may be unknown once its reset has ended.
+  // Both resets from power-up at their minimum lengths, released in the scenario's order with tck running or
+  // parked low, then light traffic on every interface. No control output may be unknown once its reset has
+  // ended.
+  localparam int BEAT_LIMIT = 600;
+  localparam int PARKED_CLK_CYCLES = 2000;
+  localparam realtime TRST_NS = 40.0;
+
   bit watch_core = 1'b0;
   bit watch_tap = 1'b0;
   int unknown_count = 0;
@@ -312,14 +347,34 @@ module pimc_netlist_tb;
     end
   end
 
+  // First TREADY after rst_n, in clk cycles from its release
+  longint release_cycle = 0;
+  longint dl_ready_cycle = -1;
+  longint ul_ready_cycle = -1;
+
+  always @(posedge clk) begin
+    if (watch_core && dl_tready === 1'b1 && dl_ready_cycle < 0) begin
+      dl_ready_cycle = cycle - release_cycle;
+    end
+    if (watch_core && ul_in_tready === 1'b1 && ul_ready_cycle < 0) begin
+      ul_ready_cycle = cycle - release_cycle;
+    end
+  end
+
+  // A beat that is not taken within BEAT_LIMIT cycles is withdrawn and counted as refused.
+  int beats_offered = 0;
+  int beats_taken = 0;
+
   task automatic send_downlink(input logic user, input logic [63:0] data);
     @(negedge clk);
     dl_tuser = user;
     dl_tdata = data;
     dl_tvalid = 1'b1;
-    for (int wait_count = 0; wait_count < 2000; wait_count++) begin
+    beats_offered++;
+    for (int wait_count = 0; wait_count < BEAT_LIMIT; wait_count++) begin
       @(posedge clk);
       if (dl_tready === 1'b1) begin
+        beats_taken++;
         break;
       end
     end
@@ -331,9 +386,11 @@ module pimc_netlist_tb;
     @(negedge clk);
     ul_in_tdata = data;
     ul_in_tvalid = 1'b1;
-    for (int wait_count = 0; wait_count < 2000; wait_count++) begin
+    beats_offered++;
+    for (int wait_count = 0; wait_count < BEAT_LIMIT; wait_count++) begin
       @(posedge clk);
       if (ul_in_tready === 1'b1) begin
+        beats_taken++;
         break;
       end
     end
@@ -341,28 +398,73 @@ module pimc_netlist_tb;
     ul_in_tvalid = 1'b0;
   endtask
 
-  task automatic unknown_test();
+  task automatic tap_reads();
     logic [63:0] captured;
+    logic [3:0] instruction;
     logic out;
-    // Power-up order of the interface note: rst_n rises at least 3 clk periods after trst_n, so that the MBIST
-    // start bit, which Test-Logic-Reset clears on a tck edge, has crossed the start synchroniser.
+    int macros = 11;
+    void'($value$plusargs("macros=%d", macros));
+    tap_step(1'b0, 1'b0, out);
+    tap_data(32, 64'h0, captured);
+    $display("IDCODE after reset %08h", captured[31:0]);
+    tap_instruction(4'h9, instruction);
+    tap_data(macros + 2, 64'h0, captured);
+    $display("MBIST_STATUS after reset %s", bit_text(captured, macros + 2));
+  endtask
+
+  // Scenarios by tck at power-up and by the reset released first. The spaced order releases rst_n 3 clk periods
+  // after trst_n, as release 1.2 required.
+  task automatic unknown_test();
+    string scenario;
+    bit parked;
+    bit rst_first;
+    bit spaced;
+    if (!$value$plusargs("power_up=%s", scenario)) begin
+      scenario = "";
+    end
+    case (scenario)
+      "running_spaced": {parked, rst_first, spaced} = 3'b001;
+      "running_trst_first": {parked, rst_first, spaced} = 3'b000;
+      "running_rst_first": {parked, rst_first, spaced} = 3'b010;
+      "parked_trst_first": {parked, rst_first, spaced} = 3'b100;
+      "parked_rst_first": {parked, rst_first, spaced} = 3'b110;
+      default: begin
+        $display("RESULT FAIL no power-up scenario named '%s'", scenario);
+        return;
+      end
+    endcase
+    tck_parked = parked;
+    $display("POWER_UP %s", scenario);
+
+    // RESET RELEASE
     fork
       begin
         repeat (16) @(posedge clk);
-        wait (trst_n === 1'b1);
-        repeat (3) @(posedge clk);
+        if (!rst_first) begin
+          wait (trst_n === 1'b1);
+        end
+        if (spaced) begin
+          repeat (3) @(posedge clk);
+        end
         @(negedge clk);
         rst_n = 1'b1;
+        release_cycle = cycle;
         watch_core = 1'b1;
       end
       begin
-        repeat (2) @(posedge tck_free);
-        @(negedge tck_free);
+        if (parked) begin
+          #(TRST_NS);
+        end else begin
+          repeat (2) @(posedge tck_free);
+          @(negedge tck_free);
+        end
         trst_n = 1'b1;
-        watch_tap = 1'b1;
+        watch_tap = !parked;
       end
     join
 
+    // TRAFFIC
+    // With tck parked, the TAP is read only after the core has been watched with no tck edge at all.
     fork
       begin
         repeat (300) @(posedge clk);
@@ -375,14 +477,23 @@ module pimc_netlist_tb;
         repeat (200) @(posedge clk);
       end
       begin
-        tap_step(1'b0, 1'b0, out);
-        tap_data(32, 64'h0, captured);
-        $display("IDCODE after reset %08h", captured[31:0]);
+        if (!parked) begin
+          tap_reads();
+        end
       end
     join
+    if (parked) begin
+      wait (core_checks >= PARKED_CLK_CYCLES);
+      tck_parked = 1'b0;
+      watch_tap = 1'b1;
+      tap_reads();
+    end
     wait (core_checks >= 2000 && tap_checks >= 60);
     $display("UNKNOWN checks: %0d clk cycles, %0d tck cycles, %0d unknown, %0d read responses", core_checks,
              tap_checks, unknown_count, responses);
+    $display("TRAFFIC %0d of %0d beats taken, dl_tready high after %0d and ul_in_tready after %0d clk cycles",
+             beats_taken, beats_offered, dl_ready_cycle, ul_ready_cycle);
+    $display("TREADY at the end dl_tready %b ul_in_tready %b", dl_tready, ul_in_tready);
     $display("RESULT DONE");
   endtask
 

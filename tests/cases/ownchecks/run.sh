@@ -33,6 +33,9 @@ expect_fail "chains, one chain two flops longer" "lengths 1 to 3 differ by 2 flo
   python3 "$checks/chains.py" "$cases/chains/pimc.def"
 expect_fail "scan_shift, a flop that the description leaves out" "chain 5 of 1 flops shifts out after 2 cycles" \
   python3 "$checks/scan_shift.py" "$cases/scan_shift/pimc.v" --chains "$cases/scan_shift/scan_chains.json"
+expect_fail "scan_shift, a falling-edge tck flop right behind the lockup latch" \
+  "chain 8 of 3 flops shifts out after 2 cycles, inverted 1 with tck +100 ps" \
+  python3 "$checks/scan_shift.py" "$cases/scan_shift_lag/pimc.v" --chains "$cases/scan_shift_lag/scan_chains.json"
 expect_fail "xcheck, dl_tready from a flop without reset" "unknown control outputs over" \
   python3 "$checks/xcheck.py" "$cases/xcheck/pimc.v"
 expect_fail "mbist_netlist, no TAP behind the pins" "IDCODE after reset reads 00000000" \
