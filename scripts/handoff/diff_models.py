@@ -18,16 +18,20 @@ def arc_key(arc):
     return (arc["related"], arc["type"], arc["early"])
 
 
-# The largest change of an arc's tables at the earlier table's own index points, in the library's units. A table
-# with other indices is read between its points.
+# The largest change of an arc's tables at the earlier table's own index points, and the change at its first
+# point (the smallest slew and load), in the library's units. A table with other indices is read between its
+# points.
 def table_change(old_arc, new_arc):
-    change = 0.0
+    largest = 0.0
+    first_point = 0.0
     for kind, old_table in old_arc["tables"].items():
         new_table = new_arc["tables"].get(kind)
         if new_table is None or old_table.variables != new_table.variables:
             return None
         if not old_table.variables:
-            change = max(change, abs(new_table.values[0][0] - old_table.values[0][0]))
+            change = abs(new_table.values[0][0] - old_table.values[0][0])
+            largest = max(largest, change)
+            first_point = max(first_point, change)
             continue
         first = old_table.indices[0]
         second = old_table.indices[1] if len(old_table.variables) > 1 else [None]
@@ -37,8 +41,11 @@ def table_change(old_arc, new_arc):
                 if y is not None:
                     points[old_table.variables[1]] = y
                 old_value = old_table.values[i][j] if y is not None else old_table.values[0][i]
-                change = max(change, abs(new_table.at(points) - old_value))
-    return change
+                change = abs(new_table.at(points) - old_value)
+                largest = max(largest, change)
+                if i == 0 and j == 0:
+                    first_point = max(first_point, change)
+    return largest, first_point
 
 
 def compare(old_path, new_path, cell, threshold):
@@ -48,26 +55,26 @@ def compare(old_path, new_path, cell, threshold):
     for pin in sorted(set(old["pins"]) | set(new["pins"])):
         group = port_group(pin)
         if pin not in old["pins"] or pin not in new["pins"]:
-            rows.setdefault((group, "pin", "added" if pin in new["pins"] else "removed"), 0.0)
+            rows.setdefault((group, "pin", "added" if pin in new["pins"] else "removed"), (0.0, 0.0))
             continue
         old_arcs = {arc_key(arc): arc for arc in old["pins"][pin]["arcs"]}
         new_arcs = {arc_key(arc): arc for arc in new["pins"][pin]["arcs"]}
         for key in sorted(set(old_arcs) | set(new_arcs)):
             label = f"{key[1]}{' early' if key[2] else ''} from {key[0] or '-'}"
             if key not in old_arcs or key not in new_arcs:
-                rows[(group, label, "added" if key in new_arcs else "removed")] = 0.0
+                rows[(group, label, "added" if key in new_arcs else "removed")] = (0.0, 0.0)
                 continue
             change = table_change(old_arcs[key], new_arcs[key])
             if change is None:
-                rows[(group, label, "other table variables")] = 0.0
-            elif change > threshold:
-                previous = rows.get((group, label, "changed"), 0.0)
-                rows[(group, label, "changed")] = max(previous, change)
+                rows[(group, label, "other table variables")] = (0.0, 0.0)
+            elif change[0] > threshold:
+                previous = rows.get((group, label, "changed"), (0.0, 0.0))
+                rows[(group, label, "changed")] = (max(previous[0], change[0]), max(previous[1], change[1]))
         for attribute in ("capacitance", "max_capacitance", "max_transition"):
             old_value = old["pins"][pin]["attributes"].get(attribute)
             new_value = new["pins"][pin]["attributes"].get(attribute)
             if old_value != new_value:
-                rows.setdefault((group, attribute, "changed"), 0.0)
+                rows.setdefault((group, attribute, "changed"), (0.0, 0.0))
     return old["time_unit"], rows
 
 
@@ -87,8 +94,8 @@ def main():
             continue
         unit, rows = compare(old_path, new_path, args.cell, args.threshold)
         print(f"{Path(old_path).name}: {len(rows)} arcs or attributes changed (time unit {unit})")
-        for (group, label, kind), change in sorted(rows.items()):
-            figure = f" by up to {change:.1f}" if kind == "changed" and change else ""
+        for (group, label, kind), (largest, first_point) in sorted(rows.items()):
+            figure = f" by up to {largest:.1f}, {first_point:.1f} at the first point" if largest else ""
             print(f"  {group:<16} {label:<40} {kind}{figure}")
     return 1 if failed else 0
 
