@@ -3,9 +3,10 @@ Integration notes
 
 The front-end chip carries eight copies of the flat block ``pimc``, one for each receive path. Each copy is a
 hard block of 236.3 x 159.8 um in ASAP7 with 11 SRAM macros, the core clock ``clk``, the test clock ``tck``,
-two resets, an IEEE 1149.1 test access port and 16 scan chains. These notes describe release 1.2, the block
-after the functional ECO of its TAP update edge. Every figure in them comes from the whole sign-off of that
-layout in ``make signoff`` on a clean checkout of commit f5451f3, unless its line names another run.
+two resets, an IEEE 1149.1 test access port and 16 scan chains. These notes describe release 2.0, revision B of the
+block, in which the TAP updates on the falling edge of ``tck`` and ``trst_n`` clears the MBIST start bit at once.
+Every figure in them comes from the whole sign-off of that layout in ``make signoff`` on a clean checkout of
+commit ed06559, unless its line names another run.
 
 Views
 -----
@@ -51,7 +52,7 @@ case analysis. The capture models differ from the func ones only in the ``rst_n`
 of test mode changes.
 
 Each output pin's capacitance in the Liberty models includes the block's own wire from its port buffer to the
-pin (up to 16.6 fF on ``ul_out_tdata``), so the chip's timer must keep that pin load on the net it drives. Left
+pin (up to 15.1 fF on ``ul_out_tdata``), so the chip's timer must keep that pin load on the net it drives. Left
 out, the east outputs read early, by up to 58 ps on the layout of release 1.0. The models carry no arc for the bounds between ``clk`` and
 ``tck`` (set_max_delay between the clocks), since the model writer drops such exceptions, and the two reset
 inputs are bounded by a maximum delay only.
@@ -94,17 +95,17 @@ the chip's clock balancing, the insertion delay from the pin to the register clo
      - SS
      - FF
    * - ``clk``
-     - 185.4 to 237.5 ps
-     - 113.0 to 152.1 ps
+     - 183.4 to 239.6 ps
+     - 116.1 to 154.7 ps
    * - ``tck``
-     - 72.8 to 87.9 ps
-     - 45.5 to 54.2 ps
+     - 77.1 to 97.6 ps
+     - 47.1 to 59.4 ps
 
 These come from the own clock check (``make ownchecks``) with the extracted parasitics of the sign-off. They
 are the same in func, shift and capture, since the clock gates pass the clock in every mode.
 
 The port budgets count from the mean arrival of the clock at the block's registers, not from the pin. The
-sign-off clock check gives that mean as 212.1 ps at SS and 133.6 ps at FF for ``clk``, and 80.6 and 49.7 ps for
+sign-off clock check gives that mean as 212.9 ps at SS and 132.8 ps at FF for ``clk``, and 90.3 and 54.7 ps for
 ``tck``. A chip register that exchanges data with the block is balanced to that mean arrival.
 
 Resets
@@ -125,9 +126,9 @@ Resets
        keeps its state.
    * - ``trst_n``
      - ``tck``
-     - 2 ``tck`` periods (40 ns), with ``tck`` running
-     - The TAP controller and instruction register at once, and the MBIST start bit at the next falling
-       ``tck`` edge in Test-Logic-Reset. The core keeps its state.
+     - 40 ns, with ``tck`` running or stopped
+     - The TAP controller, the instruction register, ``tdo`` and the MBIST start bit at once. The core keeps
+       its state.
 
 Both resets are asynchronous and active low. In functional mode ``rst_n`` passes a two-stage synchroniser, and
 every core register has a synchronous reset or none. After the reset the core clears the basis window, the
@@ -135,11 +136,14 @@ weight store, the spectra store and the uplink delay line in one 256-cycle sweep
 the sweep ends. A TREADY can still be high for a few ``clk`` edges after ``rst_n`` falls (interface note,
 "Cleaned samples"), and a beat accepted then is lost.
 
-At power-up both resets are asserted together with both clocks running, and ``rst_n`` rises at least 3 ``clk``
-periods after ``trst_n``. A falling ``tck`` edge in Test-Logic-Reset then clears the MBIST start bit, and the
-cleared level crosses the start synchroniser, before the core leaves reset. Release 1.1 cleared the bit on a
-rising edge, which its power-up order met by the phase of the two clocks alone. From then on either reset can be
-asserted alone at any time, in mid-traffic or during MBIST, and neither starts an MBIST run.
+At power-up both resets are asserted, ``rst_n`` for at least 16 ``clk`` cycles with ``clk`` running and
+``trst_n`` for at least 40 ns, and ``trst_n`` falls at least 10 ns before ``rst_n`` rises. ``trst_n`` clears the
+MBIST start bit at once, so the cleared level has crossed the start synchroniser before the core leaves reset.
+The resets may be released in either order, and ``tck`` may be stopped throughout. Release 1.2 needed ``tck``
+running and ``rst_n`` released at least 3 ``clk`` periods after ``trst_n``. From then on either reset can be
+asserted alone at any time, in mid-traffic or during MBIST, and neither starts an MBIST run. A ``trst_n`` that
+falls within 3 ``clk`` periods after the falling ``tck`` edge in Update-DR that writes a 1 may cancel that start,
+and MBIST_STATUS shows whether the run started.
 
 In test mode (``test_mode`` high) gates bypass the synchroniser, and the core reset follows ``rst_n`` directly.
 The two input-ready registers take it at the next ``clk`` edge and the rest of the core one edge later. The
@@ -296,13 +300,13 @@ at no less than the specification's figure (2.5 mW for a 256x128 or 64x256 macro
    * - Figure
      - Value
    * - Full-load power, TT
-     - 54.28 mW, of which 31.28 mW in the macros
+     - 54.45 mW, of which 31.27 mW in the macros
    * - Full-load current from each rail at 0.70 V
-     - 77.5 mA
+     - 77.8 mA
    * - Worst static drop at full load
-     - VDD 1.09% (7.66 mV), VSS 1.01% (7.09 mV)
+     - VDD 1.27% (8.86 mV), VSS 1.18% (8.23 mV)
    * - Worst static drop at 1.25 times full load
-     - VDD 1.37%, VSS 1.27% (static drop scales with the current)
+     - VDD 1.58%, VSS 1.47% (static drop scales with the current)
 
 The figures come from the sign-off's power and IR checks.
 
@@ -314,7 +318,7 @@ Scan
 ----
 
 Each block has 16 full-scan chains from ``scan_in[i]`` to ``scan_out[i]``, stitched in placement order after
-global placement. They hold 8,866 scan flops, 8,831 on ``clk`` and 35 on ``tck``. The tester drives them as the
+global placement. They hold 8,865 scan flops, 8,831 on ``clk`` and 34 on ``tck``. The tester drives them as the
 specification's "Scan protocol" gives: shift at 10 ns with ``tck`` on the edges of ``clk``, capture at 941 ps
 with ``tck`` low, ``test_mode`` high, ``trst_n`` low and ``tms`` high throughout. In test mode ``rst_n`` is the
 core reset (see "Resets").
@@ -327,20 +331,20 @@ core reset (see "Resets").
      - Flops
      - Clock
      - ``scan_out`` against ``scan_in``
-   * - 1 to 4, 6, 7, 9 to 15
+   * - 0 to 7, 9, 11 to 15
      - 554
      - ``clk``
      - Not inverted
-   * - 0 and 5
+   * - 10
      - 555
      - ``clk``
      - Inverted
    * - 8
-     - 554 (519, lockup latch, 35)
+     - 554 (520, lockup latch, 34)
      - ``clk``, then ``tck``
      - Not inverted
 
-Which two chains hold 555 flops follows from the stitch and changes with the layout. The scan
+Which chain holds 555 flops follows from the stitch and changes with the layout. The scan
 description in ``build/handoff/`` is the reference: each chain's ports, length and ordered cells with the
 lockup latch, and each cell's clock and inversion.
 
@@ -349,16 +353,14 @@ chain of odd length therefore gives back ``scan_in`` inverted.
 
 Chain 8 passes from ``clk`` to ``tck`` through one lockup latch (``scan_lockup_8_0``, DLLx1_ASAP7_75t_L) on
 ``clk``. The latch is open while ``clk`` is low, so it holds the last ``clk`` flop's bit through the high phase.
-The first cell behind it is the MBIST start bit, a falling-edge scan flop (SDFLx1) since release 1.2. It takes
-the latch's bit at the falling edge, as the latch opens, and the first rising-edge ``tck`` flop takes the start
-bit's at the next rising edge. The latch adds no shift cycle, and every cell holds a bit of its own. The
-``tck`` part then holds the TAP's 32-bit data shift register and both stages of the MBIST done synchroniser.
-In capture ``tck`` stays low, so these 35 cells keep the bits that the load put into them.
+The first cell behind it is a rising-edge ``tck`` flop, which takes the latch's bit at its rising edge. The latch
+adds no shift cycle. The ``tck`` part holds the TAP's 32-bit data shift register and both stages of the MBIST
+done synchroniser. In capture ``tck`` stays low, so these 34 cells keep the bits that the load put into them.
 
-Because the latch and the start bit act on the same falling edge, the chip must bring ``tck`` to the block's
-pin no later than 50 ps after ``clk`` in shift. Release 1.1, whose first ``tck`` cell took the latch's bit at
-the next rising edge, allowed about half a shift period. A later ``tck`` makes chain 8 shift out after 553
-cycles. The shift constraints check the path with these 50 ps.
+Chain 8 shifts at its length with ``tck`` late or early against ``clk`` by up to about half the shift period,
+less the trees' skew. Release 1.2's limit of 50 ps of ``tck`` lag is gone, because its falling-edge start bit has
+left the chain. ``scan_out[8]`` is launched by ``tck``, so its valid window counts from ``tck``'s rising edges,
+and the tester strobes it against ``tck``.
 
 These cells are not in the chains:
 
@@ -379,6 +381,10 @@ These cells are not in the chains:
    * - ``tdo`` register
      - 1
      - Falling edge of ``tck`` with an asynchronous reset. ``tdo`` stays low during test.
+   * - MBIST start bit
+     - 1
+     - Falling edge of ``tck`` with an asynchronous reset on ``trst_n``, since revision B. It stays 0 during
+       test, so the MBIST start synchroniser sees a steady 0.
    * - SRAM macros
      - 11
      - Tested by MBIST. Their read data are unknown to a scan pattern.
@@ -389,7 +395,7 @@ These cells are not in the chains:
 Scan enable
 ~~~~~~~~~~~
 
-``scan_en`` drives the SE pins of the 8,866 scan flops and the test enables of the 12 clock gates through a
+``scan_en`` drives the SE pins of the 8,865 scan flops and the test enables of the 12 clock gates through a
 tree of 309 buffers: a root beside the pin, four branch buffers that each serve four neighbouring chains and
 the clock gates over the same quarter of the width, one buffer for each chain, and leaves of 32 flops. Timing
 repair leaves the tree as the stitching built it. The shift constraints time ``scan_en`` as an input against
@@ -403,21 +409,22 @@ repair leaves the tree as the stitching built it. The shift constraints time ``s
      - SS
      - FF
    * - Insertion, root input to SE pins
-     - 123.1 to 308.3 ps
-     - 89.8 to 208.7 ps
+     - 149.7 to 324.4 ps
+     - 114.2 to 237.0 ps
    * - Largest slew in the tree
-     - 170.5 ps
-     - 151.2 ps
+     - 214.5 ps
+     - 207.6 ps
    * - Worst setup, at 10 ns
-     - +531.1 ps
+     - +5,433.6 ps
      -
    * - Worst hold
      -
-     - +74.3 ps
+     - +88.5 ps
 
-The figures come from ``make port-paths`` on the ECO's layout and sign-off parasitics. The worst setup is the
-start bit's SE pin, which takes ``scan_en`` at the falling edge of ``tck``, 5 ns into the cycle, against the
-4 ns of input delay. Release 1.1, whose ``tck`` cells all take it at the rising edge, had +5,459.5 ps.
+The figures come from ``make port-paths`` on the release's layout and sign-off parasitics. The worst setup is a
+``tck`` register of the data shift register (``u_tap.dr_shift_q[30]``), which takes ``scan_en`` at the rising
+edge, as every scan flop does since the start bit left the chains. Release 1.2 had +531.1 ps at that bit's SE
+pin, which took ``scan_en`` at the falling edge of ``tck``.
 
 A flush test shifts a known sequence with the shift levels and no capture. Each ``scan_out[i]`` then repeats
 ``scan_in[i]`` L shift cycles late, where L is the chain's length, and inverted on a chain of odd length. The bit
@@ -754,8 +761,8 @@ Deviations from IEEE 1149.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The interface note ("Test access port") gives one: ``tdo`` is driven low outside Shift-IR and Shift-DR, because
-the block has no output-enable port. Since release 1.2 the instruction register and MBIST_CTRL update on the
-falling edge of ``tck`` in Update-IR and Update-DR, as the standard names. Release 1.1 updated them on the
+the block has no output-enable port. The instruction register and MBIST_CTRL update on the falling edge of
+``tck`` in Update-IR and Update-DR, as the standard names, since release 1.2. Release 1.1 updated them on the
 rising edge that leaves those states.
 
 The block also has no boundary-scan register, so EXTEST and SAMPLE/PRELOAD belong to the chip's own TAP. The
@@ -765,8 +772,7 @@ chip's TAP link must therefore:
   after the falling edge in Update-IR or Update-DR, where the block updates, as the standard expects,
 - select each block's ``tdo`` through a multiplexer or chain it into the next ``tdi``, never join it to another
   driver, and enable the chip's TDO pad from the chip's own controller,
-- hold each block's ``trst_n`` low at power-up and in the scan modes, whatever the chip's own TAP does, release
-  ``rst_n`` at least 3 ``clk`` periods after ``trst_n`` at power-up, and run
+- hold each block's ``trst_n`` low at power-up and in the scan modes, whatever the chip's own TAP does, and run
   the blocks' ``tck`` at 20 ns or slower outside shift.
 
 Estimates and what is not delivered

@@ -65,10 +65,25 @@ Each run is named by its plusargs. The figures in the last column come from the 
        the done bit every six ``tck`` periods and fails a run that ends too soon for March C- over 256 words.
      - Done seen 2,784 cycles after Update-DR, no fail bit
    * - ``test=transfer``
-     - ``rst_n`` at minimum length asserted 0 to 40 core cycles after the start level's Update-DR, then
-       ``trst_n`` at minimum length 14 to 34 cycles after it, then both resets together.
-     - A run starts for ``rst_n`` offsets 0 to 5 (after the reset) and ``trst_n`` offsets 21 to 34 (before
-       it), and each passes
+     - ``rst_n`` at minimum length asserted 0 to 40 core cycles after the falling ``tck`` edge in Exit1-DR
+       that precedes the start level's update, then ``trst_n`` at minimum length 14 to 34 cycles after it,
+       then both resets together. The windows run from 21 cycles before the update edge to 19 after it. While a
+       start may be pending, a lost cleaned sample counts as the start of a run, which must then end and pass.
+     - A run starts for ``rst_n`` offsets 0 to 4 (after the reset) and ``trst_n`` offsets 22 to 34, and each
+       passes. ``trst_n`` offset 21 falls 0.05 periods after the update edge, where either outcome is allowed
+   * - ``test=tap_update``
+     - Writes 1 to MBIST_CTRL from Run-Test/Idle, gives the falling ``tck`` edge in Update-DR and holds ``tck``
+       low for 300 ``clk`` cycles. Both TREADY must be high at that edge, low by the fifth ``clk`` edge after
+       it and low to the end of the hold. ``tck`` then runs again, the run must end with no fail bit, and after
+       ``rst_n`` both streams run and two blocks are cancelled.
+     - Both TREADY low from the fourth ``clk`` edge, 3.95 periods after the falling edge; done 2,688 cycles
+       after it
+   * - ``test=tap_reset``
+     - With ``tck`` stopped low, ``trst_n`` alone at its minimum length in mid-traffic, during an MBIST run and
+       after a finished run. After each the controller leaves Test-Logic-Reset at the first rising edge, so
+       that no falling edge comes in that state, and MBIST_CTRL is read back by a data scan. It must read 0,
+       traffic and the MBIST status must be as the specification gives, and no run may start.
+     - MBIST_CTRL reads 0 each time; done 2,688 cycles after the start of the run cut by ``trst_n``
    * - ``test=mbist_fault``
      - After a fault-free MBIST run, a stuck-at-0 and then a stuck-at-1 read-data bit on each of the 11 macros
        in turn, each in a run of its own after ``rst_n``, started through the TAP as in ``test=tap`` and from
@@ -82,38 +97,18 @@ Each run is named by its plusargs. The figures in the last column come from the 
      - 1,055 and 696 samples; BLOCK_CYCLES 3,118 in both
 
 We run the bench with ``tb/run_bench.sh`` (all runs, or those named, such as ``lag`` or ``stress:2``), which
-builds it in ``build/bench`` or in ``$BENCH_DIR``. The ten runs take 3.7 s together on the simulator, after a
-build of about 40 s (commit 2a1661d). The sign-off bench check, build included, took 58 s.
+builds it in ``build/bench`` or in ``$BENCH_DIR``. The twelve runs take 4.5 s together on the simulator, after a
+build of about 60 s (commit ed06559).
 
 ``test=mbist_fault`` was seen to fail on a bad input: in a copy of the bench that expected the next macro's
 fail bit, the first fault run stopped with ``reports status ...0111, expected ...1011``.
 
-Bench of the functional ECO
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+TAP update edge and start bit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2's bench is ``tb/pimc_tb.sv`` with the patch ``eco/tap_update_bench.patch``, which make applies to a
-copy under ``build/functional_eco``. It adds one run and moves the reference of another:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 56 28
-
-   * - Run
-     - What it does
-     - Figures
-   * - ``test=tap_update``
-     - Writes 1 to MBIST_CTRL from Run-Test/Idle, gives the falling ``tck`` edge in Update-DR and holds ``tck``
-       low for 300 ``clk`` cycles. Both TREADY must be high at that edge, low by the fifth ``clk`` edge after
-       it and low to the end of the hold. ``tck`` then runs again, the run must end with no fail bit, and after
-       ``rst_n`` both streams run and two blocks are cancelled.
-     - Both TREADY low from the fourth ``clk`` edge, 3.95 periods after the falling edge; done 2,688 cycles
-       after it
-   * - ``test=transfer``
-     - As above, with the reset windows timed from the falling ``tck`` edge in Exit1-DR, so that they run from
-       21 cycles before the update edge to 19 after it, as they did around release 1.1's later update edge.
-     - A run starts for ``rst_n`` offsets 0 to 4 and ``trst_n`` offsets 21 to 34, and each passes
-
-``test=tap_update`` fails on the RTL of release 1.1, which starts nothing while ``tck`` is held low:
+Release 1.2 added ``test=tap_update`` and moved ``test=transfer``'s reference to Exit1-DR, and revision B added
+``test=tap_reset``. Each fails on the release before its change. ``test=tap_update`` fails on the RTL of release
+1.1, which starts nothing while ``tck`` is held low:
 
 .. code-block:: text
 
@@ -121,19 +116,26 @@ copy under ``build/functional_eco``. It adds one run and moves the reference of 
    ERROR cycle 647: ul_in_tready still high 5 clk edges after the falling tck edge in Update-DR, tck held low
    BENCH FAIL
 
-The four-state simulator gives the same two errors on release 1.1 and a pass on the patched RTL. The patched RTL
-also holds an assertion that the rising ``tck`` edge that leaves Update-IR already sees the new instruction, since
-no port shows the instruction before the next scan. Every run that scans an instruction exercises it. Added
-alone to the RTL of release 1.1, it stops ``test=tap`` at the first Update-IR:
+``test=tap_reset`` fails on the RTL of release 1.2, whose start bit only a falling ``tck`` edge in
+Test-Logic-Reset clears:
+
+.. code-block:: text
+
+   ERROR cycle 19366: MBIST_CTRL reads 1 after trst_n during an MBIST run, expected 0
+
+The RTL holds an assertion that the rising ``tck`` edge that leaves Update-IR already sees the new instruction,
+since no port shows the instruction before the next scan. Every run that scans an instruction exercises it.
+Added alone to the RTL of release 1.1, it stops ``test=tap`` at the first Update-IR:
 
 .. code-block:: text
 
    [1014000] %Error: pimc_tap.sv:112: Assertion failed in pimc_tb.dut.u_tap: 'assert' failed.
 
-Without the move of ``test=transfer``'s reference, that run failed on the patched RTL: at ``trst_n`` offset 14 an uplink beat
+With release 1.2's RTL, ``test=transfer`` failed until its reference moved: at ``trst_n`` offset 14 an uplink beat
 was accepted a cycle before the now earlier start and dropped, as the specification allows, but the bench saw
-the start only through TREADY. The sign-off configuration of the ECO plants the TAP of release 1.1 in the
-patched copy as a fault, and the bench must fail.
+the start only through TREADY. With revision B's RTL it failed again until a lost cleaned sample counted as a
+start: at ``trst_n`` offset 21 the cut start level still passed the synchroniser, and the run dropped a sample
+before either TREADY fell.
 
 Mutants
 -------
@@ -220,6 +222,12 @@ macro models that take a read fault. The default draw caught the spectra collar 
 keep mutants that it had set aside by rule with the kit's models. Seed 5 then drew one such control mutant that
 survives (below). The commands were ``--only lock,design,bench,coverage,mutants -j 4`` for the default draw
 and ``--only mutants -j 4 --seed N`` for the others.
+
+Revision B's RTL (commit 3968141) moved the default draw. In ``make signoff`` on commit ed06559 it gave 27 of 30
+and 18 of 20, with 100% of lines (971) and branches (464) covered and no exclusion. Its five survivors are all in
+the table below: the butterfly's saturation sign, the lost reset of ``error_valid_q``, one bit of the first
+twiddle's low clamp, the reset value of ``ul_out_tuser`` (now drawn on the ``if (rst)`` of line 235) and the
+repeated grant of ``pimc_sequencer.sv:407``. None changes a specified output.
 
 The seed 2 draw showed four gaps and the seed 4 draw one more, each now closed by a check of specified
 behaviour:

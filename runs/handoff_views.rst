@@ -292,3 +292,21 @@ functional-eco-handoff-compare`` then gave:
 compares each flop's clock and edge with the layout's scan description now. It failed on the ECO's first cell
 list, which gave the start bit as rising, and passes since the list takes a falling-edge scan flop's edge from
 its cell.
+
+Release 2.0
+-----------
+
+``handoff/`` holds the views of revision B, built by ``make handoff`` from its final database, and the base
+configuration holds them equal to the built ones. Release 1.1's and 1.2's views stay at their commits. The LEF,
+the pin order and the pin table are equal byte for byte to both earlier releases' (``cmp`` found no difference).
+``make handoff-compare`` on the layout of commit ed06559 gave:
+
+.. code-block:: text
+
+   HANDOFF liberty_func_SS PASS 340 figures of 171 ports compared, largest arc difference -0.65 ps at ul_out_tdata[6] rising_edge
+   HANDOFF liberty_shift_SS PASS 346 figures of 173 ports compared, largest arc difference -0.65 ps at ul_out_tdata[6] rising_edge
+   HANDOFF liberty_capture_FF PASS 340 figures of 171 ports compared, largest arc difference +0.41 ps at scan_out[13] rising_edge
+   all 9 PASS
+
+The shift models again have 346 figures, since the start bit's falling-edge arcs of ``scan_en`` are gone. The arcs
+that changed against release 1.2, and why, are listed in the release record (``runs/release_2_0.rst``).

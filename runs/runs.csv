@@ -16,3 +16,6 @@ run,netlist,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,D
 15,ECO synthesis of the patched RTL (52494 cells),whole sign-off of the ECO FAIL on exceptions (shift constraints edited during the run) and record (no row yet); equiv open (commit 4630a89),+37.6,0.0,+9.5 (FF),0,0 (deck),19692,55.0,eco_tap_update.rst
 16,third synthesis (53950 cells) and ECO,make signoff from a clean checkout of f5451f3: base SIGNOFF PASS (29 passed); ECO SIGNOFF OPEN (30 passed; open equiv); own checks 7 of 7 on each,+37.6 (both),0.0,+9.5 (FF; both),0,0 (deck),19692,55.0,release_1_2.rst eco_tap_update.rst
 17,third synthesis (53950 cells) and ECO,signoff run --release on 60f28e4: base SIGNOFF PASS (30 passed; record 17 of 17); ECO SIGNOFF FAIL on equiv alone (31 passed; record 17 of 17),+37.6 (both),0.0,+9.5 (FF; both),0,0 (deck),19692,55.0,release_1_2.rst
+18,synthesis of release 1.2's RTL (trial),routed by the flow (start bit already out of the chains),+10.4 (flow),0.0,+4.2 (flow),not read,not read,not read,not read,release_2_0.rst
+19,revision B synthesis (54661 cells),whole sign-off FAIL on goals (die 37840 um2) and bench test=transfer (commit fc7a5ac),+35.8,0.0,+7.9 (FF),0,0 (deck),19789,54.8,release_2_0.rst
+20,revision B synthesis (54661 cells) on the fixed outline,make signoff from a clean checkout of ed06559: SIGNOFF PASS (29 passed); own checks 7 of 7; TAP paths pass,+28.4,0.0,+9.4 (FF),0,0 (deck),19807,54.9,release_2_0.rst
