@@ -7,10 +7,12 @@ block was synthesised, placed and routed again from the new RTL with release 1.1
 plan, power grid and outline scripts. Design review R15 and R16 are closed by the design, and the chip no longer
 needs release 1.2's 50 ps limit on ``tck`` lag in shift or its power-up order.
 
-``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of commit ed06559 built the layout from
-the RTL and its hand-off views, then ran the whole sign-off, the own checks and the TAP path report (32 minutes).
-The recorded figures went into ``runs/signoff.csv``. ``make port-paths`` and ``make handoff-compare`` then ran on
-the same build.
+Release 2.0 is commit 94c4832. ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of commit
+ed06559 built the layout from the RTL and its hand-off views, then ran the whole sign-off, the own checks and the
+TAP path report (32 minutes). The recorded figures went into ``runs/signoff.csv``. ``make port-paths`` and ``make
+handoff-compare`` then ran on the same build. The records and documents that quote the figures were brought up
+to date as commit 94c4832, whose design files are those of ed06559. The checkout then moved to that commit, and
+``signoff run signoff/pimc.toml --release -j 8`` judged it at the release bars with the record compared.
 
 Verdicts
 --------
@@ -42,6 +44,15 @@ Verdicts
    7 passed, 0 failed
    TAPPATHS PASS shift hold from the lockup latch into tck at FF 5078.5 ps (scan_lockup_8_0/Q to
             u_tap.dr_shift_q[31]$_DFFE_PP_/SI), bar 1000 ps
+
+.. code-block:: text
+
+   signoff run signoff/pimc.toml --release -j 8 (94c4832), 22 minutes:
+   PASS  rebuilt      12 of 12 items passed, 2 s
+   PASS  gatesim      24 of 24 items passed, 998 s
+   PASS  mutants      2 of 2 items passed, 1313 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pimc: 30 passed; not applicable: frozen, antenna, levels, faults
 
 ``signoff/pending`` is empty. Release 1.2's one open item, the ECO's ``equiv`` (a fault of the tool), has no
 counterpart here: the layout is the synthesis of the RTL, and ``equiv`` proves it.
@@ -232,7 +243,6 @@ What failed on the way
 Not run
 -------
 
-- ``signoff run --release`` follows at the release commit and is recorded in the README.
 - The scan shift check applies the offsets at the cells' clock pins (the simulation has no tree delay), so the
   skew between the pins and the flops is not covered by it; static timing covers it.
 - The four-state runs with ``tck`` stopped rely on the simulator's first event on ``tck`` at time 0, which the

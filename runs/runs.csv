@@ -19,3 +19,4 @@ run,netlist,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,D
 18,synthesis of release 1.2's RTL (trial),routed by the flow (start bit already out of the chains),+10.4 (flow),0.0,+4.2 (flow),not read,not read,not read,not read,release_2_0.rst
 19,revision B synthesis (54661 cells),whole sign-off FAIL on goals (die 37840 um2) and bench test=transfer (commit fc7a5ac),+35.8,0.0,+7.9 (FF),0,0 (deck),19789,54.8,release_2_0.rst
 20,revision B synthesis (54661 cells) on the fixed outline,make signoff from a clean checkout of ed06559: SIGNOFF PASS (29 passed); own checks 7 of 7; TAP paths pass,+28.4,0.0,+9.4 (FF),0,0 (deck),19807,54.9,release_2_0.rst
+21,revision B synthesis (54661 cells) on the fixed outline,signoff run --release on 94c4832: SIGNOFF PASS (30 passed; record 17 of 17),+28.4,0.0,+9.4 (FF),0,0 (deck),19807,54.9,release_2_0.rst

@@ -15,7 +15,8 @@ power-up, or release `rst_n` after `trst_n` (design review R15 and R16). The blo
 routed again from the new RTL with release 1.1's floorplan, pin plan, power grid and outline, and its LEF, pin
 order and pin table are those of releases 1.1 and 1.2, byte for byte. `make signoff SIGNOFF_FLAGS=--record` on a
 clean checkout of commit ed06559 gave SIGNOFF PASS (29 passed) with `signoff/pending` empty, and the project's
-own checks and the TAP path report passed (`runs/release_2_0.rst`). Figures that rest on the kit's typical-only
+own checks and the TAP path report passed (`runs/release_2_0.rst`). Release 2.0 is commit 94c4832, and `signoff
+run --release` there gave SIGNOFF PASS (30 passed, record 17 of 17). Figures that rest on the kit's typical-only
 SRAM views are estimates.
 
 ## Targets and results
@@ -55,7 +56,7 @@ that 1.1 fed directly; the record explains each figure that moved.
 | 1.0 | e712de2 | the signed-off block, hand-off views (GDS, DEF, netlists, SPEF, LEF, func Liberty models, SDC per mode, pin order, scan description) and integration notes |
 | 1.1 | f2cea8e | a designed pin plan (every bus contiguous and in bit order), `scan_en` timed in shift with a tree built for it, Liberty models of func, shift and capture at SS, TT and FF, and integration notes with the release's own figures |
 | 1.2 | 60f28e4 | the TAP's instruction register and MBIST_CTRL updated on the falling edge of `tck`, by a functional ECO on release 1.1's layout, with its own sign-off configuration, and the hand-off views of the ECO'd block |
-| 2.0 | the commit of its record | revision B: the update edge in the RTL, the MBIST start bit cleared by `trst_n` and out of the chains, the whole block rebuilt and signed off with nothing pending, and its hand-off views |
+| 2.0 | 94c4832 | revision B: the update edge in the RTL, the MBIST start bit cleared by `trst_n` and out of the chains, the whole block rebuilt and signed off with nothing pending, and its hand-off views |
 
 Each release stays reproducible from its commit. Release 1.2's patches in `eco/` and its ECO configuration
 `signoff/pimc_eco.toml` are at commit 60f28e4. The functional ECO stage stays in `flow/` as the block's ECO flow
