@@ -184,8 +184,16 @@ Hand-off
 --------
 
 ``make handoff`` rebuilt every view, and the committed views in ``handoff/`` are this release's. The LEF, the pin
-order and the pin table are byte-identical to releases 1.1's and 1.2's (``cmp`` of each against both gave no
-difference). ``make handoff-compare`` held each of the nine timing models to flat timing of the routed block in its
+order and the pin table are byte-identical to releases 1.1's and 1.2's. ``cmp`` of each built file against both
+releases' gave no output, and so does git between the release commits:
+
+.. code-block:: text
+
+   $ git diff --stat f2cea8e 94c4832 -- handoff/pimc.lef handoff/pimc_pins.csv handoff/pins.rst
+   $ git diff --stat 60f28e4 94c4832 -- handoff/pimc.lef handoff/pimc_pins.csv handoff/pins.rst
+   $
+
+``make handoff-compare`` held each of the nine timing models to flat timing of the routed block in its
 mode and corner: 9 of 9 pass, with the largest difference 0.65 ps (``ul_out_tdata[6]`` at SS).
 
 Against release 1.2's models, ``scripts/handoff/diff_models.py`` lists 80 changed arcs or pin attributes in
