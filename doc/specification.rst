@@ -759,6 +759,128 @@ Release 1.2 made the update-edge change as an ECO on release 1.1's routed layout
 as patches. Its run record is "Functional ECO: TAP update edge", and its sources and sign-off configuration stay at its
 commit.
 
+Revision C: power
+-----------------
+
+Release 2.1 is revision C of the block. It takes power out of the full-load workload without changing the
+function, the ports, the outline or any target, so it replaces release 2.0 in the chip as it stands. The eight
+copies on the front-end chip multiply every milliwatt by eight.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 draws 54.45 mW in the workload at the typical corner (sign-off run of release 2.0). The record
+"Power of release 2.0" breaks it down by kind, unit and cell class, and gives the duty of every clock gate and
+the data rate of the registers behind none. The causes that this revision works on are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Item
+     - Power
+     - Cause
+   * - Engine delay lines, three register files
+     - 11.91 mW
+     - Each draws 3.82 mW of clock-pin power, because its clock runs whenever the engine's does (66.8% of all
+       cycles), also through the fill frames and the pipeline fill and drain, when the line holds no word of a
+       pass
+   * - Weight unit registers behind the engine gate
+     - 4.07 mW
+     - The nine-stage pipeline (2,732 flops) runs with the engine, about 40% of its cycles carry no bin. The
+       read captures (640 flops) load in 9 to 13% of the engine's cycles
+   * - Basis generator registers on the free clock
+     - 1.61 mW
+     - The result banks, frequencies and phases (864 flops) load once a sample or a block, one cycle in 35
+       or fewer. The multiplier pipeline (321 flops) is busy 18 to 20 cycles in 35
+   * - Configuration registers on the free clock
+     - 0.29 mW
+     - Written only by configuration packets, a few times a second
+   * - Macro leakage and the fakeram figures
+     - 17.0 mW
+     - Fixed by the macros and by the specification's figures; gating does not change what is counted
+
+Standard-cell leakage is 0.07 mW at the typical corner, 0.14% of the total.
+
+Measures
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 12 36
+
+   * - Measure
+     - What changes
+     - Estimate
+     - Timing, scan, MBIST and reset
+   * - C1 Line clock windows
+     - The sequencer opens each line's clock gate only from the first word of a pass frame at that line's
+       stage to the read of the last one, four steps either side
+     - 3.0 mW
+     - Enable from a register; the gate stays in the macro wrapper with MBIST's enable beside it, so MBIST and
+       scan are as before
+   * - C2 Weight unit gates
+     - A gate for each read capture, open in the cycle after a read of its store, and one for the pipeline,
+       open while a bin is on its way in or through it, and in reset
+     - 1.4 mW
+     - Enables from registers through an OR of 13 terms; gates under the engine gate, with ``scan_en`` on SE
+   * - C3 Basis generator gates
+     - Gates for the operand and multiplier registers (from issue to result), the intermediate, product and
+       even-sample banks (cycles that load them), the block frequencies and the phases
+     - 1.0 mW
+     - Enables from the step register's program and the result tags; the phase gate opens in reset
+   * - C4 Configuration gates
+     - Gates for the written registers (write or reset), the block settings (first sample of a block or
+       reset) and the read response (read)
+     - 0.3 mW
+     - Enables from the downlink port's registered beat
+   * - C5 Hold repair off the port branches
+     - Hold buffers go on the loads that miss hold, not on the branch behind a port buffer that carries the
+       setup path
+     - none
+     - Gives back the input port margins that release 2.0 lost
+
+A register behind a new gate keeps its own load condition, so a gate that opens too often costs power and
+never changes a value, and a gate that opens too rarely loses a load, which the bench sees. The read captures
+and the read response are loaded in every cycle that their gate is open, since their gate's enable is their
+load condition. Every gate's test enable is ``scan_en``, so every chain shifts through it. In capture the
+gates follow their functional enables, as the engine gate already does.
+
+The estimate counts the clock-pin power of the registers (1.28 uW a flop at 1.0625 GHz in the workload)
+and of the lines (1.35 pJ an edge on each clock pin) over the cycles that each gate closes, from release 2.0's
+activity. It leaves out the data power that the stopped registers no longer switch and the combinational
+logic behind them, and it allows 0.3 mW for the new gates and the clock buffers below them. That gives
+54.45 - 5.7 + 0.3 = 49.0 mW. The sign-off configuration's goal is 49.5 mW.
+
+Weighed and not taken:
+
+- Threshold swap on the routed layout. Standard-cell leakage is 0.07 mW at the typical corner, so a swap of
+  every SLVT and LVT cell with spare slack saves under 0.05 mW there.
+- Finer gating of the fakerams. They count at the specification's figures, 2.5 and 1.5 mW, whatever their
+  Liberty power, and their gates already close outside the cycles that use them.
+- Gates in the transform engine. Its registers take a new word in every advancing cycle of a pass.
+- Separate read and write clocks on the lines. The window of C1 already takes most of what the two would
+  give, and the wrapper and MBIST collar would need a second gate.
+
+Every macro still counts at least at its specification figure. The register files stay above 1.5 mW with
+the windows of C1, so they add nothing. The added fakeram power is derived again from release 2.1's own
+workload run.
+
+Verification
+~~~~~~~~~~~~
+
+- The bench and the reference model are those of release 2.0. Every run passes on the RTL and on the
+  synthesised and final netlists, with the same coverage and mutant bars.
+- Assertions bound into the design check each new gate's enable against the load conditions of its
+  registers, and each line's window against the pass words at its stage.
+- The four-state power-up, the scan shift through all 16 chains, MBIST on all 11 macros and IDCODE run on the
+  final netlist as before.
+
+RTL freeze
+~~~~~~~~~~
+
+The freeze is lifted for the measures C1 to C4 only.
+
 Floorplan and clocking
 ----------------------
 

@@ -54,3 +54,13 @@ built = "build/handoff/pimc_pins.csv"
 [[rebuilt]]
 committed = "handoff/pins.rst"
 built = "build/handoff/pins.rst"
+
+# POWER
+# Full-load power of the power revision, at the estimate of the specification's "Revision C: power" plan: 2.0
+# drew 54.45 mW in the same workload and corner. Leakage is recorded beside it.
+[[goal]]
+figure = "power_mw"
+max = 49.5
+
+[[goal]]
+figure = "leakage_power_mw"
