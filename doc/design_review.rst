@@ -267,3 +267,87 @@ the release, in ``trst_n`` at any phase during a run, before the update edge or 
 modes with ``trst_n`` low (the start bit is a constant 0, which costs the synchroniser's D a little fault
 coverage), in the chain lengths (15 of 554 and one of 555 on the trial build), in the lockup latch for a lag or
 lead of ``tck``, or in the power-up state of every TAP register with both resets asserted together.
+
+Revision C
+----------
+
+The plan of revision C (specification, "Revision C: power", with the interface note) was reviewed by an engineer
+who had no part in it and read only the documents. It worked the enable timing of each new gate at 941 ps at
+SS with the clock insertion below the gate, scan shift and capture through every gate, MBIST with the new
+gates, a reset of each domain in mid-block with units gated off, configuration writes and reads while gated,
+the crossing entries, the line windows at four, six and eight terms, and the power estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - R28
+     - minor
+     - The plan opened the weight pipeline's gate in reset, but that gate sits under the engine gate, and the
+       specification said only that the engine gate is open between slots. With the engine gate closed in
+       reset the pipeline's valid bits would stay unknown, and the basis generator's enables would hang on
+       result tags that no reset reaches.
+     - The engine gate's enable register is set by the reset, so the gate is open from the second cycle of
+       ``rst_n``, and the specification says so. The basis generator's valid and tag bits stay on its free
+       clock with their reset. Every gate over a register with a synchronous reset has the reset in its
+       enable.
+     - Four-state power-up check, ``test=reset`` and ``test=tap`` (``rst_n`` after MBIST) on RTL and netlists,
+       and the gate assertions
+   * - R29
+     - minor
+     - "Clocks, resets and modes" still said that the gates serve idle power only and that their enables come
+       from registers, and "Stalls" that the read captures stay on the free clock, while C2 puts decode in
+       front of some enables and gates the captures.
+     - Both paragraphs follow revision C: a capture's gate opens in the cycle after every read, stalled or
+       not, and never otherwise.
+     - ``test=stall`` on RTL and netlists, and the gate assertions
+   * - R30
+     - minor
+     - A mutant that widens a gate's enable changes no value, so the bench cannot catch it, and the
+       assertions as planned checked only that a gate is open when a register loads.
+     - The assertions also check that each gate is closed where none of its registers load, and each line's
+       gate against an independent count of pass words at its stage. Sign-off sets aside a mutant that only
+       adds loads that nothing uses.
+     - Gate assertions in every bench run; sign-off ``mutants``
+   * - R31
+     - minor
+     - The window figures of C1 were not in the specification, and its claim that the gaps are longer than
+       every window was false as worded: the 128-word line is open 392 steps around the inverse frame, and
+       the gap after it is 256 steps.
+     - The specification gives the window table and states what holds: a run and a gap are each longer than
+       the span plus 8 steps, so a word window holds a pass word exactly when one of its ends does.
+     - Gate assertions in every bench run. A window 4 steps narrower on each side fails every bench run;
+       the 4 steps of margin are not needed by any run.
+   * - R32
+     - minor
+     - C4 did not say which registers it gates. STATUS is also set by a skip, so a gate that opened only on
+       writes would lose a skip.
+     - The specification names CONTROL, STEP, NCO_FREQ, the block settings and the read response. STATUS and
+       the counters stay on the free clock.
+     - ``test=lag`` (STATUS after a skip)
+   * - R33
+     - minor
+     - The plan rejected gates in the transform engine because its registers take a word in every advancing
+       cycle, but each stage carries no pass word for the same stretches as its line, about a quarter of the
+       engine's open cycles.
+     - The reason is corrected. Stage windows stay the next measure if the power goal is missed.
+     - Sign-off ``power`` and ``goals``
+   * - R34
+     - minor
+     - C5 named no port or figure. Every east-edge input path with a single load leaves hold repair no other
+       branch for its buffer.
+     - The specification names the flow change and the ports it gives margin back to, with figures from the
+       layout. A port with a single load keeps its buffer on that load.
+     - ``make port-paths`` and sign-off port budgets at SS and FF
+
+The review found no fault in the enable timing (at least about 420 ps of slack at SS for the widest enable,
+the weight pipeline's, with about 195 ps of insertion below its gate), in scan shift through nested gates (the
+test enable opens both), in MBIST (the collars sit outside the new gates, and the line gates keep MBIST's
+enable), in configuration writes and reads while gated, in the crossing entries (no new crossing), or in the
+window arithmetic at four, six and eight terms with stalls. It recomputed the savings as 5.8 to 6.2 mW, 48.6 to
+49.0 mW against the goal of 49.5 mW.

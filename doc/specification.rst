@@ -321,7 +321,8 @@ Stalls
 The uplink delay macro serves the sample side in two fixed cycles after each uplink acceptance in cycle a: the
 read of the oldest word for output in cycle a + 2 and the write of the new sample in cycle a + 3. When an inverse-pass or error-pass access falls in one of
 those cycles, the sequencer stalls the transform pipeline (engine, weight unit, sequencer counters and error
-former) by clock enables. Macros and the registers that capture their read data stay on the free-running clock.
+former) by clock enables. Macros and the registers that capture their read data are not stopped by a stall: a
+read capture's clock gate opens in the cycle after every read of its macro, stalled or not, and in no other cycle.
 The stall holds the address side in cycle c and the read capture in cycle c + 1, so a read in flight is kept in
 a one-word hold register. Term passes never stall. At most 12 uplink samples arrive during the inverse and
 error traffic, so a slot sees at most 28 stall cycles (18 in the inverse window and 10 in the error window),
@@ -518,9 +519,12 @@ and read once done is seen).
      - 0
      - At-speed capture at 941 ps
 
-Clock gates are ICG cells behind ``pimc_clock_gate`` with their test enable on ``scan_en``. They serve idle
-power only: the engine and weight unit between slots, and each macro's clock outside the passes and sample
-cycles that use it, MBIST and the sweep. Their enables come from registers.
+Clock gates are ICG cells behind ``pimc_clock_gate`` with their test enable on ``scan_en``. They serve power
+only: the engine and weight unit between slots, each macro's clock outside the cycles that use it, MBIST and the
+sweep, and from revision C the register groups listed in "Revision C: power". Their enables come from
+registers, directly or through a few gates of decode, and every gate that clocks a register with a synchronous
+reset is open in reset. The engine gate's enable register is set by the reset, so the engine gate is open from
+the second cycle of ``rst_n``.
 
 Resets
 ~~~~~~
@@ -800,7 +804,7 @@ the data rate of the registers behind none. The causes that this revision works 
      - 17.0 mW
      - Fixed by the macros and by the specification's figures; gating does not change what is counted
 
-Standard-cell leakage is 0.07 mW at the typical corner, 0.14% of the total.
+Standard-cell leakage is 0.07 mW at the typical corner, 0.13% of the total.
 
 Measures
 ~~~~~~~~
@@ -830,20 +834,34 @@ Measures
      - 1.0 mW
      - Enables from the step register's program and the result tags; the phase gate opens in reset
    * - C4 Configuration gates
-     - Gates for the written registers (write or reset), the block settings (first sample of a block or
-       reset) and the read response (read)
+     - Gates for the written registers CONTROL, STEP and NCO_FREQ (write or reset), the block settings (first
+       sample of a block or reset) and the read response (read). STATUS, which a skip also sets, stays on the
+       free clock, as do the counters
      - 0.3 mW
      - Enables from the downlink port's registered beat
+   * - C6 Sample-rate and capture registers
+     - Gates for the sequencer's basis-window read captures (cycle after a read), and in the cancellation for
+       the accepted sample and its address (acceptance), the output and pass read captures (cycle after the
+       read) and the inverse output (inverse valid)
+     - 0.7 mW
+     - Enables from registers; the uplink port's own registers stay on the free clock
    * - C5 Hold repair off the port branches
      - Hold buffers go on the loads that miss hold, not on the branch behind a port buffer that carries the
        setup path
      - none
      - Gives back the input port margins that release 2.0 lost
 
+C6 was added after the first layout run, from the record "Power of release 2.0", which lists the sequencer's
+basis-window captures (384 flops, 0.45 mW) and the cancellation's registers (0.44 mW) among the registers
+behind no gate.
+
 A register behind a new gate keeps its own load condition, so a gate that opens too often costs power and
-never changes a value, and a gate that opens too rarely loses a load, which the bench sees. The read captures
-and the read response are loaded in every cycle that their gate is open, since their gate's enable is their
-load condition. Every gate's test enable is ``scan_en``, so every chain shifts through it. In capture the
+never changes a value, and a gate that opens too rarely loses a load, which the bench sees. The read captures,
+the read response, the block frequencies, the accepted sample and the inverse output are loaded in every cycle
+that their gate is open, since their gate's enable is their load condition. Every gate that clocks a register
+with a synchronous reset has the reset in its enable (the weight pipeline's valid bits, the phases, the
+configuration registers and block settings). The valid and tag bits from which the enables are decoded stay on
+their unit's clock. Every gate's test enable is ``scan_en``, so every chain shifts through it. In capture the
 gates follow their functional enables, as the engine gate already does.
 
 The estimate counts the clock-pin power of the registers (1.28 uW a flop at 1.0625 GHz in the workload)
@@ -858,13 +876,49 @@ Weighed and not taken:
   every SLVT and LVT cell with spare slack saves under 0.05 mW there.
 - Finer gating of the fakerams. They count at the specification's figures, 2.5 and 1.5 mW, whatever their
   Liberty power, and their gates already close outside the cycles that use them.
-- Gates in the transform engine. Its registers take a new word in every advancing cycle of a pass.
+- Gates on the transform engine's own stages. A stage carries no pass word for the same stretches as its line
+  (about a quarter of the engine's open cycles, some 0.4 to 0.6 mW), but its registers are spread over eleven
+  stages and twiddle multipliers, each of which would need its own window. This stays the next measure if the
+  goal is missed.
 - Separate read and write clocks on the lines. The window of C1 already takes most of what the two would
   give, and the wrapper and MBIST collar would need a second gate.
 
 Every macro still counts at least at its specification figure. The register files stay above 1.5 mW with
 the windows of C1, so they add nothing. The added fakeram power is derived again from release 2.1's own
 workload run.
+
+Line windows
+~~~~~~~~~~~~
+
+Word positions count advancing steps from the engine's input register. A word of a pass frame reaches the stage
+of a line D steps after it enters the engine, is written two steps later and read back S steps after that. The
+line's gate is open in every step whose word window, the positions from D + S + 4 to D - 4 steps back, holds a
+word of a term, inverse or error frame (the error frame's 128 leading zeros included). Because a run of pass
+frames and a gap between runs are at least 256 steps long, more than S + 8, the window holds a pass word exactly
+when one of its two ends does, and the sequencer tests the two ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - D (steps)
+     - S (steps)
+     - Open at six terms (steps a slot)
+   * - 128 words
+     - 0
+     - 128
+     - 2,456
+   * - 64 words
+     - 129
+     - 64
+     - 2,264
+   * - 32 words
+     - 196
+     - 32
+     - 2,168
+
+Stalls hold the step, so a window is counted in advancing steps. The lines stay open through the stalls inside a
+window. The windows are the same at four and eight terms, since the gaps are whole frames.
 
 Verification
 ~~~~~~~~~~~~
