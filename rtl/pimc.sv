@@ -104,6 +104,7 @@ module pimc #(
   logic engine_en;
   logic engine_rst;
   logic engine_clk_en;
+  logic [2:0] line_clk_en;                       // engine delay lines 128, 64 and 32
   logic signed [15:0] engine_in_re;
   logic signed [15:0] engine_in_im;
   logic signed [22:0] engine_out_re;
@@ -271,6 +272,7 @@ module pimc #(
     .NUM_TERMS (NUM_TERMS)
   ) u_basis (
     .clk          (clk),
+    .scan_en      (scan_en),
     .rst          (rst),
     .sample_valid (sample_valid),
     .x0_re        (x0_re),
@@ -290,6 +292,7 @@ module pimc #(
     .NUM_TERMS (NUM_TERMS)
   ) u_config (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rst           (rst),
     .cfg_valid     (cfg_valid),
     .cfg_write     (cfg_write),
@@ -317,6 +320,7 @@ module pimc #(
     .NUM_TERMS (NUM_TERMS)
   ) u_sequencer (
     .clk             (clk),
+    .scan_en         (scan_en),
     .rst             (rst),
     .mbist_hold      (mbist_hold),
     .sweep           (sweep),
@@ -350,6 +354,7 @@ module pimc #(
     .en              (engine_en),
     .engine_rst      (engine_rst),
     .engine_clk_en   (engine_clk_en),
+    .line_clk_en     (line_clk_en),
     .in_re           (engine_in_re),
     .in_im           (engine_in_im),
     .term_valid      (term_valid),
@@ -403,6 +408,7 @@ module pimc #(
     .NUM_TERMS (NUM_TERMS)
   ) u_weight (
     .clk           (clk_engine),
+    .scan_en       (scan_en),
     .rst           (rst),
     .out_re        (engine_out_re),
     .out_im        (engine_out_im),
@@ -427,6 +433,7 @@ module pimc #(
   // UPLINK AND CANCELLATION
   pimc_cancel u_cancel (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rst           (rst),
     .ready_rst     (ready_rst),
     .hold          (stream_hold),
@@ -564,7 +571,7 @@ module pimc #(
     .clk         (clk),
     .scan_en     (scan_en),
     .rst         (rst),
-    .clk_en      (engine_clk_en),
+    .clk_en      (line_clk_en[0]),
     .wen         (line128_wen),
     .waddr       (line128_waddr),
     .wdata       (line128_wdata),
@@ -588,7 +595,7 @@ module pimc #(
     .clk         (clk),
     .scan_en     (scan_en),
     .rst         (rst),
-    .clk_en      (engine_clk_en),
+    .clk_en      (line_clk_en[1]),
     .wen         (line64_wen),
     .waddr       (line64_waddr),
     .wdata       (line64_wdata),
@@ -612,7 +619,7 @@ module pimc #(
     .clk         (clk),
     .scan_en     (scan_en),
     .rst         (rst),
-    .clk_en      (engine_clk_en),
+    .clk_en      (line_clk_en[2]),
     .wen         (line32_wen),
     .waddr       (line32_waddr),
     .wdata       (line32_wdata),

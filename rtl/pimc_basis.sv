@@ -3,6 +3,7 @@ module pimc_basis #(
   parameter int NUM_TERMS = 6
 ) (
   input  logic clk,
+  input  logic scan_en,
   input  logic rst,
 
   // DOWNLINK SAMPLES
@@ -139,6 +140,7 @@ module pimc_basis #(
   logic operand_conjugate;
   logic [3:0] operand_result;
   logic [2:0] operand_term;
+  logic multiplier_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -148,7 +150,7 @@ module pimc_basis #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge multiplier_clk) begin
     operand_a <= issue_a;
     operand_b <= issue_b;
     operand_conjugate <= issue_conjugate;
@@ -172,15 +174,34 @@ module pimc_basis #(
     return index[9] ? -magnitude : magnitude;
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (sample_valid && sample_index[6:0] == 7'd0) begin
-      for (int k = 0; k < NUM_TERMS; k++) begin
-        block_frequency[k] <= nco_freq[24*k +: 24];
-      end
+  // The block's frequencies are loaded once a block, the phases once a sample in each term's rotation step.
+  logic frequency_clk;
+  logic phase_en;
+  logic phase_clk;
+
+  pimc_clock_gate u_frequency_gate (
+    .clk     (clk),
+    .en      (sample_valid && sample_index[6:0] == 7'd0),
+    .scan_en (scan_en),
+    .gclk    (frequency_clk)
+  );
+
+  always_ff @(posedge frequency_clk) begin
+    for (int k = 0; k < NUM_TERMS; k++) begin
+      block_frequency[k] <= nco_freq[24*k +: 24];
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign phase_en = rst || issue && issue_result == R_BASIS;
+
+  pimc_clock_gate u_phase_gate (
+    .clk     (clk),
+    .en      (phase_en),
+    .scan_en (scan_en),
+    .gclk    (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk) begin
     for (int k = 0; k < NUM_TERMS; k++) begin
       if (rst) begin
         phase[k] <= '0;
@@ -199,7 +220,7 @@ module pimc_basis #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge multiplier_clk) begin
     rotation_re <= sine(table_index + 10'd256);
     rotation_im <= sine(table_index);
   end
@@ -263,7 +284,7 @@ module pimc_basis #(
 
   assign conjugate_im = ~select_b[1] + 16'(select_b[1] != -16'sd32768);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge multiplier_clk) begin
     multiplier_a <= select_a;
     multiplier_b[0] <= select_b[0];
     multiplier_b[1] <= operand_conjugate ? conjugate_im : select_b[1];
@@ -274,7 +295,7 @@ module pimc_basis #(
   logic signed [15:0] result_im;
 
   pimc_basis_multiplier u_multiplier (
-    .clk        (clk),
+    .clk        (multiplier_clk),
     .a_re       (multiplier_a[0]),
     .a_im       (multiplier_a[1]),
     .b_re       (multiplier_b[0]),
@@ -306,7 +327,7 @@ module pimc_basis #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge multiplier_clk) begin
     tag_result[0] <= operand_result;
     tag_term[0] <= operand_term;
     for (int s = 1; s < TAG_STAGES; s++) begin
@@ -319,8 +340,43 @@ module pimc_basis #(
   assign result_code = tag_result[TAG_STAGES-1];
   assign result_term = tag_term[TAG_STAGES-1];
 
+  // MULTIPLIER AND RESULT CLOCKS
+  // The operand, multiplier and tag registers run from an issue to the cycle before its result, and each
+  // bank of result registers only in the cycles that load it.
+  logic intermediate_clk;
+  logic product_clk;
+  logic even_clk;
+
+  pimc_clock_gate u_multiplier_gate (
+    .clk     (clk),
+    .en      (issue || operand_valid || tag_valid[0]),
+    .scan_en (scan_en),
+    .gclk    (multiplier_clk)
+  );
+
+  pimc_clock_gate u_intermediate_gate (
+    .clk     (clk),
+    .en      (result_valid && result_code <= R_MB),
+    .scan_en (scan_en),
+    .gclk    (intermediate_clk)
+  );
+
+  pimc_clock_gate u_product_gate (
+    .clk     (clk),
+    .en      (result_valid && (result_code >= R_P0 || result_code == R_BASIS && odd_sample)),
+    .scan_en (scan_en),
+    .gclk    (product_clk)
+  );
+
+  pimc_clock_gate u_even_gate (
+    .clk     (clk),
+    .en      (result_valid && result_code == R_BASIS && !odd_sample),
+    .scan_en (scan_en),
+    .gclk    (even_clk)
+  );
+
   // INTERMEDIATE REGISTERS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge intermediate_clk) begin
     if (result_valid) begin
       case (result_code)
         R_A2: a2 <= '{result_re, result_im};
@@ -334,7 +390,7 @@ module pimc_basis #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     for (int k = 0; k < NUM_TERMS; k++) begin
       if (result_valid && (result_code == R_P0 + 4'(k) || result_code == R_BASIS && result_term == 3'(k) && odd_sample)) begin
         product[k] <= '{result_re, result_im};
@@ -349,7 +405,7 @@ module pimc_basis #(
   logic [31:0] odd_basis [NUM_TERMS];
   logic pair_complete;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge even_clk) begin
     for (int k = 0; k < NUM_TERMS; k++) begin
       if (result_valid && result_code == R_BASIS && result_term == 3'(k) && !odd_sample) begin
         even_basis[k] <= {result_im, result_re};

@@ -1,6 +1,7 @@
 // Uplink side: sample input, delay line accesses, error forming and the merged output stream.
 module pimc_cancel (
   input  logic clk,
+  input  logic scan_en,
   input  logic rst,
   input  logic ready_rst,                        // reset one cycle ahead of rst
   input  logic hold,
@@ -145,11 +146,22 @@ module pimc_cancel (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accepted) begin
-      write_addr_q <= index_q;
-      sample_q <= in_data_q;
-    end
+  // Registers loaded once a sample or once a read each have a clock gate, open in the cycles that load them.
+  logic sample_clk;
+  logic out_capture_clk;
+  logic pipe_capture_clk;
+  logic error_clk;
+
+  pimc_clock_gate u_sample_gate (
+    .clk     (clk),
+    .en      (accepted),
+    .scan_en (scan_en),
+    .gclk    (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    write_addr_q <= index_q;
+    sample_q <= in_data_q;
   end
 
   assign side_request = (accepted && primed && !hold) || write_pending_q;
@@ -169,10 +181,15 @@ module pimc_cancel (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (side_capture_q) begin
-      out_capture_q <= up_rdata[63:32];
-    end
+  pimc_clock_gate u_out_capture_gate (
+    .clk     (clk),
+    .en      (side_capture_q),
+    .scan_en (scan_en),
+    .gclk    (out_capture_clk)
+  );
+
+  always_ff @(posedge out_capture_clk) begin
+    out_capture_q <= up_rdata[63:32];
   end
 
   // PIPELINE READ CAPTURE
@@ -192,7 +209,14 @@ module pimc_cancel (
     end
   end
 
-  always_ff @(posedge clk) begin
+  pimc_clock_gate u_pipe_capture_gate (
+    .clk     (clk),
+    .en      (pipe_capture_q),
+    .scan_en (scan_en),
+    .gclk    (pipe_capture_clk)
+  );
+
+  always_ff @(posedge pipe_capture_clk) begin
     if (pipe_capture_q) begin
       capture_q <= up_rdata;
       if (!en) begin
@@ -206,11 +230,16 @@ module pimc_cancel (
   assign up_error = view[63:32];
 
   // ERROR FORMING
-  always_ff @(posedge clk) begin
-    if (inverse_valid) begin
-      y_q.re <= sat16(24'(out_re));
-      y_q.im <= sat16(-24'(out_im));
-    end
+  pimc_clock_gate u_error_gate (
+    .clk     (clk),
+    .en      (inverse_valid),
+    .scan_en (scan_en),
+    .gclk    (error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
+    y_q.re <= sat16(24'(out_re));
+    y_q.im <= sat16(-24'(out_im));
   end
 
   assign error.re = sat16(24'(delayed.re) - 24'(y_q.re));

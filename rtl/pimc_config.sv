@@ -3,6 +3,7 @@ module pimc_config #(
   parameter int NUM_TERMS = 6
 ) (
   input  logic clk,
+  input  logic scan_en,
   input  logic rst,
 
   // CONFIGURATION BEATS
@@ -59,8 +60,17 @@ module pimc_config #(
   logic [4:0] mu_s;
   logic skipped;
   logic [23:0] frequency [NUM_TERMS];
+  logic register_clk;
 
-  always_ff @(posedge clk) begin
+  // Written registers are clocked only by a write or the reset.
+  pimc_clock_gate u_register_gate (
+    .clk     (clk),
+    .en      (rst || write),
+    .scan_en (scan_en),
+    .gclk    (register_clk)
+  );
+
+  always_ff @(posedge register_clk) begin
     if (rst) begin
       adapt_en <= 1'b0;
       mu_m <= '0;
@@ -84,7 +94,7 @@ module pimc_config #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge register_clk) begin
     for (int k = 0; k < NUM_TERMS; k++) begin
       if (rst) begin
         frequency[k] <= '0;
@@ -104,8 +114,16 @@ module pimc_config #(
   logic block_adapt_en [4];
   logic [3:0] block_mu_m [4];
   logic [4:0] block_mu_s [4];
+  logic block_clk;
 
-  always_ff @(posedge clk) begin
+  pimc_clock_gate u_block_gate (
+    .clk     (clk),
+    .en      (rst || sample_valid && sample_index[6:0] == 7'd0),
+    .scan_en (scan_en),
+    .gclk    (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
     for (int b = 0; b < 4; b++) begin
       if (rst) begin
         block_adapt_en[b] <= 1'b0;
@@ -146,10 +164,17 @@ module pimc_config #(
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (read) begin
-      rsp_data <= read_value;
-    end
+  logic response_clk;
+
+  pimc_clock_gate u_response_gate (
+    .clk     (clk),
+    .en      (read),
+    .scan_en (scan_en),
+    .gclk    (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    rsp_data <= read_value;
   end
 
   always_ff @(posedge clk) begin

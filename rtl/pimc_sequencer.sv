@@ -3,6 +3,7 @@ module pimc_sequencer #(
   parameter int NUM_TERMS = 6
 ) (
   input  logic clk,
+  input  logic scan_en,
   input  logic rst,
 
   // HOLD AND CLEAR SWEEP
@@ -52,6 +53,7 @@ module pimc_sequencer #(
   output logic en,
   output logic engine_rst,
   output logic engine_clk_en,
+  output logic [2:0] line_clk_en,
   output logic signed [15:0] in_re,
   output logic signed [15:0] in_im,
 
@@ -98,6 +100,12 @@ module pimc_sequencer #(
 
   localparam logic [3:0] FRAME_INVERSE = 4'(NUM_TERMS + 2);
   localparam logic [3:0] FRAME_ERROR = 4'(NUM_TERMS + 4);
+
+  // Delay lines of the engine, in the order 128, 64 and 32 words: advancing edges from the engine's input register
+  // to the stage's input (a butterfly stage of span h takes h + 1 edges and a twiddle multiplier two), and span.
+  localparam int LINE_DELAY [3] = '{0, 129, 196};
+  localparam int LINE_SPAN [3] = '{128, 64, 32};
+  localparam int LINE_MARGIN = 4;
 
   localparam logic [1:0] PASS_FILL = 2'd0;
   localparam logic [1:0] PASS_TERM = 2'd1;
@@ -209,6 +217,8 @@ module pimc_sequencer #(
   logic up_pipe_read_q;
   logic engine_rst_q;
   logic engine_clk_en_q;
+  logic [2:0] line_clk_en_q;
+  logic [2:0] line_next;
   logic term_valid_q;
   logic [1:0] term_lane_q;
   logic [1:0] term_macro_q;
@@ -358,6 +368,10 @@ module pimc_sequencer #(
 
   function automatic logic in_frame(logic [12:0] step, logic [3:0] frame);
     return !step[12] && step[11:8] == frame;
+  endfunction
+
+  function automatic logic in_pass(logic [12:0] step);
+    return in_term(step) || in_frame(step, FRAME_INVERSE) || in_frame(step, FRAME_ERROR);
   endfunction
 
   // Input side
@@ -530,6 +544,28 @@ module pimc_sequencer #(
     end
   end
 
+  // DELAY LINE CLOCKS
+  // A line is clocked from the first word of a pass frame at its stage to the read of the last one, with a few
+  // steps either side. Runs of pass frames and the gaps between them are at least 256 steps long, longer than
+  // any window, so testing the window's two ends finds every word inside it. The error pass's leading zeros
+  // count as pass words.
+  for (genvar k = 0; k < 3; k++) begin : g_line_window
+    logic [12:0] first_step;
+    logic [12:0] last_step;
+
+    assign first_step = step_word - 13'(FIRST_INPUT_STEP + LINE_DELAY[k] - LINE_MARGIN);
+    assign last_step = step_word - 13'(FIRST_INPUT_STEP + LINE_DELAY[k] + LINE_SPAN[k] + LINE_MARGIN);
+    assign line_next[k] = continuing && (in_pass(first_step) || in_pass(last_step));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      line_clk_en_q <= 3'd0;
+    end else begin
+      line_clk_en_q <= line_next;
+    end
+  end
+
   // OUTPUT STROBES
   always_ff @(posedge clk) begin
     if (rst || mbist_hold) begin
@@ -590,12 +626,23 @@ module pimc_sequencer #(
     end
   end
 
+  // Each capture register has a clock gate of its own, open only in the cycle after a read of its macro.
   for (genvar m = 0; m < PAIRS; m++) begin : g_capture
-    always_ff @(posedge clk) begin
-      if (bw_pending_q[m]) begin
-        bw_capture_q[m] <= bw_rdata[128*m +: 128];
-      end
+    logic capture_clk;
+    logic [127:0] capture_q;
+
+    pimc_clock_gate u_clock_gate (
+      .clk     (clk),
+      .en      (bw_pending_q[m]),
+      .scan_en (scan_en),
+      .gclk    (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      capture_q <= bw_rdata[128*m +: 128];
     end
+
+    assign bw_capture_q[m] = capture_q;
   end
 
   always_comb begin
@@ -656,6 +703,7 @@ module pimc_sequencer #(
   assign en = en_q;
   assign engine_rst = rst || engine_rst_q;
   assign engine_clk_en = engine_clk_en_q;
+  assign line_clk_en = line_clk_en_q;
   assign in_re = in_re_q;
   assign in_im = in_im_q;
   assign term_valid = term_valid_q;

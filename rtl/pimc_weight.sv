@@ -3,6 +3,7 @@ module pimc_weight #(
   parameter int NUM_TERMS = 6
 ) (
   input  logic clk,
+  input  logic scan_en,
   input  logic rst,
 
   // ENGINE OUTPUT
@@ -95,6 +96,12 @@ module pimc_weight #(
   logic [1:0] error_lane_q;
   logic error_valid_q;
 
+  // Clock gates
+  logic [PAIRS-1:0] ws_capture_clk;
+  logic sp_capture_clk;
+  logic pipeline_en;
+  logic pipeline_clk;
+
   // SATURATION
   function automatic logic signed [11:0] sat12(logic signed [23:0] value);
     if (value > 24'sd2047) begin
@@ -135,19 +142,48 @@ module pimc_weight #(
     end
   end
 
+  // Each capture register has a clock gate of its own, open only in the cycle after a read of its store.
   for (genvar m = 0; m < PAIRS; m++) begin : g_capture
-    always_ff @(posedge clk) begin
-      if (ws_pending_q[m]) begin
-        ws_capture_q[m] <= ws_rdata[128*m +: 128];
-      end
+    pimc_clock_gate u_clock_gate (
+      .clk     (clk),
+      .en      (ws_pending_q[m]),
+      .scan_en (scan_en),
+      .gclk    (ws_capture_clk[m])
+    );
+
+    logic [127:0] capture_q;
+
+    always_ff @(posedge ws_capture_clk[m]) begin
+      capture_q <= ws_rdata[128*m +: 128];
     end
+
+    assign ws_capture_q[m] = capture_q;
   end
 
-  always_ff @(posedge clk) begin
-    if (sp_pending_q) begin
-      sp_capture_q <= sp_rdata;
-    end
+  pimc_clock_gate u_sp_capture_gate (
+    .clk     (clk),
+    .en      (sp_pending_q),
+    .scan_en (scan_en),
+    .gclk    (sp_capture_clk)
+  );
+
+  always_ff @(posedge sp_capture_clk) begin
+    sp_capture_q <= sp_rdata;
   end
+
+  // PIPELINE CLOCK
+  // The pipeline runs while a bin is on its way in or through it, and in reset. Between passes every stage
+  // holds an empty entry, so stopping it loses nothing.
+  assign pipeline_en = rst || term_valid || error_valid || error_valid_q || stage_q[1].valid || stage_q[2].valid
+                       || stage_q[3].valid || stage_q[4].valid || stage_q[5].valid || stage_q[6].valid
+                       || stage_q[7].valid || stage_q[8].valid || stage_q[9].valid;
+
+  pimc_clock_gate u_pipeline_gate (
+    .clk     (clk),
+    .en      (pipeline_en),
+    .scan_en (scan_en),
+    .gclk    (pipeline_clk)
+  );
 
   assign sp_word = sp_capture_q;
 
@@ -167,7 +203,7 @@ module pimc_weight #(
   assign x_old = weight_entry[63:40];
   assign e_used = adapt ? spectra_entry[31:0] : 32'd0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     stage_q[1].valid <= term_valid;
     stage_q[1].lane <= term_lane;
     stage_q[1].x.re <= sat12((24'(out_re) + 24'sd64) >>> 7);
@@ -199,7 +235,7 @@ module pimc_weight #(
   // STAGE 2: GRADIENT PRODUCTS
   // Each error component is split into a signed high byte and an unsigned low byte, and every partial product
   // has its own operand registers, so that a stage holds one 12 x 9 multiplier per product.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     stage_q[2] <= stage_q[1];
     for (int i = 0; i < 8; i++) begin
       partial_q[i] <= gradient_x_q[i] * gradient_e_q[i];
@@ -210,7 +246,7 @@ module pimc_weight #(
   end
 
   // STAGE 3: GRADIENT
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     stage_q[3] <= stage_q[2];
     gradient_re_q <= (29'(partial_q[0]) <<< 8) + 29'(partial_q[1]) + (29'(partial_q[2]) <<< 8) + 29'(partial_q[3]);
     gradient_im_q <= (29'(partial_q[4]) <<< 8) + 29'(partial_q[5]) - (29'(partial_q[6]) <<< 8) - 29'(partial_q[7]);
@@ -221,13 +257,13 @@ module pimc_weight #(
 
   // STAGE 4: STEP MANTISSA
   // The step and its rounding constant are copied into the unit, as they stay constant through a slot.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     mantissa_q <= mu_m;
     shift_q <= mu_s;
     rounding_q <= mu_s == 5'd0 ? 34'sd0 : 34'sd1 <<< (mu_s - 5'd1);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     stage_q[4] <= stage_q[3];
     scaled_re_q <= gradient_re_q * $signed({1'b0, mantissa_q});
     scaled_im_q <= gradient_im_q * $signed({1'b0, mantissa_q});
@@ -237,7 +273,7 @@ module pimc_weight #(
   end
 
   // STAGE 5: STEP EXPONENT WITH ROUNDING
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     stage_q[5] <= stage_q[4];
     step_re_q <= (34'(scaled_re_q) + rounding_q) >>> shift_q;
     step_im_q <= (34'(scaled_im_q) + rounding_q) >>> shift_q;
@@ -250,7 +286,7 @@ module pimc_weight #(
   assign new_weight.re = sat20(35'(stage_q[5].w.re) + 35'(step_re_q));
   assign new_weight.im = sat20(35'(stage_q[5].w.im) + 35'(step_im_q));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     stage_q[6] <= stage_q[5];
     stage_q[6].w <= new_weight;
     output_w_q[0] <= {new_weight.re[19], new_weight.re[19:10]};
@@ -276,7 +312,7 @@ module pimc_weight #(
 
   // STAGE 7: CANCELLATION PRODUCTS
   // Each weight component is split into a signed high part and an unsigned low part of ten bits.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     stage_q[7] <= stage_q[6];
     for (int i = 0; i < 8; i++) begin
       output_partial_q[i] <= output_w_q[i] * output_x_q[i];
@@ -288,7 +324,7 @@ module pimc_weight #(
 
   // STAGE 8: CANCELLATION BIN
   // The rounding half of the later shift is added here with the partial products.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     stage_q[8] <= stage_q[7];
     v_re_q <= (34'(output_partial_q[0]) <<< 10) + 34'(output_partial_q[1]) - (34'(output_partial_q[2]) <<< 10)
               - 34'(output_partial_q[3]) + 34'sd32768;
@@ -300,7 +336,7 @@ module pimc_weight #(
   end
 
   // STAGE 9: SPECTRUM ACCUMULATION
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     stage_q[9] <= stage_q[8];
     stage_q[9].y.re <= sat16(35'(stage_q[8].y.re) + 35'(v_re_q >>> 16));
     stage_q[9].y.im <= sat16(35'(stage_q[8].y.im) + 35'(v_im_q >>> 16));
@@ -311,7 +347,7 @@ module pimc_weight #(
 
   // WEIGHT STORE WRITE
   // A pair is written once its odd bin has its new weight, with the even bin one stage further on.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (rst) begin
       ws_wdata <= '0;
     end else if (stage_q[6].valid && stage_q[6].lane[0]) begin
@@ -328,7 +364,7 @@ module pimc_weight #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     error_lane_q <= term_lane;
     error_bin_q[0].re <= sat16((35'(out_re) + 35'sd4) >>> 3);
     error_bin_q[0].im <= sat16((35'(out_im) + 35'sd4) >>> 3);
@@ -340,13 +376,13 @@ module pimc_weight #(
   // SPECTRA WRITE
   // Term passes write back each bin's error unchanged with the new spectrum; the error pass writes the new
   // error and clears the spectrum for the next slot.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     accumulated_q[1] <= stage_q[9];
     accumulated_q[2] <= accumulated_q[1];
     accumulated_q[3] <= accumulated_q[2];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (rst) begin
       sp_wdata <= '0;
     end else if (stage_q[9].valid && stage_q[9].lane == 2'd3) begin
