@@ -74,7 +74,11 @@ detailed_placement
 estimate_parasitics -placement
 report_layout_stage "after setup repair"
 
+repair_input_hold -placement
+set guarded [guard_input_paths]
 repair_timing -hold -hold_margin $HOLD_REPAIR_MARGIN
+unset_dont_touch $guarded
+repair_input_hold -placement
 detailed_placement
 estimate_parasitics -placement
 report_layout_stage "after hold repair"

@@ -111,3 +111,70 @@ proc report_clock_arrivals {file} {
   }
   close $out
 }
+
+# HOLD ON INPUT PATHS
+# Hold repair tends to buffer a failing input path on a net that it shares with the input's setup-critical
+# branch, right behind the port buffer or at a shared register input. Each input path that misses hold therefore
+# gets its buffer on the load pin of that path with the most setup slack, one buffer a round until the path meets
+# the margin.
+proc repair_input_hold {parasitics} {
+  set inputs [all_inputs -no_clocks]
+  set inserted 0
+  for {set round 0} {$round < 8} {incr round} {
+    set chosen {}
+    foreach path [find_timing_paths -from $inputs -path_delay min -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max $::HOLD_REPAIR_MARGIN] {
+      set best ""
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} {
+          continue
+        }
+        # The pin behind a port stays free: its net is the port's own.
+        if {[llength [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]] == 0} {
+          continue
+        }
+        set setup [get_property $pin slack_max]
+        if {$best eq "" || $setup > $best_setup} {
+          set best [get_full_name $pin]
+          set best_setup $setup
+        }
+      }
+      if {$best ne "" && $best ni $chosen} {
+        lappend chosen $best
+      }
+    }
+    if {[llength $chosen] == 0} {
+      break
+    }
+    foreach name $chosen {
+      insert_buffer -buffer_cell $::INPUT_HOLD_BUFFER -load_pins [get_pins $name] \
+        -buffer_name input_hold -net_name input_hold_net
+    }
+    incr inserted [llength $chosen]
+    estimate_parasitics $parasitics
+  }
+  utl::info FLW 91 "$inserted hold buffers on input paths"
+}
+
+# Nets of input paths with less setup slack than the guard, ports' own nets included, are kept from the general
+# hold repair once those paths have their own.
+proc guard_input_paths {} {
+  set nets {}
+  set paths [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \
+               -endpoint_path_count 1 -slack_max $::INPUT_PATH_GUARD]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        dict set nets [get_full_name $pin] 1
+      } elseif {[get_property $pin direction] eq "output"} {
+        dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+      }
+    }
+  }
+  set nets [get_nets [dict keys $nets]]
+  set_dont_touch $nets
+  utl::info FLW 92 "[llength $nets] nets of [llength $paths] input paths kept from hold repair"
+  return $nets
+}

@@ -43,7 +43,11 @@ report_layout_stage "after global route"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $SETUP_REPAIR_MARGIN
+repair_input_hold -global_routing
+set guarded [guard_input_paths]
 repair_timing -hold -hold_margin $HOLD_REPAIR_MARGIN
+unset_dont_touch $guarded
+repair_input_hold -global_routing
 detailed_placement
 global_route -end_incremental -congestion_report_file $REPORTS_DIR/5_1_congestion_repaired.rpt
 estimate_parasitics -global_routing

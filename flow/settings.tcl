@@ -209,6 +209,12 @@ set CTS_CLOCK_WIRE_LAYER M5
 set SETUP_REPAIR_MARGIN 10
 set HOLD_REPAIR_MARGIN 10
 
+# HOLD ON INPUT PATHS
+# The guard lies above the setup slack of every input path on clk in func and capture, and far below that of
+# scan_en in shift.
+set INPUT_HOLD_BUFFER BUFx2_ASAP7_75t_R
+set INPUT_PATH_GUARD 400
+
 # GLOBAL ROUTING
 # Clock nets stay on M4 and above, where the tree's wire estimate was made. Each routing layer gives up a quarter
 # of its tracks in the global router's count, for what the detailed router needs around pins and vias.
