@@ -102,6 +102,15 @@ tap-paths:
 	  --lib $(LIBERTY_SS) $(LIBERTY_MACROS) --lib-fast $(LIBERTY_FF) $(LIBERTY_MACROS) \
 	  --work build/reports/tap_paths --csv build/reports/tap_paths.csv --label $(PORT_PATHS_LABEL)
 
+# POWER BREAKDOWN
+# Where the sign-off power of the layout goes, by kind, unit, cell class, clock gate, register and threshold
+# voltage, with each cell's worst setup slack at SS on the sign-off parasitics.
+POWER_SIGNOFF ?= build/signoff/pimc
+power-breakdown:
+	python3 scripts/reports/power_breakdown.py --signoff $(POWER_SIGNOFF) --pnr $(PNR_DIR) \
+	  --lib $(LIBERTY_SS) $(LIBERTY_MACROS) --work build/reports/power_breakdown \
+	  --csv build/reports/power_breakdown.csv --label $(PORT_PATHS_LABEL)
+
 ownchecks-selftest:
 	tests/cases/ownchecks/run.sh
 
@@ -113,4 +122,4 @@ ci: verify place early check-floorplan check-floorplan-selftest equivalence-plac
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/signoff
 
-.PHONY: synth floorplan place equivalence check-floorplan check-floorplan-selftest port-paths tap-paths early bench mutants verify signoff ownchecks ownchecks-selftest ci clean
+.PHONY: synth floorplan place equivalence check-floorplan check-floorplan-selftest port-paths tap-paths power-breakdown early bench mutants verify signoff ownchecks ownchecks-selftest ci clean
