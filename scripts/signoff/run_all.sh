@@ -42,7 +42,8 @@ run_check() {
 
 cd "$root"
 run_check python3 "$checks/slvt_share.py" "$netlist"
-run_check python3 "$checks/utilization.py" --floorplan "$floorplan_def" --final "$def"
+outline=($(awk '$1 == "set" && ($2 == "CORE_WIDTH" || $2 == "CORE_HEIGHT") {print $3}' flow/settings.tcl))
+run_check python3 "$checks/utilization.py" --floorplan "$floorplan_def" --final "$def" --fixed-outline "${outline[@]}"
 run_check python3 "$checks/chains.py" "$def"
 run_check python3 "$checks/scan_shift.py" "$netlist" --chains "$scan_chains"
 run_check python3 "$checks/xcheck.py" "$netlist"

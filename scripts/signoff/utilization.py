@@ -49,6 +49,16 @@ def check(arguments):
         raise CheckError("the floorplan and final DEF have different cores, so they come from different layouts")
     starting = utilization(start)
     ending = utilization(final)
+    if arguments.fixed_outline:
+        # Once the outline is fixed, a later netlist may start below the utilization that sized it, never above.
+        width, height = arguments.fixed_outline
+        if abs(start["width"] - width) > 1e-3 or abs(start["height"] - height) > 1e-3:
+            return False, (f"core {start['width']:.3f} x {start['height']:.3f} um is not the fixed outline "
+                           f"{width:.3f} x {height:.3f} um")
+        passed = starting <= arguments.target + arguments.tolerance
+        figure = (f"fixed outline {width:.3f} x {height:.3f} um, starting {starting:.1f}% (at most "
+                  f"{arguments.target + arguments.tolerance:g}), final {ending:.1f}% of {final['core']:.0f} um2 core")
+        return passed, figure
     passed = abs(starting - arguments.target) <= arguments.tolerance
     figure = (f"starting {starting:.1f}% (target {arguments.target:g} +- {arguments.tolerance:g}), "
               f"final {ending:.1f}% of {final['core']:.0f} um2 core")
@@ -61,5 +71,7 @@ if __name__ == "__main__":
     parser.add_argument("--final", required=True, help="DEF of the final layout")
     parser.add_argument("--target", type=float, default=TARGET_PCT)
     parser.add_argument("--tolerance", type=float, default=1.0)
+    parser.add_argument("--fixed-outline", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="core fixed at RTL freeze, in um")
     parser.add_argument("--timeout", type=int, default=900)
     sys.exit(main("utilization", lambda: check(parser.parse_args())))

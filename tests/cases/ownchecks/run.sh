@@ -29,6 +29,9 @@ expect_fail "slvt_share, two of three cells SLVT" "66.7% SLVT" \
   python3 "$checks/slvt_share.py" "$cases/slvt_share/pimc.v"
 expect_fail "utilization, far below the starting target" "starting 22.8%" \
   python3 "$checks/utilization.py" --floorplan "$cases/chains/pimc.def" --final "$cases/chains/pimc.def"
+expect_fail "utilization, a core other than the fixed outline" "is not the fixed outline" \
+  python3 "$checks/utilization.py" --floorplan "$cases/chains/pimc.def" --final "$cases/chains/pimc.def" \
+  --fixed-outline 231.984 155.520
 expect_fail "chains, one chain two flops longer" "lengths 1 to 3 differ by 2 flops" \
   python3 "$checks/chains.py" "$cases/chains/pimc.def"
 expect_fail "scan_shift, a flop that the description leaves out" "chain 5 of 1 flops shifts out after 2 cycles" \
