@@ -64,3 +64,25 @@ max = 49.5
 
 [[goal]]
 figure = "leakage_power_mw"
+
+# CLOCK GATE ASSERTIONS
+# The checks are bound into the units, which the bench of design.json may not reach into, so they run as a
+# second bench with the same runs.
+[[extra_bench]]
+top = "pimc_tb"
+files = ["tb/pimc_fault_pkg.sv", "model/pimc_model_pkg.sv", "tb/pimc_tb.sv", "tb/pimc_gate_checks.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=workload",
+  "+test=lag",
+  "+test=reset",
+  "+test=stall",
+  "+test=config",
+  "+test=tap",
+  "+test=transfer",
+  "+test=stress +seed=1",
+  "+test=stress +seed=2",
+  "+test=mbist_fault",
+  "+test=tap_update",
+  "+test=tap_reset"
+]

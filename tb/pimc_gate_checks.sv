@@ -1,0 +1,420 @@
+// Clock gate assertions, bound into the units that own the gates.
+
+// GATE AGAINST ITS LOADS
+// The registers behind a gate load from DELAY to DELAY + HOLD cycles after their cause. The gate must be open in
+// every such cycle and closed in every other cycle outside reset, save the spare cycles that the gate is allowed.
+module pimc_gate_check #(
+  parameter string GATE = "",
+  parameter int DELAY = 0,
+  parameter int HOLD = 0
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic cause,
+  input  logic spare,
+  input  logic en
+);
+
+  logic armed = 1'b0;                            // set by the first reset, as nothing is judged before it
+  logic [15:0] history;
+  logic [16:0] recent;
+  logic load;
+
+  always_ff @(posedge clk) begin
+    armed <= armed || rst;
+    history <= rst ? '0 : recent[15:0];
+  end
+
+  assign recent = {history, cause};
+  assign load = |recent[DELAY+HOLD:DELAY];
+
+  FUNCTION: assert property (@(posedge clk) disable iff (!armed) load |-> en)
+    else $error("%s gate closed in a cycle that loads its registers", GATE);
+
+  POWER: assert property (@(posedge clk) disable iff (!armed || rst) en |-> load || spare)
+    else $error("%s gate open in a cycle that loads none of its registers", GATE);
+
+endmodule
+
+// WEIGHT PIPELINE
+// A term bin passes nine stages behind the input and an error bin one. The gate is open in reset.
+module pimc_pipeline_check (
+  input  logic clk,
+  input  logic rst,
+  input  logic term_valid,
+  input  logic error_valid,
+  input  logic en
+);
+
+  logic armed = 1'b0;
+  logic [9:1] term_stage;
+  logic error_stage;
+  logic busy;
+
+  always_ff @(posedge clk) begin
+    armed <= armed || rst;
+    term_stage <= rst ? '0 : {term_stage[8:1], term_valid};
+    error_stage <= !rst && error_valid;
+  end
+
+  assign busy = rst || term_valid || error_valid || |term_stage || error_stage;
+
+  FUNCTION: assert property (@(posedge clk) disable iff (!armed) busy |-> en)
+    else $error("weight pipeline gate closed with a bin in the pipeline");
+
+  POWER: assert property (@(posedge clk) disable iff (!armed) en |-> busy)
+    else $error("weight pipeline gate open with no bin in the pipeline and no reset");
+
+endmodule
+
+// DELAY LINE WINDOWS
+// Advancing edges are counted from the slot start, so the stage of delay D holds word p of the slot at its
+// input after C0 + D + p of them. A stage writes a word one edge after it arrives and reads it back SPAN - 2
+// edges after that, so frame f is written and read from p = 256 f + 1 to 256 f + SPAN + 253. Outside reset the
+// line's clock may run only from MARGIN steps before the frame's first word reaches the stage (256 f) to MARGIN
+// steps after that last read.
+module pimc_line_check #(
+  parameter int NUM_TERMS = 6
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic en,
+  input  logic [15:0] slots_run,
+  input  logic [2:0] line_en
+);
+
+  localparam int C0 = 5;
+  localparam int SPAN [3] = '{128, 64, 32};
+  localparam int DELAY [3] = '{0, 129, 196};     // engine input register to the stage's input
+  localparam int MARGIN = 5;                     // the sequencer's windows reach one step past four at each end
+
+  logic armed = 1'b0;
+  logic [15:0] slots_seen;
+  logic [12:0] counted;
+  logic [12:0] edges;
+
+  // Advancing edges since the slot start
+  assign edges = slots_run != slots_seen ? '0 : counted;
+
+  always_ff @(posedge clk) begin
+    armed <= armed || rst;
+    slots_seen <= slots_run;
+    if (rst) begin
+      counted <= '1;                             // past every window until a slot starts
+    end else if (en && edges != '1) begin
+      counted <= edges + 13'd1;
+    end else begin
+      counted <= edges;
+    end
+  end
+
+  // Term frames, the inverse pass and the error pass, whose leading zeros belong to it.
+  function automatic logic in_pass(int position, int first, int last);
+    for (int f = 0; f <= NUM_TERMS + 4; f++) begin
+      if ((f < NUM_TERMS || f == NUM_TERMS + 2 || f == NUM_TERMS + 4)
+          && position >= 256 * f + first && position <= 256 * f + last) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  for (genvar k = 0; k < 3; k++) begin : g_line
+    int position;
+
+    assign position = int'(edges) - C0 - DELAY[k];
+
+    FUNCTION: assert property (@(posedge clk) disable iff (!armed || rst)
+                               en && in_pass(position, 1, SPAN[k] + 253) |-> line_en[k])
+      else $error("line %0d clock closed while its stage writes or reads a pass word (position %0d)", SPAN[k],
+                  position);
+
+    POWER: assert property (@(posedge clk) disable iff (!armed || rst)
+                            line_en[k] |-> in_pass(position, -MARGIN, SPAN[k] + 253 + MARGIN))
+      else $error("line %0d clock open outside its window (position %0d)", SPAN[k], position);
+  end
+
+endmodule
+
+// UPLINK DELAY READS
+// The sample side owns the macro in the second cycle after each handshake at the pins, and reads it there from
+// sample 255 on. Such a read is the output read, and every other read of the macro is a pass read. The two
+// captures load in the cycle after their reads.
+module pimc_uplink_check (
+  input  logic clk,
+  input  logic rst,
+  input  logic in_valid,
+  input  logic in_ready,
+  input  logic ce,
+  input  logic we,
+  input  logic output_en,
+  input  logic pass_en
+);
+
+  logic [8:0] samples;                           // handshakes since reset, up to 256
+  logic [1:0] owned;                             // handshakes of primed samples, one and two cycles back
+  logic output_read;
+  logic pass_read;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      samples <= '0;
+      owned <= '0;
+    end else begin
+      owned <= {owned[0], in_valid && in_ready && samples >= 9'd255};
+      if (in_valid && in_ready && samples != 9'd256) begin
+        samples <= samples + 9'd1;
+      end
+    end
+  end
+
+  assign output_read = ce && !we && owned[1];
+  assign pass_read = ce && !we && !owned[1];
+
+  pimc_gate_check #(.GATE("uplink output capture"), .DELAY(1)) u_output_check (
+    .clk,
+    .rst,
+    .cause (output_read),
+    .spare (1'b0),
+    .en    (output_en)
+  );
+
+  pimc_gate_check #(.GATE("uplink pass capture"), .DELAY(1)) u_pass_check (
+    .clk,
+    .rst,
+    .cause (pass_read),
+    .spare (1'b0),
+    .en    (pass_en)
+  );
+
+endmodule
+
+// INVERSE OUTPUT
+// Output position q of the inverse frame leaves the engine in advancing cycle C0 + L_FFT + 256 (K + 2) + q of
+// the slot, counting the start cycle as 0. The cancellation takes the odd positions.
+module pimc_inverse_check #(
+  parameter int NUM_TERMS = 6
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic en,
+  input  logic [15:0] slots_run,
+  input  logic gate_en
+);
+
+  localparam int C0 = 5;
+  localparam int L_FFT = 270;
+  localparam int FIRST = C0 + L_FFT + 256 * (NUM_TERMS + 2) - 1;  // edges start in the cycle after the start
+
+  logic [15:0] slots_seen;
+  logic [12:0] counted;
+  logic [12:0] edges;
+  int position;
+
+  assign edges = slots_run != slots_seen ? '0 : counted;
+
+  always_ff @(posedge clk) begin
+    slots_seen <= slots_run;
+    if (rst) begin
+      counted <= '1;
+    end else if (en && edges != '1) begin
+      counted <= edges + 13'd1;
+    end else begin
+      counted <= edges;
+    end
+  end
+
+  assign position = int'(edges) - FIRST;
+
+  pimc_gate_check #(.GATE("inverse output")) u_output_check (
+    .clk,
+    .rst,
+    .cause (en && position >= 0 && position < 256 && position % 2 == 1),
+    .spare (1'b0),
+    .en    (gate_en)
+  );
+
+endmodule
+
+// CONFIGURATION
+bind pimc_config pimc_gate_check #(.GATE("configuration register")) u_register_check (
+  .clk,
+  .rst,
+  .cause (rst || write && (cfg_addr inside {ADDR_CONTROL, ADDR_STEP}
+                           || cfg_addr inside {[ADDR_NCO_FREQ : ADDR_NCO_FREQ + NUM_TERMS - 1]})),
+  .spare (write),
+  .en    (u_register_gate.en)
+);
+
+bind pimc_config pimc_gate_check #(.GATE("block setting")) u_block_check (
+  .clk,
+  .rst,
+  .cause (rst || sample_valid && sample_index[6:0] == 7'd0),
+  .spare (1'b0),
+  .en    (u_block_gate.en)
+);
+
+bind pimc_config pimc_gate_check #(.GATE("read response")) u_response_check (
+  .clk,
+  .rst,
+  .cause (cfg_valid && !cfg_write),
+  .spare (1'b0),
+  .en    (u_response_gate.en)
+);
+
+// BASIS GENERATOR
+// An issue loads the operand and rotation registers, then the multiplier inputs and then its first stage.
+bind pimc_basis pimc_gate_check #(.GATE("basis multiplier"), .HOLD(2)) u_multiplier_check (
+  .clk,
+  .rst,
+  .cause (issue),
+  .spare (1'b0),
+  .en    (u_multiplier_gate.en)
+);
+
+bind pimc_basis pimc_gate_check #(.GATE("basis intermediate")) u_intermediate_check (
+  .clk,
+  .rst,
+  .cause (result_valid && result_code inside {R_A2, R_B2, R_A3, R_B3, R_MA, R_MB}),
+  .spare (1'b0),
+  .en    (u_intermediate_gate.en)
+);
+
+bind pimc_basis pimc_gate_check #(.GATE("basis product")) u_product_check (
+  .clk,
+  .rst,
+  .cause (result_valid && (result_code inside {[R_P0 : R_P0 + NUM_TERMS - 1]}
+                           || result_code == R_BASIS && odd_sample && result_term < NUM_TERMS)),
+  .spare (1'b0),
+  .en    (u_product_gate.en)
+);
+
+bind pimc_basis pimc_gate_check #(.GATE("basis even sample")) u_even_check (
+  .clk,
+  .rst,
+  .cause (result_valid && result_code == R_BASIS && !odd_sample && result_term < NUM_TERMS),
+  .spare (1'b0),
+  .en    (u_even_gate.en)
+);
+
+bind pimc_basis pimc_gate_check #(.GATE("basis block frequency")) u_frequency_check (
+  .clk,
+  .rst,
+  .cause (sample_valid && sample_index[6:0] == 7'd0),
+  .spare (1'b0),
+  .en    (u_frequency_gate.en)
+);
+
+bind pimc_basis pimc_gate_check #(.GATE("basis phase")) u_phase_check (
+  .clk,
+  .rst,
+  .cause (rst || issue && issue_result == R_BASIS && issue_term < NUM_TERMS),
+  .spare (1'b0),
+  .en    (u_phase_gate.en)
+);
+
+// WEIGHT UNIT
+// The unit runs on the engine clock, so its checks count engine edges. A capture loads in the cycle after a
+// read of its store.
+bind pimc_weight pimc_gate_check #(.GATE("weight store 0 capture"), .DELAY(1)) u_capture0_check (
+  .clk,
+  .rst,
+  .cause (ws_ce[0] && !ws_we),
+  .spare (1'b0),
+  .en    (g_capture[0].u_clock_gate.en)
+);
+
+bind pimc_weight pimc_gate_check #(.GATE("weight store 1 capture"), .DELAY(1)) u_capture1_check (
+  .clk,
+  .rst,
+  .cause (ws_ce[1] && !ws_we),
+  .spare (1'b0),
+  .en    (g_capture[1].u_clock_gate.en)
+);
+
+bind pimc_weight pimc_gate_check #(.GATE("weight store 2 capture"), .DELAY(1)) u_capture2_check (
+  .clk,
+  .rst,
+  .cause (ws_ce[2] && !ws_we),
+  .spare (1'b0),
+  .en    (g_capture[2].u_clock_gate.en)
+);
+
+bind pimc_weight pimc_gate_check #(.GATE("spectra capture"), .DELAY(1)) u_spectra_check (
+  .clk,
+  .rst,
+  .cause (sp_ce && !sp_we),
+  .spare (1'b0),
+  .en    (u_sp_capture_gate.en)
+);
+
+bind pimc_weight pimc_pipeline_check u_pipeline_check (
+  .clk,
+  .rst,
+  .term_valid,
+  .error_valid,
+  .en (u_pipeline_gate.en)
+);
+
+// SEQUENCER
+bind pimc_sequencer pimc_line_check #(.NUM_TERMS(NUM_TERMS)) u_line_check (
+  .clk,
+  .rst,
+  .en,
+  .slots_run,
+  .line_en (line_clk_en)
+);
+
+// A read capture loads in the cycle after a read of its macro.
+bind pimc_sequencer pimc_gate_check #(.GATE("basis window 0 capture"), .DELAY(1)) u_capture0_check (
+  .clk,
+  .rst,
+  .cause (bw_ce[0] && !bw_we),
+  .spare (1'b0),
+  .en    (g_capture[0].u_clock_gate.en)
+);
+
+bind pimc_sequencer pimc_gate_check #(.GATE("basis window 1 capture"), .DELAY(1)) u_capture1_check (
+  .clk,
+  .rst,
+  .cause (bw_ce[1] && !bw_we),
+  .spare (1'b0),
+  .en    (g_capture[1].u_clock_gate.en)
+);
+
+bind pimc_sequencer pimc_gate_check #(.GATE("basis window 2 capture"), .DELAY(1)) u_capture2_check (
+  .clk,
+  .rst,
+  .cause (bw_ce[2] && !bw_we),
+  .spare (1'b0),
+  .en    (g_capture[2].u_clock_gate.en)
+);
+
+// CANCELLATION
+// A beat is accepted one cycle after its handshake at the pins.
+bind pimc_cancel pimc_gate_check #(.GATE("accepted sample"), .DELAY(1)) u_sample_check (
+  .clk,
+  .rst,
+  .cause (ul_in_tvalid && ul_in_tready),
+  .spare (1'b0),
+  .en    (u_sample_gate.en)
+);
+
+bind pimc pimc_uplink_check u_uplink_check (
+  .clk,
+  .rst,
+  .in_valid  (ul_in_tvalid),
+  .in_ready  (ul_in_tready),
+  .ce        (up_ce),
+  .we        (up_we),
+  .output_en (u_cancel.u_out_capture_gate.en),
+  .pass_en   (u_cancel.u_pipe_capture_gate.en)
+);
+
+bind pimc pimc_inverse_check #(.NUM_TERMS(NUM_TERMS)) u_inverse_check (
+  .clk,
+  .rst,
+  .en        (engine_en),
+  .slots_run,
+  .gate_en   (u_cancel.u_error_gate.en)
+);
