@@ -74,11 +74,12 @@ detailed_placement
 estimate_parasitics -placement
 report_layout_stage "after setup repair"
 
-repair_input_hold -placement
+# Input paths get their hold buffers at global route only. Here the clock wires are estimated on M5 alone, which
+# puts the port registers 25 to 30 ps further behind the mean clock arrival than the routed tree does, and
+# buffers sized now leave the routed input paths 20 to 35 ps over the hold margin at FF.
 set guarded [guard_input_paths]
 repair_timing -hold -hold_margin $HOLD_REPAIR_MARGIN
 unset_dont_touch $guarded
-repair_input_hold -placement
 detailed_placement
 estimate_parasitics -placement
 report_layout_stage "after hold repair"

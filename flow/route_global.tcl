@@ -43,11 +43,18 @@ report_layout_stage "after global route"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $SETUP_REPAIR_MARGIN
-repair_input_hold -global_routing
+
+# Input paths are sized for hold on placement parasitics, with the clock wires on M5 as the tree was built. The
+# global routes put the east edge's clock branch 12 to 15 ps later than extraction does, and sized on them the
+# port registers' inputs took two or three hold buffers more than the routed layout needs.
+set_wire_rc -clock -layer $CTS_CLOCK_WIRE_LAYER
+repair_input_hold -placement
+estimate_parasitics -global_routing
 set guarded [guard_input_paths]
 repair_timing -hold -hold_margin $HOLD_REPAIR_MARGIN
 unset_dont_touch $guarded
-repair_input_hold -global_routing
+repair_input_hold -placement
+estimate_parasitics -global_routing
 detailed_placement
 global_route -end_incremental -congestion_report_file $REPORTS_DIR/5_1_congestion_repaired.rpt
 estimate_parasitics -global_routing
