@@ -321,8 +321,8 @@ the crossing entries, the line windows at four, six and eight terms, and the pow
        the gap after it is 256 steps.
      - The specification gives the window table and states what holds: a run and a gap are each longer than
        the span plus 8 steps, so a word window holds a pass word exactly when one of its ends does.
-     - Gate assertions in every bench run. A window 4 steps narrower on each side fails every bench run;
-       the 4 steps of margin are not needed by any run.
+     - Gate assertions in every bench run. A window five steps narrower on each side still passes the
+       bench, and one six or eight steps narrower fails it.
    * - R32
      - minor
      - C4 did not say which registers it gates. STATUS is also set by a skip, so a gate that opened only on

@@ -286,6 +286,8 @@ Where requests meet
    * - Downlink later than the lag limit
      - The slot is skipped, its 128 samples leave uncancelled (the error field equals the uplink sample), STATUS
        SKIPPED is set, the skip count rises, and the next slot does not adapt.
+   * - Skip and a write of 1 to STATUS in one cycle
+     - The skip wins: SKIPPED stays set, so no skip goes unseen.
 
 Test access port
 ----------------

@@ -819,7 +819,7 @@ Measures
      - Timing, scan, MBIST and reset
    * - C1 Line clock windows
      - The sequencer opens each line's clock gate only from the first word of a pass frame at that line's
-       stage to the read of the last one, four steps either side
+       stage to the read of the last one, four or five steps either side
      - 3.0 mW
      - Enable from a register; the gate stays in the macro wrapper with MBIST's enable beside it, so MBIST and
        scan are as before
@@ -895,7 +895,10 @@ of a line D steps after it enters the engine, is written two steps later and rea
 line's gate is open in every step whose word window, the positions from D + S + 4 to D - 4 steps back, holds a
 word of a term, inverse or error frame (the error frame's 128 leading zeros included). Because a run of pass
 frames and a gap between runs are at least 256 steps long, more than S + 8, the window holds a pass word exactly
-when one of its two ends does, and the sequencer tests the two ends.
+when one of its two ends does, and the sequencer tests the two ends. Measured against the stage's own writes
+and reads, the 64- and 32-word lines open five steps before the first write of a run and close five steps after
+its last read; the 128-word line opens four steps before, since its first window starts with the slot. A
+window five steps narrower on each side still passes the bench, and one six steps narrower fails every run.
 
 .. list-table::
    :header-rows: 1
@@ -933,7 +936,9 @@ Verification
 RTL freeze
 ~~~~~~~~~~
 
-The freeze is lifted for the measures C1 to C4 only.
+The RTL was frozen at commit 3968141 through release 2.0. The freeze was lifted for the measures C1 to C4 and
+C6 only, each placed at a cause in "Where the power goes", and the RTL is frozen again at commit b0e0ef8. The
+bench and the reference model are unchanged. The gate assertions are a second bench of their own.
 
 Floorplan and clocking
 ----------------------

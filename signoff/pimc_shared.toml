@@ -53,13 +53,14 @@ model = ["models/fakeregfile_32x46.sv"]
 mode = "func"
 
 # The specification takes 2.5 mW for each 256x128 or 64x256 macro and 1.5 mW for each smaller one. Each master
-# adds that figure less its lowest Liberty power per instance in the workload run of commit 3293331
-# (fakeram_256x128 2.5 - 0.343 = 2.158, fakeram7_64x256 2.5 - 0.829 = 1.672, fakeram_256x64 1.5 - 0.547 = 0.953).
-# The three register files already draw 3.96 to 3.99 mW each in Liberty, above 1.5, so they add nothing.
-# In all 15.57 mW is added.
-macro_mw.fakeram_256x128 = 2.158
-macro_mw.fakeram7_64x256 = 1.672
-macro_mw.fakeram_256x64 = 0.953
+# adds that figure less its lowest Liberty power per instance in the workload run of revision C's first full
+# layout, rounded up to 10 uW so that a later layout's few microwatts of pin switching leave no macro below its
+# figure (fakeram_256x128 2.5 - 0.342119 = 2.16, fakeram7_64x256 2.5 - 0.827637 = 1.68, fakeram_256x64
+# 1.5 - 0.547216 = 0.96). The three register files draw 2.83 to 3.16 mW each in Liberty with their clock
+# windows, above 1.5, so they add nothing. In all 15.60 mW is added.
+macro_mw.fakeram_256x128 = 2.16
+macro_mw.fakeram7_64x256 = 1.68
+macro_mw.fakeram_256x64 = 0.96
 sources.VDD = [
   ["M9", 32.760, 19.000], ["M9", 32.760, 25.000], ["M9", 32.760, 31.000], ["M9", 27.560, 19.000], ["M9", 27.560, 25.000], ["M9", 27.560, 31.000], ["M9", 22.360, 19.000], ["M9", 22.360, 25.000], ["M9", 22.360, 31.000], ["M9", 17.160, 19.000], ["M9", 17.160, 25.000], ["M9", 17.160, 31.000],
   ["M9", 32.760, 119.000], ["M9", 32.760, 125.000], ["M9", 32.760, 131.000], ["M9", 27.560, 119.000], ["M9", 27.560, 125.000], ["M9", 27.560, 131.000], ["M9", 22.360, 119.000], ["M9", 22.360, 125.000], ["M9", 22.360, 131.000], ["M9", 17.160, 119.000], ["M9", 17.160, 125.000], ["M9", 17.160, 131.000],
