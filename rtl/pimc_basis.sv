@@ -376,18 +376,16 @@ module pimc_basis #(
   );
 
   // INTERMEDIATE REGISTERS
+  // The gate opens only for a valid result of codes R_A2 to R_MB.
   always_ff @(posedge intermediate_clk) begin
-    if (result_valid) begin
-      case (result_code)
-        R_A2: a2 <= '{result_re, result_im};
-        R_B2: b2 <= '{result_re, result_im};
-        R_A3: a3 <= '{result_re, result_im};
-        R_B3: b3 <= '{result_re, result_im};
-        R_MA: ma <= '{result_re, result_im};
-        R_MB: mb <= '{result_re, result_im};
-        default: ;
-      endcase
-    end
+    case (result_code)
+      R_A2: a2 <= '{result_re, result_im};
+      R_B2: b2 <= '{result_re, result_im};
+      R_A3: a3 <= '{result_re, result_im};
+      R_B3: b3 <= '{result_re, result_im};
+      R_MA: ma <= '{result_re, result_im};
+      R_MB: mb <= '{result_re, result_im};
+    endcase
   end
 
   always_ff @(posedge product_clk) begin

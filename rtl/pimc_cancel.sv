@@ -217,11 +217,9 @@ module pimc_cancel (
   );
 
   always_ff @(posedge pipe_capture_clk) begin
-    if (pipe_capture_q) begin
-      capture_q <= up_rdata;
-      if (!en) begin
-        hold_word_q <= capture_q;
-      end
+    capture_q <= up_rdata;
+    if (!en) begin
+      hold_word_q <= capture_q;
     end
   end
 
