@@ -136,106 +136,6 @@ module pimc_line_check #(
 
 endmodule
 
-// UPLINK DELAY READS
-// The sample side owns the macro in the second cycle after each handshake at the pins, and reads it there from
-// sample 255 on. Such a read is the output read, and every other read of the macro is a pass read. The two
-// captures load in the cycle after their reads.
-module pimc_uplink_check (
-  input  logic clk,
-  input  logic rst,
-  input  logic in_valid,
-  input  logic in_ready,
-  input  logic ce,
-  input  logic we,
-  input  logic output_en,
-  input  logic pass_en
-);
-
-  logic [8:0] samples;                           // handshakes since reset, up to 256
-  logic [1:0] owned;                             // handshakes of primed samples, one and two cycles back
-  logic output_read;
-  logic pass_read;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      samples <= '0;
-      owned <= '0;
-    end else begin
-      owned <= {owned[0], in_valid && in_ready && samples >= 9'd255};
-      if (in_valid && in_ready && samples != 9'd256) begin
-        samples <= samples + 9'd1;
-      end
-    end
-  end
-
-  assign output_read = ce && !we && owned[1];
-  assign pass_read = ce && !we && !owned[1];
-
-  pimc_gate_check #(.GATE("uplink output capture"), .DELAY(1)) u_output_check (
-    .clk,
-    .rst,
-    .cause (output_read),
-    .spare (1'b0),
-    .en    (output_en)
-  );
-
-  pimc_gate_check #(.GATE("uplink pass capture"), .DELAY(1)) u_pass_check (
-    .clk,
-    .rst,
-    .cause (pass_read),
-    .spare (1'b0),
-    .en    (pass_en)
-  );
-
-endmodule
-
-// INVERSE OUTPUT
-// Output position q of the inverse frame leaves the engine in advancing cycle C0 + L_FFT + 256 (K + 2) + q of
-// the slot, counting the start cycle as 0. The cancellation takes the odd positions.
-module pimc_inverse_check #(
-  parameter int NUM_TERMS = 6
-) (
-  input  logic clk,
-  input  logic rst,
-  input  logic en,
-  input  logic [15:0] slots_run,
-  input  logic gate_en
-);
-
-  localparam int C0 = 5;
-  localparam int L_FFT = 270;
-  localparam int FIRST = C0 + L_FFT + 256 * (NUM_TERMS + 2) - 1;  // edges start in the cycle after the start
-
-  logic [15:0] slots_seen;
-  logic [12:0] counted;
-  logic [12:0] edges;
-  int position;
-
-  assign edges = slots_run != slots_seen ? '0 : counted;
-
-  always_ff @(posedge clk) begin
-    slots_seen <= slots_run;
-    if (rst) begin
-      counted <= '1;
-    end else if (en && edges != '1) begin
-      counted <= edges + 13'd1;
-    end else begin
-      counted <= edges;
-    end
-  end
-
-  assign position = int'(edges) - FIRST;
-
-  pimc_gate_check #(.GATE("inverse output")) u_output_check (
-    .clk,
-    .rst,
-    .cause (en && position >= 0 && position < 256 && position % 2 == 1),
-    .spare (1'b0),
-    .en    (gate_en)
-  );
-
-endmodule
-
 // CONFIGURATION
 bind pimc_config pimc_gate_check #(.GATE("configuration register")) u_register_check (
   .clk,
@@ -400,21 +300,30 @@ bind pimc_cancel pimc_gate_check #(.GATE("accepted sample"), .DELAY(1)) u_sample
   .en    (u_sample_gate.en)
 );
 
-bind pimc pimc_uplink_check u_uplink_check (
+// The sample side's read of the oldest word is requested one cycle before the macro access and captured in the
+// cycle after it. A pass read is captured in the cycle after the sequencer's read, and the inverse output in the
+// cycle that it is valid. These checks sit in the cancellation unit itself, because a check bound into the top
+// would also bind into the flat netlist of the mutant runs.
+bind pimc_cancel pimc_gate_check #(.GATE("uplink output capture"), .DELAY(2)) u_output_check (
   .clk,
   .rst,
-  .in_valid  (ul_in_tvalid),
-  .in_ready  (ul_in_tready),
-  .ce        (up_ce),
-  .we        (up_we),
-  .output_en (u_cancel.u_out_capture_gate.en),
-  .pass_en   (u_cancel.u_pipe_capture_gate.en)
+  .cause (side_request && !side_write),
+  .spare (1'b0),
+  .en    (u_out_capture_gate.en)
 );
 
-bind pimc pimc_inverse_check #(.NUM_TERMS(NUM_TERMS)) u_inverse_check (
+bind pimc_cancel pimc_gate_check #(.GATE("uplink pass capture"), .DELAY(1)) u_pass_check (
   .clk,
   .rst,
-  .en        (engine_en),
-  .slots_run,
-  .gate_en   (u_cancel.u_error_gate.en)
+  .cause (up_pipe_read),
+  .spare (1'b0),
+  .en    (u_pipe_capture_gate.en)
+);
+
+bind pimc_cancel pimc_gate_check #(.GATE("inverse output")) u_inverse_check (
+  .clk,
+  .rst,
+  .cause (inverse_valid),
+  .spare (1'b0),
+  .en    (u_error_gate.en)
 );
