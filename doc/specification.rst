@@ -846,10 +846,13 @@ Measures
      - 0.7 mW
      - Enables from registers; the uplink port's own registers stay on the free clock
    * - C5 Hold repair off the port branches
-     - Hold buffers go on the loads that miss hold, not on the branch behind a port buffer that carries the
-       setup path
+     - Each input path that misses hold gets its buffers on the load pin of that path with the most setup slack,
+       and input paths with less than 400 ps of setup slack are kept from the general hold repair. The input
+       paths are sized at global route only, on placement parasitics with the tree's M5 clock wires. A port
+       with a single load (``ul_in_tdata``) keeps its buffers on that load
      - none
-     - Gives back the input port margins that release 2.0 lost
+     - Gives back the input port margins that release 2.0 lost (``ul_in_tvalid`` and ``dl_tvalid`` had a
+       hold buffer on the branch that carries their setup path)
 
 C6 was added after the first layout run, from the record "Power of release 2.0", which lists the sequencer's
 basis-window captures (384 flops, 0.45 mW) and the cancellation's registers (0.44 mW) among the registers
@@ -937,7 +940,7 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL was frozen at commit 3968141 through release 2.0. The freeze was lifted for the measures C1 to C4 and
-C6 only, each placed at a cause in "Where the power goes", and the RTL is frozen again at commit b0e0ef8. The
+C6 only, each placed at a cause in "Where the power goes", and the RTL is frozen again at commit ba39b10. The
 bench and the reference model are unchanged. The gate assertions are a second bench of their own.
 
 Floorplan and clocking
