@@ -116,14 +116,14 @@ proc report_clock_arrivals {file} {
 # Hold repair tends to buffer a failing input path on a net that it shares with the input's setup-critical
 # branch, right behind the port buffer or at a shared register input. Each input path that misses hold therefore
 # gets its buffer on the load pin of that path with the most setup slack, one buffer a round until the path meets
-# the margin.
+# its margin.
 proc repair_input_hold {parasitics} {
   set inputs [all_inputs -no_clocks]
   set inserted 0
   for {set round 0} {$round < 8} {incr round} {
     set chosen {}
     foreach path [find_timing_paths -from $inputs -path_delay min -group_path_count 100000 \
-                    -endpoint_path_count 1 -slack_max $::HOLD_REPAIR_MARGIN] {
+                    -endpoint_path_count 1 -slack_max $::INPUT_HOLD_MARGIN] {
       set best ""
       foreach point [get_property $path points] {
         set pin [get_property $point pin]

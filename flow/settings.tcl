@@ -215,6 +215,11 @@ set HOLD_REPAIR_MARGIN 10
 set INPUT_HOLD_BUFFER BUFx2_ASAP7_75t_R
 set INPUT_PATH_GUARD 400
 
+# The input paths are sized on placement parasitics, which read their hold up to 5 ps better than extraction
+# (dl_tdata[58] into u_dl_port.beat[58]: 5.3 ps in the flow's final timing, 0.8 ps at sign-off), so they get
+# 6 ps over the general margin.
+set INPUT_HOLD_MARGIN 16
+
 # GLOBAL ROUTING
 # Clock nets stay on M4 and above, where the tree's wire estimate was made. Each routing layer gives up a quarter
 # of its tracks in the global router's count, for what the detailed router needs around pins and vias.
