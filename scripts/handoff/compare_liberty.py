@@ -120,12 +120,14 @@ def flat_figures(lines, facts):
             # The timer may time a hold check of a falling-edge register from the next launching edge, a whole
             # period on (the TAP's start bit). Arrivals are taken from their launching edge, which lies within a
             # half period before them, since every input delay here is zero, and the capture edge of a hold check
-            # from the required time, which lies within a clock latency and a hold time of it.
+            # from the required time, which lies a clock latency and a hold time after it. That latency reaches
+            # 270 ps at SS, over a quarter of the 941 ps period, so the edge is the last one at least a quarter
+            # period before the required time.
             if start_clock in facts["period"]:
                 start_half = facts["period"][start_clock] / 2
                 arrival -= math.floor(arrival / start_half) * start_half
             if side == "min":
-                edge = round(required / half)
+                edge = math.floor(required / half + 0.25)
             setup_uncertainty = facts["setup_uncertainty"].get((start_clock, end_clock),
                                                                facts["setup_uncertainty"].get(end_clock, 0.0))
             hold_uncertainty = facts["hold_uncertainty"].get((start_clock, end_clock),

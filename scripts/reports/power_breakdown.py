@@ -25,6 +25,7 @@ TIE_CELLS = re.compile(r"TIE(HI|LO)x\d+_ASAP7")
 NAMED_CLASSES = [
     ("scan-enable tree", re.compile(r"scan_enable_")),
     ("hold buffers", re.compile(r"hold\d+$")),
+    ("input hold buffers", re.compile(r"input_hold\d+$")),
     ("port buffers", re.compile(r"port_(in|out)_buffer")),
     ("repair buffers", re.compile(r"(rebuffer|split|wire|max_|load_slew)\d*")),
 ]
