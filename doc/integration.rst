@@ -3,10 +3,11 @@ Integration notes
 
 The front-end chip carries eight copies of the flat block ``pimc``, one for each receive path. Each copy is a
 hard block of 236.3 x 159.8 um in ASAP7 with 11 SRAM macros, the core clock ``clk``, the test clock ``tck``,
-two resets, an IEEE 1149.1 test access port and 16 scan chains. These notes describe release 2.0, revision B of the
-block, in which the TAP updates on the falling edge of ``tck`` and ``trst_n`` clears the MBIST start bit at once.
-Every figure in them comes from the whole sign-off of that layout in ``make signoff`` on a clean checkout of
-commit ed06559, unless its line names another run.
+two resets, an IEEE 1149.1 test access port and 16 scan chains. These notes describe release 2.1, revision C of the
+block, which takes 8.35 mW out of release 2.0's full-load power by clock gating with the same function, ports
+and outline. Its LEF, pin order and pin table are release 2.0's, byte for byte, and its timing models change as
+"Port budgets" says. Every figure in these notes comes from the whole sign-off of that layout in ``make
+signoff`` on a clean checkout of commit cc0dc95, unless its line names another run.
 
 Views
 -----
@@ -95,18 +96,19 @@ the chip's clock balancing, the insertion delay from the pin to the register clo
      - SS
      - FF
    * - ``clk``
-     - 183.4 to 239.6 ps
-     - 116.1 to 154.7 ps
+     - 207.1 to 267.0 ps
+     - 127.0 to 168.2 ps
    * - ``tck``
-     - 77.1 to 97.6 ps
+     - 77.0 to 97.5 ps
      - 47.1 to 59.4 ps
 
 These come from the own clock check (``make ownchecks``) with the extracted parasitics of the sign-off. They
 are the same in func, shift and capture, since the clock gates pass the clock in every mode.
 
 The port budgets count from the mean arrival of the clock at the block's registers, not from the pin. The
-sign-off clock check gives that mean as 212.9 ps at SS and 132.8 ps at FF for ``clk``, and 90.3 and 54.7 ps for
-``tck``. A chip register that exchanges data with the block is balanced to that mean arrival.
+sign-off clock check gives that mean as 237.9 ps at SS and 146.6 ps at FF for ``clk``, and 90.3 and 54.7 ps for
+``tck``. The clock gates of revision C lengthen the gated branches, so the mean for ``clk`` is 25 ps later at SS
+than in release 2.0. A chip register that exchanges data with the block is balanced to that mean arrival.
 
 Resets
 ------
@@ -207,6 +209,10 @@ registers (see "Clocks"). The constraints drive every input with a BUFx4_ASAP7_7
      - 10 ns
      - 5 ns
 
+Against release 2.0's models, the west and east inputs need 46 to 77 ps less setup and 60 to 75 ps more hold
+at SS before the clock at the block's pin (21 to 37 ps less and 30 to 37 ps more at FF), because hold repair now
+leaves their setup branches free and the clock arrives later. Sign-off holds both sides to the budgets above.
+
 Every port but the two clocks meets a buffer beside its pin, which timing repair keeps. On the east edge that
 buffer and a register are all that stand between the pin and the core, because the channel filters leave the
 block about 300 ps. ``scan_en`` is timed in shift mode as an input against ``clk``, with the south edge's budget
@@ -300,13 +306,17 @@ at no less than the specification's figure (2.5 mW for a 256x128 or 64x256 macro
    * - Figure
      - Value
    * - Full-load power, TT
-     - 54.45 mW, of which 31.27 mW in the macros
+     - 46.10 mW, of which 28.31 mW in the macros (release 2.0: 54.45 mW)
+   * - Full-load power of the chip's eight blocks, TT
+     - 368.8 mW (release 2.0: 435.6 mW)
+   * - Leakage at TT, in the above
+     - 1.50 mW, of which 1.42 mW in the macros
    * - Full-load current from each rail at 0.70 V
-     - 77.8 mA
+     - 65.9 mA
    * - Worst static drop at full load
-     - VDD 1.27% (8.86 mV), VSS 1.18% (8.23 mV)
+     - VDD 0.95% (6.64 mV), VSS 0.90% (6.28 mV)
    * - Worst static drop at 1.25 times full load
-     - VDD 1.58%, VSS 1.47% (static drop scales with the current)
+     - VDD 1.19%, VSS 1.12% (static drop scales with the current)
 
 The figures come from the sign-off's power and IR checks.
 
@@ -318,7 +328,7 @@ Scan
 ----
 
 Each block has 16 full-scan chains from ``scan_in[i]`` to ``scan_out[i]``, stitched in placement order after
-global placement. They hold 8,865 scan flops, 8,831 on ``clk`` and 34 on ``tck``. The tester drives them as the
+global placement. They hold 8,868 scan flops, 8,834 on ``clk`` and 34 on ``tck``. The tester drives them as the
 specification's "Scan protocol" gives: shift at 10 ns with ``tck`` on the edges of ``clk``, capture at 941 ps
 with ``tck`` low, ``test_mode`` high, ``trst_n`` low and ``tms`` high throughout. In test mode ``rst_n`` is the
 core reset (see "Resets").
@@ -331,11 +341,11 @@ core reset (see "Resets").
      - Flops
      - Clock
      - ``scan_out`` against ``scan_in``
-   * - 0 to 7, 9, 11 to 15
+   * - 0 to 3, 5 to 7, 10, 13 to 15
      - 554
      - ``clk``
      - Not inverted
-   * - 10
+   * - 4, 9, 11, 12
      - 555
      - ``clk``
      - Inverted
@@ -395,7 +405,7 @@ These cells are not in the chains:
 Scan enable
 ~~~~~~~~~~~
 
-``scan_en`` drives the SE pins of the 8,865 scan flops and the test enables of the 12 clock gates through a
+``scan_en`` drives the SE pins of the 8,868 scan flops and the test enables of the 33 clock gates through a
 tree of 309 buffers: a root beside the pin, four branch buffers that each serve four neighbouring chains and
 the clock gates over the same quarter of the width, one buffer for each chain, and leaves of 32 flops. Timing
 repair leaves the tree as the stitching built it. The shift constraints time ``scan_en`` as an input against
@@ -409,20 +419,20 @@ repair leaves the tree as the stitching built it. The shift constraints time ``s
      - SS
      - FF
    * - Insertion, root input to SE pins
-     - 149.7 to 324.4 ps
-     - 114.2 to 237.0 ps
+     - 123.2 to 309.0 ps
+     - 93.0 to 200.7 ps
    * - Largest slew in the tree
-     - 214.5 ps
-     - 207.6 ps
+     - 178.4 ps
+     - 145.3 ps
    * - Worst setup, at 10 ns
-     - +5,433.6 ps
+     - +5,436.8 ps
      -
    * - Worst hold
      -
-     - +88.5 ps
+     - +79.6 ps
 
 The figures come from ``make port-paths`` on the release's layout and sign-off parasitics. The worst setup is a
-``tck`` register of the data shift register (``u_tap.dr_shift_q[30]``), which takes ``scan_en`` at the rising
+``tck`` register of the data shift register (``u_tap.dr_shift_q[14]``), which takes ``scan_en`` at the rising
 edge, as every scan flop does since the start bit left the chains. Release 1.2 had +531.1 ps at that bit's SE
 pin, which took ``scan_en`` at the falling edge of ``tck``.
 

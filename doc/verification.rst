@@ -137,6 +137,48 @@ the start only through TREADY. With revision B's RTL it failed again until a los
 start: at ``trst_n`` offset 21 the cut start level still passed the synchroniser, and the run dropped a sample
 before either TREADY fell.
 
+Clock gates of revision C
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision C changes no function, so the bench and the reference model are those of release 2.0 and every run
+passes unchanged on the RTL and on the synthesised and final netlists. A gate that opens too rarely loses a load,
+which the bench sees. A gate that opens too often changes no value, so ``tb/pimc_gate_checks.sv`` binds a check
+into each unit that owns a new gate. Each check holds its gate open in every cycle that loads the gate's
+registers and closed in every other cycle after the first reset. The weight pipeline's check tracks each bin
+through the nine stages itself, and each delay line's check counts advancing cycles from the slot start and
+places the pass frames' writes and reads at its stage, independently of the sequencer's decode. The checks run
+as a second bench of the same twelve runs (``[[extra_bench]]``), because the design check refuses a bench in
+``design.json`` that reaches into the design. Sign-off runs that bench in its coverage and mutant checks, but not
+at a release, and the gate-level runs do not load it.
+
+Every check was seen to fire on a copy of the RTL in which a plusarg forces one gate open or shut: 34 open and
+shut cases for the gates of C1 to C4 and 14 for C6, each in the workload run, and the three checks of the
+cancellation unit again in all twelve runs once they had moved into the unit, for example:
+
+.. code-block:: text
+
+   [23000] u_config.u_register_check.POWER: configuration register gate open in a cycle that loads none of its registers
+   [4184000] g_line[0].FUNCTION: line 128 clock closed while its stage writes or reads a pass word (position 1)
+   [4180000] u_sequencer.u_capture0_check.FUNCTION: basis window 0 capture gate closed in a cycle that loads its registers
+   pimc_tb.dut.u_cancel.u_output_check.POWER: uplink output capture gate open in a cycle that loads none of its registers
+
+Without the checks, the bench alone passes with any gate of C1 to C4 forced open (the four read captures aside)
+and with the reset dropped from the configuration and phase gates. The line windows were probed by their margin: with the
+windows five steps narrower on each side the bench still passes, six steps narrower fails every run, and eight
+narrower fails every run with a wrong cleaned sample.
+
+The checks of the cancellation unit's output and pass captures and of its inverse output count from the unit's
+own request and valid signals, not from the macro's pins, because a check bound into the top also bound into the
+flat netlist of the mutant runs, whose bench then did not build. The inverse output check compares the gate with
+its own enable, so it guards only against a later change of that wiring.
+
+Coverage stays at 100% of lines and branches by the bench alone, with no exclusion. The first RTL of the
+revision left three branches that the gates had made unreachable (a load condition inside a block that its gate
+already implied, in the basis generator's intermediate bank and the uplink pass capture). They were removed
+from the RTL. Mutants: 27 of 30 over all modules and 18 of 20 in control logic, the same five survivors as
+release 2.0. One drawn mutant fell in the new logic (the issue term of the phase gate's enable stuck at 0) and
+was caught.
+
 Mutants
 -------
 
@@ -423,5 +465,8 @@ Open points
   run length.
 - The release of the lead limit is checked within 16 cycles of the end of the term passes, and BLOCK_CYCLES
   only against the specification's range. Neither is checked to the cycle.
+- The gate checks are not loaded in the gate-level runs or at a release, and three of them assume six terms
+  (the captures of the basis window and weight store). A skip and a STATUS clear in the same cycle are specified
+  (the skip wins) but no run aims at that cycle.
 - The slowest slot in ``test=stall`` takes 3,120 cycles, exactly the specification's bound (28 stall cycles),
   in the phase sweep. The bound holds in every run, with no margin.

@@ -310,3 +310,23 @@ the pin order and the pin table are equal byte for byte to both earlier releases
 
 The shift models again have 346 figures, since the start bit's falling-edge arcs of ``scan_en`` are gone. The arcs
 that changed against release 1.2, and why, are listed in the release record (``runs/release_2_0.rst``).
+
+Release 2.1
+-----------
+
+``handoff/`` holds the views of revision C, built by ``make handoff`` from its final database, and ``[[rebuilt]]``
+holds them equal to the built ones. The LEF, the pin order and the pin table are equal byte for byte to release
+2.0's (``cmp`` found no difference). ``make handoff-compare`` on the layout of commit cc0dc95 first failed the SS
+models of func and capture with 220 misses, all hold arcs of inputs read as falling-edge arcs: the comparison
+took a hold check's capture edge from the required time rounded to the nearest half period, and the mean clock
+insertion at SS is now 238 ps, over a quarter of the period. With the edge taken as the last one at least a
+quarter period before the required time it gave:
+
+.. code-block:: text
+
+   HANDOFF liberty_func_SS PASS 340 figures of 171 ports compared, largest arc difference +0.44 ps at scan_out[5] rising_edge
+   HANDOFF liberty_func_TT PASS 340 figures of 171 ports compared, largest arc difference +0.49 ps at scan_out[13] rising_edge
+   HANDOFF liberty_shift_SS PASS 346 figures of 173 ports compared, largest arc difference +0.44 ps at scan_out[5] rising_edge
+   all 9 PASS
+
+The arcs that changed against release 2.0, and why, are listed in the release record (``runs/release_2_1.rst``).

@@ -20,3 +20,9 @@ run,netlist,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,D
 19,revision B synthesis (54661 cells),whole sign-off FAIL on goals (die 37840 um2) and bench test=transfer (commit fc7a5ac),+35.8,0.0,+7.9 (FF),0,0 (deck),19789,54.8,release_2_0.rst
 20,revision B synthesis (54661 cells) on the fixed outline,make signoff from a clean checkout of ed06559: SIGNOFF PASS (29 passed); own checks 7 of 7; TAP paths pass,+28.4,0.0,+9.4 (FF),0,0 (deck),19807,54.9,release_2_0.rst
 21,revision B synthesis (54661 cells) on the fixed outline,signoff run --release on 94c4832: SIGNOFF PASS (30 passed; record 17 of 17),+28.4,0.0,+9.4 (FF),0,0 (deck),19807,54.9,release_2_0.rst
+22,revision C RTL with C1 to C4 (51288 cells),routed by the flow; sign-off power ir slack electrical clocks only: 47.23 mW,+43.1,0.0,+8.0 (FF),0,not read,not read,not read,release_2_1.rst
+23,revision C RTL with C1 to C6 (50848 cells),whole sign-off FAIL on rebuilt and record only (commit c09cfce); 46.02 mW; east input +41.0 ps,+35.6,0.0,+8.8 (FF),0,0 (deck),19739 (flow),not read,release_2_1.rst
+24,same,routed by the flow with input hold buffers at global route only: east input +37.5 ps (flow),+27.6 (flow),0.0,+7.0 (flow),0,not read,19743 (flow),not read,release_2_1.rst
+25,same,make signoff from a clean checkout of f558dca: FAIL on mutants (gate checks bound into the top); 46.04 mW,+33.9,0.0,+8.8 (FF),0,0 (deck),19741 (flow),54.3,release_2_1.rst
+26,revision C RTL of ba39b10 (50313 cells),routed by the flow; sign-off slack and power only: hold +0.8 ps at FF on dl_tdata[58]; 46.09 mW,+30.5,0.0,+0.8 (FF),0,not read,19654 (flow),not read,release_2_1.rst
+27,revision C RTL of ba39b10 (50313 cells) on the fixed outline,make signoff from a clean checkout of cc0dc95: SIGNOFF PASS (29 passed); own checks 7 of 7; TAP paths pass; 46.10 mW,+31.0,0.0,+8.4 (FF),0,0 (deck),19518,54.1,release_2_1.rst

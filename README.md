@@ -4,50 +4,50 @@ A frequency-domain canceller of passive intermodulation for one uplink path of a
 third- and fifth-order products of the two downlink carriers, filters them with an overlap-save adaptive
 filter (128-sample blocks, 256-point transforms, one complex weight per bin and term, block LMS), and
 subtracts the estimate from the uplink. The block `pimc` is flat, built in ASAP7 for a 941 ps core clock, with
-11 SRAM macros and about 55,000 cells after synthesis (59,000 placed cells after the clock tree and repair).
+11 SRAM macros and about 50,000 cells after synthesis (56,000 placed cells after the clock tree and repair).
 
 ![routed block](runs/pimc_routed_small.png)
 
-Release 2.0 is revision B of the block. Release 1.2's update edge of the TAP, which release 1.2 made by a
-functional ECO, is now in the RTL, and `trst_n` clears the MBIST start bit at once, so the bit has left the
-scan chains. The chip therefore no longer has to keep `tck` within 50 ps after `clk` in shift, run `tck` at
-power-up, or release `rst_n` after `trst_n` (design review R15 and R16). The block was synthesised, placed and
-routed again from the new RTL with release 1.1's floorplan, pin plan, power grid and outline, and its LEF, pin
-order and pin table are those of releases 1.1 and 1.2, byte for byte. `make signoff SIGNOFF_FLAGS=--record` on a
-clean checkout of commit ed06559 gave SIGNOFF PASS (29 passed) with `signoff/pending` empty, and the project's
-own checks and the TAP path report passed (`runs/release_2_0.rst`). Release 2.0 is commit 94c4832, and `signoff
-run --release` there gave SIGNOFF PASS (30 passed, record 17 of 17). Figures that rest on the kit's typical-only
-SRAM views are estimates.
+Release 2.1 is revision C of the block, a power revision. The engine's delay lines are clocked only while they
+hold words of a pass, and clock gates stop the registers of the weight unit, basis generator, configuration,
+sequencer and cancellation in the cycles that load nothing. The block draws 46.10 mW at full load, 8.35 mW
+(15%) less than release 2.0, with the same function, ports, outline and targets. Its LEF, pin order and pin
+table are those of releases 1.1 to 2.0, byte for byte, so it replaces 2.0 in the chip as it stands. Hold repair
+now leaves the setup branches of the input ports free, which gives back the west and east input margins that 2.0
+lost. `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit cc0dc95 gave SIGNOFF PASS (29 passed)
+with `signoff/pending` empty, and the project's own checks and the TAP path report passed
+(`runs/release_2_1.rst`). Figures that rest on the kit's typical-only SRAM views are estimates.
 
 ## Targets and results
 
-From `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit ed06559 (main figures in
-`runs/signoff.csv`, record in `runs/release_2_0.rst`, with release 1.1's figures beside them). Own checks and
+From `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit cc0dc95 (main figures in
+`runs/signoff.csv`, record in `runs/release_2_1.rst`, with release 2.0's figures beside them). Own checks and
 the TAP path report from the same run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, func and capture | 941 ps met | +28.4 ps | whole sign-off, ed06559 |
-| setup at SS, shift (`clk` and `tck` at 10 ns) | met | +825.2 ps (`tdo`) | same |
-| hold at SS and FF, every mode | met | +19.1 ps at SS, +9.4 ps at FF | same |
-| worst port paths at SS, func (west, east, south; in/out) | met | +89.0/+339.9, +31.6/+139.6, +299.2/+225.2 ps | `make port-paths`, same layout |
-| static IR drop per rail at full load, macros at the specification's power | 2.4% (3% at 1.25 times) | VDD 1.27%, VSS 1.18% at 54.45 mW | whole sign-off |
-| outline (`die_area_um2`) | at most 37,800 um2 | 37,771 um2 (236.3 x 159.8 um) | same |
-| SLVT share of cells | 35% | 10.5% | own checks |
+| power at full load (workload, TT), the goal of the power revision | at most 49.5 mW | 46.10 mW, leakage 1.50 mW (2.0: 54.45 mW) | whole sign-off, cc0dc95 |
+| setup at SS, func and capture | 941 ps met (at least +20 ps for this release) | +31.0 ps | same |
+| setup at SS, shift (`clk` and `tck` at 10 ns) | met | +824.6 ps (`tdo`) | same |
+| hold at SS and FF, every mode | met (at least +5 ps at FF for this release) | +25.2 ps at SS, +8.4 ps at FF | same |
+| worst port paths at SS, func (west, east, south; in/out) | met (east input at least +60 ps for this release) | +136.6/+378.6, +65.6/+122.4, +303.7/+119.1 ps | `make port-paths`, same layout |
+| static IR drop per rail at full load, macros at the specification's power | 2.4% (3% at 1.25 times) | VDD 0.95%, VSS 0.90% at 46.10 mW | whole sign-off |
+| outline (`die_area_um2`) | at most 37,800 um2 | 37,771 um2 (236.3 x 159.8 um), release 2.0's outline | same |
+| SLVT share of cells | 35% | 12.9% | own checks |
 | scan chains | 16, within one flop | 16 chains of 554 to 555 flops, one lockup latch, shifting at their length with `tck` up to 1 ns early or late | same |
-| scan stitching wirelength | under 3% of signal wire | 1.95% (routed) | same |
-| shift hold of the lockup latch into `tck` at FF | at least 1,000 ps (own bar) | +5,078.5 ps | `make tap-paths`, same run |
+| scan stitching wirelength | under 3% of signal wire | 2.13% (routed) | same |
+| shift hold of the lockup latch into `tck` at FF | at least 1,000 ps (own bar) | +5,085.9 ps | `make tap-paths`, same run |
 | power-up and `trst_n` with `tck` stopped | no unknown control output, no MBIST start | 0 unknown in 5 power-up scenarios | own checks, bench run `tap_reset` |
 | MBIST on the final netlist | passes within 50,000 cycles | all 11 macros pass, done within 2,954 cycles, IDCODE reads back | own checks |
 | engine cycles for one block (`block_cycles`) | 4,427 | 3,116 | RTL and gate-level benches |
 | delay of a cleaned sample at line rate (`latency_cycles`) | 8,854 | 8,824 | same |
 | DRC, LVS | no class beyond a stock block's | deck markers only in the 16 rule classes that stock blocks break too, 0 router violations, LVS clean (ASAP7 has no device extraction) | whole sign-off |
-| size | about 50,000 instances | 54,661 cells after synthesis, 59,281 placed (54.9% of the core) | same |
+| size | about 50,000 instances | 50,313 cells after synthesis, 55,823 placed (54.1% of the core) | same |
 
-Core 232.0 x 155.5 um. Coverage 100% of lines and branches with no exclusion; mutants 27 of 30 overall and 18 of
-20 in control logic on the draw of this RTL. Against release 1.1, setup at SS lost 9.2 ps and the input port
-paths 34 to 45 ps, because the new synthesis and placement put hold buffers behind the port buffers on branches
-that 1.1 fed directly; the record explains each figure that moved.
+Core 232.0 x 155.5 um. Coverage 100% of lines and branches by the bench alone, with no exclusion; mutants 27 of
+30 overall and 18 of 20 in control logic on the draw of this RTL. For eight blocks the chip's full-load power
+falls from 435.6 to 368.8 mW. The record gives power by kind and by unit against 2.0, and the cause of each
+figure that moved.
 
 ## Releases
 
@@ -57,6 +57,7 @@ that 1.1 fed directly; the record explains each figure that moved.
 | 1.1 | f2cea8e | a designed pin plan (every bus contiguous and in bit order), `scan_en` timed in shift with a tree built for it, Liberty models of func, shift and capture at SS, TT and FF, and integration notes with the release's own figures |
 | 1.2 | 60f28e4 | the TAP's instruction register and MBIST_CTRL updated on the falling edge of `tck`, by a functional ECO on release 1.1's layout, with its own sign-off configuration, and the hand-off views of the ECO'd block |
 | 2.0 | 94c4832 | revision B: the update edge in the RTL, the MBIST start bit cleared by `trst_n` and out of the chains, the whole block rebuilt and signed off with nothing pending, and its hand-off views |
+| 2.1 | see "Status" | revision C: 8.35 mW less at full load by clock gating and delay-line clock windows, the input port margins back, pin-compatible with 2.0, and its hand-off views |
 
 Each release stays reproducible from its commit. Release 1.2's patches in `eco/` and its ECO configuration
 `signoff/pimc_eco.toml` are at commit 60f28e4. The functional ECO stage stays in `flow/` as the block's ECO flow
@@ -74,22 +75,26 @@ scan, scan enable and MBIST descriptions. `runs/handoff_views.rst` compares the 
 
 ## Status
 
-- Closed in 2.0: design review R15 (the 50 ps `tck` lag limit in shift) and R16 (the power-up order with `tck`
-  running), by the start bit's asynchronous clear, and release 1.2's open tool item (the ECO's `equiv`), since
-  the layout is again the synthesis of the RTL and `equiv` proves it. `signoff/pending` is empty.
-- Closed in 1.2: the TAP's update edge follows IEEE 1149.1. Closed in 1.1: the pin plan by bus and bit, the timing
-  and tree of `scan_en`, models of every mode, and the own clock check in shift mode. Closed in 1.0: the outline
-  goal, IR at the specification's macro power, shift timed as the tester runs it, MBIST shown to flag a faulty
-  macro on each of the 11 macros, the mutant margin, and the hand-off views (`runs/closure.rst`).
-- RTL freeze: the RTL in `rtl/` was frozen at commit d1883fd through release 1.2, lifted for the update edge and
-  the start bit's clear, and is frozen again at commit 3968141 (specification, "Revision B: TAP update
-  registers").
-- Open: macro timing and power rest on typical-only views. Capture is checked by its constraints only, not
-  simulated. `tdo` is still driven low outside the shift states, because the block has no output-enable port.
-  The MBIST fault runs model stuck-at read bits only.
-- Weaknesses of the new checks: the scan shift check applies its `tck` offsets at the cells' clock pins, since the
-  simulation has no tree delay, and the four-state runs with `tck` stopped rely on the simulator's first event on
-  `tck` at time 0 (`runs/release_2_0.rst`, "Not run").
+- Closed in 2.1: the power revision (46.10 mW against the goal of 49.5 mW), the input port margins of the west
+  and east edges, and the trace of the excepted endpoints that 2.0 left open (182 to 188 is revision B's
+  asynchronous clear of the start bit, counted under two exceptions in three modes). Design review R28 to R34 are
+  fixed in the specification, the RTL, the flow or the checks. `signoff/pending` is empty. The release commit and
+  its `signoff run --release` verdict are in `runs/release_2_1.rst`.
+- Closed in 2.0: design review R15 and R16, by the start bit's asynchronous clear. Closed in 1.2: the TAP's
+  update edge follows IEEE 1149.1. Closed in 1.1: the pin plan by bus and bit, the timing and tree of `scan_en`,
+  models of every mode, and the own clock check in shift mode. Closed in 1.0: the outline goal, IR at the
+  specification's macro power, shift timed as the tester runs it, MBIST shown to flag a faulty macro on each of
+  the 11 macros, the mutant margin, and the hand-off views (`runs/closure.rst`).
+- RTL freeze: the RTL in `rtl/` was frozen at commit 3968141 through release 2.0, lifted for the power measures
+  only, and is frozen again at commit ba39b10 (specification, "Revision C: power").
+- Open: macro timing and power rest on typical-only views, so the power and IR figures are estimates. Capture is
+  checked by its constraints only, not simulated. `tdo` is still driven low outside the shift states, because the
+  block has no output-enable port. The MBIST fault runs model stuck-at read bits only.
+- Weaknesses of the checks: the clock gate assertions (`tb/pimc_gate_checks.sv`) run as a second bench in
+  sign-off's coverage and mutant checks only, not at a release or on the netlists, and three of them assume six
+  terms. The scan shift check applies its `tck` offsets at the cells' clock pins, since the simulation has no tree
+  delay, and the four-state runs with `tck` stopped rely on the simulator's first event on `tck` at time 0.
+  The south input and output ports did not regain release 1.1's margins (`runs/release_2_1.rst`).
 - The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Layout of the repository
@@ -99,7 +104,7 @@ scan, scan enable and MBIST descriptions. `runs/handoff_views.rst` compares the 
 | `rtl/` | the RTL, one module per file; `rtl/files.f` gives the order |
 | `models/` | simulation models of the macros that the kit ships without a usable one |
 | `model/` | the bit-exact reference model |
-| `tb/` | the top-level testbench and the gate-level bench of the own checks |
+| `tb/` | the top-level testbench, the clock gate assertions and the gate-level bench of the own checks |
 | `constraints/` | the timing constraints, one file per mode (`func`, `shift`, `capture`) |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finishing, GDS, functional ECO and hand-off scripts |
 | `scripts/` | the floorplan check, the own sign-off checks, the hand-off checks and model comparison, the port and TAP path reports, the functional ECO's change list and the table generator |
@@ -127,6 +132,7 @@ Everything runs from the repository's root, and every output goes to `build/`.
 | `make port-paths` | the worst port path of each edge in every mode at SS and the scan enable tree's figures, on the sign-off parasitics |
 | `make bench`, `make verify` | the sign-off command's design and bench checks; with coverage and mutants |
 | `make handoff` | the hand-off views from the final database, checked on the way (`make handoff-compare` against flat timing) |
+| `make power-breakdown` | where the sign-off power goes, by kind, unit, cell class, clock gate, register and threshold voltage |
 | `make tap-paths` | the TAP update paths at SS and FF in func and shift, and the shift hold of the lockup latch into `tck` against its bar |
 | `make functional-eco` | the block's ECO flow: applies patches in `eco/` to a copy, synthesizes it, derives the change list and edits a copy of the routed layout into `build/functional_eco/pnr/` (refuses to run without patches) |
 | `make signoff` | the layout from a clean checkout to GDS and its hand-off views, the whole sign-off, the own checks and the TAP path report |
