@@ -341,8 +341,8 @@ the crossing entries, the line windows at four, six and eight terms, and the pow
      - minor
      - C5 named no port or figure. Every east-edge input path with a single load leaves hold repair no other
        branch for its buffer.
-     - The specification names the flow change and the ports it gives margin back to, with figures from the
-       layout. A port with a single load keeps its buffer on that load.
+     - The specification names the flow change and the ports it gives margin back to, and the release record
+       gives the figures by edge. A port with a single load keeps its buffers on that load.
      - ``make port-paths`` and sign-off port budgets at SS and FF
 
 The review found no fault in the enable timing (at least about 420 ps of slack at SS for the widest enable,

@@ -10,8 +10,9 @@ repair gave away are back on the west and east edges.
 ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of commit cc0dc95 built the layout from the
 RTL and its hand-off views, then ran the whole sign-off, the own checks and the TAP path report (32 minutes).
 ``make port-paths``, ``make handoff-compare`` and ``make power-breakdown`` then ran on the same build. The
-records that quote the figures came after it, and ``signoff run --release`` judged the release commit, whose
-design files are those of cc0dc95 (see the README for its verdict).
+records that quote the figures came after it as commit bed0ec6, whose design files are those of cc0dc95. The
+checkout then moved to that commit, and ``signoff run signoff/pimc.toml --release -j 8`` judged it at the release
+bars with the record compared. Release 2.1 is commit bed0ec6.
 
 Verdicts
 --------
@@ -27,7 +28,7 @@ Verdicts
    PASS  ir           2 of 2 items passed, 735 s      (VDD 0.949%, VSS 0.898%, at most 2.4)
    PASS  gatesim      24 of 24 items passed, 873 s
    PASS  mutants      2 of 2 items passed, 1182 s     (27 of 30, 18 of 20)
-   PASS  goals        4 of 4 items passed, 0 s        (leakage_power_mw = 1.4846, with no bound)
+   PASS  goals        4 of 4 items passed, 0 s        (leakage_power_mw = 1.5023, with no bound)
    SIGNOFF PASS pimc: 29 passed; not applicable: frozen, antenna, levels, faults, record
    figures: synth_cells=50313 die_area_um2=37771 cell_area_um2=8206.4 wire_length_um=3.7063e+05 power_mw=46.102
             setup_slack_ns=0.031026 hold_slack_ns=0.00835 timed_endpoints=66568 exceptions=25 excepted_endpoints=188
@@ -45,6 +46,16 @@ Verdicts
    7 passed, 0 failed
    TAPPATHS PASS shift hold from the lockup latch into tck at FF 5085.9 ps (scan_lockup_8_0/Q to
             u_tap.dr_shift_q[12]$_DFFE_PP_/SI), bar 1000 ps
+
+.. code-block:: text
+
+   signoff run signoff/pimc.toml --release -j 8 (bed0ec6), 20 minutes:
+   PASS  rebuilt      12 of 12 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed, 1205 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pimc: 30 passed; not applicable: frozen, antenna, levels, faults
 
 ``signoff/pending`` is empty. No target was relaxed and no exception was added.
 
@@ -239,7 +250,7 @@ pins changed name with its falling edge and were counted before and after. No en
 Runs that decided something
 ---------------------------
 
-Run numbers are those of ``runs/runs.csv``.
+Run numbers are those of ``runs/runs.csv``; run 28 is the release run.
 
 - Run 22, the first layout of C1 to C4 (uncommitted RTL of b0e0ef8 without C6, 2.0's flow), sign-off power,
   IR and timing only: 47.23 mW, setup +43.1 ps, hold +8.0 ps at FF, IR 0.91%. The goal of 49.5 mW was met at the

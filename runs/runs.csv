@@ -26,3 +26,4 @@ run,netlist,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,D
 25,same,make signoff from a clean checkout of f558dca: FAIL on mutants (gate checks bound into the top); 46.04 mW,+33.9,0.0,+8.8 (FF),0,0 (deck),19741 (flow),54.3,release_2_1.rst
 26,revision C RTL of ba39b10 (50313 cells),routed by the flow; sign-off slack and power only: hold +0.8 ps at FF on dl_tdata[58]; 46.09 mW,+30.5,0.0,+0.8 (FF),0,not read,19654 (flow),not read,release_2_1.rst
 27,revision C RTL of ba39b10 (50313 cells) on the fixed outline,make signoff from a clean checkout of cc0dc95: SIGNOFF PASS (29 passed); own checks 7 of 7; TAP paths pass; 46.10 mW,+31.0,0.0,+8.4 (FF),0,0 (deck),19518,54.1,release_2_1.rst
+28,revision C RTL of ba39b10 (50313 cells) on the fixed outline,signoff run --release on bed0ec6: SIGNOFF PASS (30 passed; record 17 of 17),+31.0,0.0,+8.4 (FF),0,0 (deck),19518,54.1,release_2_1.rst

@@ -16,7 +16,8 @@ table are those of releases 1.1 to 2.0, byte for byte, so it replaces 2.0 in the
 now leaves the setup branches of the input ports free, which gives back the west and east input margins that 2.0
 lost. `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit cc0dc95 gave SIGNOFF PASS (29 passed)
 with `signoff/pending` empty, and the project's own checks and the TAP path report passed
-(`runs/release_2_1.rst`). Figures that rest on the kit's typical-only SRAM views are estimates.
+(`runs/release_2_1.rst`). Release 2.1 is commit bed0ec6, and `signoff run --release` there gave SIGNOFF PASS (30
+passed, record 17 of 17). Figures that rest on the kit's typical-only SRAM views are estimates.
 
 ## Targets and results
 
@@ -57,7 +58,7 @@ figure that moved.
 | 1.1 | f2cea8e | a designed pin plan (every bus contiguous and in bit order), `scan_en` timed in shift with a tree built for it, Liberty models of func, shift and capture at SS, TT and FF, and integration notes with the release's own figures |
 | 1.2 | 60f28e4 | the TAP's instruction register and MBIST_CTRL updated on the falling edge of `tck`, by a functional ECO on release 1.1's layout, with its own sign-off configuration, and the hand-off views of the ECO'd block |
 | 2.0 | 94c4832 | revision B: the update edge in the RTL, the MBIST start bit cleared by `trst_n` and out of the chains, the whole block rebuilt and signed off with nothing pending, and its hand-off views |
-| 2.1 | see "Status" | revision C: 8.35 mW less at full load by clock gating and delay-line clock windows, the input port margins back, pin-compatible with 2.0, and its hand-off views |
+| 2.1 | bed0ec6 | revision C: 8.35 mW less at full load by clock gating and delay-line clock windows, the input port margins back, pin-compatible with 2.0, and its hand-off views |
 
 Each release stays reproducible from its commit. Release 1.2's patches in `eco/` and its ECO configuration
 `signoff/pimc_eco.toml` are at commit 60f28e4. The functional ECO stage stays in `flow/` as the block's ECO flow
@@ -78,8 +79,8 @@ scan, scan enable and MBIST descriptions. `runs/handoff_views.rst` compares the 
 - Closed in 2.1: the power revision (46.10 mW against the goal of 49.5 mW), the input port margins of the west
   and east edges, and the trace of the excepted endpoints that 2.0 left open (182 to 188 is revision B's
   asynchronous clear of the start bit, counted under two exceptions in three modes). Design review R28 to R34 are
-  fixed in the specification, the RTL, the flow or the checks. `signoff/pending` is empty. The release commit and
-  its `signoff run --release` verdict are in `runs/release_2_1.rst`.
+  fixed in the specification, the RTL, the flow or the checks. `signoff/pending` is empty, and `signoff run
+  --release` at bed0ec6 gave SIGNOFF PASS.
 - Closed in 2.0: design review R15 and R16, by the start bit's asynchronous clear. Closed in 1.2: the TAP's
   update edge follows IEEE 1149.1. Closed in 1.1: the pin plan by bus and bit, the timing and tree of `scan_en`,
   models of every mode, and the own clock check in shift mode. Closed in 1.0: the outline goal, IR at the
