@@ -56,11 +56,11 @@ committed = "handoff/pins.rst"
 built = "build/handoff/pins.rst"
 
 # POWER
-# Full-load power of the power revision, at the estimate of the specification's "Revision C: power" plan: 2.0
-# drew 54.45 mW in the same workload and corner. Leakage is recorded beside it.
+# Full-load power of revision D: release 2.1 drew 46.10 mW in the same workload and corner, and the spare cells
+# and revision ties may add their leakage only, so the bar is 2.1's figure plus 1%. Leakage is recorded beside it.
 [[goal]]
 figure = "power_mw"
-max = 49.5
+max = 46.6
 
 [[goal]]
 figure = "leakage_power_mw"
