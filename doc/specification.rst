@@ -943,6 +943,165 @@ The RTL was frozen at commit 3968141 through release 2.0. The freeze was lifted 
 C6 only, each placed at a cause in "Where the power goes", and the RTL is frozen again at commit ba39b10. The
 bench and the reference model are unchanged. The gate assertions are a second bench of their own.
 
+Revision D: revision value and spare cells
+------------------------------------------
+
+Release 2.2 is revision D of the block. It makes the block ready for metal-only changes after the base layers
+are made: the revision value that IDCODE and VERSION report comes from tie cells that a metal change can rewire,
+and groups of spare cells are spread over the core for a metal ECO to take. The function, the ports, the outline
+and the targets do not change, and the LEF, pin order and pin table stay those of release 2.1, so revision D
+replaces release 2.1 in the chip as it stands.
+
+Revision numbering
+~~~~~~~~~~~~~~~~~~
+
+The revision value is a 4-bit number, the width of the IEEE 1149.1 version field. Revision D reads 4, its letter's
+place in the alphabet, and a later revision E will read 5. Releases 1.0 to 2.1 all read 1, because the value was
+a constant that no revision changed, so the values 2 and 3 are never used. The value has one source, the
+revision unit ``u_revision``, whose 4-bit output ``version`` feeds both registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Register
+     - Bits
+     - Content
+   * - IDCODE (TAP)
+     - 31:28
+     - ``version``
+   * - IDCODE (TAP)
+     - 27:0
+     - 0x5043001: part number 0x5043, manufacturer 0x000, fixed 1
+   * - VERSION (address 0x01)
+     - 31:20
+     - 0
+   * - VERSION (address 0x01)
+     - 19:16
+     - ``version``
+   * - VERSION (address 0x01)
+     - 15:0
+     - ``NUM_TERMS``
+
+Revision D therefore reads IDCODE 0x45043001 and VERSION 0x00040006. The integration notes list every release.
+
+Metal-programmable revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``pimc_revision`` instantiates, for each bit, a tie-high cell (``TIEHIx1``) and a tie-low cell (``TIELOx1``),
+named ``u_revision.g_bit[i].u_tie_high`` and ``u_tie_low``. The bit's net is wired to the output of one of the two,
+by the parameter ``VALUE``, and the other output stays unloaded. Synthesis keeps both cells (dont_touch) and
+cannot fold the constant into the logic that reads it, because it does not look through a kept cell. The
+layout places the eight cells by query before global placement and fixes them: one row 8 um north of the
+TAP pins, in the order high 0, low 0, high 1, low 1 and so on from west to east, each pair abutted. They
+join no scan chain and need no timing, since their outputs are constants.
+
+Changing bit i moves the bit's net from one cell of its pair to the other, 0.162 um away. The tie cells' output
+pins are M1 shapes inside the cells, and signals route from M2 up, so the change removes the V1 via and the M2
+stub on the old pin and draws them on the new one, with the M2 or M3 segment that joins the stub to the rest of
+the net. No cell moves or changes, so no base layer changes (the active, gate and contact layers and the
+cells' own M1). The netlist after such a change is the netlist of the RTL with the new ``VALUE``. This was shown on
+the synthesised netlist of the revision D RTL: with bit 0's net moved to its tie-high cell, the netlist was
+proved equal to the RTL with ``VALUE`` 5, and unequal to the RTL with ``VALUE`` 4.
+
+Spare cells
+~~~~~~~~~~~
+
+A metal ECO of this block would most likely need one of these changes:
+
+- A term added to a control decode, for a missed state or a wrong enable: two-input gates, and one
+  AND-OR-invert gate for a term of two pairs.
+- A register to retime an enable or a status bit by one cycle: one flop.
+- An inverted polarity, a hold fix or a repeater on a long net: inverters and buffers.
+- A multiplexer in a data bit: ASAP7 has no mux cell, so one AO22 with an inverter on the select.
+
+Each group holds one set of these, sized as the function's cells are (x1 and x2 drives, LVT, the function's
+default flavour), and one tie-low cell that ties every input of the group:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - Cell
+     - Count
+     - Use
+   * - ``NAND2x1``
+     - 2
+     - Decode terms, with an inverter an AND
+   * - ``NOR2x1``
+     - 2
+     - Decode terms, with an inverter an OR
+   * - ``AOI22x1``
+     - 1
+     - A decode term of two pairs
+   * - ``AO22x1``
+     - 1
+     - A 2:1 multiplexer in a data bit, with one inverter
+   * - ``INVx2``
+     - 2
+     - Polarity, the multiplexer's select
+   * - ``BUFx2``
+     - 2
+     - Hold fix, repeater
+   * - ``SDFHx1``
+     - 1
+     - Retiming register, the function's scan flop
+   * - ``TIELOx1``
+     - 1
+     - Ties the group's inputs
+
+A group is 4.806 um of one row (1.30 um\ :sup:`2`), with its cells abutted in the order of the table.
+
+Reach and pitch
+~~~~~~~~~~~~~~~
+
+A spare is only of use if the wires to it do not eat the slack of the path that it joins. We allow 25 ps at SS
+for one connection to a spare. An x1 cell at SS drives with about 5.1 kohm (``NAND2x1``, 5.1 ps/fF in its
+delay table), and a routed signal wire has about 0.173 fF and 32 ohm a micron, so a wire of length L adds about
+0.88 ps/um x L + 0.0028 ps/um\ :sup:`2` x L\ :sup:`2`. At 25 um that is 23.8 ps, so the reach is 25 um (Manhattan).
+
+The core is cut into tiles of 10 columns and 7 rows (23.2 x 22.2 um), so that every point of a tile lies within
+22.7 um of its centre. Each tile gets one group at the free place nearest its centre, searched row by row, where
+free means on a row, clear of taps and of the keep-outs below. A tile with no such place gets none. The
+floorplan check measures the reach from every row site to the nearest group and holds it to 25 um.
+
+Groups keep out of the macros' halos and of the macro pin channels, a strip 8 um wide along every macro edge that
+carries signal pins, over the macro's height, where the macros' hold buffers and pin access go.
+
+Placement, ties and scan
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares are created and placed by a query of the floorplan after the scan swap, before global placement, and
+fixed there, so that placement and repair work round them. Instances are named ``spare_c<column>_r<row>_<cell>``,
+for example ``spare_c3_r1_nand2_0``, and the tie net ``spare_c<column>_r<row>_tie``. They are dont_touch, so that
+no repair resizes, buffers or removes them.
+
+- Every input, the flop's clock, scan input and scan enable included, is tied low through the group's
+  tie cell. Every output is unloaded and has no net.
+- The spare flops are scan cells (``SDFHx1``, as the function's flops), so that a flop taken by an ECO can join a
+  chain by metal. They join no chain now: a spare in a chain would lengthen it with a bit that tests nothing,
+  and shift and capture would clock it for nothing.
+- Their clock pins are tied low, not on the clock tree. They then load no clock buffer, draw no clock power and
+  leave the tree's skew and insertion as they are. A flop taken by an ECO gets its clock pin wired to the nearest
+  leaf net of the clock that it needs. That adds one pin (about 0.6 fF) and a short wire to the leaf, a few ps at
+  SS on that leaf's sinks, and the flop's arrival is that leaf's. Its hold at FF and the chain that it joins are
+  judged by the ECO's own sign-off.
+- Because the inputs are constants from power-up, every spare gate's output is defined at power-up. A spare
+  flop's output is X until it is clocked, and it is unloaded.
+
+Timing sees no spare: their inputs are constants and their outputs load nothing.
+
+Verification
+~~~~~~~~~~~~
+
+- The bench and the reference model change only for the revision values. A separate bench file checks that
+  IDCODE and VERSION report the same ``version``.
+- The bench passes on the RTL and on the synthesised and final netlists, with the same coverage and mutant bars.
+  IDCODE is read on the final netlist with the new value.
+- The floorplan check holds the spare groups (count and mix of each group, places on the tile grid, reach,
+  inputs tied, outputs unloaded, no spare in a chain) and the revision pairs (both cells of each bit, side by
+  side, the bit's net on one of them). Each rule is seen to fail on a bad input.
+
 Floorplan and clocking
 ----------------------
 
