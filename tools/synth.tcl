@@ -72,6 +72,10 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 # Instantiated clock gates stay even where their enable is constant.
 set_dont_touch [get_cells -hierarchical *u_icg]
 
+# The revision ties stay, and their constants are not folded into the logic that reads them, so that a metal
+# change of a tie pair changes the value that IDCODE and VERSION report.
+set_dont_touch [get_cells -hierarchical *u_tie_*]
+
 # SYNTHESIS
 if {$by_unit} {
   synthesize
