@@ -9,6 +9,7 @@
     "rtl/pimc_sram_sp.sv",
     "rtl/pimc_sram_tp.sv",
     "rtl/pimc_mbist.sv",
+    "rtl/pimc_revision.sv",
     "rtl/pimc_tap.sv",
     "rtl/pimc_dl_port.sv",
     "rtl/pimc_config.sv",

@@ -191,6 +191,13 @@ module pimc #(
     .gclk    (clk_engine)
   );
 
+  // REVISION
+  logic [3:0] version;
+
+  pimc_revision u_revision (
+    .version (version)
+  );
+
   // TEST ACCESS PORT AND MBIST
   pimc_tap #(
     .NUM_MACROS (NUM_MACROS)
@@ -200,6 +207,7 @@ module pimc #(
     .tms             (tms),
     .tdi             (tdi),
     .tdo             (tdo),
+    .version         (version),
     .mbist_start     (mbist_start_tck),
     .mbist_done_sync (mbist_done_tck),
     .mbist_fail      (bist_fail_status)
@@ -294,6 +302,7 @@ module pimc #(
     .clk           (clk),
     .scan_en       (scan_en),
     .rst           (rst),
+    .version       (version),
     .cfg_valid     (cfg_valid),
     .cfg_write     (cfg_write),
     .cfg_addr      (cfg_addr),

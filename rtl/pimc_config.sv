@@ -5,6 +5,7 @@ module pimc_config #(
   input  logic clk,
   input  logic scan_en,
   input  logic rst,
+  input  logic [3:0] version,
 
   // CONFIGURATION BEATS
   input  logic cfg_valid,
@@ -46,7 +47,6 @@ module pimc_config #(
   localparam logic [7:0] ADDR_NCO_FREQ = 8'h10;
 
   localparam logic [31:0] ID_VALUE = 32'h5049_4D43;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0000 + 32'(NUM_TERMS);
 
   logic write;
   logic read;
@@ -148,7 +148,7 @@ module pimc_config #(
     read_value = '0;
     case (cfg_addr)
       ADDR_ID: read_value = ID_VALUE;
-      ADDR_VERSION: read_value = VERSION_VALUE;
+      ADDR_VERSION: read_value = {12'd0, version, 16'(NUM_TERMS)};
       ADDR_CONTROL: read_value[0] = adapt_en;
       ADDR_STEP: read_value[8:0] = {mu_s, mu_m};
       ADDR_STATUS: read_value[0] = skipped;

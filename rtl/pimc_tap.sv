@@ -7,6 +7,7 @@ module pimc_tap #(
   input  logic tms,
   input  logic tdi,
   output logic tdo,
+  input  logic [3:0] version,
 
   // MBIST
   output logic mbist_start,
@@ -14,7 +15,7 @@ module pimc_tap #(
   input  logic [NUM_MACROS-1:0] mbist_fail
 );
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h1504_3001;
+  localparam logic [27:0] IDCODE_PART = 28'h504_3001;     // part number, manufacturer and the fixed 1
   localparam int STATUS_WIDTH = NUM_MACROS + 2;
 
   // INSTRUCTIONS
@@ -126,7 +127,7 @@ module pimc_tap #(
   always_ff @(posedge tck) begin
     if (state_q == CAPTURE_DR) begin
       case (ir_q)
-        IR_IDCODE:       dr_shift_q <= IDCODE_VALUE;
+        IR_IDCODE:       dr_shift_q <= {version, IDCODE_PART};
         IR_MBIST_CTRL:   dr_shift_q <= {31'd0, start_q};
         IR_MBIST_STATUS: dr_shift_q <= 32'(status);
         default:         dr_shift_q <= 32'd0;

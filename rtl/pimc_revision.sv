@@ -1,0 +1,25 @@
+// Block revision from tie cell pairs that a metal-only change can rewire.
+module pimc_revision #(
+  parameter logic [3:0] VALUE = 4'h4
+) (
+  output logic [3:0] version
+);
+
+  // Each bit has its own tie-high and tie-low cell side by side, and its net is wired to one of them. A later
+  // revision moves the net to the other cell in metal and via layers only.
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_bit
+    logic high;
+    logic low;
+
+    TIEHIx1_ASAP7_75t_L u_tie_high (
+      .H (high)
+    );
+
+    TIELOx1_ASAP7_75t_L u_tie_low (
+      .L (low)
+    );
+
+    assign version[bit_index] = VALUE[bit_index] ? high : low;
+  end
+
+endmodule
