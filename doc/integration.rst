@@ -462,7 +462,7 @@ Test-Logic-Reset. Every register shifts least significant bit first, on ``tdi`` 
    * - 0001
      - IDCODE
      - 32
-     - 0x15043001
+     - 0x45043001 in revision D, table in "Revision and metal changes"
    * - 1000
      - MBIST_CTRL
      - 1
@@ -487,7 +487,7 @@ Test-Logic-Reset. Every register shifts least significant bit first, on ``tdi`` 
      - Value
    * - 31:28
      - Version
-     - 0x1
+     - 0x4, the revision, from the revision ties
    * - 27:12
      - Part number
      - 0x5043
@@ -498,8 +498,8 @@ Test-Logic-Reset. Every register shifts least significant bit first, on ``tdi`` 
      - Fixed
      - 1
 
-The manufacturer field reads 0. The value is fixed in the RTL, so the maker's code belongs in the chip's own
-IDCODE.
+The manufacturer field reads 0. The part number and manufacturer are fixed in the RTL, so the maker's code
+belongs in the chip's own IDCODE.
 
 .. list-table::
    :header-rows: 1
@@ -784,6 +784,118 @@ chip's TAP link must therefore:
   driver, and enable the chip's TDO pad from the chip's own controller,
 - hold each block's ``trst_n`` low at power-up and in the scan modes, whatever the chip's own TAP does, and run
   the blocks' ``tck`` at 20 ns or slower outside shift.
+
+Revision and metal changes
+--------------------------
+
+Every release reports its revision in IDCODE bits 31:28 and in VERSION bits 19:16, from one source. Releases 1.0
+to 2.1 held the value as a constant that no revision changed, so they all read 1 and cannot be told apart by a
+test program. From revision D the value is 4 and comes from tie cells that a metal-only change can rewire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 18 18 24
+
+   * - Release
+     - Revision
+     - Commit
+     - IDCODE
+     - VERSION
+     - Change
+   * - 1.0
+     - A
+     - e712de2
+     - 0x15043001
+     - 0x00010006
+     - First release
+   * - 1.1
+     - A
+     - f2cea8e
+     - 0x15043001
+     - 0x00010006
+     - Pin plan, views
+   * - 1.2
+     - A, ECO
+     - 60f28e4
+     - 0x15043001
+     - 0x00010006
+     - TAP update edge by a functional ECO
+   * - 2.0
+     - B
+     - 94c4832
+     - 0x15043001
+     - 0x00010006
+     - TAP update registers in the RTL
+   * - 2.1
+     - C
+     - bed0ec6
+     - 0x15043001
+     - 0x00010006
+     - Power
+   * - 2.2
+     - D
+     - (this release)
+     - 0x45043001
+     - 0x00040006
+     - Revision ties, spare cells
+
+A later revision E would read 5 (IDCODE 0x55043001, VERSION 0x00050006).
+
+Changing a revision bit in metal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bit i has a tie-high cell ``u_revision.g_bit[i].u_tie_high`` and a tie-low cell ``u_tie_low`` side by side,
+fixed in one row north of the TAP pins. The bit's net is on one of them and the other output is unloaded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Bit
+     - Revision D
+     - Its net is on
+   * - 0
+     - 0
+     - ``g_bit[0].u_tie_low``
+   * - 1
+     - 0
+     - ``g_bit[1].u_tie_low``
+   * - 2
+     - 1
+     - ``g_bit[2].u_tie_high``
+   * - 3
+     - 0
+     - ``g_bit[3].u_tie_low``
+
+To change bit i, the net's V1 via and M2 stub on the old cell's output pin are removed and drawn on the other
+cell's pin, 0.162 um away, with the M2 or M3 segment that joins them to the rest of the net. No cell is moved or
+changed. The RTL change is the parameter ``VALUE`` of ``pimc_revision``. ``make revision-change REVISION_BIT=i``
+makes such a change in a copy of a netlist and proves it equal to the RTL with bit i changed, and unequal to the
+RTL as it is.
+
+Spare cells
+~~~~~~~~~~~
+
+Groups of spare cells lie on a grid of 10 x 7 tiles over the core, one group in each tile that has room outside
+the macros' halos and the 8 um strips along their pin edges. Each group holds two ``NAND2x1``, two ``NOR2x1``,
+one ``AOI22x1``, one ``AO22x1``, two ``INVx2``, two ``BUFx2`` and one ``SDFHx1`` scan flop, all LVT, and one
+``TIELOx1``. Every input is tied low through the group's tie cell (net ``spare_c<column>_r<row>_tie``), every
+output is unloaded, and the cells are fixed and named ``spare_c<column>_r<row>_<cell>``. Every place where a
+standard cell can stand lies within 25 um of a group, a connection that costs at most 25 ps at SS from an x1 cell.
+
+A metal ECO takes a spare as follows:
+
+1. Pick the nearest group with the cell needed, by query of the ``spare`` names.
+2. Take the spare's inputs off the tie net and wire them to the function's nets, and wire its output to the
+   loads. Nets that no longer reach a load stay in place.
+3. For the flop, wire its clock pin to the nearest leaf net of the clock that it needs (the leaf nets of the
+   gated clocks are named in the clock tree's report). To keep it in scan, wire SE to ``scan_en`` and put it in a
+   chain of 554 flops, so that the chains stay within one flop of each other. A flop left out of scan lowers
+   the test coverage by one flop.
+4. Route the touched nets only, in M1 pin access and up, and sign off with the frozen check holding the base
+   layers (the same cells in the same places, fill included) to the release's layout.
+
+No metal-only ECO has been run on the spare cells yet.
 
 Estimates and what is not delivered
 -----------------------------------
