@@ -65,6 +65,9 @@ define netlist_equiv_job
 	grep "Verdict" $(1)/out/run.txt
 endef
 
+# The verdict of a job that found the two sides different, as against one that ended in an error or a time-out.
+EQUIV_DIFFERS = Verdict: NOT-EQUIVALENT
+
 equivalence-synth: $(SYNTH_NETLIST)
 	$(call equiv_job,$(SYNTH_DIR)/equivalence,$(SYNTH_NETLIST))
 
