@@ -114,12 +114,42 @@ power-breakdown:
 ownchecks-selftest:
 	tests/cases/ownchecks/run.sh
 
+# REVISION CHANGE
+# One revision bit's net moved to the other tie cell of its pair in a copy of a netlist, as the metal change of the
+# specification's "Metal-programmable revision" does. The copy must be proved equal to the RTL with that bit
+# changed, and must fail against the RTL as it is.
+REVISION_NETLIST ?= $(SYNTH_NETLIST)
+REVISION_BIT ?= 0
+REVISION_DIR = build/revision
+REVISION_VALUE := $(shell sed -n "s/.*parameter logic \[3:0\] VALUE = 4'h\([0-9a-fA-F]\).*/\1/p" rtl/pimc_revision.sv)
+REVISION_CHANGED = $(shell printf '%x' $$(( 0x$(REVISION_VALUE) ^ (1 << $(REVISION_BIT)) )))
+revision-change: $(REVISION_NETLIST)
+	rm -rf $(REVISION_DIR) && mkdir -p $(REVISION_DIR)/rtl
+	python3 scripts/revision/move_tie.py $(REVISION_NETLIST) $(REVISION_DIR)/changed.v --bit $(REVISION_BIT)
+	cp $(RTL_FILES) $(REVISION_DIR)/rtl/
+	sed -i "s/VALUE = 4'h$(REVISION_VALUE)/VALUE = 4'h$(REVISION_CHANGED)/" $(REVISION_DIR)/rtl/pimc_revision.sv
+	grep -q "VALUE = 4'h$(REVISION_CHANGED)" $(REVISION_DIR)/rtl/pimc_revision.sv
+	sed 's|^rtl/|$(REVISION_DIR)/rtl/|' $(FILE_LIST) > $(REVISION_DIR)/rtl/files.f
+	$(MAKE) --no-print-directory revision-equivalence FILE_LIST=$(REVISION_DIR)/rtl/files.f \
+	  REVISION_JOB=$(REVISION_DIR)/new
+	if $(MAKE) --no-print-directory revision-equivalence REVISION_JOB=$(REVISION_DIR)/old > $(REVISION_DIR)/old.log 2>&1; then \
+	  echo "the changed netlist also equals the RTL with the old value $(REVISION_VALUE)"; false; \
+	elif grep -q "$(EQUIV_DIFFERS)" $(REVISION_DIR)/old/out/run.txt; then \
+	  echo "the changed netlist differs from the RTL with the old value $(REVISION_VALUE), as it should"; \
+	else \
+	  echo "the proof against the old value $(REVISION_VALUE) ended without a verdict"; tail -5 $(REVISION_DIR)/old.log; false; \
+	fi
+	echo "revision change: bit $(REVISION_BIT) moved, value $(REVISION_VALUE) -> $(REVISION_CHANGED), proved"
+
+revision-equivalence:
+	$(call equiv_job,$(REVISION_JOB),$(REVISION_DIR)/changed.v)
+
 # CONTINUOUS INTEGRATION
 # Sources, bench, coverage and mutants first, then the flow through global placement, its constraints, the floorplan
-# targets and the proof that the placed netlist still equals the RTL.
-ci: verify place early check-floorplan check-floorplan-selftest equivalence-placed
+# targets, the proof that the placed netlist still equals the RTL, and a revision bit's metal change.
+ci: verify place early check-floorplan check-floorplan-selftest equivalence-placed revision-change
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/signoff
 
-.PHONY: synth floorplan place equivalence check-floorplan check-floorplan-selftest port-paths tap-paths power-breakdown early bench mutants verify signoff ownchecks ownchecks-selftest ci clean
+.PHONY: revision-change revision-equivalence synth floorplan place equivalence check-floorplan check-floorplan-selftest port-paths tap-paths power-breakdown early bench mutants verify signoff ownchecks ownchecks-selftest ci clean
