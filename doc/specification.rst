@@ -1000,9 +1000,10 @@ Changing bit i moves the bit's net from one cell of its pair to the other, 0.162
 pins are M1 shapes inside the cells, and signals route from M2 up, so the change removes the V1 via and the M2
 stub on the old pin and draws them on the new one, with the M2 or M3 segment that joins the stub to the rest of
 the net. No cell moves or changes, so no base layer changes (the active, gate and contact layers and the
-cells' own M1). The netlist after such a change is the netlist of the RTL with the new ``VALUE``. This was shown on
-the synthesised netlist of the revision D RTL: with bit 0's net moved to its tie-high cell, the netlist was
-proved equal to the RTL with ``VALUE`` 5, and unequal to the RTL with ``VALUE`` 4.
+cells' own M1). The netlist after such a change is the netlist of the RTL with the new ``VALUE``.
+``make revision-change`` shows it on a copy of a netlist: it moves one bit's net to the other cell of its pair and
+proves the copy equal to the RTL with that bit changed and different from the RTL as it is. CI runs it on the
+synthesised netlist.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1101,6 +1102,13 @@ Verification
 - The floorplan check holds the spare groups (count and mix of each group, places on the tile grid, reach,
   inputs tied, outputs unloaded, no spare in a chain) and the revision pairs (both cells of each bit, side by
   side, the bit's net on one of them). Each rule is seen to fail on a bad input.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL was frozen at commit ba39b10 through release 2.1. The freeze was lifted for the revision unit and the two
+registers that read it (the IDCODE capture in the TAP and the VERSION read in the configuration unit) only, and
+the RTL is frozen again at commit 13c2e81.
 
 Floorplan and clocking
 ----------------------
