@@ -879,7 +879,7 @@ Spare cells
 Groups of spare cells lie on a grid of 10 x 7 tiles over the core, one group in each tile that has room outside
 the macros' halos and the 8 um strips along their pin edges. Each group holds two ``NAND2x1``, two ``NOR2x1``,
 one ``AOI22x1``, one ``AO22x1``, two ``INVx2``, two ``BUFx2`` and one ``SDFHx1`` scan flop, all LVT, and one
-``TIELOx1``. Every input is tied low through the group's tie cell (net ``spare_c<column>_r<row>_tie``), every
+``TIELOx1``. Every input is tied low through the group's tie cell (net ``spare_c<column>_r<row>_low``), every
 output is unloaded, and the cells are fixed and named ``spare_c<column>_r<row>_<cell>``. Every place where a
 standard cell can stand lies within 25 um of a group, a connection that costs at most 25 ps at SS from an x1 cell.
 

@@ -1074,7 +1074,8 @@ Placement, ties and scan
 
 The spares are created and placed by a query of the floorplan after the scan swap, before global placement, and
 fixed there, so that placement and repair work round them. Instances are named ``spare_c<column>_r<row>_<cell>``,
-for example ``spare_c3_r1_nand2_0``, and the tie net ``spare_c<column>_r<row>_tie``. They are dont_touch, so that
+for example ``spare_c3_r1_nand2_0``, and the tie net ``spare_c<column>_r<row>_low`` (a net may not share the tie cell's
+name, since a Verilog reader takes both into one name space). They are dont_touch, so that
 no repair resizes, buffers or removes them.
 
 - Every input, the flop's clock, scan input and scan enable included, is tied low through the group's
