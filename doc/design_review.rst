@@ -344,6 +344,68 @@ the crossing entries, the line windows at four, six and eight terms, and the pow
      - The specification names the flow change and the ports it gives margin back to, and the release record
        gives the figures by edge. A port with a single load keeps its buffers on that load.
      - ``make port-paths`` and sign-off port budgets at SS and FF
+   * - R35
+     - major
+     - Revision D: placement's repair gives far loads of a constant tie cells of their own (184 in release 2.1).
+       A revision net split so would leave its readers off the pair, and a metal change of the pair would not
+       change IDCODE or VERSION.
+     - The four bit nets are dont_touch in the layout, and the proof of a metal change runs on the placed and
+       final netlists.
+     - ``make revision-change`` on the placed netlist (CI) and on the final netlist (release)
+   * - R36
+     - major
+     - The scan stitching takes every scan flop and traces its clock, so a spare flop with its clock tied low
+       would stop it, or join a chain.
+     - The stitching and the scan description leave out the ``spare`` cells by name.
+     - Floorplan check (no spare in a chain), own checks ``chains`` and ``scan_shift``
+   * - R37
+     - major
+     - A spare flop set dont_touch stops the clock tree builder where the flop is on a clock net.
+     - The spare flops' clock pins are on the tie net, not a clock net. The tree step is run with them in.
+     - Layout run of revision D through the clock tree, sign-off ``clocks``
+   * - R38
+     - major
+     - The proof of a metal change covered bit 0 only, on the synthesised netlist, and its negative half took any
+       failure, a crash or a time-out too, as a difference.
+     - All four bits move at once, the negative half needs a proof of difference, and the netlist writer's
+       unconnected pins are handled.
+     - ``make revision-change``, seen to fail against the old value
+   * - R39
+     - major
+     - The bench, the model, the netlist bench, a unit test and two own checks still expected revision 1.
+     - Each takes the revision D values. A new bench file checks that IDCODE and VERSION follow one source.
+     - Bench runs ``test=tap`` and ``test=config``, the revision bench, own checks ``mbist_netlist`` and
+       ``xcheck``
+   * - R40
+     - minor
+     - A metal change of a bit can reroute more than V1 and M2 if the router moves neighbouring nets.
+     - The specification and the integration notes ask for every other net to be held.
+     - Not run: no metal change has been made on the layout
+   * - R41
+     - minor
+     - The integration notes' ECO steps left out the rerouting of nets that lose a pin, fill, the missing
+       tie-high, the scan description of a joined chain, the clock layers and the resynthesised netlist.
+     - The steps are written out with each of these.
+     - Not run: no metal ECO has been made on the spare cells
+   * - R42
+     - minor
+     - The pin-edge strip could be read from the halo, which would leave no group between the east macro pairs,
+       and the reach held by a small margin.
+     - The strip is measured from the macro edge. The floorplan check measures the reach exactly and the group
+       count per tile.
+     - Floorplan check (``spare_reach``, ``spare_count``, ``spare_keep_out``)
+   * - R43
+     - minor
+     - The 25 ps budget covered one leg from an LVT driver. An RVT driver costs 29.9 ps, and a gate inserted at
+       full reach 70 to 90 ps.
+     - The budget is stated per leg with its driver, and the cost of an inserted gate is given.
+     - Arithmetic in the specification's "Reach and pitch"
+   * - R44
+     - minor
+     - Routing layers (M1 to M7), the spares' flavour reason, chain inversion in the interface note and the
+       scan flop count did not agree with the design.
+     - Each is corrected.
+     - Reading against the flow settings and the synthesis report
 
 The review found no fault in the enable timing (at least about 420 ps of slack at SS for the widest enable,
 the weight pipeline's, with about 195 ps of insertion below its gate), in scan shift through nested gates (the
@@ -351,3 +413,8 @@ test enable opens both), in MBIST (the collars sit outside the new gates, and th
 enable), in configuration writes and reads while gated, in the crossing entries (no new crossing), or in the
 window arithmetic at four, six and eight terms with stalls. It recomputed the savings as 5.8 to 6.2 mW, 48.6 to
 49.0 mW against the goal of 49.5 mW.
+
+The review of revision D found no fault in the spare gates at the four-state power-up (the tie models drive
+from time zero, so every spare gate's output is defined), in the sign-off checks with spares in (an early run
+with a spare flop and gate passed ``constrained``), in IR and DRC beside the macros (a group leaks about 21 nW
+at TT), in the SLVT share (12.9% to about 12.7%), in the revision numbering, or in the power goal of 46.6 mW.

@@ -328,7 +328,8 @@ Scan
 ----
 
 Each block has 16 full-scan chains from ``scan_in[i]`` to ``scan_out[i]``, stitched in placement order after
-global placement. They hold 8,868 scan flops, 8,834 on ``clk`` and 34 on ``tck``. The tester drives them as the
+global placement. They hold 8,868 scan flops, 8,834 on ``clk`` and 34 on ``tck``. The spare flops are scan cells
+but join no chain ("Spare cells"). The tester drives them as the
 specification's "Scan protocol" gives: shift at 10 ns with ``tck`` on the edges of ``clk``, capture at 941 ps
 with ``tck`` low, ``test_mode`` high, ``trst_n`` low and ``tms`` high throughout. In test mode ``rst_n`` is the
 core reset (see "Resets").
@@ -881,19 +882,27 @@ the macros' halos and the 8 um strips along their pin edges. Each group holds tw
 one ``AOI22x1``, one ``AO22x1``, two ``INVx2``, two ``BUFx2`` and one ``SDFHx1`` scan flop, all LVT, and one
 ``TIELOx1``. Every input is tied low through the group's tie cell (net ``spare_c<column>_r<row>_low``), every
 output is unloaded, and the cells are fixed and named ``spare_c<column>_r<row>_<cell>``. Every place where a
-standard cell can stand lies within 25 um of a group, a connection that costs at most 25 ps at SS from an x1 cell.
+standard cell can stand lies within 25 um of a group, a wire that costs at most 25 ps at SS from an LVT x1 cell.
 
 A metal ECO takes a spare as follows:
 
-1. Pick the nearest group with the cell needed, by query of the ``spare`` names.
+1. Pick the nearest group with the cell needed, by query of the ``spare`` names. One leg of 25 um from an LVT x1
+   cell costs about 24 ps at SS, and a gate put into a path at full reach about 70 to 90 ps, so take a spare only
+   into a path with that slack.
 2. Take the spare's inputs off the tie net and wire them to the function's nets, and wire its output to the
-   loads. Nets that no longer reach a load stay in place.
-3. For the flop, wire its clock pin to the nearest leaf net of the clock that it needs (the leaf nets of the
-   gated clocks are named in the clock tree's report). To keep it in scan, wire SE to ``scan_en`` and put it in a
-   chain of 554 flops, so that the chains stay within one flop of each other. A flop left out of scan lowers
-   the test coverage by one flop.
-4. Route the touched nets only, in M1 pin access and up, and sign off with the frozen check holding the base
-   layers (the same cells in the same places, fill included) to the release's layout.
+   loads. Destroy and reroute the wires of every net whose pins change, the function's nets that lose a load
+   included, since a via left on a pin that has moved to another net is a short. A group has no tie-high: an
+   input that needs a 1 is shorted to another input of the gate or takes a 1 from a function net.
+3. For the flop, wire its clock pin to the nearest leaf net of the clock that it needs, on M4 and above as the
+   tree is routed. A flop that retimes a clock gate's enable takes the gate's input clock, not a leaf below the
+   gate. The flop has no reset, so it is unknown after power-up until its clock runs.
+4. To keep the flop in scan, wire SE to ``scan_en`` and put it in a chain of 554 flops, so that the chains stay
+   within one flop of each other. The chain then inverts (555 flops), and the scan description and the chain table
+   in "Scan" change. A flop left out of scan loses more than its own faults, since the logic that it feeds
+   loses a controllable input.
+5. Keep the fill cells and run no placement step. Route the touched nets only, with every other net held, and
+   sign off with the frozen check holding the base layers (the same cells in the same places, fill included)
+   to the release's layout, with the resynthesised netlist of the changed RTL as the synthesis netlist.
 
 No metal-only ECO has been run on the spare cells yet.
 

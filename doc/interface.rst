@@ -347,4 +347,5 @@ Scan
 
 Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]`` while ``scan_en`` and ``test_mode`` are high. The
 chains are stitched in placement order, and their order and lengths are delivered with the layout as the scan
-description. Every chain inverts its data, because the library's scan flop has only an inverted output.
+description. Every flop inverts the bit that it shifts, because the library's scan flop has only an inverted
+output, so a chain of odd length gives back its data inverted.

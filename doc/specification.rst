@@ -994,16 +994,21 @@ by the parameter ``VALUE``, and the other output stays unloaded. Synthesis keeps
 cannot fold the constant into the logic that reads it, because it does not look through a kept cell. The
 layout places the eight cells by query before global placement and fixes them: one row 8 um north of the
 TAP pins, in the order high 0, low 0, high 1, low 1 and so on from west to east, each pair abutted. They
-join no scan chain and need no timing, since their outputs are constants.
+join no scan chain and need no timing, since their outputs are constants. The four bit nets are dont_touch in
+the layout as well. Repair otherwise gives a constant's far loads tie cells of their own (release 2.1's layout
+holds 184 such cells), which would leave those loads off the pair, and the metal change would no longer reach
+them.
 
 Changing bit i moves the bit's net from one cell of its pair to the other, 0.162 um away. The tie cells' output
 pins are M1 shapes inside the cells, and signals route from M2 up, so the change removes the V1 via and the M2
 stub on the old pin and draws them on the new one, with the M2 or M3 segment that joins the stub to the rest of
-the net. No cell moves or changes, so no base layer changes (the active, gate and contact layers and the
+the net. The router must hold every other net while it routes the changed one, since a free reroute can move
+neighbouring wires and the clock trunks on any layer. No cell moves or changes, so no base layer changes (the active, gate and contact layers and the
 cells' own M1). The netlist after such a change is the netlist of the RTL with the new ``VALUE``.
 ``make revision-change`` shows it on a copy of a netlist: it moves one bit's net to the other cell of its pair and
-proves the copy equal to the RTL with that bit changed and different from the RTL as it is. CI runs it on the
-synthesised netlist.
+proves the copy equal to the RTL with that bit changed and different from the RTL as it is. With all four bits
+moved at once, a reader that had folded any bit's constant reads the old value and fails the proof. CI runs it
+on the placed netlist, and the release on the final one.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1016,8 +1021,9 @@ A metal ECO of this block would most likely need one of these changes:
 - An inverted polarity, a hold fix or a repeater on a long net: inverters and buffers.
 - A multiplexer in a data bit: ASAP7 has no mux cell, so one AO22 with an inverter on the select.
 
-Each group holds one set of these, sized as the function's cells are (x1 and x2 drives, LVT, the function's
-default flavour), and one tie-low cell that ties every input of the group:
+Each group holds one set of these in x1 and x2 drives, as most of the function's cells are, and one tie-low cell
+that ties every input of the group. The spares are LVT, the first flavour that synthesis offers and faster than
+the RVT of most of the function's cells, so a spare is no slower than the cell that it stands in for:
 
 .. list-table::
    :header-rows: 1
@@ -1057,9 +1063,12 @@ Reach and pitch
 ~~~~~~~~~~~~~~~
 
 A spare is only of use if the wires to it do not eat the slack of the path that it joins. We allow 25 ps at SS
-for one connection to a spare. An x1 cell at SS drives with about 5.1 kohm (``NAND2x1``, 5.1 ps/fF in its
-delay table), and a routed signal wire has about 0.173 fF and 32 ohm a micron, so a wire of length L adds about
-0.88 ps/um x L + 0.0028 ps/um\ :sup:`2` x L\ :sup:`2`. At 25 um that is 23.8 ps, so the reach is 25 um (Manhattan).
+for one leg, the wire from an LVT x1 spare to its load or from a driver to the spare. An LVT x1 cell at SS drives
+with about 5.1 kohm (``NAND2x1``, 5.1 ps/fF in its delay table), and a routed signal wire has about 0.173 fF and
+32 ohm a micron, so a wire of length L adds about 0.88 ps/um x L + 0.0028 ps/um\ :sup:`2` x L\ :sup:`2`. At 25 um
+that is 23.8 ps, so the reach is 25 um (Manhattan). The far pin adds 2 to 6 ps, and an RVT x1 driver (6.5 ps/fF)
+makes the leg 29.9 ps. A spare gate put into a path at full reach has two legs and its own delay, about 70 to 90
+ps at SS, so an ECO takes it only into a path with that slack, or takes a nearer group.
 
 The core is cut into tiles of 10 columns and 7 rows (23.2 x 22.2 um), so that every point of a tile lies within
 22.7 um of its centre. Each tile gets one group at the free place nearest its centre, searched row by row, where
@@ -1067,7 +1076,9 @@ free means on a row, clear of taps and of the keep-outs below. A tile with no su
 floorplan check measures the reach from every row site to the nearest group and holds it to 25 um.
 
 Groups keep out of the macros' halos and of the macro pin channels, a strip 8 um wide along every macro edge that
-carries signal pins, over the macro's height, where the macros' hold buffers and pin access go.
+carries signal pins, measured from the macro's edge (the 2.16 um halo is part of it) and over the macro's height,
+where the macros' hold buffers and pin access go. Between the east macro pairs this leaves a band of 9.0 um, where
+one group fits in each tile row, beside the weight unit.
 
 Placement, ties and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1123,7 +1134,7 @@ because the north macro row for eight terms would need about 259 um.
   (R0 and MY) with each pin edge facing a logic channel of about 25 um.
 - The spectra macro sits south of the weight store, pins facing the weight unit. The uplink delay macro sits
   near the east edge with its pins facing west. The three delay lines sit in the middle.
-- Signals route on M1 to M7. M8 and M9 carry power only.
+- Signals route on M2 to M7, and the cells' pins are on M1. M8 and M9 carry power only.
 - ``clk`` enters on the south edge. The macros' clock pins hang on the register tree, not on a tree of their
   own, so that a macro and the registers that exchange data with it see the same clock.
 
