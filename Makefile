@@ -115,17 +115,19 @@ ownchecks-selftest:
 	tests/cases/ownchecks/run.sh
 
 # REVISION CHANGE
-# One revision bit's net moved to the other tie cell of its pair in a copy of a netlist, as the metal change of the
-# specification's "Metal-programmable revision" does. The copy must be proved equal to the RTL with that bit
-# changed, and must fail against the RTL as it is.
+# The revision bits' nets moved to the other tie cell of their pairs in a copy of a netlist, as the metal change of
+# the specification's "Metal-programmable revision" does. The copy must be proved equal to the RTL with those bits
+# changed, and must be proved different from the RTL as it is. With every bit moved at once, a reader that had
+# folded any bit's constant would read the old value and fail the proof.
 REVISION_NETLIST ?= $(SYNTH_NETLIST)
-REVISION_BIT ?= 0
+REVISION_BITS ?= 0 1 2 3
 REVISION_DIR = build/revision
 REVISION_VALUE := $(shell sed -n "s/.*parameter logic \[3:0\] VALUE = 4'h\([0-9a-fA-F]\).*/\1/p" rtl/pimc_revision.sv)
-REVISION_CHANGED = $(shell printf '%x' $$(( 0x$(REVISION_VALUE) ^ (1 << $(REVISION_BIT)) )))
+REVISION_MASK = $(shell echo $$(( $(foreach bit,$(REVISION_BITS),(1 << $(bit)) +) 0 )))
+REVISION_CHANGED = $(shell printf '%x' $$(( 0x$(REVISION_VALUE) ^ $(REVISION_MASK) )))
 revision-change: $(REVISION_NETLIST)
 	rm -rf $(REVISION_DIR) && mkdir -p $(REVISION_DIR)/rtl
-	python3 scripts/revision/move_tie.py $(REVISION_NETLIST) $(REVISION_DIR)/changed.v --bit $(REVISION_BIT)
+	python3 scripts/revision/move_tie.py $(REVISION_NETLIST) $(REVISION_DIR)/changed.v $(addprefix --bit ,$(REVISION_BITS))
 	cp $(RTL_FILES) $(REVISION_DIR)/rtl/
 	sed -i "s/VALUE = 4'h$(REVISION_VALUE)/VALUE = 4'h$(REVISION_CHANGED)/" $(REVISION_DIR)/rtl/pimc_revision.sv
 	grep -q "VALUE = 4'h$(REVISION_CHANGED)" $(REVISION_DIR)/rtl/pimc_revision.sv
@@ -139,17 +141,21 @@ revision-change: $(REVISION_NETLIST)
 	else \
 	  echo "the proof against the old value $(REVISION_VALUE) ended without a verdict"; tail -5 $(REVISION_DIR)/old.log; false; \
 	fi
-	echo "revision change: bit $(REVISION_BIT) moved, value $(REVISION_VALUE) -> $(REVISION_CHANGED), proved"
+	echo "revision change on $(REVISION_NETLIST): bits $(REVISION_BITS) moved, value $(REVISION_VALUE) -> $(REVISION_CHANGED), proved"
 
 revision-equivalence:
 	$(call equiv_job,$(REVISION_JOB),$(REVISION_DIR)/changed.v)
 
 # CONTINUOUS INTEGRATION
 # Sources, bench, coverage and mutants first, then the flow through global placement, its constraints, the floorplan
-# targets, the proof that the placed netlist still equals the RTL, and a revision bit's metal change.
-ci: verify place early check-floorplan check-floorplan-selftest equivalence-placed revision-change
+# targets, the proof that the placed netlist still equals the RTL, and the revision bits' metal change on it.
+ci: verify place early check-floorplan check-floorplan-selftest equivalence-placed revision-change-placed
+
+# On the placed netlist, so that a split of a revision net by placement's repair fails it.
+revision-change-placed: $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory revision-change REVISION_NETLIST=$(PLACED_NETLIST)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/signoff
 
-.PHONY: revision-change revision-equivalence synth floorplan place equivalence check-floorplan check-floorplan-selftest port-paths tap-paths power-breakdown early bench mutants verify signoff ownchecks ownchecks-selftest ci clean
+.PHONY: revision-change revision-change-placed revision-equivalence synth floorplan place equivalence check-floorplan check-floorplan-selftest port-paths tap-paths power-breakdown early bench mutants verify signoff ownchecks ownchecks-selftest ci clean
