@@ -40,7 +40,7 @@ verilator --binary --timing --timescale 1ns/1ps -j 2 \
   tb/pimc_fault_pkg.sv "${rtl[@]}" \
   models/fakeram_256x128.sv models/fakeram_256x64.sv \
   models/fakeram7_64x256.sv models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv models/fakeregfile_32x46.sv \
-  tb/cells/icg_model.sv \
+  tb/cells/icg_model.sv tb/cells/tie_models.sv \
   model/pimc_model_pkg.sv \
   tb/pimc_tb.sv > "$work/build.log" 2>&1 || { grep -m 20 '%Error' "$work/build.log"; exit 1; }
 
