@@ -5,7 +5,9 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/basis/unit}
 jobs=${JOBS:-2}
 sources=(
+  "$root/tb/cells/icg_model.sv"
   "$root/rtl/pimc_tables_pkg.sv"
+  "$root/rtl/pimc_clock_gate.sv"
   "$root/rtl/pimc_basis_multiplier.sv"
   "$root/rtl/pimc_basis.sv"
   "$root/rtl/pimc_dl_port.sv"

@@ -20,7 +20,7 @@ build_bench() {
   verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
     --x-assign unique --x-initial unique \
     --top-module seq_tb -GNUM_TERMS="$terms" --Mdir "$build/terms$terms" -o seq_tb \
-    "$root/tb/cells/icg_model.sv" "$root/tb/cells/tie_models.sv" \
+    "$root/tb/pimc_fault_pkg.sv" "$root/tb/cells/icg_model.sv" "$root/tb/cells/tie_models.sv" \
     "$root"/models/*.sv "$build/kit/fakeram_256x128.v" "$build/kit/fakeram_256x64.v" \
     "$root/model/pimc_model_pkg.sv" "${rtl[@]}" "$root/tests/unit/seq/seq_tb.sv" > "$build/build$terms.log" 2>&1 \
     || { tail -30 "$build/build$terms.log"; exit 1; }

@@ -19,7 +19,7 @@ done
 cd "$root"
 verilator --binary --timing -j 2 --x-assign unique --x-initial unique -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
   --top-module testlogic_tb -Mdir "$work/obj" -o testlogic_tb \
-  tb/cells/icg_model.sv \
+  tb/pimc_fault_pkg.sv tb/cells/icg_model.sv \
   models/fakeram7_64x256.sv models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv models/fakeregfile_32x46.sv \
   "$work/kit/fakeram_256x128.v" "$work/kit/fakeram_256x64.v" \
   rtl/pimc_clock_gate.sv rtl/pimc_sync.sv rtl/pimc_reset_sync.sv rtl/pimc_sram_sp.sv rtl/pimc_sram_tp.sv \
