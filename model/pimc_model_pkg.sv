@@ -27,7 +27,7 @@ package pimc_model_pkg;
   localparam int LINE_DEPTH = 256;               // uplink delay line
 
   localparam bit [31:0] ID_VALUE = 32'h5049_4D43;
-  localparam bit [31:0] VERSION_BASE = 32'h0001_0000;
+  localparam bit [3:0] REVISION = 4'h4;          // revision D
 
   localparam bit [7:0] ADDR_ID = 8'h00;
   localparam bit [7:0] ADDR_VERSION = 8'h01;
@@ -397,7 +397,7 @@ package pimc_model_pkg;
         return {8'h00, nco_freq[address - ADDR_NCO_FREQ]};
       case (address)
         ADDR_ID: return ID_VALUE;
-        ADDR_VERSION: return VERSION_BASE + num_terms;
+        ADDR_VERSION: return {12'b0, REVISION, 16'(num_terms)};
         ADDR_CONTROL: return {31'b0, control_adapt_en};
         ADDR_STEP: return {23'b0, step_mu_s, step_mu_m};
         ADDR_STATUS: return {31'b0, status_skipped};

@@ -28,7 +28,7 @@ module pimc_tb;
   localparam int TERM_CYCLES = NUM_TERMS * 256;
   localparam int BLOCK_CYCLES_MIN = (NUM_TERMS + 6) * 256 + 20;
   localparam int BLOCK_CYCLES_MAX = BLOCK_CYCLES_MIN + 28;   // at most 28 stall cycles a slot
-  localparam bit [31:0] IDCODE = 32'h1504_3001;
+  localparam bit [31:0] IDCODE = {REVISION, 28'h504_3001};   // revision from the model
   localparam int MACROS = NUM_TERMS + 5;
   localparam int STATUS_BITS = MACROS + 2;
   localparam int MBIST_LIMIT = 50000;

@@ -7,7 +7,8 @@ import sys
 import netlist_sim
 from common import CheckError, detail, main, need_file, work_dir
 
-IDCODE = 0x15043001
+REVISION = 4
+IDCODE = REVISION << 28 | 0x5043001
 CYCLE_LIMIT = 50000
 
 # Status bits [12:2] in the TAP's order for six terms.

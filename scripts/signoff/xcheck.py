@@ -20,7 +20,7 @@ RESPONSE = re.compile(r"^RESPONSE (\S+) at clk cycle \d+$")
 SCENARIOS = ("running_spaced", "running_trst_first", "running_rst_first", "parked_trst_first", "parked_rst_first")
 
 # The reads of ID and VERSION in the traffic
-RESPONSES = ["50494d43", "00010006"]
+RESPONSES = ["50494d43", "00040006"]
 
 # Enough to cover the clear sweep after rst_n, the traffic and a whole TAP data scan.
 MINIMUM_CLK_CHECKS = 2000

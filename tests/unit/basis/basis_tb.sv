@@ -8,6 +8,7 @@ module basis_tb;
   localparam int SAMPLE_SPACING = 32;
   localparam int SWEEP_CYCLES = 256;
   localparam int RESET_CYCLES = 16;
+  localparam logic [3:0] REVISION = 4'h4;
   localparam int WORD_WIDTH = NUM_TERMS / 2 * 128;
 
   typedef struct {
@@ -108,6 +109,7 @@ module basis_tb;
   ) u_config (
     .clk           (clk),
     .rst           (rst),
+    .version       (REVISION),
     .cfg_valid     (cfg_valid),
     .cfg_write     (cfg_write),
     .cfg_addr      (cfg_addr),
@@ -317,7 +319,7 @@ module basis_tb;
     value = '0;
     case (address)
       8'h00: value = 32'h5049_4D43;
-      8'h01: value = 32'h0001_0000 + NUM_TERMS;
+      8'h01: value = {12'd0, REVISION, 16'(NUM_TERMS)};
       8'h02: value[0] = model_adapt_en;
       8'h03: value[8:0] = {model_mu_s[4:0], model_mu_m[3:0]};
       8'h04: value[0] = model_skipped;

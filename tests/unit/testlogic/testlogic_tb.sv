@@ -8,7 +8,8 @@ module testlogic_tb;
   localparam int CLK_HALF_HIGH = 471;
   localparam int TCK_HALF = 10000;
   localparam int RESET_CYCLES = 16;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1504_3001;
+  localparam logic [3:0] REVISION = 4'h4;
+  localparam logic [31:0] IDCODE_VALUE = {REVISION, 28'h504_3001};
   localparam logic [3:0] IR_IDCODE = 4'h1;
   localparam logic [3:0] IR_MBIST_CTRL = 4'h8;
   localparam logic [3:0] IR_MBIST_STATUS = 4'h9;
@@ -67,6 +68,7 @@ module testlogic_tb;
     .tms             (tms),
     .tdi             (tdi),
     .tdo             (tdo),
+    .version         (REVISION),
     .mbist_start     (mbist_start_tck),
     .mbist_done_sync (mbist_done_tck),
     .mbist_fail      (fail_status)
