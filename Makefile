@@ -56,6 +56,19 @@ mutants:
 verify:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
+# REVISION BENCH
+# The bench that holds IDCODE and VERSION to one revision value, in four states in the simulator. The sign-off
+# command runs it in two states as a second bench, and so does tb/run_bench.sh.
+REVISION_BENCH_DIR = build/revision_bench
+REVISION_BENCH_FILES = tb/pimc_fault_pkg.sv $(RTL_FILES) $(addprefix models/,$(addsuffix .sv,$(MACROS))) \
+  tb/cells/icg_model.sv tb/cells/tie_models.sv tb/pimc_revision_tb.sv
+revision-bench:
+	mkdir -p $(REVISION_BENCH_DIR)
+	cd $(REVISION_BENCH_DIR) && $(SIM_RUN_TOP) pimc_revision_tb $(abspath $(REVISION_BENCH_FILES)) > simulator.log 2>&1 \
+	  || { tail -20 simulator.log; false; }
+	grep -e '^built' -e '^forced' -e '^released' -e '^NOTE' -e '^ERROR' $(REVISION_BENCH_DIR)/simulator.log || true
+	grep '^BENCH ' $(REVISION_BENCH_DIR)/simulator.log | tail -n 1 | grep -x 'BENCH PASS'
+
 # SIGN-OFF
 # The layout from a clean checkout with its hand-off views, then the sign-off command, the project's own checks
 # and the TAP paths. Every step runs before the verdict, so that one run lists all misses. SIGNOFF_FLAGS=--record
@@ -122,4 +135,4 @@ ci: verify place early check-floorplan check-floorplan-selftest equivalence-plac
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/signoff
 
-.PHONY: synth floorplan place equivalence check-floorplan check-floorplan-selftest port-paths tap-paths power-breakdown early bench mutants verify signoff ownchecks ownchecks-selftest ci clean
+.PHONY: synth floorplan place equivalence check-floorplan check-floorplan-selftest port-paths tap-paths power-breakdown early bench mutants verify revision-bench signoff ownchecks ownchecks-selftest ci clean

@@ -17,10 +17,16 @@ tests=(
   "+test=tap_update"
   "+test=tap_reset"
 )
+revision=1
 if [ $# -gt 0 ]; then
   tests=()
+  revision=0
   for name in "$@"; do
-    tests+=("+test=${name/:/ +seed=}")
+    if [ "$name" = revision ]; then
+      revision=1
+    else
+      tests+=("+test=${name/:/ +seed=}")
+    fi
   done
 fi
 
@@ -33,32 +39,66 @@ fi
 mapfile -t rtl < <(grep -v '^\s*$' "$root/rtl/files.f")
 
 cd "$root"
-verilator --binary --timing --timescale 1ns/1ps -j 2 \
-  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN \
-  --x-initial unique --x-assign unique \
-  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module pimc_tb -Mdir "$work/obj" -o bench \
-  tb/pimc_fault_pkg.sv "${rtl[@]}" \
-  models/fakeram_256x128.sv models/fakeram_256x64.sv \
-  models/fakeram7_64x256.sv models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv models/fakeregfile_32x46.sv \
-  tb/cells/icg_model.sv tb/cells/tie_models.sv \
-  model/pimc_model_pkg.sv \
-  tb/pimc_tb.sv > "$work/build.log" 2>&1 || { grep -m 20 '%Error' "$work/build.log"; exit 1; }
+sources=(
+  tb/pimc_fault_pkg.sv "${rtl[@]}"
+  models/fakeram_256x128.sv models/fakeram_256x64.sv
+  models/fakeram7_64x256.sv models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv models/fakeregfile_32x46.sv
+  tb/cells/icg_model.sv tb/cells/tie_models.sv
+)
 
+# BUILD
+# One bench top into its own folder, with the design and the files given after the folder.
+build() {
+  local top=$1
+  local folder=$2
+  shift 2
+  mkdir -p "$folder"
+  verilator --binary --timing --timescale 1ns/1ps -j 2 \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN \
+    --x-initial unique --x-assign unique \
+    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module "$top" -Mdir "$folder/obj" -o bench \
+    "${sources[@]}" "$@" > "$folder/build.log" 2>&1 || { grep -m 20 '%Error' "$folder/build.log"; exit 1; }
+}
+
+# RUNS
 failed=0
 total=0
-for plusargs in "${tests[@]}"; do
-  name=$(echo "$plusargs" | sed -e 's/+//g' -e 's/ /,/g')
-  log="$work/$name.log"
-  read -r -a arguments <<< "$plusargs"
+count=0
+
+run() {
+  local name=$1
+  local binary=$2
+  local log=$3
+  local started
+  local seconds
+  local last
+  shift 3
   started=$(date +%s.%N)
-  "$work/obj/bench" +verilator+seed+1 "${arguments[@]}" +period_ns=0.941 > "$log" 2>&1 || true
+  "$binary" +verilator+seed+1 "$@" +period_ns=0.941 > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $started" | bc)
   total=$(echo "$total + $seconds" | bc)
+  count=$((count + 1))
   last=$(grep -v -e '^- ' -e '^\s*$' "$log" | tail -n 1)
   printf '%-24s %-40s %6.1f s\n' "$name" "$last" "$seconds"
   if [ "$last" != "BENCH PASS" ] || grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
     failed=$((failed + 1))
   fi
-done
-printf 'total %.1f s, %d of %d runs failed\n' "$total" "$failed" "${#tests[@]}"
+}
+
+if [ ${#tests[@]} -gt 0 ]; then
+  build pimc_tb "$work" model/pimc_model_pkg.sv tb/pimc_tb.sv
+  for plusargs in "${tests[@]}"; do
+    read -r -a arguments <<< "$plusargs"
+    name=$(echo "$plusargs" | sed -e 's/+//g' -e 's/ /,/g')
+    run "$name" "$work/obj/bench" "$work/$name.log" "${arguments[@]}"
+  done
+fi
+
+# The revision bench binds into the design, so it is a top of its own.
+if [ "$revision" -eq 1 ]; then
+  build pimc_revision_tb "$work/revision" tb/pimc_revision_tb.sv
+  run revision "$work/revision/obj/bench" "$work/revision.log"
+fi
+
+printf 'total %.1f s, %d of %d runs failed\n' "$total" "$failed" "$count"
 [ "$failed" -eq 0 ]
