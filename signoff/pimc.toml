@@ -86,3 +86,12 @@ plusargs = [
   "+test=tap_update",
   "+test=tap_reset"
 ]
+
+# REVISION VALUE
+# IDCODE and VERSION must follow the revision unit's output together. The bench forces that output through a
+# module bound into the unit, which the bench of design.json may not reach into, so it runs as a bench of its
+# own. The mutant runs simulate a flat netlist with no unit to bind into, where it checks the value as built.
+[[extra_bench]]
+top = "pimc_revision_tb"
+files = ["tb/pimc_revision_tb.sv"]
+timescale = "1ns/1ps"
