@@ -1061,9 +1061,12 @@ delay table), and a routed signal wire has about 0.173 fF and 32 ohm a micron, s
 0.88 ps/um x L + 0.0028 ps/um\ :sup:`2` x L\ :sup:`2`. At 25 um that is 23.8 ps, so the reach is 25 um (Manhattan).
 
 The core is cut into tiles of 10 columns and 7 rows (23.2 x 22.2 um), so that every point of a tile lies within
-22.7 um of its centre. Each tile gets one group at the free place nearest its centre, searched row by row, where
-free means on a row, clear of taps and of the keep-outs below. A tile with no such place gets none. The
-floorplan check measures the reach from every row site to the nearest group and holds it to 25 um.
+22.7 um of its centre. Each tile gets one group at the free place nearest the centre of the tile's rows, searched
+row by row, where free means on a row, clear of taps and of the keep-outs below. A tile with no such place gets
+none. The centre of the rows is the tile's centre where no macro covers the tile. Where one does, it lies nearer
+to the sites that the tile keeps: aimed at the tile's centre, the group beside the uplink delay macro left sites
+27.0 um away. The floorplan check measures the reach from every row site to the nearest group and holds it to
+25 um.
 
 Groups keep out of the macros' halos and of the macro pin channels, a strip 8 um wide along every macro edge that
 carries signal pins, over the macro's height, where the macros' hold buffers and pin access go.
@@ -1073,8 +1076,9 @@ Placement, ties and scan
 
 The spares are created and placed by a query of the floorplan after the scan swap, before global placement, and
 fixed there, so that placement and repair work round them. Instances are named ``spare_c<column>_r<row>_<cell>``,
-for example ``spare_c3_r1_nand2_0``, and the tie net ``spare_c<column>_r<row>_tie``. They are dont_touch, so that
-no repair resizes, buffers or removes them.
+for example ``spare_c3_r1_nand2_0``, and the tie net ``spare_c<column>_r<row>_tie``. The tie cell is
+``spare_c<column>_r<row>_tielo``, because a Verilog netlist cannot give an instance and a net the same name. The
+cells and the tie net are dont_touch, so that no repair resizes, buffers or removes them.
 
 - Every input, the flop's clock, scan input and scan enable included, is tied low through the group's
   tie cell. Every output is unloaded and has no net.

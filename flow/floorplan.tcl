@@ -329,6 +329,9 @@ source $FLOW_DIR/floorplan_power_grid.tcl
 # SCAN FLOPS
 source $FLOW_DIR/floorplan_scan_swap.tcl
 
+# SPARE CELLS AND REVISION TIES
+source $FLOW_DIR/floorplan_spares.tcl
+
 check_supply_pins 1
 
 write_db $RESULTS_DIR/2_floorplan.odb

@@ -16,12 +16,46 @@ proc read_checked_sdc {file} {
   }
 }
 
+# Spare flops have their clock pins tied low until an ECO takes one, so they may stand unclocked. Their pins are
+# taken out of the timer's list of unclocked registers, and the list goes only if nothing else is in it.
+proc drop_spare_clock_pins {messages} {
+  set groups {}
+  foreach line [split $messages "\n"] {
+    if {[regexp {^\S} $line] || [llength $groups] == 0} {
+      lappend groups [list $line {}]
+    } else {
+      lset groups end 1 [concat [lindex $groups end 1] [list $line]]
+    }
+  }
+  set kept {}
+  set spares 0
+  foreach group $groups {
+    lassign $group header lines
+    if {[string match "*unclocked register/latch pins*" $header]} {
+      set others {}
+      foreach line $lines {
+        if {[string match "$::SPARE_PATTERN/*" [string trim $line]]} {
+          incr spares
+        } else {
+          lappend others $line
+        }
+      }
+      if {[llength $others] == 0} {
+        continue
+      }
+      set lines $others
+    }
+    lappend kept $header {*}$lines
+  }
+  return [list [string trim [join $kept "\n"]] $spares]
+}
+
 # The timer lists an endpoint as unconstrained when its only path starts at an unclocked input, even where a
 # set_max_delay bounds that path (rst_n into its synchroniser). Such an endpoint passes if it has a finite slack.
 proc check_constraints {report} {
   utl::teeStringBegin
   check_setup -verbose -no_clock -loops -generated_clocks -multiple_clock
-  set messages [string trim [utl::teeStringEnd]]
+  lassign [drop_spare_clock_pins [string trim [utl::teeStringEnd]]] messages spare_clocks
   utl::teeStringBegin
   check_setup -verbose -unconstrained_endpoints
   set endpoints [string trim [utl::teeStringEnd]]
@@ -40,6 +74,7 @@ proc check_constraints {report} {
   }
   set file [open $report w]
   puts $file $messages
+  puts $file "spare flops with their clock pins tied low: $spare_clocks"
   puts $file "unconstrained endpoints: [llength $open]"
   puts $file [join $open \n]
   puts $file "endpoints bounded by a path delay alone: [llength $bounded]"

@@ -78,10 +78,16 @@ proc net_box {iterm} {
 }
 
 # SCAN FLOPS
+# Spare flops are scan cells too, but join no chain until an ECO takes one.
 set scan_flops {}
 set domains {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match $SPARE_PATTERN [$inst getName]]} {
+    incr spare_flops
     continue
   }
   set source [clock_source [$inst findITerm CLK]]
@@ -94,7 +100,7 @@ foreach inst [$block getInsts] {
   dict incr domains $domain
 }
 set flop_count [llength $scan_flops]
-utl::info FLW 31 "$flop_count scan flops in domains [dict get $domains]"
+utl::info FLW 31 "$flop_count scan flops in domains [dict get $domains], $spare_flops spare flops left out"
 
 # STRIPES
 # The flops of each other clock (the TAP's) stay together in the stripe that holds their middle one, and the main

@@ -160,6 +160,34 @@ set SCAN_ENABLE_LEAF_FANOUT 32
 set SCAN_ENABLE_BRANCHES 4
 set SCAN_CHAINS_FILE $RESULTS_DIR/scan_chains.json
 
+# SPARE CELLS AND REVISION TIES
+# One group of spares a tile, at the free place nearest the centre of the tile's rows, cells abutted in this order.
+# Groups keep SPARE_PIN_KEEPOUT from every macro edge that carries signal pins, where the hold buffers and pin
+# access go. The revision tie pairs stand in one row REVISION_TIE_OFFSET north of the TAP pins.
+set SPARE_COLUMNS 10
+set SPARE_ROWS 7
+set SPARE_CELLS {
+  nand2_0 NAND2x1_ASAP7_75t_L
+  nand2_1 NAND2x1_ASAP7_75t_L
+  nor2_0  NOR2x1_ASAP7_75t_L
+  nor2_1  NOR2x1_ASAP7_75t_L
+  aoi22   AOI22x1_ASAP7_75t_L
+  ao22    AO22x1_ASAP7_75t_L
+  inv_0   INVx2_ASAP7_75t_L
+  inv_1   INVx2_ASAP7_75t_L
+  buf_0   BUFx2_ASAP7_75t_L
+  buf_1   BUFx2_ASAP7_75t_L
+  flop    SDFHx1_ASAP7_75t_L
+  tielo   TIELOx1_ASAP7_75t_L
+}
+set SPARE_PATTERN spare_*
+set SPARE_PIN_KEEPOUT 8.0
+set SPARE_REACH 25.0
+set SPARE_REACH_GRID 1.0
+set REVISION_TIE_PATTERN u_revision.g_bit*.u_tie_*
+set REVISION_PIN_GROUP tap
+set REVISION_TIE_OFFSET 8.0
+
 # PLACEMENT
 set PLACE_DENSITY 0.62
 set MIN_ROUTING_LAYER M2
