@@ -125,6 +125,7 @@ proc chain_followers {start port} {
 
 set chain_nets {}
 set stitch_pins {}
+set chained [dict create]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set in_port [$block findBTerm "scan_in\[$chain\]"]
   set out_name "scan_out\[$chain\]"
@@ -158,6 +159,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       break
     }
     dict set seen [$inst getName] 1
+    dict set chained [$inst getName] 1
     if {[regexp {^SDF} [[$inst getMaster] getName]]} {
       incr flops
       set net [[$inst findITerm QN] getNet]
@@ -167,6 +169,38 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
   puts "DATA CHAIN $chain $flops $latches $status"
+}
+
+# FLOPS OUTSIDE THE CHAINS
+# Every scan flop of the function must be in a chain, and no spare flop may be.
+set function_flops 0
+set spare_flops 0
+set left_out {}
+set spares_in {}
+foreach inst [$block getInsts] {
+  if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  set in_chain [dict exists $chained $name]
+  if {[string match $::env(OWNCHECK_SPARE_PATTERN) $name]} {
+    incr spare_flops
+    if {$in_chain} {
+      lappend spares_in $name
+    }
+  } else {
+    incr function_flops
+    if {!$in_chain} {
+      lappend left_out $name
+    }
+  }
+}
+puts "DATA FLOPS $function_flops $spare_flops [llength $left_out] [llength $spares_in]"
+foreach name [lrange $left_out 0 4] {
+  puts "DATA LEFT_OUT $name"
+}
+foreach name [lrange $spares_in 0 4] {
+  puts "DATA SPARE_IN $name"
 }
 
 # WIRE LENGTH

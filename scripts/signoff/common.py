@@ -1,3 +1,4 @@
+import fnmatch
 import os
 import subprocess
 from pathlib import Path
@@ -6,6 +7,13 @@ PROJECT_DIR = Path(__file__).resolve().parents[2]
 THREADS = int(os.environ.get("OWNCHECK_THREADS", "4"))
 MACROS = ("fakeram_256x128", "fakeram7_64x256", "fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64",
           "fakeregfile_32x46")
+
+# Spare cells join no chain and are counted apart from the function's cells.
+SPARE_PATTERN = "spare_*"
+
+
+def is_spare(name):
+    return fnmatch.fnmatchcase(name, SPARE_PATTERN)
 
 
 class CheckError(Exception):

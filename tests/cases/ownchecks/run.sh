@@ -27,6 +27,8 @@ expect_fail() {
 cd "$root"
 expect_fail "slvt_share, two of three cells SLVT" "66.7% SLVT" \
   python3 "$checks/slvt_share.py" "$cases/slvt_share/pimc.v"
+expect_fail "slvt_share, spare cells that would hide the function's share" "12 spare cells apart, 13.3% with them" \
+  python3 "$checks/slvt_share.py" "$cases/slvt_share_spares/pimc.v"
 expect_fail "utilization, far below the starting target" "starting 22.8%" \
   python3 "$checks/utilization.py" --floorplan "$cases/chains/pimc.def" --final "$cases/chains/pimc.def"
 expect_fail "utilization, a core other than the fixed outline" "is not the fixed outline" \
@@ -34,6 +36,9 @@ expect_fail "utilization, a core other than the fixed outline" "is not the fixed
   --fixed-outline 231.984 155.520
 expect_fail "chains, one chain two flops longer" "lengths 1 to 3 differ by 2 flops" \
   python3 "$checks/chains.py" "$cases/chains/pimc.def"
+expect_fail "chains, a function flop in no chain beside a spare flop in none" \
+  "1 scan flops of the function in no chain, such as left_out_flop" \
+  python3 "$checks/chains.py" "$cases/chains_left_out/pimc.def"
 expect_fail "scan_shift, a flop that the description leaves out" "chain 5 of 1 flops shifts out after 2 cycles" \
   python3 "$checks/scan_shift.py" "$cases/scan_shift/pimc.v" --chains "$cases/scan_shift/scan_chains.json"
 expect_fail "scan_shift, a falling-edge tck flop right behind the lockup latch" \
