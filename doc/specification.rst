@@ -1105,6 +1105,9 @@ Verification
 - The floorplan check holds the spare groups (count and mix of each group, places on the tile grid, reach,
   inputs tied, outputs unloaded, no spare in a chain) and the revision pairs (both cells of each bit, side by
   side, the bit's net on one of them). Each rule is seen to fail on a bad input.
+- The starting utilization on the fixed outline must lie between 52.5% and 55%, since the spares take revision D
+  from release 2.1's 52.8% to 53.0% and a netlist without its cancellation unit, the smallest unit of over a
+  thousand cells (0.60% of the core), would start at 52.4%.
 
 Floorplan and clocking
 ----------------------

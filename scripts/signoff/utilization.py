@@ -7,6 +7,12 @@ from common import CheckError, asap7_lefs, detail, main, need_file, openroad_dat
 
 TARGET_PCT = 54.0
 
+# On the fixed outline a netlist that lost logic by a fault would still pass an upper bound alone. Release 2.1
+# started at 52.8% and revision D's spare groups add 0.19%, which gives 53.0%. Without the cancellation unit, the
+# smallest unit of over a thousand cells (217 um2 after scan insertion, 0.60% of the core), it would start at
+# 52.4%, so the bar lies between.
+LOWEST_PCT = 52.5
+
 
 def areas(def_path, directory, label, timeout):
     variables = {"LEFS": " ".join(str(lef) for lef in asap7_lefs()), "DEF": def_path.resolve()}
@@ -50,14 +56,16 @@ def check(arguments):
     starting = utilization(start)
     ending = utilization(final)
     if arguments.fixed_outline:
-        # Once the outline is fixed, a later netlist may start below the utilization that sized it, never above.
+        # Once the outline is fixed, a later netlist may start below the utilization that sized it, never above,
+        # and not so far below that it must have lost logic.
         width, height = arguments.fixed_outline
         if abs(start["width"] - width) > 1e-3 or abs(start["height"] - height) > 1e-3:
             return False, (f"core {start['width']:.3f} x {start['height']:.3f} um is not the fixed outline "
                            f"{width:.3f} x {height:.3f} um")
-        passed = starting <= arguments.target + arguments.tolerance
-        figure = (f"fixed outline {width:.3f} x {height:.3f} um, starting {starting:.1f}% (at most "
-                  f"{arguments.target + arguments.tolerance:g}), final {ending:.1f}% of {final['core']:.0f} um2 core")
+        highest = arguments.target + arguments.tolerance
+        passed = arguments.lowest <= starting <= highest
+        figure = (f"fixed outline {width:.3f} x {height:.3f} um, starting {starting:.1f}% (from "
+                  f"{arguments.lowest:g} to {highest:g}), final {ending:.1f}% of {final['core']:.0f} um2 core")
         return passed, figure
     passed = abs(starting - arguments.target) <= arguments.tolerance
     figure = (f"starting {starting:.1f}% (target {arguments.target:g} +- {arguments.tolerance:g}), "
@@ -73,5 +81,7 @@ if __name__ == "__main__":
     parser.add_argument("--tolerance", type=float, default=1.0)
     parser.add_argument("--fixed-outline", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
                         help="core fixed at RTL freeze, in um")
+    parser.add_argument("--lowest", type=float, default=LOWEST_PCT,
+                        help="lowest starting utilization on the fixed outline, in percent")
     parser.add_argument("--timeout", type=int, default=900)
     sys.exit(main("utilization", lambda: check(parser.parse_args())))

@@ -34,6 +34,9 @@ expect_fail "utilization, far below the starting target" "starting 22.8%" \
 expect_fail "utilization, a core other than the fixed outline" "is not the fixed outline" \
   python3 "$checks/utilization.py" --floorplan "$cases/chains/pimc.def" --final "$cases/chains/pimc.def" \
   --fixed-outline 231.984 155.520
+expect_fail "utilization, a shrunk netlist on the fixed outline" "starting 52.2% (from 52.5 to 55)" \
+  python3 "$checks/utilization.py" --floorplan "$cases/utilization_shrunk/pimc.def" \
+  --final "$cases/utilization_shrunk/pimc.def" --fixed-outline 231.984 155.520
 expect_fail "chains, one chain two flops longer" "lengths 1 to 3 differ by 2 flops" \
   python3 "$checks/chains.py" "$cases/chains/pimc.def"
 expect_fail "chains, a function flop in no chain beside a spare flop in none" \
