@@ -1071,9 +1071,12 @@ makes the leg 29.9 ps. A spare gate put into a path at full reach has two legs a
 ps at SS, so an ECO takes it only into a path with that slack, or takes a nearer group.
 
 The core is cut into tiles of 10 columns and 7 rows (23.2 x 22.2 um), so that every point of a tile lies within
-22.7 um of its centre. Each tile gets one group at the free place nearest its centre, searched row by row, where
-free means on a row, clear of taps and of the keep-outs below. A tile with no such place gets none. The
-floorplan check measures the reach from every row site to the nearest group and holds it to 25 um.
+22.7 um of its centre. Each tile gets one group at the free place nearest the centre of the tile's rows, searched
+row by row, where free means on a row, clear of taps and of the keep-outs below. A tile with no such place gets
+none. The centre of the rows is the tile's centre where no macro covers the tile. Where one does, it lies nearer
+to the sites that the tile keeps: aimed at the tile's centre, the group beside the uplink delay macro left sites
+27.0 um away. The floorplan check measures the reach from every row site to the nearest group and holds it to
+25 um.
 
 Groups keep out of the macros' halos and of the macro pin channels, a strip 8 um wide along every macro edge that
 carries signal pins, measured from the macro's edge (the 2.16 um halo is part of it) and over the macro's height,
@@ -1085,9 +1088,9 @@ Placement, ties and scan
 
 The spares are created and placed by a query of the floorplan after the scan swap, before global placement, and
 fixed there, so that placement and repair work round them. Instances are named ``spare_c<column>_r<row>_<cell>``,
-for example ``spare_c3_r1_nand2_0``, and the tie net ``spare_c<column>_r<row>_low`` (a net may not share the tie cell's
-name, since a Verilog reader takes both into one name space). They are dont_touch, so that
-no repair resizes, buffers or removes them.
+for example ``spare_c3_r1_nand2_0``, and the tie net ``spare_c<column>_r<row>_tie``. The tie cell is
+``spare_c<column>_r<row>_tielo``, because a Verilog netlist cannot give an instance and a net the same name. The
+cells and the tie net are dont_touch, so that no repair resizes, buffers or removes them.
 
 - Every input, the flop's clock, scan input and scan enable included, is tied low through the group's
   tie cell. Every output is unloaded and has no net.
@@ -1114,6 +1117,9 @@ Verification
 - The floorplan check holds the spare groups (count and mix of each group, places on the tile grid, reach,
   inputs tied, outputs unloaded, no spare in a chain) and the revision pairs (both cells of each bit, side by
   side, the bit's net on one of them). Each rule is seen to fail on a bad input.
+- The starting utilization on the fixed outline must lie between 52.5% and 55%, since the spares take revision D
+  from release 2.1's 52.8% to 53.0% and a netlist without its cancellation unit, the smallest unit of over a
+  thousand cells (0.60% of the core), would start at 52.4%.
 
 RTL freeze
 ~~~~~~~~~~
