@@ -2,6 +2,7 @@
 import argparse
 import fnmatch
 import json
+import math
 import os
 import re
 import subprocess
@@ -13,6 +14,7 @@ SETTING_NAMES = [
     "MACRO_HALO", "MIN_ROW_PIECE", "BASIS_WINDOW_PATTERN", "WEIGHT_STORE_PATTERN", "WEST_PINS", "EAST_PINS",
     "SOUTH_PINS", "SCAN_CHAINS", "SCAN_IN_PORT", "SCAN_OUT_PORT", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
     "IO_PLACER_H", "IO_PLACER_V", "PIN_PITCH_TRACKS", "TAP_CELL_NAME", "SYNCHRONIZER_FIRST_STAGE",
+    "SPARE_PREFIX", "SPARE_COLUMNS", "SPARE_ROWS", "SPARE_REACH", "SPARE_PIN_KEEPOUT",
 ]
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 UTILIZATION_BELOW = 2.0
@@ -21,6 +23,20 @@ ASPECT_TOLERANCE = 0.03
 PLAN_EDGES = {"west": ("y", "north", "south"), "east": ("y", "north", "south"), "south": ("x", "east", "west")}
 ORIENTATIONS = {"N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "W": (0, -1, 1, 0), "E": (0, 1, -1, 0),
                 "FN": (-1, 0, 0, 1), "FS": (1, 0, 0, -1), "FW": (0, 1, 1, 0), "FE": (0, -1, -1, 0)}
+EDGE_NORMALS = {"west": (-1, 0), "east": (1, 0), "south": (0, -1), "north": (0, 1)}
+TOLERANCE = 0.001
+
+# Spare group roles in the order of their row, and the revision pairs
+SPARE_FLAVOUR = "_ASAP7_75t_L"
+SPARE_MIX = [
+    ("nand2_0", "NAND2x1"), ("nand2_1", "NAND2x1"), ("nor2_0", "NOR2x1"), ("nor2_1", "NOR2x1"),
+    ("aoi22", "AOI22x1"), ("ao22", "AO22x1"), ("inv_0", "INVx2"), ("inv_1", "INVx2"), ("buf_0", "BUFx2"),
+    ("buf_1", "BUFx2"), ("flop", "SDFHx1"), ("tielo", "TIELOx1"),
+]
+SPARE_TIE_ROLE = "tielo"
+REVISION_BITS = 4
+REVISION_HIGH = ("u_revision.g_bit[{}].u_tie_high", "TIEHIx1_ASAP7_75t_L", "H")
+REVISION_LOW = ("u_revision.g_bit[{}].u_tie_low", "TIELOx1_ASAP7_75t_L", "L")
 
 
 # SETTINGS
@@ -66,6 +82,7 @@ def tcl_list(value):
 def read_lef_masters(paths):
     masters = {}
     name = None
+    pin = None
     for path in paths:
         with open(path) as lef:
             for line in lef:
@@ -74,15 +91,29 @@ def read_lef_masters(paths):
                     continue
                 if words[0] == "MACRO":
                     name = words[1]
-                    masters[name] = {"class": "", "width": 0.0, "height": 0.0}
+                    masters[name] = {"class": "", "width": 0.0, "height": 0.0, "pins": {}}
                 elif name and words[0] == "CLASS":
                     masters[name]["class"] = " ".join(w for w in words[1:] if w != ";")
                 elif name and words[0] == "SIZE":
                     masters[name]["width"] = float(words[1])
                     masters[name]["height"] = float(words[3])
-                elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
-                    name = None
+                elif name and words[0] == "PIN":
+                    pin = {"direction": "", "use": "SIGNAL", "rects": []}
+                    masters[name]["pins"][words[1]] = pin
+                elif pin and words[0] in ("DIRECTION", "USE"):
+                    pin[words[0].lower()] = words[1]
+                elif pin and words[0] == "RECT":
+                    pin["rects"].append(tuple(float(v) for v in words[1:5]))
+                elif name and words[0] == "END" and len(words) > 1:
+                    if words[1] == name:
+                        name = None
+                    pin = None
     return masters
+
+
+def signal_pins(master, direction):
+    return [name for name, pin in master["pins"].items()
+            if pin["direction"] == direction and pin["use"] not in ("POWER", "GROUND")]
 
 
 # DEF
@@ -123,7 +154,8 @@ def read_def(path):
     design["rows"] = []
     for row in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+) ;", text, re.M):
         x, y, count_x, count_y, step_x, step_y = (int(v) for v in row.groups())
-        design["rows"].append((x / design["dbu"], y / design["dbu"], count_x * step_x / design["dbu"]))
+        design["rows"].append((x / design["dbu"], y / design["dbu"], count_x * step_x / design["dbu"],
+                               step_x / design["dbu"]))
 
     design["components"] = {}
     for statement in def_statements(text, "COMPONENTS"):
@@ -464,10 +496,7 @@ def check_chains(check, design, settings, chains_path):
 
     # Each chain is traced through the DEF's nets from its scan input to its scan output, through the buffers and
     # inverters that repair may have put on a link.
-    pin_net = {}
-    for net, connections in design["nets"].items():
-        for instance, pin in connections:
-            pin_net[(instance, pin)] = net
+    pin_net = net_of_pins(design)
     components = design["components"]
 
     def reaches(net, target):
@@ -484,6 +513,7 @@ def check_chains(check, design, settings, chains_path):
             nets = following
         return False
 
+    spare_pattern = re.compile(rf"{re.escape(settings['SPARE_PREFIX'])}_c\d+_r\d+_\w+")
     for chain in chains:
         name = chain["name"]
         net = chain["scan_in"]
@@ -508,7 +538,341 @@ def check_chains(check, design, settings, chains_path):
         lockups = sum(1 for cell in chain["cells"] if cell["kind"] == "lockup")
         check.expect(crossings == lockups, f"chain_lockups/{name}",
                      f"{crossings} clock changes but {lockups} lockup latches")
+        spares = [cell["instance"] for cell in chain["cells"] if spare_pattern.fullmatch(cell["instance"])]
+        check.expect(not spares, f"spare_chain/{name}", f"spare cells in the chain: {spares[:3]}")
     print(f"{len(chains)} chains, lengths {min(lengths, default=0)} to {max(lengths, default=0)}")
+
+
+# SPARE CELLS
+def spare_groups(design, settings):
+    pattern = re.compile(rf"{re.escape(settings['SPARE_PREFIX'])}_c(\d+)_r(\d+)_(\w+)")
+    groups = {}
+    for name in design["components"]:
+        match = pattern.fullmatch(name)
+        if match:
+            column, row, role = int(match.group(1)), int(match.group(2)), match.group(3)
+            groups.setdefault((column, row), {})[role] = name
+    return groups
+
+
+def group_name(settings, column, row):
+    return f"{settings['SPARE_PREFIX']}_c{column}_r{row}"
+
+
+def tile_grid(core, settings):
+    columns = int(settings["SPARE_COLUMNS"])
+    rows = int(settings["SPARE_ROWS"])
+    width = (core[2] - core[0]) / columns
+    height = (core[3] - core[1]) / rows
+    return {(c, r): (core[0] + c * width, core[1] + r * height, core[0] + (c + 1) * width, core[1] + (r + 1) * height)
+            for c in range(columns) for r in range(rows)}
+
+
+def macro_keep_outs(macros, masters, settings):
+    """Halo of every macro and the pin strip along each of its edges that carries signal pins."""
+    halo = float(settings["MACRO_HALO"])
+    strip = float(settings["SPARE_PIN_KEEPOUT"])
+    keep_outs = []
+    for name, component in macros.items():
+        master = masters[component["master"]]
+        box = box_of(component, masters)
+        keep_outs.append((f"halo of {name}", (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)))
+        a, b, c, d = ORIENTATIONS[component["orient"]]
+        for edge in sorted(pin_edges(master)):
+            normal_x, normal_y = EDGE_NORMALS[edge]
+            placed = (a * normal_x + b * normal_y, c * normal_x + d * normal_y)
+            if placed == (-1, 0):
+                area = (box[0] - strip, box[1], box[0], box[3])
+            elif placed == (1, 0):
+                area = (box[2], box[1], box[2] + strip, box[3])
+            elif placed == (0, -1):
+                area = (box[0], box[1] - strip, box[2], box[1])
+            else:
+                area = (box[0], box[3], box[2], box[3] + strip)
+            keep_outs.append((f"pin strip of {name}", area))
+    return keep_outs
+
+
+def pin_edges(master):
+    edges = set()
+    for pin in master["pins"].values():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        for x0, y0, x1, y1 in pin["rects"]:
+            if x0 <= TOLERANCE:
+                edges.add("west")
+            if x1 >= master["width"] - TOLERANCE:
+                edges.add("east")
+            if y0 <= TOLERANCE:
+                edges.add("south")
+            if y1 >= master["height"] - TOLERANCE:
+                edges.add("north")
+    return edges
+
+
+def shrunk(box):
+    return (box[0] + TOLERANCE, box[1] + TOLERANCE, box[2] - TOLERANCE, box[3] - TOLERANCE)
+
+
+def inside(box, outer):
+    return (box[0] >= outer[0] - TOLERANCE and box[1] >= outer[1] - TOLERANCE and box[2] <= outer[2] + TOLERANCE
+            and box[3] <= outer[3] + TOLERANCE)
+
+
+def free_place(tile, design, row_height, blocked, width):
+    """First place of the given width found in the tile, on a row and clear of the blocked boxes."""
+    for row_x, row_y, row_width, step in design["rows"]:
+        if row_y < tile[1] - TOLERANCE or row_y + row_height > tile[3] + TOLERANCE:
+            continue
+        low = max(row_x, tile[0])
+        high = min(row_x + row_width, tile[2])
+        if high - low < width - TOLERANCE:
+            continue
+        cuts = sorted((box[0], box[2]) for box in blocked
+                      if box[1] < row_y + row_height - TOLERANCE and row_y + TOLERANCE < box[3]
+                      and box[0] < high and low < box[2])
+        start = low
+        for cut_low, cut_high in cuts + [(high, high)]:
+            site = row_x + math.ceil((start - row_x) / step - TOLERANCE) * step
+            if site + width <= min(cut_low, high) + TOLERANCE:
+                return site, row_y
+            start = max(start, cut_high)
+    return None
+
+
+def check_spares(check, design, masters, settings, core, macros):
+    groups = spare_groups(design, settings)
+    components = design["components"]
+    tiles = tile_grid(core, settings)
+    keep_outs = macro_keep_outs(macros, masters, settings)
+    mix = [(role, f"{cell}{SPARE_FLAVOUR}") for role, cell in SPARE_MIX]
+    group_width = sum(masters[master]["width"] for _, master in mix)
+    row_height = masters[mix[-1][1]]["height"]
+
+    # COUNT
+    # A tile must hold a group exactly when a group fits wholly inside it on one row, on the site grid and clear of
+    # taps, macro halos and pin strips. Rows, taps and macros are all in the DEF, so the test is exact, and a tile
+    # whose middle lies under a macro still needs a group if such a place is left in a corner.
+    taps = [box_of(c, masters) for c in components.values() if masters[c["master"]]["class"] == "CORE WELLTAP"]
+    blocked = taps + [box for _, box in keep_outs]
+    places = {}
+    for key, tile in tiles.items():
+        place = free_place(tile, design, row_height, blocked, group_width)
+        if place:
+            places[key] = place
+    for key in sorted(set(places) | set(groups)):
+        name = group_name(settings, *key)
+        if key not in tiles:
+            check.expect(False, f"spare_count/{name}", "outside the tile grid")
+        elif key not in groups:
+            x, y = places[key]
+            check.expect(False, f"spare_count/{name}", f"no group, but the tile has room at ({x:.3f}, {y:.3f})")
+        else:
+            check.expect(key in places, f"spare_count/{name}", "a group in a tile with no free place")
+
+    # MIX, STATUS AND PLACE
+    rank = {role: index for index, (role, _) in enumerate(mix)}
+    centres = []
+    for key, roles in sorted(groups.items()):
+        name = group_name(settings, *key)
+        wrong = [f"{role} {components[roles[role]]['master'] if role in roles else 'missing'}"
+                 for role, master in mix if components.get(roles.get(role), {}).get("master") != master]
+        wrong += [f"{role} not in the mix" for role in sorted(set(roles) - {role for role, _ in mix})]
+        check.expect(not wrong, f"spare_mix/{name}", ", ".join(wrong))
+
+        cells = [roles[role] for role in sorted(roles, key=lambda role: (rank.get(role, len(mix)), role))]
+        loose = [cell for cell in cells if components[cell]["status"] != "FIXED"]
+        check.expect(not loose, f"spare_fixed/{name}", f"not FIXED: {loose[:3]}")
+        boxes = {cell: box_of(components[cell], masters) for cell in cells if components[cell]["x"] is not None}
+        if not boxes:
+            continue
+        tile = tiles.get(key)
+        if tile:
+            outside = [cell for cell, box in boxes.items() if not inside(box, tile)]
+            check.expect(not outside, f"spare_tile/{name}",
+                         f"{len(outside)} cells outside the tile ({tile[0]:.3f}, {tile[1]:.3f}) to ({tile[2]:.3f}, "
+                         f"{tile[3]:.3f}), such as {outside[0] if outside else ''}")
+
+        row_ys = {round(box[1], 3) for box in boxes.values()}
+        order = sorted(boxes, key=lambda cell: boxes[cell][0])
+        gaps = [f"{first} to {second}" for first, second in zip(order, order[1:])
+                if abs(boxes[second][0] - boxes[first][2]) > TOLERANCE]
+        on_row = all(any(inside(box, (row_x, row_y, row_x + width, row_y + row_height))
+                         for row_x, row_y, width, _ in design["rows"]) for box in boxes.values())
+        problems = []
+        if len(row_ys) > 1:
+            problems.append(f"cells on {len(row_ys)} rows")
+        if not on_row:
+            problems.append("not on a row")
+        if gaps:
+            problems.append(f"not abutted ({gaps[0]})")
+        if order != [cell for cell in cells if cell in boxes]:
+            problems.append("not in the order of the mix")
+        check.expect(not problems, f"spare_row/{name}", ", ".join(problems))
+
+        intrusions = sorted({area for cell, box in boxes.items() for area, keep_out in keep_outs
+                             if overlaps(box, shrunk(keep_out))})
+        check.expect(not intrusions, f"spare_keep_out/{name}", f"in the {', '.join(intrusions)}")
+
+        x0 = min(box[0] for box in boxes.values())
+        x1 = max(box[2] for box in boxes.values())
+        y0 = min(box[1] for box in boxes.values())
+        y1 = max(box[3] for box in boxes.values())
+        centres.append(((x0 + x1) / 2, (y0 + y1) / 2))
+
+    worst = check_reach(check, design, settings, centres, row_height)
+    print(f"{len(groups)} spare groups, {len(places)} of {len(tiles)} tiles with a free place, "
+          f"row sites at most {worst:.1f} um from a group")
+    check_spare_ties(check, design, masters, settings, groups)
+
+
+def check_reach(check, design, settings, centres, row_height):
+    """Largest Manhattan distance from a row site to the nearest group centre, held to the reach."""
+    reach = float(settings["SPARE_REACH"])
+    if not centres:
+        check.expect(False, "spare_reach", "no spare groups")
+        return math.inf
+    worst = 0.0
+    holes = []
+    for row_x, row_y, width, step in design["rows"]:
+        y = row_y + row_height / 2
+        first, last = row_x + step / 2, row_x + width - step / 2
+        distance, x = farthest_site(first, last, [(gx, abs(gy - y)) for gx, gy in centres])
+        worst = max(worst, distance)
+        if distance > reach + TOLERANCE:
+            holes.append((distance, x, y))
+    holes.sort(reverse=True)
+    examples = ", ".join(f"({x:.2f}, {y:.3f}) at {distance:.1f} um" for distance, x, y in holes[:3])
+    check.expect(not holes, "spare_reach", f"{len(holes)} row pieces with sites beyond {reach:g} um of every group, "
+                 f"such as {examples}")
+    return worst
+
+
+def farthest_site(first, last, groups):
+    """Point between first and last farthest from its nearest group, each group given by x and vertical distance.
+
+    Between two neighbouring groups the distance is the lesser of a rising line from the groups to the west and a
+    falling one from the groups to the east, so its maximum there is where they cross, or the nearer end.
+    """
+    if not groups:
+        return math.inf, first
+    groups = sorted(groups)
+    from_west = [math.inf]
+    for gx, dy in groups:
+        from_west.append(min(from_west[-1], dy - gx))
+    from_east = [math.inf]
+    for gx, dy in reversed(groups):
+        from_east.append(min(from_east[-1], dy + gx))
+    from_east.reverse()
+
+    bounds = [-math.inf] + [gx for gx, _ in groups] + [math.inf]
+    farthest = (-math.inf, first)
+    for index in range(len(groups) + 1):
+        low, high = max(first, bounds[index]), min(last, bounds[index + 1])
+        if low > high:
+            continue
+        west, east = from_west[index], from_east[index]
+        if math.isfinite(west) and math.isfinite(east):
+            x = min(max((east - west) / 2, low), high)
+        else:
+            x = high if math.isfinite(west) else low
+        farthest = max(farthest, (min(x + west, east - x), x))
+    return farthest
+
+
+def check_spare_ties(check, design, masters, settings, groups):
+    pin_net = net_of_pins(design)
+    components = design["components"]
+    for key, roles in sorted(groups.items()):
+        name = group_name(settings, *key)
+        tie = roles.get(SPARE_TIE_ROLE)
+        tie_net = pin_net.get((tie, "L")) if tie else None
+        cells = [cell for role, cell in sorted(roles.items()) if role != SPARE_TIE_ROLE]
+        inputs = {(cell, pin) for cell in cells for pin in signal_pins(masters[components[cell]["master"]], "INPUT")}
+
+        untied = sorted((cell, pin) for cell, pin in inputs if tie_net is None or pin_net.get((cell, pin)) != tie_net)
+        foreign = sorted(f"{instance}/{pin}" for instance, pin in design["nets"].get(tie_net, [])
+                         if (instance, pin) != (tie, "L") and (instance, pin) not in inputs)
+        problems = []
+        if tie_net is None:
+            problems.append("no tie cell driving a net")
+        if untied:
+            cell, pin = untied[0]
+            problems.append(f"{len(untied)} inputs off the tie net, such as {cell}/{pin} on "
+                            f"{pin_net.get((cell, pin)) or 'no net'}")
+        if foreign:
+            problems.append(f"tie net {tie_net} also on {', '.join(foreign[:3])}")
+        check.expect(not problems, f"spare_tie/{name}", ", ".join(problems))
+
+        loaded = []
+        for cell in cells:
+            for pin in signal_pins(masters[components[cell]["master"]], "OUTPUT"):
+                net = pin_net.get((cell, pin))
+                others = [f"{i}/{p}" for i, p in design["nets"].get(net, []) if (i, p) != (cell, pin)]
+                if others:
+                    loaded.append(f"{cell}/{pin} drives {others[0]}")
+        check.expect(not loaded, f"spare_output/{name}", ", ".join(loaded[:3]))
+
+
+def net_of_pins(design):
+    if "pin_net" not in design:
+        design["pin_net"] = {(instance, pin): net for net, connections in design["nets"].items()
+                             for instance, pin in connections}
+    return design["pin_net"]
+
+
+# REVISION TIES
+def check_revision(check, design, masters):
+    components = design["components"]
+    pin_net = net_of_pins(design)
+    row = []
+    value = 0
+    for bit in range(REVISION_BITS):
+        cells = []
+        for name_format, master, pin in (REVISION_HIGH, REVISION_LOW):
+            name = name_format.format(bit)
+            component = components.get(name)
+            problem = None
+            if component is None:
+                problem = f"no {name}"
+            elif component["master"] != master:
+                problem = f"{name} is {component['master']}, wanted {master}"
+            elif component["status"] != "FIXED":
+                problem = f"{name} is {component['status']}, wanted FIXED"
+            check.expect(problem is None, f"revision_cells/bit{bit}/{name.rsplit('.', 1)[1]}", problem)
+            if problem is None:
+                cells.append((name, box_of(component, masters), pin))
+        if len(cells) < 2:
+            continue
+        row.extend(name for name, _, _ in cells)
+        (high, high_box, high_pin), (low, low_box, low_pin) = cells
+        check.expect(abs(high_box[1] - low_box[1]) < TOLERANCE and abs(high_box[2] - low_box[0]) < TOLERANCE,
+                     f"revision_pair/bit{bit}", f"tie-low at ({low_box[0]:.3f}, {low_box[1]:.3f}) is not abutted east "
+                     f"of the tie-high at ({high_box[0]:.3f}, {high_box[1]:.3f})")
+
+        high_net = pin_net.get((high, high_pin))
+        low_net = pin_net.get((low, low_pin))
+        loads = {}
+        for cell, pin, net in ((high, high_pin, high_net), (low, low_pin, low_net)):
+            loads[cell] = [f"{i}/{p}" for i, p in design["nets"].get(net, []) if (i, p) != (cell, pin)]
+        if high_net is not None and high_net == low_net:
+            problem = f"net {high_net} on both cells"
+        elif loads[high] and loads[low]:
+            problem = f"both cells drive loads ({loads[high][0]}, {loads[low][0]})"
+        elif not loads[high] and not loads[low]:
+            problem = "neither cell drives a load"
+        else:
+            problem = None
+            value |= (1 if loads[high] else 0) << bit
+        check.expect(problem is None, f"revision_net/bit{bit}", problem)
+
+    if len(row) == 2 * REVISION_BITS:
+        boxes = {name: box_of(components[name], masters) for name in row}
+        order = sorted(row, key=lambda name: boxes[name][0])
+        check.expect(len({round(box[1], 3) for box in boxes.values()}) == 1 and order == row, "revision_row",
+                     f"wanted {', '.join(row[:2])} and so on in one row from west to east, "
+                     f"found {', '.join(order[:4])} ...")
+        print(f"revision ties read {value}")
 
 
 def main():
@@ -535,6 +899,8 @@ def main():
     check_pin_plan(check, design, settings)
     check_layers(check, design, settings)
     check_chains(check, design, settings, chains_path)
+    check_spares(check, design, masters, settings, core, macros)
+    check_revision(check, design, masters)
 
     for miss in check.misses:
         print(f"MISS {miss}")
