@@ -690,7 +690,7 @@ def check_spares(check, design, masters, settings, core, macros):
         if tile:
             outside = [cell for cell, box in boxes.items() if not inside(box, tile)]
             check.expect(not outside, f"spare_tile/{name}",
-                         f"{len(outside)} cells outside the tile ({tile[0]:.3f}, {tile[1]:.3f}) to ({tile[2]:.3f}, "
+                         f"{len(outside)} of {len(boxes)} cells outside the tile ({tile[0]:.3f}, {tile[1]:.3f}) to ({tile[2]:.3f}, "
                          f"{tile[3]:.3f}), such as {outside[0] if outside else ''}")
 
         row_ys = {round(box[1], 3) for box in boxes.values()}
@@ -743,8 +743,8 @@ def check_reach(check, design, settings, centres, row_height):
             holes.append((distance, x, y))
     holes.sort(reverse=True)
     examples = ", ".join(f"({x:.2f}, {y:.3f}) at {distance:.1f} um" for distance, x, y in holes[:3])
-    check.expect(not holes, "spare_reach", f"{len(holes)} row pieces with sites beyond {reach:g} um of every group, "
-                 f"such as {examples}")
+    check.expect(not holes, "spare_reach", f"{len(holes)} of {len(design['rows'])} row pieces with sites beyond "
+                 f"{reach:g} um of every group, such as {examples}")
     return worst
 
 
@@ -798,7 +798,7 @@ def check_spare_ties(check, design, masters, settings, groups):
             problems.append("no tie cell driving a net")
         if untied:
             cell, pin = untied[0]
-            problems.append(f"{len(untied)} inputs off the tie net, such as {cell}/{pin} on "
+            problems.append(f"{len(untied)} of {len(inputs)} inputs off the tie net, such as {cell}/{pin} on "
                             f"{pin_net.get((cell, pin)) or 'no net'}")
         if foreign:
             problems.append(f"tie net {tie_net} also on {', '.join(foreign[:3])}")
