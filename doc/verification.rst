@@ -453,6 +453,58 @@ Until commit 2a1661d the sign-off configuration excluded the mismatch branch of 
 ``pimc_sram_sp`` and ``pimc_sram_tp``, which a macro reaches only by returning a wrong word. ``test=mbist_fault``
 reaches it on every macro, so there is no exclusion now.
 
+Spare cells and revision ties in the floorplan check
+----------------------------------------------------
+
+The floorplan check (``make check-floorplan``) reads the placed DEF, the scan description beside it and the
+flow's settings, and holds the spare groups and revision pairs to the specification ("Revision D: revision value
+and spare cells"). Tiles are counted from 0, columns from the west and rows from the south, over the core of
+the placed rows and macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Rule
+     - Holds
+   * - ``spare_count``
+     - A tile holds exactly one group if it has room for one, and none otherwise. Room is a place of the group's
+       width (4.806 um) wholly inside the tile, on one row and on the site grid, clear of taps, macro halos and
+       pin strips. All of these are in the DEF, so the count is exact, and a tile whose middle lies under a
+       macro still needs a group where such a place is left.
+   * - ``spare_mix``, ``spare_fixed``
+     - The twelve cells of the mix (``_ASAP7_75t_L``), each FIXED.
+   * - ``spare_tile``, ``spare_row``
+     - Every cell inside the group's own tile, all in one row, abutted in the order of the mix.
+   * - ``spare_keep_out``
+     - No cell in a macro's halo, nor in the 8 um strip outside a macro edge with signal pins, over that
+       edge's length.
+   * - ``spare_reach``
+     - Every row site within 25 um (Manhattan) of a group's centre. The farthest site of each row piece is
+       found exactly, not by sampling.
+   * - ``spare_tie``, ``spare_output``
+     - Every input, the flop's clock, data, scan input and scan enable included, on the group's tie net. That
+       net is driven by the group's tie-low cell and reaches no pin outside the group. No output drives a pin.
+   * - ``spare_chain``
+     - No spare in any chain of the scan description.
+   * - ``revision_cells``, ``revision_pair``, ``revision_row``
+     - Both tie cells of each bit, FIXED and abutted with the tie-high to the west, and the eight in one row in
+       the order high 0, low 0, high 1 and so on.
+   * - ``revision_net``
+     - Each bit's net on exactly one cell of its pair, and the other cell's output unloaded.
+
+The tie-low cell of a group is ``spare_c<column>_r<row>_tielo``, because its net is ``spare_c<column>_r<row>_tie``
+and a netlist cannot give an instance and a net the same name.
+
+The self-test (``make check-floorplan-selftest``) runs eleven bad layouts, one for each fault: a NAND2 in place
+of a NOR2, a group missing from a tile with room, a group over its tile's border, a group in a pin strip, an
+untied scan enable, a loaded output, a spare flop in a chain, a row piece beyond reach, a revision pair split,
+and a bit net on neither and on both cells. They are written by ``tests/cases/floorplan/generate_spare_cases.py``
+from one small good layout, which has release 2.1's macros, a band of rows and eight groups. Each case must
+add its own misses to the good layout's and no other, and the test regenerates the cases to show that the
+committed files are the generator's. The spare flop listed in a chain is still tied, so that case also breaks
+the chain's trace.
+
 Open points
 -----------
 
