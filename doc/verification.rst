@@ -496,10 +496,11 @@ the placed rows and macros.
 The tie-low cell of a group is ``spare_c<column>_r<row>_tielo``, because its net is ``spare_c<column>_r<row>_tie``
 and a netlist cannot give an instance and a net the same name.
 
-The self-test (``make check-floorplan-selftest``) runs eleven bad layouts, one for each fault: a NAND2 in place
+The self-test (``make check-floorplan-selftest``) runs fifteen bad layouts, one for each fault: a NAND2 in place
 of a NOR2, a group missing from a tile with room, a group over its tile's border, a group in a pin strip, an
-untied scan enable, a loaded output, a spare flop in a chain, a row piece beyond reach, a revision pair split,
-and a bit net on neither and on both cells. They are written by ``tests/cases/floorplan/generate_spare_cases.py``
+untied scan enable, a loaded output, a spare flop in a chain, a spare flop left PLACED, a tie cell a site away
+from its group, a row piece beyond reach, a revision pair split, a tie-high cell missing, two revision pairs
+swapped, and a bit net on neither and on both cells. They are written by ``tests/cases/floorplan/generate_spare_cases.py``
 from one small good layout, which has release 2.1's macros, a band of rows and eight groups. Each case must
 add its own misses to the good layout's and no other, and the test regenerates the cases to show that the
 committed files are the generator's. The spare flop listed in a chain is still tied, so that case also breaks

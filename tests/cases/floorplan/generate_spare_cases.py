@@ -303,6 +303,14 @@ def cases(base):
 
     yield "spare_in_chain", base, ["u_scan_a", "spare_c0_r1_flop", "u_scan_b"]
 
+    design = copy.deepcopy(base)
+    design["components"]["spare_c5_r1_flop"]["status"] = "PLACED"
+    yield "spare_placed", design, chain
+
+    design = copy.deepcopy(base)
+    design["components"]["spare_c8_r1_tielo"]["x"] += SITE
+    yield "spare_gap", design, chain
+
     # Group c0_r1 moved to the east end of its tile leaves the corner piece beyond reach.
     design = copy.deepcopy(base)
     move_group(design, "spare_c0_r1", snap_down(25.3 - 4.806) - group_x(base, "spare_c0_r1"))
@@ -311,6 +319,19 @@ def cases(base):
     design = copy.deepcopy(base)
     design["components"]["u_revision.g_bit[0].u_tie_low"]["x"] += 2 * SITE
     yield "revision_split", design, chain
+
+    design = copy.deepcopy(base)
+    del design["components"]["u_revision.g_bit[2].u_tie_high"]
+    disconnect(design, "u_revision.g_bit[2].u_tie_high", "H")
+    yield "revision_missing", design, chain
+
+    # Bits 0 and 1 trade places, each pair whole.
+    design = copy.deepcopy(base)
+    for cell in ("u_tie_high", "u_tie_low"):
+        first = design["components"][f"u_revision.g_bit[0].{cell}"]
+        second = design["components"][f"u_revision.g_bit[1].{cell}"]
+        first["x"], second["x"] = second["x"], first["x"]
+    yield "revision_order", design, chain
 
     design = copy.deepcopy(base)
     disconnect(design, "u_revision.g_bit[1].u_tie_low", "L")

@@ -130,9 +130,16 @@ expect_own_fault "spare gate driving a load" spare_loaded "spare_output/spare_c6
 # Listed in the chain but still tied, the spare flop also breaks the chain's trace.
 expect_own_fault "spare flop in a scan chain" spare_in_chain "spare_chain/chain0|chain_trace/chain0" \
   "spare_chain/chain0: spare cells in the chain: ['spare_c0_r1_flop']"
+expect_own_fault "spare flop left PLACED" spare_placed "spare_fixed/spare_c5_r1" \
+  "spare_fixed/spare_c5_r1: not FIXED: ['spare_c5_r1_flop']"
+expect_own_fault "spare tie cell a site away from its group" spare_gap "spare_row/spare_c8_r1" \
+  "spare_row/spare_c8_r1: not abutted (spare_c8_r1_flop to spare_c8_r1_tielo)"
 expect_own_fault "rows out of reach of every spare group" spare_reach "spare_reach" \
   "spare_reach: 1 of 91 row pieces with sites beyond 25 um of every group, such as (2.19, 24.705) at 31.5 um"
 expect_own_fault "revision pair split apart" revision_split "revision_pair/bit0" "revision_pair/bit0"
+expect_own_fault "revision tie-high of bit 2 missing" revision_missing "revision_cells/bit2/u_tie_high" \
+  "revision_cells/bit2/u_tie_high: no u_revision.g_bit[2].u_tie_high"
+expect_own_fault "revision pairs of bits 0 and 1 swapped" revision_order "revision_row" "revision_row"
 expect_own_fault "revision bit net on neither cell" revision_neither "revision_net/bit1" \
   "revision_net/bit1: neither cell drives a load"
 expect_own_fault "revision bit net on both cells" revision_both "revision_net/bit3" \
