@@ -192,6 +192,16 @@ if {$best eq ""} {
 }
 lassign $best - tie_x tie_orientation
 place_run $tie_insts $tie_x $tie_row $tie_orientation
+
+# The bit nets are held as well. Repair would otherwise give far loads of a constant tie cells of their own, and
+# those loads would no longer follow a metal change of the pair.
+foreach inst $tie_insts {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+}
 utl::info FLW 25 [format "%d revision tie cells at x %.3f to %.3f um, y %.3f um, %.3f um north of the %s pins" \
   [llength $tie_insts] [microns $tie_x] [microns [expr {$tie_x + $tie_width}]] [microns $tie_row] \
   [microns [expr {$tie_row - $pin_top}]] $REVISION_PIN_GROUP]

@@ -109,15 +109,6 @@ set SOUTH_PINS {clk rst_n tck tms tdi tdo trst_n scan_in* scan_out* scan_en test
 set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
 set TAP_DISTANCE 25
 
-# SPARE CELLS
-# The core is cut into tiles of SPARE_COLUMNS by SPARE_ROWS, each with one group where it has room. Reach and
-# pin keep-out in microns.
-set SPARE_PREFIX spare
-set SPARE_COLUMNS 10
-set SPARE_ROWS 7
-set SPARE_REACH 25.0
-set SPARE_PIN_KEEPOUT 8.0
-
 # POWER GRID
 # Widths and pitches in microns, sized by the IR estimate on the placed floorplan. M8 and M9 carry power only, so
 # their straps are as wide as the kit allows without double cuts, and M6 and M7 give up about a fifth of their
@@ -189,7 +180,8 @@ set SPARE_CELLS {
   flop    SDFHx1_ASAP7_75t_L
   tielo   TIELOx1_ASAP7_75t_L
 }
-set SPARE_PATTERN spare_*
+set SPARE_PREFIX spare
+set SPARE_PATTERN ${SPARE_PREFIX}_*
 set SPARE_PIN_KEEPOUT 8.0
 set SPARE_REACH 25.0
 set SPARE_REACH_GRID 1.0
