@@ -453,6 +453,27 @@ Until commit 2a1661d the sign-off configuration excluded the mismatch branch of 
 ``pimc_sram_sp`` and ``pimc_sram_tp``, which a macro reaches only by returning a wrong word. ``test=mbist_fault``
 reaches it on every macro, so there is no exclusion now.
 
+Revision value of revision D
+----------------------------
+
+The bench and the reference model take revision D's values: IDCODE 0x45043001 and VERSION 0x00040006, from the
+model's revision value 4. The twelve runs are unchanged, and ``test=tap`` and ``test=config`` read the new
+values. The unit benches of the test logic and the basis generator drive the units' revision input with 4.
+
+A bench of its own (``tb/pimc_revision_tb.sv``) checks that IDCODE bits 31:28 and VERSION bits 19:16 come from
+one source. It reads both at the built value, then forces the revision unit's output through a module bound into
+the unit to each value from 0 to 15, and at the end releases it. At each value IDCODE must read exactly
+``{v, 0x5043001}`` and VERSION ``{12'b0, v, 16'd6}``, and the design must hold exactly one revision unit. It runs in
+``tb/run_bench.sh`` (run ``revision``), in ``make revision-bench`` in four states, and in sign-off as a second
+bench. It failed on three copies of the RTL that the twelve runs pass: VERSION reading a constant 4, IDCODE fed
+by a second revision unit, and VERSION bits 0 and 1 swapped. In the mutant runs the design is a flat netlist
+with no revision unit to bind into, and the bench then checks the built value alone.
+
+The force acts on the unit's output, so it does not test the tie cells. That the layout's tie pairs set the value
+is proved by ``make revision-change``: all four bit nets are moved to the other cell of their pairs in a copy of
+the netlist, which must be proved equal to the RTL with value 0xB and different from the RTL with value 4. On the
+synthesised netlist of commit 13c2e81 it was proved both ways.
+
 Spare cells and revision ties in the floorplan check
 ----------------------------------------------------
 
