@@ -20,11 +20,12 @@ HANDOFF_LIBS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNER
 HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/pimc_$(mode).sdc)
 HANDOFF_PINS = $(HANDOFF_DIR)/pimc_pins.csv $(HANDOFF_DIR)/pins.rst
 HANDOFF_SCAN = $(HANDOFF_DIR)/pimc_scan.def $(HANDOFF_DIR)/pimc_scan_cells.csv
+HANDOFF_SPARES = $(HANDOFF_DIR)/pimc_spares.csv
 HANDOFF_VIEWS = $(HANDOFF_DIR)/pimc.gds $(HANDOFF_DIR)/pimc.def $(HANDOFF_NETLISTS) $(HANDOFF_DIR)/pimc.lef \
-  $(HANDOFF_SPEFS) $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_PINS) $(HANDOFF_SCAN)
+  $(HANDOFF_SPEFS) $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_PINS) $(HANDOFF_SCAN) $(HANDOFF_SPARES)
 
 # Views that are committed under handoff/ and refreshed from a new final database by handoff-commit.
-HANDOFF_COMMITTED = pimc.lef $(notdir $(HANDOFF_LIBS)) pimc_pins.csv pins.rst
+HANDOFF_COMMITTED = pimc.lef $(notdir $(HANDOFF_LIBS)) pimc_pins.csv pins.rst pimc_spares.csv
 
 handoff: $(HANDOFF_VIEWS)
 
@@ -40,6 +41,12 @@ $(HANDOFF_DIR)/pimc.def: $(HANDOFF_DEF)
 $(HANDOFF_NETLISTS) &: $(HANDOFF_DB) $(HANDOFF_COMMON) flow/handoff_netlist.tcl
 	mkdir -p $(HANDOFF_WORK)
 	$(HANDOFF_ENV) $(PNR_TOOL) -log $(HANDOFF_WORK)/netlist.log flow/handoff_netlist.tcl
+
+# SPARE CELLS
+# Every spare cell and revision tie with its place and nets, for whoever plans a metal ECO.
+$(HANDOFF_SPARES): $(HANDOFF_DEF) scripts/handoff/spare_cells.py
+	mkdir -p $(HANDOFF_DIR)
+	python3 scripts/handoff/spare_cells.py $(HANDOFF_DEF) --csv $@
 
 # ABSTRACT
 # Read back with the technology LEF in a fresh session; every pin must equal the final DEF's.

@@ -55,6 +55,10 @@ built = "build/handoff/pimc_pins.csv"
 committed = "handoff/pins.rst"
 built = "build/handoff/pins.rst"
 
+[[rebuilt]]
+committed = "handoff/pimc_spares.csv"
+built = "build/handoff/pimc_spares.csv"
+
 # POWER
 # Full-load power of revision D: release 2.1 drew 46.10 mW in the same workload and corner, and the spare cells
 # and revision ties may add their leakage only, so the bar is 2.1's figure plus 1%. Leakage is recorded beside it.
