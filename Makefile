@@ -159,6 +159,15 @@ revision-change: $(REVISION_NETLIST)
 revision-equivalence:
 	$(call equiv_job,$(REVISION_JOB),$(REVISION_DIR)/changed.v)
 
+# On the final netlist the proof against the RTL does not end within its budget, so the change is proved there in
+# two steps: the changed synthesised netlist equals the changed RTL (above), and the changed final netlist equals
+# the changed synthesised one.
+revision-change-final: $(FINAL_NETLIST)
+	$(MAKE) --no-print-directory revision-change
+	python3 scripts/revision/move_tie.py $(FINAL_NETLIST) $(REVISION_DIR)/changed_final.v $(addprefix --bit ,$(REVISION_BITS))
+	$(call netlist_equiv_job,$(REVISION_DIR)/final,$(REVISION_DIR)/changed.v,$(REVISION_DIR)/changed_final.v)
+	echo "revision change on $(FINAL_NETLIST): bits $(REVISION_BITS) moved, equal to the changed synthesised netlist"
+
 # CONTINUOUS INTEGRATION
 # Sources, bench, coverage and mutants first, then the flow through global placement, its constraints, the floorplan
 # targets, the proof that the placed netlist still equals the RTL, and the revision bits' metal change on it.
@@ -171,4 +180,4 @@ revision-change-placed: $(PLACED_NETLIST)
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/signoff
 
-.PHONY: revision-change revision-change-placed revision-equivalence synth floorplan place equivalence check-floorplan check-floorplan-selftest port-paths tap-paths power-breakdown early bench mutants verify revision-bench signoff ownchecks ownchecks-selftest ci clean
+.PHONY: revision-change revision-change-placed revision-change-final revision-equivalence synth floorplan place equivalence check-floorplan check-floorplan-selftest port-paths tap-paths power-breakdown early bench mutants verify revision-bench signoff ownchecks ownchecks-selftest ci clean

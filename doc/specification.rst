@@ -1008,7 +1008,9 @@ cells' own M1). The netlist after such a change is the netlist of the RTL with t
 ``make revision-change`` shows it on a copy of a netlist: it moves one bit's net to the other cell of its pair and
 proves the copy equal to the RTL with that bit changed and different from the RTL as it is. With all four bits
 moved at once, a reader that had folded any bit's constant reads the old value and fails the proof. CI runs it
-on the placed netlist, and the release on the final one.
+on the placed netlist. On the final netlist the proof against the RTL does not end within its budget, so
+``make revision-change-final`` proves the changed final netlist equal to the changed synthesised one, which is
+proved equal to the changed RTL.
 
 Spare cells
 ~~~~~~~~~~~
