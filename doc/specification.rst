@@ -1109,6 +1109,16 @@ cells and the tie net are dont_touch, so that no repair resizes, buffers or remo
 
 Timing sees no spare: their inputs are constants and their outputs load nothing.
 
+Output paths
+~~~~~~~~~~~~
+
+The spares change the placement, and in the first layout of revision D the placer left the small inverter
+between ``u_dl_port.dl_tready`` and its port buffer 18 um from the register, so the west output lost 21.5 ps
+against release 2.1. A sizing step on the routed database now gives every cell on an output port's worst setup
+path whose output slew at SS exceeds 50 ps the size of its function that gives the path the most slack, unless
+that takes its hold slack under the hold repair margin. Registers keep their cells, only the resized cells move,
+and only their nets are routed again.
+
 Verification
 ~~~~~~~~~~~~
 

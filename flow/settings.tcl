@@ -238,6 +238,10 @@ set CTS_CLOCK_WIRE_LAYER M5
 set SETUP_REPAIR_MARGIN 10
 set HOLD_REPAIR_MARGIN 10
 
+# OUTPUT PATHS
+# At SS a sharp edge at the port buffer's input is under 50 ps (an x2 inverter into a few microns of wire).
+set OUTPUT_PATH_MAX_SLEW 50
+
 # HOLD ON INPUT PATHS
 # The guard lies above the setup slack of every input path on clk in func and capture, and far below that of
 # scan_en in shift.
