@@ -3,18 +3,19 @@ Integration notes
 
 The front-end chip carries eight copies of the flat block ``pimc``, one for each receive path. Each copy is a
 hard block of 236.3 x 159.8 um in ASAP7 with 11 SRAM macros, the core clock ``clk``, the test clock ``tck``,
-two resets, an IEEE 1149.1 test access port and 16 scan chains. These notes describe release 2.1, revision C of the
-block, which takes 8.35 mW out of release 2.0's full-load power by clock gating with the same function, ports
-and outline. Its LEF, pin order and pin table are release 2.0's, byte for byte, and its timing models change as
-"Port budgets" says. Every figure in these notes comes from the whole sign-off of that layout in ``make
-signoff`` on a clean checkout of commit cc0dc95, unless its line names another run.
+two resets, an IEEE 1149.1 test access port and 16 scan chains. These notes describe release 2.2, revision D of the
+block, which reports its revision in IDCODE and VERSION from tie cells that a metal change can rewire, and holds
+54 groups of spare cells for metal ECOs ("Revision and metal changes"). The function, ports and outline are
+release 2.1's. Its LEF, pin order and pin table are those of releases 1.1 to 2.1, byte for byte, and its timing
+models change as release 2.2's record lists. Every figure in these notes comes from the whole sign-off of that
+layout in ``make signoff`` on a clean checkout of commit 471b428, unless its line names another run.
 
 Views
 -----
 
 ``make handoff`` builds every view from the final database into ``build/handoff/``. The LEF, the nine Liberty
-files, the pin order file and the pin table are also committed under ``handoff/`` and are refreshed from the
-same build.
+files, the pin order file, the pin table and the spare cell list are also committed under ``handoff/`` and are
+refreshed from the same build.
 
 .. list-table::
    :header-rows: 1
@@ -44,6 +45,8 @@ same build.
      - A CSV file and the table under "Pin order" (``handoff/pins.rst``)
    * - Scan description
      - The 16 chains as a DEF SCANCHAINS section, and each scan cell's clock and inversion
+   * - Spare cells (``handoff/pimc_spares.csv``)
+     - Each spare cell and revision tie: group, instance, cell, place, orientation and nets
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Each Liberty model was written in
 a session of its own, with only its corner's libraries loaded and from its mode's SDC without the driving cells.
@@ -96,19 +99,19 @@ the chip's clock balancing, the insertion delay from the pin to the register clo
      - SS
      - FF
    * - ``clk``
-     - 207.1 to 267.0 ps
-     - 127.0 to 168.2 ps
+     - 202.1 to 265.0 ps
+     - 122.5 to 163.3 ps
    * - ``tck``
-     - 77.0 to 97.5 ps
-     - 47.1 to 59.4 ps
+     - 76.9 to 97.5 ps
+     - 47.0 to 59.1 ps
 
 These come from the own clock check (``make ownchecks``) with the extracted parasitics of the sign-off. They
 are the same in func, shift and capture, since the clock gates pass the clock in every mode.
 
 The port budgets count from the mean arrival of the clock at the block's registers, not from the pin. The
-sign-off clock check gives that mean as 237.9 ps at SS and 146.6 ps at FF for ``clk``, and 90.3 and 54.7 ps for
-``tck``. The clock gates of revision C lengthen the gated branches, so the mean for ``clk`` is 25 ps later at SS
-than in release 2.0. A chip register that exchanges data with the block is balanced to that mean arrival.
+sign-off clock check gives that mean as 229.3 ps at SS and 141.2 ps at FF for ``clk``, and 90.1 and 54.5 ps for
+``tck``. The clock gates of revision C lengthen the gated branches, so the mean for ``clk`` stands about 17 ps
+later at SS than in release 2.0 (212.9 ps). A chip register that exchanges data with the block is balanced to that mean arrival.
 
 Resets
 ------
@@ -306,17 +309,17 @@ at no less than the specification's figure (2.5 mW for a 256x128 or 64x256 macro
    * - Figure
      - Value
    * - Full-load power, TT
-     - 46.10 mW, of which 28.31 mW in the macros (release 2.0: 54.45 mW)
+     - 45.95 mW, of which 28.31 mW in the macros (release 2.1: 46.10 mW)
    * - Full-load power of the chip's eight blocks, TT
-     - 368.8 mW (release 2.0: 435.6 mW)
+     - 367.6 mW (release 2.1: 368.8 mW)
    * - Leakage at TT, in the above
      - 1.50 mW, of which 1.42 mW in the macros
    * - Full-load current from each rail at 0.70 V
-     - 65.9 mA
+     - 65.6 mA
    * - Worst static drop at full load
-     - VDD 0.95% (6.64 mV), VSS 0.90% (6.28 mV)
+     - VDD 0.88% (6.15 mV), VSS 0.75% (5.23 mV)
    * - Worst static drop at 1.25 times full load
-     - VDD 1.19%, VSS 1.12% (static drop scales with the current)
+     - VDD 1.10%, VSS 0.93% (static drop scales with the current)
 
 The figures come from the sign-off's power and IR checks.
 
@@ -835,7 +838,7 @@ test program. From revision D the value is 4 and comes from tie cells that a met
      - Power
    * - 2.2
      - D
-     - (this release)
+     - in the README
      - 0x45043001
      - 0x00040006
      - Revision ties, spare cells
@@ -846,7 +849,8 @@ Changing a revision bit in metal
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each bit i has a tie-high cell ``u_revision.g_bit[i].u_tie_high`` and a tie-low cell ``u_tie_low`` side by side,
-fixed in one row north of the TAP pins. The bit's net is on one of them and the other output is unloaded.
+fixed in one row at y 8.100 um, from x 119.718 to 121.014 um, north of the TAP pins. The bit's net is on one of
+them and the other output is unloaded.
 
 .. list-table::
    :header-rows: 1
@@ -883,6 +887,11 @@ one ``AOI22x1``, one ``AO22x1``, two ``INVx2``, two ``BUFx2`` and one ``SDFHx1``
 ``TIELOx1``. Every input is tied low through the group's tie cell (net ``spare_c<column>_r<row>_tie``), every
 output is unloaded, and the cells are fixed and named ``spare_c<column>_r<row>_<cell>``. Every place where a
 standard cell can stand lies within 25 um of a group, a wire that costs at most 25 ps at SS from an LVT x1 cell.
+
+Release 2.2 holds 54 groups in 54 of the 70 tiles (the other 16 lie under the north macros, between the
+macros of a pair or beside the uplink delay macro): 648 cells, 70.1 um\ :sup:`2` of the block's 8,315.5
+um\ :sup:`2` of cells, and 0.64 uW of leakage at TT. No row site is more than 23.8 um from a group. The hand-off
+view ``pimc_spares.csv`` lists each spare cell and revision tie with its place, orientation and nets.
 
 A metal ECO takes a spare as follows:
 

@@ -330,3 +330,21 @@ quarter period before the required time it gave:
    all 9 PASS
 
 The arcs that changed against release 2.0, and why, are listed in the release record (``runs/release_2_1.rst``).
+
+Release 2.2
+-----------
+
+``handoff/`` holds the views of revision D, built by ``make handoff`` from the layout of commit d9e5a33, which the
+clean checkout of 471b428 rebuilt equal (``rebuilt`` 13 of 13). The new view ``pimc_spares.csv`` lists the 648
+spare cells and the 8 revision ties with their places and nets. The LEF, the pin order and the pin table are equal
+byte for byte to release 2.1's (``cmp`` found no difference). Each model was written in a session of its own, with
+one corner's libraries loaded, as before. ``make handoff-compare`` on that layout gave:
+
+.. code-block:: text
+
+   HANDOFF liberty_func_SS PASS 340 figures of 171 ports compared, largest arc difference -0.71 ps at ul_out_tdata[30] rising_edge
+   HANDOFF liberty_shift_SS PASS 346 figures of 173 ports compared, largest arc difference +0.79 ps at scan_out[8] rising_edge
+   HANDOFF liberty_capture_FF PASS 340 figures of 171 ports compared, largest arc difference +0.42 ps at scan_out[7] rising_edge
+   all 9 PASS
+
+The arcs that changed against release 2.1, and why, are listed in the release record (``runs/release_2_2.rst``).

@@ -27,3 +27,6 @@ run,netlist,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,D
 26,revision C RTL of ba39b10 (50313 cells),routed by the flow; sign-off slack and power only: hold +0.8 ps at FF on dl_tdata[58]; 46.09 mW,+30.5,0.0,+0.8 (FF),0,not read,19654 (flow),not read,release_2_1.rst
 27,revision C RTL of ba39b10 (50313 cells) on the fixed outline,make signoff from a clean checkout of cc0dc95: SIGNOFF PASS (29 passed); own checks 7 of 7; TAP paths pass; 46.10 mW,+31.0,0.0,+8.4 (FF),0,0 (deck),19518,54.1,release_2_1.rst
 28,revision C RTL of ba39b10 (50313 cells) on the fixed outline,signoff run --release on bed0ec6: SIGNOFF PASS (30 passed; record 17 of 17),+31.0,0.0,+8.4 (FF),0,0 (deck),19518,54.1,release_2_1.rst
+29,revision D RTL of 13c2e81 (50442 cells) with 54 spare groups,"routed by the flow at 2d74cdb; sign-off slack, electrical, clocks, power and IR only: 45.95 mW; make port-paths: west output +357.1 ps, 21.5 ps under release 2.1",+35.2,0.0,+8.9 (FF),0,not read,19766 (flow),not read,release_2_2.rst
+30,same,routed by the flow at d9e5a33 with output path sizing (38 inverters): west output +392.8 ps; 45.95 mW,+35.2,0.0,+8.9 (FF),0,not read,19767 (flow),not read,release_2_2.rst
+31,revision D RTL of 13c2e81 (50431 cells) with 54 spare groups,make signoff from a clean checkout of 471b428: SIGNOFF PASS (29 passed); own checks 7 of 7; TAP paths pass; 45.95 mW,+35.2,0.0,+8.9 (FF),0,0 (deck),19767,54.4,release_2_2.rst

@@ -8,47 +8,47 @@ subtracts the estimate from the uplink. The block `pimc` is flat, built in ASAP7
 
 ![routed block](runs/pimc_routed_small.png)
 
-Release 2.1 is revision C of the block, a power revision. The engine's delay lines are clocked only while they
-hold words of a pass, and clock gates stop the registers of the weight unit, basis generator, configuration,
-sequencer and cancellation in the cycles that load nothing. The block draws 46.10 mW at full load, 8.35 mW
-(15%) less than release 2.0, with the same function, ports, outline and targets. Its LEF, pin order and pin
-table are those of releases 1.1 to 2.0, byte for byte, so it replaces 2.0 in the chip as it stands. Hold repair
-now leaves the setup branches of the input ports free, which gives back the west and east input margins that 2.0
-lost. `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit cc0dc95 gave SIGNOFF PASS (29 passed)
-with `signoff/pending` empty, and the project's own checks and the TAP path report passed
-(`runs/release_2_1.rst`). Release 2.1 is commit bed0ec6, and `signoff run --release` there gave SIGNOFF PASS (30
-passed, record 17 of 17). Figures that rest on the kit's typical-only SRAM views are estimates.
+Release 2.2 is revision D of the block, ready for metal-only ECOs. IDCODE and VERSION report the block's revision
+(4; releases 1.0 to 2.1 all read 1) from four pairs of tie cells that a metal change can rewire, and 54 groups of
+spare cells (648 cells: NAND2, NOR2, AOI22, AO22, inverters, buffers and a scan flop each) stand on a grid over the
+core, every row site within 25 um of one. The function, ports, outline and targets are release 2.1's, and its LEF,
+pin order and pin table are those of releases 1.1 to 2.1, byte for byte, so it replaces 2.1 in the chip as it
+stands. No metal-only ECO has been run on the spare cells yet. `make signoff SIGNOFF_FLAGS=--record` on a clean
+checkout of commit 471b428 gave SIGNOFF PASS (29 passed) with `signoff/pending` empty, and the project's own checks
+and the TAP path report passed (`runs/release_2_2.rst`). Figures that rest on the kit's typical-only SRAM views are
+estimates.
 
 ## Targets and results
 
-From `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit cc0dc95 (main figures in
-`runs/signoff.csv`, record in `runs/release_2_1.rst`, with release 2.0's figures beside them). Own checks and
+From `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 471b428 (main figures in
+`runs/signoff.csv`, record in `runs/release_2_2.rst`, with release 2.1's figures beside them). Own checks and
 the TAP path report from the same run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| power at full load (workload, TT), the goal of the power revision | at most 49.5 mW | 46.10 mW, leakage 1.50 mW (2.0: 54.45 mW) | whole sign-off, cc0dc95 |
-| setup at SS, func and capture | 941 ps met (at least +20 ps for this release) | +31.0 ps | same |
-| setup at SS, shift (`clk` and `tck` at 10 ns) | met | +824.6 ps (`tdo`) | same |
-| hold at SS and FF, every mode | met (at least +5 ps at FF for this release) | +25.2 ps at SS, +8.4 ps at FF | same |
-| worst port paths at SS, func (west, east, south; in/out) | met (east input at least +60 ps for this release) | +136.6/+378.6, +65.6/+122.4, +303.7/+119.1 ps | `make port-paths`, same layout |
-| static IR drop per rail at full load, macros at the specification's power | 2.4% (3% at 1.25 times) | VDD 0.95%, VSS 0.90% at 46.10 mW | whole sign-off |
-| outline (`die_area_um2`) | at most 37,800 um2 | 37,771 um2 (236.3 x 159.8 um), release 2.0's outline | same |
-| SLVT share of cells | 35% | 12.9% | own checks |
-| scan chains | 16, within one flop | 16 chains of 554 to 555 flops, one lockup latch, shifting at their length with `tck` up to 1 ns early or late | same |
-| scan stitching wirelength | under 3% of signal wire | 2.13% (routed) | same |
-| shift hold of the lockup latch into `tck` at FF | at least 1,000 ps (own bar) | +5,085.9 ps | `make tap-paths`, same run |
+| power at full load (workload, TT) | at most 46.6 mW for this release (2.1's 46.10 mW plus 1%) | 45.95 mW, leakage 1.50 mW (spares 0.64 uW) | whole sign-off, 471b428 |
+| setup at SS, func and capture | 941 ps met (at least +20 ps for this release) | +35.2 ps | same |
+| setup at SS, shift (`clk` and `tck` at 10 ns) | met | +840.1 ps (`tdo`) | same |
+| hold at SS and FF, every mode | met (at least +5 ps at FF for this release) | +23.1 ps at SS, +8.9 ps at FF | same |
+| worst port paths at SS, func (west, east, south; in/out) | met (within 10 ps of 2.1 or better, east input at least +60 ps) | +134.5/+392.8, +82.0/+160.5, +322.2/+151.7 ps | `make port-paths`, same layout |
+| static IR drop per rail at full load, macros at the specification's power | 2.4% (3% at 1.25 times) | VDD 0.88%, VSS 0.75% at 45.95 mW | whole sign-off |
+| outline (`die_area_um2`) | at most 37,800 um2 | 37,771 um2 (236.3 x 159.8 um), release 2.1's outline | same |
+| SLVT share of cells | 35% | 11.5% (11.3% with the spares) | own checks |
+| scan chains | 16, within one flop | 16 chains of 554 to 555 flops, one lockup latch, 54 spare flops outside them, shifting at their length with `tck` up to 1 ns early or late | same |
+| scan stitching wirelength | under 3% of signal wire | 2.00% (routed) | same |
+| shift hold of the lockup latch into `tck` at FF | at least 1,000 ps (own bar) | +5,090.7 ps | `make tap-paths`, same run |
 | power-up and `trst_n` with `tck` stopped | no unknown control output, no MBIST start | 0 unknown in 5 power-up scenarios | own checks, bench run `tap_reset` |
-| MBIST on the final netlist | passes within 50,000 cycles | all 11 macros pass, done within 2,954 cycles, IDCODE reads back | own checks |
+| MBIST and IDCODE on the final netlist | passes within 50,000 cycles | all 11 macros pass, done within 2,954 cycles, IDCODE reads 0x45043001 | own checks |
+| revision from the tie pairs | a metal change of the pairs changes IDCODE and VERSION | all four bits moved: proved equal to the RTL with value 0xB on the synthesised netlist, and the final netlist so changed equal to it | `make revision-change`, `make revision-change-final` |
 | engine cycles for one block (`block_cycles`) | 4,427 | 3,116 | RTL and gate-level benches |
 | delay of a cleaned sample at line rate (`latency_cycles`) | 8,854 | 8,824 | same |
-| DRC, LVS | no class beyond a stock block's | deck markers only in the 16 rule classes that stock blocks break too, 0 router violations, LVS clean (ASAP7 has no device extraction) | whole sign-off |
-| size | about 50,000 instances | 50,313 cells after synthesis, 55,823 placed (54.1% of the core) | same |
+| DRC, LVS | no class beyond a stock block's | deck markers only in the rule classes that stock blocks break too, 0 router violations, LVS clean (ASAP7 has no device extraction) | whole sign-off |
+| size | about 50,000 instances | 50,431 cells after synthesis, 55,625 placed and 648 spares (54.4% of the core) | same |
 
 Core 232.0 x 155.5 um. Coverage 100% of lines and branches by the bench alone, with no exclusion; mutants 27 of
 30 overall and 18 of 20 in control logic on the draw of this RTL. For eight blocks the chip's full-load power
-falls from 435.6 to 368.8 mW. The record gives power by kind and by unit against 2.0, and the cause of each
-figure that moved.
+is 367.6 mW. The record gives the worst setup and hold paths with the stage that made each, and the arcs that
+changed against 2.1 with their cause.
 
 ## Releases
 
@@ -59,6 +59,7 @@ figure that moved.
 | 1.2 | 60f28e4 | the TAP's instruction register and MBIST_CTRL updated on the falling edge of `tck`, by a functional ECO on release 1.1's layout, with its own sign-off configuration, and the hand-off views of the ECO'd block |
 | 2.0 | 94c4832 | revision B: the update edge in the RTL, the MBIST start bit cleared by `trst_n` and out of the chains, the whole block rebuilt and signed off with nothing pending, and its hand-off views |
 | 2.1 | bed0ec6 | revision C: 8.35 mW less at full load by clock gating and delay-line clock windows, the input port margins back, pin-compatible with 2.0, and its hand-off views |
+| 2.2 | (release commit below) | revision D: the revision (4) in IDCODE and VERSION from metal-programmable tie pairs, 54 groups of spare cells for metal ECOs, output paths sized on the routed block, pin-compatible with 2.1, and its hand-off views |
 
 Each release stays reproducible from its commit. Release 1.2's patches in `eco/` and its ECO configuration
 `signoff/pimc_eco.toml` are at commit 60f28e4. The functional ECO stage stays in `flow/` as the block's ECO flow
@@ -69,13 +70,22 @@ Each release stays reproducible from its commit. Release 1.2's patches in `eco/`
 `make handoff` builds every view of the block for chip integration into `build/handoff/` from its final
 database: GDS, DEF, netlists with and without supplies, SPEF for SS, TT and FF, the LEF abstract, Liberty models
 of each mode at SS, TT and FF, one stand-alone SDC per mode, the pin order and the scan chain description. The
-abstract, the nine models and the pin order are committed under `handoff/`, and sign-off holds them equal to the
+abstract, the nine models, the pin order and the spare cell list are committed under `handoff/`, and sign-off holds them equal to the
 built ones. `handoff/` holds this release's views only. `doc/integration.rst` holds the integration notes:
 clocks, resets and what the chip must do at power-up, port budgets, the pin plan and pin table, power, and the
 scan, scan enable and MBIST descriptions. `runs/handoff_views.rst` compares the views with the layout.
 
 ## Status
 
+- Closed in 2.2: the block's revision in IDCODE and VERSION from one source, changeable in metal (proved on the
+  synthesised, placed and final netlists by `make revision-change` and `make revision-change-final`), the spare
+  cells for metal ECOs with their grid, ties and reach held by the floorplan check, the lower bound of the
+  utilization check (52.5%, which a netlist without its cancellation unit would miss), and the output path
+  sizing that gave the west output its margin back. Design review R35 to R44 are fixed in the specification, the
+  flow or the checks, or name the run still to come (R40, R41: no metal change has been made). `signoff/pending`
+  is empty.
+- Not run yet: no metal-only ECO has been made on the spare cells or the revision ties. The shapes that a
+  revision bit's change would touch are planned in the specification, not drawn.
 - Closed in 2.1: the power revision (46.10 mW against the goal of 49.5 mW), the input port margins of the west
   and east edges, and the trace of the excepted endpoints that 2.0 left open (182 to 188 is revision B's
   asynchronous clear of the start bit, counted under two exceptions in three modes). Design review R28 to R34 are
@@ -87,7 +97,8 @@ scan, scan enable and MBIST descriptions. `runs/handoff_views.rst` compares the 
   specification's macro power, shift timed as the tester runs it, MBIST shown to flag a faulty macro on each of
   the 11 macros, the mutant margin, and the hand-off views (`runs/closure.rst`).
 - RTL freeze: the RTL in `rtl/` was frozen at commit 3968141 through release 2.0, lifted for the power measures
-  only, and is frozen again at commit ba39b10 (specification, "Revision C: power").
+  only and frozen again at commit ba39b10 (specification, "Revision C: power"), then lifted for the revision unit
+  and the two registers that read it only, and is frozen again at commit 13c2e81 (specification, "Revision D").
 - Open: macro timing and power rest on typical-only views, so the power and IR figures are estimates. Capture is
   checked by its constraints only, not simulated. `tdo` is still driven low outside the shift states, because the
   block has no output-enable port. The MBIST fault runs model stuck-at read bits only.
@@ -95,7 +106,9 @@ scan, scan enable and MBIST descriptions. `runs/handoff_views.rst` compares the 
   sign-off's coverage and mutant checks only, not at a release or on the netlists, and three of them assume six
   terms. The scan shift check applies its `tck` offsets at the cells' clock pins, since the simulation has no tree
   delay, and the four-state runs with `tck` stopped rely on the simulator's first event on `tck` at time 0.
-  The south input and output ports did not regain release 1.1's margins (`runs/release_2_1.rst`).
+  The south input and output ports did not regain release 1.1's margins (`runs/release_2_1.rst`). The revision
+  bench forces the revision unit's output in sign-off's coverage check and the bench script only, not in the
+  mutant runs or at a release. The floorplan check runs on the placed layout, not the final one.
 - The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Layout of the repository
@@ -112,7 +125,7 @@ scan, scan enable and MBIST descriptions. `runs/handoff_views.rst` compares the 
 | `tools/` | everything that names a particular tool: synthesis script, make rules, equivalence job, hooks, versions |
 | `signoff/` | the sign-off configuration, the specification's locked limits and the list of open items |
 | `doc/` | specification, interface, design review, verification and integration notes |
-| `handoff/` | the committed hand-off views: LEF abstract, Liberty models, pin order |
+| `handoff/` | the committed hand-off views: LEF abstract, Liberty models, pin order, spare cell list |
 | `runs/` | the table of runs, a record of each run that decided something, and the layout pictures |
 
 `tools/README.rst` says which tool runs each step. The project needs the installed `signoff` command, which is
@@ -137,6 +150,8 @@ Everything runs from the repository's root, and every output goes to `build/`.
 | `make tap-paths` | the TAP update paths at SS and FF in func and shift, and the shift hold of the lockup latch into `tck` against its bar |
 | `make functional-eco` | the block's ECO flow: applies patches in `eco/` to a copy, synthesizes it, derives the change list and edits a copy of the routed layout into `build/functional_eco/pnr/` (refuses to run without patches) |
 | `make signoff` | the layout from a clean checkout to GDS and its hand-off views, the whole sign-off, the own checks and the TAP path report |
+| `make revision-change`, `make revision-change-final` | moves the revision bits to the other tie cells in a copy of a netlist and proves it against the RTL with the new value (synthesised or placed netlist) or against the changed synthesised netlist (final) |
+| `make revision-bench` | the bench that reads IDCODE and VERSION with the revision forced to every value |
 | `make ci` | all that continuous integration runs |
 
 The test command is `make ci`. It runs the testbench, coverage and mutants through the sign-off command, the
