@@ -55,8 +55,17 @@ Verdicts
    TAPPATHS PASS shift hold from the lockup latch into tck at FF 5090.7 ps (scan_lockup_8_0/Q to
             u_tap.dr_shift_q[22]$_DFFE_PP_/SI), bar 1000 ps
 
-``signoff/pending`` is empty. No target was relaxed and no exception was added. The release run's verdict is in
-the README and in ``runs/runs.csv``.
+.. code-block:: text
+
+   signoff run signoff/pimc.toml --release -j 8 (eb34542), 17 minutes:
+   PASS  rebuilt      13 of 13 items passed
+   PASS  mutants      2 of 2 items passed, 1029 s
+   PASS  rtl          7 of 7 items passed, 1031 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pimc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``signoff/pending`` is empty. No target was relaxed and no exception was added. Release 2.2 is commit eb34542.
 
 Release 2.1 against 2.2
 -----------------------
