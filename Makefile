@@ -159,25 +159,35 @@ revision-change: $(REVISION_NETLIST)
 revision-equivalence:
 	$(call equiv_job,$(REVISION_JOB),$(REVISION_DIR)/changed.v)
 
-# On the final netlist the proof against the RTL does not end within its budget, so the change is proved there in
-# two steps: the changed synthesised netlist equals the changed RTL (above), and the changed final netlist equals
-# the changed synthesised one.
+# On a layout's netlist the proof against the RTL does not end within its budget, so the change is proved there in
+# two steps: the changed synthesised netlist equals the changed RTL (revision-change), and the changed layout
+# netlist equals the changed synthesised one (revision-change-layout), a proof with registers paired by name.
+REVISION_LAYOUT_NETLIST ?= $(FINAL_NETLIST)
+revision-change-layout: $(SYNTH_NETLIST) $(REVISION_LAYOUT_NETLIST)
+	mkdir -p $(REVISION_DIR)
+	python3 scripts/revision/move_tie.py $(SYNTH_NETLIST) $(REVISION_DIR)/changed_synth.v $(addprefix --bit ,$(REVISION_BITS))
+	python3 scripts/revision/move_tie.py $(REVISION_LAYOUT_NETLIST) $(REVISION_DIR)/changed_layout.v \
+	  $(addprefix --bit ,$(REVISION_BITS))
+	$(call netlist_equiv_job,$(REVISION_DIR)/layout,$(REVISION_DIR)/changed_synth.v,$(REVISION_DIR)/changed_layout.v)
+	echo "revision change on $(REVISION_LAYOUT_NETLIST): bits $(REVISION_BITS) moved, equal to the changed synthesised netlist"
+
 revision-change-final: $(FINAL_NETLIST)
 	$(MAKE) --no-print-directory revision-change
-	python3 scripts/revision/move_tie.py $(FINAL_NETLIST) $(REVISION_DIR)/changed_final.v $(addprefix --bit ,$(REVISION_BITS))
-	$(call netlist_equiv_job,$(REVISION_DIR)/final,$(REVISION_DIR)/changed.v,$(REVISION_DIR)/changed_final.v)
-	echo "revision change on $(FINAL_NETLIST): bits $(REVISION_BITS) moved, equal to the changed synthesised netlist"
+	$(MAKE) --no-print-directory revision-change-layout REVISION_LAYOUT_NETLIST=$(FINAL_NETLIST)
 
 # CONTINUOUS INTEGRATION
 # Sources, bench, coverage and mutants first, then the flow through global placement, its constraints, the floorplan
-# targets, the proof that the placed netlist still equals the RTL, and the revision bits' metal change on it.
+# targets, the proof that the placed netlist still equals the RTL, and the revision bits' metal change on it
+# against the same change on the synthesised netlist.
 ci: verify place early check-floorplan check-floorplan-selftest equivalence-placed revision-change-placed
 
-# On the placed netlist, so that a split of a revision net by placement's repair fails it.
+# On the placed netlist, so that a split of a revision net by placement's repair fails it. The proof of the changed
+# synthesised netlist against the changed RTL is left to the release: its search is bounded by wall time and
+# ended once undecided after 600 s where it had proved in about a minute three times.
 revision-change-placed: $(PLACED_NETLIST)
-	$(MAKE) --no-print-directory revision-change REVISION_NETLIST=$(PLACED_NETLIST)
+	$(MAKE) --no-print-directory revision-change-layout REVISION_LAYOUT_NETLIST=$(PLACED_NETLIST)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/signoff
 
-.PHONY: revision-change revision-change-placed revision-change-final revision-equivalence synth floorplan place equivalence check-floorplan check-floorplan-selftest port-paths tap-paths power-breakdown early bench mutants verify revision-bench signoff ownchecks ownchecks-selftest ci clean
+.PHONY: revision-change revision-change-placed revision-change-layout revision-change-final revision-equivalence synth floorplan place equivalence check-floorplan check-floorplan-selftest port-paths tap-paths power-breakdown early bench mutants verify revision-bench signoff ownchecks ownchecks-selftest ci clean

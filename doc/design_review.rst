@@ -351,7 +351,7 @@ the crossing entries, the line windows at four, six and eight terms, and the pow
        change IDCODE or VERSION.
      - The four bit nets are dont_touch in the layout, and the proof of a metal change runs on the placed and
        final netlists.
-     - ``make revision-change`` on the placed netlist (CI) and on the final netlist (release)
+     - ``make revision-change-layout`` on the placed netlist (CI) and ``make revision-change-final`` (release)
    * - R36
      - major
      - The scan stitching takes every scan flop and traces its clock, so a spare flop with its clock tied low

@@ -874,9 +874,10 @@ them and the other output is unloaded.
 
 To change bit i, the net's V1 via and M2 stub on the old cell's output pin are removed and drawn on the other
 cell's pin, 0.162 um away, with the M2 or M3 segment that joins them to the rest of the net. No cell is moved or
-changed. The RTL change is the parameter ``VALUE`` of ``pimc_revision``. ``make revision-change REVISION_BIT=i``
-makes such a change in a copy of a netlist and proves it equal to the RTL with bit i changed, and unequal to the
-RTL as it is.
+changed. The RTL change is the parameter ``VALUE`` of ``pimc_revision``. ``make revision-change
+REVISION_BITS=i`` makes such a change in a copy of the synthesised netlist and proves it equal to the RTL with bit
+i changed, and unequal to the RTL as it is. ``make revision-change-final`` adds the proof that the same change on
+the final netlist equals the change on the synthesised one.
 
 Spare cells
 ~~~~~~~~~~~

@@ -1007,10 +1007,12 @@ neighbouring wires and the clock trunks on any layer. No cell moves or changes, 
 cells' own M1). The netlist after such a change is the netlist of the RTL with the new ``VALUE``.
 ``make revision-change`` shows it on a copy of a netlist: it moves one bit's net to the other cell of its pair and
 proves the copy equal to the RTL with that bit changed and different from the RTL as it is. With all four bits
-moved at once, a reader that had folded any bit's constant reads the old value and fails the proof. CI runs it
-on the placed netlist. On the final netlist the proof against the RTL does not end within its budget, so
-``make revision-change-final`` proves the changed final netlist equal to the changed synthesised one, which is
-proved equal to the changed RTL.
+moved at once, a reader that had folded any bit's constant reads the old value and fails the proof. On a layout's
+netlist the proof against the RTL does not end within its budget, so ``make revision-change-layout`` proves the
+changed layout netlist equal to the changed synthesised one, with registers paired by name (12 s).
+``make revision-change-final`` runs both proofs for the final netlist. CI runs the layout proof on the placed
+netlist, where a revision net split by repair would fail it. The proof against the RTL is bounded by wall time
+and is not run in CI: it proved in about a minute three times and once ended undecided after 600 s.
 
 Spare cells
 ~~~~~~~~~~~

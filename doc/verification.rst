@@ -472,7 +472,11 @@ with no revision unit to bind into, and the bench then checks the built value al
 The force acts on the unit's output, so it does not test the tie cells. That the layout's tie pairs set the value
 is proved by ``make revision-change``: all four bit nets are moved to the other cell of their pairs in a copy of
 the netlist, which must be proved equal to the RTL with value 0xB and different from the RTL with value 4. On the
-synthesised netlist of commit 13c2e81 it was proved both ways.
+synthesised netlist of commit 13c2e81 it was proved both ways three times, in about a minute each. A fourth run
+ended undecided when its 600 s ran out, since the search is bounded by wall time, so CI does not run it.
+``make revision-change-layout`` proves the same change on a layout's netlist equal to the change on the
+synthesised one (12 s on the placed netlist), and CI runs it on the placed netlist. It failed, with a proof of
+difference, on a placed netlist in which bit 3 was left on its old cell.
 
 Spare cells and revision ties in the floorplan check
 ----------------------------------------------------

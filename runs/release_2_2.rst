@@ -11,7 +11,7 @@ the spare cells or the revision ties yet.
 ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of commit 471b428 built the layout from the
 RTL and its hand-off views, then ran the whole sign-off, the own checks and the TAP path report (25 minutes).
 ``make port-paths`` and ``scripts/reports/worst_paths.py`` then ran on the same build, and ``make
-handoff-compare`` and ``make revision-change-final`` on the identical layout of commit d9e5a33 in the working
+handoff-compare`` and the proofs of ``make revision-change-final`` on the identical layout of commit d9e5a33 in the working
 build. The records came after it as a commit whose design files are those of 471b428, and ``signoff run
 signoff/pimc.toml --release -j 8`` judged that commit at the release bars with the record compared.
 
@@ -179,10 +179,16 @@ Revision ties and spare cells
 
 - ``make revision-change`` on the synthesised netlist moved all four bit nets to the other cells of their pairs
   (value 4 to 0xB): proved equal to the RTL with value 0xB, and not equal to the RTL with value 4 (a proof of
-  difference, which the target requires). CI runs it on the placed netlist.
+  difference, which the target requires), three times in about a minute each.
 - On the final netlist the same proof against the RTL ended inconclusive when its budget of 600 s ran out.
   ``make revision-change-final`` therefore proves the changed final netlist equal to the changed synthesised
-  netlist (3 minutes, proved on the layout of d9e5a33).
+  netlist (3 minutes for both proofs, proved on the layout of d9e5a33).
+- The first CI run of the release (commit dca5e34) failed on the proof against the RTL on the placed netlist,
+  undecided after 600 s, and a rerun on the synthesised netlist also ended undecided. The search is bounded by
+  wall time and does not repeat. CI now runs ``make revision-change-layout`` on the placed netlist, the changed
+  placed netlist against the changed synthesised one with registers paired by name (12 s), which fails with a
+  proof of difference when one bit is left unmoved in the placed netlist. The proof against the RTL is left to
+  the release.
 - The floorplan check passes on the placed layout (1,471 items): 54 groups fill exactly the 54 of 70 tiles that
   have room, no row site is more than 23.8 um from a group, every spare input is on its group's tie net, no output
   drives a pin, no spare is in a chain, and the ties read 4. Its self-test fails on 17 bad layouts, one for each

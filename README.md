@@ -79,7 +79,7 @@ scan, scan enable and MBIST descriptions. `runs/handoff_views.rst` compares the 
 ## Status
 
 - Closed in 2.2: the block's revision in IDCODE and VERSION from one source, changeable in metal (proved on the
-  synthesised, placed and final netlists by `make revision-change` and `make revision-change-final`), the spare
+  synthesised and final netlists by `make revision-change-final`, and on the placed one in CI), the spare
   cells for metal ECOs with their grid, ties and reach held by the floorplan check, the lower bound of the
   utilization check (52.5%, which a netlist without its cancellation unit would miss), and the output path
   sizing that gave the west output its margin back. Design review R35 to R44 are fixed in the specification, the
@@ -109,7 +109,9 @@ scan, scan enable and MBIST descriptions. `runs/handoff_views.rst` compares the 
   delay, and the four-state runs with `tck` stopped rely on the simulator's first event on `tck` at time 0.
   The south input and output ports did not regain release 1.1's margins (`runs/release_2_1.rst`). The revision
   bench forces the revision unit's output in sign-off's coverage check and the bench script only, not in the
-  mutant runs or at a release. The floorplan check runs on the placed layout, not the final one.
+  mutant runs or at a release. The floorplan check runs on the placed layout, not the final one. The proof of the
+  revision change against the RTL is bounded by wall time and ended once undecided after 600 s, so CI proves the
+  placed netlist's change against the synthesised netlist's only.
 - The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Layout of the repository
@@ -151,7 +153,7 @@ Everything runs from the repository's root, and every output goes to `build/`.
 | `make tap-paths` | the TAP update paths at SS and FF in func and shift, and the shift hold of the lockup latch into `tck` against its bar |
 | `make functional-eco` | the block's ECO flow: applies patches in `eco/` to a copy, synthesizes it, derives the change list and edits a copy of the routed layout into `build/functional_eco/pnr/` (refuses to run without patches) |
 | `make signoff` | the layout from a clean checkout to GDS and its hand-off views, the whole sign-off, the own checks and the TAP path report |
-| `make revision-change`, `make revision-change-final` | moves the revision bits to the other tie cells in a copy of a netlist and proves it against the RTL with the new value (synthesised or placed netlist) or against the changed synthesised netlist (final) |
+| `make revision-change`, `make revision-change-layout`, `make revision-change-final` | moves the revision bits to the other tie cells in a copy of the synthesised netlist and proves it against the RTL with the new value; the same in a layout's netlist, proved against the changed synthesised one; both for the final netlist |
 | `make revision-bench` | the bench that reads IDCODE and VERSION with the revision forced to every value |
 | `make ci` | all that continuous integration runs |
 
