@@ -65,7 +65,11 @@ Verdicts
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS pimc: 30 passed; not applicable: frozen, antenna, levels, faults
 
-``signoff/pending`` is empty. No target was relaxed and no exception was added. Release 2.2 is commit eb34542.
+The same run at commit 69edfce, whose design files are still those of 471b428 and which changes only how CI proves
+the revision change (below), gave SIGNOFF PASS again, 30 passed with record 17 of 17, in 18 minutes.
+
+``signoff/pending`` is empty. No target was relaxed and no exception was added. Release 2.2 is commit 69edfce:
+eb34542 passed the release run too, but CI failed there on the revision proof that CI no longer runs.
 
 Release 2.1 against 2.2
 -----------------------

@@ -30,4 +30,5 @@ run,netlist,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,D
 29,revision D RTL of 13c2e81 (50442 cells) with 54 spare groups,"routed by the flow at 2d74cdb; sign-off slack, electrical, clocks, power and IR only: 45.95 mW; make port-paths: west output +357.1 ps, 21.5 ps under release 2.1",+35.2,0.0,+8.9 (FF),0,not read,19766 (flow),not read,release_2_2.rst
 30,same,routed by the flow at d9e5a33 with output path sizing (38 inverters): west output +392.8 ps; 45.95 mW,+35.2,0.0,+8.9 (FF),0,not read,19767 (flow),not read,release_2_2.rst
 31,revision D RTL of 13c2e81 (50431 cells) with 54 spare groups,make signoff from a clean checkout of 471b428: SIGNOFF PASS (29 passed); own checks 7 of 7; TAP paths pass; 45.95 mW,+35.2,0.0,+8.9 (FF),0,0 (deck),19767,54.4,release_2_2.rst
-32,revision D RTL of 13c2e81 (50431 cells) with 54 spare groups,signoff run --release on eb34542: SIGNOFF PASS (30 passed; record 17 of 17),+35.2,0.0,+8.9 (FF),0,0 (deck),19767,54.4,release_2_2.rst
+32,revision D RTL of 13c2e81 (50431 cells) with 54 spare groups,signoff run --release on eb34542: SIGNOFF PASS (30 passed; record 17 of 17); CI failed there on the revision proof against the RTL (undecided after 600 s),+35.2,0.0,+8.9 (FF),0,0 (deck),19767,54.4,release_2_2.rst
+33,same,signoff run --release on 69edfce (CI proof of the revision change moved to the layout netlist): SIGNOFF PASS (30 passed; record 17 of 17),+35.2,0.0,+8.9 (FF),0,0 (deck),19767,54.4,release_2_2.rst

@@ -15,7 +15,7 @@ core, every row site within 25 um of one. The function, ports, outline and targe
 pin order and pin table are those of releases 1.1 to 2.1, byte for byte, so it replaces 2.1 in the chip as it
 stands. No metal-only ECO has been run on the spare cells yet. `make signoff SIGNOFF_FLAGS=--record` on a clean
 checkout of commit 471b428 gave SIGNOFF PASS (29 passed) with `signoff/pending` empty, and the project's own checks
-and the TAP path report passed (`runs/release_2_2.rst`). Release 2.2 is commit eb34542, and `signoff run --release`
+and the TAP path report passed (`runs/release_2_2.rst`). Release 2.2 is commit 69edfce, and `signoff run --release`
 there gave SIGNOFF PASS (30 passed, record 17 of 17). Figures that rest on the kit's typical-only SRAM views are
 estimates.
 
@@ -60,7 +60,7 @@ changed against 2.1 with their cause.
 | 1.2 | 60f28e4 | the TAP's instruction register and MBIST_CTRL updated on the falling edge of `tck`, by a functional ECO on release 1.1's layout, with its own sign-off configuration, and the hand-off views of the ECO'd block |
 | 2.0 | 94c4832 | revision B: the update edge in the RTL, the MBIST start bit cleared by `trst_n` and out of the chains, the whole block rebuilt and signed off with nothing pending, and its hand-off views |
 | 2.1 | bed0ec6 | revision C: 8.35 mW less at full load by clock gating and delay-line clock windows, the input port margins back, pin-compatible with 2.0, and its hand-off views |
-| 2.2 | eb34542 | revision D: the revision (4) in IDCODE and VERSION from metal-programmable tie pairs, 54 groups of spare cells for metal ECOs, output paths sized on the routed block, pin-compatible with 2.1, and its hand-off views |
+| 2.2 | 69edfce | revision D: the revision (4) in IDCODE and VERSION from metal-programmable tie pairs, 54 groups of spare cells for metal ECOs, output paths sized on the routed block, pin-compatible with 2.1, and its hand-off views |
 
 Each release stays reproducible from its commit. Release 1.2's patches in `eco/` and its ECO configuration
 `signoff/pimc_eco.toml` are at commit 60f28e4. The functional ECO stage stays in `flow/` as the block's ECO flow
@@ -84,7 +84,7 @@ scan, scan enable and MBIST descriptions. `runs/handoff_views.rst` compares the 
   utilization check (52.5%, which a netlist without its cancellation unit would miss), and the output path
   sizing that gave the west output its margin back. Design review R35 to R44 are fixed in the specification, the
   flow or the checks, or name the run still to come (R40, R41: no metal change has been made). `signoff/pending`
-  is empty, and `signoff run --release` at eb34542 gave SIGNOFF PASS.
+  is empty, and `signoff run --release` at 69edfce gave SIGNOFF PASS.
 - Not run yet: no metal-only ECO has been made on the spare cells or the revision ties. The shapes that a
   revision bit's change would touch are planned in the specification, not drawn.
 - Closed in 2.1: the power revision (46.10 mW against the goal of 49.5 mW), the input port margins of the west
