@@ -1142,6 +1142,139 @@ The RTL was frozen at commit ba39b10 through release 2.1. The freeze was lifted 
 registers that read it (the IDCODE capture in the TAP and the VERSION read in the configuration unit) only, and
 the RTL is frozen again at commit 13c2e81.
 
+Revision E: metal-only change
+-----------------------------
+
+Release 2.3 is revision E. It is what a chip made with the base layers of release 2.2 carries after its first
+metal respin. With no fix to carry, the respin changes the revision value from 4 to 5 and nothing else, so that
+the metal path is proved on a change whose outcome is known before a fix depends on it. Revision E reads IDCODE
+0x55043001 and VERSION 0x00050006. Apart from that value its function is revision D's.
+
+The change is an ECO of release 2.2. The RTL, the bench and the scripts of release 2.2 stay as they are, so that
+make rebuilds its database. The change to the sources is a patch in ``eco/``, the layout change is a script on
+release 2.2's routed database, and the ECO is judged by a sign-off configuration of its own.
+
+The patch
+~~~~~~~~~
+
+The patch is applied to a copy of the sources under ``build/metal_eco/src``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Change
+   * - ``rtl/pimc_revision.sv``
+     - ``VALUE`` 4'h5
+   * - ``model/pimc_model_pkg.sv``
+     - Revision 5, so that the bench expects VERSION 0x00050006
+   * - ``tb/pimc_revision_tb.sv``
+     - Revision 5 as built
+   * - ``scripts/signoff/mbist_netlist.py``
+     - IDCODE 0x55043001 on the final netlist
+   * - ``scripts/check_floorplan.py``
+     - The revision ties must read 5
+
+No spare cell is taken, since no change of function calls for one.
+
+The ECO's netlist
+~~~~~~~~~~~~~~~~~
+
+Synthesis of the patched copy does not give release 2.2's netlist with one connection changed. Any change of the
+synthesis input draws the cells anew, and the patched copy gives 51,715 cells against release 2.2's 50,431, with
+the arithmetic mapped differently. Such a netlist cannot be reached by a metal change, and a proof of it against
+the layout would have to match two mappings of every multiplier. The ECO's netlist is therefore release 2.2's
+synthesised netlist with bit 0's net moved to the tie-high cell of its pair, by the same script that
+``make revision-change`` uses. It differs from release 2.2's netlist in the two tie cells' connections only. It is
+proved equal to the patched RTL, and different from the RTL of revision D, by the equivalence checker, and the
+sign-off command proves the ECO's final netlist against it (equivalence) and against the patched RTL. The
+resynthesised netlist is built and compared as a record, and is not used by the layout.
+
+The ECO stage
+~~~~~~~~~~~~~
+
+``make metal-eco`` runs one layout session on a copy of release 2.2's final database:
+
+1. The pair is found by the names ``u_revision.g_bit[0].u_tie_high`` and ``u_tie_low``. The bit's net is the
+   net on the tie-low cell's output, and the tie-high cell's output net must have no load.
+2. The tie-high cell's output joins the bit's net and the tie-low cell's output takes the unloaded net. The two
+   cells and two nets are dont_touch, which is lifted for the change and set again after it.
+3. The wiring of the bit's net is copied shape by shape, except at the old pin. There the V1 via on the tie-low
+   cell's pin and the end of the M2 stub that meets it are drawn 0.162 um west, the pitch of the pair, which puts
+   the via on the tie-high cell's pin at the same height. The stage stops if the old pin does not hold exactly
+   one via and one M2 end, or if the moved via's M1 pad does not lie inside the new pin.
+4. No cell is created, moved or resized, the filler cells stay, and no placement step runs.
+5. The router checks the whole block for rule violations, as the base layout's last stage does, and the stage
+   fails on any.
+6. The database, DEF, netlist, parasitics and GDS are written as the base layout writes them.
+
+The change is drawn and not routed. Given the changed net, the router routes it whole again, and with its
+neighbours free it moves them and the clock trunks as well. Bit 0's net climbs to M7, so a new route would change
+up to twelve masks for a change that needs two. Drawing the two shapes holds every other net, and the rest of the
+changed net, exactly as they are. The block has no metal fill (the base layout places filler and decap cells
+only), and the ECO adds none, because the moved shapes lie on a track that the old stub already used.
+
+Masks
+~~~~~
+
+The moved via changes V1, and the longer stub and the via's M2 pad change M2. The via's M1 pad lies inside the
+pin shapes of both tie cells, at the old place and at the new, so the M1 mask as drawn is unchanged, but the DEF
+moves a via whose bottom layer is M1. M3 to M9 and V2 to V8 carry no change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Layers
+     - Change
+     - How it is checked
+   * - V1, M2
+     - Yes
+     - The shapes read from the DEF, and the GDS of both releases compared layer by layer
+   * - M1
+     - Mask unchanged
+     - GDS comparison, since the frozen check counts the via's M1 pad as an M1 change
+   * - V2 to V8, M3 to M9
+     - No
+     - Frozen check on the DEF, and the GDS comparison
+   * - Base layers
+     - No
+     - Frozen check (same cells in the same places), and the GDS comparison
+
+A chip with release 2.2's base layers takes revision E by new V1 and M2 masks only.
+
+Targets
+~~~~~~~
+
+The ECO's own targets are fixed before its first run: no cell added, removed, moved or resized, and one net
+rerouted, bit 0's net. The unloaded net that moves to the tie-low cell has no wires, so it is not rerouted. The
+frozen table keeps the base layers, the placement, the clock tree, the ports, pins, pin order and outline, and the
+wiring on M3 to M9 and V2 to V8, against release 2.2's final layout as make builds it.
+
+Revision E changes one constant net, so release 2.2's figures stand: setup, hold, port paths, IR drop and power
+must lie within 1 ps, 0.01% and 0.01 mW of release 2.2's, with 188 excepted endpoints, and DRC and LVS as clean.
+The bit's net is 0.162 um longer on M2 and carries no switching.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The LEF, pin order, pin table and the nine Liberty models must be byte-identical to release 2.2's, since no pin,
+obstruction or timed path changes. The spare cell list changes in the two revision rows of bit 0, whose nets
+swap. The netlist, DEF, GDS and parasitics are new.
+
+Verification
+~~~~~~~~~~~~
+
+- The bench, the revision bench and the gate simulations run on the patched copy, and CI runs the bench there.
+- The own checks run on the ECO's final layout with the patched netlist checks. ``mbist_netlist`` must read IDCODE
+  0x55043001, and the floorplan check, on the placed and the final layout, must read 5 from the revision ties.
+- A fault in the ECO's configuration leaves bit 0 on its tie-low cell, by taking release 2.2's final DEF as the
+  ECO's. It must fail the equivalence check, because the IDCODE and VERSION registers then read a different
+  constant from the ECO's netlist. The floorplan check is seen to fail on release 2.2's final layout with the
+  patched script.
+- The GDS of both releases are compared layer by layer, and the layers that differ must be V1 and M2 only.
+
 Floorplan and clocking
 ----------------------
 

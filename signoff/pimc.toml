@@ -7,57 +7,8 @@ def = "build/pnr/final.def"
 gds = "build/pnr/final.gds"
 
 # HAND-OFF VIEWS
-[[rebuilt]]
-committed = "handoff/pimc.lef"
-built = "build/handoff/pimc.lef"
-
-[[rebuilt]]
-committed = "handoff/pimc_func_SS.lib"
-built = "build/handoff/pimc_func_SS.lib"
-
-[[rebuilt]]
-committed = "handoff/pimc_func_TT.lib"
-built = "build/handoff/pimc_func_TT.lib"
-
-[[rebuilt]]
-committed = "handoff/pimc_func_FF.lib"
-built = "build/handoff/pimc_func_FF.lib"
-
-[[rebuilt]]
-committed = "handoff/pimc_shift_SS.lib"
-built = "build/handoff/pimc_shift_SS.lib"
-
-[[rebuilt]]
-committed = "handoff/pimc_shift_TT.lib"
-built = "build/handoff/pimc_shift_TT.lib"
-
-[[rebuilt]]
-committed = "handoff/pimc_shift_FF.lib"
-built = "build/handoff/pimc_shift_FF.lib"
-
-[[rebuilt]]
-committed = "handoff/pimc_capture_SS.lib"
-built = "build/handoff/pimc_capture_SS.lib"
-
-[[rebuilt]]
-committed = "handoff/pimc_capture_TT.lib"
-built = "build/handoff/pimc_capture_TT.lib"
-
-[[rebuilt]]
-committed = "handoff/pimc_capture_FF.lib"
-built = "build/handoff/pimc_capture_FF.lib"
-
-[[rebuilt]]
-committed = "handoff/pimc_pins.csv"
-built = "build/handoff/pimc_pins.csv"
-
-[[rebuilt]]
-committed = "handoff/pins.rst"
-built = "build/handoff/pins.rst"
-
-[[rebuilt]]
-committed = "handoff/pimc_spares.csv"
-built = "build/handoff/pimc_spares.csv"
+# handoff/ holds revision E's views from release 2.3 on, so signoff/pimc_metal_eco.toml holds them to its build.
+# make metal-eco-views compares this layout's views with revision E's.
 
 # POWER
 # Full-load power of revision D: release 2.1 drew 46.10 mW in the same workload and corner, and the spare cells
