@@ -35,6 +35,7 @@ SPARE_MIX = [
 ]
 SPARE_TIE_ROLE = "tielo"
 REVISION_BITS = 4
+REVISION = 4  # revision D
 REVISION_HIGH = ("u_revision.g_bit[{}].u_tie_high", "TIEHIx1_ASAP7_75t_L", "H")
 REVISION_LOW = ("u_revision.g_bit[{}].u_tie_low", "TIELOx1_ASAP7_75t_L", "L")
 
@@ -499,9 +500,12 @@ def check_chains(check, design, settings, chains_path):
     pin_net = net_of_pins(design)
     components = design["components"]
 
+    # The final layout adds hold buffers and a port buffer at the scan output, nine cells on one link, so the trace
+    # follows such cells as far as they go.
     def reaches(net, target):
         nets = [net]
-        for _ in range(8):
+        seen = {net}
+        while nets:
             following = []
             for current in nets:
                 for instance, pin in design["nets"].get(current, []):
@@ -509,7 +513,10 @@ def check_chains(check, design, settings, chains_path):
                         return True
                     master = components.get(instance, {}).get("master", "")
                     if pin == "A" and re.match(r"(BUF|HB|INV|CKINV)", master) and (instance, "Y") in pin_net:
-                        following.append(pin_net[(instance, "Y")])
+                        output = pin_net[(instance, "Y")]
+                        if output not in seen:
+                            seen.add(output)
+                            following.append(output)
             nets = following
         return False
 
@@ -872,6 +879,7 @@ def check_revision(check, design, masters):
         check.expect(len({round(box[1], 3) for box in boxes.values()}) == 1 and order == row, "revision_row",
                      f"wanted {', '.join(row[:2])} and so on in one row from west to east, "
                      f"found {', '.join(order[:4])} ...")
+        check.expect(value == REVISION, "revision_value", f"the ties read {value}, wanted {REVISION}")
         print(f"revision ties read {value}")
 
 

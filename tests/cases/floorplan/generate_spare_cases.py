@@ -341,6 +341,13 @@ def cases(base):
     design["nets"]["version[3]"].append(("u_revision.g_bit[3].u_tie_high", "H"))
     yield "revision_both", design, chain
 
+    # Bit 0 moved to its tie-high cell, as revision E's metal change does: the ties read 5, not revision D's 4.
+    design = copy.deepcopy(base)
+    disconnect(design, "u_revision.g_bit[0].u_tie_high", "H")
+    disconnect(design, "u_revision.g_bit[0].u_tie_low", "L")
+    design["nets"]["version[0]"].append(("u_revision.g_bit[0].u_tie_high", "H"))
+    yield "revision_value", design, chain
+
 
 def main():
     settings = check_floorplan.read_settings(os.path.join(PROJECT_DIR, "flow", "settings.tcl"))
