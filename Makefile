@@ -28,6 +28,7 @@ include tools/hooks/ownchecks.mk
 include flow/stages.mk
 include flow/handoff.mk
 include flow/functional_eco.mk
+include flow/metal_eco.mk
 
 # STEPS
 synth: $(SYNTH_NETLIST)
@@ -40,6 +41,10 @@ equivalence: equivalence-synth
 
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
+
+# The final layout keeps the placed one's floorplan, with the tree's and repair's buffers on the chains.
+check-floorplan-final: $(FINAL_DEF)
+	python3 scripts/check_floorplan.py $(FINAL_DEF)
 
 check-floorplan-selftest: $(PLACED_DEF)
 	tests/cases/floorplan/run.sh $(PLACED_DEF)
@@ -70,15 +75,27 @@ revision-bench:
 	grep '^BENCH ' $(REVISION_BENCH_DIR)/simulator.log | tail -n 1 | grep -x 'BENCH PASS'
 
 # SIGN-OFF
-# The layout from a clean checkout with its hand-off views, then the sign-off command, the project's own checks
-# and the TAP paths. Every step runs before the verdict, so that one run lists all misses. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv.
+# Release 2.2's layout from a clean checkout and the metal ECO of revision E on it, each with its hand-off views.
+# Then for each the sign-off command, the project's own checks, the TAP paths and the floorplan check, and for the
+# ECO the mask comparison, the views against 2.2's and the proofs of its netlist. Every step runs before the
+# verdict, so that one run lists all misses. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: $(FINAL_GDS) $(FINAL_DEF) handoff
+signoff: $(FINAL_GDS) $(FINAL_DEF) handoff metal-eco metal-eco-handoff
 	status=0; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) ownchecks || status=1; \
 	$(MAKE) tap-paths || status=1; \
+	$(MAKE) check-floorplan-final || status=1; \
+	$(METAL_ECO_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) metal-eco-ownchecks || status=1; \
+	$(MAKE) metal-eco-tap-paths || status=1; \
+	$(MAKE) metal-eco-check-floorplan || status=1; \
+	$(MAKE) metal-eco-check-floorplan-selftest || status=1; \
+	$(MAKE) metal-eco-masks || status=1; \
+	$(MAKE) metal-eco-masks-selftest || status=1; \
+	$(MAKE) metal-eco-views || status=1; \
+	$(MAKE) metal-eco-equivalence || status=1; \
+	$(MAKE) metal-eco-proof || status=1; \
 	exit $$status
 
 # OWN CHECKS
@@ -176,10 +193,10 @@ revision-change-final: $(FINAL_NETLIST)
 	$(MAKE) --no-print-directory revision-change-layout REVISION_LAYOUT_NETLIST=$(FINAL_NETLIST)
 
 # CONTINUOUS INTEGRATION
-# Sources, bench, coverage and mutants first, then the flow through global placement, its constraints, the floorplan
-# targets, the proof that the placed netlist still equals the RTL, and the revision bits' metal change on it
-# against the same change on the synthesised netlist.
-ci: verify place early check-floorplan check-floorplan-selftest equivalence-placed revision-change-placed
+# Sources, bench, coverage and mutants first, and the bench on revision E's patched copy. Then the flow through
+# global placement, its constraints, the floorplan targets, the proof that the placed netlist still equals the
+# RTL, and the revision bits' metal change on it against the same change on the synthesised netlist.
+ci: verify metal-eco-bench place early check-floorplan check-floorplan-selftest equivalence-placed revision-change-placed
 
 # On the placed netlist, so that a split of a revision net by placement's repair fails it. The proof of the changed
 # synthesised netlist against the changed RTL is left to the release: its search is bounded by wall time and
@@ -190,4 +207,4 @@ revision-change-placed: $(PLACED_NETLIST)
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/signoff
 
-.PHONY: revision-change revision-change-placed revision-change-layout revision-change-final revision-equivalence synth floorplan place equivalence check-floorplan check-floorplan-selftest port-paths tap-paths power-breakdown early bench mutants verify revision-bench signoff ownchecks ownchecks-selftest ci clean
+.PHONY: check-floorplan-final revision-change revision-change-placed revision-change-layout revision-change-final revision-equivalence synth floorplan place equivalence check-floorplan check-floorplan-selftest port-paths tap-paths power-breakdown early bench mutants verify revision-bench signoff ownchecks ownchecks-selftest ci clean
