@@ -1175,6 +1175,10 @@ The patch is applied to a copy of the sources under ``build/metal_eco/src``:
      - IDCODE 0x55043001 on the final netlist
    * - ``scripts/check_floorplan.py``
      - The revision ties must read 5
+   * - ``scripts/signoff/xcheck.py``
+     - VERSION 0x00050006 among the read responses of the four-state check
+   * - ``tb/netlist/pimc_netlist_tb.sv``
+     - IDCODE 0x55043001, a constant that the netlist bench names but does not compare
 
 No spare cell is taken, since no change of function calls for one.
 
