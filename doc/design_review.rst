@@ -418,3 +418,73 @@ The review of revision D found no fault in the spare gates at the four-state pow
 from time zero, so every spare gate's output is defined), in the sign-off checks with spares in (an early run
 with a spare flop and gate passed ``constrained``), in IR and DRC beside the macros (a group leaks about 21 nW
 at TT), in the SLVT share (12.9% to about 12.7%), in the revision numbering, or in the power goal of 46.6 mW.
+
+Revision E
+----------
+
+The plan of revision E (specification, "Revision E: metal-only change", with the ECO's sign-off configuration)
+was reviewed before the first ECO run by an engineer who had no part in it. The review worked the cases on a copy
+of release 2.2's final DEF with the planned change drawn in by hand, and on three variants of it: the connections
+swapped with the shapes left on the old pin, a neighbour's M2 lengthened by 0.018 um, and a VSS M2 rail shortened
+by 0.144 um. It ran sign-off's frozen, routing and structure checks on them with a scratch configuration, and the
+timing tool on release 2.2's database with bit 0 moved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - R45
+     - minor
+     - The plan said that no timed path changes. The timing tool propagates the tie constants, so in release 2.2
+       ``C1`` to ``Y`` of the AO332 into ``u_config.rsp_data[16]`` and ``A1`` to ``Y`` of the AO32 into
+       ``u_tap.dr_shift_q[28]`` were disabled (no path through either). With bit 0 at 1 both are live: setup
+       +306.2 ps and hold +349.7 ps at SS on the first, hold +269.2 ps at SS on the second.
+     - The specification says that the two arcs become live and that the ECO's timing is judged afresh. Both
+       endpoints are reported at SS and FF in the record.
+     - Sign-off ``slack`` of the ECO in every mode at SS and FF, and the two endpoints' paths in the record
+   * - R46
+     - minor
+     - The plan asked the patched floorplan check to read 5 on the placed layout too. The ECO has no placed
+       layout, and release 2.2's still has bit 0 on its tie-low, so the check must fail there.
+     - The patched check runs on the ECO's final layout only, and release 2.2's final layout is its negative
+       case.
+     - ``make metal-eco-check-floorplan`` and ``make metal-eco-check-floorplan-selftest``
+   * - R47
+     - minor
+     - The frozen table leaves out M1, V1 and M2. The variant with a neighbour's M2 lengthened and the one with a
+       VSS rail shortened both pass ``frozen`` (21 of 21), and a GDS comparison that only allows V1 and M2 to
+       differ accepts both. Only ``nets_rerouted`` (2 against 1) catches them, and the plan did not name it.
+     - The specification names the goal of exactly one rerouted net as what holds every other net and the rails
+       on M1, V1 and M2. The GDS comparison requires every difference on V1 and M2 to lie inside the pair's
+       outline, and M1 to be equal.
+     - Sign-off ``goals``, ``make metal-eco-masks`` (seen to fail on two equal files)
+   * - R48
+     - minor
+     - The one fault took release 2.2's DEF as the ECO's, which fails ``equiv`` as intended (the next state of
+       ``u_tap.dr_shift_q[28]`` and ``u_config.rsp_data[16]`` differs), but not the mistake a drawn change is
+       prone to: the via copied instead of moved. Connections and the rerouted net count are then right. With
+       the shapes left on the old pin, ``routing`` fails with an open on bit 0's net and an M1 short at
+       (120.015, 8.289) um.
+     - A second fault keeps the old V1 via on the tie-low pin beside the new one and must fail ``routing``.
+     - Sign-off ``faults`` (``revision_bit0_old_via_kept``)
+   * - R49
+     - minor
+     - The plan named the LEF, pin files, Liberty models and spare list only. The SDC of each mode and the scan
+       description go to chip integration too and must not change, and the netlist with supplies and the
+       parasitics change.
+     - The specification lists every view with its expected state against 2.2, and ``make metal-eco-views``
+       compares each with release 2.2's.
+     - ``make metal-eco-views``
+
+The review found no fault in the drawn shapes (the new V1 via's M1 pad lies inside the tie-high pin with 110 and
+45 nm of enclosure in y, the nearest M2 on the same track ends 0.332 um away, the M2 rail is 0.063 um above, the
+nearest V1 is 0.144 um away, and ``routing`` passed on the hand-drawn copy), in fill (the kit's deck has no
+density rule and the block has no metal fill), in the netlist writer (the unloaded net stays as a one-pin net, now
+on the tie-low, and ``structure`` passed), in antenna (the kit has no antenna rules), in the chain of proofs from
+the patched RTL to the final layout, or in the frozen table and goals as written. LVS on a GDS and hold at FF on
+the two endpoints were not run in the review.

@@ -1224,7 +1224,11 @@ Masks
 
 The moved via changes V1, and the longer stub and the via's M2 pad change M2. The via's M1 pad lies inside the
 pin shapes of both tie cells, at the old place and at the new, so the M1 mask as drawn is unchanged, but the DEF
-moves a via whose bottom layer is M1. M3 to M9 and V2 to V8 carry no change.
+moves a via whose bottom layer is M1. M3 to M9 and V2 to V8 carry no change. The frozen check cannot hold M1, V1
+and M2 by layer, since the change itself is on them. Every other net and the rails on those layers are held by
+the goal of exactly one rerouted net, which counts any net whose wiring differs, and by the GDS comparison, in
+which every difference on V1 and M2 must lie inside the pair's outline (x 119.718 to 120.042 um, y 8.100 to
+8.370 um) and M1 must not differ at all.
 
 .. list-table::
    :header-rows: 1
@@ -1234,8 +1238,8 @@ moves a via whose bottom layer is M1. M3 to M9 and V2 to V8 carry no change.
      - Change
      - How it is checked
    * - V1, M2
-     - Yes
-     - The shapes read from the DEF, and the GDS of both releases compared layer by layer
+     - Yes, inside the pair's outline
+     - The goal of one rerouted net, and the GDS of both releases compared layer by layer
    * - M1
      - Mask unchanged
      - GDS comparison, since the frozen check counts the via's M1 pad as an M1 change
@@ -1256,28 +1260,58 @@ rerouted, bit 0's net. The unloaded net that moves to the tie-low cell has no wi
 frozen table keeps the base layers, the placement, the clock tree, the ports, pins, pin order and outline, and the
 wiring on M3 to M9 and V2 to V8, against release 2.2's final layout as make builds it.
 
-Revision E changes one constant net, so release 2.2's figures stand: setup, hold, port paths, IR drop and power
-must lie within 1 ps, 0.01% and 0.01 mW of release 2.2's, with 188 excepted endpoints, and DRC and LVS as clean.
-The bit's net is 0.162 um longer on M2 and carries no switching.
+Revision E changes one constant net. The timing tool propagates the tie constants, so with bit 0 at 0 two arcs
+were disabled in release 2.2 and never timed or repaired: ``C1`` to ``Y`` of the AO332 that selects VERSION into
+``u_config.rsp_data[16]``, and ``A1`` to ``Y`` of the AO32 that captures IDCODE into ``u_tap.dr_shift_q[28]``.
+With bit 0 at 1 both are live. The ECO's timing is therefore judged afresh by its own sign-off in every mode at SS
+and FF, with the two endpoints reported at SS and FF. Both paths have hundreds of picoseconds of setup and hold at SS, so release 2.2's worst figures should stand:
+setup, hold, port paths, IR drop and power must lie within 1 ps, 0.01% and 0.01 mW of release 2.2's, with 188
+excepted endpoints, and DRC and LVS as clean. The bit's net is 0.162 um longer on M2 and carries no switching.
 
 Hand-off views
 ~~~~~~~~~~~~~~
 
-The LEF, pin order, pin table and the nine Liberty models must be byte-identical to release 2.2's, since no pin,
-obstruction or timed path changes. The spare cell list changes in the two revision rows of bit 0, whose nets
-swap. The netlist, DEF, GDS and parasitics are new.
+Every view is built from the ECO's database as from the base's, and ``make metal-eco-views`` compares each with
+release 2.2's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - View
+     - Against 2.2
+     - Why
+   * - LEF, pin order and pin table
+     - Identical
+     - No pin moves, and the LEF's obstructions cover the core on M1 to M7
+   * - Liberty models of each mode at SS, TT and FF
+     - Identical
+     - The two arcs that become live lie between registers, so no port arc changes
+   * - SDC of each mode, scan description (DEF and cell list)
+     - Identical
+     - No constraint, chain or scan cell changes
+   * - Spare cell list
+     - Two rows differ
+     - Bit 0's tie-high and tie-low cells swap nets
+   * - Netlists (with and without supplies), DEF, GDS, SPEF
+     - New
+     - The bit's connection and its wiring
 
 Verification
 ~~~~~~~~~~~~
 
 - The bench, the revision bench and the gate simulations run on the patched copy, and CI runs the bench there.
 - The own checks run on the ECO's final layout with the patched netlist checks. ``mbist_netlist`` must read IDCODE
-  0x55043001, and the floorplan check, on the placed and the final layout, must read 5 from the revision ties.
+  0x55043001, and the patched floorplan check must read 5 from the revision ties of the ECO's final layout. The
+  ECO has no placed layout of its own, so release 2.2's layouts, placed and final, are the check's negative case.
 - A fault in the ECO's configuration leaves bit 0 on its tie-low cell, by taking release 2.2's final DEF as the
   ECO's. It must fail the equivalence check, because the IDCODE and VERSION registers then read a different
-  constant from the ECO's netlist. The floorplan check is seen to fail on release 2.2's final layout with the
-  patched script.
-- The GDS of both releases are compared layer by layer, and the layers that differ must be V1 and M2 only.
+  constant from the ECO's netlist. A second fault keeps the old V1 via on the tie-low pin beside the new one, the
+  mistake that a drawn change is prone to, whose connections and rerouted net count are right. It must fail the
+  routing check, as a short between the bit's net and the unloaded net. The floorplan check is seen to fail on
+  release 2.2's final layout with the patched script.
+- The GDS of both releases are compared layer by layer: V1 and M2 must differ inside the pair's outline only, and
+  every other layer, M1 included, not at all. The comparison is seen to fail on two equal files.
 
 Floorplan and clocking
 ----------------------

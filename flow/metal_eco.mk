@@ -38,12 +38,12 @@ $(METAL_ECO_SOURCES)/files.f: $(FILE_LIST) $(RTL_FILES) $(wildcard tb/*.sv model
 # THE ECO'S NETLIST
 # The base's synthesised netlist with each bit's net on the other cell of its pair. It must differ from the base's
 # in those connections only.
-$(METAL_ECO_SYNTH_NETLIST): $(SYNTH_NETLIST) scripts/revision/move_tie.py
+$(METAL_ECO_SYNTH_NETLIST): $(SYNTH_NETLIST) scripts/revision/move_tie.py scripts/revision/compare_netlists.py
 	mkdir -p $(dir $@)
-	python3 scripts/revision/move_tie.py $(SYNTH_NETLIST) $@ $(addprefix --bit ,$(METAL_ECO_BITS))
-	diff $(SYNTH_NETLIST) $@ > $(METAL_ECO_DIR)/synth/netlist.diff || true
-	cat $(METAL_ECO_DIR)/synth/netlist.diff
-	test $$(grep -c '^[<>]' $(METAL_ECO_DIR)/synth/netlist.diff) -eq $$(( 4 * $(words $(METAL_ECO_BITS)) ))
+	python3 scripts/revision/move_tie.py $(SYNTH_NETLIST) $@.moved $(addprefix --bit ,$(METAL_ECO_BITS))
+	python3 scripts/revision/compare_netlists.py $(SYNTH_NETLIST) $@.moved \
+	  --connections $$(( 2 * $(words $(METAL_ECO_BITS)) )) | tee $(METAL_ECO_DIR)/synth/changes.txt
+	mv $@.moved $@
 
 # LAYOUT
 $(METAL_ECO_FINAL_DB) $(METAL_ECO_FINAL_DEF) $(METAL_ECO_FINAL_NETLIST) $(METAL_ECO_FINAL_SPEF) &: $(FINAL_DB) \
@@ -58,15 +58,17 @@ $(METAL_ECO_FINAL_GDS): $(METAL_ECO_FINAL_DEF) flow/gds.py
 	  > $(METAL_ECO_PNR_DIR)/gds.log 2>&1 || { tail -20 $(METAL_ECO_PNR_DIR)/gds.log; false; }
 
 # MASKS
-# The two GDS files compared layer by layer: only V1 and M2 may differ.
+# The two GDS files compared layer by layer: only V1 and M2 may differ, inside the outline of bit 0's pair (the
+# floorplan fixes the revision ties at y 8.100 um from x 119.718 um, 0.162 um a cell).
+METAL_ECO_PAIR_BOX = 119.718 8.100 120.042 8.370
 metal-eco-masks: $(FINAL_GDS) $(METAL_ECO_FINAL_GDS)
 	$(PYTHON_EXE) scripts/revision/compare_masks.py $(FINAL_GDS) $(METAL_ECO_FINAL_GDS) \
-	  --expect "V1 drawing" --expect "M2 drawing" | tee $(METAL_ECO_DIR)/masks.txt
+	  --expect "V1 drawing" --expect "M2 drawing" --within $(METAL_ECO_PAIR_BOX) | tee $(METAL_ECO_DIR)/masks.txt
 
 # The comparison must fail on two equal files.
 metal-eco-masks-selftest: $(FINAL_GDS)
 	if $(PYTHON_EXE) scripts/revision/compare_masks.py $(FINAL_GDS) $(FINAL_GDS) \
-	  --expect "V1 drawing" --expect "M2 drawing" > $(METAL_ECO_DIR)/masks_selftest.txt; then \
+	  --expect "V1 drawing" --expect "M2 drawing" --within $(METAL_ECO_PAIR_BOX) > $(METAL_ECO_DIR)/masks_selftest.txt; then \
 	  echo "the comparison passed two equal files"; false; \
 	else tail -2 $(METAL_ECO_DIR)/masks_selftest.txt; fi
 
@@ -123,11 +125,11 @@ metal-eco-handoff: $(METAL_ECO_FINAL_DB) $(METAL_ECO_FINAL_DEF) $(METAL_ECO_FINA
 metal-eco-handoff-commit: metal-eco-handoff
 	$(MAKE) handoff-commit HANDOFF_FROM=$(METAL_ECO_PNR_DIR) HANDOFF_DIR=$(METAL_ECO_HANDOFF_DIR)
 
-# The committed views of both revisions side by side.
+# Every view of both revisions side by side.
 metal-eco-views: handoff metal-eco-handoff
-	for view in $(HANDOFF_COMMITTED); do \
+	for view in $(notdir $(HANDOFF_VIEWS)); do \
 	  if cmp -s $(HANDOFF_DIR)/$$view $(METAL_ECO_HANDOFF_DIR)/$$view; then echo "$$view: identical"; \
-	  else echo "$$view: differs"; diff $(HANDOFF_DIR)/$$view $(METAL_ECO_HANDOFF_DIR)/$$view | head -20; fi; \
+	  else echo "$$view: differs"; { diff $(HANDOFF_DIR)/$$view $(METAL_ECO_HANDOFF_DIR)/$$view | head -8; } || true; fi; \
 	done | tee $(METAL_ECO_DIR)/views.txt
 
 # SIGN-OFF OF THE ECO

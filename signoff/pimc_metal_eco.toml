@@ -62,6 +62,13 @@ build = "cp build/pnr/final.def build/metal_eco/pnr/final.def"
 needs = ["build/pnr/final.def"]
 fails = "equiv"
 
+# The old V1 via left on the tie-low pin beside the new one: connections and rerouted nets are right, but the via
+# shorts bit 0's net to the unloaded net on the tie-low output.
+[[fault]]
+name = "revision_bit0_old_via_kept"
+build = "python3 scripts/revision/add_via.py build/metal_eco/pnr/final.def --net _012636_ --via VIA12 --at 120015 8289"
+fails = "routing"
+
 # CLOCK GATE ASSERTIONS
 # As in the base configuration, on the patched bench.
 [[extra_bench]]

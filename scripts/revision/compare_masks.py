@@ -28,6 +28,8 @@ def main():
     parser.add_argument("after")
     parser.add_argument("--expect", action="append", default=[],
                         help="a layer that must differ, by name and purpose (such as 'M2 drawing')")
+    parser.add_argument("--within", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="box in um that must hold every difference of the expected layers")
     parser.add_argument("--properties", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                              "platforms", "asap7", "KLayout", "asap7.lyp"))
     arguments = parser.parse_args()
@@ -48,7 +50,11 @@ def main():
 
     # MASK BY MASK
     keys = sorted({(info.layer, info.datatype) for layout in layouts for info in layout.layer_infos()})
+    box = None
+    if arguments.within:
+        box = db.Region(db.DBox(*arguments.within).to_itype(before.dbu))
     differing = []
+    outside = []
     for key in keys:
         regions = []
         for layout in layouts:
@@ -64,13 +70,16 @@ def main():
                              if count else ""))
         if count:
             differing.append(name)
+            if box is not None and not (difference - box).is_empty():
+                outside.append(name)
 
     # VERDICT
     unexpected = [name for name in differing if name not in arguments.expect]
     missing = [name for name in arguments.expect if name not in differing]
     print(f"layers that differ: {', '.join(differing) or 'none'}")
-    if unexpected or missing:
-        print(f"FAIL: unexpected {unexpected or 'none'}, expected but equal {missing or 'none'}")
+    if unexpected or missing or outside:
+        print(f"FAIL: unexpected {unexpected or 'none'}, expected but equal {missing or 'none'}, "
+              f"outside the box {outside or 'none'}")
         return 1
     print("PASS")
     return 0
