@@ -126,11 +126,12 @@ port-paths:
 # sign-off parasitics. The hold from clk to tck in shift at FF must cover the 1,000 ps offsets of the scan check.
 TAP_PATHS_NETLIST ?= $(FINAL_NETLIST)
 TAP_PATHS_PARASITICS ?= $(SIGNOFF_PARASITICS)
+TAP_PATHS_WORK ?= build/reports/tap_paths
 tap-paths:
 	python3 scripts/reports/tap_paths.py --netlist $(TAP_PATHS_NETLIST) \
 	  --spef $(TAP_PATHS_PARASITICS)/SS.spef --spef-fast $(TAP_PATHS_PARASITICS)/FF.spef \
 	  --lib $(LIBERTY_SS) $(LIBERTY_MACROS) --lib-fast $(LIBERTY_FF) $(LIBERTY_MACROS) \
-	  --work build/reports/tap_paths --csv build/reports/tap_paths.csv --label $(PORT_PATHS_LABEL)
+	  --work $(TAP_PATHS_WORK) --csv $(TAP_PATHS_WORK).csv --label $(PORT_PATHS_LABEL)
 
 # POWER BREAKDOWN
 # Where the sign-off power of the layout goes, by kind, unit, cell class, clock gate, register and threshold

@@ -152,7 +152,27 @@ metal-eco-ownchecks: $(METAL_ECO_SOURCES)/files.f
 
 metal-eco-tap-paths:
 	$(MAKE) --no-print-directory tap-paths TAP_PATHS_NETLIST=$(METAL_ECO_FINAL_NETLIST) \
-	  TAP_PATHS_PARASITICS=$(METAL_ECO_PARASITICS)
+	  TAP_PATHS_PARASITICS=$(METAL_ECO_PARASITICS) TAP_PATHS_WORK=$(METAL_ECO_DIR)/reports/tap_paths
+
+# REVISION ARCS
+# The arcs that bit 0 held disabled in release 2.2 and enables in revision E, timed on each layout with the
+# sign-off parasitics of its configuration, in func at SS and FF.
+METAL_ECO_ARC_PINS = _072331_/C1 _071403_/A1
+metal-eco-revision-arcs:
+	mkdir -p $(METAL_ECO_DIR)/reports
+	for layout in base eco; do \
+	  if [ $$layout = base ]; then netlist=$(FINAL_NETLIST); parasitics=$(SIGNOFF_PARASITICS); \
+	  else netlist=$(METAL_ECO_FINAL_NETLIST); parasitics=$(METAL_ECO_PARASITICS); fi; \
+	  for corner in SS FF; do \
+	    if [ $$corner = SS ]; then libs="$(LIBERTY_SS) $(LIBERTY_MACROS)"; else libs="$(LIBERTY_FF) $(LIBERTY_MACROS)"; fi; \
+	    REVISION_ARCS_LIBS="$$libs" REVISION_ARCS_NETLIST=$$netlist REVISION_ARCS_SPEF=$$parasitics/$$corner.spef \
+	    REVISION_ARCS_SDC=constraints/func.sdc REVISION_ARCS_PINS="$(METAL_ECO_ARC_PINS)" \
+	    sta -no_init -exit scripts/reports/revision_arcs.tcl > $(METAL_ECO_DIR)/reports/revision_arcs_$${layout}_$$corner.txt 2>&1; \
+	    grep -q "^REVISIONARC" $(METAL_ECO_DIR)/reports/revision_arcs_$${layout}_$$corner.txt \
+	      || { tail -5 $(METAL_ECO_DIR)/reports/revision_arcs_$${layout}_$$corner.txt; exit 1; }; \
+	    sed -n "s/^REVISIONARC /$$layout $$corner /p" $(METAL_ECO_DIR)/reports/revision_arcs_$${layout}_$$corner.txt; \
+	  done; \
+	done | tee $(METAL_ECO_DIR)/reports/revision_arcs.txt
 
 # PICTURE
 # The revision pair of bit 0 before and after the change.
@@ -167,4 +187,4 @@ metal-eco-picture: $(FINAL_DEF) $(METAL_ECO_FINAL_DEF)
 .PHONY: metal-eco metal-eco-sources metal-eco-masks metal-eco-masks-selftest metal-eco-proof metal-eco-proof-job \
   metal-eco-equivalence metal-eco-resynth metal-eco-check-floorplan metal-eco-check-floorplan-selftest \
   metal-eco-handoff metal-eco-handoff-commit metal-eco-views metal-eco-bench metal-eco-ownchecks metal-eco-tap-paths \
-  metal-eco-picture
+  metal-eco-picture metal-eco-revision-arcs

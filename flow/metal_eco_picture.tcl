@@ -7,7 +7,8 @@ foreach lef [concat $SC_LEF $ADDITIONAL_LEFS] {
 read_def $env(PICTURE_DEF)
 
 # VIEW
-# Bit 0's revision pair with the V2 via above the stub, signal layers up to M3 only.
+# Bit 0's revision pair on the layers of the change, M1, V1 and M2, with the V2 via where the stub joins the rest
+# of the net.
 set block [ord::get_db_block]
 set high [$block findInst {u_revision.g_bit[0].u_tie_high}]
 if {$high eq "NULL"} {
@@ -18,15 +19,8 @@ set dbu [$block getDbUnitsPerMicron]
 set x [expr {double($x) / $dbu}]
 set y [expr {double($y) / $dbu}]
 set options {}
-foreach layer {M4 M5 M6 M7 M8 M9 V3 V4 V5 V6 V7 V8 Pad V9} {
+foreach layer {M3 M4 M5 M6 M7 M8 M9 V3 V4 V5 V6 V7 V8 Pad V9} {
   lappend options -display_option [list "Layers/$layer" false]
 }
-set bit_net [[$high findITerm H] getNet]
-if {[llength [$bit_net getITerms]] > 1} {
-  select -type Net -name [$bit_net getName] -highlight 0
-} else {
-  set low [$block findInst [string map {high low} [$high getName]]]
-  select -type Net -name [[[$low findITerm L] getNet] getName] -highlight 0
-}
-save_image -area [list [expr {$x - 0.4}] [expr {$y - 0.25}] [expr {$x + 0.9}] [expr {$y + 0.55}]] \
-  -resolution 0.002 {*}$options $env(PICTURE_FILE)
+save_image -area [list [expr {$x - 0.2}] [expr {$y - 0.05}] [expr {$x + 0.55}] [expr {$y + 0.32}]] \
+  -resolution 0.001 {*}$options $env(PICTURE_FILE)
