@@ -46,12 +46,14 @@ $(METAL_ECO_SYNTH_NETLIST): $(SYNTH_NETLIST) scripts/revision/move_tie.py script
 	mv $@.moved $@
 
 # LAYOUT
+# No cell moves, so the scan description of the base stands for the ECO.
 $(METAL_ECO_FINAL_DB) $(METAL_ECO_FINAL_DEF) $(METAL_ECO_FINAL_NETLIST) $(METAL_ECO_FINAL_SPEF) &: $(FINAL_DB) \
   flow/metal_eco.tcl $(ROUTE_COMMON)
 	mkdir -p $(METAL_ECO_PNR_DIR)
 	RESULTS_DIR=$(METAL_ECO_PNR_DIR) METAL_ECO_BASE_DB=$(FINAL_DB) METAL_ECO_BITS="$(METAL_ECO_BITS)" \
 	  $(PNR_TOOL) -log $(METAL_ECO_PNR_DIR)/metal_eco.log flow/metal_eco.tcl
 	grep "FLW-0129\|FLW-0080" $(METAL_ECO_PNR_DIR)/metal_eco.log
+	cp $(PNR_DIR)/scan_chains.json $(METAL_ECO_PNR_DIR)/scan_chains.json
 
 $(METAL_ECO_FINAL_GDS): $(METAL_ECO_FINAL_DEF) flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $(METAL_ECO_FINAL_DEF) --out $@ $(addprefix --lef ,$(MACRO_LEFS)) \
@@ -144,7 +146,7 @@ metal-eco-ownchecks: $(METAL_ECO_SOURCES)/files.f
 	OWNCHECK_NETLIST=$(abspath $(METAL_ECO_FINAL_NETLIST)) \
 	OWNCHECK_DEF=$(abspath $(METAL_ECO_FINAL_DEF)) \
 	OWNCHECK_FLOORPLAN_DEF=$(abspath $(PNR_DIR))/2_floorplan.def \
-	OWNCHECK_SCAN_CHAINS=$(abspath $(PNR_DIR))/scan_chains.json \
+	OWNCHECK_SCAN_CHAINS=$(abspath $(METAL_ECO_PNR_DIR))/scan_chains.json \
 	OWNCHECK_SPEF_SLOW=$(abspath $(METAL_ECO_PARASITICS))/SS.spef \
 	OWNCHECK_SPEF_TYPICAL=$(abspath $(METAL_ECO_PARASITICS))/TT.spef \
 	OWNCHECK_SPEF_FAST=$(abspath $(METAL_ECO_PARASITICS))/FF.spef \
