@@ -3,12 +3,16 @@ Integration notes
 
 The front-end chip carries eight copies of the flat block ``pimc``, one for each receive path. Each copy is a
 hard block of 236.3 x 159.8 um in ASAP7 with 11 SRAM macros, the core clock ``clk``, the test clock ``tck``,
-two resets, an IEEE 1149.1 test access port and 16 scan chains. These notes describe release 2.2, revision D of the
-block, which reports its revision in IDCODE and VERSION from tie cells that a metal change can rewire, and holds
-54 groups of spare cells for metal ECOs ("Revision and metal changes"). The function, ports and outline are
-release 2.1's. Its LEF, pin order and pin table are those of releases 1.1 to 2.1, byte for byte, and its timing
-models change as release 2.2's record lists. Every figure in these notes comes from the whole sign-off of that
-layout in ``make signoff`` on a clean checkout of commit 471b428, unless its line names another run.
+two resets, an IEEE 1149.1 test access port and 16 scan chains. These notes describe release 2.3, revision E of the
+block. Revision E is release 2.2 (revision D) after a metal-only change that moves the revision value from 4 to 5,
+so a chip made with release 2.2's base layers takes it by new V1 and M2 masks only ("Revision and metal
+changes"). Its function is revision D's apart from that value. Revision D reports its revision in IDCODE and
+VERSION from tie cells that a metal change can rewire, and holds 54 groups of spare cells for metal ECOs. The
+function, ports and outline are release 2.1's. The LEF, pin order, pin table, Liberty models, SDC and scan
+description of revision E are those of release 2.2, byte for byte, and the LEF, pin order and pin table are those
+of releases 1.1 to 2.1 as well. Every figure in these notes comes from the whole sign-off of release 2.2's layout
+in ``make signoff`` on a clean checkout of commit 471b428, unless its line names another run. Revision E's own
+sign-off gave the same figures within the bars of its record.
 
 Views
 -----
@@ -24,7 +28,8 @@ refreshed from the same build.
    * - View
      - Contents
    * - GDS
-     - The routed block merged with the kit's cells and the macros' layouts, metal fill included
+     - The routed block merged with the kit's cells and the macros' layouts, filler and decap cells included (the
+       block has no metal fill)
    * - DEF
      - The final placement and routing
    * - Netlist
@@ -466,7 +471,7 @@ Test-Logic-Reset. Every register shifts least significant bit first, on ``tdi`` 
    * - 0001
      - IDCODE
      - 32
-     - 0x45043001 in revision D, table in "Revision and metal changes"
+     - 0x55043001 in revision E (0x45043001 in revision D), table in "Revision and metal changes"
    * - 1000
      - MBIST_CTRL
      - 1
@@ -491,7 +496,7 @@ Test-Logic-Reset. Every register shifts least significant bit first, on ``tdi`` 
      - Value
    * - 31:28
      - Version
-     - 0x4, the revision, from the revision ties
+     - 0x5 in revision E, the revision, from the revision ties
    * - 27:12
      - Part number
      - 0x5043
@@ -794,7 +799,8 @@ Revision and metal changes
 
 Every release reports its revision in IDCODE bits 31:28 and in VERSION bits 19:16, from one source. Releases 1.0
 to 2.1 held the value as a constant that no revision changed, so they all read 1 and cannot be told apart by a
-test program. From revision D the value is 4 and comes from tie cells that a metal-only change can rewire.
+test program. From revision D the value comes from tie cells that a metal-only change can rewire: 4 in revision
+D, and 5 in revision E, which is that change made.
 
 .. list-table::
    :header-rows: 1
@@ -842,8 +848,18 @@ test program. From revision D the value is 4 and comes from tie cells that a met
      - 0x45043001
      - 0x00040006
      - Revision ties, spare cells
+   * - 2.3
+     - E
+     - in the README
+     - 0x55043001
+     - 0x00050006
+     - Revision value by a metal change of 2.2
 
-A later revision E would read 5 (IDCODE 0x55043001, VERSION 0x00050006).
+Between releases 2.2 and 2.3 only the V1 and M2 masks differ, and only inside the outline of bit 0's tie pair
+(x 119.718 to 120.042 um, y 8.100 to 8.370 um): one V1 via moved 0.162 um west and the M2 stub above it 0.162 um
+longer. Every other mask, M1 and the base layers included, is identical, as the layer-by-layer comparison of the
+two GDS files in ``make metal-eco-masks`` shows. A chip made with release 2.2's base layers takes revision E with
+new V1 and M2 masks and release 2.2's masks for every other layer.
 
 Changing a revision bit in metal
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -854,21 +870,31 @@ them and the other output is unloaded.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 20 70
+   :widths: 10 14 30 14 32
 
    * - Bit
      - Revision D
      - Its net is on
+     - Revision E
+     - Its net is on
    * - 0
      - 0
      - ``g_bit[0].u_tie_low``
+     - 1
+     - ``g_bit[0].u_tie_high``
    * - 1
+     - 0
+     - ``g_bit[1].u_tie_low``
      - 0
      - ``g_bit[1].u_tie_low``
    * - 2
      - 1
      - ``g_bit[2].u_tie_high``
+     - 1
+     - ``g_bit[2].u_tie_high``
    * - 3
+     - 0
+     - ``g_bit[3].u_tie_low``
      - 0
      - ``g_bit[3].u_tie_low``
 
@@ -878,6 +904,14 @@ changed. The RTL change is the parameter ``VALUE`` of ``pimc_revision``. ``make 
 REVISION_BITS=i`` makes such a change in a copy of the synthesised netlist and proves it equal to the RTL with bit
 i changed, and unequal to the RTL as it is. ``make revision-change-final`` adds the proof that the same change on
 the final netlist equals the change on the synthesised one.
+
+Revision E made this change for bit 0 on release 2.2's routed database (specification, "Revision E: metal-only
+change"). ``make metal-eco`` finds the pair by name, moves the connection, moves the V1 via and the end of the M2
+stub from (120.015, 8.289) to (119.853, 8.289) um, copies every other shape as it is, and checks the whole block
+with the router's rule check. The same script changes another bit with ``METAL_ECO_BITS``. On scratch copies of
+release 2.2's database it moved bit 3 to the end with no router violation, and bit 1 in a run that then stopped
+on bit 2 (FLW-0127). Bit 2's via sits at y 8.325 um on its tie-high pin, above the top of the tie-low pin (8.300
+um), so a change of bit 2 needs the via lower on the new pin and a jog in M2, drawn and checked on its own.
 
 Spare cells
 ~~~~~~~~~~~
@@ -914,7 +948,8 @@ A metal ECO takes a spare as follows:
    sign off with the frozen check holding the base layers (the same cells in the same places, fill included)
    to the release's layout, with the resynthesised netlist of the changed RTL as the synthesis netlist.
 
-No metal-only ECO has been run on the spare cells yet.
+No metal-only ECO has been run on the spare cells yet. Revision E took none, since it changes no function, so
+these steps are still untried.
 
 Estimates and what is not delivered
 -----------------------------------

@@ -204,8 +204,8 @@ Registers
    * - 0x01
      - VERSION
      - RO
-     - 0x00040006
-     - ``[15:0]`` NUM_TERMS, ``[19:16]`` revision (4 for revision D), ``[31:20]`` 0
+     - 0x00050006
+     - ``[15:0]`` NUM_TERMS, ``[19:16]`` revision (5 for revision E, 4 for revision D), ``[31:20]`` 0
    * - 0x02
      - CONTROL
      - RW
@@ -305,7 +305,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads 
    * - 0001
      - IDCODE
      - 32
-     - 0x45043001, selected in Test-Logic-Reset. Bits 31:28 hold the revision, the same value as VERSION bits 19:16. The manufacturer field reads 0x000, so the chip reports its maker in its own IDCODE.
+     - 0x55043001 (0x45043001 in revision D), selected in Test-Logic-Reset. Bits 31:28 hold the revision, the same value as VERSION bits 19:16. The manufacturer field reads 0x000, so the chip reports its maker in its own IDCODE.
    * - 1000
      - MBIST_CTRL
      - 1

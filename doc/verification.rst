@@ -478,8 +478,35 @@ ended undecided when its 600 s ran out, since the search is bounded by wall time
 synthesised one (12 s on the placed netlist), and CI runs it on the placed netlist. It failed, with a proof of
 difference, on a placed netlist in which bit 3 was left on its old cell.
 
-Spare cells and revision ties in the floorplan check
-----------------------------------------------------
+Revision E
+----------
+
+Revision E's source changes stand as patches in ``eco/`` (specification, "Revision E: metal-only change"), which
+make applies to a copy of ``rtl/``, ``tb/``, ``model/``, ``scripts/`` and the files that the checks read. They were
+written from the specification by an engineer who did not write the ECO stage, and a search of the sources for
+revision D's values found two that the plan had not listed: the VERSION response of the four-state check
+(``xcheck``), which would have failed on the ECO's netlist, and an IDCODE constant that the netlist bench names
+but does not compare.
+
+- The twelve runs pass on the patched copy (``make metal-eco-bench``, in CI). With the bench and model patched
+  but the RTL left at revision D, five of them fail: ``test=config`` reads VERSION 0x00040006 where it expects
+  0x00050006, ``test=tap`` and ``test=transfer`` read IDCODE 0x45043001, and both ``test=stress`` runs shift out
+  the old IDCODE.
+- The revision bench reads IDCODE 0x55043001 and VERSION 0x00050006 as built on the patched copy, and fails on
+  the unpatched RTL (IDCODE reads 45043001, expected 55043001).
+- The ECO's sign-off runs the benches, coverage, mutants and the gate simulations on the patched copy and on the
+  ECO's netlists, and the own checks run the patched checks on the ECO's final netlist (``make
+  metal-eco-ownchecks``): ``mbist_netlist`` must read IDCODE 0x55043001.
+- The patched floorplan check must read 5 from the revision ties of the ECO's final layout, and fails on release
+  2.2's final layout with exactly one miss, ``revision_value`` (``make metal-eco-check-floorplan-selftest``).
+- The ECO's netlist is proved equal to the patched RTL and different from revision D's RTL (``make
+  metal-eco-proof``), and the ECO's final netlist equal to it with registers paired by name (``make
+  metal-eco-equivalence``).
+- Two faults of the ECO's configuration must fail sign-off: release 2.2's final DEF taken as the ECO's fails
+  ``equiv``, and the ECO's DEF with the old V1 via kept beside the new one fails ``routing``.
+- The GDS comparison (``make metal-eco-masks``) must find V1 and M2 changed inside the pair's outline and every
+  other layer equal, and fails on two equal files (``make metal-eco-masks-selftest``).
+
 
 The floorplan check (``make check-floorplan``) reads the placed DEF, the scan description beside it and the
 flow's settings, and holds the spare groups and revision pairs to the specification ("Revision D: revision value
