@@ -94,6 +94,7 @@ signoff: $(FINAL_GDS) $(FINAL_DEF) handoff metal-eco metal-eco-handoff
 	$(MAKE) metal-eco-masks || status=1; \
 	$(MAKE) metal-eco-masks-selftest || status=1; \
 	$(MAKE) metal-eco-views || status=1; \
+	$(MAKE) metal-eco-revision-arcs || status=1; \
 	$(MAKE) metal-eco-equivalence || status=1; \
 	$(MAKE) metal-eco-proof || status=1; \
 	exit $$status
