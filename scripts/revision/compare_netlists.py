@@ -10,6 +10,9 @@ REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
 KEYWORDS = {"module", "input", "output", "wire", "assign", "endmodule", "inout"}
 
 
+STATEMENT = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
+
+
 def read(path):
     cells = {}
     for cell, name in INSTANCE.findall(open(path).read()):
@@ -18,11 +21,39 @@ def read(path):
     return cells
 
 
+def statements(path):
+    found = {}
+    for cell, name, pins in STATEMENT.findall(open(path).read()):
+        if cell not in KEYWORDS:
+            found[name] = f"{cell} {name} ({' '.join(pins.split())});"
+    return found
+
+
+# Instances whose cell or connections differ, written one statement a line.
+def connections(base_path, other_path, wanted):
+    base = statements(base_path)
+    other = statements(other_path)
+    changed = sorted(name for name in set(base) & set(other) if base[name] != other[name])
+    print(f"instances: {len(base)} and {len(other)}, {len(set(base) - set(other))} only in base, "
+          f"{len(set(other) - set(base))} only in other, {len(changed)} changed")
+    for name in changed:
+        print(f"- {base[name]}")
+        print(f"+ {other[name]}")
+    if wanted is not None and (len(changed) != wanted or set(base) != set(other)):
+        print(f"FAIL: wanted {wanted} changed instances and no other difference")
+        return 1
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("base")
     parser.add_argument("other")
+    parser.add_argument("--connections", type=int, metavar="N",
+                        help="compare instance by instance; exactly N may differ")
     arguments = parser.parse_args()
+    if arguments.connections is not None:
+        return connections(arguments.base, arguments.other, arguments.connections)
 
     base = read(arguments.base)
     other = read(arguments.other)
