@@ -380,13 +380,15 @@ the crossing entries, the line windows at four, six and eight terms, and the pow
      - minor
      - A metal change of a bit can reroute more than V1 and M2 if the router moves neighbouring nets.
      - The specification and the integration notes ask for every other net to be held.
-     - Not run: no metal change has been made on the layout
+     - Revision E's metal ECO (release 2.3): the change is drawn, not routed, and sign-off's frozen check found no
+       change on M3 to M9 and V2 to V8, the goal of one rerouted net held, and the GDS comparison found V1 and M2
+       changed inside bit 0's pair only
    * - R41
      - minor
      - The integration notes' ECO steps left out the rerouting of nets that lose a pin, fill, the missing
        tie-high, the scan description of a joined chain, the clock layers and the resynthesised netlist.
      - The steps are written out with each of these.
-     - Not run: no metal ECO has been made on the spare cells
+     - Not run: no metal ECO has been made on the spare cells (revision E changes no function and took none)
    * - R42
      - minor
      - The pin-edge strip could be read from the halo, which would leave no group between the east macro pairs,

@@ -946,7 +946,9 @@ A metal ECO takes a spare as follows:
    loses a controllable input.
 5. Keep the fill cells and run no placement step. Route the touched nets only, with every other net held, and
    sign off with the frozen check holding the base layers (the same cells in the same places, fill included)
-   to the release's layout, with the resynthesised netlist of the changed RTL as the synthesis netlist.
+   to the release's layout. Take as the synthesis netlist the release's synthesised netlist with the same change
+   made in it, proved against the changed RTL. A resynthesis of the changed RTL is no such netlist: revision E's
+   remapped the whole block (51,715 cells against 50,431) for a changed constant.
 
 No metal-only ECO has been run on the spare cells yet. Revision E took none, since it changes no function, so
 these steps are still untried.

@@ -14,3 +14,18 @@ pimc,setup_slack_ns,0.035204
 pimc,synth_cells,50431
 pimc,timed_endpoints,66568
 pimc,wire_length_um,358786
+pimc_metal_eco,bench_block_cycles,3116
+pimc_metal_eco,bench_latency_cycles,8824
+pimc_metal_eco,cell_area_um2,8315.51
+pimc_metal_eco,core_area_um2,36078.2
+pimc_metal_eco,die_area_um2,37770.8
+pimc_metal_eco,excepted_endpoints,188
+pimc_metal_eco,exceptions,25
+pimc_metal_eco,hold_slack_ns,0.008914
+pimc_metal_eco,max_delays_ns,15.941
+pimc_metal_eco,period_ns,0.941
+pimc_metal_eco,power_mw,45.9541
+pimc_metal_eco,setup_slack_ns,0.035204
+pimc_metal_eco,synth_cells,50431
+pimc_metal_eco,timed_endpoints,66568
+pimc_metal_eco,wire_length_um,358786

@@ -8,26 +8,31 @@ subtracts the estimate from the uplink. The block `pimc` is flat, built in ASAP7
 
 ![routed block](runs/pimc_routed_small.png)
 
-Release 2.2 is revision D of the block, ready for metal-only ECOs. IDCODE and VERSION report the block's revision
-(4; releases 1.0 to 2.1 all read 1) from four pairs of tie cells that a metal change can rewire, and 54 groups of
-spare cells (648 cells: NAND2, NOR2, AOI22, AO22, inverters, buffers and a scan flop each) stand on a grid over the
-core, every row site within 25 um of one. The function, ports, outline and targets are release 2.1's, and its LEF,
-pin order and pin table are those of releases 1.1 to 2.1, byte for byte, so it replaces 2.1 in the chip as it
-stands. No metal-only ECO has been run on the spare cells yet. `make signoff SIGNOFF_FLAGS=--record` on a clean
-checkout of commit 471b428 gave SIGNOFF PASS (29 passed) with `signoff/pending` empty, and the project's own checks
-and the TAP path report passed (`runs/release_2_2.rst`). Release 2.2 is commit 69edfce, and `signoff run --release`
-there gave SIGNOFF PASS (30 passed, record 17 of 17). Figures that rest on the kit's typical-only SRAM views are
-estimates.
+Release 2.3 is revision E of the block: release 2.2's routed layout after its first metal-only change, which moves
+the revision value from 4 to 5 (IDCODE 0x55043001, VERSION 0x00050006) and nothing else. Its function is revision
+D's apart from that value. Bit 0's net moved from its tie-low cell to the tie-high cell beside it, by a scripted
+ECO stage on release 2.2's database that moves one V1 via and the end of one M2 stub, so a chip made with release
+2.2's base layers takes revision E by new V1 and M2 masks only. The source changes stand as patches in `eco/`, and
+`rtl/`, `tb/`, `model/` and `scripts/` stay revision D's, so make rebuilds release 2.2 as it was. Revision D
+reports its revision from four pairs of tie cells that a metal change can rewire, and holds 54 groups of spare
+cells (648 cells) for metal ECOs. No spare cell has been taken yet. `make signoff SIGNOFF_FLAGS=--record` on a clean
+checkout of commit 691ea67 gave SIGNOFF PASS for release 2.2's layout (28 passed) and for revision E (31 passed,
+frozen, goals and both faults included) with `signoff/pending` empty, and the own checks of both, the TAP path
+reports, the GDS comparison and the proofs of the ECO's netlist passed (`runs/release_2_3.rst`). Figures that rest on
+the kit's typical-only SRAM views are estimates.
 
 ## Targets and results
 
-From `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 471b428 (main figures in
-`runs/signoff.csv`, record in `runs/release_2_2.rst`, with release 2.1's figures beside them). Own checks and
-the TAP path report from the same run.
+From `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 691ea67, which built release 2.2's layout
+and revision E's metal ECO on it and signed off both (main figures in `runs/signoff.csv`, record in
+`runs/release_2_3.rst` with release 2.2's figures beside them). The figures are revision E's; release 2.2's are
+the same within the last digit shown, and the record lists every difference (0.162 um of M2, 1 nW). Own checks,
+the TAP path report and the ECO's comparisons from the same run, port paths from `make port-paths` on revision
+E's layout in the working build.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| power at full load (workload, TT) | at most 46.6 mW for this release (2.1's 46.10 mW plus 1%) | 45.95 mW, leakage 1.50 mW (spares 0.64 uW) | whole sign-off, 471b428 |
+| power at full load (workload, TT) | at most 46.6 mW for this release (2.1's 46.10 mW plus 1%) | 45.95 mW, leakage 1.50 mW (spares 0.64 uW) | whole sign-off, 691ea67 |
 | setup at SS, func and capture | 941 ps met (at least +20 ps for this release) | +35.2 ps | same |
 | setup at SS, shift (`clk` and `tck` at 10 ns) | met | +840.1 ps (`tdo`) | same |
 | hold at SS and FF, every mode | met (at least +5 ps at FF for this release) | +23.1 ps at SS, +8.9 ps at FF | same |
@@ -39,8 +44,9 @@ the TAP path report from the same run.
 | scan stitching wirelength | under 3% of signal wire | 2.00% (routed) | same |
 | shift hold of the lockup latch into `tck` at FF | at least 1,000 ps (own bar) | +5,090.7 ps | `make tap-paths`, same run |
 | power-up and `trst_n` with `tck` stopped | no unknown control output, no MBIST start | 0 unknown in 5 power-up scenarios | own checks, bench run `tap_reset` |
-| MBIST and IDCODE on the final netlist | passes within 50,000 cycles | all 11 macros pass, done within 2,954 cycles, IDCODE reads 0x45043001 | own checks |
-| revision from the tie pairs | a metal change of the pairs changes IDCODE and VERSION | all four bits moved: proved equal to the RTL with value 0xB on the synthesised netlist, and the final netlist so changed equal to it | `make revision-change`, `make revision-change-final` |
+| MBIST and IDCODE on the final netlist | passes within 50,000 cycles | all 11 macros pass, done within 2,954 cycles, IDCODE reads 0x55043001 (0x45043001 on 2.2's layout) | own checks |
+| revision from the tie pairs | a metal change of the pairs changes IDCODE and VERSION | revision E made by one: the ECO's netlist proved equal to the patched RTL and unequal to revision D's, its final netlist equal to it (sign-off `equiv`, `rtl`); release 2.2: all four bits moved and proved (`make revision-change-final`) | `make metal-eco-proof`, whole sign-off |
+| metal-only change | base layers, placement, clock tree, pins and M3 to M9 frozen; no cell added, removed, moved or resized; one net rerouted | frozen 21 of 21, cells 0, 0, 0, 0, nets rerouted 1; GDS: V1 and M2 differ inside bit 0's pair only, every other layer equal | whole sign-off, `make metal-eco-masks` |
 | engine cycles for one block (`block_cycles`) | 4,427 | 3,116 | RTL and gate-level benches |
 | delay of a cleaned sample at line rate (`latency_cycles`) | 8,854 | 8,824 | same |
 | DRC, LVS | no class beyond a stock block's | deck markers only in the rule classes that stock blocks break too, 0 router violations, LVS clean (ASAP7 has no device extraction) | whole sign-off |
@@ -61,32 +67,42 @@ changed against 2.1 with their cause.
 | 2.0 | 94c4832 | revision B: the update edge in the RTL, the MBIST start bit cleared by `trst_n` and out of the chains, the whole block rebuilt and signed off with nothing pending, and its hand-off views |
 | 2.1 | bed0ec6 | revision C: 8.35 mW less at full load by clock gating and delay-line clock windows, the input port margins back, pin-compatible with 2.0, and its hand-off views |
 | 2.2 | 69edfce | revision D: the revision (4) in IDCODE and VERSION from metal-programmable tie pairs, 54 groups of spare cells for metal ECOs, output paths sized on the routed block, pin-compatible with 2.1, and its hand-off views |
+| 2.3 | (release commit below) | revision E: the revision value 5 by a metal-only ECO of release 2.2's routed layout (V1 and M2 at bit 0's tie pair), signed off with its base layers frozen, and its hand-off views (every committed view byte-identical to 2.2's but two rows of the spare cell list) |
 
-Each release stays reproducible from its commit. Release 1.2's patches in `eco/` and its ECO configuration
-`signoff/pimc_eco.toml` are at commit 60f28e4. The functional ECO stage stays in `flow/` as the block's ECO flow
-(`make functional-eco` with patches in `eco/` and an ECO configuration), and release 1.2 was the last to use it.
+Each release stays reproducible from its commit. Release 2.3 is built as release 2.2's layout and the metal ECO
+on it: `eco/` holds revision E's patches, and `signoff/pimc_metal_eco.toml` is its sign-off configuration, beside
+release 2.2's `signoff/pimc.toml`. Release 1.2's patches and its ECO configuration `signoff/pimc_eco.toml` are at
+commit 60f28e4. The functional ECO stage stays in `flow/` as the block's ECO flow for a change of function
+(`make functional-eco`), and release 1.2 was the last to use it.
 
 ## Hand-off
 
 `make handoff` builds every view of the block for chip integration into `build/handoff/` from its final
 database: GDS, DEF, netlists with and without supplies, SPEF for SS, TT and FF, the LEF abstract, Liberty models
 of each mode at SS, TT and FF, one stand-alone SDC per mode, the pin order and the scan chain description. The
-abstract, the nine models, the pin order and the spare cell list are committed under `handoff/`, and sign-off holds them equal to the
-built ones. `handoff/` holds this release's views only. `doc/integration.rst` holds the integration notes:
+abstract, the nine models, the pin order and the spare cell list are committed under `handoff/`, and sign-off holds
+them equal to the built ones. `handoff/` holds revision E's views, which `make metal-eco-handoff` builds into
+`build/metal_eco/handoff/` and `make metal-eco-views` compares with release 2.2's. `doc/integration.rst` holds the integration notes:
 clocks, resets and what the chip must do at power-up, port budgets, the pin plan and pin table, power, and the
 scan, scan enable and MBIST descriptions. `runs/handoff_views.rst` compares the views with the layout.
 
 ## Status
 
+- Closed in 2.3: the first metal-only change of the block, revision E, made on release 2.2's routed database and
+  signed off with its base layers, placement, clock tree, pins, outline and M3 to M9 frozen (frozen 21 of 21, no
+  cell added, removed, moved or resized, one net rerouted), V1 and M2 changed inside bit 0's pair only (GDS
+  comparison), and every committed view but two rows of the spare list byte-identical to 2.2's. Design review
+  R45 to R49 are fixed in the plan, the configuration or the checks, and R40 is closed by this run. The
+  floorplan check now runs on the final layout as well, and reads the revision value.
+  `signoff/pending` is empty.
+- Not run yet: no spare cell has been taken by a metal ECO (R41), since revision E changes no function.
 - Closed in 2.2: the block's revision in IDCODE and VERSION from one source, changeable in metal (proved on the
   synthesised and final netlists by `make revision-change-final`, and on the placed one in CI), the spare
   cells for metal ECOs with their grid, ties and reach held by the floorplan check, the lower bound of the
   utilization check (52.5%, which a netlist without its cancellation unit would miss), and the output path
   sizing that gave the west output its margin back. Design review R35 to R44 are fixed in the specification, the
-  flow or the checks, or name the run still to come (R40, R41: no metal change has been made). `signoff/pending`
+  flow or the checks, or name the run still to come (R41, since no spare cell has been taken). R40 is closed in 2.3. `signoff/pending`
   is empty, and `signoff run --release` at 69edfce gave SIGNOFF PASS.
-- Not run yet: no metal-only ECO has been made on the spare cells or the revision ties. The shapes that a
-  revision bit's change would touch are planned in the specification, not drawn.
 - Closed in 2.1: the power revision (46.10 mW against the goal of 49.5 mW), the input port margins of the west
   and east edges, and the trace of the excepted endpoints that 2.0 left open (182 to 188 is revision B's
   asynchronous clear of the start bit, counted under two exceptions in three modes). Design review R28 to R34 are
@@ -100,6 +116,7 @@ scan, scan enable and MBIST descriptions. `runs/handoff_views.rst` compares the 
 - RTL freeze: the RTL in `rtl/` was frozen at commit 3968141 through release 2.0, lifted for the power measures
   only and frozen again at commit ba39b10 (specification, "Revision C: power"), then lifted for the revision unit
   and the two registers that read it only, and is frozen again at commit 13c2e81 (specification, "Revision D").
+  Revision E leaves `rtl/` as it is: its one RTL change, the revision unit's `VALUE`, is a patch in `eco/`.
 - Open: macro timing and power rest on typical-only views, so the power and IR figures are estimates. Capture is
   checked by its constraints only, not simulated. `tdo` is still driven low outside the shift states, because the
   block has no output-enable port. The MBIST fault runs model stuck-at read bits only.
@@ -109,9 +126,12 @@ scan, scan enable and MBIST descriptions. `runs/handoff_views.rst` compares the 
   delay, and the four-state runs with `tck` stopped rely on the simulator's first event on `tck` at time 0.
   The south input and output ports did not regain release 1.1's margins (`runs/release_2_1.rst`). The revision
   bench forces the revision unit's output in sign-off's coverage check and the bench script only, not in the
-  mutant runs or at a release. The floorplan check runs on the placed layout, not the final one. The proof of the
-  revision change against the RTL is bounded by wall time and ended once undecided after 600 s, so CI proves the
-  placed netlist's change against the synthesised netlist's only.
+  mutant runs or at a release. The proofs of a revision change against the RTL (`make revision-change`, `make
+  metal-eco-proof`) are bounded by wall time and ended once undecided after 600 s, so CI proves the placed
+  netlist's change against the synthesised netlist's only, and `make signoff` fails if the ECO's proof is
+  undecided. The metal ECO stage moves a via straight across to the other cell of a pair; on release 2.2's
+  layout that fits bits 0, 1 and 3, and bit 2 would need a jog drawn on its own. The frozen check cannot hold M1,
+  V1 and M2 by layer in this ECO, so the goal of one rerouted net and the GDS comparison hold them.
 - The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Layout of the repository
@@ -123,10 +143,11 @@ scan, scan enable and MBIST descriptions. `runs/handoff_views.rst` compares the 
 | `model/` | the bit-exact reference model |
 | `tb/` | the top-level testbench, the clock gate assertions and the gate-level bench of the own checks |
 | `constraints/` | the timing constraints, one file per mode (`func`, `shift`, `capture`) |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finishing, GDS, functional ECO and hand-off scripts |
-| `scripts/` | the floorplan check, the own sign-off checks, the hand-off checks and model comparison, the port and TAP path reports, the functional ECO's change list and the table generator |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finishing, GDS, functional and metal ECO, and hand-off scripts |
+| `scripts/` | the floorplan check, the own sign-off checks, the hand-off checks and model comparison, the port and TAP path reports, the functional ECO's change list, the revision change's netlist, mask and netlist comparisons, and the table generator |
 | `tools/` | everything that names a particular tool: synthesis script, make rules, equivalence job, hooks, versions |
-| `signoff/` | the sign-off configuration, the specification's locked limits and the list of open items |
+| `eco/` | revision E's patches to the sources, benches and checks, and the design description of the patched copy |
+| `signoff/` | the sign-off configurations of release 2.2 and of the metal ECO, the specification's locked limits and the list of open items |
 | `doc/` | specification, interface, design review, verification and integration notes |
 | `handoff/` | the committed hand-off views: LEF abstract, Liberty models, pin order, spare cell list |
 | `runs/` | the table of runs, a record of each run that decided something, and the layout pictures |
@@ -152,11 +173,15 @@ Everything runs from the repository's root, and every output goes to `build/`.
 | `make power-breakdown` | where the sign-off power goes, by kind, unit, cell class, clock gate, register and threshold voltage |
 | `make tap-paths` | the TAP update paths at SS and FF in func and shift, and the shift hold of the lockup latch into `tck` against its bar |
 | `make functional-eco` | the block's ECO flow: applies patches in `eco/` to a copy, synthesizes it, derives the change list and edits a copy of the routed layout into `build/functional_eco/pnr/` (refuses to run without patches) |
-| `make signoff` | the layout from a clean checkout to GDS and its hand-off views, the whole sign-off, the own checks and the TAP path report |
+| `make signoff` | release 2.2's layout from a clean checkout to GDS and the metal ECO on it, each with its hand-off views, the whole sign-off of both configurations, the own checks, the TAP path reports and the ECO's comparisons and proofs |
 | `make revision-change`, `make revision-change-layout`, `make revision-change-final` | moves the revision bits to the other tie cells in a copy of the synthesised netlist and proves it against the RTL with the new value; the same in a layout's netlist, proved against the changed synthesised one; both for the final netlist |
 | `make revision-bench` | the bench that reads IDCODE and VERSION with the revision forced to every value |
+| `make metal-eco` | revision E: applies `eco/` to a copy of the sources, makes the ECO's netlist and draws the change on a copy of release 2.2's final database into `build/metal_eco/` |
+| `make metal-eco-masks`, `make metal-eco-views`, `make metal-eco-proof` | the GDS of both releases layer by layer; every hand-off view against 2.2's; the ECO's netlist against the patched RTL and revision D's |
+| `make metal-eco-bench`, `make metal-eco-ownchecks` | the bench on the patched copy; the patched own checks on the ECO's layout |
 | `make ci` | all that continuous integration runs |
 
 The test command is `make ci`. It runs the testbench, coverage and mutants through the sign-off command, the
-flow through global placement, the early constraint checks, the floorplan checks and their self-test, the equivalence of the
-placed netlist with the RTL, and fails on any miss.
+bench on revision E's patched copy, the flow through global placement, the early constraint checks, the floorplan
+checks and their self-test, the equivalence of the placed netlist with the RTL and the revision change on it, and
+fails on any miss.
