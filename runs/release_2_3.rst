@@ -60,7 +60,19 @@ Verdicts
    the ECO's final netlist against its netlist: EQUIVALENT; the ECO's netlist against the patched RTL:
    EQUIVALENT, and against revision D's RTL: NOT-EQUIVALENT ("differs from the base's RTL, as it should")
 
-``signoff/pending`` is empty. No target was relaxed and no exception was added.
+.. code-block:: text
+
+   signoff run signoff/pimc_metal_eco.toml --release -j 8 (07ddec7), 28 minutes:
+   PASS  rebuilt      13 of 13 items passed
+   PASS  frozen       21 of 21 items passed
+   PASS  mutants      2 of 2 items passed, 1071 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 583 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pimc_metal_eco: 32 passed; not applicable: antenna, levels
+
+``signoff/pending`` is empty. No target was relaxed and no exception was added. Release 2.3 is commit 07ddec7,
+whose design files are those of 691ea67, and CI passed there (12 minutes).
 
 Before the ECO
 --------------

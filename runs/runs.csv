@@ -34,3 +34,4 @@ run,netlist,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,D
 33,same,signoff run --release on 69edfce (CI proof of the revision change moved to the layout netlist): SIGNOFF PASS (30 passed; record 17 of 17),+35.2,0.0,+8.9 (FF),0,0 (deck),19767,54.4,release_2_2.rst
 34,revision E: 2.2's synthesised netlist (50431 cells) with bit 0 moved,"metal ECO drawn on 2.2's final database in the working build (c31db70): ECO sign-off 30 passed, rebuilt failed (the scan view needs the scan description in the ECO's folder), record had no rows yet; frozen 21 of 21, nets_rerouted 1",+35.2,0.0,+8.9 (FF),0,0 (deck),19767,54.4,release_2_3.rst
 35,same,"make signoff from a clean checkout of 691ea67: 2.2 SIGNOFF PASS (28 passed), revision E SIGNOFF PASS (31 passed); own checks 7 of 7 on both; GDS comparison V1 and M2 only; 45.954 mW",+35.2,0.0,+8.9 (FF),0,0 (deck),19767,54.4,release_2_3.rst
+36,same,signoff run signoff/pimc_metal_eco.toml --release on 07ddec7: SIGNOFF PASS (32 passed; record 17 of 17; faults 2 of 2),+35.2,0.0,+8.9 (FF),0,0 (deck),19767,54.4,release_2_3.rst

@@ -18,7 +18,9 @@ reports its revision from four pairs of tie cells that a metal change can rewire
 cells (648 cells) for metal ECOs. No spare cell has been taken yet. `make signoff SIGNOFF_FLAGS=--record` on a clean
 checkout of commit 691ea67 gave SIGNOFF PASS for release 2.2's layout (28 passed) and for revision E (31 passed,
 frozen, goals and both faults included) with `signoff/pending` empty, and the own checks of both, the TAP path
-reports, the GDS comparison and the proofs of the ECO's netlist passed (`runs/release_2_3.rst`). Figures that rest on
+reports, the GDS comparison and the proofs of the ECO's netlist passed (`runs/release_2_3.rst`). Release 2.3 is
+commit 07ddec7, and `signoff run signoff/pimc_metal_eco.toml --release` there gave SIGNOFF PASS (32 passed,
+record 17 of 17). Figures that rest on
 the kit's typical-only SRAM views are estimates.
 
 ## Targets and results
@@ -67,7 +69,7 @@ changed against 2.1 with their cause.
 | 2.0 | 94c4832 | revision B: the update edge in the RTL, the MBIST start bit cleared by `trst_n` and out of the chains, the whole block rebuilt and signed off with nothing pending, and its hand-off views |
 | 2.1 | bed0ec6 | revision C: 8.35 mW less at full load by clock gating and delay-line clock windows, the input port margins back, pin-compatible with 2.0, and its hand-off views |
 | 2.2 | 69edfce | revision D: the revision (4) in IDCODE and VERSION from metal-programmable tie pairs, 54 groups of spare cells for metal ECOs, output paths sized on the routed block, pin-compatible with 2.1, and its hand-off views |
-| 2.3 | (release commit below) | revision E: the revision value 5 by a metal-only ECO of release 2.2's routed layout (V1 and M2 at bit 0's tie pair), signed off with its base layers frozen, and its hand-off views (every committed view byte-identical to 2.2's but two rows of the spare cell list) |
+| 2.3 | 07ddec7 | revision E: the revision value 5 by a metal-only ECO of release 2.2's routed layout (V1 and M2 at bit 0's tie pair), signed off with its base layers frozen, and its hand-off views (every committed view byte-identical to 2.2's but two rows of the spare cell list) |
 
 Each release stays reproducible from its commit. Release 2.3 is built as release 2.2's layout and the metal ECO
 on it: `eco/` holds revision E's patches, and `signoff/pimc_metal_eco.toml` is its sign-off configuration, beside
@@ -93,8 +95,8 @@ scan, scan enable and MBIST descriptions. `runs/handoff_views.rst` compares the 
   cell added, removed, moved or resized, one net rerouted), V1 and M2 changed inside bit 0's pair only (GDS
   comparison), and every committed view but two rows of the spare list byte-identical to 2.2's. Design review
   R45 to R49 are fixed in the plan, the configuration or the checks, and R40 is closed by this run. The
-  floorplan check now runs on the final layout as well, and reads the revision value.
-  `signoff/pending` is empty.
+  floorplan check now runs on the final layout as well, and reads the revision value. `signoff/pending` is empty,
+  and `signoff run signoff/pimc_metal_eco.toml --release` at 07ddec7 gave SIGNOFF PASS.
 - Not run yet: no spare cell has been taken by a metal ECO (R41), since revision E changes no function.
 - Closed in 2.2: the block's revision in IDCODE and VERSION from one source, changeable in metal (proved on the
   synthesised and final netlists by `make revision-change-final`, and on the placed one in CI), the spare
