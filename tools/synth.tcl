@@ -1,7 +1,15 @@
 # INPUTS
 set out_dir [lindex $argv 0]
 set file_list [expr {[llength $argv] > 1 ? [lindex $argv 1] : "rtl/files.f"}]
-set by_unit [expr {[lindex $argv 2] eq "by_unit"}]
+set by_unit 0
+set top pimc
+foreach option [lrange $argv 2 end] {
+  if {$option eq "by_unit"} {
+    set by_unit 1
+  } elseif {![regexp {^top=(\w+)$} $option -> top]} {
+    error "unknown option $option"
+  }
+}
 set_thread_count 4
 
 # LIBRARIES
@@ -39,7 +47,7 @@ foreach line [split [read $list_file] "\n"] {
   lappend sources $line
 }
 close $list_file
-read_rtl -top pimc {*}$sources
+read_rtl -top $top {*}$sources
 
 # REGISTERS
 # Every register of the RTL keeps its name and its polarity, so that the sign-off comparison can pair
@@ -79,11 +87,13 @@ set_dont_touch [get_cells -hierarchical *u_tie_*]
 # SYNTHESIS
 if {$by_unit} {
   synthesize
-  write_netlist -flat -paths $out_dir/pimc_by_unit.v
+  write_netlist -flat -paths $out_dir/${top}_by_unit.v
   set units [dict create]
-  set netlist [open $out_dir/pimc_by_unit.v]
+  set netlist [open $out_dir/${top}_by_unit.v]
   foreach line [split [read $netlist] "\n"] {
     if {![regexp {^  [A-Za-z0-9_]+ \\?([^ ]+) +\($} $line -> name]} continue
+    # A derivative's top only wraps the canceller, so its units are counted one level down.
+    regsub {^u_core\.} $name {} name
     dict incr units [expr {[string first . $name] > 0 ? [lindex [split $name .] 0] : "(top)"}]
   }
   close $netlist
@@ -104,11 +114,11 @@ report_checks -path_count 20 > $out_dir/paths.txt
 report_cell_usage -flat > $out_dir/cells.txt
 
 # NETLIST
-write_netlist -flat -paths $out_dir/pimc.v
+write_netlist -flat -paths $out_dir/$top.v
 
 # FLAVOURS
 set flavours [dict create L 0 R 0 SL 0]
-set netlist [open $out_dir/pimc.v]
+set netlist [open $out_dir/$top.v]
 foreach line [split [read $netlist] "\n"] {
   if {[regexp {^  [A-Za-z0-9_]+_ASAP7_75t_(SL|L|R) } $line -> flavour]} {
     dict incr flavours $flavour

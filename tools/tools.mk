@@ -13,9 +13,9 @@ LIBERTY_MACROS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 $(SYNTH_NETLIST): tools/synth.tcl $(FILE_LIST) $(RTL_FILES) $(SDC_FILES)
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)/by_unit
-	$(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) $(FILE_LIST) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) $(FILE_LIST) top=$(LEVEL) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -40 $(SYNTH_DIR)/synth.log; false; }
-	$(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR)/by_unit $(FILE_LIST) by_unit > $(SYNTH_DIR)/by_unit/synth.log 2>&1 \
+	$(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR)/by_unit $(FILE_LIST) top=$(LEVEL) by_unit > $(SYNTH_DIR)/by_unit/synth.log 2>&1 \
 	  || { tail -40 $(SYNTH_DIR)/by_unit/synth.log; false; }
 	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/by_unit/units.txt $(SYNTH_DIR)/flavours.txt
