@@ -1,8 +1,9 @@
 --- a/rtl/pimc_revision.sv
 +++ b/rtl/pimc_revision.sv
-@@ -1,6 +1,6 @@
+@@ -1,7 +1,7 @@
  // Block revision from tie cell pairs that a metal-only change can rewire.
  module pimc_revision #(
+   parameter int DERIVATIVE_VALUE = -1,
 -  parameter logic [3:0] VALUE = 4'h4
 +  parameter logic [3:0] VALUE = 4'h5
  ) (

@@ -21,3 +21,4 @@ rtl/pimc_weight.sv
 rtl/pimc_cancel.sv
 rtl/pimc_sequencer.sv
 rtl/pimc.sv
+rtl/pimc8.sv

@@ -1,6 +1,8 @@
 // Frequency-domain passive-intermodulation canceller for one uplink path.
 module pimc #(
-  parameter int NUM_TERMS = 6
+  parameter int NUM_TERMS = 6,
+  parameter logic [15:0] PART_NUMBER = 16'h5043,
+  parameter int DERIVATIVE_REVISION = -1
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -194,13 +196,16 @@ module pimc #(
   // REVISION
   logic [3:0] version;
 
-  pimc_revision u_revision (
+  pimc_revision #(
+    .DERIVATIVE_VALUE (DERIVATIVE_REVISION)
+  ) u_revision (
     .version (version)
   );
 
   // TEST ACCESS PORT AND MBIST
   pimc_tap #(
-    .NUM_MACROS (NUM_MACROS)
+    .NUM_MACROS  (NUM_MACROS),
+    .PART_NUMBER (PART_NUMBER)
   ) u_tap (
     .tck             (tck),
     .trst_n          (trst_n),

@@ -1,6 +1,7 @@
 // IEEE 1149.1 test access port with IDCODE, BYPASS and the MBIST control and status registers.
 module pimc_tap #(
-  parameter int NUM_MACROS = 11
+  parameter int NUM_MACROS = 11,
+  parameter logic [15:0] PART_NUMBER = 16'h5043
 ) (
   input  logic tck,
   input  logic trst_n,
@@ -15,7 +16,7 @@ module pimc_tap #(
   input  logic [NUM_MACROS-1:0] mbist_fail
 );
 
-  localparam logic [27:0] IDCODE_PART = 28'h504_3001;     // part number, manufacturer and the fixed 1
+  localparam logic [27:0] IDCODE_PART = {PART_NUMBER, 12'h001};     // part number, manufacturer and the fixed 1
   localparam int STATUS_WIDTH = NUM_MACROS + 2;
 
   // INSTRUCTIONS
