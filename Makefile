@@ -6,6 +6,14 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 THREADS ?= 4
 
+# LEVEL
+# The six-term block pimc builds into build/, as every release has; the eight-term derivative pimc8 into
+# build/pimc8/. Both come from the same sources, constraints and scripts, and each level's own layout settings
+# stand in flow/levels/LEVEL.tcl.
+LEVEL ?= pimc
+export LEVEL
+BUILD_DIR = $(if $(filter pimc,$(LEVEL)),build,build/$(LEVEL))
+
 # SOURCES
 FILE_LIST ?= rtl/files.f
 RTL_FILES := $(shell sed -e 's/[#].*//' -e '/^\s*$$/d' $(FILE_LIST) 2>/dev/null)
@@ -13,15 +21,15 @@ SDC_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
 MACROS = fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46
 
 # BUILD
-SYNTH_DIR = build/synth
-SYNTH_NETLIST = $(SYNTH_DIR)/pimc.v
-PNR_DIR = build/pnr
+SYNTH_DIR = $(BUILD_DIR)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(LEVEL).v
+PNR_DIR = $(BUILD_DIR)/pnr
 FLOORPLAN_SCRIPTS = flow/settings.tcl flow/floorplan.tcl $(wildcard flow/floorplan_*.tcl)
 FLOORPLAN_DB = $(PNR_DIR)/2_floorplan.odb
 PLACE_SCRIPTS = flow/place.tcl $(wildcard flow/place_*.tcl)
 PLACED_DEF = $(PNR_DIR)/3_place.def
 PLACED_NETLIST = $(PNR_DIR)/3_place.v
-SIGNOFF = signoff run signoff/pimc.toml -j $(THREADS)
+SIGNOFF = signoff run signoff/$(LEVEL).toml -j $(THREADS)
 
 include tools/tools.mk
 include tools/hooks/ownchecks.mk

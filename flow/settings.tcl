@@ -1,5 +1,4 @@
 # DESIGN AND PATHS
-set DESIGN_NAME pimc
 set FLOW_DIR [file dirname [file normalize [info script]]]
 set PROJECT_DIR [file dirname $FLOW_DIR]
 
@@ -10,11 +9,15 @@ proc setting_from_env {name default} {
   return $default
 }
 
+# The six-term block pimc builds into build/, the eight-term derivative pimc8 into build/pimc8/.
+set DESIGN_NAME [setting_from_env LEVEL pimc]
+set BUILD_DIR [expr {$DESIGN_NAME eq "pimc" ? "$PROJECT_DIR/build" : "$PROJECT_DIR/build/$DESIGN_NAME"}]
+
 set FLOW_HOME [setting_from_env FLOW_HOME /opt/orfs/flow]
 set PLATFORM_DIR [setting_from_env PLATFORM_DIR $FLOW_HOME/platforms/asap7]
-set RESULTS_DIR [setting_from_env RESULTS_DIR $PROJECT_DIR/build/pnr]
+set RESULTS_DIR [setting_from_env RESULTS_DIR $BUILD_DIR/pnr]
 set REPORTS_DIR $RESULTS_DIR/reports
-set SYNTH_NETLIST_FILES [setting_from_env SYNTH_NETLIST_FILES $PROJECT_DIR/build/synth/pimc.v]
+set SYNTH_NETLIST_FILES [setting_from_env SYNTH_NETLIST_FILES $BUILD_DIR/synth/$DESIGN_NAME.v]
 set CONSTRAINTS_DIR [setting_from_env CONSTRAINTS_DIR $PROJECT_DIR/constraints]
 set MODES {func shift capture}
 set SDC_FILE $CONSTRAINTS_DIR/func.sdc

@@ -1,0 +1,115 @@
+include = ["signoff/pimc8.limits.toml"]
+design = "designs/pimc8.json"
+
+[files]
+synth = "build/pimc8/synth/pimc8.v"
+def = "build/pimc8/pnr/final.def"
+gds = "build/pimc8/pnr/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+# The kit ships no model for fakeram7_64x256 and regfile models whose ports do not match their LEF, so these
+# four use our own models beside the kit's LEF and typical-only Liberty.
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib" }
+model = ["models/fakeregfile_32x46.sv"]
+
+# SCAN
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between the clk and tck trees; transparent only in shift"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan and the chains are stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_tap.start_q*"]
+reason = "MBIST start level from the TAP into clk; it rises at an Update-DR and may fall at any time (Test-Logic-Reset, a write of 0, or trst_n at once), and the core acts only on a rise"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_mbist.done_q*"]
+reason = "MBIST done into tck, held until the next rst_n"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*.bist_fail*"]
+reason = "per-macro MBIST fail flags, stable once done is set and read by the TAP only behind the synchronised done"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_tap.*"]
+to = ["scan_out*"]
+modes = ["func", "capture"]
+reason = "the TAP's data registers end scan chain 8; scan_out is read by the tester in shift mode only, where both clocks are timed together"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_tap.*"]
+to = ["scan_out*"]
+modes = ["shift"]
+reason = "the TAP's data registers end scan chain 8; in shift the tester runs tck with the waveform of clk, so the path to scan_out[8] is timed as synchronous against clk with the south edge's budget"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset, which meets only the two-flop reset synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode the tester drives the core reset through the bypass, in step with clk"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "asynchronous clear of the TAP controller, instruction register, tdo and MBIST start bit; TMS is held high while it is released, so the controller stays in Test-Logic-Reset, where each cleared register's next value is its reset value, whichever tck edge follows; the start bit's fall reaches clk only through the start synchroniser"
+
