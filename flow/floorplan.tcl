@@ -70,14 +70,19 @@ proc find_macros {master_pattern name_pattern} {
 
 set north_macros [concat [find_macros fakeram_256x128 $BASIS_WINDOW_PATTERN] \
   [find_macros fakeram_256x128 $WEIGHT_STORE_PATTERN]]
-if {[llength $north_macros] != 6} {
-  utl::error FLW 11 "expected six 256x128 macros in the basis window and weight store, found [llength $north_macros]"
+set north_count [llength $north_macros]
+if {$north_count != $NORTH_ROW_MACROS} {
+  utl::error FLW 11 "expected $NORTH_ROW_MACROS 256x128 macros in the basis window and weight store, found $north_count"
 }
 set ram_master [[$block findInst [lindex $north_macros 0]] getMaster]
 set ram_width [expr {[$ram_master getWidth] / double($dbu)}]
 set ram_height [expr {[$ram_master getHeight] / double($dbu)}]
 set min_macro_gap [expr {$MIN_ROW_PIECE + 2 * $MACRO_HALO}]
-set north_width [expr {6 * $ram_width + 2 * $MACRO_CHANNEL + 2 * $min_macro_gap}]
+if {$NORTH_ROW_END_CHANNELS} {
+  set north_width [expr {$north_count * $ram_width + ($north_count / 2 - 1) * $MACRO_CHANNEL + 2 * $min_macro_gap}]
+} else {
+  set north_width [expr {$north_count * $ram_width + $north_count / 2 * $min_macro_gap}]
+}
 if {$core_width < $north_width} {
   utl::warn FLW 12 "core widened from $core_width to fit the north macro row"
   set core_width [expr {ceil($north_width / $width_step) * $width_step}]
@@ -112,26 +117,42 @@ foreach y_offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
 }
 
 # NORTH MACRO ROW
-# Back-to-back pairs, R0 with its pins west and MY with its pins east, so every pin edge faces a channel:
-# bw0 bw1 | bw2 ws0 | ws1 ws2. The two outer channels take what width is left.
+# Orientations alternate, R0 with its pins west and MY with its pins east, so the macros stand in back-to-back
+# pairs and every pin edge faces a channel. A channel follows each MY macro. With end channels the row starts
+# R0, the inner channels are MACRO_CHANNEL wide and the two end channels take what width is left. Without them
+# the row starts MY, its end macros are backed onto the west and east core edges, and the inner channels share
+# the width between them.
 proc snap {value step} {
   return [expr {round($value / $step) * $step}]
 }
 
-set outer_channel [expr {($core_width - 6 * $ram_width - 2 * $MACRO_CHANNEL) / 2.0}]
 set row_y [expr {$core_ury - $ram_height}]
-set x [snap [expr {$core_llx + $outer_channel}] $MACRO_GRID_X]
+if {$NORTH_ROW_END_CHANNELS} {
+  set outer_channel [expr {($core_width - $north_count * $ram_width - ($north_count / 2 - 1) * $MACRO_CHANNEL) / 2.0}]
+  set x [snap [expr {$core_llx + $outer_channel}] $MACRO_GRID_X]
+  set channel $MACRO_CHANNEL
+  set last_x ""
+} else {
+  set x $core_llx
+  set last_x [expr {floor(($core_urx - $ram_width) / $MACRO_GRID_X) * $MACRO_GRID_X}]
+  set channel [expr {($last_x - $core_llx - ($north_count - 1) * $ram_width) / ($north_count / 2)}]
+  utl::info FLW 18 [format "north row channels %.3f um wide" $channel]
+}
+set orientations [expr {$NORTH_ROW_FIRST_ORIENTATION eq "R0" ? {R0 MY} : {MY R0}}]
 set index 0
 foreach macro $north_macros {
-  set orientation [expr {$index % 2 == 0 ? "R0" : "MY"}]
+  set orientation [lindex $orientations [expr {$index % 2}]]
+  if {$index == $north_count - 1 && $last_x ne ""} {
+    set x $last_x
+  }
   place_macro -macro_name $macro -location [list $x $row_y] -orientation $orientation -exact
   set x [expr {$x + $ram_width}]
-  if {$index % 2 == 1} {
-    set x [snap [expr {$x + $MACRO_CHANNEL}] $MACRO_GRID_X]
+  if {$orientation eq "MY"} {
+    set x [snap [expr {$x + $channel}] $MACRO_GRID_X]
   }
   incr index
 }
-set weight_pair_x [expr {[[[$block findInst [lindex $north_macros 4]] getBBox] xMin] / double($dbu)}]
+set weight_pair_x [expr {[[[$block findInst [lindex $north_macros end-1]] getBBox] xMin] / double($dbu)}]
 
 # UPLINK DELAY
 # Flush with the south and east edges, pins west. The east ports stay above it, next to their registers.

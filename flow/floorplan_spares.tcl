@@ -193,6 +193,19 @@ if {$best eq ""} {
 lassign $best - tie_x tie_orientation
 place_run $tie_insts $tie_x $tie_row $tie_orientation
 
+# Side by side, a tie-high and a tie-low output bar overlap from 0.070 to 0.200 um up the row in either row
+# orientation. The M2 tracks at 0.045 and 0.225 um cross only one of the two, so a via there could not move
+# straight to the other cell in a metal change. Those two tracks are blocked over the run.
+if {$REVISION_TIE_ACCESS_GUARD} {
+  set m2 [[$db getTech] findLayer M2]
+  set half_wire [expr {[$m2 getWidth] / 2}]
+  foreach offset {0.045 0.225} {
+    set track_y [expr {$tie_row + [dbu $offset]}]
+    odb::dbObstruction_create $block $m2 $tie_x [expr {$track_y - $half_wire}] \
+      [expr {$tie_x + $tie_width}] [expr {$track_y + $half_wire}]
+  }
+}
+
 # The bit nets are held as well. Repair would otherwise give far loads of a constant tie cells of their own, and
 # those loads would no longer follow a metal change of the pair.
 foreach inst $tie_insts {

@@ -65,22 +65,17 @@ set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DLL* DHL*}
 # Utilization counts standard cells after scan insertion, plus macros, over the core.
 set CORE_UTILIZATION 54
 set CORE_ASPECT_RATIO [expr {1.0 / 1.5}]
-# The outline was fixed at RTL freeze from release 1.1's netlist at that utilization, and the chip's abstract
-# holds it, so later netlists keep it.
-set CORE_WIDTH 231.984
-set CORE_HEIGHT 155.520
 set CORE_MARGIN 2.16
 set PLACE_SITE asap7sc7p5t
 
 # MACROS
-# The six 256x128 macros stand along the north edge in back-to-back pairs: basis window west, weight store
-# east. Instances are found by master and by these name patterns.
+# The 256x128 macros stand along the north edge in back-to-back pairs: basis window west, weight store east.
+# Instances are found by master and by these name patterns.
 set BASIS_WINDOW_PATTERN *u_bw*
 set WEIGHT_STORE_PATTERN *u_ws*
 set SPECTRA_PATTERN *spectra*
 set UPLINK_DELAY_PATTERN *uplink*
 set LINE_PATTERNS {*line128* *line64* *line32*}
-set MACRO_CHANNEL 25.0
 set MACRO_HALO 2.16
 set LINE_SPACING 20.0
 set MACRO_GRID_X 0.048
@@ -167,8 +162,6 @@ set SCAN_CHAINS_FILE $RESULTS_DIR/scan_chains.json
 # One group of spares a tile, at the free place nearest the centre of the tile's rows, cells abutted in this order.
 # Groups keep SPARE_PIN_KEEPOUT from every macro edge that carries signal pins, where the hold buffers and pin
 # access go. The revision tie pairs stand in one row REVISION_TIE_OFFSET north of the TAP pins.
-set SPARE_COLUMNS 10
-set SPARE_ROWS 7
 set SPARE_CELLS {
   nand2_0 NAND2x1_ASAP7_75t_L
   nand2_1 NAND2x1_ASAP7_75t_L
@@ -188,7 +181,6 @@ set SPARE_PATTERN ${SPARE_PREFIX}_*
 set SPARE_PIN_KEEPOUT 8.0
 set SPARE_REACH 25.0
 set SPARE_REACH_GRID 1.0
-set REVISION_TIE_PATTERN u_revision.g_bit*.u_tie_*
 set REVISION_PIN_GROUP tap
 set REVISION_TIE_OFFSET 8.0
 
@@ -282,3 +274,7 @@ foreach vt $VT_TAGS {
   }
 }
 set PHYSICAL_ONLY_CELLS [concat $TAP_CELL_NAME $FILL_CELLS]
+
+# LEVEL
+# Outline, north macro row, spare grid and revision ties of the level being built.
+source $FLOW_DIR/levels/$DESIGN_NAME.tcl

@@ -1,6 +1,6 @@
 # CLOCK TREE, ROUTING AND FINISHING
 PYTHON_EXE ?= python3
-ROUTE_COMMON = flow/settings.tcl flow/floorplan_checks.tcl flow/route_common.tcl $(SDC_FILES)
+ROUTE_COMMON = flow/settings.tcl $(LEVEL_SETTINGS) flow/floorplan_checks.tcl flow/route_common.tcl $(SDC_FILES)
 CTS_DB = $(PNR_DIR)/4_cts.odb
 GLOBAL_ROUTE_DB = $(PNR_DIR)/5_1_global_route.odb
 ROUTED_DB = $(PNR_DIR)/5_route.odb

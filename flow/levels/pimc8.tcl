@@ -1,0 +1,20 @@
+# OUTLINE
+# 54% starting utilization at 1.5 : 1 from the first synthesis: 8,086 um2 of cells after scan insertion and
+# 14,111 um2 of macros.
+set CORE_WIDTH 248.400
+set CORE_HEIGHT 166.320
+
+# NORTH MACRO ROW
+# Eight macros, MY first, with the end macros backed onto the west and east core edges. Four channels of equal
+# width serve all eight pin edges: bw0 | bw1 bw2 | bw3 ws0 | ws1 ws2 | ws3.
+set NORTH_ROW_MACROS 8
+set NORTH_ROW_FIRST_ORIENTATION MY
+set NORTH_ROW_END_CHANNELS 0
+
+# SPARE CELLS AND REVISION TIES
+# The spare tiles keep about the six-term block's size. M2 is blocked over each revision tie pair on the two
+# tracks that cross only one of its output pins, so that the bit's via can always move straight to the other pin.
+set SPARE_COLUMNS 12
+set SPARE_ROWS 8
+set REVISION_TIE_PATTERN u_core.u_revision.g_bit*.u_tie_*
+set REVISION_TIE_ACCESS_GUARD 1
