@@ -44,6 +44,12 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $(FINAL_DEF) --out $@ $(addprefix --lef ,$(MACRO_LEFS)) > $(PNR_DIR)/gds.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/gds.log; false; }
 
+# IR ESTIMATE
+# Static drop on the placed floorplan, before routing, which sizes the grid. It also writes sign-off's feed points
+# for the level's bumps (reports/ir_power_sources.toml).
+ir-estimate: $(PLACED_DEF) flow/ir_estimate.tcl
+	RESULTS_DIR=$(PNR_DIR) $(PNR_TOOL) -log $(PNR_DIR)/ir_estimate.log flow/ir_estimate.tcl
+
 # REPAIR ROUND ON THE ROUTED BLOCK
 # Updates the final database, DEF, netlist and parasitics in place; ECO_SPEF may name sign-off's parasitics.
 eco: $(FINAL_DEF)
@@ -54,4 +60,4 @@ eco: $(FINAL_DEF)
 signoff-timing: $(FINAL_DEF) $(FINAL_GDS)
 	$(SIGNOFF) --only slack,electrical,clocks --out build/signoff/timing
 
-.PHONY: cts route finish gds picture-routed eco signoff-timing
+.PHONY: cts route finish gds picture-routed ir-estimate eco signoff-timing

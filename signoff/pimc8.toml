@@ -54,6 +54,37 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib" }
 model = ["models/fakeregfile_32x46.sv"]
 
+# POWER
+# Feed points on the M9 straps under each 16 um bump of the 50 um array, VDD and VSS alternating, one line a
+# bump, as make ir-estimate writes them (reports/ir_power_sources.toml) for this level's die and grid.
+[power]
+mode = "func"
+
+# Each macro adds the specification's figure less its lowest Liberty power per instance, as the six-term block's
+# configuration derives them (same masters, same clock windows).
+macro_mw.fakeram_256x128 = 2.16
+macro_mw.fakeram7_64x256 = 1.68
+macro_mw.fakeram_256x64 = 0.96
+sources.VDD = [
+  ["M9", 32.760, 19.000], ["M9", 32.760, 25.000], ["M9", 32.760, 31.000], ["M9", 27.560, 19.000], ["M9", 27.560, 25.000], ["M9", 27.560, 31.000], ["M9", 22.360, 19.000], ["M9", 22.360, 25.000], ["M9", 22.360, 31.000], ["M9", 17.160, 19.000], ["M9", 17.160, 25.000], ["M9", 17.160, 31.000],
+  ["M9", 32.760, 119.000], ["M9", 32.760, 125.000], ["M9", 32.760, 131.000], ["M9", 27.560, 119.000], ["M9", 27.560, 125.000], ["M9", 27.560, 131.000], ["M9", 22.360, 119.000], ["M9", 22.360, 125.000], ["M9", 22.360, 131.000], ["M9", 17.160, 119.000], ["M9", 17.160, 125.000], ["M9", 17.160, 131.000],
+  ["M9", 79.560, 69.000], ["M9", 79.560, 75.000], ["M9", 79.560, 81.000], ["M9", 74.360, 69.000], ["M9", 74.360, 75.000], ["M9", 74.360, 81.000], ["M9", 69.160, 69.000], ["M9", 69.160, 75.000], ["M9", 69.160, 81.000],
+  ["M9", 131.560, 19.000], ["M9", 131.560, 25.000], ["M9", 131.560, 31.000], ["M9", 126.360, 19.000], ["M9", 126.360, 25.000], ["M9", 126.360, 31.000], ["M9", 121.160, 19.000], ["M9", 121.160, 25.000], ["M9", 121.160, 31.000],
+  ["M9", 131.560, 119.000], ["M9", 131.560, 125.000], ["M9", 131.560, 131.000], ["M9", 126.360, 119.000], ["M9", 126.360, 125.000], ["M9", 126.360, 131.000], ["M9", 121.160, 119.000], ["M9", 121.160, 125.000], ["M9", 121.160, 131.000],
+  ["M9", 178.360, 69.000], ["M9", 178.360, 75.000], ["M9", 178.360, 81.000], ["M9", 173.160, 69.000], ["M9", 173.160, 75.000], ["M9", 173.160, 81.000], ["M9", 167.960, 69.000], ["M9", 167.960, 75.000], ["M9", 167.960, 81.000],
+  ["M9", 230.360, 19.000], ["M9", 230.360, 25.000], ["M9", 230.360, 31.000], ["M9", 225.160, 19.000], ["M9", 225.160, 25.000], ["M9", 225.160, 31.000], ["M9", 219.960, 19.000], ["M9", 219.960, 25.000], ["M9", 219.960, 31.000],
+  ["M9", 230.360, 119.000], ["M9", 230.360, 125.000], ["M9", 230.360, 131.000], ["M9", 225.160, 119.000], ["M9", 225.160, 125.000], ["M9", 225.160, 131.000], ["M9", 219.960, 119.000], ["M9", 219.960, 125.000], ["M9", 219.960, 131.000],
+]
+sources.VSS = [
+  ["M9", 30.160, 69.000], ["M9", 30.160, 75.000], ["M9", 30.160, 81.000], ["M9", 24.960, 69.000], ["M9", 24.960, 75.000], ["M9", 24.960, 81.000], ["M9", 19.760, 69.000], ["M9", 19.760, 75.000], ["M9", 19.760, 81.000],
+  ["M9", 82.160, 19.000], ["M9", 82.160, 25.000], ["M9", 82.160, 31.000], ["M9", 76.960, 19.000], ["M9", 76.960, 25.000], ["M9", 76.960, 31.000], ["M9", 71.760, 19.000], ["M9", 71.760, 25.000], ["M9", 71.760, 31.000],
+  ["M9", 82.160, 119.000], ["M9", 82.160, 125.000], ["M9", 82.160, 131.000], ["M9", 76.960, 119.000], ["M9", 76.960, 125.000], ["M9", 76.960, 131.000], ["M9", 71.760, 119.000], ["M9", 71.760, 125.000], ["M9", 71.760, 131.000],
+  ["M9", 128.960, 69.000], ["M9", 128.960, 75.000], ["M9", 128.960, 81.000], ["M9", 123.760, 69.000], ["M9", 123.760, 75.000], ["M9", 123.760, 81.000], ["M9", 118.560, 69.000], ["M9", 118.560, 75.000], ["M9", 118.560, 81.000],
+  ["M9", 180.960, 19.000], ["M9", 180.960, 25.000], ["M9", 180.960, 31.000], ["M9", 175.760, 19.000], ["M9", 175.760, 25.000], ["M9", 175.760, 31.000], ["M9", 170.560, 19.000], ["M9", 170.560, 25.000], ["M9", 170.560, 31.000],
+  ["M9", 180.960, 119.000], ["M9", 180.960, 125.000], ["M9", 180.960, 131.000], ["M9", 175.760, 119.000], ["M9", 175.760, 125.000], ["M9", 175.760, 131.000], ["M9", 170.560, 119.000], ["M9", 170.560, 125.000], ["M9", 170.560, 131.000],
+  ["M9", 232.960, 69.000], ["M9", 232.960, 75.000], ["M9", 232.960, 81.000], ["M9", 227.760, 69.000], ["M9", 227.760, 75.000], ["M9", 227.760, 81.000], ["M9", 222.560, 69.000], ["M9", 222.560, 75.000], ["M9", 222.560, 81.000], ["M9", 217.360, 69.000], ["M9", 217.360, 75.000], ["M9", 217.360, 81.000],
+]
+
 # SCAN
 [[allow]]
 what = "latch"
