@@ -38,12 +38,12 @@ EQUIV_LIBERTY = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(LIB
 
 define equiv_job
 	rm -rf $(1) && mkdir -p $(1)/in $(1)/out
-	$(SYNTH_TOOL) ref --top pimc $(addprefix --lib ,$(LIBERTY_SS) $(LIBERTY_MACROS)) --remove-port scan_out -o $(1)/in/reference.v $(RTL_FILES) > $(1)/ref.log 2>&1 \
+	$(SYNTH_TOOL) ref --top $(LEVEL) $(addprefix --lib ,$(LIBERTY_SS) $(LIBERTY_MACROS)) --remove-port scan_out -o $(1)/in/reference.v $(RTL_FILES) > $(1)/ref.log 2>&1 \
 	  || { tail -20 $(1)/ref.log; false; }
 	sed -e '/^module pimc/,/);/ s/\<scan_out, *//' -e 's/^\( *\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/' \
 	  $(2) > $(1)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
-	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" \
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@TOP@|$(LEVEL)|" \
 	  tools/eqcheck/job.yaml.in > $(1)/job.yaml
 	cd $$(cd $(1) && pwd -P) && $(EQUIV_TOOL) --config job.yaml > out/run.txt 2>&1 \
 	  || { tail -20 out/run.txt; false; }
@@ -58,7 +58,7 @@ define netlist_equiv_job
 	  $(2) > $(1)/in/golden.v
 	sed -e '/^module pimc/,/);/ s/\<scan_out, *//' -e 's/^\( *\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/' \
 	  $(3) > $(1)/in/netlist.v
-	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" \
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@TOP@|$(LEVEL)|" \
 	  tools/eqcheck/netlists.yaml.in > $(1)/job.yaml
 	cd $$(cd $(1) && pwd -P) && $(EQUIV_TOOL) --config job.yaml > out/run.txt 2>&1 \
 	  || { tail -20 out/run.txt; false; }
