@@ -490,3 +490,66 @@ density rule and the block has no metal fill), in the netlist writer (the unload
 on the tie-low, and ``structure`` passed), in antenna (the kit has no antenna rules), in the chain of proofs from
 the patched RTL to the final layout, or in the frozen table and goals as written. LVS on a GDS and hold at FF on
 the two endpoints were not run in the review.
+
+Eight-term derivative
+---------------------
+
+The plan of the eight-term derivative ``pimc8`` was reviewed by an engineer who had no part in it, given the
+requirements, the plan and the released design only. Rows D1 to D4 carry its findings, and the fixes stand in the
+"Eight-term derivative specification".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - serious
+     - The part number was a constant in the TAP and the revision value the revision unit's default, so ``pimc``
+       at eight terms read IDCODE 0x45043001, the six-term part at revision D, and VERSION 0x00040008. A part
+       number of its own edits ``rtl/``, on whose synthesised netlist revision E's layout is drawn, and one changed
+       constant had once redrawn that netlist (50,431 to 51,715 cells).
+     - ``pimc``, ``pimc_tap`` and ``pimc_revision`` gained parameters whose defaults keep the six-term elaboration,
+       and ``pimc8`` sets part number 0x5038 and revision 1. ``make synth`` gives release 2.2's six-term netlist byte
+       for byte, so ``rtl/`` changed in place and no patch was needed.
+     - CI comparison of the six-term synthesised netlist's hash with release 2.2's, which must be seen to fail
+       on a changed netlist; IDCODE 0x15038001 and VERSION 0x00010008 read on the final netlist of ``pimc8``
+   * - D2
+     - serious
+     - The plan's north row of 259 um kept pin channels at the two outer edges, and its hint of a second band
+       fails: two 84 um macros in a core about 169 um high leave 1 um against two halos of 2.16 um.
+     - One north row with the end macros backed onto the west and east core edges and four shared channels,
+       bw0 | bw1 bw2 | bw3 ws0 | ws1 ws2 | ws3, each 28.62 to 28.67 um wide with 534 macro pins, as the six-term
+       inner channels carry. The ``dl_*`` and ``ul_*`` pins sit below the end macros.
+     - Floorplan check on ``pimc8``; global route overflow and the congestion map at placement
+   * - D3
+     - minor
+     - The bench held the six-term slot (3,200 cycles), an 11-entry fault list sized by the macro count and the
+       part number as literals, so at eight terms it failed to elaborate, and with that fixed it predicted slot
+       starts 512 cycles early at the lag limit.
+     - The bench's constants are derived from the term count, and the bench runs at six and eight terms.
+     - Every bench run at eight terms, the lag runs at 24 and 25 samples included
+   * - D4
+     - minor
+     - CI for two levels in series takes about 25 minutes against the aim of 20.
+     - Each level's CI runs as a parallel make job with the threads split between them.
+     - CI time in the derivative's run record
+
+The review found no fault in the slot at eight terms (3,604 cycles and at most 28 stalls within 3,712), the lag
+limit of 24 samples, which the error pass clears by two to three samples, the cleaned-sample delay, the
+sequencer's counter widths and decodes, the basis program's 22 products, the weight unit's term loop over four
+macros, the register map (NCO_FREQ at 0x10 to 0x17), or the MBIST status width and fail-bit order.
+
+``make synth`` with the new parameters gives release 2.2's six-term netlist byte for byte, and ``make floorplan
+LEVEL=pimc8`` places the row of D2 with its 13 macros legal. The other covering runs stand in the derivative's run
+records.
+
+Review of the derivative's specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The "Eight-term derivative specification" is reviewed in the same way by an engineer who had no part in it. That
+review has not reported yet. Its findings will stand here in the table form above, numbered on from D5.

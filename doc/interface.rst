@@ -349,3 +349,51 @@ Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]`` while ``scan_en`` and 
 chains are stitched in placement order, and their order and lengths are delivered with the layout as the scan
 description. Every flop inverts the bit that it shifts, because the library's scan flop has only an inverted
 output, so a chain of odd length gives back its data inverted.
+
+Eight-term derivative
+---------------------
+
+The eight-term derivative ``pimc8`` has the ports, streams, configuration packet, registers, TAP instructions and
+scan of the block, with the rules of this note, and the values below. Everything else that can be observed is
+the same. The derivative is specified in the "Eight-term derivative specification".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 26 46
+
+   * - Item
+     - ``pimc``
+     - ``pimc8``
+   * - IDCODE
+     - 0x55043001
+     - 0x15038001: revision 1, part number 0x5038, manufacturer 0x000, fixed 1
+   * - VERSION (0x01)
+     - 0x00050006
+     - 0x00010008: revision 1, NUM_TERMS 8
+   * - NCO_FREQ[k]
+     - 0x10 to 0x15 (0x16 and 0x17 read 0 and ignore writes)
+     - 0x10 to 0x17
+   * - Slot length
+     - 3,200 cycles
+     - 3,712 cycles
+   * - BLOCK_CYCLES, stalls included
+     - 3,092 to 3,120
+     - 3,604 to 3,632
+   * - Slot counted by T for the lead limit
+     - 1,536 cycles after its start
+     - 2,048 cycles after its start
+   * - Lag limit
+     - 40 samples
+     - 24 samples
+   * - MBIST_STATUS
+     - 13 bits
+     - 15 bits: ``[0]`` done, ``[1]`` any fail, ``[14:2]`` fail per macro in the order basis window 0 to 3, weight
+       store 0 to 3, spectra, uplink delay, delay line 128, 64 and 32
+   * - Scan chains
+     - 554 or 555 flops
+     - 587 or 588 flops
+
+The revisions of ``pimc8`` are numbered on their own from 1, its revision A, so the IDCODE's part number, not the
+revision, tells the two blocks apart. A slot whose start finds the uplink more than 24 samples ahead is skipped,
+with the outcome given under "Where requests meet". The cleaned-sample delay, P_OUT, R_LAT, the lead limit of two
+blocks and the MBIST run length are the block's.

@@ -11,6 +11,9 @@ complex weight per bin, and the weights adapt by unconstrained block LMS with a 
 terms, ``NUM_TERMS`` (even, 4 to 8), sets the size. This specification and the floorplan are for six terms.
 The ports, the configuration packet and the registers are specified in the interface note.
 
+The eight-term derivative ``pimc8`` is specified in its own document, the "Eight-term derivative specification",
+which refers to this one for everything that it keeps.
+
 Main numbers
 ------------
 
