@@ -203,11 +203,46 @@ revision-change-final: $(FINAL_NETLIST)
 	$(MAKE) --no-print-directory revision-change
 	$(MAKE) --no-print-directory revision-change-layout REVISION_LAYOUT_NETLIST=$(FINAL_NETLIST)
 
+# RELEASED NETLIST
+# Revision E is drawn on release 2.2's database, and a changed synthesis input can redraw every cell, so the
+# six-term synthesised netlist must stay byte-identical to release 2.2's. The self-test changes one byte of a copy
+# and must see the comparison fail.
+RELEASE_NETLIST_HASH = tests/cases/netlist/pimc_release_2_2.sha256
+define compare_release_netlist
+	echo "$$(cat $(RELEASE_NETLIST_HASH))  $(1)" | sha256sum --check --status
+endef
+
+release-netlist: $(SYNTH_NETLIST)
+	@test "$(LEVEL)" = pimc || { echo "release-netlist compares the six-term level only"; false; }
+	$(call compare_release_netlist,$(SYNTH_NETLIST)) \
+	  || { echo "$(SYNTH_NETLIST) differs from release 2.2's synthesised netlist"; false; }
+	echo "$(SYNTH_NETLIST) is byte-identical to release 2.2's synthesised netlist"
+
+release-netlist-selftest: $(SYNTH_NETLIST)
+	mkdir -p $(SYNTH_DIR)/selftest
+	sed '0,/ wire / s// wira /' $(SYNTH_NETLIST) > $(SYNTH_DIR)/selftest/changed.v
+	if $(call compare_release_netlist,$(SYNTH_DIR)/selftest/changed.v); then \
+	  echo "a changed netlist passed the comparison with release 2.2's"; false; \
+	fi
+	echo "a netlist changed in one word fails the comparison with release 2.2's, as it should"
+
 # CONTINUOUS INTEGRATION
-# Sources, bench, coverage and mutants first, and the bench on revision E's patched copy. Then the flow through
-# global placement, its constraints, the floorplan targets, the proof that the placed netlist still equals the
-# RTL, and the revision bits' metal change on it against the same change on the synthesised netlist.
-ci: verify metal-eco-bench place early check-floorplan check-floorplan-selftest equivalence-placed revision-change-placed
+# Both levels run side by side as make jobs, each with part of the threads and its steps in order. For each level:
+# sources, bench, coverage and mutants, then the flow through global placement, its constraints, the floorplan
+# targets and the proof that the placed netlist still equals the RTL. The six-term level adds the bench on revision
+# E's patched copy, the revision bits' metal change on its placed netlist against the same change on the
+# synthesised netlist, and the comparison of its synthesised netlist with release 2.2's.
+CI_THREADS_pimc ?= 8
+CI_THREADS_pimc8 ?= 7
+CI_STEPS = verify place early check-floorplan check-floorplan-selftest equivalence-placed
+CI_STEPS_pimc = metal-eco-bench revision-change-placed release-netlist release-netlist-selftest
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-pimc ci-pimc8
+
+ci-pimc ci-pimc8: ci-%:
+	$(MAKE) --no-print-directory -j 1 ci-level LEVEL=$* THREADS=$(CI_THREADS_$*)
+
+ci-level: $(CI_STEPS) $(CI_STEPS_$(LEVEL))
 
 # On the placed netlist, so that a split of a revision net by placement's repair fails it. The proof of the changed
 # synthesised netlist against the changed RTL is left to the release: its search is bounded by wall time and
@@ -218,4 +253,4 @@ revision-change-placed: $(PLACED_NETLIST)
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/signoff
 
-.PHONY: check-floorplan-final revision-change revision-change-placed revision-change-layout revision-change-final revision-equivalence synth floorplan place equivalence check-floorplan check-floorplan-selftest port-paths tap-paths power-breakdown early bench mutants verify revision-bench signoff ownchecks ownchecks-selftest ci clean
+.PHONY: release-netlist release-netlist-selftest ci-pimc ci-pimc8 ci-level check-floorplan-final revision-change revision-change-placed revision-change-layout revision-change-final revision-equivalence synth floorplan place equivalence check-floorplan check-floorplan-selftest port-paths tap-paths power-breakdown early bench mutants verify revision-bench signoff ownchecks ownchecks-selftest ci clean

@@ -13,5 +13,5 @@ set options {}
 foreach layer {M8 M9 V7 V8 Pad V9} {
   lappend options -display_option [list "Layers/$layer" false]
 }
-set image_file [setting_from_env PICTURE_FILE $PROJECT_DIR/runs/pimc_routed.png]
+set image_file [setting_from_env PICTURE_FILE $PROJECT_DIR/runs/${DESIGN_NAME}_routed.png]
 save_image -resolution 0.25 {*}$options $image_file

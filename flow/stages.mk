@@ -10,7 +10,7 @@ FINAL_DEF = $(PNR_DIR)/final.def
 FINAL_NETLIST = $(PNR_DIR)/final.v
 FINAL_SPEF = $(PNR_DIR)/final.spef
 FINAL_GDS = $(PNR_DIR)/final.gds
-ROUTED_PICTURE = runs/pimc_routed.png
+ROUTED_PICTURE = runs/$(LEVEL)_routed.png
 MACRO_LEFS = $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
 cts: $(CTS_DB)
