@@ -49,14 +49,17 @@ place: $(PLACED_DEF)
 equivalence: equivalence-synth
 
 check-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py $(PLACED_DEF)
+	python3 scripts/check_floorplan.py $(PLACED_DEF) --level $(LEVEL)
 
 # The final layout keeps the placed one's floorplan, with the tree's and repair's buffers on the chains.
 check-floorplan-final: $(FINAL_DEF)
-	python3 scripts/check_floorplan.py $(FINAL_DEF)
+	python3 scripts/check_floorplan.py $(FINAL_DEF) --level $(LEVEL)
 
+# A derivative's cases are its own built layouts with one fault each, and its self-test takes the final layout
+# beside the placed one where that has been built.
+FLOORPLAN_SELFTEST = tests/cases/floorplan/$(if $(filter pimc,$(LEVEL)),,$(LEVEL)/)run.sh
 check-floorplan-selftest: $(PLACED_DEF)
-	tests/cases/floorplan/run.sh $(PLACED_DEF)
+	$(FLOORPLAN_SELFTEST) $(PLACED_DEF)
 
 early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF)
@@ -86,8 +89,9 @@ revision-bench:
 # SIGN-OFF
 # Release 2.2's layout from a clean checkout and the metal ECO of revision E on it, each with its hand-off views.
 # Then for each the sign-off command, the project's own checks, the TAP paths and the floorplan check, and for the
-# ECO the mask comparison, the views against 2.2's and the proofs of its netlist. Every step runs before the
-# verdict, so that one run lists all misses. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# ECO the mask comparison, the views against 2.2's and the proofs of its netlist. The eight-term derivative follows,
+# built to GDS and signed off with its own checks. Every step runs before the verdict, so that one run lists all
+# misses. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: $(FINAL_GDS) $(FINAL_DEF) handoff metal-eco metal-eco-handoff
 	status=0; \
@@ -106,14 +110,26 @@ signoff: $(FINAL_GDS) $(FINAL_DEF) handoff metal-eco metal-eco-handoff
 	$(MAKE) metal-eco-revision-arcs || status=1; \
 	$(MAKE) metal-eco-equivalence || status=1; \
 	$(MAKE) metal-eco-proof || status=1; \
+	$(MAKE) --no-print-directory signoff-level LEVEL=pimc8 || status=1; \
+	exit $$status
+
+# One level's layout, its whole sign-off and the own checks of its final layout. make signoff runs it for the
+# eight-term derivative after the six-term block and revision E.
+signoff-level: $(FINAL_GDS) $(FINAL_DEF)
+	status=0; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) ownchecks || status=1; \
+	$(MAKE) tap-paths || status=1; \
+	$(MAKE) check-floorplan-final || status=1; \
 	exit $$status
 
 # OWN CHECKS
 # The project's own checks of the final layout, for the targets that the sign-off command does not measure
 # Clock-tree figures use the parasitics that the sign-off command extracted for each corner.
-SIGNOFF_PARASITICS = build/signoff/pimc/parasitics
+SIGNOFF_PARASITICS = build/signoff/$(LEVEL)/parasitics
 ownchecks:
 	OWNCHECK_THREADS=$(THREADS) \
+	OWNCHECK_LAYOUT=$(PNR_DIR) \
 	OWNCHECK_SPEF_SLOW=$(SIGNOFF_PARASITICS)/SS.spef \
 	OWNCHECK_SPEF_TYPICAL=$(SIGNOFF_PARASITICS)/TT.spef \
 	OWNCHECK_SPEF_FAST=$(SIGNOFF_PARASITICS)/FF.spef \
@@ -124,21 +140,27 @@ ownchecks:
 # The scan enable's tree, setup at SS and hold at FF, comes with them.
 PORT_PATHS_PARASITICS ?= $(SIGNOFF_PARASITICS)
 PORT_PATHS_LABEL ?= $(shell git rev-parse --short HEAD)
+PORT_PATHS_DEF ?= $(FINAL_DEF)
+PORT_PATHS_NETLIST ?= $(FINAL_NETLIST)
+PORT_PATHS_WORK ?= $(BUILD_DIR)/reports/port_paths
 LIBERTY_FF = $(subst _SS_,_FF_,$(LIBERTY_SS))
 port-paths:
-	python3 scripts/reports/port_paths.py --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) \
+	python3 scripts/reports/port_paths.py --top $(LEVEL) --def $(PORT_PATHS_DEF) --netlist $(PORT_PATHS_NETLIST) \
 	  --spef $(PORT_PATHS_PARASITICS)/SS.spef --spef-fast $(PORT_PATHS_PARASITICS)/FF.spef \
 	  --lib $(LIBERTY_SS) $(LIBERTY_MACROS) --lib-fast $(LIBERTY_FF) $(LIBERTY_MACROS) \
-	  --work build/reports/port_paths --csv build/reports/port_paths.csv --label $(PORT_PATHS_LABEL)
+	  --work $(PORT_PATHS_WORK) --csv $(PORT_PATHS_WORK).csv --label $(PORT_PATHS_LABEL)
 
 # TAP PATHS
 # The paths into and out of the TAP's update registers at SS (setup) and FF (hold), in func and shift, on the
 # sign-off parasitics. The hold from clk to tck in shift at FF must cover the 1,000 ps offsets of the scan check.
 TAP_PATHS_NETLIST ?= $(FINAL_NETLIST)
 TAP_PATHS_PARASITICS ?= $(SIGNOFF_PARASITICS)
-TAP_PATHS_WORK ?= build/reports/tap_paths
+TAP_PATHS_WORK ?= $(BUILD_DIR)/reports/tap_paths
+
+# The derivative's top holds the canceller as the instance u_core, and the TAP's registers with it.
+TAP_PATHS_CORE = $(if $(filter pimc,$(LEVEL)),,u_core.)
 tap-paths:
-	python3 scripts/reports/tap_paths.py --netlist $(TAP_PATHS_NETLIST) \
+	python3 scripts/reports/tap_paths.py --top $(LEVEL) --core "$(TAP_PATHS_CORE)" --netlist $(TAP_PATHS_NETLIST) \
 	  --spef $(TAP_PATHS_PARASITICS)/SS.spef --spef-fast $(TAP_PATHS_PARASITICS)/FF.spef \
 	  --lib $(LIBERTY_SS) $(LIBERTY_MACROS) --lib-fast $(LIBERTY_FF) $(LIBERTY_MACROS) \
 	  --work $(TAP_PATHS_WORK) --csv $(TAP_PATHS_WORK).csv --label $(PORT_PATHS_LABEL)
@@ -155,6 +177,15 @@ power-breakdown:
 ownchecks-selftest:
 	tests/cases/ownchecks/run.sh
 
+# THRESHOLD SWAPS AT PLACEMENT
+# Cell types instance by instance from the floorplan to the placed layout, with the repair step that changed each
+# and the worst setup slack through it. VT_SWAPS_ELECTRICAL may name a DEF written after the electrical repair,
+# with its .odb beside it.
+VT_SWAPS_DIR ?= $(BUILD_DIR)/reports/vt_swaps
+vt-swaps:
+	python3 scripts/reports/vt_swaps.py --level $(LEVEL) --pnr $(PNR_DIR) --tool "$(PNR_TOOL)" --work $(VT_SWAPS_DIR) \
+	  --csv $(VT_SWAPS_DIR).csv $(if $(VT_SWAPS_ELECTRICAL),--electrical $(VT_SWAPS_ELECTRICAL))
+
 # REVISION CHANGE
 # The revision bits' nets moved to the other tie cell of their pairs in a copy of a netlist, as the metal change of
 # the specification's "Metal-programmable revision" does. The copy must be proved equal to the RTL with those bits
@@ -162,16 +193,34 @@ ownchecks-selftest:
 # folded any bit's constant would read the old value and fail the proof.
 REVISION_NETLIST ?= $(SYNTH_NETLIST)
 REVISION_BITS ?= 0 1 2 3
-REVISION_DIR = build/revision
-REVISION_VALUE := $(shell sed -n "s/.*parameter logic \[3:0\] VALUE = 4'h\([0-9a-fA-F]\).*/\1/p" rtl/pimc_revision.sv)
+REVISION_DIR = $(BUILD_DIR)/revision
 REVISION_MASK = $(shell echo $$(( $(foreach bit,$(REVISION_BITS),(1 << $(bit)) +) 0 )))
 REVISION_CHANGED = $(shell printf '%x' $$(( 0x$(REVISION_VALUE) ^ $(REVISION_MASK) )))
+
+# The ties' instance path above u_revision, from the level's settings.
+REVISION_PREFIX := $(shell sed -n 's/^set REVISION_TIE_PATTERN \(.*\)u_revision\..*/\1/p' $(LEVEL_SETTINGS))
+
+# The six-term part's value is the revision unit's default; a derivative's is its top's DERIVATIVE_REVISION.
+ifeq ($(LEVEL),pimc)
+REVISION_SOURCE = pimc_revision.sv
+REVISION_VALUE := $(shell sed -n "s/.*parameter logic \[3:0\] VALUE = 4'h\([0-9a-fA-F]\).*/\1/p" rtl/pimc_revision.sv)
+REVISION_OLD_TEXT = VALUE = 4'h$(REVISION_VALUE)
+REVISION_NEW_TEXT = VALUE = 4'h$(REVISION_CHANGED)
+else
+REVISION_SOURCE = $(LEVEL).sv
+REVISION_VALUE := $(shell printf '%x' $$(sed -n 's/.*\.DERIVATIVE_REVISION *(\([0-9]*\)).*/\1/p' rtl/$(LEVEL).sv))
+REVISION_OLD_TEXT = .DERIVATIVE_REVISION ($(shell echo $$((0x$(REVISION_VALUE)))))
+REVISION_NEW_TEXT = .DERIVATIVE_REVISION ($(shell echo $$((0x$(REVISION_CHANGED)))))
+endif
+MOVE_TIE = python3 scripts/revision/move_tie.py --prefix "$(REVISION_PREFIX)"
+
 revision-change: $(REVISION_NETLIST)
 	rm -rf $(REVISION_DIR) && mkdir -p $(REVISION_DIR)/rtl
-	python3 scripts/revision/move_tie.py $(REVISION_NETLIST) $(REVISION_DIR)/changed.v $(addprefix --bit ,$(REVISION_BITS))
+	$(MOVE_TIE) $(REVISION_NETLIST) $(REVISION_DIR)/changed.v $(addprefix --bit ,$(REVISION_BITS))
 	cp $(RTL_FILES) $(REVISION_DIR)/rtl/
-	sed -i "s/VALUE = 4'h$(REVISION_VALUE)/VALUE = 4'h$(REVISION_CHANGED)/" $(REVISION_DIR)/rtl/pimc_revision.sv
-	grep -q "VALUE = 4'h$(REVISION_CHANGED)" $(REVISION_DIR)/rtl/pimc_revision.sv
+	grep -qF "$(REVISION_OLD_TEXT)" $(REVISION_DIR)/rtl/$(REVISION_SOURCE)
+	sed -i "s/$(subst .,\.,$(REVISION_OLD_TEXT))/$(REVISION_NEW_TEXT)/" $(REVISION_DIR)/rtl/$(REVISION_SOURCE)
+	grep -qF "$(REVISION_NEW_TEXT)" $(REVISION_DIR)/rtl/$(REVISION_SOURCE)
 	sed 's|^rtl/|$(REVISION_DIR)/rtl/|' $(FILE_LIST) > $(REVISION_DIR)/rtl/files.f
 	$(MAKE) --no-print-directory revision-equivalence FILE_LIST=$(REVISION_DIR)/rtl/files.f \
 	  REVISION_JOB=$(REVISION_DIR)/new
@@ -193,8 +242,8 @@ revision-equivalence:
 REVISION_LAYOUT_NETLIST ?= $(FINAL_NETLIST)
 revision-change-layout: $(SYNTH_NETLIST) $(REVISION_LAYOUT_NETLIST)
 	mkdir -p $(REVISION_DIR)
-	python3 scripts/revision/move_tie.py $(SYNTH_NETLIST) $(REVISION_DIR)/changed_synth.v $(addprefix --bit ,$(REVISION_BITS))
-	python3 scripts/revision/move_tie.py $(REVISION_LAYOUT_NETLIST) $(REVISION_DIR)/changed_layout.v \
+	$(MOVE_TIE) $(SYNTH_NETLIST) $(REVISION_DIR)/changed_synth.v $(addprefix --bit ,$(REVISION_BITS))
+	$(MOVE_TIE) $(REVISION_LAYOUT_NETLIST) $(REVISION_DIR)/changed_layout.v \
 	  $(addprefix --bit ,$(REVISION_BITS))
 	$(call netlist_equiv_job,$(REVISION_DIR)/layout,$(REVISION_DIR)/changed_synth.v,$(REVISION_DIR)/changed_layout.v)
 	echo "revision change on $(REVISION_LAYOUT_NETLIST): bits $(REVISION_BITS) moved, equal to the changed synthesised netlist"
@@ -236,6 +285,7 @@ CI_THREADS_pimc ?= 8
 CI_THREADS_pimc8 ?= 7
 CI_STEPS = verify place early check-floorplan check-floorplan-selftest equivalence-placed
 CI_STEPS_pimc = metal-eco-bench revision-change-placed release-netlist release-netlist-selftest
+CI_STEPS_pimc8 = revision-change-placed
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-pimc ci-pimc8
 
@@ -253,4 +303,4 @@ revision-change-placed: $(PLACED_NETLIST)
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/signoff
 
-.PHONY: release-netlist release-netlist-selftest ci-pimc ci-pimc8 ci-level check-floorplan-final revision-change revision-change-placed revision-change-layout revision-change-final revision-equivalence synth floorplan place equivalence check-floorplan check-floorplan-selftest port-paths tap-paths power-breakdown early bench mutants verify revision-bench signoff ownchecks ownchecks-selftest ci clean
+.PHONY: vt-swaps signoff-level release-netlist release-netlist-selftest ci-pimc ci-pimc8 ci-level check-floorplan-final revision-change revision-change-placed revision-change-layout revision-change-final revision-equivalence synth floorplan place equivalence check-floorplan check-floorplan-selftest port-paths tap-paths power-breakdown early bench mutants verify revision-bench signoff ownchecks ownchecks-selftest ci clean

@@ -115,17 +115,17 @@ reason = "per-macro MBIST fail flags, stable once done is set and read by the TA
 
 [[crossing]]
 scheme = "other"
-from = ["u_core.u_tap.*"]
+from = ["u_core.u_mbist_done_sync.*"]
 to = ["scan_out*"]
 modes = ["func", "capture"]
-reason = "the TAP's data registers end scan chain 8; scan_out is read by the tester in shift mode only, where both clocks are timed together"
+reason = "the tck part of scan chain 8 ends on the second stage of the MBIST done synchroniser, which the stitching puts last; scan_out is read by the tester in shift mode only, where both clocks are timed together"
 
 [[crossing]]
 scheme = "other"
-from = ["u_core.u_tap.*"]
+from = ["u_core.u_mbist_done_sync.*"]
 to = ["scan_out*"]
 modes = ["shift"]
-reason = "the TAP's data registers end scan chain 8; in shift the tester runs tck with the waveform of clk, so the path to scan_out[8] is timed as synchronous against clk with the south edge's budget"
+reason = "the tck part of scan chain 8 ends on the second stage of the MBIST done synchroniser; in shift the tester runs tck with the waveform of clk, so the path to scan_out[8] is timed as synchronous against clk with the south edge's budget"
 
 [[crossing]]
 scheme = "reset"
@@ -144,3 +144,36 @@ scheme = "other"
 from = ["trst_n"]
 reason = "asynchronous clear of the TAP controller, instruction register, tdo and MBIST start bit; TMS is held high while it is released, so the controller stays in Test-Logic-Reset, where each cleared register's next value is its reset value, whichever tck edge follows; the start bit's fall reaches clk only through the start synchroniser"
 
+
+# CLOCK GATE ASSERTIONS
+# As for the six-term block: the checks are bound into the units, so they run as a second bench with the same
+# runs, and the define picks the eight-term top as in the bench of the design description.
+[[extra_bench]]
+top = "pimc_tb"
+files = ["tb/pimc_fault_pkg.sv", "model/pimc_model_pkg.sv", "tb/pimc_tb.sv", "tb/pimc_gate_checks.sv"]
+timescale = "1ns/1ps"
+defines = { PIMC8 = "1" }
+plusargs = [
+  "+test=workload",
+  "+test=lag",
+  "+test=reset",
+  "+test=stall",
+  "+test=config",
+  "+test=tap",
+  "+test=transfer",
+  "+test=stress +seed=1",
+  "+test=stress +seed=2",
+  "+test=mbist_fault",
+  "+test=tap_update",
+  "+test=tap_reset"
+]
+
+# REVISION VALUE
+# IDCODE and VERSION must follow the revision unit's output together, through a module bound into the unit
+# (u_core.u_revision here). The mutant runs simulate a flat netlist with no unit to bind into, where it checks
+# the value as built.
+[[extra_bench]]
+top = "pimc_revision_tb"
+files = ["tb/pimc_revision_tb.sv"]
+timescale = "1ns/1ps"
+defines = { PIMC8 = "1" }

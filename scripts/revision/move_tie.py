@@ -7,8 +7,8 @@ import sys
 PINS = {"u_tie_high": "H", "u_tie_low": "L"}
 
 
-def find_instance(text, bit, cell):
-    name = re.escape(f"\\u_revision.g_bit[{bit}].{cell}")
+def find_instance(text, prefix, bit, cell):
+    name = re.escape(f"\\{prefix}u_revision.g_bit[{bit}].{cell}")
     return list(re.finditer(rf"\b(\w+)\s+{name}\s*\((.*?)\);", text, re.DOTALL))
 
 
@@ -28,15 +28,16 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--bit", type=int, action="append", required=True)
+    parser.add_argument("--prefix", default="", help="instance path above u_revision, such as u_core.")
     arguments = parser.parse_args()
 
     text = open(arguments.netlist).read()
     for bit in arguments.bit:
         found = {}
         for cell in PINS:
-            matches = find_instance(text, bit, cell)
+            matches = find_instance(text, arguments.prefix, bit, cell)
             if len(matches) != 1:
-                print(f"FAIL: {len(matches)} instances of u_revision.g_bit[{bit}].{cell} in {arguments.netlist}")
+                print(f"FAIL: {len(matches)} instances of {arguments.prefix}u_revision.g_bit[{bit}].{cell} in {arguments.netlist}")
                 return 1
             found[cell] = matches[0]
         nets = {cell: output_net(found[cell].group(2), PINS[cell]) for cell in PINS}
