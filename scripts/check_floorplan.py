@@ -14,11 +14,14 @@ SETTING_NAMES = [
     "MACRO_HALO", "MIN_ROW_PIECE", "BASIS_WINDOW_PATTERN", "WEIGHT_STORE_PATTERN", "WEST_PINS", "EAST_PINS",
     "SOUTH_PINS", "SCAN_CHAINS", "SCAN_IN_PORT", "SCAN_OUT_PORT", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
     "IO_PLACER_H", "IO_PLACER_V", "PIN_PITCH_TRACKS", "TAP_CELL_NAME", "SYNCHRONIZER_FIRST_STAGE",
-    "SPARE_PREFIX", "SPARE_COLUMNS", "SPARE_ROWS", "SPARE_REACH", "SPARE_PIN_KEEPOUT",
+    "SPARE_PREFIX", "SPARE_COLUMNS", "SPARE_ROWS", "SPARE_REACH", "SPARE_PIN_KEEPOUT", "MACRO_GRID_X",
+    "NORTH_ROW_MACROS", "NORTH_ROW_FIRST_ORIENTATION", "NORTH_ROW_END_CHANNELS", "REVISION_TIE_PATTERN",
+    "REVISION_TIE_ACCESS_GUARD", "UTILIZATION_START_LOWEST",
 ]
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 UTILIZATION_BELOW = 2.0
 UTILIZATION_ABOVE = 8.0
+STARTING_ABOVE = 1.0
 ASPECT_TOLERANCE = 0.03
 PLAN_EDGES = {"west": ("y", "north", "south"), "east": ("y", "north", "south"), "south": ("x", "east", "west")}
 ORIENTATIONS = {"N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "W": (0, -1, 1, 0), "E": (0, 1, -1, 0),
@@ -41,11 +44,12 @@ REVISION_LOW = ("u_revision.g_bit[{}].u_tie_low", "TIELOx1_ASAP7_75t_L", "L")
 
 
 # SETTINGS
-def read_settings(path):
-    """Evaluate the Tcl settings and return the values that the checks use."""
+def read_settings(path, level="pimc"):
+    """Evaluate the Tcl settings of a level and return the values that the checks use."""
     names = " ".join(SETTING_NAMES)
     script = (
         f"set ::env(RESULTS_DIR) [file normalize /tmp/check_floorplan_results]\n"
+        f"set ::env(LEVEL) {{{level}}}\n"
         f"source {{{path}}}\n"
         f"foreach name {{{names}}} {{ puts \"$name\\t[set $name]\" }}\n"
         "foreach {group edge layer names} $PIN_GROUPS { puts \"PIN_GROUP\\t$group $edge $layer [join $names]\" }\n"
@@ -84,6 +88,7 @@ def read_lef_masters(paths):
     masters = {}
     name = None
     pin = None
+    layer = None
     for path in paths:
         with open(path) as lef:
             for line in lef:
@@ -99,17 +104,42 @@ def read_lef_masters(paths):
                     masters[name]["width"] = float(words[1])
                     masters[name]["height"] = float(words[3])
                 elif name and words[0] == "PIN":
-                    pin = {"direction": "", "use": "SIGNAL", "rects": []}
+                    pin = {"direction": "", "use": "SIGNAL", "rects": [], "shapes": []}
                     masters[name]["pins"][words[1]] = pin
                 elif pin and words[0] in ("DIRECTION", "USE"):
                     pin[words[0].lower()] = words[1]
+                elif pin and words[0] == "LAYER":
+                    layer = words[1]
                 elif pin and words[0] == "RECT":
                     pin["rects"].append(tuple(float(v) for v in words[1:5]))
+                    pin["shapes"].append((layer, pin["rects"][-1]))
                 elif name and words[0] == "END" and len(words) > 1:
                     if words[1] == name:
                         name = None
                     pin = None
     return masters
+
+
+# Cut shapes of each via, from the technology LEF's fixed vias, in microns about the via's origin.
+def read_lef_via_cuts(path, cut_layer):
+    cuts = {}
+    name = None
+    layer = None
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "VIA":
+                name = words[1]
+                cuts[name] = []
+            elif name and words[0] == "LAYER":
+                layer = words[1]
+            elif name and words[0] == "RECT" and layer == cut_layer:
+                cuts[name].append(tuple(float(v) for v in words[1:5]))
+            elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
+                name = None
+    return cuts
 
 
 def signal_pins(master, direction):
@@ -161,8 +191,10 @@ def read_def(path):
     design["components"] = {}
     for statement in def_statements(text, "COMPONENTS"):
         name, master = unescape(statement[1]), statement[2]
-        component = {"master": master, "status": None, "x": None, "y": None, "orient": None}
+        component = {"master": master, "status": None, "x": None, "y": None, "orient": None, "source": None}
         for i, token in enumerate(statement):
+            if token == "SOURCE":
+                component["source"] = statement[i + 1]
             if token in ("PLACED", "FIXED", "COVER") and statement[i + 1] == "(":
                 component["status"] = token
                 component["x"] = int(statement[i + 2]) / design["dbu"]
@@ -190,6 +222,7 @@ def read_def(path):
         design["pins"][name] = pin
 
     design["nets"] = {}
+    design["routes"] = {}
     design["routing_layers"] = set()
     for statement in def_statements(text, "NETS"):
         name = unescape(statement[1])
@@ -202,6 +235,19 @@ def read_def(path):
             if token in ("ROUTED", "NEW", "FIXED", "COVER") and j + 1 < len(statement):
                 design["routing_layers"].add(statement[j + 1])
         design["nets"][name] = connections
+        design["routes"][name] = statement[i:]
+
+    design["vias"] = {}
+    for statement in def_statements(text, "VIAS"):
+        design["vias"][statement[1]] = statement[2:]
+
+    design["blockages"] = []
+    for statement in def_statements(text, "BLOCKAGES"):
+        layer = statement[statement.index("LAYER") + 1] if "LAYER" in statement else None
+        for i, token in enumerate(statement):
+            if token == "RECT":
+                box = tuple(int(statement[i + k]) / design["dbu"] for k in (2, 3, 6, 7))
+                design["blockages"].append((layer, box))
     return design
 
 
@@ -249,22 +295,34 @@ def check_outline_and_utilization(check, design, masters, settings):
     core_area = (core_x1 - core_x0) * (core_y1 - core_y0)
 
     cell_area = 0.0
+    starting_area = 0.0
     for c in design["components"].values():
         master = masters[c["master"]]
         if master["class"].startswith("CORE SPACER"):
             continue
         cell_area += master["width"] * master["height"]
+        if master["class"] != "CORE WELLTAP" and c["source"] != "TIMING":
+            starting_area += master["width"] * master["height"]
     utilization = 100.0 * cell_area / core_area
     target = float(settings["CORE_UTILIZATION"])
     check.expect(target - UTILIZATION_BELOW <= utilization <= target + UTILIZATION_ABOVE, "utilization",
                  f"{utilization:.1f}% of the core, target {target:.0f}% (-{UTILIZATION_BELOW}/+{UTILIZATION_ABOVE})")
 
+    # The starting utilization leaves out taps and the cells that placement, the clock tree and repair add, which
+    # the DEF marks SOURCE TIMING, so it reads about the same on every layout of one netlist. It is held to the
+    # band of the fixed outline.
+    starting = 100.0 * starting_area / core_area
+    lowest = float(settings["UTILIZATION_START_LOWEST"])
+    check.expect(lowest <= starting <= target + STARTING_ABOVE, "utilization_start",
+                 f"{starting:.1f}% of the core without taps and added cells, wanted {lowest:g} "
+                 f"to {target + STARTING_ABOVE:g}%")
+
     aspect = (core_x1 - core_x0) / (core_y1 - core_y0)
     wanted = 1.0 / float(settings["CORE_ASPECT_RATIO"])
     check.expect(abs(aspect - wanted) <= ASPECT_TOLERANCE * wanted, "aspect",
                  f"core is {aspect:.3f} : 1, wanted {wanted:.2f} : 1")
-    print(f"core {core_x1 - core_x0:.2f} x {core_y1 - core_y0:.2f} um, utilization {utilization:.1f}%, "
-          f"{len(macros)} macros")
+    print(f"core {core_x1 - core_x0:.2f} x {core_y1 - core_y0:.2f} um, utilization {utilization:.1f}% "
+          f"({starting:.1f}% at the start), {len(macros)} macros")
     return core, macros
 
 
@@ -298,24 +356,32 @@ def check_macros(check, design, masters, settings, core, macros):
         check.expect(box[0] >= core[0] - tolerance and box[1] >= core[1] - tolerance and
                      box[2] <= core[2] + tolerance and box[3] <= core[3] + tolerance,
                      f"macro_inside/{name}", f"box {box} outside the core {core}")
+    # Abutted macros touch without overlapping, whatever the rounding of their edges.
     names = sorted(boxes)
     for i, first in enumerate(names):
         for second in names[i + 1:]:
-            check.expect(not overlaps(boxes[first], boxes[second]), f"macro_overlap/{first}/{second}", "overlap")
+            check.expect(not overlaps(shrunk(boxes[first]), shrunk(boxes[second])), f"macro_overlap/{first}/{second}",
+                         "overlap")
 
     # NORTH ROW
+    # Orientations alternate from the level's first one, R0 (N) with its pins west and MY (FN) with its pins east.
     north = sorted((n for n, c in macros.items() if c["master"] == "fakeram_256x128"), key=lambda n: boxes[n][0])
-    check.expect(len(north) == 6, "north_row_count", f"{len(north)} 256x128 macros, wanted 6")
+    count = int(settings["NORTH_ROW_MACROS"])
+    check.expect(len(north) == count, "north_row_count", f"{len(north)} 256x128 macros, wanted {count}")
+    orientations = ("N", "FN") if settings["NORTH_ROW_FIRST_ORIENTATION"] == "R0" else ("FN", "N")
     for index, name in enumerate(north):
         check.expect(abs(boxes[name][3] - core[3]) <= tolerance, f"north_row_flush/{name}",
                      f"top edge {boxes[name][3]:.3f}, core top {core[3]:.3f}")
-        wanted = "N" if index % 2 == 0 else "FN"
+        wanted = orientations[index % 2]
         check.expect(macros[name]["orient"] == wanted, f"north_row_pairs/{name}",
                      f"orientation {macros[name]['orient']}, wanted {wanted} in back-to-back pairs")
     basis = [n for n in north if fnmatch.fnmatchcase(n, settings["BASIS_WINDOW_PATTERN"])]
     weight = [n for n in north if fnmatch.fnmatchcase(n, settings["WEIGHT_STORE_PATTERN"])]
-    check.expect(len(basis) == 3 and len(weight) == 3 and north[:3] == basis and north[3:] == weight,
+    half = count // 2
+    check.expect(len(basis) == half and len(weight) == half and north[:half] == basis and north[half:] == weight,
                  "north_row_order", "basis window must fill the west half and the weight store the east half")
+    if settings["NORTH_ROW_END_CHANNELS"] == "0" and len(north) == count:
+        check_north_row_ends(check, design, settings, core, north, boxes)
 
     # KEEP-OUTS
     halos = {name: (b[0] - halo + tolerance, b[1] - halo + tolerance, b[2] + halo - tolerance, b[3] + halo - tolerance)
@@ -333,6 +399,8 @@ def check_macros(check, design, masters, settings, core, macros):
 
     # ROW PIECES BESIDE MACROS
     # A horizontal gap between a macro and the core edge or another macro is either closed or wide enough for taps.
+    # A gap narrower than one site holds no row piece, so it counts as closed.
+    site = min(row[3] for row in design["rows"])
     short = []
     for name, box in boxes.items():
         edges = [(core[0], "west core edge"), (core[2], "east core edge")]
@@ -343,9 +411,43 @@ def check_macros(check, design, masters, settings, core, macros):
         left_gap = min((box[0] - x for x, _ in edges if x <= box[0] + tolerance), default=None)
         right_gap = min((x - box[2] for x, _ in edges if x >= box[2] - tolerance), default=None)
         for gap in (left_gap, right_gap):
-            if gap is not None and tolerance < gap < min_piece + 2 * halo - tolerance:
+            if gap is not None and site - tolerance < gap < min_piece + 2 * halo - tolerance:
                 short.append(f"{name} ({gap:.2f} um)")
     check.expect(not short, "row_pieces", f"gaps under {min_piece + 2 * halo:.2f} um beside {short}")
+
+
+def check_north_row_ends(check, design, settings, core, north, boxes):
+    """A row without end channels: end macros backed onto the core's west and east edges, back-to-back pairs
+    between them, pin channels of one width, and the west and east ports below the end macros."""
+    grid = float(settings["MACRO_GRID_X"])
+    halo = float(settings["MACRO_HALO"])
+    west, east = boxes[north[0]], boxes[north[-1]]
+    check.expect(-TOLERANCE <= west[0] - core[0] < grid, f"north_row_edge/{north[0]}",
+                 f"west edge {west[0] - core[0]:.3f} um from the core's west edge, wanted under {grid:g} um")
+    check.expect(-TOLERANCE <= core[2] - east[2] < grid, f"north_row_edge/{north[-1]}",
+                 f"east edge {core[2] - east[2]:.3f} um from the core's east edge, wanted under {grid:g} um")
+
+    # Gaps alternate: a pin channel after every macro with its pins east, none inside a pair.
+    channels = []
+    backs = []
+    for index, (first, second) in enumerate(zip(north, north[1:])):
+        gap = boxes[second][0] - boxes[first][2]
+        (channels if index % 2 == 0 else backs).append((gap, first, second))
+    open_backs = [f"{first} and {second} ({gap:.3f} um)" for gap, first, second in backs if abs(gap) > TOLERANCE]
+    check.expect(not open_backs, "north_row_backs", f"pairs not back to back: {', '.join(open_backs)}")
+    widths = [gap for gap, _, _ in channels]
+    check.expect(len(widths) == len(north) // 2 and max(widths) - min(widths) <= 2 * grid, "north_row_channels",
+                 f"{len(widths)} channels from {min(widths):.3f} to {max(widths):.3f} um, wanted {len(north) // 2} of "
+                 f"one width within {2 * grid:g} um")
+    print(f"north row: {len(north)} macros, {len(widths)} pin channels of {min(widths):.3f} to {max(widths):.3f} um")
+
+    # A port beside an end macro would have no way in, since the macro covers that part of the edge.
+    die = design["die"]
+    for side, edge_x, box in (("west", die[0], west), ("east", die[2], east)):
+        blocked = sorted(name for name, pin in design["pins"].items() if not pin["special"] and pin["box"] and
+                         abs(pin["x"] - edge_x) < 1.0 and pin["box"][3] / design["dbu"] > box[1] - halo)
+        check.expect(not blocked, f"north_row_ports/{side}",
+                     f"{len(blocked)} ports above {box[1] - halo:.3f} um beside the end macro, such as {blocked[:3]}")
 
 
 def check_pins(check, design, settings):
@@ -829,15 +931,45 @@ def net_of_pins(design):
 
 
 # REVISION TIES
-def check_revision(check, design, masters):
+def rtl_revision(level):
+    """Revision that the level's RTL gives its ties: the derivative's own value, else the revision unit's default."""
+    with open(os.path.join(PROJECT_DIR, "rtl", f"{level}.sv")) as top:
+        derivative = re.search(r"\.DERIVATIVE_REVISION\s*\(\s*(\d+)\s*\)", top.read())
+    if derivative:
+        return int(derivative.group(1)), f"rtl/{level}.sv DERIVATIVE_REVISION"
+    with open(os.path.join(PROJECT_DIR, "rtl", "pimc_revision.sv")) as unit:
+        default = re.search(r"parameter logic \[3:0\] VALUE = 4'h([0-9a-fA-F])\b", unit.read())
+    if default is None:
+        raise SystemExit("FAIL: no VALUE default in rtl/pimc_revision.sv")
+    return int(default.group(1), 16), "rtl/pimc_revision.sv VALUE"
+
+
+def revision_prefix(settings):
+    """Instance path above the revision unit, taken from the level's tie pattern."""
+    prefix, unit, _ = settings["REVISION_TIE_PATTERN"].partition("u_revision.")
+    if not unit:
+        raise SystemExit(f"FAIL: REVISION_TIE_PATTERN {settings['REVISION_TIE_PATTERN']} names no revision unit")
+    return prefix
+
+
+def check_revision(check, design, masters, settings, level):
     components = design["components"]
     pin_net = net_of_pins(design)
+    prefix = revision_prefix(settings)
+    wanted, source = rtl_revision(level)
+
+    # The six-term block's revision is also pinned here, where its metal change's patch sets it, so that a new
+    # default in the RTL without a metal change of the released layout fails.
+    if level == "pimc":
+        check.expect(wanted == REVISION, "revision_rtl", f"{source} gives {wanted}, the released layout {REVISION}")
+
     row = []
+    loaded = {}
     value = 0
     for bit in range(REVISION_BITS):
         cells = []
         for name_format, master, pin in (REVISION_HIGH, REVISION_LOW):
-            name = name_format.format(bit)
+            name = prefix + name_format.format(bit)
             component = components.get(name)
             problem = None
             if component is None:
@@ -871,6 +1003,8 @@ def check_revision(check, design, masters):
         else:
             problem = None
             value |= (1 if loads[high] else 0) << bit
+            loaded[bit] = ((high, high_pin, high_net), (low, low_pin)) if loads[high] else \
+                ((low, low_pin, low_net), (high, high_pin))
         check.expect(problem is None, f"revision_net/bit{bit}", problem)
 
     if len(row) == 2 * REVISION_BITS:
@@ -879,8 +1013,166 @@ def check_revision(check, design, masters):
         check.expect(len({round(box[1], 3) for box in boxes.values()}) == 1 and order == row, "revision_row",
                      f"wanted {', '.join(row[:2])} and so on in one row from west to east, "
                      f"found {', '.join(order[:4])} ...")
-        check.expect(value == REVISION, "revision_value", f"the ties read {value}, wanted {REVISION}")
-        print(f"revision ties read {value}")
+        check.expect(value == wanted, "revision_value", f"the ties read {value}, wanted {wanted}")
+        print(f"revision ties read {value}, {source} gives {wanted}")
+    if settings["REVISION_TIE_ACCESS_GUARD"] == "1":
+        if len(row) == 2 * REVISION_BITS:
+            check_revision_guard(check, design, masters, row)
+        check_revision_vias(check, design, masters, settings, loaded)
+
+
+# REVISION GUARD
+# An M2 track of the tie row that crosses only one output pin of a pair must be blocked over the whole row. A track
+# crosses a pin where a V1 cut centred on it (VIA12's, 0.018 um square) lies inside the pin's M1.
+CUT_HALF = 0.009
+
+
+def check_revision_guard(check, design, masters, row):
+    components = design["components"]
+    row_y = components[row[0]]["y"]
+    row_height = masters[components[row[0]]["master"]]["height"]
+    row_x0 = min(components[name]["x"] for name in row)
+    row_x1 = max(components[name]["x"] + masters[components[name]["master"]]["width"] for name in row)
+    dbu = design["dbu"]
+    tracks = [(start + index * step) / dbu for start, count, step in design["tracks"].get(("M2", "y"), [])
+              for index in range(count)]
+    tracks = sorted({y for y in tracks if row_y <= y < row_y + row_height - TOLERANCE})
+    guarded = set()
+    for high, low in zip(row[0::2], row[1::2]):
+        pins = [pin_shapes(components[cell], masters, pin, "M1") for cell, pin in ((high, REVISION_HIGH[2]),
+                                                                                (low, REVISION_LOW[2]))]
+        for y in tracks:
+            crossed = [any(shape[1] <= y - CUT_HALF + TOLERANCE and y + CUT_HALF <= shape[3] + TOLERANCE
+                           for shape in shapes) for shapes in pins]
+            if crossed[0] != crossed[1]:
+                guarded.add(y)
+    for y in sorted(guarded):
+        covered = any(layer == "M2" and box[0] <= row_x0 + TOLERANCE and box[2] >= row_x1 - TOLERANCE and
+                      box[1] <= y + TOLERANCE and box[3] >= y - TOLERANCE for layer, box in design["blockages"])
+        check.expect(covered, f"revision_guard/{y - row_y:.3f}",
+                     f"the M2 track at y {y:.3f} um crosses one pin of a pair and is not blocked from x {row_x0:.3f} "
+                     f"to {row_x1:.3f} um")
+    print(f"revision guard: M2 tracks at {', '.join(f'{y - row_y:.3f}' for y in sorted(guarded))} um up the tie row "
+          f"cross one pin of a pair")
+
+
+# REVISION VIAS
+# Where the M2 tracks over a tie pair are guarded, each bit's V1 via on its tie pin must have the other cell's
+# output pin straight beside it, one cell east or west at the same height, so that a metal change moves the via
+# and the end of its M2 wire by the pair's pitch and nothing else.
+def check_revision_vias(check, design, masters, settings, loaded):
+    if not design["routing_layers"]:
+        print("revision vias: no routed wires in this layout, so the via rule is left to the final layout")
+        return
+    cuts = read_lef_via_cuts(settings["TECH_LEF"], "V1")
+    cuts.update(def_via_cuts(design, "V1"))
+    components = design["components"]
+    checked = 0
+    for bit, ((cell, pin, net), (other, other_pin)) in sorted(loaded.items()):
+        own_shapes = pin_shapes(components[cell], masters, pin, "M1")
+        other_shapes = pin_shapes(components[other], masters, other_pin, "M1")
+        pitch = components[other]["x"] - components[cell]["x"]
+        on_pin = [via for via in route_vias(design["routes"].get(net, []), cuts, design["dbu"])
+                  if any(inside(cut, shape) for cut in via[3] for shape in own_shapes)]
+        problems = []
+        if not on_pin:
+            problems.append(f"no V1 via of net {net} on {cell}/{pin}")
+        for name, x, y, via_cuts in on_pin:
+            moved = [(c[0] + pitch, c[1], c[2] + pitch, c[3]) for c in via_cuts]
+            if not all(any(inside(cut, shape) for shape in other_shapes) for cut in moved):
+                column = [shape for shape in other_shapes if shape[0] <= x + pitch <= shape[2]]
+                span = (f"spans y {min(s[1] for s in column):.3f} to {max(s[3] for s in column):.3f}" if column
+                        else "is not")
+                problems.append(f"{name} at ({x:.3f}, {y:.3f}) on {cell}/{pin} has no {other_pin} pin "
+                                f"{abs(pitch):.3f} um {'east' if pitch > 0 else 'west'} (its M1 {span} at x "
+                                f"{x + pitch:.3f})")
+            checked += 1
+        check.expect(not problems, f"revision_via/bit{bit}", "; ".join(problems))
+    print(f"revision vias: {checked} V1 vias on the tie pins of {len(loaded)} bits")
+
+
+def pin_shapes(component, masters, pin, layer):
+    """A placed cell's pin rectangles on one layer, in microns."""
+    master = masters[component["master"]]
+    width, height = master["width"], master["height"]
+    mirror_x = component["orient"] in ("FN", "S")
+    mirror_y = component["orient"] in ("FS", "S")
+    shapes = []
+    for shape_layer, (x0, y0, x1, y1) in master["pins"][pin]["shapes"]:
+        if shape_layer != layer:
+            continue
+        if mirror_x:
+            x0, x1 = width - x1, width - x0
+        if mirror_y:
+            y0, y1 = height - y1, height - y0
+        shapes.append((component["x"] + x0, component["y"] + y0, component["x"] + x1, component["y"] + y1))
+    return shapes
+
+
+def def_via_cuts(design, cut_layer):
+    """Cut shapes of the DEF's own vias, in microns: listed rectangles or a rule's array of cuts."""
+    dbu = design["dbu"]
+    cuts = {}
+    for name, words in design["vias"].items():
+        values = {}
+        rects = []
+        for i, word in enumerate(words):
+            if word == "RECT" and words[i + 1] == cut_layer:
+                rects.append(tuple(int(words[i + k]) / dbu for k in (3, 4, 7, 8)))
+            elif word in ("CUTSIZE", "CUTSPACING", "ROWCOL", "ORIGIN"):
+                values[word] = (int(words[i + 1]) / dbu, int(words[i + 2]) / dbu) if word != "ROWCOL" else \
+                    (int(words[i + 1]), int(words[i + 2]))
+            elif word == "LAYERS":
+                values[word] = words[i + 1:i + 4]
+        if "LAYERS" in values and values["LAYERS"][1] == cut_layer and "CUTSIZE" in values:
+            width, height = values["CUTSIZE"]
+            space_x, space_y = values.get("CUTSPACING", (0.0, 0.0))
+            rows, columns = values.get("ROWCOL", (1, 1))
+            origin_x, origin_y = values.get("ORIGIN", (0.0, 0.0))
+            left = origin_x - (columns * width + (columns - 1) * space_x) / 2
+            bottom = origin_y - (rows * height + (rows - 1) * space_y) / 2
+            for row in range(rows):
+                for column in range(columns):
+                    x = left + column * (width + space_x)
+                    y = bottom + row * (height + space_y)
+                    rects.append((x, y, x + width, y + height))
+        if rects:
+            cuts[name] = rects
+    return cuts
+
+
+def route_vias(words, cuts, dbu):
+    """Vias of one net's routes that have cuts on the wanted layer: name, x, y and the placed cuts, in microns."""
+    vias = []
+    point = (None, None)
+    routing = False
+    i = 0
+    while i < len(words):
+        word = words[i]
+        if word in ("ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW"):
+            routing = True
+            point = (None, None)
+            i += 2
+            continue
+        if word == "+":
+            routing = False
+        elif routing and word == "(":
+            end = words.index(")", i)
+            x, y = words[i + 1], words[i + 2]
+            point = (point[0] if x == "*" else int(x), point[1] if y == "*" else int(y))
+            i = end + 1
+            continue
+        elif routing and word == "RECT":
+            i = words.index(")", i) + 1
+            continue
+        elif routing and word in ("MASK", "STYLE", "TAPERRULE"):
+            i += 2
+            continue
+        elif routing and word in cuts and point[0] is not None:
+            x, y = point[0] / dbu, point[1] / dbu
+            vias.append((word, x, y, [(x + c[0], y + c[1], x + c[2], y + c[3]) for c in cuts[word]]))
+        i += 1
+    return vias
 
 
 def main():
@@ -889,10 +1181,12 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--chains", help="scan description; default scan_chains.json beside the DEF")
     parser.add_argument("--settings", default=os.path.join(PROJECT_DIR, "flow", "settings.tcl"))
+    parser.add_argument("--level", default=os.environ.get("LEVEL") or "pimc",
+                        help="level whose settings and RTL apply (pimc or pimc8); default LEVEL or pimc")
     args = parser.parse_args()
     chains_path = args.chains or os.path.join(os.path.dirname(os.path.abspath(args.def_file)), "scan_chains.json")
 
-    settings = read_settings(args.settings)
+    settings = read_settings(args.settings, args.level)
     masters = read_lef_masters(tcl_list(settings["SC_LEF"]) + tcl_list(settings["ADDITIONAL_LEFS"]))
     design = read_def(args.def_file)
     unknown = sorted({c["master"] for c in design["components"].values()} - set(masters))
@@ -908,7 +1202,7 @@ def main():
     check_layers(check, design, settings)
     check_chains(check, design, settings, chains_path)
     check_spares(check, design, masters, settings, core, macros)
-    check_revision(check, design, masters)
+    check_revision(check, design, masters, settings, args.level)
 
     for miss in check.misses:
         print(f"MISS {miss}")

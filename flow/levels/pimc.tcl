@@ -4,6 +4,10 @@
 set CORE_WIDTH 231.984
 set CORE_HEIGHT 155.520
 
+# Lowest starting utilization that the checks accept. Without its cancellation unit the netlist would start at
+# 52.4%.
+set UTILIZATION_START_LOWEST 52.5
+
 # NORTH MACRO ROW
 # Six macros, R0 first, so the row has a pin channel at each end as well as two of MACRO_CHANNEL between the
 # pairs: bw0 bw1 | bw2 ws0 | ws1 ws2.

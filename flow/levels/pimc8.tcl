@@ -4,6 +4,10 @@
 set CORE_WIDTH 248.400
 set CORE_HEIGHT 166.320
 
+# Lowest starting utilization that the checks accept. The derivative starts at 53.9%, and without its
+# cancellation unit it would start at 53.4%, which the six-term bar of 52.5% would pass.
+set UTILIZATION_START_LOWEST 53.5
+
 # NORTH MACRO ROW
 # Eight macros, MY first, with the end macros backed onto the west and east core edges. Four channels of equal
 # width serve all eight pin edges: bw0 | bw1 bw2 | bw3 ws0 | ws1 ws2 | ws3.

@@ -44,6 +44,7 @@ def session(script, mode, corner, args, groups_file, work):
     env.update({
         "PORT_PATHS_LIBS": " ".join(args.lib_fast if fast else args.lib),
         "PORT_PATHS_NETLIST": args.netlist,
+        "PORT_PATHS_TOP": args.top,
         "PORT_PATHS_SPEF": args.spef_fast if fast else args.spef,
         "PORT_PATHS_SDC": str(PROJECT_DIR / "constraints" / f"{mode}.sdc"),
         "PORT_PATHS_GROUPS": str(groups_file),
@@ -64,6 +65,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", default="pimc", help="top module of the netlist, the level's name")
     parser.add_argument("--spef", required=True)
     parser.add_argument("--spef-fast", required=True)
     parser.add_argument("--lib", nargs="+", required=True)

@@ -9,16 +9,18 @@ from pathlib import Path
 
 PROJECT_DIR = Path(__file__).resolve().parents[2]
 
-# Paths into and out of the update registers, named as both releases name their cells.
+# Paths into and out of the update registers, named as both releases name their cells. A {core} stands for the
+# canceller's instance path in the level's top, empty in the six-term block. The lockup latches are the
+# stitching's own cells at the top.
 GROUPS = [
-    ("state_to_ir", "u_tap.state_q*", "u_tap.ir_q*"),
-    ("state_to_start", "u_tap.state_q*", "u_tap.start_q*"),
-    ("ir_to_data", "u_tap.ir_q*", "u_tap.dr_shift_q*"),
-    ("ir_to_start", "u_tap.ir_q*", "u_tap.start_q*"),
-    ("start_to_data", "u_tap.start_q*", "u_tap.dr_shift_q*"),
-    ("start_to_synchroniser", "u_tap.start_q*", "u_mbist_start_sync.sync_first_q*"),
-    ("lockup_to_start", "scan_lockup_8_0", "u_tap.start_q*"),
-    ("lockup_to_data", "scan_lockup_8_0", "u_tap.dr_shift_q*"),
+    ("state_to_ir", "{core}u_tap.state_q*", "{core}u_tap.ir_q*"),
+    ("state_to_start", "{core}u_tap.state_q*", "{core}u_tap.start_q*"),
+    ("ir_to_data", "{core}u_tap.ir_q*", "{core}u_tap.dr_shift_q*"),
+    ("ir_to_start", "{core}u_tap.ir_q*", "{core}u_tap.start_q*"),
+    ("start_to_data", "{core}u_tap.start_q*", "{core}u_tap.dr_shift_q*"),
+    ("start_to_synchroniser", "{core}u_tap.start_q*", "{core}u_mbist_start_sync.sync_first_q*"),
+    ("lockup_to_start", "scan_lockup_8_0", "{core}u_tap.start_q*"),
+    ("lockup_to_data", "scan_lockup_8_0", "{core}u_tap.dr_shift_q*"),
     ("lockup_to_tck", "scan_lockup_*", "clock:tck"),
 ]
 
@@ -35,6 +37,7 @@ def session(mode, corner, args, work):
     env.update({
         "TAP_PATHS_LIBS": " ".join(args.lib_fast if fast else args.lib),
         "TAP_PATHS_NETLIST": args.netlist,
+        "TAP_PATHS_TOP": args.top,
         "TAP_PATHS_SPEF": args.spef_fast if fast else args.spef,
         "TAP_PATHS_SDC": str(PROJECT_DIR / "constraints" / f"{mode}.sdc"),
         "TAP_PATHS_CHECK": "min" if fast else "max",
@@ -54,6 +57,8 @@ def session(mode, corner, args, work):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", default="pimc", help="top module of the netlist, the level's name")
+    parser.add_argument("--core", default="", help="instance path of the canceller in the top, with its dot")
     parser.add_argument("--spef", required=True)
     parser.add_argument("--spef-fast", required=True)
     parser.add_argument("--lib", nargs="+", required=True)
@@ -66,7 +71,8 @@ def main():
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
-    (work / "groups.txt").write_text("".join(f"{name} {source} {target}\n" for name, source, target in GROUPS))
+    (work / "groups.txt").write_text("".join(f"{name} {source.format(core=args.core)} {target.format(core=args.core)}\n"
+                                             for name, source, target in GROUPS))
     with ThreadPoolExecutor(len(SESSIONS)) as pool:
         results = list(pool.map(lambda job: session(*job, args, work), SESSIONS))
 

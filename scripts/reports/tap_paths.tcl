@@ -2,7 +2,7 @@ foreach lib $::env(TAP_PATHS_LIBS) {
   read_liberty $lib
 }
 read_verilog $::env(TAP_PATHS_NETLIST)
-link_design pimc
+link_design $::env(TAP_PATHS_TOP)
 read_spef $::env(TAP_PATHS_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(TAP_PATHS_SDC)

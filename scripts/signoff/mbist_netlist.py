@@ -11,18 +11,27 @@ REVISION = 4
 IDCODE = REVISION << 28 | 0x5043001
 CYCLE_LIMIT = 50000
 
-# Status bits [12:2] in the TAP's order for six terms.
-MACRO_ORDER = ["bw0", "bw1", "bw2", "ws0", "ws1", "ws2", "spectra", "uplink", "line128", "line64", "line32"]
+# IDCODE and macro count of each level, by its top module. The eight-term derivative is revision 1 of its own
+# part number, 0x5038.
+LEVELS = {"pimc": (IDCODE, 11), "pimc8": (0x15038001, 13)}
+
+# Status bits above done and fail, in the TAP's order: the basis window, the weight store, then the five macros
+# that every term count has.
+SHARED_MACROS = ["spectra", "uplink", "line128", "line64", "line32"]
 
 
 def macro_names(count):
-    if count == len(MACRO_ORDER):
-        return MACRO_ORDER
-    return [f"macro{i}" for i in range(count)]
+    pairs, odd = divmod(count - len(SHARED_MACROS), 2)
+    if pairs < 1 or odd:
+        return [f"macro{i}" for i in range(count)]
+    return [f"bw{i}" for i in range(pairs)] + [f"ws{i}" for i in range(pairs)] + SHARED_MACROS
 
 
 def check(arguments):
     netlist_path = need_file(arguments.netlist, "netlist")
+    if arguments.top not in LEVELS:
+        raise CheckError(f"no IDCODE and macro count known for top {arguments.top}")
+    idcode, wanted_macros = LEVELS[arguments.top]
     overrides = dict(item.split("=", 1) for item in arguments.macro_model)
     directory = work_dir("mbist" + "".join(f"_{name}" for name in sorted(overrides)))
     module, _, macros = netlist_sim.design_summary(netlist_path, arguments.top)
@@ -43,8 +52,10 @@ def check(arguments):
             raise CheckError(f"no IDCODE {label} in {log}")
         value = match.group(1)
         detail(f"IDCODE {label}: {value}")
-        if value.lower() != f"{IDCODE:08x}":
+        if value.lower() != f"{idcode:08x}":
             misses.append(f"IDCODE {label} reads {value}")
+    if macro_count != wanted_macros:
+        misses.append(f"{macro_count} macros in the netlist, {arguments.top} has {wanted_macros}")
 
     before = re.search(r"^STATUS before start (\S+)$", text, re.MULTILINE)
     if before is None:
@@ -70,7 +81,7 @@ def check(arguments):
     figure = f"{macro_count} macros" + (f", done within {cycles} core cycles" if cycles is not None else "")
     if misses:
         return False, "; ".join(misses) + f" ({figure})"
-    return True, f"{figure} (limit {CYCLE_LIMIT}), all pass, IDCODE 0x{IDCODE:08X}"
+    return True, f"{figure} (limit {CYCLE_LIMIT}), all pass, IDCODE 0x{idcode:08X}"
 
 
 if __name__ == "__main__":

@@ -144,7 +144,9 @@ def source_files(netlist_path, top, directory, own_sequential, overrides):
         raise CheckError(f"bench {BENCH} is missing")
     if not FAULT_PACKAGE.is_file():
         raise CheckError(f"fault package {FAULT_PACKAGE} of the macro models is missing")
-    return module, macros, [FAULT_PACKAGE, cell_file, *models, Path(netlist_path).resolve(), BENCH]
+    top_file = directory / "netlist_top.sv"
+    top_file.write_text(f"`define NETLIST_TOP {top}\n")
+    return module, macros, [FAULT_PACKAGE, cell_file, *models, Path(netlist_path).resolve(), top_file, BENCH]
 
 
 def fingerprint(paths, extra):

@@ -3,7 +3,18 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 checks=$root/scripts/signoff
-layout=$root/build/pnr
+
+# LEVEL
+# The six-term block pimc is built in build/, a derivative such as pimc8 in build/LEVEL/. The level is also the
+# top module of its netlist.
+level=${LEVEL:-pimc}
+if [ "$level" = pimc ]; then
+  build=$root/build
+else
+  build=$root/build/$level
+fi
+layout=${OWNCHECK_LAYOUT:-$build/pnr}
+export OWNCHECK_BUILD_DIR=${OWNCHECK_BUILD_DIR:-$build/ownchecks}
 
 # FINAL LAYOUT FILES
 netlist=${OWNCHECK_NETLIST:-$layout/final.v}
@@ -41,13 +52,16 @@ run_check() {
 }
 
 cd "$root"
-run_check python3 "$checks/slvt_share.py" "$netlist"
-outline=($(awk '$1 == "set" && ($2 == "CORE_WIDTH" || $2 == "CORE_HEIGHT") {print $3}' flow/settings.tcl))
-run_check python3 "$checks/utilization.py" --floorplan "$floorplan_def" --final "$def" --fixed-outline "${outline[@]}"
+echo "own checks of $level on $layout"
+run_check python3 "$checks/slvt_share.py" "$netlist" --top "$level"
+outline=($(awk '$1 == "set" && ($2 == "CORE_WIDTH" || $2 == "CORE_HEIGHT") {print $3}' "flow/levels/$level.tcl"))
+lowest=$(awk '$1 == "set" && $2 == "UTILIZATION_START_LOWEST" {print $3}' "flow/levels/$level.tcl")
+run_check python3 "$checks/utilization.py" --floorplan "$floorplan_def" --final "$def" --fixed-outline "${outline[@]}" \
+  --lowest "$lowest"
 run_check python3 "$checks/chains.py" "$def"
-run_check python3 "$checks/scan_shift.py" "$netlist" --chains "$scan_chains"
-run_check python3 "$checks/xcheck.py" "$netlist"
-run_check python3 "$checks/mbist_netlist.py" "$netlist"
+run_check python3 "$checks/scan_shift.py" "$netlist" --chains "$scan_chains" --top "$level"
+run_check python3 "$checks/xcheck.py" "$netlist" --top "$level"
+run_check python3 "$checks/mbist_netlist.py" "$netlist" --top "$level"
 run_check python3 "$checks/clock_tree.py" "$def" "${parasitics[@]}"
 
 # SUMMARY

@@ -26,12 +26,15 @@ RESPONSES = ["50494d43", "00040006"]
 MINIMUM_CLK_CHECKS = 2000
 MINIMUM_TCK_CHECKS = 60
 
+# Each level's responses, by its top module. VERSION carries the revision above the term count.
+LEVEL_RESPONSES = {"pimc": RESPONSES, "pimc8": ["50494d43", "00010008"]}
 
-def scenario(arguments, netlist_path, name):
+
+def scenario(arguments, netlist_path, name, macro_count):
     directory = work_dir("four_state") / name
     log = directory / "unknown.log"
     _, _, code, lines = netlist_sim.run_four_state(netlist_path, arguments.top, directory, {}, arguments.simulator,
-                                                   ["+test=unknown", f"+power_up={name}",
+                                                   ["+test=unknown", f"+power_up={name}", f"+macros={macro_count}",
                                                     f"+watchdog_ns={arguments.watchdog_ns}"],
                                                    log, arguments.timeout)
     lines = [line.strip() for line in lines]
@@ -59,8 +62,9 @@ def scenario(arguments, netlist_path, name):
     for port, rise in (("dl_tready", dl_ready), ("ul_in_tready", ul_ready)):
         if rise < 0:
             misses.append(f"{port} never high")
+    responses_wanted = LEVEL_RESPONSES[arguments.top]
     values = [RESPONSE.match(line).group(1).lower() for line in lines if RESPONSE.match(line)]
-    if values != RESPONSES and len(values) == len(RESPONSES):
+    if values != responses_wanted and len(values) == len(responses_wanted):
         misses.append("read responses " + " ".join(values))
     if found["end"].groups() != ("1", "1"):
         misses.append("TREADY {} {} at the end".format(*found["end"].groups()))
@@ -71,12 +75,12 @@ def scenario(arguments, netlist_path, name):
               f"{responses} read responses, {taken} of {offered} beats taken")
     if misses:
         figure += " (" + ", ".join(misses) + ")"
-    return unknown == 0 and taken == offered and values == RESPONSES and not misses, figure
+    return unknown == 0 and taken == offered and values == responses_wanted and not misses, figure
 
 
-def attempt(arguments, netlist_path, name):
+def attempt(arguments, netlist_path, name, macro_count):
     try:
-        return scenario(arguments, netlist_path, name)
+        return scenario(arguments, netlist_path, name, macro_count)
     except CheckError as error:
         return False, f"{name} cannot run: {error}"
     except Exception as error:
@@ -86,9 +90,13 @@ def attempt(arguments, netlist_path, name):
 # Every scenario runs in its own folder, up to the thread budget at once.
 def check(arguments):
     netlist_path = need_file(arguments.netlist, "netlist")
+    if arguments.top not in LEVEL_RESPONSES:
+        raise CheckError(f"no read responses known for top {arguments.top}")
+    module, _, macros = netlist_sim.design_summary(netlist_path, arguments.top)
+    macro_count = sum(1 for instance in module.instances if instance.cell in macros)
     names = arguments.scenario or list(SCENARIOS)
     with ThreadPoolExecutor(max_workers=max(1, min(arguments.jobs, len(names)))) as pool:
-        results = list(pool.map(lambda name: attempt(arguments, netlist_path, name), names))
+        results = list(pool.map(lambda name: attempt(arguments, netlist_path, name, macro_count), names))
     for passed, figure in results:
         detail(f"{'pass' if passed else 'FAIL'}: {figure}")
     failed = [figure for passed, figure in results if not passed]

@@ -37,7 +37,8 @@ module pimc_netlist_tb;
   realtime tck_offset = 0.0;
   wire tck = !shift_clocks ? tck_free : tck_offset == 0.0 ? clk : tck_shift;
 
-  pimc dut (
+  // The top module of the level under test, which the checks define
+  `NETLIST_TOP dut (
     .clk(clk),
     .rst_n(rst_n),
     .dl_tdata(dl_tdata),

@@ -21,7 +21,7 @@ expect_fail() {
   local reason
   local fault=""
   tried=$((tried + 1))
-  output=$(python3 "$check" "$def_file" --chains "${def_file%.def}_scan_chains.json" 2>&1)
+  output=$(python3 "$check" "$def_file" --chains "${def_file%.def}_scan_chains.json" --level pimc 2>&1)
   code=$?
   if [ "$code" -eq 0 ]; then
     fault="the check passed"
@@ -48,7 +48,7 @@ cd "$root"
 if [ ! -f "$placed_def" ]; then
   echo "placed design: no $placed_def"
   missed=$((missed + 1))
-elif output=$(python3 "$check" "$placed_def" 2>&1); then
+elif output=$(python3 "$check" "$placed_def" --level pimc 2>&1); then
   echo "placed design: $(tail -n 1 <<< "$output")"
 else
   echo "placed design: expected to pass"
@@ -68,15 +68,15 @@ miss_keys() {
   grep '^MISS ' <<< "$1" | sed 's/^MISS \([^:]*\):.*/\1/' | sort -u
 }
 
-generated=$root/build/floorplan_cases
+generated=${FLOORPLAN_CASES:-$root/build/floorplan_cases}
 rm -rf "$generated"
 python3 "$cases/generate_spare_cases.py" "$generated"
-if ! diff -rq -x 'misplaced*' -x 'swapped_bits*' -x '*.py' -x '*.sh' "$cases" "$generated" > /dev/null; then
+if ! diff -rq -x 'misplaced*' -x 'swapped_bits*' -x '*.py' -x '*.sh' -x pimc8 "$cases" "$generated" > /dev/null; then
   echo "spare cases: differ from what generate_spare_cases.py writes"
   missed=$((missed + 1))
 fi
 
-good_output=$(python3 "$check" "$cases/spares_good.def" --chains "$cases/spares_good_scan_chains.json" 2>&1)
+good_output=$(python3 "$check" "$cases/spares_good.def" --chains "$cases/spares_good_scan_chains.json" --level pimc 2>&1)
 good_keys=$(miss_keys "$good_output")
 if grep -q '^\(spare\|revision\)' <<< "$good_keys"; then
   echo "spare groups and revision ties: expected to pass"
@@ -94,7 +94,7 @@ expect_own_fault() {
   local others
   local fault=""
   tried=$((tried + 1))
-  output=$(python3 "$check" "$cases/$case_name.def" --chains "$cases/${case_name}_scan_chains.json" 2>&1) \
+  output=$(python3 "$check" "$cases/$case_name.def" --chains "$cases/${case_name}_scan_chains.json" --level pimc 2>&1) \
     && fault="the check passed"
   for reason in "$@"; do
     if [[ $output != *"MISS $reason"* ]]; then

@@ -24,7 +24,46 @@ expect_fail() {
   fi
 }
 
+# EIGHT-TERM DERIVATIVE
+# Where a check's pimc8 path is new: its top module in the bench and the netlist reader, its 13-macro MBIST map,
+# IDCODE and read responses. A six-term netlist given the derivative's top name stands for a derivative that
+# kept the six-term part number and revision.
+pimc8_cases() {
+  local final=${OWNCHECK_NETLIST:-$root/build/pimc8/pnr/final.v}
+  local six_term=${OWNCHECK_SIX_TERM_NETLIST:-$root/build/pnr/final.v}
+  local renamed=${OWNCHECK_CASES:-$root/build/pimc8/ownchecks_cases}
+  export OWNCHECK_BUILD_DIR=${OWNCHECK_BUILD_DIR:-$root/build/pimc8/ownchecks_selftest}
+  rm -rf "$renamed"
+  mkdir -p "$renamed/slvt_share" "$renamed/scan_shift"
+  for name in slvt_share/pimc scan_shift/pimc; do
+    sed 's/^module pimc (/module pimc8 (/' "$cases/$name.v" > "$renamed/$name.v"
+  done
+  sed 's/^module pimc (/module pimc8 (/' "$six_term" > "$renamed/six_term.v"
+
+  expect_fail "slvt_share, pimc8, two of three cells SLVT" "66.7% SLVT" \
+    python3 "$checks/slvt_share.py" "$renamed/slvt_share/pimc.v" --top pimc8
+  expect_fail "scan_shift, pimc8, a flop that the description leaves out" \
+    "chain 5 of 1 flops shifts out after 2 cycles" \
+    python3 "$checks/scan_shift.py" "$renamed/scan_shift/pimc.v" --top pimc8 \
+    --chains "$cases/scan_shift/scan_chains.json"
+  expect_fail "mbist_netlist, pimc8, uplink macro with a stuck read bit" "MBIST fails on uplink (13 macros" \
+    python3 "$checks/mbist_netlist.py" "$final" --top pimc8 \
+    --macro-model "fakeram_256x64=$cases/mbist_netlist/fakeram_256x64_stuck.v"
+  expect_fail "mbist_netlist, pimc8, the six-term part and revision" "IDCODE after reset reads 45043001" \
+    python3 "$checks/mbist_netlist.py" "$renamed/six_term.v" --top pimc8
+  expect_fail "xcheck, pimc8, the six-term VERSION" "read responses 50494d43 00040006" \
+    python3 "$checks/xcheck.py" "$renamed/six_term.v" --top pimc8 --scenario running_spaced
+}
+
 cd "$root"
+level=${LEVEL:-pimc}
+if [ "$level" = pimc8 ]; then
+  pimc8_cases
+  echo "$shown of $((shown + missed)) bad inputs fail as they should"
+  [ "$missed" -eq 0 ]
+  exit
+fi
+
 expect_fail "slvt_share, two of three cells SLVT" "66.7% SLVT" \
   python3 "$checks/slvt_share.py" "$cases/slvt_share/pimc.v"
 expect_fail "slvt_share, spare cells that would hide the function's share" "12 spare cells apart, 13.3% with them" \
