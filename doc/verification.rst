@@ -575,3 +575,285 @@ Open points
   (the skip wins) but no run aims at that cycle.
 - The slowest slot in ``test=stall`` takes 3,120 cycles, exactly the specification's bound (28 stall cycles),
   in the phase sweep. The bound holds in every run, with no margin.
+
+Own checks on the eight-term derivative
+---------------------------------------
+
+Every own check takes the level from ``LEVEL`` (``make check-floorplan LEVEL=pimc8``, ``make ownchecks
+LEVEL=pimc8`` and so on). For ``pimc8`` it reads the layout in ``build/pimc8/pnr/``, the settings of
+``flow/levels/pimc8.tcl`` through ``flow/settings.tcl``, and the netlist's top module ``pimc8``, which holds the
+canceller as ``u_core``. The six-term block's checks give the verdicts and figures that they gave before, and its
+utilization check runs again. It had no outline once the outline moved into ``flow/levels/pimc.tcl``, and now
+reads 53.0% at the start and 54.4% on the final layout.
+
+The floorplan check holds ``pimc8`` to the rules of the six-term block with the level's own settings. The rules
+below are new or read the level. The edge, back, channel and port rules apply to a north row without end
+channels, and the guard and via rules where the level guards its tie row (``REVISION_TIE_ACCESS_GUARD``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Rule
+     - Holds
+   * - ``north_row_count``, ``north_row_pairs``, ``north_row_order``
+     - Eight 256x128 macros flush with the north edge, MY first and then alternating, the basis window in the
+       west half and the weight store in the east half.
+   * - ``north_row_edge``
+     - bw0's west edge and ws3's east edge less than one macro grid step (0.048 um) from the core's edges.
+   * - ``north_row_backs``, ``north_row_channels``
+     - The pairs back to back, and four pin channels whose widths differ by at most two grid steps.
+   * - ``north_row_ports``
+     - No west or east port above the south edge of the end macro on its side, less one halo.
+   * - ``utilization_start``
+     - Standard cells and macros over the core, without taps, fill and the cells that placement, the clock tree
+       and repair add (SOURCE TIMING in the DEF), from 52.5 to 55%. It reads about the same on every layout of
+       one netlist, and holds the six-term block as well.
+   * - ``revision_value``
+     - The ties read the revision of the level's RTL: ``pimc8``'s ``DERIVATIVE_REVISION`` (1), or for the six-term
+       block the revision unit's ``VALUE`` (4), which must also equal the released revision in the check
+       (``revision_rtl``), where the metal change's patch sets it.
+   * - ``revision_guard``
+     - Each M2 track of the tie row that crosses only one output pin of a pair (a V1 cut on it lies inside one pin's
+       M1 and not the other's) is blocked over the whole row. The tracks are found from the DEF's tracks and the
+       cells' pins, and are those at 0.045 and 0.225 um up the row.
+   * - ``revision_via``
+     - On a routed layout, each bit's V1 via on its tie pin has the other cell's output pin straight beside it:
+       the cut moved by the pair's pitch (0.162 um east or west, at the same y) lies inside that pin's M1. On a
+       placed layout the check says that the rule waits for the final layout.
+
+Run by hand on the six-term final layout, which has no guard, the last two rules flag both unguarded tracks and
+bit 2's via at y 8.325 um, the jog that the metal change of revision E noted. They are therefore bound to the
+guard setting.
+
+The own checks of the final layout (``scripts/signoff/run_all.sh``) take the level's layout folder, the top
+``pimc8`` and the outline of ``flow/levels/pimc8.tcl``. The netlist bench instantiates the top that the checks
+define, MBIST expects 13 macros in the fail-bit order bw0 to bw3, ws0 to ws3, spectra, uplink, line128, line64
+and line32 with IDCODE 0x15038001, and the four-state check expects the read responses 0x50494D43 and
+0x00010008. The TAP path report takes the top and the core's instance path (``u_core.``), the port path report
+the top. Their make targets take the level's parasitics, ``build/signoff/pimc8/parasitics``.
+
+First layout
+~~~~~~~~~~~~
+
+The first routed layout of ``pimc8`` (``make gds LEVEL=pimc8`` at commit 9ab72ad) passes every own check.
+Sign-off has not run on it, so the clock tree, TAP and port path figures rest on the flow's own extraction
+(``final.spef``, given for SS, TT and FF through ``SIGNOFF_PARASITICS``, ``TAP_PATHS_PARASITICS`` and
+``PORT_PATHS_PARASITICS``). The whole sign-off run renews them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command (``LEVEL=pimc8``)
+     - Result
+   * - ``make check-floorplan``
+     - 1,562 passed, 0 failed: utilization 54.8% (54.0% at the start), four channels of 28.624 to 28.672 um,
+       chains of 587 to 588, 60 spare groups with every row site within 22.5 um, ties read 1, guard on the
+       tracks at 0.045 and 0.225 um
+   * - ``make check-floorplan-final``
+     - 1,566 passed, 0 failed: utilization 55.6% (54.0% at the start), the four vias on the tracks at 0.189 um
+       (bits 0, 1 and 3) and 0.153 um (bit 2)
+   * - ``make check-floorplan-selftest``
+     - 11 of 11 bad layouts fail on their own rules
+   * - ``make ownchecks``
+     - 7 passed: SLVT 10.9% (6,394 of 58,443 cells), starting utilization 53.9% and final 55.2% on the fixed
+       outline, 16 chains of 587 to 588 flops with stitching at 2.25% of the signal wire, all 9,402 flops
+       shifting at their length with ``tck`` up to 1,000 ps early or late, no unknown control output in the five
+       power-up scenarios, MBIST passing on 13 macros within 2,827 cycles with IDCODE 0x15038001, ``clk`` skew
+       19.6 ps and ``tck`` skew 9.1 ps
+   * - ``make ownchecks-selftest``
+     - 5 of 5 bad inputs fail
+   * - ``make tap-paths``
+     - PASS, shift hold from the lockup latch into ``tck`` at FF +5,081.5 ps
+   * - ``make port-paths``
+     - func at SS: west +84.4 ps in and +357.0 ps out, east +75.1 and +146.6 ps, south +298.7 and +180.1 ps
+
+The first runs found two faults of the floorplan check and none of the layout. Two abutted macros, bw1 and bw2,
+read as overlapping, because 47.52 + 16.72 rounds above 64.24 in floating point, and ws3's 0.032 um gap to the
+east core edge, which the 0.048 um macro grid leaves, read as a row piece too short for taps. Boxes are now
+compared with a tolerance, and a gap narrower than one site counts as closed.
+
+The floorplan self-test of ``pimc8`` (``tests/cases/floorplan/pimc8/``) writes its cases from the built placed
+layout, one fault each, and wants each case's own misses and no other rule: bw1 mirrored, ws3 0.96 um off the east
+edge, the bw1 and bw2 pair opened, ``dl_tready`` beside bw0, the weight unit's named cells missing, a spare group
+missing, bit 1's tie-low cell missing, bit 0 moved to its tie-low cell (the ties read 0), the guard of the 0.225 um
+track missing, and a V1 via of bit 0 on the 0.225 um track, added to the placed layout. Where the final layout has
+been built, bit 0's via on it is moved to the 0.225 um track as well, and must fail ``revision_via/bit0`` alone.
+The own checks' self-test (``LEVEL=pimc8``) runs a stuck uplink macro on the final netlist (MBIST fails on
+``uplink``, the 13-macro map), the six-term final netlist given the name ``pimc8`` (IDCODE reads 0x45043001 and the
+VERSION response 0x00040006), and two small cases under the top ``pimc8``.
+
+Open points of these checks:
+
+- The utilization checks' lower bar of 52.5% was set for the six-term block. On ``pimc8``, which starts at 53.9%,
+  losing the cancellation unit (about 0.5% of the core) would stay above it.
+- The clock tree, TAP path and port path figures above are on the flow's extraction. With
+  ``build/signoff/pimc8/parasitics`` missing, ``make ownchecks LEVEL=pimc8`` fails its clock tree check until sign-off
+  has run.
+
+Eight-term derivative
+---------------------
+
+The same bench and reference model verify the eight-term derivative ``pimc8`` ("Eight-term derivative
+specification"). Its design description, ``designs/pimc8.json``, gives the bench the define ``PIMC8``, which
+instantiates ``pimc8`` as ``dut`` and sets the bench's term count K to 8. Without the define the bench
+instantiates ``pimc`` at six terms, as ``design.json`` has it. We chose a define because the design check refuses
+a bench that overrides parameters or reaches inside the design.
+
+Constants
+~~~~~~~~~
+
+Every constant of the bench that depends on the size is derived from K:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 18 18
+
+   * - Constant
+     - Rule
+     - Six terms
+     - Eight terms
+   * - Slot length T_SLOT
+     - (K + 6) x 256 + 128
+     - 3,200
+     - 3,712
+   * - Lag limit LAG_MAX
+     - 40 + 8 x (6 - K)
+     - 40
+     - 24
+   * - End of the term passes
+     - 256 x K after the slot start
+     - 1,536
+     - 2,048
+   * - BLOCK_CYCLES
+     - 256 (K + 6) + 20 plus at most 28
+     - 3,092 to 3,120
+     - 3,604 to 3,632
+   * - Macros, MBIST_STATUS bits
+     - K + 5, K + 7
+     - 11, 13
+     - 13, 15
+   * - IDCODE
+     - revision, part number, 0x001
+     - 0x45043001
+     - 0x15038001
+   * - VERSION
+     - revision, K
+     - 0x00040006
+     - 0x00010008
+
+The fault list of ``test=mbist_fault`` is built in fail-bit order: basis window 0 to K/2 - 1, weight store 0 to
+K/2 - 1, spectra, uplink delay, and the delay lines of 128, 64 and 32 words. We checked this order against the
+interface note and the RTL, where status bit b + 2 is ``bist_fail[b]`` and the instances take their bits in that
+order. The fourth basis window and weight store macros of the derivative hold their fault on bits 93 and 38. The
+other macros keep their bits, so the six-term runs are unchanged.
+
+The reference model gives the part from the term count. ``part_number`` and ``part_revision`` return 0x5043 and
+``REVISION`` at six terms, and 0x5038 and 1 at eight. ``REVISION`` stays the six-term block's own (revision D),
+which revision E's patch raises to 5, and the model's VERSION takes the same value as the bench's IDCODE. The
+model's unit bench now expects VERSION 0x00010008 at eight terms.
+
+Both streams need at least 128 x 32 = 4,096 cycles for a block, more than T_SLOT at either size, so no slot start
+that the bench predicts depends on T_SLOT. With T_SLOT left at 3,200 at eight terms, all twelve runs passed. The
+bench also judges BLOCK_CYCLES and SLOT_COUNT reads by T_SLOT, so ``test=config`` now ends with a third epoch that
+reads BLOCK_CYCLES T_SLOT + 5 cycles after slot 0 starts (3,719 cycles at eight terms, 3,205 at six), when slot 0's
+length must be there. With T_SLOT 512 cycles short, that read fails at either size, and the other eleven runs
+still pass at eight terms:
+
+.. code-block:: text
+
+   ERROR cycle 141611: BLOCK_CYCLES read 0, expected 0 or 3604..3632 (previous read 0, 1 slots ended)
+
+Other benches
+~~~~~~~~~~~~~
+
+The clock gate assertions had a check for each of the three capture gates of the basis window and of the weight
+store. A module bound into the sequencer and into the weight unit now generates one check for each macro from the
+unit's own macro count, so the derivative's fourth macros are checked too. With the checks pointed at another
+macro's gate, both fired at eight terms:
+
+.. code-block:: text
+
+   ... u_core.u_sequencer.u_capture_check.g_macro[0].u_check.FUNCTION: basis window capture gate closed in a cycle that loads its registers
+   ... u_core.u_weight.u_capture_check.g_macro[0].u_check.FUNCTION: weight store capture gate closed in a cycle that loads its registers
+
+The revision bench takes the same define and then expects revision 1, part number 0x5038 and eight terms. Its
+bound module finds the revision unit at ``u_core.u_revision`` by its module name. It read IDCODE 0x15038001 and
+VERSION 0x00010008 as built and followed every forced value. ``signoff/pimc8.toml`` runs the clock gate assertions
+and the revision bench as extra benches with the define, as ``signoff/pimc.toml`` does for the six-term block.
+``LEVEL=pimc8 tb/run_bench.sh`` builds and runs the twelve runs and the revision bench with the defines of
+``designs/pimc8.json``. ``make revision-bench`` builds the six-term block only, and we ran the revision bench at
+eight terms in four states by hand, with the simulator's define option, where it passed.
+
+Results
+~~~~~~~
+
+All twelve runs pass at both sizes in ``LEVEL=pimc8 tb/run_bench.sh`` and ``tb/run_bench.sh``, with and without
+the clock gate assertions. At six terms every run prints what it printed before these changes, but for the added
+epoch of ``test=config``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Run
+     - Six terms
+     - Eight terms
+   * - ``test=workload``
+     - 2,048 samples; ``block_cycles`` 3,116, ``latency_cycles`` 8,824
+     - 2,048 samples; ``block_cycles`` 3,628, ``latency_cycles`` 8,824; power from -27.9 to -43.1 dBFS
+   * - ``test=lag``
+     - 2,591 samples, 2 slots skipped as predicted
+     - 2,575 samples; slots run at a lag of 24, skipped at 25, and the boundary epoch as at six terms
+   * - ``test=stall``
+     - BLOCK_CYCLES 3,120
+     - BLOCK_CYCLES 3,632
+   * - ``test=config``
+     - 3,456 samples, 90 responses
+     - 3,456 samples, 90 responses
+   * - ``test=mbist_fault``
+     - 22 fault runs, done after 2,784 cycles
+     - 26 fault runs on the 13 macros, each flags only its macro, done after 2,784 cycles
+   * - ``test=stress``, seeds 1 and 2
+     - BLOCK_CYCLES 3,120 and 3,118
+     - BLOCK_CYCLES 3,630 in both
+
+At eight terms the downlink lead is released 2,050 cycles after slot 0 starts (1,538 at six), ``test=transfer``
+starts a run for the same ``rst_n`` and ``trst_n`` offsets as at six terms, and both figures stay within the
+specification's 4,427 and 8,854 cycles. The sign-off bench check (``signoff run signoff/pimc8.toml --only
+lock,design,bench -j 4``) gave ``bench_block_cycles`` 3,628 and ``bench_latency_cycles`` 8,824, with the twelve runs
+taking 5.4 s of simulation together against the 40 s rule (4.3 s for the six-term block in the run below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Check
+     - ``pimc``
+     - ``pimc8``
+   * - Lines covered by the bench alone
+     - 967 of 967 (100%)
+     - 967 of 967 (100%)
+   * - Branches covered by the bench alone
+     - 447 of 447 (100%)
+     - 447 of 447 (100%)
+   * - Mutants, all modules
+     - 27 of 30
+     - 30 of 30
+   * - Mutants, control logic
+     - 18 of 20
+     - 19 of 20
+
+The figures come from ``signoff run signoff/pimc8.toml --only lock,design,bench,coverage,mutants -j 4`` and the
+same command with ``signoff/pimc.toml``, with no exclusion. The six-term draw leaves the five survivors of release
+2.3 (the butterfly's saturation sign, the lost reset of ``error_valid_q``, one bit of a twiddle's low clamp, the
+reset value of ``ul_out_tuser`` and the repeated grant), all in the table of "Survivors". The one survivor of the
+eight-term draw is bit 5 of the term-pass count stuck at 0 (``pimc_sequencer.sv:321``). Only bits 1:0 of that
+count reach any logic, the downlink port's lead limit, so no test at the ports can catch it.
+
+Revision E's bench patch changes the six-term values only. Its hunk in the revision bench got the new context of
+the define, and makes the same change as before. We applied the patches to a copy with the rule of ``make
+metal-eco-sources`` and ran the ECO's configuration's bench check on that copy. All twelve runs passed, and the
+revision bench read 0x55043001 for ``pimc`` and 0x15038001 for ``pimc8`` on it. ``make metal-eco-bench`` itself was
+not run for this note.

@@ -11,15 +11,15 @@
    localparam bit [7:0] ADDR_VERSION = 8'h01;
 --- a/tb/pimc_revision_tb.sv
 +++ b/tb/pimc_revision_tb.sv
-@@ -31,7 +31,7 @@
-   timeprecision 1ps;
- 
-   // SPECIFICATION
+@@ -37,7 +37,7 @@
+   localparam bit [27:0] IDCODE_PART = 28'h503_8001;
+   localparam int NUM_TERMS = 8;
+ `else
 -  localparam bit [3:0] REVISION = 4'h4;
 +  localparam bit [3:0] REVISION = 4'h5;
    localparam bit [27:0] IDCODE_PART = 28'h504_3001;
    localparam int NUM_TERMS = 6;
-   localparam bit [7:0] ADDR_VERSION = 8'h01;
+ `endif
 --- a/tb/netlist/pimc_netlist_tb.sv
 +++ b/tb/netlist/pimc_netlist_tb.sv
 @@ -5,7 +5,7 @@

@@ -38,6 +38,21 @@ package pimc_model_pkg;
   localparam bit [7:0] ADDR_BLOCK_CYCLES = 8'h06;
   localparam bit [7:0] ADDR_NCO_FREQ = 8'h10;
 
+  // PARTS
+  // The eight-term derivative pimc8 carries a part number and revision of its own. REVISION above is the
+  // six-term block's.
+  localparam bit [15:0] PART_NUMBER = 16'h5043;
+  localparam bit [15:0] EIGHT_TERM_PART_NUMBER = 16'h5038;
+  localparam bit [3:0] EIGHT_TERM_REVISION = 4'h1;
+
+  function automatic bit [15:0] part_number(int terms);
+    return terms == 8 ? EIGHT_TERM_PART_NUMBER : PART_NUMBER;
+  endfunction
+
+  function automatic bit [3:0] part_revision(int terms);
+    return terms == 8 ? EIGHT_TERM_REVISION : REVISION;
+  endfunction
+
   // SATURATION
 
   function automatic int saturate(longint value, int bits);
@@ -397,7 +412,7 @@ package pimc_model_pkg;
         return {8'h00, nco_freq[address - ADDR_NCO_FREQ]};
       case (address)
         ADDR_ID: return ID_VALUE;
-        ADDR_VERSION: return {12'b0, REVISION, 16'(num_terms)};
+        ADDR_VERSION: return {12'b0, part_revision(num_terms), 16'(num_terms)};
         ADDR_CONTROL: return {31'b0, control_adapt_en};
         ADDR_STEP: return {23'b0, step_mu_s, step_mu_m};
         ADDR_STATUS: return {31'b0, status_skipped};

@@ -144,7 +144,6 @@ scheme = "other"
 from = ["trst_n"]
 reason = "asynchronous clear of the TAP controller, instruction register, tdo and MBIST start bit; TMS is held high while it is released, so the controller stays in Test-Logic-Reset, where each cleared register's next value is its reset value, whichever tck edge follows; the start bit's fall reaches clk only through the start synchroniser"
 
-
 # CLOCK GATE ASSERTIONS
 # As for the six-term block: the checks are bound into the units, so they run as a second bench with the same
 # runs, and the define picks the eight-term top as in the bench of the design description.

@@ -36,6 +36,33 @@ module pimc_gate_check #(
 
 endmodule
 
+// READ CAPTURES
+// Each macro of the basis window and of the weight store has a capture register behind a gate of its own, which
+// loads in the cycle after a read of its macro. The unit holds one such macro for each pair of terms, so the
+// checks are generated from the unit's own macro count. The gate's enable is named upwards, in the generate
+// block g_capture of the unit that the check is bound into.
+module pimc_capture_check #(
+  parameter string STORE = "",
+  parameter int MACROS = 3
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic [MACROS-1:0] ce,
+  input  logic we
+);
+
+  for (genvar m = 0; m < MACROS; m++) begin : g_macro
+    pimc_gate_check #(.GATE(STORE), .DELAY(1)) u_check (
+      .clk,
+      .rst,
+      .cause (ce[m] && !we),
+      .spare (1'b0),
+      .en    (g_capture[m].u_clock_gate.en)
+    );
+  end
+
+endmodule
+
 // WEIGHT PIPELINE
 // A term bin passes nine stages behind the input and an error bin one. The gate is open in reset.
 module pimc_pipeline_check (
@@ -214,30 +241,12 @@ bind pimc_basis pimc_gate_check #(.GATE("basis phase")) u_phase_check (
 );
 
 // WEIGHT UNIT
-// The unit runs on the engine clock, so its checks count engine edges. A capture loads in the cycle after a
-// read of its store.
-bind pimc_weight pimc_gate_check #(.GATE("weight store 0 capture"), .DELAY(1)) u_capture0_check (
+// The unit runs on the engine clock, so its checks count engine edges.
+bind pimc_weight pimc_capture_check #(.STORE("weight store capture"), .MACROS(PAIRS)) u_capture_check (
   .clk,
   .rst,
-  .cause (ws_ce[0] && !ws_we),
-  .spare (1'b0),
-  .en    (g_capture[0].u_clock_gate.en)
-);
-
-bind pimc_weight pimc_gate_check #(.GATE("weight store 1 capture"), .DELAY(1)) u_capture1_check (
-  .clk,
-  .rst,
-  .cause (ws_ce[1] && !ws_we),
-  .spare (1'b0),
-  .en    (g_capture[1].u_clock_gate.en)
-);
-
-bind pimc_weight pimc_gate_check #(.GATE("weight store 2 capture"), .DELAY(1)) u_capture2_check (
-  .clk,
-  .rst,
-  .cause (ws_ce[2] && !ws_we),
-  .spare (1'b0),
-  .en    (g_capture[2].u_clock_gate.en)
+  .ce (ws_ce),
+  .we (ws_we)
 );
 
 bind pimc_weight pimc_gate_check #(.GATE("spectra capture"), .DELAY(1)) u_spectra_check (
@@ -265,29 +274,11 @@ bind pimc_sequencer pimc_line_check #(.NUM_TERMS(NUM_TERMS)) u_line_check (
   .line_en (line_clk_en)
 );
 
-// A read capture loads in the cycle after a read of its macro.
-bind pimc_sequencer pimc_gate_check #(.GATE("basis window 0 capture"), .DELAY(1)) u_capture0_check (
+bind pimc_sequencer pimc_capture_check #(.STORE("basis window capture"), .MACROS(PAIRS)) u_capture_check (
   .clk,
   .rst,
-  .cause (bw_ce[0] && !bw_we),
-  .spare (1'b0),
-  .en    (g_capture[0].u_clock_gate.en)
-);
-
-bind pimc_sequencer pimc_gate_check #(.GATE("basis window 1 capture"), .DELAY(1)) u_capture1_check (
-  .clk,
-  .rst,
-  .cause (bw_ce[1] && !bw_we),
-  .spare (1'b0),
-  .en    (g_capture[1].u_clock_gate.en)
-);
-
-bind pimc_sequencer pimc_gate_check #(.GATE("basis window 2 capture"), .DELAY(1)) u_capture2_check (
-  .clk,
-  .rst,
-  .cause (bw_ce[2] && !bw_we),
-  .spare (1'b0),
-  .en    (g_capture[2].u_clock_gate.en)
+  .ce (bw_ce),
+  .we (bw_we)
 );
 
 // CANCELLATION

@@ -31,9 +31,16 @@ module pimc_revision_tb;
   timeprecision 1ps;
 
   // SPECIFICATION
+  // The eight-term design description defines PIMC8, which picks the derivative's top and its part.
+`ifdef PIMC8
+  localparam bit [3:0] REVISION = 4'h1;
+  localparam bit [27:0] IDCODE_PART = 28'h503_8001;
+  localparam int NUM_TERMS = 8;
+`else
   localparam bit [3:0] REVISION = 4'h4;
   localparam bit [27:0] IDCODE_PART = 28'h504_3001;
   localparam int NUM_TERMS = 6;
+`endif
   localparam bit [7:0] ADDR_VERSION = 8'h01;
   localparam real TCK_PERIOD = 20.0;
   localparam real TRST_NS = 40.0;
@@ -67,7 +74,11 @@ module pimc_revision_tb;
   logic scan_en = 0;
   logic test_mode = 0;
 
+`ifdef PIMC8
+  pimc8 dut (
+`else
   pimc dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .dl_tdata(dl_tdata),

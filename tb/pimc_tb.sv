@@ -6,18 +6,26 @@ module pimc_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
+  // TERM COUNT
+  // The eight-term design description defines PIMC8, which picks the derivative's top. Every constant below
+  // that depends on the size is derived from NUM_TERMS.
+`ifdef PIMC8
+  localparam int NUM_TERMS = 8;
+`else
+  localparam int NUM_TERMS = 6;
+`endif
+
   // TIMING FIXED BY THE RTL
   // Counted in rising edges from the edge that accepts the beat to the edge that loads the result, which is
   // one less than counting the cycles in which the result is present.
   localparam int U_UL = 2;                       // uplink acceptance until the sequencer counts the sample
   localparam int G_BASIS = 48;                   // last downlink sample of a block until the block is complete
-  localparam int T_SLOT = 3200;                  // slot start until the next slot may start
+  localparam int T_SLOT = (NUM_TERMS + 6) * 256 + 128;   // slot start until the next slot may start
   localparam int P_OUT = 4;                      // uplink acceptance until ul_out carries the cleaned sample
   localparam int R_LAT = 1;                      // read acceptance until the register value is taken
   localparam int R_OUT = R_LAT + 1;              // read acceptance until ul_out may carry the response
 
   // SPECIFICATION
-  localparam int NUM_TERMS = 6;
   localparam int BLOCK = 128;
   localparam int LAG_MAX = 40 + 8 * (6 - NUM_TERMS);
   localparam int SAMPLE_GAP = 32;
@@ -28,7 +36,7 @@ module pimc_tb;
   localparam int TERM_CYCLES = NUM_TERMS * 256;
   localparam int BLOCK_CYCLES_MIN = (NUM_TERMS + 6) * 256 + 20;
   localparam int BLOCK_CYCLES_MAX = BLOCK_CYCLES_MIN + 28;   // at most 28 stall cycles a slot
-  localparam bit [31:0] IDCODE = {REVISION, 28'h504_3001};   // revision from the model
+  localparam bit [31:0] IDCODE = {part_revision(NUM_TERMS), part_number(NUM_TERMS), 12'h001};
   localparam int MACROS = NUM_TERMS + 5;
   localparam int STATUS_BITS = MACROS + 2;
   localparam int MBIST_LIMIT = 50000;
@@ -67,7 +75,11 @@ module pimc_tb;
   logic scan_en = 0;
   logic test_mode = 0;
 
+`ifdef PIMC8
+  pimc8 dut (
+`else
   pimc dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .dl_tdata(dl_tdata),
@@ -1267,13 +1279,32 @@ module pimc_tb;
   // One read-data bit of a macro is held at a value, as a stuck-at cell would return it. The macro models
   // take the fault from pimc_fault_pkg and match the instance by a part of its path. The bit differs from
   // macro to macro and is never bit 0.
-  localparam string FAULT_INSTANCE [MACROS] = '{"g_bw[0]", "g_bw[1]", "g_bw[2]", "g_ws[0]", "g_ws[1]", "g_ws[2]",
-                                               "u_spectra", "u_uplink", "u_line128", "u_line64", "u_line32"};
-  localparam int FAULT_BIT [MACROS] = '{5, 70, 127, 12, 64, 101, 200, 33, 63, 17, 45};
+  // Macros are numbered in fail-bit order: the basis window, the weight store, then the five shared macros.
+  localparam int PAIRS = NUM_TERMS / 2;
+  localparam int BASIS_FAULT_BIT [4] = '{5, 70, 127, 93};
+  localparam int WEIGHT_FAULT_BIT [4] = '{12, 64, 101, 38};
+  localparam string SHARED_INSTANCE [5] = '{"u_spectra", "u_uplink", "u_line128", "u_line64", "u_line32"};
+  localparam int SHARED_FAULT_BIT [5] = '{200, 33, 63, 17, 45};
+
+  function automatic string fault_instance(int macro);
+    if (macro < PAIRS)
+      return $sformatf("g_bw[%0d]", macro);
+    if (macro < 2 * PAIRS)
+      return $sformatf("g_ws[%0d]", macro - PAIRS);
+    return SHARED_INSTANCE[macro - 2 * PAIRS];
+  endfunction
+
+  function automatic int fault_bit(int macro);
+    if (macro < PAIRS)
+      return BASIS_FAULT_BIT[macro];
+    if (macro < 2 * PAIRS)
+      return WEIGHT_FAULT_BIT[macro - PAIRS];
+    return SHARED_FAULT_BIT[macro - 2 * PAIRS];
+  endfunction
 
   function automatic void set_fault(int macro, bit value);
-    pimc_fault_pkg::fault_instance = macro < 0 ? "" : FAULT_INSTANCE[macro];
-    pimc_fault_pkg::fault_bit = macro < 0 ? 0 : FAULT_BIT[macro];
+    pimc_fault_pkg::fault_instance = macro < 0 ? "" : fault_instance(macro);
+    pimc_fault_pkg::fault_bit = macro < 0 ? 0 : fault_bit(macro);
     pimc_fault_pkg::fault_value = value;
     pimc_fault_pkg::fault_change++;
   endfunction
@@ -1652,6 +1683,8 @@ module pimc_tb;
     bit [31:0] value;
     int gap;
     int first;
+    longint due;
+    int position;
     bit [7:0] written [$];
     workload_settings(0, 0, 0);
     epoch_configs.delete();
@@ -1743,6 +1776,24 @@ module pimc_tb;
     set_ul_mode(STREAM_LINE);
     set_dl_mode(STREAM_LINE);
     wait_ul(order_blocks * BLOCK + 255);
+    drain();
+
+    // The first slot of an epoch must show in BLOCK_CYCLES once T_SLOT has passed. Blocks arrive further apart
+    // than T_SLOT at either stream's fastest spacing, so no slot start depends on it and only this read does.
+    workload_settings(workload_mu_m, workload_mu_s, 1);
+    pulse_reset(RESET_CYCLES);
+    wait_live();
+    set_ul_mode(STREAM_LINE);
+    set_dl_mode(STREAM_LINE);
+    wait_slot_decided(0);
+    due = slot_start[0] + T_SLOT + TOLERANCE + 1;
+    position = dl_next + int'(((due - cycle) * LINE_DENOMINATOR) / LINE_NUMERATOR);
+    config_queue.push_back(beat(0, ADDR_BLOCK_CYCLES, 0, position, due));
+    wait_config();
+    $display("BLOCK_CYCLES %0d read %0d cycles after slot 0 started", last_block_cycles,
+             response_accept - slot_start[0]);
+    read_register(ADDR_SLOT_COUNT, value);
+    wait_ul(BLOCK + 255);
     drain();
   endtask
 

@@ -3,6 +3,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=${BENCH_DIR:-$root/build/bench}
+level=${LEVEL:-pimc}
 tests=(
   "+test=workload"
   "+test=lag"
@@ -38,6 +39,27 @@ if [ ! -f "$root/rtl/files.f" ]; then
 fi
 mapfile -t rtl < <(grep -v '^\s*$' "$root/rtl/files.f")
 
+# A derivative's design description gives the bench its defines, which pick the top and the term count.
+defines=()
+if [ "$level" != pimc ]; then
+  description=$root/designs/$level.json
+  if [ ! -f "$description" ]; then
+    echo "designs/$level.json is missing"
+    exit 1
+  fi
+  listed=$(python3 -c '
+import json, sys
+bench = json.load(open(sys.argv[1]))["bench"]
+for name, value in (bench.get("defines") or {}).items():
+    print(f"+define+{name}={value}")
+' "$description")
+  mapfile -t defines <<< "$listed"
+  if [ -z "$listed" ]; then
+    echo "designs/$level.json gives the bench no defines"
+    exit 1
+  fi
+fi
+
 cd "$root"
 sources=(
   tb/pimc_fault_pkg.sv "${rtl[@]}"
@@ -57,7 +79,7 @@ build() {
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN \
     --x-initial unique --x-assign unique \
     -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module "$top" -Mdir "$folder/obj" -o bench \
-    "${sources[@]}" "$@" > "$folder/build.log" 2>&1 || { grep -m 20 '%Error' "$folder/build.log"; exit 1; }
+    "${defines[@]}" "${sources[@]}" "$@" > "$folder/build.log" 2>&1 || { grep -m 20 '%Error' "$folder/build.log"; exit 1; }
 }
 
 # RUNS
