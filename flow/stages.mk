@@ -24,6 +24,7 @@ gds: $(FINAL_GDS)
 picture-routed: $(FINAL_DEF)
 	RESULTS_DIR=$(PNR_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/finish_picture.tcl \
 	  > $(PNR_DIR)/picture_routed.log 2>&1 || { tail -20 $(PNR_DIR)/picture_routed.log; false; }
+	convert $(ROUTED_PICTURE) -resize 480x -colors 256 $(ROUTED_PICTURE:.png=_small.png)
 
 $(CTS_DB): $(PLACED_DEF) flow/cts.tcl $(ROUTE_COMMON)
 	RESULTS_DIR=$(PNR_DIR) $(PNR_TOOL) -log $(PNR_DIR)/cts.log flow/cts.tcl
