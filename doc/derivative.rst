@@ -127,10 +127,12 @@ We therefore added parameters only where their defaults keep the six-term elabor
 no logic. With the parameters in, ``make synth`` gives release 2.2's six-term netlist byte for byte (sha256
 c1e85202c4fc06127ee6d3199553941349d1db2b5250a43d98096a77ca1d5672), so ``rtl/`` was changed in place and the
 derivative needs no patch. Had synthesis moved a single cell, ``rtl/`` would have stayed as frozen and the
-derivative's changes would have been a patch that make applies to a copy, as ``eco/`` does for revision E. CI is
-to compare the six-term netlist's hash with release 2.2's, so that a later change to ``rtl/`` that redraws that
-netlist fails there. Revision E's patch still changes ``VALUE`` of ``pimc_revision``, the six-term part's
-revision, and only its context moved.
+derivative's changes would have been a patch that make applies to a copy, as ``eco/`` does for revision E. CI
+compares the six-term netlist's hash with release 2.2's (``make release-netlist``, against
+``tests/cases/netlist/pimc_release_2_2.sha256``), so that a later change to ``rtl/`` that redraws that netlist fails
+there, and its self-test (``make release-netlist-selftest``) must see the comparison fail on a copy changed in one
+word. Revision E's patch still changes ``VALUE`` of ``pimc_revision``, the six-term part's revision, and only its
+context moved.
 
 A fault that only eight terms reach is fixed in logic that only eight terms elaborate. A fault that the six-term
 block has as well is listed with its failing case for a revision of the six-term block, and is not fixed here.
@@ -170,6 +172,13 @@ revision reads its letter's place in the alphabet, as the six-term block does (B
 the 4-bit field. The value comes from the derivative's own four tie pairs under the rules of the specification's
 "Revision D: revision value and spare cells". A metal-only revision of ``pimc8`` moves its own pairs, and its RTL
 change is ``DERIVATIVE_REVISION`` in ``pimc8``, never ``VALUE`` of ``pimc_revision``, which is the six-term part's.
+
+Each bit's move may go either way. The derivative's revision B (1 to 2), for example, moves bit 0 from its tie-high
+cell to its tie-low cell and bit 1 from its tie-low cell to its tie-high cell. The proofs of a revision change take
+the level ("Verification"), but the metal ECO stage that draws a change on a routed layout (``flow/metal_eco.tcl``
+and its make rules) is still the six-term block's. It finds the pairs by the six-term names, without ``u_core.``,
+and its rules draw bit 0 alone on release 2.2's database. The stage must take the level's names, bits and base
+layout before the first metal revision of ``pimc8`` (finding D9).
 
 Function at eight terms
 -----------------------
@@ -214,10 +223,11 @@ streams at their fastest.
 
 The lag limit follows as in the specification's "Skipped slots". The error pass reads e(n, 0) at most
 (K + 4) x 256 + 128 + C0 + 24 = 3,229 cycles after the slot start, 512 cycles later than at six terms. At the
-fastest uplink spacing of 32 cycles that is 16 samples, so the lag that the bound allows falls from 42 to 26, and
-LAG_MAX = 40 + 8 x (6 - 8) = 24 keeps the same two samples of margin. The inverse pass moves by the same 512
-cycles while the skip rule admits 16 samples less lag, so the margin from each e(n, j) write to the output of
-sample 128n + j is the six-term block's at its own limit.
+fastest uplink spacing of 32 cycles that is 16 samples, so the lag L that the bound allows falls from 43 to 27
+(2,717 < 32 x (128 - L) at six terms, 3,229 < 32 x (128 - L) at eight), and LAG_MAX = 40 + 8 x (6 - 8) = 24 keeps
+the same three samples of margin. The inverse pass moves by the same 512 cycles while the skip rule admits 16
+samples less lag, so the margin from each e(n, j) write to the output of sample 128n + j is the six-term block's at
+its own limit.
 
 The line clock windows keep their rule, and each is open 512 steps a slot longer, for the two further term frames:
 2,968 steps for the 128-word line, 2,776 for the 64-word line and 2,680 for the 32-word line.
@@ -436,6 +446,13 @@ with the north edge keep their pins on track. The width step of 0.432 um is eigh
 tracks. The level's settings fix this outline, and later netlists of the derivative keep it. The plan's die of
 about 258 x 173 um rested on its cell estimate.
 
+The floorplan check (rule ``utilization_start``) and the own utilization check accept a starting utilization from
+the level's ``UTILIZATION_START_LOWEST`` to 55%. The six-term block's floor of 52.5% would pass ``pimc8`` without a
+whole unit. It starts at 53.92% ((8,086 + 77.9 + 14,111.3) / 41,313.9 um\ :sup:`2`), and would start at 53.39%
+without its cancellation unit (217.7 um\ :sup:`2`, 0.53% of the core) and at 52.86% without its sequencer
+(436.5 um\ :sup:`2`). ``flow/levels/pimc8.tcl`` therefore sets 53.5% (finding D5). The floorplan check's
+self-test removes the weight unit's cells (50.9% at the start), and no case removes the cancellation unit alone.
+
 Floorplan
 ---------
 
@@ -454,10 +471,12 @@ four channels serve all eight pin edges, each between two macros whose pin edges
 The basis window is in the west half and the weight store in the east half, with the mixed pair bw3 and ws0
 back to back in the middle of the core (their shared edge at x 126.352 um). No macro is turned by 90 degrees.
 
-The channels share what the macros leave: (248.4 - 8 x 16.72) / 4 = 28.66 um. Macro origins lie on the 0.048 um
-grid and ws3 cannot then end exactly on the east core edge, so ws3 stands 0.032 um inside it and the channels are
-28.652 um on average, from 28.62 to 28.67 um each. Positions are from the die's lower left corner
-(``make floorplan LEVEL=pimc8``, ``2_floorplan.def``).
+The channels share what the macros leave: (248.4 - 8 x 16.72) / 4 = 28.66 um. The floorplan puts bw0 on the west
+core edge and rounds the west edge of each macro after a channel, and of ws3, to the 0.048 um grid. The other macro
+of each back-to-back pair follows its partner at 16.72 um, which is not a whole number of grid steps, so bw2, ws0
+and ws2 stand off that grid. ws3 is rounded down, so it stands 0.032 um inside the east core edge, and the channels
+are 28.652 um on average, from 28.62 to 28.67 um each. Positions are from the die's lower left corner (``make
+floorplan LEVEL=pimc8``, ``2_floorplan.def``).
 
 .. list-table::
    :header-rows: 1
@@ -523,6 +542,9 @@ Other macros
      - 94.944, 123.312, 151.680 (west edges)
      - Tops at about 59.5
      - In a row in the middle of the core, 20 um apart, pins west
+
+The spectra macro and the delay lines are rounded down to the 0.048 um grid. The uplink delay macro is flush with
+the east core edge instead, so it stands off that grid at x 233.840 um, as the six-term block's does at 217.424 um.
 
 The downlink port and the basis generator are in the west, the weight unit and cancellation in the east, the
 engine between them, and the TAP and MBIST controller by the south edge, as in the six-term block.
@@ -631,9 +653,14 @@ LEVEL=pimc8``) gave chains of 587 to 588 flops with one lockup latch, where chai
 its 34 ``tck`` registers, and put the stitching at about 2.45% of the signal wirelength, under 3%. The spare flops
 join no chain.
 
-A pattern therefore loads and unloads in 588 shift cycles (555 at six terms), and a chain of 587 takes one
-padding bit first. The scan protocol is otherwise the specification's. MBIST covers all 13 macros within 50,000
-cycles ("MBIST and TAP").
+The stitching leaves each chain's last flop to placement. In the first layout chain 8 ends on the done
+synchroniser's second stage (``u_core.u_mbist_done_sync.sync_stage_q[1]``), not on a TAP data register as in the
+six-term block. That is a legal chain end, so the stitching stays as it is, and the two crossing entries of
+``signoff/pimc8.toml`` for the path from ``tck`` to ``scan_out[8]`` name that synchroniser (finding D6).
+
+A pattern loads and unloads in 588 shift cycles (555 at six terms), and a chain of 587 takes one padding bit
+first. The scan protocol is otherwise the specification's. MBIST covers all 13 macros within 50,000 cycles ("MBIST
+and TAP").
 
 Spare cells and revision ties
 -----------------------------
@@ -660,8 +687,16 @@ and y 0.027 to 0.200 um. Abutted side by side in one row, the two bars are 0.162
 0.225 um cross only one of them. In a flipped row the bars trade places and the overlap stays.
 
 The derivative's floorplan therefore blocks M2 on those two tracks over the whole tie row (x 127.926 to 129.222 um,
-y 8.145 and 8.325 um), so that the router can reach either pin only where the other pin lies straight beside it.
-The floorplan check holds each bit's final via on one of the four tracks that both pins reach.
+y 8.145 and 8.325 um). The guard limits only the via's track. Each output pin also has a tab on an open track
+(TIELOx1 at x 0.067 to 0.144 um and y 0.182 to 0.200 um on the 0.189 um track, TIEHIx1 at x 0.067 to 0.144 um and y
+0.070 to 0.088 um on the 0.081 um track), and a V1 via on a tab off the bar, moved 0.162 um, lands beside the other
+pin's bar and not on it (finding D7). The floorplan check's rule ``revision_via`` therefore holds on the final
+layout that each bit's V1 via, moved 0.162 um toward the other cell, lies inside that cell's output pin in x and y.
+On the first final layout of ``pimc8`` the four vias sit on the bars, on the tracks at 0.189 um (bits 0, 1 and 3)
+and 0.153 um (bit 2).
+
+This is a weakness of the derivative's tie row. Nothing in the router keeps a via off a tab, so a later layout is
+held to a straight move by the check alone, and a via on a tab fails it rather than being avoided.
 
 Constraints and flow
 --------------------
@@ -678,13 +713,20 @@ Verification
 
 - The bench runs at eight terms with its constants derived from the term count (slot length, macro count, fault
   list in fail-bit order, part number), and at six terms as before (finding D3). The lag runs are made at 24 and
-  25 samples of lag, and the fault runs on each of the 13 macros.
+  25 samples of lag, and the fault runs on each of the 13 macros. No slot start depends on the slot length, so
+  ``test=config`` ends with a read of BLOCK_CYCLES 5 cycles after T_SLOT has passed from slot 0's start, which
+  fails at either size with a slot 512 cycles short.
 - IDCODE 0x15038001 and VERSION 0x00010008 are read on the final netlist of ``pimc8``, with MBIST passing on all
   13 macros.
-- CI compares the six-term synthesised netlist's hash with release 2.2's, and the comparison is seen to fail on a
-  changed netlist (finding D1).
+- CI compares the six-term synthesised netlist's hash with release 2.2's (``make release-netlist``), and its
+  self-test sees the comparison fail on a netlist changed in one word (``make release-netlist-selftest``, finding
+  D1).
 - The floorplan check runs on the placed and final layouts of ``pimc8``: north row and channels, pin plan, chains,
-  spare grid, tie pairs and the M2 blockage over them.
+  starting utilization of at least 53.5%, spare grid, tie pairs, the M2 blockage over them and, on the final
+  layout, each revision via's straight move onto the other pin.
+- ``make revision-change LEVEL=pimc8`` moves all four revision bits on the synthesised netlist and proves it equal
+  to the RTL with the value 14 and different from the RTL with 1. CI runs ``make revision-change-placed
+  LEVEL=pimc8``, which proves the same change on the placed netlist equal to the synthesised one's (finding D8).
 - CI runs each level's bench, synthesis, global placement, early check and proof as parallel make jobs with the
   threads split, within about 20 minutes in all (finding D4).
 

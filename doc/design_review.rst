@@ -530,9 +530,14 @@ requirements, the plan and the released design only. Rows D1 to D4 carry its fin
      - minor
      - The bench held the six-term slot (3,200 cycles), an 11-entry fault list sized by the macro count and the
        part number as literals, so at eight terms it failed to elaborate, and with that fixed it predicted slot
-       starts 512 cycles early at the lag limit.
+       starts 512 cycles early at the lag limit. Once the bench elaborated, the slot constant was seen to reach
+       no slot start. At either stream's fastest spacing a block takes at least 4,096 cycles, more than T_SLOT
+       at either size, and with T_SLOT left at 3,200 at eight terms all twelve runs passed.
      - The bench's constants are derived from the term count, and the bench runs at six and eight terms.
-     - Every bench run at eight terms, the lag runs at 24 and 25 samples included
+       ``test=config`` ends with a read of BLOCK_CYCLES 5 cycles after T_SLOT has passed from slot 0's start,
+       when slot 0's length must be there.
+     - ``test=config``, whose last read fails at both sizes with a slot 512 cycles short; every bench run at
+       eight terms, the lag runs at 24 and 25 samples included
    * - D4
      - minor
      - CI for two levels in series takes about 25 minutes against the aim of 20.
@@ -540,7 +545,7 @@ requirements, the plan and the released design only. Rows D1 to D4 carry its fin
      - CI time in the derivative's run record
 
 The review found no fault in the slot at eight terms (3,604 cycles and at most 28 stalls within 3,712), the lag
-limit of 24 samples, which the error pass clears by two to three samples, the cleaned-sample delay, the
+limit of 24 samples, which the error pass clears by three samples, the cleaned-sample delay, the
 sequencer's counter widths and decodes, the basis program's 22 products, the weight unit's term loop over four
 macros, the register map (NCO_FREQ at 0x10 to 0x17), or the MBIST status width and fail-bit order.
 
@@ -551,5 +556,96 @@ records.
 Review of the derivative's specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The "Eight-term derivative specification" is reviewed in the same way by an engineer who had no part in it. That
-review has not reported yet. Its findings will stand here in the table form above, numbered on from D5.
+The "Eight-term derivative specification" was reviewed in the same way, against the requirements and the plan,
+by an engineer who had no part in it. Rows D5 to D10 carry its findings with what has been done about each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - D5
+     - minor
+     - The lowest starting utilization that the checks accepted, 52.5%, was set for the six-term block, which
+       starts at 53.0% and would start at 52.4% without its cancellation unit. ``pimc8`` starts at 53.92%
+       ((8,086 + 77.9 + 14,111.3) / 41,313.9 um\ :sup:`2`). Without its cancellation unit (217.7 um\ :sup:`2`,
+       0.53% of the core) it would start at 53.39%, and without its sequencer (436.5 um\ :sup:`2`) at 52.86%.
+       52.5% passes both.
+     - Each level sets ``UTILIZATION_START_LOWEST`` in ``flow/levels/LEVEL.tcl``, 52.5% for ``pimc`` and 53.5% for
+       ``pimc8``. The floorplan check (rule ``utilization_start``) and the own utilization check, to which
+       ``scripts/signoff/run_all.sh`` passes it, both read it.
+     - ``make check-floorplan LEVEL=pimc8`` (54.0% at the start) and the case of ``make check-floorplan-selftest
+       LEVEL=pimc8`` with the weight unit's cells removed (50.9%). No case removes the cancellation unit alone.
+   * - D6
+     - minor
+     - The stitching leaves chain 8's last flop to placement. In ``pimc8``'s first layout the chain ends on
+       ``u_core.u_mbist_done_sync.sync_stage_q[1]``, the done synchroniser's second stage, and not on a TAP data
+       register as in ``pimc``, so sign-off's ``crossings`` failed on the unlisted path from ``tck`` to
+       ``scan_out[8]`` in all three modes.
+     - The two crossing entries of ``signoff/pimc8.toml`` for chain 8's end name ``u_core.u_mbist_done_sync.*``.
+       The stitching stays as it is, because the second stage is a legal chain end.
+     - ``signoff run signoff/pimc8.toml --only crossings`` on the first layout, 14 of 14
+   * - D7
+     - minor
+     - The M2 guard limits only the via's track (y). Each tie cell's output pin has a tab on an open track
+       (TIELOx1 at x 0.067 to 0.144 um and y 0.182 to 0.200 um on the 0.189 um track, TIEHIx1 at x 0.067 to
+       0.144 um and y 0.070 to 0.088 um on the 0.081 um track). A V1 via on a tab passes a check of its track,
+       and moved 0.162 um it lands beside the other pin's bar and not on it.
+     - The floorplan check's rule ``revision_via`` holds on the final layout that each bit's V1 via, moved
+       0.162 um sideways, lies inside the other cell's output pin in x and y. Nothing in the router keeps a via
+       off a tab, so a later layout is held by the check alone. The derivative specification lists this as a
+       weakness.
+     - ``make check-floorplan-final LEVEL=pimc8`` (the four vias on the bars, on the tracks at 0.189 and
+       0.153 um) and the case of ``make check-floorplan-selftest LEVEL=pimc8`` with bit 0's final via moved to
+       the 0.225 um track. No case puts a via on a tab.
+   * - D8
+     - minor
+     - Nothing proved that ``pimc8``'s revision can be changed in metal. The revision scripts knew only the
+       six-term block's instance names and revision source.
+     - ``scripts/revision/move_tie.py`` takes the level's tie prefix, and ``make revision-change`` changes the
+       level's revision source (``DERIVATIVE_REVISION`` in ``rtl/pimc8.sv`` for ``pimc8``). CI runs the change
+       on ``pimc8``'s placed netlist.
+     - ``make revision-change LEVEL=pimc8`` (all four bits moved on the synthesised netlist, proved equal to the
+       RTL with the value 14 and different from the RTL with 1); ``make revision-change-placed LEVEL=pimc8``
+       (the placed netlist's change equal to the synthesised one's), in CI
+   * - D9
+     - minor
+     - A second revision of ``pimc8`` (1 to 2) moves bit 0 from its tie-high to its tie-low cell and bit 1 the
+       other way, but the metal ECO stage (``flow/metal_eco.tcl`` and its make rules) is the six-term block's.
+       It finds the pairs by the six-term names, without ``u_core.``, and its rules draw bit 0 alone on release
+       2.2's database.
+     - The derivative specification states that each bit's move may go either way. The stage must take the
+       level's names, bits and base layout before ``pimc8``'s first metal revision.
+     - Open: no metal revision of ``pimc8`` has been made
+   * - D10
+     - serious for the process, no silicon effect
+     - After the level settings moved into ``flow/levels/*.tcl``, the runner of the own checks still read the
+       outline from ``flow/settings.tcl``. The six-term utilization check gave no verdict, and ``make signoff``
+       would have failed for the released block.
+     - ``scripts/signoff/run_all.sh`` reads the outline and the lowest starting utilization from
+       ``flow/levels/LEVEL.tcl``. CI does not run the own checks, because they need the final layout.
+       ``make signoff`` runs them for every level.
+     - ``make ownchecks`` on ``pimc``'s rebuilt layout, 7 of 7 with the figures as before (53.0% at the start,
+       54.4% final)
+
+The review also found four slips in the documents, each now corrected. By the specification's own bound,
+3,229 < 32 x (128 - L) allows a lag L of up to 27 samples at eight terms, and 2,717 < 32 x (128 - L) up to 43 at
+six terms, where the documents said 26 and 42. LAG_MAX therefore keeps three samples of margin at either size. The
+stall bound counted at most 12 uplink samples, but 18 and 10 stall cycles at two a sample are 14 samples, 9 in the
+inverse window and 5 in the error window. The derivative specification said that macro origins lie on the
+0.048 um grid, which the uplink delay at x 233.840 um (217.424 um in ``pimc``) contradicts, and the second macro of
+each back-to-back pair stands off that grid as well. The specification and the integration notes ended the
+``ul_out`` pin span at y 56.940 um, where both layouts and the hand-off pin list end it at 56.844 um (34 pins at
+0.096 um).
+
+The review found no fault in the north row and its channels (28.624 to 28.672 um, 534 macro pins each), the
+other macros and the taps, the outline and area, the pins, the first layout's timing in the flow (setup
++25.8 ps, hold +8.4 ps), the schedule (T_SLOT 3,712 cycles, BLOCK_CYCLES 3,604 to 3,632, slots run at a lag of 24
+and skipped at 25, the lead limit, a delay of 8,824 cycles), the RTL at eight terms (the 22-step basis program,
+counter widths, NCO_FREQ at 0x10 to 0x17, IDCODE, VERSION and the 15-bit MBIST status), test (16 chains of 587
+or 588 flops), the spares (60 groups, every row site within 22.4 um) or power (IR estimate 1.13% on VDD and
+1.03% on VSS at 74.4 mW).

@@ -256,7 +256,7 @@ floorplan check (``make check-floorplan``) holds the placed layout to this plan.
    * - east
      - ``ul_out_tdata[0]`` to ``[31]``, ``ul_out_tuser``, ``ul_out_tvalid``
      - M4
-     - y 53.676 to 56.940
+     - y 53.676 to 56.844
    * - south
      - ``rst_n``, ``test_mode``, ``scan_en``
      - M5

@@ -327,10 +327,10 @@ those cycles, the sequencer stalls the transform pipeline (engine, weight unit, 
 former) by clock enables. Macros and the registers that capture their read data are not stopped by a stall: a
 read capture's clock gate opens in the cycle after every read of its macro, stalled or not, and in no other cycle.
 The stall holds the address side in cycle c and the read capture in cycle c + 1, so a read in flight is kept in
-a one-word hold register. Term passes never stall. At most 12 uplink samples arrive during the inverse and
-error traffic, so a slot sees at most 28 stall cycles (18 in the inverse window and 10 in the error window),
-and 108 are allowed for in T_SLOT. BLOCK_CYCLES is 256 (K + 6) + 20 plus the stalls, 3,092 to 3,120 at six
-terms.
+a one-word hold register. Term passes never stall. At most 14 uplink samples arrive during the inverse and
+error traffic (9 in the inverse window and 5 in the error window), each costing at most two stall cycles, so a
+slot sees at most 28 stall cycles (18 in the inverse window and 10 in the error window), and 108 are allowed for
+in T_SLOT. BLOCK_CYCLES is 256 (K + 6) + 20 plus the stalls, 3,092 to 3,120 at six terms.
 
 Skipped slots
 ~~~~~~~~~~~~~
@@ -343,9 +343,9 @@ considered from the next cycle on.
 
 The limit follows from the error pass. It reads e(n, 0) (K + 4) x 256 + 128 + C0 cycles plus at most 24 stall
 cycles after the start, and uplink sample 128n + 256 overwrites that word no earlier than 32 x (128 - lag)
-cycles after the start. At six terms that allows a lag of 42, and LAG_MAX = 40 keeps two samples of margin.
-The inverse pass writes e(n, j) at most (K + 3) x 256 + 255 plus the pipelines after the start, well before
-sample 128n + j leaves.
+cycles after the start. At six terms the read comes at most 2,717 cycles after the start, and
+2,717 < 32 x (128 - lag) allows a lag of up to 43, so LAG_MAX = 40 keeps three samples of margin. The inverse pass
+writes e(n, j) at most (K + 3) x 256 + 255 plus the pipelines after the start, well before sample 128n + j leaves.
 
 Weight unit
 -----------
@@ -1370,7 +1370,7 @@ lower left corner.
      - Uplink out
      - ``ul_out_tdata[0]`` to ``ul_out_tdata[31]``, ``ul_out_tuser``, ``ul_out_tvalid``
      - M4
-     - y 53.676 to 56.940 um
+     - y 53.676 to 56.844 um
      - 2 um north of the uplink input, beside the cancellation's output registers.
    * - South
      - Scan

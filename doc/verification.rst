@@ -570,127 +570,11 @@ Open points
   run length.
 - The release of the lead limit is checked within 16 cycles of the end of the term passes, and BLOCK_CYCLES
   only against the specification's range. Neither is checked to the cycle.
-- The gate checks are not loaded in the gate-level runs or at a release, and three of them assume six terms
-  (the captures of the basis window and weight store). A skip and a STATUS clear in the same cycle are specified
-  (the skip wins) but no run aims at that cycle.
+- The gate checks are not loaded in the gate-level runs or at a release. The capture checks of the basis window
+  and weight store make one check per macro from the unit's own macro count, at either size. A skip and a STATUS
+  clear in the same cycle are specified (the skip wins) but no run aims at that cycle.
 - The slowest slot in ``test=stall`` takes 3,120 cycles, exactly the specification's bound (28 stall cycles),
   in the phase sweep. The bound holds in every run, with no margin.
-
-Own checks on the eight-term derivative
----------------------------------------
-
-Every own check takes the level from ``LEVEL`` (``make check-floorplan LEVEL=pimc8``, ``make ownchecks
-LEVEL=pimc8`` and so on). For ``pimc8`` it reads the layout in ``build/pimc8/pnr/``, the settings of
-``flow/levels/pimc8.tcl`` through ``flow/settings.tcl``, and the netlist's top module ``pimc8``, which holds the
-canceller as ``u_core``. The six-term block's checks give the verdicts and figures that they gave before, and its
-utilization check runs again. It had no outline once the outline moved into ``flow/levels/pimc.tcl``, and now
-reads 53.0% at the start and 54.4% on the final layout.
-
-The floorplan check holds ``pimc8`` to the rules of the six-term block with the level's own settings. The rules
-below are new or read the level. The edge, back, channel and port rules apply to a north row without end
-channels, and the guard and via rules where the level guards its tie row (``REVISION_TIE_ACCESS_GUARD``).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 76
-
-   * - Rule
-     - Holds
-   * - ``north_row_count``, ``north_row_pairs``, ``north_row_order``
-     - Eight 256x128 macros flush with the north edge, MY first and then alternating, the basis window in the
-       west half and the weight store in the east half.
-   * - ``north_row_edge``
-     - bw0's west edge and ws3's east edge less than one macro grid step (0.048 um) from the core's edges.
-   * - ``north_row_backs``, ``north_row_channels``
-     - The pairs back to back, and four pin channels whose widths differ by at most two grid steps.
-   * - ``north_row_ports``
-     - No west or east port above the south edge of the end macro on its side, less one halo.
-   * - ``utilization_start``
-     - Standard cells and macros over the core, without taps, fill and the cells that placement, the clock tree
-       and repair add (SOURCE TIMING in the DEF), from 52.5 to 55%. It reads about the same on every layout of
-       one netlist, and holds the six-term block as well.
-   * - ``revision_value``
-     - The ties read the revision of the level's RTL: ``pimc8``'s ``DERIVATIVE_REVISION`` (1), or for the six-term
-       block the revision unit's ``VALUE`` (4), which must also equal the released revision in the check
-       (``revision_rtl``), where the metal change's patch sets it.
-   * - ``revision_guard``
-     - Each M2 track of the tie row that crosses only one output pin of a pair (a V1 cut on it lies inside one pin's
-       M1 and not the other's) is blocked over the whole row. The tracks are found from the DEF's tracks and the
-       cells' pins, and are those at 0.045 and 0.225 um up the row.
-   * - ``revision_via``
-     - On a routed layout, each bit's V1 via on its tie pin has the other cell's output pin straight beside it:
-       the cut moved by the pair's pitch (0.162 um east or west, at the same y) lies inside that pin's M1. On a
-       placed layout the check says that the rule waits for the final layout.
-
-Run by hand on the six-term final layout, which has no guard, the last two rules flag both unguarded tracks and
-bit 2's via at y 8.325 um, the jog that the metal change of revision E noted. They are therefore bound to the
-guard setting.
-
-The own checks of the final layout (``scripts/signoff/run_all.sh``) take the level's layout folder, the top
-``pimc8`` and the outline of ``flow/levels/pimc8.tcl``. The netlist bench instantiates the top that the checks
-define, MBIST expects 13 macros in the fail-bit order bw0 to bw3, ws0 to ws3, spectra, uplink, line128, line64
-and line32 with IDCODE 0x15038001, and the four-state check expects the read responses 0x50494D43 and
-0x00010008. The TAP path report takes the top and the core's instance path (``u_core.``), the port path report
-the top. Their make targets take the level's parasitics, ``build/signoff/pimc8/parasitics``.
-
-First layout
-~~~~~~~~~~~~
-
-The first routed layout of ``pimc8`` (``make gds LEVEL=pimc8`` at commit 9ab72ad) passes every own check.
-Sign-off has not run on it, so the clock tree, TAP and port path figures rest on the flow's own extraction
-(``final.spef``, given for SS, TT and FF through ``SIGNOFF_PARASITICS``, ``TAP_PATHS_PARASITICS`` and
-``PORT_PATHS_PARASITICS``). The whole sign-off run renews them.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Command (``LEVEL=pimc8``)
-     - Result
-   * - ``make check-floorplan``
-     - 1,562 passed, 0 failed: utilization 54.8% (54.0% at the start), four channels of 28.624 to 28.672 um,
-       chains of 587 to 588, 60 spare groups with every row site within 22.5 um, ties read 1, guard on the
-       tracks at 0.045 and 0.225 um
-   * - ``make check-floorplan-final``
-     - 1,566 passed, 0 failed: utilization 55.6% (54.0% at the start), the four vias on the tracks at 0.189 um
-       (bits 0, 1 and 3) and 0.153 um (bit 2)
-   * - ``make check-floorplan-selftest``
-     - 11 of 11 bad layouts fail on their own rules
-   * - ``make ownchecks``
-     - 7 passed: SLVT 10.9% (6,394 of 58,443 cells), starting utilization 53.9% and final 55.2% on the fixed
-       outline, 16 chains of 587 to 588 flops with stitching at 2.25% of the signal wire, all 9,402 flops
-       shifting at their length with ``tck`` up to 1,000 ps early or late, no unknown control output in the five
-       power-up scenarios, MBIST passing on 13 macros within 2,827 cycles with IDCODE 0x15038001, ``clk`` skew
-       19.6 ps and ``tck`` skew 9.1 ps
-   * - ``make ownchecks-selftest``
-     - 5 of 5 bad inputs fail
-   * - ``make tap-paths``
-     - PASS, shift hold from the lockup latch into ``tck`` at FF +5,081.5 ps
-   * - ``make port-paths``
-     - func at SS: west +84.4 ps in and +357.0 ps out, east +75.1 and +146.6 ps, south +298.7 and +180.1 ps
-
-The first runs found two faults of the floorplan check and none of the layout. Two abutted macros, bw1 and bw2,
-read as overlapping, because 47.52 + 16.72 rounds above 64.24 in floating point, and ws3's 0.032 um gap to the
-east core edge, which the 0.048 um macro grid leaves, read as a row piece too short for taps. Boxes are now
-compared with a tolerance, and a gap narrower than one site counts as closed.
-
-The floorplan self-test of ``pimc8`` (``tests/cases/floorplan/pimc8/``) writes its cases from the built placed
-layout, one fault each, and wants each case's own misses and no other rule: bw1 mirrored, ws3 0.96 um off the east
-edge, the bw1 and bw2 pair opened, ``dl_tready`` beside bw0, the weight unit's named cells missing, a spare group
-missing, bit 1's tie-low cell missing, bit 0 moved to its tie-low cell (the ties read 0), the guard of the 0.225 um
-track missing, and a V1 via of bit 0 on the 0.225 um track, added to the placed layout. Where the final layout has
-been built, bit 0's via on it is moved to the 0.225 um track as well, and must fail ``revision_via/bit0`` alone.
-The own checks' self-test (``LEVEL=pimc8``) runs a stuck uplink macro on the final netlist (MBIST fails on
-``uplink``, the 13-macro map), the six-term final netlist given the name ``pimc8`` (IDCODE reads 0x45043001 and the
-VERSION response 0x00040006), and two small cases under the top ``pimc8``.
-
-Open points of these checks:
-
-- The utilization checks' lower bar of 52.5% was set for the six-term block. On ``pimc8``, which starts at 53.9%,
-  losing the cancellation unit (about 0.5% of the core) would stay above it.
-- The clock tree, TAP path and port path figures above are on the flow's extraction. With
-  ``build/signoff/pimc8/parasitics`` missing, ``make ownchecks LEVEL=pimc8`` fails its clock tree check until sign-off
-  has run.
 
 Eight-term derivative
 ---------------------
@@ -857,3 +741,119 @@ the define, and makes the same change as before. We applied the patches to a cop
 metal-eco-sources`` and ran the ECO's configuration's bench check on that copy. All twelve runs passed, and the
 revision bench read 0x55043001 for ``pimc`` and 0x15038001 for ``pimc8`` on it. ``make metal-eco-bench`` itself was
 not run for this note.
+
+Own checks on the eight-term derivative
+---------------------------------------
+
+Every own check takes the level from ``LEVEL`` (``make check-floorplan LEVEL=pimc8``, ``make ownchecks
+LEVEL=pimc8`` and so on). For ``pimc8`` it reads the layout in ``build/pimc8/pnr/``, the settings of
+``flow/levels/pimc8.tcl`` through ``flow/settings.tcl``, and the netlist's top module ``pimc8``, which holds the
+canceller as ``u_core``. The six-term block's checks give the verdicts and figures that they gave before, and its
+utilization check runs again. It had no outline once the outline moved into ``flow/levels/pimc.tcl``, and now
+reads 53.0% at the start and 54.4% on the final layout.
+
+The floorplan check holds ``pimc8`` to the rules of the six-term block with the level's own settings. The rules
+below are new or read the level. The edge, back, channel and port rules apply to a north row without end
+channels, and the guard and via rules where the level guards its tie row (``REVISION_TIE_ACCESS_GUARD``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Rule
+     - Holds
+   * - ``north_row_count``, ``north_row_pairs``, ``north_row_order``
+     - Eight 256x128 macros flush with the north edge, MY first and then alternating, the basis window in the
+       west half and the weight store in the east half.
+   * - ``north_row_edge``
+     - bw0's west edge and ws3's east edge less than one macro grid step (0.048 um) from the core's edges.
+   * - ``north_row_backs``, ``north_row_channels``
+     - The pairs back to back, and four pin channels whose widths differ by at most two grid steps.
+   * - ``north_row_ports``
+     - No west or east port above the south edge of the end macro on its side, less one halo.
+   * - ``utilization_start``
+     - Standard cells and macros over the core, without taps, fill and the cells that placement, the clock tree
+       and repair add (SOURCE TIMING in the DEF), from the level's lowest (53.5% for ``pimc8``, 52.5% for the
+       six-term block) to 55%. It reads about the same on every layout of one netlist.
+   * - ``revision_value``
+     - The ties read the revision of the level's RTL: ``pimc8``'s ``DERIVATIVE_REVISION`` (1), or for the six-term
+       block the revision unit's ``VALUE`` (4), which must also equal the released revision in the check
+       (``revision_rtl``), where the metal change's patch sets it.
+   * - ``revision_guard``
+     - Each M2 track of the tie row that crosses only one output pin of a pair (a V1 cut on it lies inside one pin's
+       M1 and not the other's) is blocked over the whole row. The tracks are found from the DEF's tracks and the
+       cells' pins, and are those at 0.045 and 0.225 um up the row.
+   * - ``revision_via``
+     - On a routed layout, each bit's V1 via on its tie pin has the other cell's output pin straight beside it:
+       the cut moved by the pair's pitch (0.162 um east or west, at the same y) lies inside that pin's M1. On a
+       placed layout the check says that the rule waits for the final layout.
+
+Run by hand on the six-term final layout, which has no guard, the last two rules flag both unguarded tracks and
+bit 2's via at y 8.325 um, the jog that the metal change of revision E noted. They are therefore bound to the
+guard setting.
+
+The own checks of the final layout (``scripts/signoff/run_all.sh``) take the level's layout folder, the top
+``pimc8`` and the outline of ``flow/levels/pimc8.tcl``. The netlist bench instantiates the top that the checks
+define, MBIST expects 13 macros in the fail-bit order bw0 to bw3, ws0 to ws3, spectra, uplink, line128, line64
+and line32 with IDCODE 0x15038001, and the four-state check expects the read responses 0x50494D43 and
+0x00010008. The TAP path report takes the top and the core's instance path (``u_core.``), the port path report
+the top. Their make targets take the level's parasitics, ``build/signoff/pimc8/parasitics``.
+
+First layout
+~~~~~~~~~~~~
+
+The first routed layout of ``pimc8`` (``make gds LEVEL=pimc8`` at commit 9ab72ad) passes every own check.
+Sign-off has not run on it, so the clock tree, TAP and port path figures rest on the flow's own extraction
+(``final.spef``, given for SS, TT and FF through ``SIGNOFF_PARASITICS``, ``TAP_PATHS_PARASITICS`` and
+``PORT_PATHS_PARASITICS``). The whole sign-off run renews them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command (``LEVEL=pimc8``)
+     - Result
+   * - ``make check-floorplan``
+     - 1,562 passed, 0 failed: utilization 54.8% (54.0% at the start), four channels of 28.624 to 28.672 um,
+       chains of 587 to 588, 60 spare groups with every row site within 22.5 um, ties read 1, guard on the
+       tracks at 0.045 and 0.225 um
+   * - ``make check-floorplan-final``
+     - 1,566 passed, 0 failed: utilization 55.6% (54.0% at the start), the four vias on the tracks at 0.189 um
+       (bits 0, 1 and 3) and 0.153 um (bit 2)
+   * - ``make check-floorplan-selftest``
+     - 11 of 11 bad layouts fail on their own rules
+   * - ``make ownchecks``
+     - 7 passed: SLVT 10.9% (6,394 of 58,443 cells), starting utilization 53.9% and final 55.2% on the fixed
+       outline, 16 chains of 587 to 588 flops with stitching at 2.25% of the signal wire, all 9,402 flops
+       shifting at their length with ``tck`` up to 1,000 ps early or late, no unknown control output in the five
+       power-up scenarios, MBIST passing on 13 macros within 2,827 cycles with IDCODE 0x15038001, ``clk`` skew
+       19.6 ps and ``tck`` skew 9.1 ps
+   * - ``make ownchecks-selftest``
+     - 5 of 5 bad inputs fail
+   * - ``make tap-paths``
+     - PASS, shift hold from the lockup latch into ``tck`` at FF +5,081.5 ps
+   * - ``make port-paths``
+     - func at SS: west +84.4 ps in and +357.0 ps out, east +75.1 and +146.6 ps, south +298.7 and +180.1 ps
+
+The first runs found two faults of the floorplan check and none of the layout. Two abutted macros, bw1 and bw2,
+read as overlapping, because 47.52 + 16.72 rounds above 64.24 in floating point, and ws3's 0.032 um gap to the
+east core edge, which the 0.048 um macro grid leaves, read as a row piece too short for taps. Boxes are now
+compared with a tolerance, and a gap narrower than one site counts as closed.
+
+The floorplan self-test of ``pimc8`` (``tests/cases/floorplan/pimc8/``) writes its cases from the built placed
+layout, one fault each, and wants each case's own misses and no other rule: bw1 mirrored, ws3 0.96 um off the east
+edge, the bw1 and bw2 pair opened, ``dl_tready`` beside bw0, the weight unit's named cells missing, a spare group
+missing, bit 1's tie-low cell missing, bit 0 moved to its tie-low cell (the ties read 0), the guard of the 0.225 um
+track missing, and a V1 via of bit 0 on the 0.225 um track, added to the placed layout. Where the final layout has
+been built, bit 0's via on it is moved to the 0.225 um track as well, and must fail ``revision_via/bit0`` alone.
+The own checks' self-test (``LEVEL=pimc8``) runs a stuck uplink macro on the final netlist (MBIST fails on
+``uplink``, the 13-macro map), the six-term final netlist given the name ``pimc8`` (IDCODE reads 0x45043001 and the
+VERSION response 0x00040006), and two small cases under the top ``pimc8``.
+
+Open points of these checks:
+
+- ``pimc8``'s lowest starting utilization of 53.5% fails a netlist without its whole cancellation unit by only
+  0.06%, and no self-test case removes that unit alone (the weight unit's case reads 50.9%).
+- The clock tree, TAP path and port path figures above are on the flow's extraction. With
+  ``build/signoff/pimc8/parasitics`` missing, ``make ownchecks LEVEL=pimc8`` fails its clock tree check until sign-off
+  has run.
