@@ -705,8 +705,8 @@ The six-term block's SDC of each mode serves ``pimc8`` unchanged, because it nam
 only. One flow builds either level: ``LEVEL=pimc8`` builds the derivative into ``build/pimc8/`` from the same
 sources, constraints and scripts, and the level's own outline, north row, spare grid and revision tie settings stand
 in ``flow/levels/pimc8.tcl``. A script change for the derivative must leave the six-term layout as it builds now.
-The sign-off configuration is ``signoff/pimc8.toml`` with its own locked limits, which the outline joins at the
-derivative's RTL freeze.
+The sign-off configuration is ``signoff/pimc8.toml`` with its own locked limits. The outline stands there as a
+goal from the derivative's RTL freeze, until the locked limits hold it.
 
 Verification
 ------------
@@ -732,3 +732,25 @@ Verification
 
 The figures in this document come from the runs named beside them. The timing, routing, IR and sign-off results
 of the derivative's layout stand in its run records.
+
+RTL freeze
+----------
+
+The first full pass of ``pimc8`` (scan, clock tree, routing, GDS and the whole sign-off in every mode) called for no
+RTL change. No fault was found that only eight terms reach, and no path that eight terms create is long: the
+worst setup paths at placement and sign-off are the transform engine's twiddle multipliers, as at six terms. The
+derivative's RTL is therefore frozen as it stands at commit d68d66e, where ``rtl/pimc8.sv`` and the parameters of
+``pimc``, ``pimc_tap`` and ``pimc_revision`` came in, together with the outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Core
+     - 248.400 x 166.320 um, 41,313.89 um\ :sup:`2`
+   * - Die
+     - 252.720 x 170.640 um, 43,124.14 um\ :sup:`2`
+   * - Sign-off goal
+     - ``die_area_um2`` at most 43,125
+
