@@ -35,3 +35,8 @@ run,netlist,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,D
 34,revision E: 2.2's synthesised netlist (50431 cells) with bit 0 moved,"metal ECO drawn on 2.2's final database in the working build (c31db70): ECO sign-off 30 passed, rebuilt failed (the scan view needs the scan description in the ECO's folder), record had no rows yet; frozen 21 of 21, nets_rerouted 1",+35.2,0.0,+8.9 (FF),0,0 (deck),19767,54.4,release_2_3.rst
 35,same,"make signoff from a clean checkout of 691ea67: 2.2 SIGNOFF PASS (28 passed), revision E SIGNOFF PASS (31 passed); own checks 7 of 7 on both; GDS comparison V1 and M2 only; 45.954 mW",+35.2,0.0,+8.9 (FF),0,0 (deck),19767,54.4,release_2_3.rst
 36,same,signoff run signoff/pimc_metal_eco.toml --release on 07ddec7: SIGNOFF PASS (32 passed; record 17 of 17; faults 2 of 2),+35.2,0.0,+8.9 (FF),0,0 (deck),19767,54.4,release_2_3.rst
+37,pimc8: first synthesis of the RTL of d68d66e at eight terms (52389 cells),placement and IR estimate (make place LEVEL=pimc8 at 9ab72ad; IR 1.13% VDD and 1.03% VSS at 74.4 mW),+28.0,0.0,-8.2 (ideal clocks),0.0997,not routed,22656 (flow),55.0,placement_pimc8.rst
+38,same,"routed, filled and streamed to GDS by the flow at 9ab72ad (make gds LEVEL=pimc8, 5 minutes on eight threads); global route overflow cleared in three rounds",+25.8,0.0,+8.4,0,0 by the router,22952 (flow),55.6,first_pass_pimc8.rst
+39,same,"sign-off's layout, logic and timing checks on the layout of run 38 (signoff run --only, 24 minutes): 18 passed, crossings failed on chain 8's end (tck to scan_out[8]); 14 of 14 once listed",+33.8,0.0,+10.1 (FF),0,0 (deck),22801,55.6,first_pass_pimc8.rst
+40,same,"whole sign-off of the layout of run 38 with the eight-term bench (signoff run signoff/pimc8.toml, 36 minutes): 28 passed, record failed (no rows yet); 57.08 mW, IR 1.11%; own checks 7 of 7",+33.8,0.0,+10.1 (FF),0,0 (deck),22801,55.6,first_pass_pimc8.rst
+41,pimc and pimc8,"make -k ci on a clean clone of 7e55ea9, both levels side by side on 8 and 7 threads: passed in 9 minutes 16 s",,,,,,,,first_pass_pimc8.rst

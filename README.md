@@ -5,6 +5,7 @@ third- and fifth-order products of the two downlink carriers, filters them with 
 filter (128-sample blocks, 256-point transforms, one complex weight per bin and term, block LMS), and
 subtracts the estimate from the uplink. The block `pimc` is flat, built in ASAP7 for a 941 ps core clock, with
 11 SRAM macros and about 50,000 cells after synthesis (56,000 placed cells after the clock tree and repair).
+The six-term block is release 2.3, signed off. An eight-term derivative, `pimc8`, is in progress beside it.
 
 ![routed block](runs/pimc_routed_small.png)
 
@@ -58,6 +59,43 @@ Core 232.0 x 155.5 um. Coverage 100% of lines and branches by the bench alone, w
 30 overall and 18 of 20 in control logic on the draw of this RTL. For eight blocks the chip's full-load power
 is 367.6 mW. The record gives the worst setup and hold paths with the stage that made each, and the arcs that
 changed against 2.1 with their cause.
+
+## Eight-term derivative `pimc8`
+
+`pimc8` is the same RTL at eight basis terms, for radio units whose PIM needs the two further fifth-order
+products: 13 SRAM macros, IDCODE 0x15038001 and VERSION 0x00010008, hardened as its own flat block on an outline of
+252.72 x 170.64 um beside the six-term block. It is in progress: its first full pass (scan, clock tree, routing,
+GDS and the whole sign-off in every mode) is done and its RTL is frozen, and its closure record and release come
+next. It is specified in `doc/derivative.rst`, and `make <target> LEVEL=pimc8` builds it into `build/pimc8/`
+from the same sources, constraints and scripts. The six-term block stays release 2.3: its synthesised netlist is
+byte-identical to release 2.2's, which CI checks, and its layout and revision E rebuild as released.
+
+![pimc8 routed](runs/pimc8_routed_small.png)
+
+Figures of the first full pass, on the layout that `make gds LEVEL=pimc8` builds from commit 9ab72ad's scripts and
+the RTL frozen at d68d66e (whole sign-off run 40 in `runs/runs.csv`, record in `runs/first_pass_pimc8.rst`):
+
+| target | limit | measured |
+|---|---|---|
+| setup at SS, func and capture | 941 ps met | +33.8 ps |
+| hold at SS and FF, every mode | met | +24.2 ps at SS, +10.1 ps at FF |
+| static IR drop at full load | 2.4% | 1.11% at 57.08 mW (typical-only macro views, an estimate) |
+| SLVT share of cells | 35% | 10.9% (own checks) |
+| scan chains | 16, within one flop | 16 of 587 to 588 flops, one lockup latch |
+| MBIST and IDCODE on the final netlist | 13 macros within 50,000 cycles | all pass within 2,827 cycles, IDCODE 0x15038001 |
+| engine cycles for one block | 4,427 | 3,628 |
+| delay of a cleaned sample | 8,854 | 8,824 |
+| outline (`die_area_um2`) | 43,125 um2 from the RTL freeze | 43,124 um2 |
+| size | at most 116,000 cells | 52,389 cells after synthesis, 59,163 placed |
+| DRC, LVS | no class beyond a stock block's | 0 router violations, deck markers only in stock classes, LVS clean |
+
+Closed: the plan and its review (D1 to D10 in `doc/design_review.rst`), the bench at both sizes with every constant
+from the term count (coverage 100% of lines and branches at eight terms, mutants 30 of 30 and 19 of 20), the
+floorplan of D2 with its check, the IR estimate that kept the six-term grid, the revision change proved on pimc8's
+netlists, and the first whole sign-off, which passed every check but `record`, which needs its first rows.
+Open: the derivative's hand-off views, its closure and release, its metal ECO stage (the six-term block's only, D9),
+a revision via on a tie pin's tab, which only the floorplan check would catch (D7), and one mutant survivor in a
+counter bit that no port shows. Its outline stands in `signoff/pimc8.toml` until the locked limits hold it.
 
 ## Releases
 
@@ -123,8 +161,8 @@ scan, scan enable and MBIST descriptions. `runs/handoff_views.rst` compares the 
   checked by its constraints only, not simulated. `tdo` is still driven low outside the shift states, because the
   block has no output-enable port. The MBIST fault runs model stuck-at read bits only.
 - Weaknesses of the checks: the clock gate assertions (`tb/pimc_gate_checks.sv`) run as a second bench in
-  sign-off's coverage and mutant checks only, not at a release or on the netlists, and three of them assume six
-  terms. The scan shift check applies its `tck` offsets at the cells' clock pins, since the simulation has no tree
+  sign-off's coverage and mutant checks only, not at a release or on the netlists; they now make one check a
+  macro at either size. The scan shift check applies its `tck` offsets at the cells' clock pins, since the simulation has no tree
   delay, and the four-state runs with `tck` stopped rely on the simulator's first event on `tck` at time 0.
   The south input and output ports did not regain release 1.1's margins (`runs/release_2_1.rst`). The revision
   bench forces the revision unit's output in sign-off's coverage check and the bench script only, not in the
@@ -144,13 +182,15 @@ scan, scan enable and MBIST descriptions. `runs/handoff_views.rst` compares the 
 | `models/` | simulation models of the macros that the kit ships without a usable one |
 | `model/` | the bit-exact reference model |
 | `tb/` | the top-level testbench, the clock gate assertions and the gate-level bench of the own checks |
-| `constraints/` | the timing constraints, one file per mode (`func`, `shift`, `capture`) |
+| `designs/` | the design description of the eight-term derivative `pimc8` (the six-term block's is `design.json`) |
+| `constraints/` | the timing constraints, one file per mode (`func`, `shift`, `capture`), shared by both levels |
+| `flow/levels/` | each level's own outline, north macro row, spare grid and revision tie settings |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finishing, GDS, functional and metal ECO, and hand-off scripts |
 | `scripts/` | the floorplan check, the own sign-off checks, the hand-off checks and model comparison, the port and TAP path reports, the functional ECO's change list, the revision change's netlist, mask and netlist comparisons, and the table generator |
 | `tools/` | everything that names a particular tool: synthesis script, make rules, equivalence job, hooks, versions |
 | `eco/` | revision E's patches to the sources, benches and checks, and the design description of the patched copy |
-| `signoff/` | the sign-off configurations of release 2.2 and of the metal ECO, the specification's locked limits and the list of open items |
-| `doc/` | specification, interface, design review, verification and integration notes |
+| `signoff/` | the sign-off configurations of release 2.2, of the metal ECO and of `pimc8`, the specification's locked limits and the list of open items |
+| `doc/` | specification, the eight-term derivative's specification, interface, design review, verification and integration notes |
 | `handoff/` | the committed hand-off views: LEF abstract, Liberty models, pin order, spare cell list |
 | `runs/` | the table of runs, a record of each run that decided something, and the layout pictures |
 
@@ -181,9 +221,17 @@ Everything runs from the repository's root, and every output goes to `build/`.
 | `make metal-eco` | revision E: applies `eco/` to a copy of the sources, makes the ECO's netlist and draws the change on a copy of release 2.2's final database into `build/metal_eco/` |
 | `make metal-eco-masks`, `make metal-eco-views`, `make metal-eco-proof` | the GDS of both releases layer by layer; every hand-off view against 2.2's; the ECO's netlist against the patched RTL and revision D's |
 | `make metal-eco-bench`, `make metal-eco-ownchecks` | the bench on the patched copy; the patched own checks on the ECO's layout |
-| `make ci` | all that continuous integration runs |
+| `make ir-estimate` | static IR drop on the placed floorplan, and sign-off's feed points for the level's bumps |
+| `make vt-swaps` | the threshold swaps of placement's repair, instance by instance, with the slack through each |
+| `make release-netlist`, `make release-netlist-selftest` | the six-term synthesised netlist against release 2.2's by hash, and the comparison failing on a changed copy |
+| `make signoff-level LEVEL=pimc8` | one level's layout, whole sign-off and own checks |
+| `make ci` | all that continuous integration runs, for both levels |
 
-The test command is `make ci`. It runs the testbench, coverage and mutants through the sign-off command, the
-bench on revision E's patched copy, the flow through global placement, the early constraint checks, the floorplan
-checks and their self-test, the equivalence of the placed netlist with the RTL and the revision change on it, and
-fails on any miss.
+Every step takes `LEVEL=pimc8` to build and check the eight-term derivative in `build/pimc8/`; the default is the
+six-term block in `build/`. `make signoff` builds and signs off the six-term block, revision E and `pimc8`.
+
+The test command is `make ci`. It runs both levels side by side, each with part of the threads: the testbench,
+coverage and mutants through the sign-off command, the flow through global placement, the early constraint
+checks, the floorplan checks and their self-test, the equivalence of the placed netlist with the RTL and the
+revision change on it. The six-term level adds the bench on revision E's patched copy and the comparison of its
+synthesised netlist with release 2.2's. It fails on any miss.
