@@ -102,13 +102,40 @@ Bench, coverage and mutants at eight terms passed (lines and branches 100% by th
 Own checks
 ----------
 
-``make ownchecks LEVEL=pimc8`` on the final layout, with sign-off's parasitics:
+``make ownchecks LEVEL=pimc8`` on the final layout, with sign-off's parasitics, passed 7 of 7:
 
 .. code-block:: text
 
    OWNCHECK slvt_share PASS 10.9% SLVT (6394 of 58443 cells, limit 35%); 720 spare cells apart, 10.8% with them
    OWNCHECK utilization PASS fixed outline 248.400 x 166.320 um, starting 53.9% (from 53.5 to 55), final 55.2% of 41314 um2 core
    OWNCHECK chains PASS 16 chains of 587 to 588 flops, 60 spare flops outside them, stitching 2.25% of signal wire (routed, limit 3%)
+   OWNCHECK scan_shift PASS 16 chains of 587 to 588 flops (9402 in all) shift out at their length with tck offsets 0 ps, +100 ps, -100 ps, +1000 ps, -1000 ps
+   OWNCHECK xcheck PASS 5 power-up scenarios: ... 0 unknown control outputs ...
+   OWNCHECK mbist_netlist PASS 13 macros, done within 2827 core cycles (limit 50000), all pass, IDCODE 0x15038001
+   OWNCHECK clock_tree PASS clk skew 19.8 ps, insertion 209.7 to 264.9 ps (worst func slow), tck skew 8.9 ps
+
+``make tap-paths LEVEL=pimc8`` passed, with the shift hold from the lockup latch into ``tck`` at FF at +5,080.0 ps
+against the bar of 1,000 ps. ``make check-floorplan-final LEVEL=pimc8`` passed 1,566 rules, the four revision vias
+on the tie pins' bars. ``make port-paths LEVEL=pimc8`` gives the worst port path of each edge in func at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - ``pimc8`` in, out
+     - ``pimc`` (release 2.3) in, out
+   * - West
+     - +89.5, +357.9 ps
+     - +134.5, +392.8 ps
+   * - East
+     - +79.5, +145.7 ps
+     - +82.0, +160.5 ps
+   * - South
+     - +302.7, +183.5 ps
+     - +322.2, +151.7 ps
+
+The west input loses 45 ps against the six-term block: ``dl_tvalid`` reaches the downlink port's ready register
+across the wider core. Every port path meets its budget.
 
 Continuous integration
 ----------------------
