@@ -134,8 +134,8 @@ on the tie pins' bars. ``make port-paths LEVEL=pimc8`` gives the worst port path
      - +302.7, +183.5 ps
      - +322.2, +151.7 ps
 
-The west input loses 45 ps against the six-term block: ``dl_tvalid`` reaches the downlink port's ready register
-across the wider core. Every port path meets its budget.
+The west input has 45 ps less than at six terms (``dl_tvalid`` into the downlink port's ready register), and its
+cause was not traced. Every port path meets its budget.
 
 Continuous integration
 ----------------------
