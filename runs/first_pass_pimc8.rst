@@ -144,9 +144,27 @@ Continuous integration
 ``pimc8`` on seven, and passed in 9 minutes 16 s, against about 25 minutes for the two levels in series that design
 review D4 foresaw.
 
+Whole sign-off from a clean checkout
+------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of aea8378 rebuilt release 2.2's layout,
+revision E's metal ECO on it and ``pimc8`` from their sources, and signed off all three in 112 minutes. The
+``pimc8`` layout came out byte-identical to the one above (final DEF and synthesised netlist), and the six-term
+netlist to release 2.2's.
+
+.. code-block:: text
+
+   SIGNOFF PASS pimc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pimc_metal_eco: 30 passed; not applicable: lock, antenna, levels, record
+   SIGNOFF PASS pimc8: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The checkout stood outside the work tree, where no copy of the locked limits lies beside it, so ``lock`` had
+nothing to compare there. It passed in the working tree's runs (2 of 2). ``record`` wrote ``pimc8``'s first rows
+into ``runs/signoff.csv``; the six-term rows came out unchanged. The own checks passed 7 of 7 on each layout, the
+TAP path reports passed, the final floorplan checks passed (1,474 rules on each six-term layout, 1,566 on
+``pimc8``), and so did revision E's mask, view and proof steps.
+
 Not run
 -------
 
 - No hand-off views of ``pimc8`` were built: they come with its release.
-- ``make signoff`` from a clean checkout, which builds and signs off all three configurations, is recorded in the
-  README with its verdicts.

@@ -14,6 +14,21 @@ pimc,setup_slack_ns,0.035204
 pimc,synth_cells,50431
 pimc,timed_endpoints,66568
 pimc,wire_length_um,358786
+pimc8,bench_block_cycles,3628
+pimc8,bench_latency_cycles,8824
+pimc8,cell_area_um2,8690.03
+pimc8,core_area_um2,41313.9
+pimc8,die_area_um2,43124.1
+pimc8,excepted_endpoints,196
+pimc8,exceptions,25
+pimc8,hold_slack_ns,0.010118
+pimc8,max_delays_ns,15.941
+pimc8,period_ns,0.941
+pimc8,power_mw,57.0793
+pimc8,setup_slack_ns,0.033761
+pimc8,synth_cells,52389
+pimc8,timed_endpoints,71150
+pimc8,wire_length_um,394645
 pimc_metal_eco,bench_block_cycles,3116
 pimc_metal_eco,bench_latency_cycles,8824
 pimc_metal_eco,cell_area_um2,8315.51

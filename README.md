@@ -89,10 +89,16 @@ the RTL frozen at d68d66e (whole sign-off run 40 in `runs/runs.csv`, record in `
 | size | at most 116,000 cells | 52,389 cells after synthesis, 59,163 placed |
 | DRC, LVS | no class beyond a stock block's | 0 router violations, deck markers only in stock classes, LVS clean |
 
+`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of aea8378 rebuilt and signed off all three
+configurations in 112 minutes: SIGNOFF PASS for release 2.2's layout (27 passed), revision E (30 passed) and
+`pimc8` (27 passed), with `signoff/pending` empty and the own checks, TAP path reports and floorplan checks
+passing on each. The checkout stood outside the work tree, so `lock` had nothing to compare there; it passes in
+the work tree.
+
 Closed: the plan and its review (D1 to D10 in `doc/design_review.rst`), the bench at both sizes with every constant
 from the term count (coverage 100% of lines and branches at eight terms, mutants 30 of 30 and 19 of 20), the
 floorplan of D2 with its check, the IR estimate that kept the six-term grid, the revision change proved on pimc8's
-netlists, and the first whole sign-off, which passed every check but `record`, which needs its first rows.
+netlists, and the first full pass with its whole sign-off.
 Open: the derivative's hand-off views, its closure and release, its metal ECO stage (the six-term block's only, D9),
 a revision via on a tie pin's tab, which only the floorplan check would catch (D7), and one mutant survivor in a
 counter bit that no port shows. Its outline stands in `signoff/pimc8.toml` until the locked limits hold it.
