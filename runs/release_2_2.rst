@@ -228,6 +228,11 @@ Placement's setup repair swapped 12,000 cells' thresholds where 2.1's swapped 5,
 placement. The clock tree's and routing's repairs took most of it back, and the final share is 11.5%, below
 2.1's 12.9%.
 
+A later trace (``make vt-swaps``, ``runs/placement_pimc8.rst``) corrected these figures. About 12,000 is the number
+of cells whose threshold differs between the floorplan's netlist and the placed one, most of them set by the
+timing-driven global placement, and 2.1 gives 11,949 by the same measure. Placement's setup repair of 2.2 swapped
+8,397 by its own log, against 5,091 in 2.1's, and the rebuilt placement holds 11.5% SLVT, not 16.5%.
+
 Hand-off views
 --------------
 
