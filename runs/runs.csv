@@ -41,3 +41,4 @@ run,netlist,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,D
 40,same,"whole sign-off of the layout of run 38 with the eight-term bench (signoff run signoff/pimc8.toml, 36 minutes): 28 passed, record failed (no rows yet); 57.08 mW, IR 1.11%; own checks 7 of 7",+33.8,0.0,+10.1 (FF),0,0 (deck),22801,55.6,first_pass_pimc8.rst
 41,pimc and pimc8,"make -k ci on a clean clone of 7e55ea9, both levels side by side on 8 and 7 threads: passed in 9 minutes 16 s",,,,,,,,first_pass_pimc8.rst
 42,pimc and pimc8,"make signoff SIGNOFF_FLAGS=--record THREADS=8 on a clean checkout of aea8378 (112 minutes): release 2.2's layout SIGNOFF PASS (27 passed), revision E SIGNOFF PASS (30 passed), pimc8 SIGNOFF PASS (27 passed), lock not compared outside the work tree; own checks 7 of 7, TAP paths and floorplan checks pass on all three; pimc8 rebuilt byte-identical to run 38",+33.8,0.0,+10.1 (FF),0,0 (deck),22801,55.6,first_pass_pimc8.rst
+43,pimc and pimc8,"bash .ci/run on a clean clone of 4034e83 beside the locked limits: passed in 9 minutes 14 s, lock 2 of 2 on each level",,,,,,,,first_pass_pimc8.rst
