@@ -385,7 +385,8 @@ modules apart. Its totals count the macros and lie about 4,000 cells above the f
 The plan estimated about 58,000 cells, taking a pair of terms at about 8,000. The transform engine, the weight
 unit and the spectra store serve every term in turn, so a further pair adds two macros with their collars, two
 products and rotations in the program, two oscillators and two frequency registers, and no datapath. The flat
-count grows by 1,958 standard cells (3.9%), and the outline is set from it.
+count grows by 1,958 standard cells (3.9%), and the outline is set from it. The specification's cell ceiling
+for ``pimc8`` was corrected from 116,000 to 105,000, twice the first synthesis as for the six-term block.
 
 .. list-table::
    :header-rows: 1
@@ -705,8 +706,8 @@ The six-term block's SDC of each mode serves ``pimc8`` unchanged, because it nam
 only. One flow builds either level: ``LEVEL=pimc8`` builds the derivative into ``build/pimc8/`` from the same
 sources, constraints and scripts, and the level's own outline, north row, spare grid and revision tie settings stand
 in ``flow/levels/pimc8.tcl``. A script change for the derivative must leave the six-term layout as it builds now.
-The sign-off configuration is ``signoff/pimc8.toml`` with its own locked limits. The outline stands there as a
-goal from the derivative's RTL freeze, until the locked limits hold it.
+The sign-off configuration is ``signoff/pimc8.toml`` with its own locked limits, which hold the outline from the
+derivative's RTL freeze as a goal and a ceiling of 105,000 cells.
 
 Verification
 ------------

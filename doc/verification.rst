@@ -733,8 +733,10 @@ The figures come from ``signoff run signoff/pimc8.toml --only lock,design,bench,
 same command with ``signoff/pimc.toml``, with no exclusion. The six-term draw leaves the five survivors of release
 2.3 (the butterfly's saturation sign, the lost reset of ``error_valid_q``, one bit of a twiddle's low clamp, the
 reset value of ``ul_out_tuser`` and the repeated grant), all in the table of "Survivors". The one survivor of the
-eight-term draw is bit 5 of the term-pass count stuck at 0 (``pimc_sequencer.sv:321``). Only bits 1:0 of that
-count reach any logic, the downlink port's lead limit, so no test at the ports can catch it.
+eight-term draw is bit 5 of the term-pass count stuck at 0 (``pimc_sequencer.sv:321``). It is an equivalent
+mutant. The count's one reader is the downlink port's lead limit, which takes bits 1:0, so bits 15:2 have no
+reader, and synthesis keeps only ``term_done_q[1:0]`` at either size. No test can see it, and the RTL and the
+draw stay as they are.
 
 Revision E's bench patch changes the six-term values only. Its hunk in the revision bench got the new context of
 the define, and makes the same change as before. We applied the patches to a copy with the rule of ``make

@@ -3,9 +3,10 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 58,000 instances (six terms' 50,431 and about 8,000 for the further pair of terms); this
-# is a ceiling at twice that, because synthesis settings alone move the count by half
-cells = 116000
+# Planned size is about 52,400 instances, corrected from the first synthesis (52,389; a further pair of terms adds
+# about 1,960 cells, since the engine and the weight unit are shared); this is a ceiling at twice that, because
+# synthesis settings alone move the count by half
+cells = 105000
 
 [limits]
 # Static IR drop under 3% per rail at 1.25 times full-load power. Static drop scales with current, so at the
@@ -74,3 +75,9 @@ max = 4427
 [[goal]]
 figure = "bench_latency_cycles"
 max = 8854
+
+# Outline from the RTL freeze: a 1.5 : 1 rectangle at 54% starting utilization of the first synthesis gives a core
+# of 248.400 x 166.320 um and a die of 252.720 x 170.640 um (43,124.14 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 43125

@@ -6,14 +6,6 @@ synth = "build/pimc8/synth/pimc8.v"
 def = "build/pimc8/pnr/final.def"
 gds = "build/pimc8/pnr/final.gds"
 
-# OUTLINE
-# Fixed at the derivative's RTL freeze: a 1.5 : 1 rectangle at 54% starting utilization gives a core of
-# 248.400 x 166.320 um and a die of 252.720 x 170.640 um (43,124.14 um2). The specification's locked limits do
-# not hold it yet, so it stands here.
-[[goal]]
-figure = "die_area_um2"
-max = 43125
-
 # MODES
 [[mode]]
 name = "func"
