@@ -1,18 +1,21 @@
 Integration notes
 =================
 
-The front-end chip carries eight copies of the flat block ``pimc``, one for each receive path. Each copy is a
-hard block of 236.3 x 159.8 um in ASAP7 with 11 SRAM macros, the core clock ``clk``, the test clock ``tck``,
-two resets, an IEEE 1149.1 test access port and 16 scan chains. These notes describe release 2.3, revision E of the
-block. Revision E is release 2.2 (revision D) after a metal-only change that moves the revision value from 4 to 5,
-so a chip made with release 2.2's base layers takes it by new V1 and M2 masks only ("Revision and metal
-changes"). Its function is revision D's apart from that value. Revision D reports its revision in IDCODE and
-VERSION from tie cells that a metal change can rewire, and holds 54 groups of spare cells for metal ECOs. The
-function, ports and outline are release 2.1's. The LEF, pin order, pin table, Liberty models, SDC and scan
-description of revision E are those of release 2.2, byte for byte, and the LEF, pin order and pin table are those
-of releases 1.1 to 2.1 as well. Every figure in these notes comes from the whole sign-off of release 2.2's layout
-in ``make signoff`` on a clean checkout of commit 471b428, unless its line names another run. Revision E's own
-sign-off gave the same figures within the bars of its record.
+The front-end chip carries eight copies of one flat block, one for each receive path. The block is either the
+six-term canceller ``pimc`` or, for radio units whose intermodulation needs the two further fifth-order terms, its
+eight-term derivative ``pimc8``. ``pimc`` is a hard block of 236.3 x 159.8 um in ASAP7 with 11 SRAM macros, the
+core clock ``clk``, the test clock ``tck``, two resets, an IEEE 1149.1 test access port and 16 scan chains.
+``pimc8`` has the same ports, clocks, resets and pin order on a larger outline of 252.7 x 170.6 um with 13 macros,
+and the part "Eight-term derivative pimc8" at the end gives what differs for it. The notes before that part
+describe release 2.3, revision E of ``pimc``. Revision E is release 2.2 (revision D) after a metal-only change that
+moves the revision value from 4 to 5, so a chip made with release 2.2's base layers takes it by new V1 and M2 masks
+only ("Revision and metal changes"). Its function is revision D's apart from that value. Revision D reports its
+revision in IDCODE and VERSION from tie cells that a metal change can rewire, and holds 54 groups of spare cells
+for metal ECOs. The function, ports and outline are release 2.1's. The LEF, pin order, pin table, Liberty models,
+SDC and scan description of revision E are those of release 2.2, byte for byte, and the LEF, pin order and pin
+table are those of releases 1.1 to 2.1 as well. Every figure in those notes comes from the whole sign-off of
+release 2.2's layout in ``make signoff`` on a clean checkout of commit 471b428, unless its line names another run.
+Revision E's own sign-off gave the same figures within the bars of its record.
 
 Views
 -----
@@ -350,11 +353,11 @@ core reset (see "Resets").
      - Flops
      - Clock
      - ``scan_out`` against ``scan_in``
-   * - 0 to 3, 5 to 7, 10, 13 to 15
+   * - 1 to 3, 6, 7, 9, 11 to 15
      - 554
      - ``clk``
      - Not inverted
-   * - 4, 9, 11, 12
+   * - 0, 4, 5, 10
      - 555
      - ``clk``
      - Inverted
@@ -970,4 +973,441 @@ Not delivered:
   average power.
 - Parasitics for more than one set of extraction rules, an antenna check (the kit's technology LEF has no
   antenna rules) and LVS with device extraction (LVS traces the metal to the cells' pins).
-- The block with four or eight terms, which needs a floorplan of its own.
+- The block with four terms, which needs a floorplan of its own. The eight-term block is ``pimc8``, below.
+
+Eight-term derivative pimc8
+---------------------------
+
+``pimc8`` is the canceller at eight basis terms, hardened as a flat block of its own in ASAP7 at 1.0625 GHz and
+specified in the "Eight-term derivative specification". It has the ports, port names and widths, clocks, resets,
+modes and pin order by edge of ``pimc``, 13 SRAM macros and the cell name ``pimc8``, so the views of both blocks
+can sit in one library. The notes above hold for ``pimc8`` except where this part says otherwise. Its revision
+is 1, the first of its own numbering. It has been through its first full pass and a whole sign-off, and is not
+yet released.
+
+The figures in this part come from run 42 in the table of runs, ``make signoff`` on a clean checkout of commit
+aea8378, which rebuilt both blocks from their sources and gave SIGNOFF PASS for ``pimc8`` (27 passed). Each table
+names the part of that run that gave it, either the whole sign-off of ``pimc8`` (``signoff/pimc8.toml``) or the own
+checks that the run made on ``pimc8``'s final layout with the sign-off's parasitics. A figure from another run
+names it. The release run will refresh these figures in the same tables.
+
+Views of pimc8
+~~~~~~~~~~~~~~
+
+``make handoff LEVEL=pimc8`` builds the six-term block's set of views for ``pimc8`` into ``build/pimc8/handoff/``
+from its final database. The LEF (``pimc8.lef``), the nine Liberty models (``pimc8_MODE_CORNER.lib``, such as
+``pimc8_func_SS.lib``), the pin order (``pimc8_pins.csv``) and the pin table (``pins.rst``) are committed under
+``handoff/pimc8/``. Two views are the derivative's own: the MBIST description ``pimc8_mbist.csv`` and the revision
+tie list ``pimc8_revision_ties.csv``.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+Both blocks have the same 176 signal pins on the same edges, in the same order, on the same layers and two
+tracks (0.096 um) apart within a group. ``pimc8`` is not a drop-in footprint, though. Its die is
+252.720 x 170.640 um against 236.304 x 159.840 um, 16.416 um wider and 10.800 um taller, and most groups sit
+elsewhere on their edge. The chip needs a site and bus routes of their own for ``pimc8``, and each bus still
+reaches the eight copies in one order without crossings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 8 24 24
+
+   * - Edge
+     - Group
+     - Layer
+     - ``pimc`` (um)
+     - ``pimc8`` (um)
+   * - west
+     - ``dl_tdata[0]`` to ``[63]``, ``dl_tuser``, ``dl_tvalid``, ``dl_tready``
+     - M4
+     - y 63.036 to 69.372
+     - y 73.836 to 80.172
+   * - east
+     - ``ul_in_tdata[0]`` to ``[31]``, ``ul_in_tvalid``, ``ul_in_tready``
+     - M4
+     - y 48.492 to 51.660
+     - y 48.492 to 51.660
+   * - east
+     - ``ul_out_tdata[0]`` to ``[31]``, ``ul_out_tuser``, ``ul_out_tvalid``
+     - M4
+     - y 53.676 to 56.844
+     - y 53.676 to 56.844
+   * - south
+     - ``scan_in[i]`` and ``scan_out[i]``, chain 0 westmost
+     - M5
+     - x 8.412 to 227.916, a pair every 14.5 um
+     - x 8.940 to 243.804, a pair every 15.5 um
+   * - south
+     - ``rst_n``
+     - M5
+     - x 115.980
+     - x 124.188
+   * - south
+     - ``test_mode``, ``scan_en``
+     - M5
+     - x 116.076 to 116.172
+     - x 124.284 to 124.380
+   * - south
+     - ``clk``
+     - M5
+     - x 118.140
+     - x 126.348
+   * - south
+     - ``trst_n``, ``tck``, ``tms``, ``tdi``, ``tdo`` (TAP)
+     - M5
+     - x 120.156 to 120.540
+     - x 128.364 to 128.748
+
+A span runs from the first to the last pin centre of the group, in um from the die's lower left corner. Both
+columns were read from the final DEFs of run 42, release 2.2's layout for ``pimc`` (revision E keeps its pins) and
+the final layout of ``pimc8``. The east groups keep their height above the south edge, and the west group's top pin
+keeps its distance of 90.468 um below the north edge, under the end macro of the north row. On the south edge
+``clk`` stays within 0.012 um of the die's vertical centre line, with the test controls west of it and the TAP east
+of it, and the 16 scan pairs spread over the wider edge. A copy placed mirrored has bit 0 as its northmost pin, as
+in "Pin order". The pin table ``handoff/pimc8/pins.rst`` gives every pin with its budget.
+
+Power of pimc8
+~~~~~~~~~~~~~~
+
+The supply, the grid and its layers are the six-term block's ("Power"). Full load is ``pimc8``'s own workload
+run, eight terms adapting and both streams at line rate, with each macro at no less than the specification's
+figure. The bump array at a 50 um pitch from the lower left corner puts 15 sites on the larger die at the same
+centres as on ``pimc`` (table in "Power"), so each bump feeds a larger area. The north edge of the die lies
+45.6 um beyond the last row of bump centres (34.8 um on ``pimc``), over the north macro row. Sign-off feeds each
+bump at three points along every M9 strap of its rail under the pad, 78 points on ``VDD`` and 66 on ``VSS``
+(``[power]`` in ``signoff/pimc8.toml``). Where the chip's bumps fall elsewhere, the drop must be analysed again
+with the real sites.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 32 28
+
+   * - Figure
+     - ``pimc8``
+     - ``pimc``
+   * - Full-load power, TT
+     - 57.08 mW, of which 35.49 mW in the macros
+     - 45.95 mW
+   * - Full-load power of the chip's eight blocks, TT
+     - 456.6 mW
+     - 367.6 mW
+   * - Leakage at TT, in the above
+     - 1.76 mW, of which 1.68 mW in the macros
+     - 1.50 mW
+   * - Full-load current from each rail at 0.70 V
+     - 81.5 mA
+     - 65.6 mA
+   * - Worst static drop at full load
+     - ``VDD`` 1.05% (7.32 mV), ``VSS`` 1.11% (7.78 mV)
+     - ``VDD`` 0.88%, ``VSS`` 0.75%
+   * - Worst static drop at 1.25 times full load
+     - ``VDD`` 1.31%, ``VSS`` 1.39%
+     - ``VDD`` 1.10%, ``VSS`` 0.93%
+
+The ``pimc8`` figures come from the power and IR checks of the whole sign-off of ``pimc8`` in run 42, and the
+``pimc`` figures, which that run reproduced, from "Power". The
+macros' share of the leakage is summed from that power check's report by instance, and the current and the drop
+at 1.25 times full load are scaled from its figures. Both rails stay under the specification's 3% at 1.25 times
+full load. On ``pimc8`` the worst rail is ``VSS``, near the middle of the core (x 119.9 um, y 57.2 um).
+
+Clocks and port budgets of pimc8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints of each mode name only ports, clocks and library cells, so they serve ``pimc8`` unchanged. The
+clocks, the uncertainties and derates ("Clocks") and the port budgets ("Port budgets") are therefore the six-term
+block's. Each budget counts from the mean clock arrival at the block's own registers, which is later on
+``pimc8``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Figure (ps)
+     - ``pimc8`` SS
+     - ``pimc8`` FF
+     - ``pimc`` SS
+     - ``pimc`` FF
+   * - ``clk`` insertion, pin to register clock pins
+     - 209.7 to 264.9
+     - 128.3 to 168.9
+     - 202.1 to 265.0
+     - 122.5 to 163.3
+   * - ``tck`` insertion, pin to register clock pins
+     - 84.9 to 106.5
+     - 51.3 to 64.0
+     - 76.9 to 97.5
+     - 47.0 to 59.1
+   * - ``clk`` mean arrival at the registers
+     - 238.0
+     - 146.9
+     - 229.3
+     - 141.2
+   * - ``tck`` mean arrival at the registers
+     - 98.7
+     - 59.2
+     - 90.1
+     - 54.5
+
+The insertion ranges come from the own clock check of run 42 with the sign-off's extracted parasitics, and are the
+same in func, shift and capture. The mean arrivals come from the clock check of the whole sign-off in the same run.
+The same checks of run 42 on ``pimc`` gave its columns, as in "Clocks". The own check puts the ``clk`` skew at 19.8
+ps (31.4 ps on ``pimc``) and the ``tck`` skew at 8.9 ps. In func the 176 port registers on ``clk`` lie within 6.3
+ps of the mean at SS (sign-off's limit 47.05 ps). A chip register that exchanges data with ``pimc8`` is balanced to
+its mean arrival, 8.7 ps later at SS than ``pimc``'s.
+
+Every port path of ``pimc8`` meets its budget. The worst path of each edge in func at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 46 30
+
+   * - Edge
+     - ``pimc8`` in, out (ps)
+     - Worst ports of ``pimc8``
+     - ``pimc`` in, out (ps)
+   * - west
+     - +89.5, +357.9
+     - ``dl_tvalid`` into the downlink port's ready register, ``dl_tready``
+     - +134.5, +392.8
+   * - east
+     - +79.5, +145.7
+     - ``ul_in_tdata[20]``, ``ul_in_tready``
+     - +82.0, +160.5
+   * - south
+     - +302.7, +183.5
+     - ``scan_in[8]``, ``scan_out[8]`` from the done synchroniser
+     - +322.2, +151.7
+
+These come from ``make port-paths LEVEL=pimc8`` on the layout of the first full pass with its sign-off's
+parasitics (run record "First full pass of pimc8"), the layout that run 42 rebuilt byte for byte. The ``pimc``
+column is release 2.3's from the same record. Capture gives the same figures as func. The west input has 45 ps
+less than on ``pimc``. The clock tree stage's setup repair rebuilt the buffer tree of the port's accept net at
+eight terms, where at six terms it only resized the path's cells ("Closure of pimc8 at margin" in the run records).
+
+Identification and registers of pimc8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+What can be observed at the ports, registers and TAP of ``pimc8`` is ``pimc``'s apart from a few values. The
+interface note gives them all in its section "Eight-term derivative", and the main ones are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 26 46
+
+   * - Item
+     - ``pimc`` (revision E)
+     - ``pimc8`` (revision 1)
+   * - IDCODE
+     - 0x55043001
+     - 0x15038001: version 1, part number 0x5038, manufacturer 0x000, fixed 1
+   * - VERSION (0x01)
+     - 0x00050006
+     - 0x00010008: revision 1, NUM_TERMS 8
+   * - NCO_FREQ[k]
+     - 0x10 to 0x15 (0x16 and 0x17 read 0 and ignore writes)
+     - 0x10 to 0x17
+   * - Slot length
+     - 3,200 cycles
+     - 3,712 cycles
+   * - Lag limit
+     - 40 samples
+     - 24 samples
+   * - MBIST_STATUS
+     - 13 bits
+     - 15 bits (table in "MBIST of pimc8")
+   * - Scan chains
+     - 554 or 555 flops
+     - 587 or 588 flops
+
+The part number tells the two blocks apart, since each numbers its revisions on its own. A test program therefore
+reads the whole IDCODE, not the version field alone. In run 42 the own MBIST check read IDCODE 0x15038001 through
+the TAP on the final netlist, and the sign-off's revision bench read both values.
+
+MBIST of pimc8
+~~~~~~~~~~~~~~
+
+MBIST runs the six-term block's March C- sequence over 256 addresses on all 13 macros in parallel, so a run takes
+as long as on ``pimc``. The start, the wait and the status read are those of "Running a test", except that
+MBIST_STATUS is 15 bits long. The read therefore shifts 15 times in Shift-DR (``tms`` 0 fourteen times, then 1),
+and ``tdo`` gives status bits 0 to 14. A block that passes reads 1 (done), then fourteen zeros. In run 42 the own
+MBIST check on the final netlist saw done within 2,827 core cycles of the start, polling included, with all 13
+macros passing, against the specification's 50,000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 18 20 14
+
+   * - Status bit
+     - Macro instance
+     - Store
+     - Macro
+     - Words x bits
+   * - 0
+     - Done
+     -
+     -
+     -
+   * - 1
+     - Any fail
+     -
+     -
+     -
+   * - 2 to 5
+     - ``u_core.g_bw[0..3].u_bw.g_256x128.u_macro``
+     - Basis window 0 to 3
+     - fakeram_256x128
+     - 256 x 128
+   * - 6 to 9
+     - ``u_core.g_ws[0..3].u_ws.g_256x128.u_macro``
+     - Weight store 0 to 3
+     - fakeram_256x128
+     - 256 x 128
+   * - 10
+     - ``u_core.u_spectra.g_64x256.u_macro``
+     - Spectra
+     - fakeram7_64x256
+     - 64 x 256
+   * - 11
+     - ``u_core.u_uplink.g_256x64.u_macro``
+     - Uplink delay
+     - fakeram_256x64
+     - 256 x 64
+   * - 12
+     - ``u_core.u_line128.g_128x64.u_macro``
+     - Engine line 128
+     - fakeregfile_128x64
+     - 128 x 64
+   * - 13
+     - ``u_core.u_line64.g_64x64.u_macro``
+     - Engine line 64
+     - fakeregfile_64x64
+     - 64 x 64
+   * - 14
+     - ``u_core.u_line32.g_32x46.u_macro``
+     - Engine line 32
+     - fakeregfile_32x46
+     - 32 x 46
+
+The instances are those of the final layout. ``pimc8_mbist.csv`` carries the same map for the tester.
+
+Scan of pimc8
+~~~~~~~~~~~~~
+
+The 9,402 scan flops of ``pimc8``, 9,368 on ``clk`` and 34 on ``tck``, form 16 chains stitched in placement
+order, and its 60 spare flops join none. The test mode sequence is the six-term block's. The levels, the shift
+and capture protocol, the core reset in test mode, the scan enable's timing and the cells left out of the chains
+are as given in "Scan", "Scan enable" and "Resets", with 13 macros left out instead of 11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 20 24
+
+   * - Chains
+     - Flops
+     - Clock
+     - ``scan_out`` against ``scan_in``
+   * - 0, 2 to 4, 9, 10, 12 to 14
+     - 588
+     - ``clk``
+     - Not inverted
+   * - 1, 5 to 7, 11, 15
+     - 587
+     - ``clk``
+     - Inverted
+   * - 8
+     - 588 (554, lockup latch, 34)
+     - ``clk``, then ``tck``
+     - Not inverted
+
+The chains are those of the final layout of run 42, and the scan description in ``build/pimc8/handoff/`` is the
+reference. Which chains hold 587 flops follows from the stitch. A pattern loads and unloads in 588 shift cycles,
+and a chain of 587 takes one padding bit first. In a flush test with 0011 repeated, a chain of 588 gives back 0011
+and a chain of 587 gives 1100.
+
+Chain 8 passes from ``clk`` to ``tck`` through the lockup latch ``scan_lockup_8_0`` (DLLx1_ASAP7_75t_L), as on
+``pimc``. Its 34 ``tck`` cells are the TAP's 32-bit data shift register and both stages of the MBIST done
+synchroniser, but the chain ends on the synchroniser's second stage
+(``u_core.u_mbist_done_sync.sync_stage_q[1]``), where ``pimc``'s ends on a TAP data register (design review D6).
+``scan_out[8]`` is launched by ``tck`` on both blocks, so the tester strobes it against ``tck`` as before.
+
+The own checks of run 42 found 16 chains of 587 to 588 flops with the stitching at 2.25% of the signal wire, and
+shifted random bits through every chain of the final netlist at its length with the inversion above, with ``tck``
+up to 1,000 ps early or late against ``clk``. The TAP path report of the same run gave the shift hold from the
+lockup latch into ``tck`` at FF as +5,080.0 ps.
+
+``scan_en`` drives 9,402 SE pins and the test enables of 37 clock gates through a tree of 325 buffers. On the
+layout of the first full pass with its sign-off's parasitics, ``make port-paths LEVEL=pimc8`` gave an insertion of
+144.1 to 323.2 ps at SS (106.1 to 221.3 ps at FF), a largest slew of 173.7 ps, a worst setup of +5,430.4 ps at
+SS in shift and a worst hold of +108.9 ps at FF.
+
+Revision ties of pimc8
+~~~~~~~~~~~~~~~~~~~~~~
+
+``pimc8`` reports its revision in IDCODE bits 31:28 and VERSION bits 19:16 from four tie pairs of its own, under
+the rules of "Changing a revision bit in metal". Each bit i has ``u_core.u_revision.g_bit[i].u_tie_high`` and
+``u_tie_low`` side by side, fixed in one row at y 8.100 um from x 127.926 to 129.222 um, north of the TAP pins.
+``pimc8_revision_ties.csv`` lists them with their places and nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 36 40
+
+   * - Bit
+     - Revision 1
+     - Its net is on
+     - V1 via on the pin (um)
+   * - 0
+     - 1
+     - ``g_bit[0].u_tie_high``
+     - (128.061, 8.289)
+   * - 1
+     - 0
+     - ``g_bit[1].u_tie_low``
+     - (128.547, 8.289)
+   * - 2
+     - 0
+     - ``g_bit[2].u_tie_low``
+     - (128.871, 8.253)
+   * - 3
+     - 0
+     - ``g_bit[3].u_tie_low``
+     - (129.195, 8.289)
+
+A metal change can move every bit, either way. Each via sits on its cell's output bar on an M2 track that both
+bars of the pair cross, so the via and its M2 stub move 0.162 um sideways onto the other cell's bar in a straight
+line. Unlike bit 2 of ``pimc``, no bit needs a jog, because the floorplan blocks M2 on the two tracks that cross
+only one bar (y 8.145 and 8.325 um) over the whole row. The floorplan check's rule ``revision_via`` holds the
+straight move on the final layout, and in run 42 it passed with the four vias on the bars and the ties reading 1.
+A via on a pin's tab would not move straight, and only that check catches it (design review D7).
+
+The derivative's revision B reads 2 and moves bits 0 and 1. The RTL change of a metal revision of ``pimc8`` is
+``DERIVATIVE_REVISION`` in ``pimc8``, never ``VALUE`` of ``pimc_revision``, which is the six-term part's. ``make
+revision-change LEVEL=pimc8`` and ``make revision-change-placed LEVEL=pimc8`` prove such a change on the
+synthesised and placed netlists.
+
+The derivative has 60 groups of spare cells (720 cells) on a grid of 12 x 8 tiles, and the final floorplan check
+of run 42 found every row site within 22.5 um of a group. The steps of "Spare cells" apply, with a spare flop put
+into a chain of 587 flops to keep the chains within one flop.
+
+Open: the metal ECO stage (``make metal-eco``) still takes only the six-term block's instance names, which lack
+``u_core.``, its bits (bit 0 alone) and its base layout (release 2.2's routed database), as design review D9
+records. It must take the level's names, bits and base layout before the first metal revision of ``pimc8``, and
+until then no metal change can be drawn on ``pimc8``'s layout.
+
+Estimates and what is not delivered for pimc8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+As for ``pimc``, the SRAM macros have a typical Liberty view only. Every timing figure on a path into or out of a
+macro uses that view with a 10% derate and is an estimate, and the macro power in the power and IR figures of
+``pimc8`` is the typical Liberty power, raised for each macro to at least the specification's figure, and is an
+estimate as well. No port arc passes through a macro.
+
+Not delivered for ``pimc8``:
+
+- A release. The figures above are those of its first full pass and its whole sign-off, and the release run will
+  refresh them.
+- A metal ECO stage for its layout (design review D9), and any metal ECO on its spare cells.
+- Everything that "Estimates and what is not delivered" lists for ``pimc``: scan patterns and a coverage figure,
+  the power of shift, capture and MBIST and any dynamic IR drop, parasitics for more than one set of extraction
+  rules, an antenna check and LVS with device extraction.
