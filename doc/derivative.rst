@@ -688,16 +688,27 @@ and y 0.027 to 0.200 um. Abutted side by side in one row, the two bars are 0.162
 0.225 um cross only one of them. In a flipped row the bars trade places and the overlap stays.
 
 The derivative's floorplan therefore blocks M2 on those two tracks over the whole tie row (x 127.926 to 129.222 um,
-y 8.145 and 8.325 um). The guard limits only the via's track. Each output pin also has a tab on an open track
-(TIELOx1 at x 0.067 to 0.144 um and y 0.182 to 0.200 um on the 0.189 um track, TIEHIx1 at x 0.067 to 0.144 um and y
-0.070 to 0.088 um on the 0.081 um track), and a V1 via on a tab off the bar, moved 0.162 um, lands beside the other
-pin's bar and not on it (finding D7). The floorplan check's rule ``revision_via`` therefore holds on the final
-layout that each bit's V1 via, moved 0.162 um toward the other cell, lies inside that cell's output pin in x and y.
-On the first final layout of ``pimc8`` the four vias sit on the bars, on the tracks at 0.189 um (bits 0, 1 and 3)
-and 0.153 um (bit 2).
+y 8.145 and 8.325 um). The guard limits only the via's track. Each output pin also has a tab on a track that both
+bars cross (TIELOx1 at x 0.067 to 0.144 um and y 0.182 to 0.200 um on the 0.189 um track, TIEHIx1 at x 0.067 to
+0.144 um and y 0.070 to 0.088 um on the 0.081 um track), and a V1 via on a tab off the bar, moved 0.162 um, lands
+beside the other pin's bar and not on it (finding D7). The router takes a tab where it is open and the bar is not.
+In a trial detailed route on the global routes of the layout at commit aea8378, with V1 blocked over the four
+loaded bars, all four vias went onto their tabs with no router violation.
 
-This is a weakness of the derivative's tie row. Nothing in the router keeps a via off a tab, so a later layout is
-held to a straight move by the check alone, and a via on a tab fails it rather than being avoided.
+The floorplan therefore also blocks V1 over each tie pin's M1 beside its bar. The boxes are taken from the placed
+pins' shapes, two for each cell (the tab, and a short end piece that lies on a guarded track already), 16 in all
+(FLW-0038). A via then reaches the pin only on its bar, and stays off the tab's own track there too, because a cut
+on the bar at that height would abut the box. The first layout built with the blockage (``make gds LEVEL=pimc8``)
+routed with no router violation. Its four vias sit on the bars, on the tracks at 0.189 um (bit 0), 0.153 um (bits 1
+and 3) and 0.117 um (bit 2). Only the three tie-low nets were routed differently from the layout at commit aea8378,
+and the final setup and hold slacks of the flow stayed at +25.8 and +8.4 ps.
+
+The floorplan check's rule ``revision_via`` holds the move on the final layout: each bit's V1 via, moved 0.162 um
+toward the other cell, must lie inside that cell's output pin in x and y. A via counts as on its pin where its cut
+touches the pin's M1 at all. A cut on a tab's track sticks out of the tab by 2 nm, so such a via lies inside no
+single shape of the pin and is still held to the move. The self-test case ``final_via_tab`` moves bit 0's final via
+and the end of its M2 wire onto the pin's tab, and the check fails on ``revision_via`` and no other rule. The check
+does not look for the V1 blockage itself, so a layout built without it is held by ``revision_via`` alone.
 
 Constraints and flow
 --------------------
@@ -724,7 +735,7 @@ Verification
   D1).
 - The floorplan check runs on the placed and final layouts of ``pimc8``: north row and channels, pin plan, chains,
   starting utilization of at least 53.5%, spare grid, tie pairs, the M2 blockage over them and, on the final
-  layout, each revision via's straight move onto the other pin.
+  layout, each revision via's straight move onto the other pin, also from a tab.
 - ``make revision-change LEVEL=pimc8`` moves all four revision bits on the synthesised netlist and proves it equal
   to the RTL with the value 14 and different from the RTL with 1. CI runs ``make revision-change-placed
   LEVEL=pimc8``, which proves the same change on the placed netlist equal to the synthesised one's (finding D8).

@@ -595,13 +595,16 @@ by an engineer who had no part in it. Rows D5 to D10 carry its findings with wha
        (TIELOx1 at x 0.067 to 0.144 um and y 0.182 to 0.200 um on the 0.189 um track, TIEHIx1 at x 0.067 to
        0.144 um and y 0.070 to 0.088 um on the 0.081 um track). A V1 via on a tab passes a check of its track,
        and moved 0.162 um it lands beside the other pin's bar and not on it.
-     - The floorplan check's rule ``revision_via`` holds on the final layout that each bit's V1 via, moved
-       0.162 um sideways, lies inside the other cell's output pin in x and y. Nothing in the router keeps a via
-       off a tab, so a later layout is held by the check alone. The derivative specification lists this as a
-       weakness.
-     - ``make check-floorplan-final LEVEL=pimc8`` (the four vias on the bars, on the tracks at 0.189 and
-       0.153 um) and the case of ``make check-floorplan-selftest LEVEL=pimc8`` with bit 0's final via moved to
-       the 0.225 um track. No case puts a via on a tab.
+     - With the guard setting, the floorplan also blocks V1 over each tie pin's M1 beside its bar, so the
+       router reaches a pin only on its bar. It does take an open tab: with V1 blocked over the bars instead, a
+       trial route put all four vias on their tabs. The floorplan check's rule ``revision_via`` holds on the
+       final layout that each bit's V1 via, moved 0.162 um sideways, lies inside the other cell's output pin in
+       x and y. It counts every via whose cut touches the pin, because a cut on a tab's track sticks out of the
+       tab by 2 nm and lies inside no single shape of the pin.
+     - ``make gds LEVEL=pimc8`` with the blockage (no router violation, the four vias on the bars, on the tracks
+       at 0.189, 0.153 and 0.117 um), ``make check-floorplan-final LEVEL=pimc8``, and the cases
+       ``final_via_track`` and ``final_via_tab`` of ``make check-floorplan-selftest LEVEL=pimc8``, which move
+       bit 0's final via to the 0.225 um track and onto its tab with the end of its M2 wire
    * - D8
      - minor
      - Nothing proved that ``pimc8``'s revision can be changed in metal. The revision scripts knew only the

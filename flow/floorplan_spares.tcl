@@ -204,6 +204,47 @@ if {$REVISION_TIE_ACCESS_GUARD} {
     odb::dbObstruction_create $block $m2 $tie_x [expr {$track_y - $half_wire}] \
       [expr {$tie_x + $tie_width}] [expr {$track_y + $half_wire}]
   }
+
+  # Each output pin also has a tab beside its bar on a track that both pins cross, and a via there would move onto
+  # no metal of the other cell. V1 is therefore blocked over the pin's M1 beside its bar, so the router can only
+  # take the bar.
+  set v1 [[$db getTech] findLayer V1]
+  set tab_blocks 0
+  foreach inst $tie_insts {
+    set transform [$inst getTransform]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set shapes {}
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          set rect [$box getBox]
+          $transform apply $rect
+          lappend shapes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+      }
+      set bar [lindex $shapes 0]
+      foreach shape $shapes {
+        if {[lindex $shape 3] - [lindex $shape 1] > [lindex $bar 3] - [lindex $bar 1]} {
+          set bar $shape
+        }
+      }
+      lassign $bar bar_left - bar_right
+      foreach shape $shapes {
+        lassign $shape left bottom right top
+        if {$left < $bar_left} {
+          odb::dbObstruction_create $block $v1 $left $bottom $bar_left $top
+          incr tab_blocks
+        }
+        if {$right > $bar_right} {
+          odb::dbObstruction_create $block $v1 $bar_right $bottom $right $top
+          incr tab_blocks
+        }
+      }
+    }
+  }
+  utl::info FLW 38 "V1 blocked beside the output bars of [llength $tie_insts] revision tie cells, $tab_blocks boxes"
 }
 
 # The bit nets are held as well. Repair would otherwise give far loads of a constant tie cells of their own, and

@@ -1059,7 +1059,9 @@ def check_revision_guard(check, design, masters, row):
 # REVISION VIAS
 # Where the M2 tracks over a tie pair are guarded, each bit's V1 via on its tie pin must have the other cell's
 # output pin straight beside it, one cell east or west at the same height, so that a metal change moves the via
-# and the end of its M2 wire by the pair's pitch and nothing else.
+# and the end of its M2 wire by the pair's pitch and nothing else. A via counts as on the pin where its cut
+# touches the pin's M1 at all. On a tab's own track the cut sticks out of the tab by 2 nm and lies inside no single
+# shape of the pin, yet the via's M1 joins the pin.
 def check_revision_vias(check, design, masters, settings, loaded):
     if not design["routing_layers"]:
         print("revision vias: no routed wires in this layout, so the via rule is left to the final layout")
@@ -1073,7 +1075,7 @@ def check_revision_vias(check, design, masters, settings, loaded):
         other_shapes = pin_shapes(components[other], masters, other_pin, "M1")
         pitch = components[other]["x"] - components[cell]["x"]
         on_pin = [via for via in route_vias(design["routes"].get(net, []), cuts, design["dbu"])
-                  if any(inside(cut, shape) for cut in via[3] for shape in own_shapes)]
+                  if any(overlaps(cut, shape) for cut in via[3] for shape in own_shapes)]
         problems = []
         if not on_pin:
             problems.append(f"no V1 via of net {net} on {cell}/{pin}")

@@ -17,7 +17,8 @@ set NORTH_ROW_END_CHANNELS 0
 
 # SPARE CELLS AND REVISION TIES
 # The spare tiles keep about the six-term block's size. M2 is blocked over each revision tie pair on the two
-# tracks that cross only one of its output pins, so that the bit's via can always move straight to the other pin.
+# tracks that cross only one of its output pins, and V1 over each pin's tab, so that the bit's via can always move
+# straight to the other pin.
 set SPARE_COLUMNS 12
 set SPARE_ROWS 8
 set REVISION_TIE_PATTERN u_core.u_revision.g_bit*.u_tie_*

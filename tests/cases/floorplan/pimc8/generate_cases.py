@@ -227,8 +227,34 @@ def placed_cases(path, masters):
     yield "via_track", case
 
 
+def tab_point(design, masters, cell, pin):
+    """Centre of a V1 cut on the pin's tab, off its bar: on the open M2 track that crosses the tab and the M1 track
+    nearest to the middle of the tab's part beside the bar."""
+    component = design["components"][cell]
+    shapes = check_floorplan.pin_shapes(component, masters, pin, "M1")
+    bar = max(shapes, key=lambda shape: shape[3] - shape[1])
+    dbu = design["dbu"]
+    tracks = {axis: [(start + index * step) / dbu for start, count, step in design["tracks"][(layer, axis)]
+                     for index in range(count)] for layer, axis in (("M1", "x"), ("M2", "y"))}
+    half = check_floorplan.CUT_HALF
+    for shape in shapes:
+        if shape[0] < bar[0]:
+            left, right = shape[0], bar[0]
+        elif shape[2] > bar[2]:
+            left, right = bar[2], shape[2]
+        else:
+            continue
+        track_y = min(tracks["y"], key=lambda y: abs(y - (shape[1] + shape[3]) / 2))
+        if round(track_y - component["y"], 3) in GUARDED_TRACKS:
+            continue
+        columns = [x for x in tracks["x"] if left <= x - half and x + half <= right]
+        if columns:
+            return min(columns, key=lambda x: abs(x - (left + right) / 2)), track_y
+    raise SystemExit(f"no tab beside the bar of {cell}/{pin} on an open track")
+
+
 def final_cases(path, masters):
-    """Bit 0's V1 via on the final layout moved along its pin's bar onto a guarded track."""
+    """Bit 0's V1 via on the final layout moved along its pin's bar onto a guarded track, and onto its pin's tab."""
     design = check_floorplan.read_def(path)
     dbu = design["dbu"]
     cell, pin, net, _, _, _ = loaded_bits(design)[0]
@@ -241,10 +267,27 @@ def final_cases(path, masters):
         raise SystemExit(f"{len(vias)} V1 vias on {cell}/{pin} in {path}, wanted one")
     _, x, y, _ = vias[0]
     point = next(filter(None, (via_point(design, masters, cell, pin, track) for track in GUARDED_TRACKS)))
-    case = Layout(path)
+    base = Layout(path)
+    case = base.copy()
     old = f"( {round(x * dbu)} {round(y * dbu)} ) VIA12"
     case.replace_in_net(net, old, f"( {round(x * dbu)} {round(point[1] * dbu)} ) VIA12")
     yield "final_via_track", case
+
+    # The via and the M2 that ends on it go onto the pin's tab. The M2 moves to the tab's track whole, so it no
+    # longer meets the via above it, which the check does not read.
+    tab_x, tab_y = (round(value * dbu) for value in tab_point(design, masters, cell, pin))
+    via_x, via_y = round(x * dbu), round(y * dbu)
+    case = base.copy()
+    first, last = case.net(net)
+    text = "\n".join(case.lines[first:last + 1])
+    text, vias = re.subn(rf"M1 \( {via_x} {via_y} \) VIA12", f"M1 ( {tab_x} {tab_y} ) VIA12", text)
+    text, ends = re.subn(rf"M2 \( {via_x} {via_y} \)(?! VIA)", f"M2 ( {tab_x} {tab_y} )", text)
+    text, far_ends = re.subn(rf"M2 \( (-?\d+) {via_y} \) \( {via_x} \* \)", rf"M2 ( \1 {tab_y} ) ( {tab_x} * )",
+                             text)
+    if vias != 1 or ends + far_ends == 0:
+        raise SystemExit(f"no V1 via with an M2 end at ({via_x}, {via_y}) in net {net}")
+    case.lines[first:last + 1] = text.split("\n")
+    yield "final_via_tab", case
 
 
 def main():

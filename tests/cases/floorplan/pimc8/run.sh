@@ -116,6 +116,8 @@ expect_own_fault "V1 via of bit 0 on a guarded M2 track, added to the placed lay
 if [ ${#final[@]} -gt 0 ]; then
   expect_own_fault "V1 via of bit 0 moved to a guarded M2 track on the final layout" final_via_track \
     "revision_via/bit0" "revision_via/bit0: VIA12 at"
+  expect_own_fault "V1 via of bit 0 and its M2 end moved onto its pin's tab on the final layout" final_via_tab \
+    "revision_via/bit0" "revision_via/bit0: VIA12 at"
 fi
 
 echo "$shown of $tried bad inputs fail as they should"
