@@ -90,8 +90,9 @@ revision-bench:
 # Release 2.2's layout from a clean checkout and the metal ECO of revision E on it, each with its hand-off views.
 # Then for each the sign-off command, the project's own checks, the TAP paths and the floorplan check, and for the
 # ECO the mask comparison, the views against 2.2's and the proofs of its netlist. The eight-term derivative follows,
-# built to GDS and signed off with its own checks. Every step runs before the verdict, so that one run lists all
-# misses. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# built to GDS with its views and signed off with its own checks, and then the integration trial of both blocks.
+# Every step runs before the verdict, so that one run lists all misses. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: $(FINAL_GDS) $(FINAL_DEF) handoff metal-eco metal-eco-handoff
 	status=0; \
@@ -111,16 +112,21 @@ signoff: $(FINAL_GDS) $(FINAL_DEF) handoff metal-eco metal-eco-handoff
 	$(MAKE) metal-eco-equivalence || status=1; \
 	$(MAKE) metal-eco-proof || status=1; \
 	$(MAKE) --no-print-directory signoff-level LEVEL=pimc8 || status=1; \
+	$(MAKE) handoff-integration || status=1; \
+	$(MAKE) handoff-integration-selftest || status=1; \
 	exit $$status
 
-# One level's layout, its whole sign-off and the own checks of its final layout. make signoff runs it for the
-# eight-term derivative after the six-term block and revision E.
-signoff-level: $(FINAL_GDS) $(FINAL_DEF)
+# One level's layout with its hand-off views, its whole sign-off, the own checks of its final layout and its port
+# paths. make signoff runs it for the eight-term derivative after the six-term block and revision E, and then reads
+# both blocks' views together as chip integration would.
+signoff-level: $(FINAL_GDS) $(FINAL_DEF) handoff
 	status=0; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) ownchecks || status=1; \
 	$(MAKE) tap-paths || status=1; \
+	$(MAKE) port-paths || status=1; \
 	$(MAKE) check-floorplan-final || status=1; \
+	$(MAKE) handoff-compare || status=1; \
 	exit $$status
 
 # OWN CHECKS

@@ -1,9 +1,9 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 # HAND-OFF FOLDER
-set HANDOFF_DIR [setting_from_env HANDOFF_DIR $PROJECT_DIR/build/handoff]
+set HANDOFF_DIR [setting_from_env HANDOFF_DIR $BUILD_DIR/handoff]
 set FINAL_DB $RESULTS_DIR/6_final.odb
-set HANDOFF_SPEF $HANDOFF_DIR/pimc_SS.spef
+set HANDOFF_SPEF $HANDOFF_DIR/${DESIGN_NAME}_SS.spef
 file mkdir $HANDOFF_DIR
 
 # GENERATED FILE HEADER

@@ -4,7 +4,7 @@ set corner [setting_from_env HANDOFF_CORNER SS]
 if {$mode ni $MODES} {
   utl::error FLW 121 "unknown mode $mode, expected one of $MODES"
 }
-set constraints [setting_from_env HANDOFF_LIBERTY_SDC $HANDOFF_DIR/work/pimc_${mode}_no_drive.sdc]
+set constraints [setting_from_env HANDOFF_LIBERTY_SDC $HANDOFF_DIR/work/${DESIGN_NAME}_${mode}_no_drive.sdc]
 
 # READ DESIGN
 # One mode and one corner a session: with several corners loaded, the model of the fast corner takes the slow one's
@@ -17,7 +17,7 @@ read_spef $HANDOFF_SPEF
 read_sdc $constraints
 
 # TIMING MODEL
-set name pimc_${mode}_$corner
+set name ${DESIGN_NAME}_${mode}_$corner
 set path $HANDOFF_DIR/$name.lib
 write_timing_model -library_name $name -cell_name $DESIGN_NAME $path
 replace_header $path {^/\* generated-by} [list \

@@ -23,7 +23,7 @@ close $file
 # The writer names the slow library in each driving cell. The name is dropped, so that the cell is found at any
 # corner, and lines that the two corners' copies of the macro libraries doubled are written once.
 foreach mode $MODES {
-  set path $HANDOFF_DIR/pimc_$mode.sdc
+  set path $HANDOFF_DIR/${DESIGN_NAME}_$mode.sdc
   write_sdc -mode $mode -digits 4 $path
   set file [open $path r]
   set lines {}

@@ -27,7 +27,7 @@ if {[file extension $design] eq ".def"} {
 set misses {}
 set first_mode ""
 foreach mode $MODES {
-  set path [setting_from_env HANDOFF_SDC_[string toupper $mode] $HANDOFF_DIR/pimc_$mode.sdc]
+  set path [setting_from_env HANDOFF_SDC_[string toupper $mode] $HANDOFF_DIR/${DESIGN_NAME}_$mode.sdc]
   set file [open $path r]
   set text [read $file]
   close $file

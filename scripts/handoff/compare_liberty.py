@@ -194,8 +194,8 @@ def check(arguments, view):
     # PORT ARCS
     rows = []
     missing = []
-    if model["name"] != f"pimc_{view}":
-        missing.append(f"library {model['name']}, not pimc_{view}")
+    if model["name"] != f"{arguments.cell}_{view}":
+        missing.append(f"library {model['name']}, not {arguments.cell}_{view}")
     for (port, related, kind), flat in sorted(figures.items()):
         pin = model["pins"].get(port)
         value = None if pin is None else model_figure(pin, related, kind, facts["load"].get(port, 0.0),

@@ -6,7 +6,8 @@ import sys
 
 COMPONENT = re.compile(r"-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 SPARE = re.compile(r"spare_c(\d+)_r(\d+)_(\w+)$")
-REVISION = re.compile(r"u_revision\.g_bit\\?\[(\d+)\\?\]\.u_tie_(high|low)$")
+# A derivative holds the revision unit one level down, as u_core.u_revision.
+REVISION = re.compile(r"(?:\S+\.)?u_revision\.g_bit\\?\[(\d+)\\?\]\.u_tie_(high|low)$")
 
 
 def section(text, name):

@@ -61,5 +61,21 @@ expect_fail "constraints, a sourced file and a port that does not exist" "3 miss
   HANDOFF_SDC_FUNC="$cases/sdc/bad.sdc" HANDOFF_SDC_SHIFT="$cases/sdc/good.sdc" HANDOFF_SDC_CAPTURE="$cases/sdc/good.sdc" \
   HANDOFF_SDC_SLACK=none $tool "$root/flow/handoff_sdc_check.tcl"
 
+# The derivative's macros as its final database lists them, against its document with two rows swapped and
+# against the listing less one macro.
+sed -e 's/u_core\.g_bw\[0\.\.3\]\.u_bw/SWAP/' -e 's/u_core\.g_ws\[0\.\.3\]\.u_ws/u_core.g_bw[0..3].u_bw/' \
+  -e 's/SWAP/u_core.g_ws[0..3].u_ws/' "$root/doc/derivative.rst" > "$work/derivative_swapped.rst"
+expect_fail "MBIST description, basis window and weight store swapped in the document" \
+  "status bit 2 is u_core.g_bw[0].u_bw, the document names u_core.g_ws[0].u_ws" \
+  python3 "$checks/mbist.py" --macros "$cases/mbist/pimc8_macros.txt" --top pimc8 --doc "$work/derivative_swapped.rst" \
+  --csv "$work/mbist.csv"
+grep -v "u_line32" "$cases/mbist/pimc8_macros.txt" > "$work/pimc8_macros_less.txt"
+expect_fail "MBIST description, the 32-word line missing from the database" "12 macros in the database take fail bits" \
+  python3 "$checks/mbist.py" --macros "$work/pimc8_macros_less.txt" --top pimc8 --doc "$root/doc/derivative.rst" \
+  --csv "$work/mbist.csv"
+expect_fail "revision ties, bit 3 on both cells of its pair" "bit 3: both cells drive a load" \
+  python3 "$checks/revision_ties.py" "$root/tests/cases/floorplan/revision_both.def" --level pimc \
+  --csv "$work/revision.csv"
+
 echo "$shown of $((shown + missed)) bad inputs fail as they should"
 [ "$missed" -eq 0 ]
