@@ -718,7 +718,9 @@ only. One flow builds either level: ``LEVEL=pimc8`` builds the derivative into `
 sources, constraints and scripts, and the level's own outline, north row, spare grid and revision tie settings stand
 in ``flow/levels/pimc8.tcl``. A script change for the derivative must leave the six-term layout as it builds now.
 The sign-off configuration is ``signoff/pimc8.toml`` with its own locked limits, which hold the outline from the
-derivative's RTL freeze as a goal and a ceiling of 105,000 cells.
+derivative's RTL freeze as a goal and a ceiling of 105,000 cells. ``make handoff LEVEL=pimc8`` writes the
+six-term block's set of hand-off views under the cell name ``pimc8``, with an MBIST description and a revision tie
+list of its own, and the integration notes describe them.
 
 Verification
 ------------

@@ -998,7 +998,7 @@ Views of pimc8
 from its final database. The LEF (``pimc8.lef``), the nine Liberty models (``pimc8_MODE_CORNER.lib``, such as
 ``pimc8_func_SS.lib``), the pin order (``pimc8_pins.csv``) and the pin table (``pins.rst``) are committed under
 ``handoff/pimc8/``. Two views are the derivative's own: the MBIST description ``pimc8_mbist.csv`` and the revision
-tie list ``pimc8_revision_ties.csv``.
+tie list ``pimc8_revision.csv``.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -1347,7 +1347,7 @@ Revision ties of pimc8
 ``pimc8`` reports its revision in IDCODE bits 31:28 and VERSION bits 19:16 from four tie pairs of its own, under
 the rules of "Changing a revision bit in metal". Each bit i has ``u_core.u_revision.g_bit[i].u_tie_high`` and
 ``u_tie_low`` side by side, fixed in one row at y 8.100 um from x 127.926 to 129.222 um, north of the TAP pins.
-``pimc8_revision_ties.csv`` lists them with their places and nets.
+``pimc8_revision.csv`` lists them with their places and nets.
 
 .. list-table::
    :header-rows: 1
@@ -1364,22 +1364,22 @@ the rules of "Changing a revision bit in metal". Each bit i has ``u_core.u_revis
    * - 1
      - 0
      - ``g_bit[1].u_tie_low``
-     - (128.547, 8.289)
+     - (128.547, 8.253)
    * - 2
      - 0
      - ``g_bit[2].u_tie_low``
-     - (128.871, 8.253)
+     - (128.871, 8.217)
    * - 3
      - 0
      - ``g_bit[3].u_tie_low``
-     - (129.195, 8.289)
+     - (129.195, 8.253)
 
 A metal change can move every bit, either way. Each via sits on its cell's output bar on an M2 track that both
 bars of the pair cross, so the via and its M2 stub move 0.162 um sideways onto the other cell's bar in a straight
 line. Unlike bit 2 of ``pimc``, no bit needs a jog, because the floorplan blocks M2 on the two tracks that cross
-only one bar (y 8.145 and 8.325 um) over the whole row. The floorplan check's rule ``revision_via`` holds the
-straight move on the final layout, and in run 42 it passed with the four vias on the bars and the ties reading 1.
-A via on a pin's tab would not move straight, and only that check catches it (design review D7).
+only one bar (y 8.145 and 8.325 um) over the whole row, and blocks V1 over each pin's tab beside its bar, where a
+via would not move straight (design review D7). The floorplan check's rule ``revision_via`` holds the straight
+move on the final layout. The vias in the table are those of ``handoff/pimc8/pimc8_revision.csv``.
 
 The derivative's revision B reads 2 and moves bits 0 and 1. The RTL change of a metal revision of ``pimc8`` is
 ``DERIVATIVE_REVISION`` in ``pimc8``, never ``VALUE`` of ``pimc_revision``, which is the six-term part's. ``make

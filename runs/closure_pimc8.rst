@@ -88,3 +88,36 @@ We made no change. Pin span and order, a region or a placement hint act at place
 shortfall, and the clock tree stage's repair would rebuild the tree after any of them. With 89.5 ps of slack the
 path lies far above repair's setup margin of 10 ps, so repair has no reason to protect it. The path meets its 40%
 budget, and the record keeps the figure for a later revision of the flow.
+
+Revision vias on the tie pins
+-----------------------------
+
+Each tie cell's output pin is a bar with a tab beside it (design review D7). A V1 via on a tab passes a check of
+its track, and moved 0.162 um for a metal change it lands beside the other cell's bar. The first layout had all
+four vias on the bars by chance, and two of them (bits 1 and 3) sat on the tracks of their tabs.
+
+A trial route of the first pass's global-route database with V1 blocked over the bars put all four vias on their
+tabs with no router violation, so the router takes an open tab. With V1 blocked beside the bars instead, the same
+trial put all four on the bars. The floorplan now creates that blockage over each pin's M1 beside its bar, 16
+boxes on the eight tie cells, when the level guards its tie row (``pimc8`` only):
+
+.. code-block:: text
+
+   [INFO FLW-0038] V1 blocked beside the output bars of 8 revision tie cells, 16 boxes
+
+The floorplan check had a gap of its own. Its rule ``revision_via`` took a via as on the pin only where the cut
+lay inside one shape of the pin, and on a tab's track the cut sticks out of the tab by 2 nm, so a layout with a
+second via on a tab passed 1,566 of 1,566. The rule now counts a cut that touches the pin, and the self-test's new
+case ``final_via_tab`` moves bit 0's final via and the end of its M2 wire onto its tab and fails on that rule
+alone:
+
+.. code-block:: text
+
+   MISS revision_via/bit0: VIA12 at (128.025, 8.181) on u_core.u_revision.g_bit[0].u_tie_high/H has no L pin 0.162 um east (its M1 spans y 8.127 to 8.300 at x 128.187)
+   12 of 12 bad inputs fail as they should
+
+``make gds LEVEL=pimc8`` with the blockage kept the placement and the tree, and rerouted only the three tie-low
+nets. The router left no violation, the flow's final slacks stayed at +25.8 ps setup and +8.4 ps hold, and the four
+vias stand on the bars at x 0.135 um into their cells, on the tracks at 0.189 (bit 0), 0.153 (bits 1 and 3) and
+0.117 um (bit 2). The six-term block's floorplan and placement are byte-identical, since its level does not guard
+the tie row.
