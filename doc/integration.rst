@@ -982,14 +982,13 @@ Eight-term derivative pimc8
 specified in the "Eight-term derivative specification". It has the ports, port names and widths, clocks, resets,
 modes and pin order by edge of ``pimc``, 13 SRAM macros and the cell name ``pimc8``, so the views of both blocks
 can sit in one library. The notes above hold for ``pimc8`` except where this part says otherwise. Its revision
-is 1, the first of its own numbering. It has been through its first full pass and a whole sign-off, and is not
-yet released.
+is 1, the first of its own numbering. It is released in release 3.0.
 
-The figures in this part come from run 42 in the table of runs, ``make signoff`` on a clean checkout of commit
-aea8378, which rebuilt both blocks from their sources and gave SIGNOFF PASS for ``pimc8`` (27 passed). Each table
-names the part of that run that gave it, either the whole sign-off of ``pimc8`` (``signoff/pimc8.toml``) or the own
-checks that the run made on ``pimc8``'s final layout with the sign-off's parasitics. A figure from another run
-names it. The release run will refresh these figures in the same tables.
+The figures in this part come from run 46 in the table of runs, release 3.0's ``make signoff`` on a clean
+checkout of commit 70c54df, which rebuilt both blocks from their sources and gave SIGNOFF PASS for ``pimc8`` (28
+passed). Each table names the part of that run that gave it, either the whole sign-off of ``pimc8``
+(``signoff/pimc8.toml``), the own checks, the port path and TAP path reports that the run made on ``pimc8``'s final
+layout with the sign-off's parasitics, or the integration trial. A figure from another run names it.
 
 Views of pimc8
 ~~~~~~~~~~~~~~
@@ -998,7 +997,29 @@ Views of pimc8
 from its final database. The LEF (``pimc8.lef``), the nine Liberty models (``pimc8_MODE_CORNER.lib``, such as
 ``pimc8_func_SS.lib``), the pin order (``pimc8_pins.csv``) and the pin table (``pins.rst``) are committed under
 ``handoff/pimc8/``. Two views are the derivative's own: the MBIST description ``pimc8_mbist.csv`` and the revision
-tie list ``pimc8_revision.csv``.
+tie list ``pimc8_revision.csv``. The spare cell list, the MBIST description and the revision tie list are
+committed with them.
+
+Both blocks' views can be read together. ``make handoff-integration`` reads the kit's LEF, both blocks' LEF and
+their func models at SS, TT and FF into one timing session, links a small top that holds one block of each kind,
+places both on one die in a placement database, and checks the names and pins. It fails where a cell, pin or
+module name clashes, where a final netlist defines a module that the other also defines, or where a model's pins,
+directions and bus widths differ from its LEF or from its netlist's top ports. On the views of release 2.2's layout
+and ``pimc8`` in run 46 it printed:
+
+.. code-block:: text
+
+   pimc: 176 pins in 5 buses and 16 single pins, modules pimc
+   pimc8: 176 pins in 5 buses and 16 single pins, modules pimc8
+   session: instance u_pimc pimc BLOCK pimc_func_SS/pimc,pimc_func_TT/pimc,pimc_func_FF/pimc
+   session: instance u_pimc8 pimc8 BLOCK pimc8_func_SS/pimc8,pimc8_func_TT/pimc8,pimc8_func_FF/pimc8
+   HANDOFF integration PASS 2 blocks (pimc, pimc8) with 6 models and 644 masters in one session, 2 instances linked and placed; no cell, pin or module name clashes, and every model's pins match its LEF and netlist
+
+Each final netlist defines its top module alone, with the kit's cells and macros as leaves, so the two netlists
+can be read into one session. The session's slacks through the models (setup +81.8 ps at SS, hold -21.0 ps at SS
+on ``tms``) come from ideal clocks at the block pins, whereas the port budgets count from the mean arrival inside
+each block ("Port budgets"), so they are not a check. Its self-test sees the check fail on a ``pimc8`` abstract with
+``scan_en`` renamed and on a ``pimc8`` netlist that also defines ``pimc``.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -1060,7 +1081,7 @@ reaches the eight copies in one order without crossings.
      - x 128.364 to 128.748
 
 A span runs from the first to the last pin centre of the group, in um from the die's lower left corner. Both
-columns were read from the final DEFs of run 42, release 2.2's layout for ``pimc`` (revision E keeps its pins) and
+columns were read from the final DEFs of run 46, release 2.2's layout for ``pimc`` (revision E keeps its pins) and
 the final layout of ``pimc8``. The east groups keep their height above the south edge, and the west group's top pin
 keeps its distance of 90.468 um below the north edge, under the end macro of the north row. On the south edge
 ``clk`` stays within 0.012 um of the die's vertical centre line, with the test controls west of it and the TAP east
@@ -1105,7 +1126,7 @@ with the real sites.
      - ``VDD`` 1.31%, ``VSS`` 1.39%
      - ``VDD`` 1.10%, ``VSS`` 0.93%
 
-The ``pimc8`` figures come from the power and IR checks of the whole sign-off of ``pimc8`` in run 42, and the
+The ``pimc8`` figures come from the power and IR checks of the whole sign-off of ``pimc8`` in run 46, and the
 ``pimc`` figures, which that run reproduced, from "Power". The
 macros' share of the leakage is summed from that power check's report by instance, and the current and the drop
 at 1.25 times full load are scaled from its figures. Both rails stay under the specification's 3% at 1.25 times
@@ -1149,9 +1170,9 @@ block's. Each budget counts from the mean clock arrival at the block's own regis
      - 90.1
      - 54.5
 
-The insertion ranges come from the own clock check of run 42 with the sign-off's extracted parasitics, and are the
+The insertion ranges come from the own clock check of run 46 with the sign-off's extracted parasitics, and are the
 same in func, shift and capture. The mean arrivals come from the clock check of the whole sign-off in the same run.
-The same checks of run 42 on ``pimc`` gave its columns, as in "Clocks". The own check puts the ``clk`` skew at 19.8
+The same checks of run 46 on ``pimc`` gave its columns, as in "Clocks". The own check puts the ``clk`` skew at 19.8
 ps (31.4 ps on ``pimc``) and the ``tck`` skew at 8.9 ps. In func the 176 port registers on ``clk`` lie within 6.3
 ps of the mean at SS (sign-off's limit 47.05 ps). A chip register that exchanges data with ``pimc8`` is balanced to
 its mean arrival, 8.7 ps later at SS than ``pimc``'s.
@@ -1179,9 +1200,8 @@ Every port path of ``pimc8`` meets its budget. The worst path of each edge in fu
      - ``scan_in[8]``, ``scan_out[8]`` from the done synchroniser
      - +322.2, +151.7
 
-These come from ``make port-paths LEVEL=pimc8`` on the layout of the first full pass with its sign-off's
-parasitics (run record "First full pass of pimc8"), the layout that run 42 rebuilt byte for byte. The ``pimc``
-column is release 2.3's from the same record. Capture gives the same figures as func. The west input has 45 ps
+These come from ``make port-paths LEVEL=pimc8`` in run 46, and the first full pass gave the same. The ``pimc``
+column is release 2.3's (run record "First full pass of pimc8"). Capture gives the same figures as func. The west input has 45 ps
 less than on ``pimc``. The clock tree stage's setup repair rebuilt the buffer tree of the port's accept net at
 eight terms, where at six terms it only resized the path's cells ("Closure of pimc8 at margin" in the run records).
 
@@ -1221,7 +1241,7 @@ interface note gives them all in its section "Eight-term derivative", and the ma
      - 587 or 588 flops
 
 The part number tells the two blocks apart, since each numbers its revisions on its own. A test program therefore
-reads the whole IDCODE, not the version field alone. In run 42 the own MBIST check read IDCODE 0x15038001 through
+reads the whole IDCODE, not the version field alone. In run 46 the own MBIST check read IDCODE 0x15038001 through
 the TAP on the final netlist, and the sign-off's revision bench read both values.
 
 MBIST of pimc8
@@ -1230,7 +1250,7 @@ MBIST of pimc8
 MBIST runs the six-term block's March C- sequence over 256 addresses on all 13 macros in parallel, so a run takes
 as long as on ``pimc``. The start, the wait and the status read are those of "Running a test", except that
 MBIST_STATUS is 15 bits long. The read therefore shifts 15 times in Shift-DR (``tms`` 0 fourteen times, then 1),
-and ``tdo`` gives status bits 0 to 14. A block that passes reads 1 (done), then fourteen zeros. In run 42 the own
+and ``tdo`` gives status bits 0 to 14. A block that passes reads 1 (done), then fourteen zeros. In run 46 the own
 MBIST check on the final netlist saw done within 2,827 core cycles of the start, polling included, with all 13
 macros passing, against the specification's 50,000.
 
@@ -1320,7 +1340,7 @@ are as given in "Scan", "Scan enable" and "Resets", with 13 macros left out inst
      - ``clk``, then ``tck``
      - Not inverted
 
-The chains are those of the final layout of run 42, and the scan description in ``build/pimc8/handoff/`` is the
+The chains are those of the final layout of run 46, and the scan description in ``build/pimc8/handoff/`` is the
 reference. Which chains hold 587 flops follows from the stitch. A pattern loads and unloads in 588 shift cycles,
 and a chain of 587 takes one padding bit first. In a flush test with 0011 repeated, a chain of 588 gives back 0011
 and a chain of 587 gives 1100.
@@ -1331,13 +1351,13 @@ synchroniser, but the chain ends on the synchroniser's second stage
 (``u_core.u_mbist_done_sync.sync_stage_q[1]``), where ``pimc``'s ends on a TAP data register (design review D6).
 ``scan_out[8]`` is launched by ``tck`` on both blocks, so the tester strobes it against ``tck`` as before.
 
-The own checks of run 42 found 16 chains of 587 to 588 flops with the stitching at 2.25% of the signal wire, and
+The own checks of run 46 found 16 chains of 587 to 588 flops with the stitching at 2.25% of the signal wire, and
 shifted random bits through every chain of the final netlist at its length with the inversion above, with ``tck``
 up to 1,000 ps early or late against ``clk``. The TAP path report of the same run gave the shift hold from the
 lockup latch into ``tck`` at FF as +5,080.0 ps.
 
-``scan_en`` drives 9,402 SE pins and the test enables of 37 clock gates through a tree of 325 buffers. On the
-layout of the first full pass with its sign-off's parasitics, ``make port-paths LEVEL=pimc8`` gave an insertion of
+``scan_en`` drives 9,402 SE pins and the test enables of 37 clock gates through a tree of 325 buffers. In run 46,
+``make port-paths LEVEL=pimc8`` gave an insertion of
 144.1 to 323.2 ps at SS (106.1 to 221.3 ps at FF), a largest slew of 173.7 ps, a worst setup of +5,430.4 ps at
 SS in shift and a worst hold of +108.9 ps at FF.
 
@@ -1387,7 +1407,7 @@ revision-change LEVEL=pimc8`` and ``make revision-change-placed LEVEL=pimc8`` pr
 synthesised and placed netlists.
 
 The derivative has 60 groups of spare cells (720 cells) on a grid of 12 x 8 tiles, and the final floorplan check
-of run 42 found every row site within 22.5 um of a group. The steps of "Spare cells" apply, with a spare flop put
+of run 46 found every row site within 22.5 um of a group. The steps of "Spare cells" apply, with a spare flop put
 into a chain of 587 flops to keep the chains within one flop.
 
 Open: the metal ECO stage (``make metal-eco``) still takes only the six-term block's instance names, which lack
@@ -1405,8 +1425,6 @@ estimate as well. No port arc passes through a macro.
 
 Not delivered for ``pimc8``:
 
-- A release. The figures above are those of its first full pass and its whole sign-off, and the release run will
-  refresh them.
 - A metal ECO stage for its layout (design review D9), and any metal ECO on its spare cells.
 - Everything that "Estimates and what is not delivered" lists for ``pimc``: scan patterns and a coverage figure,
   the power of shift, capture and MBIST and any dynamic IR drop, parasitics for more than one set of extraction

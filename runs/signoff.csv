@@ -28,7 +28,7 @@ pimc8,power_mw,57.0793
 pimc8,setup_slack_ns,0.033761
 pimc8,synth_cells,52389
 pimc8,timed_endpoints,71150
-pimc8,wire_length_um,394645
+pimc8,wire_length_um,394646
 pimc_metal_eco,bench_block_cycles,3116
 pimc_metal_eco,bench_latency_cycles,8824
 pimc_metal_eco,cell_area_um2,8315.51

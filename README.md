@@ -5,7 +5,8 @@ third- and fifth-order products of the two downlink carriers, filters them with 
 filter (128-sample blocks, 256-point transforms, one complex weight per bin and term, block LMS), and
 subtracts the estimate from the uplink. The block `pimc` is flat, built in ASAP7 for a 941 ps core clock, with
 11 SRAM macros and about 50,000 cells after synthesis (56,000 placed cells after the clock tree and repair).
-The six-term block is release 2.3, signed off. An eight-term derivative, `pimc8`, is in progress beside it.
+The six-term block is release 2.3, signed off. Its eight-term derivative `pimc8`, a block of its own with 13
+macros, is released beside it in release 3.0, signed off too.
 
 ![routed block](runs/pimc_routed_small.png)
 
@@ -58,50 +59,67 @@ E's layout in the working build.
 Core 232.0 x 155.5 um. Coverage 100% of lines and branches by the bench alone, with no exclusion; mutants 27 of
 30 overall and 18 of 20 in control logic on the draw of this RTL. For eight blocks the chip's full-load power
 is 367.6 mW. The record gives the worst setup and hold paths with the stage that made each, and the arcs that
-changed against 2.1 with their cause.
+changed against 2.1 with their cause. Release 3.0's `make signoff` on a clean checkout of 70c54df (run 46) rebuilt
+release 2.2's layout and revision E byte for byte and gave the same verdicts and figures, with `lock` compared.
 
 ## Eight-term derivative `pimc8`
 
 `pimc8` is the same RTL at eight basis terms, for radio units whose PIM needs the two further fifth-order
 products: 13 SRAM macros, IDCODE 0x15038001 and VERSION 0x00010008, hardened as its own flat block on an outline of
-252.72 x 170.64 um beside the six-term block. It is in progress: its first full pass (scan, clock tree, routing,
-GDS and the whole sign-off in every mode) is done and its RTL is frozen, and its closure record and release come
-next. It is specified in `doc/derivative.rst`, and `make <target> LEVEL=pimc8` builds it into `build/pimc8/`
-from the same sources, constraints and scripts. The six-term block stays release 2.3: its synthesised netlist is
-byte-identical to release 2.2's, which CI checks, and its layout and revision E rebuild as released.
+252.72 x 170.64 um with the ports, pin order by edge, clocks and modes of the six-term block. It is released in
+3.0, signed off, with its own hand-off views under the cell name `pimc8`. It is specified in `doc/derivative.rst`,
+and `make <target> LEVEL=pimc8` builds it into `build/pimc8/` from the same sources, constraints and scripts. Its
+RTL is frozen at d68d66e. The six-term block stays release 2.3: its synthesised netlist is byte-identical to
+release 2.2's, which CI checks, and its layout, views and revision E rebuild as released.
 
 ![pimc8 routed](runs/pimc8_routed_small.png)
 
-Figures of the first full pass, on the layout that `make gds LEVEL=pimc8` builds from commit 9ab72ad's scripts and
-the RTL frozen at d68d66e (whole sign-off run 40 in `runs/runs.csv`, record in `runs/first_pass_pimc8.rst`):
+From the whole sign-off of `pimc8` in `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 70c54df beside
+the locked limits (release 3.0's run, record in `runs/release_3_0.rst`, main figures in `runs/signoff.csv`). Own
+checks, TAP and port paths, the floorplan check, the model comparison and the integration trial come from the
+same run.
 
-| target | limit | measured |
-|---|---|---|
-| setup at SS, func and capture | 941 ps met | +33.8 ps |
-| hold at SS and FF, every mode | met | +24.2 ps at SS, +10.1 ps at FF |
-| static IR drop at full load | 2.4% | 1.11% at 57.08 mW (typical-only macro views, an estimate) |
-| SLVT share of cells | 35% | 10.9% (own checks) |
-| scan chains | 16, within one flop | 16 of 587 to 588 flops, one lockup latch |
-| MBIST and IDCODE on the final netlist | 13 macros within 50,000 cycles | all pass within 2,827 cycles, IDCODE 0x15038001 |
-| engine cycles for one block | 4,427 | 3,628 |
-| delay of a cleaned sample | 8,854 | 8,824 |
-| outline (`die_area_um2`) | 43,125 um2 from the RTL freeze | 43,124 um2 |
-| size | at most 116,000 cells | 52,389 cells after synthesis, 59,163 placed |
-| DRC, LVS | no class beyond a stock block's | 0 router violations, deck markers only in stock classes, LVS clean |
+| target | limit | measured | run |
+|---|---|---|---|
+| setup at SS, func and capture | 941 ps met (at least +20 ps, release 2.2's bar) | +33.8 ps | whole sign-off of `pimc8`, 70c54df |
+| setup at SS, shift | met | +832.2 ps (`tdo`) | same |
+| hold at SS and FF, every mode | met (at least +5 ps at FF) | +24.2 ps at SS, +10.1 ps at FF | same |
+| worst port paths at SS, func (west, east, south; in/out) | met | +89.5/+357.9, +79.5/+145.7, +302.7/+183.5 ps | `make port-paths LEVEL=pimc8`, same run |
+| power at full load (workload at eight terms, TT) | none; 456.6 mW for eight blocks | 57.08 mW, 35.49 mW of it in the macros, leakage 1.76 mW | whole sign-off |
+| static IR drop per rail at full load, macros at the specification's power | 2.4% (3% at 1.25 times) | VDD 1.05%, VSS 1.11% | same |
+| outline (`die_area_um2`) | at most 43,125 um2, from the RTL freeze | 43,124 um2 (252.72 x 170.64 um) | same |
+| size | at most 105,000 cells | 52,389 cells after synthesis, 59,163 placed with 720 spares | same |
+| SLVT share of cells | 35% | 10.9% (10.8% with the spares) | own checks, same run |
+| scan chains | 16, within one flop | 16 chains of 587 to 588 flops, one lockup latch, chain 8 ending on the MBIST done synchroniser, shifting at their length with `tck` up to 1 ns early or late | same |
+| scan stitching wirelength | under 3% of signal wire | 2.25% (routed) | same |
+| shift hold of the lockup latch into `tck` at FF | at least 1,000 ps (own bar) | +5,080.0 ps | `make tap-paths LEVEL=pimc8`, same run |
+| power-up and `trst_n` with `tck` stopped | no unknown control output | 0 unknown in 5 power-up scenarios | own checks |
+| MBIST and IDCODE on the final netlist | 13 macros within 50,000 cycles | all pass, done within 2,827 cycles, IDCODE 0x15038001 | same |
+| revision vias | each bit moves by a straight via | bits 0 to 3, every via on its pin's bar (V1 blocked over the tabs) | floorplan check on the final layout |
+| engine cycles for one block (`block_cycles`) | 4,427 | 3,628 | RTL and gate-level benches |
+| delay of a cleaned sample at line rate (`latency_cycles`) | 8,854 | 8,824 | same |
+| DRC, LVS | no class beyond a stock block's | 0 router violations, deck markers only in stock classes, LVS clean (ASAP7 has no device extraction) | whole sign-off |
 
-`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of aea8378 rebuilt and signed off all three
-configurations in 112 minutes: SIGNOFF PASS for release 2.2's layout (27 passed), revision E (30 passed) and
-`pimc8` (27 passed), with `signoff/pending` empty and the own checks, TAP path reports and floorplan checks
-passing on each. The checkout stood outside the work tree, so `lock` had nothing to compare there; it passes in
-the work tree.
+Core 248.4 x 166.3 um. Coverage 100% of lines and branches by the bench alone; mutants 30 of 30 overall and 19 of
+20 in control logic, the one survivor equivalent (a bit of a count that nothing reads). The worst setup paths are
+the transform engine's twiddle multipliers, as at six terms. The west input has 45 ps less than at six terms,
+because the clock tree stage's repair rebuilt the port's accept net at eight terms (`runs/closure_pimc8.rst`).
 
-Closed: the plan and its review (D1 to D10 in `doc/design_review.rst`), the bench at both sizes with every constant
-from the term count (coverage 100% of lines and branches at eight terms, mutants 30 of 30 and 19 of 20), the
-floorplan of D2 with its check, the IR estimate that kept the six-term grid, the revision change proved on pimc8's
-netlists, and the first full pass with its whole sign-off.
-Open: the derivative's hand-off views, its closure and release, its metal ECO stage (the six-term block's only, D9),
-a revision via on a tie pin's tab, which only the floorplan check would catch (D7), and one mutant survivor in a
-counter bit that no port shows. Its outline stands in `signoff/pimc8.toml` until the locked limits hold it.
+Release 3.0 ran `make signoff SIGNOFF_FLAGS=--record THREADS=8` on a clean checkout of 70c54df beside the locked
+limits (run 46, 114 minutes): SIGNOFF PASS for release 2.2's layout (28 passed), revision E (31 passed) and `pimc8`
+(28 passed), `lock` passing on each, `signoff/pending` empty, and the own checks, TAP path reports and floorplan
+checks passing on all three. The same run built `pimc8`'s hand-off views, compared its nine models with flat timing
+and read both blocks' views in one session with no name clash (`make handoff-integration`). The six-term
+synthesised netlist, release 2.2's final DEF, revision E's and the six-term committed views came out as released.
+
+Closed in 3.0: the outline goal and the cell ceiling of 105,000 in the locked limits, closure at release 2.2's bars,
+the west input path traced (`runs/closure_pimc8.rst`), the revision vias kept off the tie pins' tabs by the
+floorplan with a self-test case for a via on a tab (D7), the mutant survivor stated as equivalent, the hand-off
+views with an MBIST description and a revision tie list, the integration trial, and the integration notes.
+Open: the metal ECO stage takes only the six-term block's names, bits and base (D9), so no metal revision of
+`pimc8` can be drawn yet. The floorplan check holds the revision vias but does not look for the tab blockage
+itself. The west input's 45 ps against six terms stays, since the clock tree stage's repair, not a setting of the
+level, makes it.
 
 ## Releases
 
@@ -132,8 +150,20 @@ them equal to the built ones. `handoff/` holds revision E's views, which `make m
 clocks, resets and what the chip must do at power-up, port budgets, the pin plan and pin table, power, and the
 scan, scan enable and MBIST descriptions. `runs/handoff_views.rst` compares the views with the layout.
 
+`make handoff LEVEL=pimc8` builds the same set for `pimc8` into `build/pimc8/handoff/` under its own cell name,
+with an MBIST description (macros, collars, fail bits, March C- cycles) and a revision tie list (pairs, vias and
+which bits move by a straight via), and commits the abstract, the nine models, the pin order and table, the spare
+cell list and those two under `handoff/pimc8/`. `make handoff-integration` reads both blocks' abstracts, models
+and netlists into one timing session and one placement database and fails on a clash of names or pins. The
+integration notes give `pimc8` a part of its own.
+
 ## Status
 
+- Closed in 3.0: `pimc8` released with SIGNOFF PASS from a clean checkout beside the locked limits, its outline goal
+  and cell ceiling in those limits, its closure at release 2.2's bars with the west input traced, design review D7
+  closed by a V1 blockage over the tie pins' tabs and a self-test case, the eight-term mutant survivor stated as
+  equivalent, its hand-off views and integration notes, and the integration trial of both blocks. The six-term
+  block's netlist, layouts and views came out as released. Open for `pimc8`: its metal ECO stage (D9).
 - Closed in 2.3: the first metal-only change of the block, revision E, made on release 2.2's routed database and
   signed off with its base layers, placement, clock tree, pins, outline and M3 to M9 frozen (frozen 21 of 21, no
   cell added, removed, moved or resized, one net rerouted), V1 and M2 changed inside bit 0's pair only (GDS
@@ -197,7 +227,7 @@ scan, scan enable and MBIST descriptions. `runs/handoff_views.rst` compares the 
 | `eco/` | revision E's patches to the sources, benches and checks, and the design description of the patched copy |
 | `signoff/` | the sign-off configurations of release 2.2, of the metal ECO and of `pimc8`, the specification's locked limits and the list of open items |
 | `doc/` | specification, the eight-term derivative's specification, interface, design review, verification and integration notes |
-| `handoff/` | the committed hand-off views: LEF abstract, Liberty models, pin order, spare cell list |
+| `handoff/` | the committed hand-off views: LEF abstract, Liberty models, pin order, spare cell list; `pimc8`'s under `handoff/pimc8/` with its MBIST description and revision tie list |
 | `runs/` | the table of runs, a record of each run that decided something, and the layout pictures |
 
 `tools/README.rst` says which tool runs each step. The project needs the installed `signoff` command, which is
@@ -230,11 +260,13 @@ Everything runs from the repository's root, and every output goes to `build/`.
 | `make ir-estimate` | static IR drop on the placed floorplan, and sign-off's feed points for the level's bumps |
 | `make vt-swaps` | the threshold swaps of placement's repair, instance by instance, with the slack through each |
 | `make release-netlist`, `make release-netlist-selftest` | the six-term synthesised netlist against release 2.2's by hash, and the comparison failing on a changed copy |
-| `make signoff-level LEVEL=pimc8` | one level's layout, whole sign-off and own checks |
+| `make signoff-level LEVEL=pimc8` | one level's layout and hand-off views, whole sign-off, own checks, port and TAP paths, and model comparison |
+| `make handoff-integration` | both blocks' abstracts, models and netlists in one timing session and one placement database, failing on a clash (`make handoff-integration-selftest` shows it failing) |
 | `make ci` | all that continuous integration runs, for both levels |
 
 Every step takes `LEVEL=pimc8` to build and check the eight-term derivative in `build/pimc8/`; the default is the
-six-term block in `build/`. `make signoff` builds and signs off the six-term block, revision E and `pimc8`.
+six-term block in `build/`. `make signoff` builds and signs off the six-term block, revision E and `pimc8`, with
+the hand-off views of all three and the integration trial.
 
 The test command is `make ci`. It runs both levels side by side, each with part of the threads: the testbench,
 coverage and mutants through the sign-off command, the flow through global placement, the early constraint
