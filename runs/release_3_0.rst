@@ -71,7 +71,25 @@ Verdicts
    linked and placed; no cell, pin or module name clashes, and every model's pins match its LEF and netlist
    2 of 2 bad inputs fail as they should
 
-``record`` was not compared in this run, because ``--record`` wrote the rows. The rows of the six-term block and
+Release 3.0 is commit 9dd5dd9, whose design files are those of 70c54df. ``signoff run signoff/pimc8.toml
+--release -j 8`` ran there in the same checkout, beside the locked limits, at the release bars with the record
+compared (19 minutes):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 1050 s
+   PASS  mutants      2 of 2 items passed, 1112 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pimc8: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``bash .ci/run`` on a clean clone of 9dd5dd9 beside the locked limits passed in 8 minutes, with ``lock`` 2 of 2
+on each level. There the floorplan self-test of ``pimc8`` ran its 10 cases on the placed layout and said that its
+two final-layout cases need a final DEF. With the final layout of the working build, whose DEF equals the release
+run's, ``make check-floorplan-selftest LEVEL=pimc8`` gave 12 of 12, the via on a tab included.
+
+``record`` was not compared in the ``make signoff`` run, because ``--record`` wrote the rows. The rows of the six-term block and
 revision E came out unchanged. Of ``pimc8``'s, only ``wire_length_um`` moved, from 394,645 to 394,646 um, since
 the tab blockage rerouted three tie nets.
 

@@ -45,3 +45,5 @@ run,netlist,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,D
 44,pimc8: the netlist of run 37,"routed, filled and streamed to GDS by the flow at 7f92f77 with V1 blocked beside the revision tie pins' bars (make gds LEVEL=pimc8 on eight threads): only the three tie-low nets rerouted, the four vias on the bars",+25.8,0.0,+8.4,0,0 by the router,22952 (flow),55.6,closure_pimc8.rst
 45,same,"whole sign-off of the layout of run 44 in the work tree (signoff run signoff/pimc8.toml -j 4, 38 minutes): SIGNOFF PASS (29 passed; lock 2 of 2, goals 3 of 3, record 17 of 17); own checks 7 of 7, TAP paths and port paths as in run 40; hand-off views and the integration trial of both blocks passed",+33.8,0.0,+10.1 (FF),0,0 (deck),22801,55.6,closure_pimc8.rst
 46,pimc and pimc8,"make signoff SIGNOFF_FLAGS=--record THREADS=8 on a clean checkout of 70c54df beside the locked limits (114 minutes, exit 0): release 2.2's layout SIGNOFF PASS (28 passed), revision E SIGNOFF PASS (31 passed), pimc8 SIGNOFF PASS (28 passed), lock passed on each; own checks 7 of 7, TAP paths and floorplan checks pass on all three; pimc8's views, its model comparison (9 of 9) and the integration trial of both blocks pass",+33.8,0.0,+10.1 (FF),0,0 (deck),22801,55.6,release_3_0.rst
+47,pimc8,"signoff run signoff/pimc8.toml --release -j 8 at 9dd5dd9 in the checkout of run 46, beside the locked limits (19 minutes): SIGNOFF PASS (29 passed; lock 2 of 2, goals 3 of 3, record 17 of 17)",+33.8,0.0,+10.1 (FF),0,0 (deck),22801,55.6,release_3_0.rst
+48,pimc and pimc8,"bash .ci/run on a clean clone of 9dd5dd9 beside the locked limits: passed in 8 minutes, lock 2 of 2 on each level",,,,,,,,release_3_0.rst

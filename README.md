@@ -132,8 +132,12 @@ level, makes it.
 | 2.1 | bed0ec6 | revision C: 8.35 mW less at full load by clock gating and delay-line clock windows, the input port margins back, pin-compatible with 2.0, and its hand-off views |
 | 2.2 | 69edfce | revision D: the revision (4) in IDCODE and VERSION from metal-programmable tie pairs, 54 groups of spare cells for metal ECOs, output paths sized on the routed block, pin-compatible with 2.1, and its hand-off views |
 | 2.3 | 07ddec7 | revision E: the revision value 5 by a metal-only ECO of release 2.2's routed layout (V1 and M2 at bit 0's tie pair), signed off with its base layers frozen, and its hand-off views (every committed view byte-identical to 2.2's but two rows of the spare cell list) |
+| 3.0 | 9dd5dd9 | the eight-term derivative `pimc8` released beside release 2.3: its outline goal and cell ceiling in the locked limits, closure at release 2.2's bars, the revision vias kept off the tie pins' tabs, its hand-off views with an MBIST description and a revision tie list, integration notes, and an integration trial of both blocks; the six-term block's netlist, layouts and views as released |
 
-Each release stays reproducible from its commit. Release 2.3 is built as release 2.2's layout and the metal ECO
+Release 3.0 is commit 9dd5dd9, whose design files are those of 70c54df, and `signoff run signoff/pimc8.toml
+--release` there gave SIGNOFF PASS (29 passed, lock 2 of 2, goals 3 of 3, record 17 of 17); CI passed there in
+8 minutes. Each release stays
+reproducible from its commit. Release 2.3 is built as release 2.2's layout and the metal ECO
 on it: `eco/` holds revision E's patches, and `signoff/pimc_metal_eco.toml` is its sign-off configuration, beside
 release 2.2's `signoff/pimc.toml`. Release 1.2's patches and its ECO configuration `signoff/pimc_eco.toml` are at
 commit 60f28e4. The functional ECO stage stays in `flow/` as the block's ECO flow for a change of function
