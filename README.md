@@ -60,7 +60,8 @@ Core 232.0 x 155.5 um. Coverage 100% of lines and branches by the bench alone, w
 30 overall and 18 of 20 in control logic on the draw of this RTL. For eight blocks the chip's full-load power
 is 367.6 mW. The record gives the worst setup and hold paths with the stage that made each, and the arcs that
 changed against 2.1 with their cause. Release 3.0's `make signoff` on a clean checkout of 70c54df (run 46) rebuilt
-release 2.2's layout and revision E byte for byte and gave the same verdicts and figures, with `lock` compared.
+release 2.2's layout and revision E with their final DEFs equal byte for byte, and gave the same verdicts and
+figures, with `lock` compared.
 
 ## Eight-term derivative `pimc8`
 
