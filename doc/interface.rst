@@ -205,7 +205,8 @@ Registers
      - VERSION
      - RO
      - 0x00050006
-     - ``[15:0]`` NUM_TERMS, ``[19:16]`` revision (5 for revision E, 4 for revision D), ``[31:20]`` 0
+     - ``[15:0]`` NUM_TERMS, ``[19:16]`` revision (6 for revision F, 5 for revision E, 4 for revision D),
+       ``[31:20]`` 0
    * - 0x02
      - CONTROL
      - RW
@@ -228,9 +229,10 @@ Registers
      - ``[15:0]`` slots run, ``[31:16]`` slots skipped, each wrapping
    * - 0x06
      - BLOCK_CYCLES
-     - RO
+     - RO (write to clear from revision F)
      - 0
-     - ``[15:0]`` longest slot since reset, from slot start to the last E(n) write, in cycles
+     - ``[15:0]`` longest slot since reset or since the last clearing write, from slot start to the last E(n)
+       write, in cycles
    * - 0x10 + k
      - NCO_FREQ[k]
      - RW
@@ -251,6 +253,26 @@ A read returns the register's value R_LAT cycles after the read beat was accepte
 ``ul_out_tuser`` high and the value on ``ul_out_tdata``. One response can be pending. ``dl_tready`` stays low
 while it is, so a second read waits on the stream until the first response has been sent.
 
+Peak clear
+~~~~~~~~~~
+
+From revision F of the six-term block and revision 2 of ``pimc8``, a configuration write to BLOCK_CYCLES (0x06)
+clears it, so that software can measure the longest slot over a window of its own choosing without a reset. The
+write's data is ignored. A read of 0x06 clears nothing, and a write to any other address leaves BLOCK_CYCLES as
+it is. Earlier revisions ignore the write, as the register table says of a read-only register.
+
+Edges are counted as in the fixed latencies of the specification. A slot that starts with its timer at 1 after
+edge s and takes V cycles ends at edge s + V, the edge at which the register would load V. The write beat accepted
+at edge a clears the register at edge a + 1, and the register holds 0 from then until a slot ends:
+
+- A slot that ends at edge a or earlier was counted before the clear and is gone after it.
+- A slot that ends at edge a + 1, in the clearing write's own cycle, is not counted. The clear wins, and the
+  register holds 0 after that edge.
+- A slot that ends at edge a + 2 or later is the first of the new window, and the register takes its length.
+
+A read beat accepted at edge r after the write (r >= a + 2, since beats are accepted one every two cycles)
+returns 0 unless a slot ended at an edge from a + 2 to r, in which case it returns the longest of those slots.
+
 Where requests meet
 -------------------
 
@@ -268,7 +290,8 @@ Where requests meet
    * - Read while a response is pending
      - Not accepted until the pending response has been sent. No response is lost or reordered.
    * - Write then read of one register, back to back
-     - The read returns the written value.
+     - The read returns the written value. BLOCK_CYCLES from revision F returns 0, or the length of a slot that
+       ended after the write, as "Peak clear" states.
    * - Read response and cleaned sample due in one cycle
      - The cleaned sample goes first, and the response takes the next cycle without a sample. Cleaned samples
        are never delayed.
@@ -288,6 +311,8 @@ Where requests meet
        SKIPPED is set, the skip count rises, and the next slot does not adapt.
    * - Skip and a write of 1 to STATUS in one cycle
      - The skip wins: SKIPPED stays set, so no skip goes unseen.
+   * - Slot end and a write to BLOCK_CYCLES in one cycle (revision F, ``pimc8`` revision 2)
+     - The clear wins: that slot is not counted, and BLOCK_CYCLES reads 0 until a later slot ends.
 
 Test access port
 ----------------
@@ -305,7 +330,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads 
    * - 0001
      - IDCODE
      - 32
-     - 0x55043001 (0x45043001 in revision D), selected in Test-Logic-Reset. Bits 31:28 hold the revision, the same value as VERSION bits 19:16. The manufacturer field reads 0x000, so the chip reports its maker in its own IDCODE.
+     - 0x55043001 (0x45043001 in revision D, 0x65043001 in revision F), selected in Test-Logic-Reset. Bits 31:28 hold the revision, the same value as VERSION bits 19:16. The manufacturer field reads 0x000, so the chip reports its maker in its own IDCODE.
    * - 1000
      - MBIST_CTRL
      - 1
@@ -365,11 +390,11 @@ the same. The derivative is specified in the "Eight-term derivative specificatio
      - ``pimc``
      - ``pimc8``
    * - IDCODE
-     - 0x55043001
-     - 0x15038001: revision 1, part number 0x5038, manufacturer 0x000, fixed 1
+     - 0x55043001 (revision F 0x65043001)
+     - 0x15038001: revision 1, part number 0x5038, manufacturer 0x000, fixed 1 (revision 2 0x25038001)
    * - VERSION (0x01)
-     - 0x00050006
-     - 0x00010008: revision 1, NUM_TERMS 8
+     - 0x00050006 (revision F 0x00060006)
+     - 0x00010008: revision 1, NUM_TERMS 8 (revision 2 0x00020008)
    * - NCO_FREQ[k]
      - 0x10 to 0x15 (0x16 and 0x17 read 0 and ignore writes)
      - 0x10 to 0x17
