@@ -652,3 +652,142 @@ and skipped at 25, the lead limit, a delay of 8,824 cycles), the RTL at eight te
 counter widths, NCO_FREQ at 0x10 to 0x17, IDCODE, VERSION and the 15-bit MBIST status), test (16 chains of 587
 or 588 flops), the spares (60 groups, every row site within 22.4 um) or power (IR estimate 1.13% on VDD and
 1.03% on VSS at 74.4 mW).
+
+Revision F and ``pimc8`` revision 2
+-----------------------------------
+
+The plan of the peak clear by metal (specification, "Revision F: peak clear by metal", with the query's change
+lists for both parts) was reviewed before the ECO's configurations were complete by an engineer who had no part
+in it. The review traced the cones of the chosen nets in the six-term and eight-term netlists, tabulated the
+decode nets over every input, timed the change with the timing tool on the base layouts and on the first routed
+revision F, ran the project's equivalence job on the edited netlist, and compared the routed DEF with revision
+E's. It ran no bench, no sign-off and no layout of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - R50
+     - minor
+     - The note did not say at which edge a slot ends, so the collision of a slot end with the clearing write
+       was defined only to within one edge at the ports, and the bench checked BLOCK_CYCLES by range and failed
+       any read lower than the one before.
+     - The note defines the end as edge s + V. The bench runs stall-free slots of known length and places a read
+       at e - 1 and clearing writes at a = e, e - 1 (the collision) and e - 2, and its monotonic check restarts at a
+       clear.
+     - Run ``test=config`` of the patched bench: passes on the patched RTL of both levels and fails on the
+       released RTL; 14 hand mutants of the new lines caught at each level
+   * - R51
+     - none
+     - A clearing write during reset or in the first cycle after it.
+     - A write can be accepted only before ``rst`` acts or after the clear sweep, when the register is 0.
+     - Run ``test=reset``
+   * - R52
+     - none
+     - Writes to 0x05, 0x07, 0x16 and 0x86 and a read of 0x06 must not clear.
+     - The two decode nets equal ``!(cfg_valid & cfg_write)`` and ``!(cfg_addr == 0x06)`` over every input, in all
+       five netlists traced. The query now proves them on all 1,024 states of their ten registers.
+     - Run ``test=config`` (every single-bit neighbour of 0x06 written, and reads of 0x06); the query
+   * - R53
+     - minor
+     - The row "write then read of one register returns the written value" contradicted the peak clear.
+     - The row names BLOCK_CYCLES as the exception.
+     - Run ``test=config``
+   * - R54
+     - none
+     - A rewired reset input could clear more than the 16 peak bits.
+     - ``rst`` is not cut. R, its inverse, the update net and ``slot_end`` load only the peak bits' next-state
+       gates in both parts.
+     - ``equiv`` and the proof of the ECO's netlist against the patched RTL
+   * - R55
+     - none
+     - Scan shift and capture through the new gates.
+     - No flop is taken, so no chain changes. In capture the clear acts as function.
+     - Own check ``scan_shift`` on the ECO's final netlist; slack in capture
+   * - R56
+     - none
+     - Four-state values after reset with the beat register unreset.
+     - ``cfg_valid`` is reset, so ``peak_clear`` is 0 whatever the beat holds.
+     - Own check ``xcheck`` on the ECO's final netlist
+   * - R57
+     - minor
+     - The legs were measured to the groups' tie cells, a group's far end, so a chosen pair could exceed the reach
+       by up to 4 um. R's path to the hold select now passes two new gates, which the plan did not count.
+     - The query measures every leg cell to cell and chooses on those. The specification gives the cost to the
+       comparison path.
+     - ``make metal-eco-paths`` (legs and slacks at SS and FF)
+   * - R58
+     - none
+     - The tie cell of a partly taken group.
+     - The remaining spares and the AO22's B inputs stay on it. The tie net is routed again.
+     - Patched floorplan check and its taken-spare cases
+   * - R59
+     - none
+     - The netlist writer, LVS and the frozen table with taken spares.
+     - Nothing in the flow or sign-off treats spare names specially, apart from the floorplan check.
+     - Sign-off ``lvs``, ``structure``, ``frozen``
+   * - R60
+     - serious
+     - The edited netlist declared the new nets after their first use and left the AO22's B inputs open, so the
+       equivalence checker refused it and four-state simulation read X.
+     - The nets are declared with the netlist's wires, and B1 and B2 are tied to 0.
+     - ``make metal-eco-equivalence`` and ``make metal-eco-proof`` on both parts
+   * - R61
+     - serious
+     - The proof that the ECO's netlist differs from the base's RTL did not decide within its budget on the peak
+       clear alone.
+     - The revision value, which changes with the clear, decides it. The peak clear's difference is shown by the
+       bench in gate simulation of the base's netlist (fault ``*_base_netlist``).
+     - ``make metal-eco-proof`` (NOT-EQUIVALENT against the base's RTL); sign-off faults
+   * - R62
+     - serious
+     - Routed up to M4, the router rerouted 6,469 nets. Routed on M2 to M7, the change reaches M7, so the plan's
+       masks and frozen layers did not hold, and a neighbour (``net12``) moved its jog by 0.24 um, a 14th net.
+     - The specification now lets M1 to M7 and V1 to V6 change and freezes M8, M9, V7 and V8. The goal of 13
+       rerouted nets stands as planned.
+     - Sign-off ``frozen`` and ``goals``; ``make metal-eco-masks``
+   * - R63
+     - minor
+     - The mask comparison, the floorplan self-test, the picture and the bench target held revision E's values.
+     - Each takes the revision's settings. The revision arcs stay revision E's own report.
+     - ``make signoff-revision`` for both revisions
+   * - R64
+     - minor
+     - The query chose nets on random vectors.
+     - The decode nets are proved exhaustively, and their fan-in must hold no other register.
+     - The query, which fails on a net that reads any other register
+   * - R65
+     - none
+     - Gating ``slot_end`` rather than the comparison.
+     - ``slot_end`` has more slack and does not feed R's comparison side.
+     - ``make metal-eco-paths``
+   * - R66
+     - minor
+     - Patches and configurations that the plan named were missing.
+     - Written before the first sign-off run.
+     - The configurations' own runs
+   * - R67
+     - minor
+     - The interface tables gave only revision E's and release 3.0's IDCODE and VERSION.
+     - Both new values are in the register, TAP and derivative tables.
+     - Revision bench, ``mbist_netlist``
+   * - R68
+     - minor
+     - No fault undid the clear's priority over an ending slot.
+     - Fault ``*_update_ungated`` gives the update gate the ungated slot end again.
+     - Sign-off faults (``equiv``)
+   * - R69
+     - minor
+     - The timing target did not say whether it was a floor or a tolerance.
+     - The sign-off bars hold the whole block, and the port paths are held within 1 ps of the base.
+     - Sign-off ``slack``; ``make metal-eco-port-paths``
+   * - R70
+     - minor
+     - "All of the function of one spare group" misdescribed two groups.
+     - Corrected.
+     - None needed

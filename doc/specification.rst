@@ -1316,6 +1316,227 @@ Verification
 - The GDS of both releases are compared layer by layer: V1 and M2 must differ inside the pair's outline only, and
   every other layer, M1 included, not at all. The comparison is seen to fail on two equal files.
 
+Revision F: peak clear by metal
+-------------------------------
+
+Release 3.1 carries the first change of function made in metal only, on both released parts. BLOCK_CYCLES (0x06)
+holds the longest slot since reset, so system software cannot measure the peak over a window of its own without
+resetting the block. From this revision a configuration write to 0x06 clears it, as the interface note states
+under "Peak clear". Nothing else changes: no port, no other register and no timing exception.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Part
+     - Base
+     - IDCODE, VERSION
+     - Revision ties
+   * - Six-term block, revision F
+     - Release 2.3's routed database (revision E)
+     - 0x65043001, 0x00060006
+     - Bits 0 and 1 move (5 to 6)
+   * - ``pimc8``, revision 2
+     - Release 3.0's routed database
+     - 0x25038001, 0x00020008
+     - Bits 0 and 1 move (1 to 2)
+
+As for revision E, ``rtl/`` and the released scripts stay as they are, so that make still rebuilds releases 2.2,
+2.3 and 3.0 byte for byte. The source changes are patches in ``eco/``, the ECO is a scripted stage on the routed
+database, and each part has a sign-off configuration of its own with the locked limits of its level.
+
+The patch
+~~~~~~~~~
+
+The function change is one patch for both parts (``eco/peak_clear_rtl.patch``). The configuration unit decodes
+``peak_clear = write && cfg_addr == 8'h06`` from the beat that it already registers, and the sequencer takes it as
+a second clear term of the peak register: ``if (rst || peak_clear) block_cycles_q <= 0``. The clear therefore
+wins over a slot that ends in the same cycle. That is the cheaper gate, since it joins the reset term, and it
+matches the note: the register reads 0 after the write until the next slot ends. The bench patch
+(``eco/peak_clear_bench.patch``) models the clear and tests it. Each part then has its own revision patches,
+``eco/revision_f_*.patch`` and ``eco/pimc8_revision_2_*.patch``, which set the revision value in the RTL, the
+model, the revision bench, the netlist bench, ``mbist_netlist``, ``xcheck`` and the floorplan check, as revision
+E's did.
+
+Gates and spares
+~~~~~~~~~~~~~~~~
+
+Synthesis built the peak register's next state from three shared nets, in both parts. The update-or-reset net
+``R = rst | (slot_end & longer)`` is an AO21 whose inverse selects the hold value in the AO32 of bits 0 to 12 and
+which clears bits 13 to 15 through their NOR2. The update net ``U = slot_end & longer & !rst`` is an AND3 that
+selects the timer in the AO32 of bits 0 to 12. The clear must act on exactly these two nets. The reset net itself
+(``rst`` buffered to 19 and 40 loads) also clears other registers, so it is not cut: rewiring it would clear
+more than the 16 peak bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 36 34
+
+   * - Net
+     - Gate
+     - Function
+     - Loads
+   * - ``peak_clear``
+     - NOR2
+     - ``!(!write | !(addr == 0x06))``, from the two existing decode nets
+     - The two gates below
+   * - ``peak_clear_n``
+     - INV
+     - ``!peak_clear``
+     - The AO22
+   * - ``peak_reset_n``
+     - NOR2
+     - ``!(R | peak_clear)``
+     - The INV below
+   * - ``peak_reset``
+     - INV
+     - ``R | peak_clear``
+     - The four loads of R: the hold select's inverter and the NOR2 of bits 13 to 15
+   * - ``peak_term``
+     - AO22 (B pair tied)
+     - ``slot_end & !peak_clear``
+     - The AND3's slot input, in place of ``slot_end``
+
+So a clearing write drives the hold select and the update select low and the NOR2 of bits 13 to 15 low, and every
+peak bit loads 0, while ``rst`` keeps its own loads. ``slot_end`` is the update term without a timer bit, so the
+comparison of the timer with the peak, the longer path into U, keeps its gates. Five spares are taken (two NOR2,
+two inverters and the AO22, as many as one group holds) and no spare flop, so no chain and no clock tree
+changes. The other spares of each group, and the AO22's B inputs, stay on the group's tie cell.
+
+The two decode nets exist in both netlists and are found by simulation of the netlist, not by name: the inverse of
+``cfg_valid && cfg_write`` (an OR2 of the two registers' outputs) and the inverse of ``cfg_addr == 0x06`` over all
+eight address bits (the read multiplexer's select of BLOCK_CYCLES). The ECO stage's query
+(``scripts/revision/peak_clear.py``) finds the three shared nets among the inputs of the 16 peak bits' next-state
+gates and proves their functions on 4,096 random states of the registers. The decode nets are proved on all
+1,024 states of the ten registers that they may read, and their fan-in must hold no other register.
+
+The groups are chosen by the same query. The decode gate sits with the configuration unit and the other four
+with the sequencer, and the two lie 33 to 47 um apart (Manhattan), beyond one leg, so one group cannot serve both.
+The decode NOR2 is therefore taken from one group and the NOR2, both inverters and the AO22 from a second. The
+query takes the pair of groups with the least wire whose every leg is within the 25 um reach of "Spare cells",
+measured from cell to cell (origins, Manhattan):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Leg
+     - Six-term (``spare_c3_r2``, ``spare_c4_r2``)
+     - ``pimc8`` (``spare_c4_r3``, ``spare_c5_r3``)
+   * - Write decode to the decode NOR2
+     - 15.1 um
+     - 5.0 um
+   * - Address decode to the decode NOR2
+     - 7.0 um
+     - 1.9 um
+   * - Decode NOR2 to the inverter and the NOR2 (``peak_clear``)
+     - 22.9 and 21.3 um
+     - 23.5 and 21.9 um
+   * - R's AO21 to the NOR2
+     - 11.3 um
+     - 6.3 um
+   * - ``slot_end``'s AND5 to the AO22
+     - 10.5 um
+     - 5.1 um
+   * - Inverter to R's four loads
+     - 7.9 to 9.3 um
+     - 3.3 to 4.9 um
+   * - AO22 to the AND3
+     - 10.9 um
+     - 5.6 um
+
+The longest leg, 23.5 um, is worth about 22 ps at SS by "Reach and pitch". The path from the beat register
+through the decode to a peak flop gains three gates on the clear side (NOR2, inverter, AO22) and at most three
+legs, about 150 ps at SS, on a path that had 281 ps to spare in revision E. R's path to the hold select also
+passes the new NOR2 and inverter, which costs the comparison 30 to 50 ps of its 283 ps. Hold at FF gains delay
+only. The ECO's record lists every leg with its wire delay and the slack of the worst path through it at SS and
+FF (``make metal-eco-paths``).
+
+The ECO's netlist
+~~~~~~~~~~~~~~~~~
+
+As for revision E, the patched RTL synthesised again is a different mapping of the whole block, out of reach of
+metal. The ECO's netlist is the base's synthesised netlist with the revision bits moved by
+``scripts/revision/move_tie.py`` and the five gates added under their spare names with the five pins moved, by
+``scripts/revision/peak_clear.py`` run on that netlist with the layout's choice of groups. It is proved equal to
+the patched RTL, and different from the base's RTL, by the equivalence checker, and the sign-off command proves
+the ECO's final netlist against it. The AO22's B
+inputs are tied to 0 there, as the layout ties them to the group's tie cell. The proof against the base's RTL
+ends different through the revision value, whose constant reaches IDCODE and VERSION at once. The peak clear
+itself shows only after a slot has ended, thousands of cycles deep, beyond that proof's budget, so the bench's
+new checks, failing in gate simulation of the base's netlist, show it instead.
+
+The ECO stage
+~~~~~~~~~~~~~
+
+``make metal-eco LEVEL=<level> REVISION=<revision>`` takes the base database, the revision bits and the change
+from the revision's make settings, the instance path of the revision unit from the level's settings, and the nets
+and spares from the query, so no six-term name is written in the stage (design review D9). It runs one layout
+session on a copy of the base's final database:
+
+1. The revision bits move by drawing, as in revision E. Where an M2 stub ends on the old pin's via, the via and
+   the stub's end move by the pair's pitch. Where the wiring climbs from the via's place (``pimc8``, whose tab
+   blockage puts the via on the pin's bar under the net's M3), the stack stays, the V1 via alone moves, and an M2
+   segment of one pitch joins it to the stack.
+2. Each taken spare's inputs leave the tie net and join their signal nets, and its output takes a new net. The
+   five loads move. The dont-touch of the spares and the tie nets is lifted for the edit and set again after.
+3. The touched nets lose their wires: the nets that gain or lose a pin (R, ``slot_end``, the two decode nets and
+   the two tie nets). With the five new nets they are the only nets without wires.
+4. The global router routes them alone (incremental), and the detailed router routes every net without wires.
+   No cell is created, moved or resized, the filler stays, and no placement step runs.
+5. The router's rule check and the antenna check run on the whole block, and the stage fails on any violation.
+
+Masks
+~~~~~
+
+A routed change cannot be held to a few layers here. With the global route of the touched nets held to M4, and
+then to M5, the detailed router still took a decode net one and two layers higher, and given a lower top layer it
+routes anew every net that has wire above it (6,469 nets in the six-term block). The ECO therefore routes on the
+block's signal layers, M2 to M7, and the frozen check holds M8, M9, V7 and V8, which carry power only, and the base
+layers. Every other net keeps its wires, which the count of rerouted nets holds. The GDS comparison lists the masks
+that actually differ, and the integration notes give them, so that a chip with the base layers takes the
+revision by those masks only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Layers
+     - Held by
+   * - M1 to M7, V1 to V6
+     - May change. The goal of 13 rerouted nets holds every other net, and the GDS comparison lists the masks
+       that differ
+   * - M8, M9, V7, V8
+     - Frozen check on the DEF, and the GDS comparison
+   * - Base layers
+     - Frozen check (same cells in the same places), and the GDS comparison
+
+Targets
+~~~~~~~
+
+Set before the first ECO run, in each part's configuration: no cell added, removed, moved or resized, and 13
+nets rerouted (the two revision bit nets, the six touched nets and the five new ones). The frozen table keeps the
+base layers, the placement, the clock tree, the ports, pins, pin order and outline, and M8, M9, V7 and V8.
+Power must stay under the base's bar: 46.6 mW for the six-term block, and for ``pimc8``, which has no bar,
+3.0's 57.08 mW plus 0.1%. The sign-off bars hold the whole block, the ECO's paths included: setup +20 ps or more
+at SS in func and capture, and hold +5 ps or more at FF in every mode. The port paths must lie within 1 ps of the
+base's, and the ECO's own paths are listed apart with their slack and leg delays. The hand-off views must
+equal the base's, except the netlists, DEF, GDS and SPEF and the spare cell list, whose taken rows change.
+
+Verification
+~~~~~~~~~~~~
+
+- The bench's new checks, from the interface note, run in the existing runs on the RTL and the netlists, and
+  fail on the base's netlist. Mutants on the patched RTL cover the new lines.
+- The own checks run on each ECO's final layout with the patched checks: MBIST on every macro, IDCODE
+  0x65043001 and 0x25038001, the four-state run, scan shift through every chain as released, and the TAP paths.
+  The patched floorplan check reads revision 6 and 2 from the ties, counts five taken spares, and fails on the
+  base's final layout and on a final layout with a taken spare moved.
+- Faults in each ECO configuration, each failing a named check: the base's final layout taken as the ECO's
+  (``equiv``), the base's netlist taken as the ECO's (``gatesim``, by the new checks), a decode that also clears
+  on a read (``bench``), a decode of three address bits (``bench``), a taken spare's input left on its tie
+  net (``equiv``), and the update gate given the ungated slot end again, so that an ending slot wins over the
+  clear (``equiv``).
 Floorplan and clocking
 ----------------------
 
