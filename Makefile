@@ -89,8 +89,9 @@ revision-bench:
 # SIGN-OFF
 # Release 2.2's layout from a clean checkout and the metal ECO of revision E on it, each with its hand-off views.
 # Then for each the sign-off command, the project's own checks, the TAP paths and the floorplan check, and for the
-# ECO the mask comparison, the views against 2.2's and the proofs of its netlist. The eight-term derivative follows,
-# built to GDS with its views and signed off with its own checks, and then the integration trial of both blocks.
+# ECO the mask comparison, the views against 2.2's and the proofs of its netlist. Revision F follows on revision E's
+# layout, then the eight-term derivative, built to GDS with its views and signed off with its own checks, and its
+# revision 2, and then the integration trial of both blocks.
 # Every step runs before the verdict, so that one run lists all misses. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -111,7 +112,9 @@ signoff: $(FINAL_GDS) $(FINAL_DEF) handoff metal-eco metal-eco-handoff
 	$(MAKE) metal-eco-revision-arcs || status=1; \
 	$(MAKE) metal-eco-equivalence || status=1; \
 	$(MAKE) metal-eco-proof || status=1; \
+	$(MAKE) --no-print-directory signoff-revision LEVEL=pimc REVISION=F || status=1; \
 	$(MAKE) --no-print-directory signoff-level LEVEL=pimc8 || status=1; \
+	$(MAKE) --no-print-directory signoff-revision LEVEL=pimc8 REVISION=2 || status=1; \
 	$(MAKE) handoff-integration || status=1; \
 	$(MAKE) handoff-integration-selftest || status=1; \
 	exit $$status

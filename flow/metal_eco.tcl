@@ -16,7 +16,7 @@ report_layout_stage "start"
 # WIRE COPY
 # Replays a net's wire into a new one. Every point at the old access point is moved by the offset; the rest is
 # copied as it is. Returns the number of moved points on each layer.
-proc copy_wire {net access offset} {
+proc copy_wire {net access offset {layers {}}} {
   set decoder [odb::dbWireDecoder]
   $decoder begin [$net getWire]
   set operations {}
@@ -94,7 +94,7 @@ proc copy_wire {net access offset} {
       point {
         set point [lindex $operation 2]
         lassign $point x y
-        if {$x == $access_x && $y == $access_y} {
+        if {$x == $access_x && $y == $access_y && ($layers eq "" || [$layer getName] in $layers)} {
           set x [expr {$x + $offset_x}]
           set y [expr {$y + $offset_y}]
           dict incr moved [$layer getName]
@@ -125,8 +125,37 @@ proc copy_wire {net access offset} {
       dict set junctions $old_id $new_id
     }
   }
+  # Where only the via moves, an M2 segment joins the stack that stays to the via's new place.
+  if {$layers ne ""} {
+    $encoder newPath [[[ord::get_db] getTech] findLayer M2] ROUTED
+    $encoder addPoint $access_x $access_y
+    $encoder addPoint [expr {$access_x + $offset_x}] [expr {$access_y + $offset_y}]
+  }
   $encoder end
   return $moved
+}
+
+# Layers of the wire's points at one place.
+proc layers_at {net access} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set layers {}
+  set layer ""
+  while {1} {
+    set operation [$decoder next]
+    if {$operation == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$operation == $odb::dbWireDecoder_PATH || $operation == $odb::dbWireDecoder_JUNCTION} {
+      set layer [[$decoder getLayer] getName]
+    } elseif {$operation == $odb::dbWireDecoder_POINT || $operation == $odb::dbWireDecoder_POINT_EXT} {
+      set point [expr {$operation == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}]
+      if {[lindex $point 0] == [lindex $access 0] && [lindex $point 1] == [lindex $access 1]} {
+        lappend layers $layer
+      }
+    }
+  }
+  return [lsort -unique $layers]
 }
 
 # PIN SHAPES
@@ -203,12 +232,13 @@ proc vias_on_pin {net pin_shapes} {
 # Each bit's net moves from the cell of its pair that drives it to the other one: the connection by query of the
 # pair's names, the wiring by moving the via on the old pin and the stub end above it by the pair's pitch.
 set bits [setting_from_env METAL_ECO_BITS 0]
+set revision_unit [lindex [split $REVISION_TIE_PATTERN *] 0]
 foreach bit $bits {
   set cells [dict create]
   foreach {role pin} {high H low L} {
-    set inst [$block findInst "u_revision.g_bit\[$bit\].u_tie_$role"]
+    set inst [$block findInst "$revision_unit\[$bit\].u_tie_$role"]
     if {$inst eq "NULL" || $inst eq ""} {
-      utl::error FLW 123 "no u_revision.g_bit\[$bit\].u_tie_$role in the database"
+      utl::error FLW 123 "no $revision_unit\[$bit\].u_tie_$role in the database"
     }
     dict set cells $role [$inst findITerm $pin]
   }
@@ -257,15 +287,31 @@ foreach bit $bits {
   }
 
   # Wiring
-  set moved [copy_wire $bit_net $access $offset]
-  if {[dict size $moved] != 2 || ![dict exists $moved M1] || [dict get $moved M1] != 1 || ![dict exists $moved M2]
-      || [dict get $moved M2] != 1} {
-    utl::error FLW 128 "bit $bit: moved points by layer $moved, wanted one via on M1 and one M2 end"
+  # An M2 stub that ends on the via moves with it. Where the wiring climbs from the via's place, the stack stays
+  # and only the via moves, joined by an M2 segment.
+  set stacked [expr {[lsort -unique [concat [layers_at $bit_net $access] M1 M2]] ne {M1 M2}}]
+  if {$stacked} {
+    set moved [copy_wire $bit_net $access $offset M1]
+    set wanted {M1 1}
+    set shapes "via, with an M2 segment,"
+  } else {
+    set moved [copy_wire $bit_net $access $offset]
+    set wanted {M1 1 M2 1}
+    set shapes "via and M2 end"
   }
-  utl::info FLW 129 [format "bit %s: net %s moved from %s to %s, %s via and M2 end from (%.3f, %.3f) to (%.3f, %.3f) um" \
-    $bit [$bit_net getName] [[$from getInst] getName] [[$to getInst] getName] [$via getName] \
+  if {[lsort -stride 2 $moved] ne [lsort -stride 2 $wanted]} {
+    utl::error FLW 128 "bit $bit: moved points by layer $moved, wanted $wanted"
+  }
+  utl::info FLW 129 [format "bit %s: net %s moved from %s to %s, %s %s from (%.3f, %.3f) to (%.3f, %.3f) um" \
+    $bit [$bit_net getName] [[$from getInst] getName] [[$to getInst] getName] [$via getName] $shapes \
     [expr {[lindex $access 0] / 1000.0}] [expr {[lindex $access 1] / 1000.0}] \
     [expr {([lindex $access 0] + [lindex $offset 0]) / 1000.0}] [expr {[lindex $access 1] / 1000.0}]]
+}
+
+# SPARE CELLS
+# A change of function takes spare cells and routes the nets that it touches.
+if {[info exists ::env(METAL_ECO_CHANGES)]} {
+  source $FLOW_DIR/metal_eco_spares.tcl
 }
 
 # CHECKS

@@ -28,6 +28,8 @@ def main():
     parser.add_argument("after")
     parser.add_argument("--expect", action="append", default=[],
                         help="a layer that must differ, by name and purpose (such as 'M2 drawing')")
+    parser.add_argument("--may", action="append", default=[],
+                        help="a layer that may differ, by name and purpose")
     parser.add_argument("--within", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
                         help="box in um that must hold every difference of the expected layers")
     parser.add_argument("--properties", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
@@ -74,7 +76,7 @@ def main():
                 outside.append(name)
 
     # VERDICT
-    unexpected = [name for name in differing if name not in arguments.expect]
+    unexpected = [name for name in differing if name not in arguments.expect + arguments.may]
     missing = [name for name in arguments.expect if name not in differing]
     print(f"layers that differ: {', '.join(differing) or 'none'}")
     if unexpected or missing or outside:
