@@ -1,0 +1,104 @@
+{
+  "top": "pimc",
+  "files": [
+    "build/metal_eco_f/src/rtl/pimc_pkg.sv",
+    "build/metal_eco_f/src/rtl/pimc_tables_pkg.sv",
+    "build/metal_eco_f/src/rtl/pimc_sync.sv",
+    "build/metal_eco_f/src/rtl/pimc_reset_sync.sv",
+    "build/metal_eco_f/src/rtl/pimc_clock_gate.sv",
+    "build/metal_eco_f/src/rtl/pimc_sram_sp.sv",
+    "build/metal_eco_f/src/rtl/pimc_sram_tp.sv",
+    "build/metal_eco_f/src/rtl/pimc_mbist.sv",
+    "build/metal_eco_f/src/rtl/pimc_revision.sv",
+    "build/metal_eco_f/src/rtl/pimc_tap.sv",
+    "build/metal_eco_f/src/rtl/pimc_dl_port.sv",
+    "build/metal_eco_f/src/rtl/pimc_config.sv",
+    "build/metal_eco_f/src/rtl/pimc_basis_multiplier.sv",
+    "build/metal_eco_f/src/rtl/pimc_basis.sv",
+    "build/metal_eco_f/src/rtl/pimc_fft_butterfly.sv",
+    "build/metal_eco_f/src/rtl/pimc_fft_memory_stage.sv",
+    "build/metal_eco_f/src/rtl/pimc_fft_register_stage.sv",
+    "build/metal_eco_f/src/rtl/pimc_fft_twiddle.sv",
+    "build/metal_eco_f/src/rtl/pimc_fft.sv",
+    "build/metal_eco_f/src/rtl/pimc_weight.sv",
+    "build/metal_eco_f/src/rtl/pimc_cancel.sv",
+    "build/metal_eco_f/src/rtl/pimc_sequencer.sv",
+    "build/metal_eco_f/src/rtl/pimc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pimc_tb",
+    "files": [
+      "tb/pimc_fault_pkg.sv",
+      "build/metal_eco_f/src/model/pimc_model_pkg.sv",
+      "build/metal_eco_f/src/tb/pimc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=lag",
+      "+test=reset",
+      "+test=stall",
+      "+test=config",
+      "+test=tap",
+      "+test=transfer",
+      "+test=stress +seed=1",
+      "+test=stress +seed=2",
+      "+test=mbist_fault",
+      "+test=tap_update",
+      "+test=tap_reset"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/metal_eco_f/src/model/pimc_model_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_64x256",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "fakeregfile_32x46"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_block_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
