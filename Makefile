@@ -287,14 +287,20 @@ release-netlist-selftest: $(SYNTH_NETLIST)
 # CONTINUOUS INTEGRATION
 # Both levels run side by side as make jobs, each with part of the threads and its steps in order. For each level:
 # sources, bench, coverage and mutants, then the flow through global placement, its constraints, the floorplan
-# targets and the proof that the placed netlist still equals the RTL. The six-term level adds the bench on revision
-# E's patched copy, the revision bits' metal change on its placed netlist against the same change on the
-# synthesised netlist, and the comparison of its synthesised netlist with release 2.2's.
+# targets and the proof that the placed netlist still equals the RTL. Each level adds the bench on its metal
+# revisions' patched copies (revisions E and F, pimc8's revision 2), the revision bits' change and the peak clear's
+# change on its placed netlist, each against the same change on the synthesised netlist, and the six-term level the
+# comparison of its synthesised netlist with release 2.2's.
 CI_THREADS_pimc ?= 8
 CI_THREADS_pimc8 ?= 7
 CI_STEPS = verify place early check-floorplan check-floorplan-selftest equivalence-placed
-CI_STEPS_pimc = metal-eco-bench revision-change-placed release-netlist release-netlist-selftest
-CI_STEPS_pimc8 = revision-change-placed
+CI_STEPS_pimc = metal-eco-bench metal-eco-bench-f revision-change-placed metal-eco-placed release-netlist \
+  release-netlist-selftest
+CI_STEPS_pimc8 = metal-eco-bench revision-change-placed metal-eco-placed
+
+# Revision F's patched bench, beside revision E's.
+metal-eco-bench-f:
+	$(MAKE) --no-print-directory metal-eco-bench LEVEL=pimc REVISION=F
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-pimc ci-pimc8
 
@@ -312,4 +318,4 @@ revision-change-placed: $(PLACED_NETLIST)
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/signoff
 
-.PHONY: vt-swaps signoff-level release-netlist release-netlist-selftest ci-pimc ci-pimc8 ci-level check-floorplan-final revision-change revision-change-placed revision-change-layout revision-change-final revision-equivalence synth floorplan place equivalence check-floorplan check-floorplan-selftest port-paths tap-paths power-breakdown early bench mutants verify revision-bench signoff ownchecks ownchecks-selftest ci clean
+.PHONY: metal-eco-bench-f vt-swaps signoff-level release-netlist release-netlist-selftest ci-pimc ci-pimc8 ci-level check-floorplan-final revision-change revision-change-placed revision-change-layout revision-change-final revision-equivalence synth floorplan place equivalence check-floorplan check-floorplan-selftest port-paths tap-paths power-breakdown early bench mutants verify revision-bench signoff ownchecks ownchecks-selftest ci clean

@@ -748,8 +748,9 @@ E's. It ran no bench, no sign-off and no layout of its own.
      - serious
      - Routed up to M4, the router rerouted 6,469 nets. Routed on M2 to M7, the change reaches M7, so the plan's
        masks and frozen layers did not hold, and a neighbour (``net12``) moved its jog by 0.24 um, a 14th net.
-     - The specification now lets M1 to M7 and V1 to V6 change and freezes M8, M9, V7 and V8. The goal of 13
-       rerouted nets stands as planned.
+     - The specification now lets M1 to M7 and V1 to V6 change and freezes M8, M9, V7 and V8. The decode nets,
+       which only gain a pin, keep their wires and get a branch, and no neighbour moves. The goal of 13 rerouted
+       nets stands as planned.
      - Sign-off ``frozen`` and ``goals``; ``make metal-eco-masks``
    * - R63
      - minor

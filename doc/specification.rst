@@ -1480,20 +1480,23 @@ session on a copy of the base's final database:
    segment of one pitch joins it to the stack.
 2. Each taken spare's inputs leave the tie net and join their signal nets, and its output takes a new net. The
    five loads move. The dont-touch of the spares and the tie nets is lifted for the edit and set again after.
-3. The touched nets lose their wires: the nets that gain or lose a pin (R, ``slot_end``, the two decode nets and
-   the two tie nets). With the five new nets they are the only nets without wires.
-4. The global router routes them alone (incremental), and the detailed router routes every net without wires.
-   No cell is created, moved or resized, the filler stays, and no placement step runs.
+3. The nets that lose a pin lose their wires (R, ``slot_end`` and the two tie nets), since a wire left on the old
+   pin would short it to its new net. The two decode nets, which only gain a pin, keep their wires.
+4. The global router routes these nets, the new ones and the decode nets' branches alone (incremental), and the
+   detailed router routes every net without wires and adds each branch to the wire that its net keeps. No cell
+   is created, moved or resized, the filler stays, and no placement step runs.
 5. The router's rule check and the antenna check run on the whole block, and the stage fails on any violation.
 
 Masks
 ~~~~~
 
 A routed change cannot be held to a few layers here. With the global route of the touched nets held to M4, and
-then to M5, the detailed router still took a decode net one and two layers higher, and given a lower top layer it
-routes anew every net that has wire above it (6,469 nets in the six-term block). The ECO therefore routes on the
-block's signal layers, M2 to M7, and the frozen check holds M8, M9, V7 and V8, which carry power only, and the base
-layers. Every other net keeps its wires, which the count of rerouted nets holds. The GDS comparison lists the masks
+then to M5, the detailed router still took a net one and two layers higher, and given a lower top layer it routes
+anew every net that has wire above it (6,469 nets in the six-term block). The ECO therefore routes on the block's
+signal layers, M2 to M7, and the frozen check holds M8, M9, V7 and V8, which carry power only, and the base
+layers. Every other net keeps its wires, which the count of rerouted nets holds. A first route that took the
+decode nets' wires as well (18 and 10 pins in the six-term block) also moved a jog of a neighbour, ``net12``, by
+0.24 um; with the decode nets kept and branched, no neighbour moves. The GDS comparison lists the masks
 that actually differ, and the integration notes give them, so that a chip with the base layers takes the
 revision by those masks only.
 

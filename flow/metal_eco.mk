@@ -192,6 +192,23 @@ metal-eco-check-floorplan-selftest: $(METAL_ECO_BASE_DIR)/final.def $(METAL_ECO_
 	  $(METAL_ECO_BASE_DIR)/final.def $(LEVEL) $(METAL_ECO_PNR_DIR)/changes.json | tee $(METAL_ECO_DIR)/floorplan_selftest.txt
 endif
 
+# THE CHANGE ON THE PLACED NETLIST
+# The query and the peak clear's change on the placed netlist and layout, proved equal to the same change on the
+# synthesised netlist with registers paired by name, as CI proves the revision bits' change. A repair that split
+# or merged one of the change's nets before the routed layout would fail it.
+METAL_ECO_PLACED_DIR = $(BUILD_DIR)/metal_eco_placed
+METAL_ECO_QUERY = python3 scripts/revision/peak_clear.py --top $(LEVEL) --prefix "$(METAL_ECO_PREFIX)" \
+  $(addprefix --lib ,$(LIBERTY_SS) $(LIBERTY_MACROS))
+metal-eco-placed: $(PLACED_NETLIST) $(PLACED_DEF) $(SYNTH_NETLIST)
+	rm -rf $(METAL_ECO_PLACED_DIR) && mkdir -p $(METAL_ECO_PLACED_DIR)
+	$(METAL_ECO_QUERY) --netlist $(PLACED_NETLIST) --def $(PLACED_DEF) --changes $(METAL_ECO_PLACED_DIR)/changes.json \
+	  --tcl $(METAL_ECO_PLACED_DIR)/changes.tcl
+	$(METAL_ECO_QUERY) --netlist $(PLACED_NETLIST) --changes $(METAL_ECO_PLACED_DIR)/changes.json \
+	  --out $(METAL_ECO_PLACED_DIR)/placed.v
+	$(METAL_ECO_QUERY) --netlist $(SYNTH_NETLIST) --changes $(METAL_ECO_PLACED_DIR)/changes.json \
+	  --out $(METAL_ECO_PLACED_DIR)/synth.v
+	$(call netlist_equiv_job,$(METAL_ECO_PLACED_DIR)/equivalence,$(METAL_ECO_PLACED_DIR)/synth.v,$(METAL_ECO_PLACED_DIR)/placed.v)
+
 # HAND-OFF
 metal-eco-handoff: $(METAL_ECO_FINAL_DB) $(METAL_ECO_FINAL_DEF) $(METAL_ECO_FINAL_GDS)
 	$(MAKE) handoff HANDOFF_FROM=$(METAL_ECO_PNR_DIR) HANDOFF_DIR=$(METAL_ECO_HANDOFF_DIR)
@@ -326,4 +343,4 @@ metal-eco-picture: $(METAL_ECO_BASE_DIR)/final.def $(METAL_ECO_FINAL_DEF)
 .PHONY: metal-eco metal-eco-sources metal-eco-masks metal-eco-masks-selftest metal-eco-proof metal-eco-proof-job \
   metal-eco-equivalence metal-eco-resynth metal-eco-check-floorplan metal-eco-check-floorplan-selftest \
   metal-eco-handoff metal-eco-handoff-commit metal-eco-views metal-eco-bench metal-eco-ownchecks metal-eco-tap-paths \
-  metal-eco-picture metal-eco-revision-arcs metal-eco-base-handoff metal-eco-paths metal-eco-port-paths signoff-revision
+  metal-eco-picture metal-eco-revision-arcs metal-eco-base-handoff metal-eco-paths metal-eco-port-paths signoff-revision metal-eco-placed

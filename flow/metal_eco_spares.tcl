@@ -105,10 +105,12 @@ foreach object [lsort -unique $kept] {
 }
 
 # ROUTING
-# Only the touched nets lose their wires. The global router routes them and the new nets alone, and the detailed
-# router then routes every net that has no wire, on the block's signal layers. Held to M4 or M5 in the global
-# route, the detailed router still took a decode net one or two layers higher, and given a lower top layer it
-# routes anew every net that has wire above it, so the ECO may change any signal layer (M1 to M7, V1 to V6).
+# Only the nets that lost a pin lose their wires, since a wire left to the old pin would short it to its new net.
+# The global router routes them, the new nets and the branches of the nets that gained a pin alone, and the
+# detailed router then routes every net that has no wire, and adds each branch to the wire that its net keeps, on
+# the block's signal layers. Held to M4 or M5 in the global route, the detailed router still took a net one or two
+# layers higher, and given a lower top layer it routes anew every net that has wire above it, so the ECO may change
+# any signal layer (M1 to M7, V1 to V6).
 foreach name $ECO_TOUCHED {
   set net [find_net $name]
   if {[$net getWire] ne "NULL"} {
@@ -127,7 +129,7 @@ set antenna_violations [check_antennas -report_file $REPORTS_DIR/6_metal_eco_ant
 if {$route_violations > 0 || $antenna_violations > 0} {
   utl::error FLW 151 "the ECO route left $route_violations router violations and $antenna_violations antenna violations"
 }
-foreach name [concat $ECO_TOUCHED $ECO_NEW_NETS] {
+foreach name [concat $ECO_TOUCHED $ECO_JOINED $ECO_NEW_NETS] {
   set layers [wire_layers [find_net $name]]
   if {$layers eq ""} {
     utl::error FLW 152 "net $name has no wire after the ECO route"

@@ -12,7 +12,7 @@ set dbu [$block getDbUnitsPerMicron]
 # The wires of the nets that the ECO touches or adds, over the cells between the two spare groups. Every other
 # signal wire is left out of this session, which writes nothing back.
 source $env(PICTURE_CHANGES)
-set shown [concat $ECO_TOUCHED $ECO_NEW_NETS]
+set shown [concat $ECO_TOUCHED $ECO_JOINED $ECO_NEW_NETS]
 foreach net [$block getNets] {
   if {[$net getName] ni $shown && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

@@ -332,8 +332,21 @@ def edit_netlist(path, out, cells, moves, masters):
         raise CheckError(f"no wire declaration in {path}")
     declarations = "".join(f"  wire {net};\n" for net in NETS.values())
     text = text[:first_wire.start()] + declarations + text[first_wire.start():]
+    # A layout's netlist holds the spares already, with their inputs on the group's tie net and no output net:
+    # those pins are rewired. A synthesised netlist has none, and the cells are added.
     lines = []
     for cell in cells:
+        pattern = re.compile(rf"(\b{re.escape(masters[cell['instance']])}\s+{re.escape(cell['instance'])}\s*\()(.*?)(\);)",
+                             re.DOTALL)
+        found = list(pattern.finditer(text))
+        if found:
+            body = found[0].group(2)
+            for pin, net in list(cell["inputs"].items()) + [cell["output"]]:
+                body, count = re.subn(rf"\.{pin}\s*\(\s*[^()]*?\s*\)", f".{pin}({net})", body)
+                if count == 0:
+                    body = body.rstrip() + f",\n    .{pin}({net})"
+            text = text[:found[0].start(2)] + body + text[found[0].end(2):]
+            continue
         pins = [f".{pin}({net})" for pin, net in cell["inputs"].items()]
         pins += [f".{pin}(1'b0)" for pin in cell.get("tied", [])]
         pins.append(f".{cell['output'][0]}({cell['output'][1]})")
@@ -366,9 +379,12 @@ def main():
         cells, moves = change_list(found, first, second)
         masters = {cell["instance"]: places[cell["instance"]][0] for cell in cells}
         ties = sorted({f"{first}_tie", f"{second}_tie"})
-        touched = sorted({found["reset_or_update"], found["slot"], found["not_write"], found["not_select"], *ties})
+        # Nets that lose a pin are routed again, since their wire would still reach the pin that left. Nets that
+        # only gain one keep their wire and get a branch.
+        touched = sorted({found["reset_or_update"], found["slot"], *ties})
+        joined = sorted({found["not_write"], found["not_select"]})
         result = {"found": found, "groups": [first, second], "legs": legs, "cells": cells, "moves": moves,
-                  "masters": masters, "touched": touched, "new_nets": list(NETS.values())}
+                  "masters": masters, "touched": touched, "joined": joined, "new_nets": list(NETS.values())}
         for start, end, length in legs:
             print(f"leg {start} -> {end}: {length:.1f} um")
         json.dump(result, open(arguments.changes, "w"), indent=1)
@@ -377,8 +393,9 @@ def main():
             handle.write(f"set ECO_MOVES {tcl_list([(m['instance'], m['pin'], m['from'], m['to']) for m in moves])}\n")
             handle.write(f"set ECO_NEW_NETS {tcl_list(list(NETS.values()))}\n")
             handle.write(f"set ECO_TOUCHED {tcl_list(touched)}\n")
+            handle.write(f"set ECO_JOINED {tcl_list(joined)}\n")
         print(f"spare groups {first} and {second}: {len(cells)} cells taken, {len(moves)} pins moved, "
-              f"{len(touched)} nets rerouted and {len(NETS)} new")
+              f"{len(touched)} nets routed again, {len(joined)} nets branched and {len(NETS)} new")
     else:
         layout = json.load(open(arguments.changes))
         for key in ("reset_or_update", "slot", "not_write", "not_select"):
