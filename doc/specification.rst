@@ -1536,7 +1536,8 @@ Verification
   The patched floorplan check reads revision 6 and 2 from the ties, counts five taken spares, and fails on the
   base's final layout and on a final layout with a taken spare moved.
 - Faults in each ECO configuration, each failing a named check: the base's final layout taken as the ECO's
-  (``equiv``), the base's netlist taken as the ECO's (``gatesim``, by the new checks), a decode that also clears
+  (``equiv``), the base's netlist taken as the ECO's (``gatesim``, first by its revision value), the base's
+  netlist with the revision bits moved but no spare taken (``gatesim``, by the new checks), a decode that also clears
   on a read (``bench``), a decode of three address bits (``bench``), a taken spare's input left on its tie
   net (``equiv``), and the update gate given the ungated slot end again, so that an ending slot wins over the
   clear (``equiv``).

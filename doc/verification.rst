@@ -507,6 +507,41 @@ but does not compare.
 - The GDS comparison (``make metal-eco-masks``) must find V1 and M2 changed inside the pair's outline and every
   other layer equal, and fails on two equal files (``make metal-eco-masks-selftest``).
 
+Revision F and ``pimc8`` revision 2
+-----------------------------------
+
+The peak clear (specification, "Revision F: peak clear by metal") is tested from the ports at the end of run
+``test=config``, so the bench keeps its twelve runs. The checks were written from the interface note ("Peak
+clear") by an engineer who did not write the ECO stage.
+
+- The response check knows the edge a of every accepted write to 0x06. A read of 0x06 accepted at edge r must
+  return the longest slot that ended at an edge from a + 2 to r, or 0, exactly where every slot that can end in
+  that window has a known length, and by the old ranges otherwise.
+- The peak is read after several slots, and then written back at 0x05, 0x07, 0x16, 0x86, 0x04, 0x02, 0x0e, 0x26
+  and 0x46, every single-bit neighbour of 0x06. Two reads of 0x06 must still return the peak.
+- A clear with a read two edges behind it returns 0, and so does a read 300 cycles later.
+- Four slots run with no uplink beat during their passes, so that each is exactly 3,092 cycles long at six
+  terms and 3,604 at eight, and its end edge e is known. A read at e - 1 returns 0 and a later one the length. A
+  clear at a = e returns 0, and so does the collision, a clear at a = e - 1, read at a + 2 and 400 cycles later.
+  A clear at a = e - 2 with a read at e returns the length. The clears carry data 0, all ones and random values.
+
+In the sign-off command's bench runs on scratch copies of the patched sources, both levels passed all twelve
+runs, and on the released RTL each failed in ``test=config`` alone, by the new checks. Coverage of the patched
+six-term RTL was 967 of 967 lines and 447 of 447 branches. The sign-off's mutant draws (three draws, 150
+mutants) put none on the new lines, so 14 mutants of the new lines were made by hand at each level and all were
+caught: a read that clears, each address bit left out of the decode, no clear, a clear one edge late, a clear
+lasting two edges, and the slot end winning over the clear, written two ways. The slot end winning is caught only
+by the collision case, and the late and long clears only by the read at a + 2.
+
+The revision patches set 6 and 2 in the RTL, the model, the revision bench, ``mbist_netlist``, ``xcheck`` and the
+floorplan check. ``tests/unit/model/model_tb.sv`` expects the released values and is left as it is, since no
+make target runs it on a patched copy. The patched floorplan check counts the five taken spares and holds their
+connections, and ``tests/cases/floorplan/taken_spares.sh`` builds its cases from the base's final layout with the
+ECO's change list: the good case passes, and the base's layout, a taken spare moved two rows, an input left
+open, a new net without loads, the AO22's B1 untied and an untaken spare loaded each fail on their own rule alone.
+The query of the ECO stage fails on revision F's own final netlist, where the change is made already, since the
+peak register's update-or-reset net is then an inverter's output, not a gate of ``rst``.
+
 
 The floorplan check (``make check-floorplan``) reads the placed DEF, the scan description beside it and the
 flow's settings, and holds the spare groups and revision pairs to the specification ("Revision D: revision value

@@ -42,7 +42,7 @@ set margin [expr {6.0 * $dbu}]
 set area [list [expr {($x0 - $margin) / $dbu}] [expr {($y0 - $margin) / $dbu}] [expr {($x1 + $margin) / $dbu}] \
   [expr {($y1 + $margin) / $dbu}]]
 set options {}
-foreach layer {M8 M9 V7 V8 Pad V9} {
+foreach layer {M1 M8 M9 V7 V8 Pad V9} {
   lappend options -display_option [list "Layers/$layer" false]
 }
 foreach kind {Power Ground} {

@@ -72,6 +72,14 @@ build = "cp build/pimc8/synth/pimc8.v build/pimc8/metal_eco_2/synth/pimc8.v"
 needs = ["build/pimc8/synth/pimc8.v"]
 fails = "gatesim"
 
+# The revision bits moved but no spare taken: the bench's peak clear checks fail on it in gate simulation, where
+# the base's own netlist fails first on its revision value.
+[[fault]]
+name = "pimc8_revision_2_no_clear"
+build = "python3 scripts/revision/move_tie.py build/pimc8/synth/pimc8.v build/pimc8/metal_eco_2/synth/pimc8.v --bit 0 --bit 1 --prefix u_core."
+needs = ["build/pimc8/synth/pimc8.v"]
+fails = "gatesim"
+
 # A decode that also clears on a read beat, and one of three address bits that a write to 0x16 or 0x86 also
 # meets.
 [[fault]]

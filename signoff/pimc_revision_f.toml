@@ -70,6 +70,14 @@ build = "cp build/metal_eco/synth/pimc.v build/metal_eco_f/synth/pimc.v"
 needs = ["build/metal_eco/synth/pimc.v"]
 fails = "gatesim"
 
+# The revision bits moved but no spare taken: the bench's peak clear checks fail on it in gate simulation, where
+# the base's own netlist fails first on its revision value.
+[[fault]]
+name = "revision_f_no_clear"
+build = "python3 scripts/revision/move_tie.py build/metal_eco/synth/pimc.v build/metal_eco_f/synth/pimc.v --bit 0 --bit 1"
+needs = ["build/metal_eco/synth/pimc.v"]
+fails = "gatesim"
+
 # A decode that also clears on a read beat, and one of three address bits that a write to 0x16 or 0x86 also
 # meets.
 [[fault]]
