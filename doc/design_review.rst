@@ -388,7 +388,10 @@ the crossing entries, the line windows at four, six and eight terms, and the pow
      - The integration notes' ECO steps left out the rerouting of nets that lose a pin, fill, the missing
        tie-high, the scan description of a joined chain, the clock layers and the resynthesised netlist.
      - The steps are written out with each of these.
-     - Not run: no metal ECO has been made on the spare cells (revision E changes no function and took none)
+     - Revision F and ``pimc8`` revision 2 (release 3.1's ECOs): five spares taken on each part, the nets that
+       lose a pin routed again, the tie nets routed again with the untaken pins, no scan or clock change since no
+       flop is taken, the synthesis netlist edited and proved against the patched RTL; each revision's whole
+       sign-off in the working build (``runs/release_3_1.rst``)
    * - R42
      - minor
      - The pin-edge strip could be read from the halo, which would leave no group between the east macro pairs,
@@ -623,7 +626,10 @@ by an engineer who had no part in it. Rows D5 to D10 carry its findings with wha
        2.2's database.
      - The derivative specification states that each bit's move may go either way. The stage must take the
        level's names, bits and base layout before ``pimc8``'s first metal revision.
-     - Open: no metal revision of ``pimc8`` has been made
+     - ``make metal-eco LEVEL=pimc8`` (revision 2) takes the revision unit's path from the level's settings, the
+       base and bits from the revision's make settings, and the nets and spares by query; it moved bits 0 and 1
+       of ``pimc8`` (bit 0 with a joining M2 segment, since its net climbs from the via) and took five spares
+       (``runs/release_3_1.rst``)
    * - D10
      - serious for the process, no silicon effect
      - After the level settings moved into ``flow/levels/*.tcl``, the runner of the own checks still read the

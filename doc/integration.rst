@@ -857,12 +857,61 @@ D, and 5 in revision E, which is that change made.
      - 0x55043001
      - 0x00050006
      - Revision value by a metal change of 2.2
+   * - 3.1
+     - F
+     - in the README
+     - 0x65043001
+     - 0x00060006
+     - BLOCK_CYCLES cleared by a write, by a metal change of 2.3 with spare cells
 
 Between releases 2.2 and 2.3 only the V1 and M2 masks differ, and only inside the outline of bit 0's tie pair
 (x 119.718 to 120.042 um, y 8.100 to 8.370 um): one V1 via moved 0.162 um west and the M2 stub above it 0.162 um
 longer. Every other mask, M1 and the base layers included, is identical, as the layer-by-layer comparison of the
 two GDS files in ``make metal-eco-masks`` shows. A chip made with release 2.2's base layers takes revision E with
 new V1 and M2 masks and release 2.2's masks for every other layer.
+
+Revision F
+~~~~~~~~~~
+
+Revision F is revision E after a second metal-only change, the first that changes a function (specification,
+"Revision F: peak clear by metal"). A configuration write to BLOCK_CYCLES (0x06) clears it, with its data ignored,
+and the register then reads 0 until a slot ends. A slot that ends in the clearing write's own cycle is not counted,
+and a read of 0x06 clears nothing. The interface note gives the edges ("Peak clear"). Software that measures the
+peak over a window writes 0x06 at its start and reads 0x06 at its end. On revisions D and E the same write does
+nothing, and VERSION bits 19:16 (6 from revision F) tell the two apart. No port, other register, constraint or
+timing exception changes.
+
+A chip made with release 2.3's base layers takes revision F by new V1 to V5 and M2 to M6 masks. M1, M7 to M9,
+V6 to V9 and every base layer are those of release 2.3, as the layer-by-layer comparison of the two GDS files in
+``make metal-eco-masks LEVEL=pimc REVISION=F`` shows. Every difference lies between the revision ties (y 8.2 um)
+and the sequencer (y 63.6 um), from x 81.1 to 120.4 um.
+
+Revision F took five spare cells, none of them a flop, so the scan chains, the scan description and the clock
+tree are revision E's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Group
+     - Taken
+     - Left
+   * - ``spare_c3_r2`` (x 81.8 um, y 59.7 um)
+     - ``nor2_0``, the clear's decode
+     - two NAND2, one NOR2, the AOI22, the AO22, two INV, two BUF, the flop
+   * - ``spare_c4_r2`` (x 103.0 um, y 59.7 um)
+     - ``nor2_0``, ``inv_0``, ``inv_1``, ``ao22``
+     - two NAND2, one NOR2, the AOI22, two BUF, the flop
+   * - The other 52 groups
+     - none
+     - all
+
+Group ``spare_c4_r2``, beside the sequencer, has no inverter and no AO22 left, so a later ECO in that area takes
+them from ``spare_c5_r2`` or ``spare_c4_r3``. The spare cell list ``handoff/revision_f/pimc_spares.csv`` gives
+every spare with its nets, the five taken ones with their new connections, and
+``handoff/revision_f/pimc_revision.csv`` the revision ties, which read 6. Every other committed view (LEF, pin
+order, pin table, the nine Liberty models, SDC, scan description) is revision E's, the Liberty models within
+0.01 ps, so the views under ``handoff/`` serve revision F.
 
 Changing a revision bit in metal
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -953,8 +1002,11 @@ A metal ECO takes a spare as follows:
    made in it, proved against the changed RTL. A resynthesis of the changed RTL is no such netlist: revision E's
    remapped the whole block (51,715 cells against 50,431) for a changed constant.
 
-No metal-only ECO has been run on the spare cells yet. Revision E took none, since it changes no function, so
-these steps are still untried.
+Revision F (and ``pimc8``'s revision 2) ran these steps with ``make metal-eco``, whose query finds the nets by
+their function and chooses the groups within reach. Two points differ from the steps as first written: a net
+that only gains a pin keeps its wires and gets a branch, since routing it whole again moved a neighbour's wire,
+and the routed nets may reach any signal layer, M1 to M7, because the detailed router leaves a global route held
+to lower layers.
 
 Estimates and what is not delivered
 -----------------------------------
@@ -1401,7 +1453,7 @@ only one bar (y 8.145 and 8.325 um) over the whole row, and blocks V1 over each 
 via would not move straight (design review D7). The floorplan check's rule ``revision_via`` holds the straight
 move on the final layout. The vias in the table are those of ``handoff/pimc8/pimc8_revision.csv``.
 
-The derivative's revision B reads 2 and moves bits 0 and 1. The RTL change of a metal revision of ``pimc8`` is
+Revision 2 reads 2 and moves bits 0 and 1. The RTL change of a metal revision of ``pimc8`` is
 ``DERIVATIVE_REVISION`` in ``pimc8``, never ``VALUE`` of ``pimc_revision``, which is the six-term part's. ``make
 revision-change LEVEL=pimc8`` and ``make revision-change-placed LEVEL=pimc8`` prove such a change on the
 synthesised and placed netlists.
@@ -1410,10 +1462,39 @@ The derivative has 60 groups of spare cells (720 cells) on a grid of 12 x 8 tile
 of run 46 found every row site within 22.5 um of a group. The steps of "Spare cells" apply, with a spare flop put
 into a chain of 587 flops to keep the chains within one flop.
 
-Open: the metal ECO stage (``make metal-eco``) still takes only the six-term block's instance names, which lack
-``u_core.``, its bits (bit 0 alone) and its base layout (release 2.2's routed database), as design review D9
-records. It must take the level's names, bits and base layout before the first metal revision of ``pimc8``, and
-until then no metal change can be drawn on ``pimc8``'s layout.
+Revision 2 of pimc8
+~~~~~~~~~~~~~~~~~~~
+
+Revision 2 is release 3.0's layout after a metal-only change that carries the six-term block's revision F into
+``pimc8``: a configuration write to BLOCK_CYCLES clears it, as "Revision F" above and the interface note's "Peak
+clear" describe. IDCODE reads 0x25038001 and VERSION 0x00020008. Bits 0 and 1 of the ties moved, bit 1 by a
+straight via and bit 0 routed again by the router from the tie-low pin at (128.223, 8.253) um up to its M5 trunk,
+after the drawn M2 segment broke a rule.
+
+A chip made with release 3.0's base layers takes revision 2 by new V1 to V5 and M2 to M6 masks, all from x 92.4 to
+128.6 um and y 8.2 to 75.1 um. M1, M7 to M9, V6 to V9 and every base layer are release 3.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Group
+     - Taken
+     - Left
+   * - ``spare_c4_r3`` (x 92.8 um, y 74.8 um)
+     - ``nor2_0``, the clear's decode
+     - two NAND2, one NOR2, the AOI22, the AO22, two INV, two BUF, the flop
+   * - ``spare_c5_r3`` (x 113.3 um, y 73.4 um)
+     - ``nor2_0``, ``inv_0``, ``inv_1``, ``ao22``
+     - two NAND2, one NOR2, the AOI22, two BUF, the flop
+   * - The other 58 groups
+     - none
+     - all
+
+``handoff/pimc8/revision_2/`` holds the spare cell list with the taken rows and the revision tie list (ties read
+2). Every other committed view under ``handoff/pimc8/`` serves revision 2: the LEF, pin order, pin table, SDC,
+scan and MBIST descriptions are identical, and the Liberty models lie within 0.12 ps on every port arc (tck's
+minimum period at FF within 0.45 ps).
 
 Estimates and what is not delivered for pimc8
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1477,7 +1477,8 @@ session on a copy of the base's final database:
 1. The revision bits move by drawing, as in revision E. Where an M2 stub ends on the old pin's via, the via and
    the stub's end move by the pair's pitch. Where the wiring climbs from the via's place (``pimc8``, whose tab
    blockage puts the via on the pin's bar under the net's M3), the stack stays, the V1 via alone moves, and an M2
-   segment of one pitch joins it to the stack.
+   segment of one pitch joins it to the stack. In ``pimc8`` that segment broke a rule, and the
+   detailed router of step 4 routed bit 0's end again from the new pin to its M5 trunk.
 2. Each taken spare's inputs leave the tie net and join their signal nets, and its output takes a new net. The
    five loads move. The dont-touch of the spares and the tie nets is lifted for the edit and set again after.
 3. The nets that lose a pin lose their wires (R, ``slot_end`` and the two tie nets), since a wire left on the old

@@ -29,6 +29,21 @@ pimc8,setup_slack_ns,0.033761
 pimc8,synth_cells,52389
 pimc8,timed_endpoints,71150
 pimc8,wire_length_um,394646
+pimc8_revision_2,bench_block_cycles,3628
+pimc8_revision_2,bench_latency_cycles,8824
+pimc8_revision_2,cell_area_um2,8690.03
+pimc8_revision_2,core_area_um2,41313.9
+pimc8_revision_2,die_area_um2,43124.1
+pimc8_revision_2,excepted_endpoints,196
+pimc8_revision_2,exceptions,25
+pimc8_revision_2,hold_slack_ns,0.010118
+pimc8_revision_2,max_delays_ns,15.941
+pimc8_revision_2,period_ns,0.941
+pimc8_revision_2,power_mw,57.0793
+pimc8_revision_2,setup_slack_ns,0.033761
+pimc8_revision_2,synth_cells,52394
+pimc8_revision_2,timed_endpoints,71150
+pimc8_revision_2,wire_length_um,394693
 pimc_metal_eco,bench_block_cycles,3116
 pimc_metal_eco,bench_latency_cycles,8824
 pimc_metal_eco,cell_area_um2,8315.51

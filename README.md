@@ -6,7 +6,9 @@ filter (128-sample blocks, 256-point transforms, one complex weight per bin and 
 subtracts the estimate from the uplink. The block `pimc` is flat, built in ASAP7 for a 941 ps core clock, with
 11 SRAM macros and about 50,000 cells after synthesis (56,000 placed cells after the clock tree and repair).
 The six-term block is release 2.3, signed off. Its eight-term derivative `pimc8`, a block of its own with 13
-macros, is released beside it in release 3.0, signed off too.
+macros, is released beside it in release 3.0, signed off too. Release 3.1, the first change of function by metal
+only on both parts, is built and each of its two revisions signed off in the working build, but not yet released
+(below).
 
 ![routed block](runs/pimc_routed_small.png)
 
@@ -17,13 +19,24 @@ ECO stage on release 2.2's database that moves one V1 via and the end of one M2 
 2.2's base layers takes revision E by new V1 and M2 masks only. The source changes stand as patches in `eco/`, and
 `rtl/`, `tb/`, `model/` and `scripts/` stay revision D's, so make rebuilds release 2.2 as it was. Revision D
 reports its revision from four pairs of tie cells that a metal change can rewire, and holds 54 groups of spare
-cells (648 cells) for metal ECOs. No spare cell has been taken yet. `make signoff SIGNOFF_FLAGS=--record` on a clean
+cells (648 cells) for metal ECOs. `make signoff SIGNOFF_FLAGS=--record` on a clean
 checkout of commit 691ea67 gave SIGNOFF PASS for release 2.2's layout (28 passed) and for revision E (31 passed,
 frozen, goals and both faults included) with `signoff/pending` empty, and the own checks of both, the TAP path
 reports, the GDS comparison and the proofs of the ECO's netlist passed (`runs/release_2_3.rst`). Release 2.3 is
 commit 07ddec7, and `signoff run signoff/pimc_metal_eco.toml --release` there gave SIGNOFF PASS (32 passed,
 record 17 of 17). Figures that rest on
 the kit's typical-only SRAM views are estimates.
+
+Release 3.1 in work: revision F of the six-term block and revision 2 of `pimc8` clear BLOCK_CYCLES on a
+configuration write to it (interface note, "Peak clear"), by a metal-only ECO of release 2.3's and 3.0's routed
+databases that takes five spare cells from two groups within reach and moves revision bits 0 and 1 (IDCODE
+0x65043001 and 0x25038001). The stage (`make metal-eco LEVEL=pimc REVISION=F`, `make metal-eco LEVEL=pimc8`) finds
+the nets by their function, routes only the nets that lose a pin and branches those that gain one, so 13 nets
+change on each part and no other, on V1 to V5 and M2 to M6. In the working build, `make signoff-revision` gave
+SIGNOFF PASS for `pimc8` revision 2 (31 passed, run 52), and for revision F 31 passed with the record's row still
+missing (run 51) before `--record` wrote it (run 53). Setup, hold, power and IR equal the base's on both. The port
+rows of both moved by 1.4 and 2.4 ps with the constraints' reference pin, a listed miss of the 1 ps floor
+(`runs/release_3_1.rst`). The release run on a clean checkout over all five configurations is still to come.
 
 ## Targets and results
 
@@ -164,6 +177,11 @@ integration notes give `pimc8` a part of its own.
 
 ## Status
 
+- In work for 3.1: the peak clear by metal on both parts, with the ECO stage taking the level and spare cells
+  (design review D9 closed by `pimc8` revision 2, R41 by the five spares taken on each part), design review R50
+  to R70 answered, and both revisions signed off in the working build. Open: the release run on a clean checkout
+  with all five configurations and the tag; the port rows' 1 ps floor (reference pin); `tests/unit/model/model_tb.sv`
+  is not run on the patched copies.
 - Closed in 3.0: `pimc8` released with SIGNOFF PASS from a clean checkout beside the locked limits, its outline goal
   and cell ceiling in those limits, its closure at release 2.2's bars with the west input traced, design review D7
   closed by a V1 blockage over the tie pins' tabs and a self-test case, the eight-term mutant survivor stated as
