@@ -174,7 +174,9 @@ Revision F's whole sign-off
    ERROR record 0 of 1: runs/signoff.csv has no row for pimc_revision_f: run once with --record
    SIGNOFF FAIL pimc_revision_f: 31 passed; failed: record
 
-The one failure is the record's missing row, which a run with ``--record`` writes; see "Record rows" below.
+The one failure is the record's missing row. ``signoff run signoff/pimc_revision_f.toml --record -j 8`` at commit
+63e6c2c (run 53, 56 minutes) then gave SIGNOFF PASS, 31 passed, with the record's 15 figures written and the
+seventh fault included (faults 7 of 7).
 
 .. list-table::
    :header-rows: 1
@@ -208,8 +210,9 @@ revision E's synthesised netlist taken as revision F's (``gatesim``, 19 of 24: t
 0x55043001), a decode that also clears on a read and one of three address bits
 (``bench``), the AO22's A2 left on its group's tie net, and the update gate given the ungated slot end again
 (``equiv``). A seventh fault, written after this run because the base's netlist fails on its revision value
-before the clear, takes revision E's synthesised netlist with bits 0 and 1 moved and no spare taken, and must fail
-``gatesim`` by the new checks.
+before the clear, takes revision E's synthesised netlist with bits 0 and 1 moved and no spare taken. In run 53 it
+failed ``gatesim`` in the config run alone, by the peak clear check: ``BLOCK_CYCLES read 3116 at edge 147324,
+expected 0 (cleared at edge 147322)``.
 
 Own checks and the rest of ``make signoff-revision``:
 
@@ -326,6 +329,13 @@ another register to become the reference, and all budgets follow its arrival. Th
 change. That is the likely cause, since every row of a mode and corner moved by one amount, but the reference
 pins of the two runs were not compared. Both revisions miss the 1 ps floor of the port rows, a listed miss, with
 every figure far inside its bar.
+
+CI
+--
+
+``bash .ci/run`` on a clean clone of commit 63e6c2c beside the locked limits passed in 11 minutes (run 54). It ran
+the patched benches of revisions E, F and 2 (16 of 16 each) and proved the peak clear made on each level's placed
+netlist equal to the same change on its synthesised netlist (EQUIVALENT on both).
 
 What was not run
 ----------------

@@ -59,3 +59,18 @@ pimc_metal_eco,setup_slack_ns,0.035204
 pimc_metal_eco,synth_cells,50431
 pimc_metal_eco,timed_endpoints,66568
 pimc_metal_eco,wire_length_um,358786
+pimc_revision_f,bench_block_cycles,3116
+pimc_revision_f,bench_latency_cycles,8824
+pimc_revision_f,cell_area_um2,8315.51
+pimc_revision_f,core_area_um2,36078.2
+pimc_revision_f,die_area_um2,37770.8
+pimc_revision_f,excepted_endpoints,188
+pimc_revision_f,exceptions,25
+pimc_revision_f,hold_slack_ns,0.008914
+pimc_revision_f,max_delays_ns,15.941
+pimc_revision_f,period_ns,0.941
+pimc_revision_f,power_mw,45.9541
+pimc_revision_f,setup_slack_ns,0.035204
+pimc_revision_f,synth_cells,50436
+pimc_revision_f,timed_endpoints,66568
+pimc_revision_f,wire_length_um,358870

@@ -34,7 +34,7 @@ databases that takes five spare cells from two groups within reach and moves rev
 the nets by their function, routes only the nets that lose a pin and branches those that gain one, so 13 nets
 change on each part and no other, on V1 to V5 and M2 to M6. In the working build, `make signoff-revision` gave
 SIGNOFF PASS for `pimc8` revision 2 (31 passed, run 52), and for revision F 31 passed with the record's row still
-missing (run 51) before `--record` wrote it (run 53). Setup, hold, power and IR equal the base's on both. The port
+missing (run 51), then SIGNOFF PASS with `--record` (31 passed, faults 7 of 7, run 53). Setup, hold, power and IR equal the base's on both. The port
 rows of both moved by 1.4 and 2.4 ps with the constraints' reference pin, a listed miss of the 1 ps floor
 (`runs/release_3_1.rst`). The release run on a clean checkout over all five configurations is still to come.
 
