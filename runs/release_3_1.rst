@@ -175,7 +175,7 @@ Revision F's whole sign-off
    SIGNOFF FAIL pimc_revision_f: 31 passed; failed: record
 
 The one failure is the record's missing row. ``signoff run signoff/pimc_revision_f.toml --record -j 8`` at commit
-63e6c2c (run 53, 56 minutes) then gave SIGNOFF PASS, 31 passed, with the record's 15 figures written and the
+63e6c2c (run 53, 52 minutes) then gave SIGNOFF PASS, 31 passed, with the record's 15 figures written and the
 seventh fault included (faults 7 of 7).
 
 .. list-table::

@@ -51,5 +51,5 @@ run,netlist,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,D
 50,pimc8 revision 2: release 3.0's synthesised netlist with bits 0 and 1 moved and five spares added,"make metal-eco LEVEL=pimc8 on release 3.0's final database (8 threads): five spares taken, five pins moved, 13 nets changed and no other, bit 0's drawn end routed again by the router; router clean; the ECO's final netlist EQUIVALENT to its netlist, which is EQUIVALENT to the patched RTL; the peak clear on the placed netlist EQUIVALENT to the same change on the synthesised one at both levels",+33.8,0.0,+10.1 (FF),0,0 by the router,22952,55.2,release_3_1.rst
 51,revision F,"make signoff-revision LEVEL=pimc REVISION=F THREADS=8 in the working build at 906e81b (76 minutes): 31 passed (frozen 11 of 11, goals 10 of 10 with nets_rerouted 13, faults 6 of 6), record failed for want of a row; own checks 7 of 7, floorplan check with 5 taken spares and its cases, masks V1 to V5 and M2 to M6, views as revision E's within 0.01 ps, ECO legs 4.8 ps at most and +192.5 ps through the spares at SS, proofs; port rows 28 of 30 within 1 ps (scan_en at FF in shift 1.4 ps, reference pin)",+35.2,0.0,+8.9 (FF),0,0 (deck),19767,54.4,release_3_1.rst
 52,pimc8 revision 2,"make signoff-revision LEVEL=pimc8 THREADS=8 SIGNOFF_FLAGS=--record in the working build at 906e81b (82 minutes): SIGNOFF PASS, 31 passed (frozen 11 of 11, goals 10 of 10 with nets_rerouted 13, faults 6 of 6, record written); own checks, floorplan check with 5 taken spares and its cases, masks V1 to V5 and M2 to M6, views as release 3.0's within 0.45 ps, ECO legs 2.6 ps at most and +163.5 ps through the spares at SS, final netlist EQUIVALENT; port rows 14 of 30 within 1 ps (every row 2.4 ps, reference pin)",+33.8,0.0,+10.1 (FF),0,0 (deck),22952,55.2,release_3_1.rst
-53,revision F,"signoff run signoff/pimc_revision_f.toml --record -j 8 in the working build at 63e6c2c (56 minutes): SIGNOFF PASS, 31 passed (faults 7 of 7, the seventh, bits moved and no spare taken, failing gate simulation by the config run's peak clear check), record written",+35.2,0.0,+8.9 (FF),0,0 (deck),19767,54.4,release_3_1.rst
+53,revision F,"signoff run signoff/pimc_revision_f.toml --record -j 8 in the working build at 63e6c2c (52 minutes): SIGNOFF PASS, 31 passed (faults 7 of 7, the seventh, bits moved and no spare taken, failing gate simulation by the config run's peak clear check), record written",+35.2,0.0,+8.9 (FF),0,0 (deck),19767,54.4,release_3_1.rst
 54,pimc and pimc8,"bash .ci/run on a clean clone of 63e6c2c beside the locked limits: passed in 11 minutes, lock 2 of 2 on each level, the patched benches of revisions E, F and 2, and the peak clear on each placed netlist EQUIVALENT to the change on the synthesised one",,,,,,,,release_3_1.rst
