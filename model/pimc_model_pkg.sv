@@ -27,7 +27,7 @@ package pimc_model_pkg;
   localparam int LINE_DEPTH = 256;               // uplink delay line
 
   localparam bit [31:0] ID_VALUE = 32'h5049_4D43;
-  localparam bit [3:0] REVISION = 4'h4;          // revision D
+  localparam bit [3:0] REVISION = 4'h7;          // revision G
 
   localparam bit [7:0] ADDR_ID = 8'h00;
   localparam bit [7:0] ADDR_VERSION = 8'h01;
@@ -43,7 +43,7 @@ package pimc_model_pkg;
   // six-term block's.
   localparam bit [15:0] PART_NUMBER = 16'h5043;
   localparam bit [15:0] EIGHT_TERM_PART_NUMBER = 16'h5038;
-  localparam bit [3:0] EIGHT_TERM_REVISION = 4'h1;
+  localparam bit [3:0] EIGHT_TERM_REVISION = 4'h3;
 
   function automatic bit [15:0] part_number(int terms);
     return terms == 8 ? EIGHT_TERM_PART_NUMBER : PART_NUMBER;

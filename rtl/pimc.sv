@@ -94,6 +94,7 @@ module pimc #(
   logic [15:0] slots_run;
   logic [15:0] slots_skipped;
   logic [15:0] block_cycles;
+  logic peak_clear;
   logic rsp_valid;
   logic [31:0] rsp_data;
   logic rsp_taken;
@@ -323,6 +324,7 @@ module pimc #(
     .slots_run     (slots_run),
     .slots_skipped (slots_skipped),
     .block_cycles  (block_cycles),
+    .peak_clear    (peak_clear),
     .rsp_valid     (rsp_valid),
     .rsp_data      (rsp_data),
     .rsp_taken     (rsp_taken),
@@ -386,7 +388,8 @@ module pimc #(
     .skip_pulse      (skip_pulse),
     .slots_run       (slots_run),
     .slots_skipped   (slots_skipped),
-    .block_cycles    (block_cycles)
+    .block_cycles    (block_cycles),
+    .peak_clear      (peak_clear)
   );
 
   // TRANSFORM ENGINE AND WEIGHT UNIT

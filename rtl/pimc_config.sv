@@ -29,6 +29,7 @@ module pimc_config #(
   input  logic [15:0] slots_run,
   input  logic [15:0] slots_skipped,
   input  logic [15:0] block_cycles,
+  output logic peak_clear,
 
   // READ RESPONSE
   output logic rsp_valid,
@@ -107,6 +108,10 @@ module pimc_config #(
   for (genvar k = 0; k < NUM_TERMS; k++) begin : g_frequency
     assign nco_freq[24*k +: 24] = frequency[k];
   end
+
+  // PEAK CLEAR
+  // A write to BLOCK_CYCLES clears the peak; its data is ignored, and a read clears nothing.
+  assign peak_clear = write && cfg_addr == ADDR_BLOCK_CYCLES;
 
   // BLOCK SETTINGS
   // The entry of block b is written when its first sample is accepted. Block b+4 can't start before slot b

@@ -75,7 +75,8 @@ module pimc_sequencer #(
   output logic skip_pulse,
   output logic [15:0] slots_run,
   output logic [15:0] slots_skipped,
-  output logic [15:0] block_cycles
+  output logic [15:0] block_cycles,
+  input  logic peak_clear
 );
 
   import pimc_pkg::*;
@@ -323,8 +324,9 @@ module pimc_sequencer #(
   end
 
   // BLOCK CYCLES
+  // A clearing write wins over a slot that ends in its cycle: that slot is not counted.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || peak_clear) begin
       block_cycles_q <= 16'd0;
     end else if (running_q && en_q && step_q == 12'(LAST_STEP) && 16'(timer_q) > block_cycles_q) begin
       block_cycles_q <= 16'(timer_q);

@@ -38,7 +38,7 @@ SPARE_MIX = [
 ]
 SPARE_TIE_ROLE = "tielo"
 REVISION_BITS = 4
-REVISION = 4  # revision D
+REVISION = 7  # revision G
 REVISION_HIGH = ("u_revision.g_bit[{}].u_tie_high", "TIEHIx1_ASAP7_75t_L", "H")
 REVISION_LOW = ("u_revision.g_bit[{}].u_tie_low", "TIELOx1_ASAP7_75t_L", "L")
 
@@ -958,8 +958,8 @@ def check_revision(check, design, masters, settings, level):
     prefix = revision_prefix(settings)
     wanted, source = rtl_revision(level)
 
-    # The six-term block's revision is also pinned here, where its metal change's patch sets it, so that a new
-    # default in the RTL without a metal change of the released layout fails.
+    # The six-term block's revision is also pinned here, so that a new default in the RTL that no layout was
+    # built or changed for fails.
     if level == "pimc":
         check.expect(wanted == REVISION, "revision_rtl", f"{source} gives {wanted}, the released layout {REVISION}")
 

@@ -33,11 +33,11 @@ module pimc_revision_tb;
   // SPECIFICATION
   // The eight-term design description defines PIMC8, which picks the derivative's top and its part.
 `ifdef PIMC8
-  localparam bit [3:0] REVISION = 4'h1;
+  localparam bit [3:0] REVISION = 4'h3;
   localparam bit [27:0] IDCODE_PART = 28'h503_8001;
   localparam int NUM_TERMS = 8;
 `else
-  localparam bit [3:0] REVISION = 4'h4;
+  localparam bit [3:0] REVISION = 4'h7;
   localparam bit [27:0] IDCODE_PART = 28'h504_3001;
   localparam int NUM_TERMS = 6;
 `endif

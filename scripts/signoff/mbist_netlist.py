@@ -7,13 +7,13 @@ import sys
 import netlist_sim
 from common import CheckError, detail, main, need_file, work_dir
 
-REVISION = 4
+REVISION = 7
 IDCODE = REVISION << 28 | 0x5043001
 CYCLE_LIMIT = 50000
 
-# IDCODE and macro count of each level, by its top module. The eight-term derivative is revision 1 of its own
+# IDCODE and macro count of each level, by its top module. The eight-term derivative is revision 3 of its own
 # part number, 0x5038.
-LEVELS = {"pimc": (IDCODE, 11), "pimc8": (0x15038001, 13)}
+LEVELS = {"pimc": (IDCODE, 11), "pimc8": (0x35038001, 13)}
 
 # Status bits above done and fail, in the TAP's order: the basis window, the weight store, then the five macros
 # that every term count has.

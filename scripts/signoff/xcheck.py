@@ -20,14 +20,14 @@ RESPONSE = re.compile(r"^RESPONSE (\S+) at clk cycle \d+$")
 SCENARIOS = ("running_spaced", "running_trst_first", "running_rst_first", "parked_trst_first", "parked_rst_first")
 
 # The reads of ID and VERSION in the traffic
-RESPONSES = ["50494d43", "00040006"]
+RESPONSES = ["50494d43", "00070006"]
 
 # Enough to cover the clear sweep after rst_n, the traffic and a whole TAP data scan.
 MINIMUM_CLK_CHECKS = 2000
 MINIMUM_TCK_CHECKS = 60
 
 # Each level's responses, by its top module. VERSION carries the revision above the term count.
-LEVEL_RESPONSES = {"pimc": RESPONSES, "pimc8": ["50494d43", "00010008"]}
+LEVEL_RESPONSES = {"pimc": RESPONSES, "pimc8": ["50494d43", "00030008"]}
 
 
 def scenario(arguments, netlist_path, name, macro_count):

@@ -5,7 +5,7 @@ module pimc_netlist_tb;
 
   localparam int CHAINS = 16;
   localparam int WINDOW = 256;
-  localparam logic [31:0] IDCODE = 32'h4504_3001;
+  localparam logic [31:0] IDCODE = 32'h7504_3001;
   localparam longint MBIST_LIMIT = 50000;
 
   // PORTS

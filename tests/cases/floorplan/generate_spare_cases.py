@@ -49,7 +49,7 @@ EXTRA_PIECES = [(83, 2.16, 10.0), (80, 30.0, 37.0)]
 TAP_ROWS = range(116, 135, 4)
 REVISION_ROW = 117
 REVISION_X = 4.32
-REVISION_VALUE = 4
+REVISION_VALUE = 7
 
 
 # LAYOUT
@@ -334,18 +334,18 @@ def cases(base):
     yield "revision_order", design, chain
 
     design = copy.deepcopy(base)
-    disconnect(design, "u_revision.g_bit[1].u_tie_low", "L")
+    disconnect(design, "u_revision.g_bit[1].u_tie_high", "H")
     yield "revision_neither", design, chain
 
     design = copy.deepcopy(base)
     design["nets"]["version[3]"].append(("u_revision.g_bit[3].u_tie_high", "H"))
     yield "revision_both", design, chain
 
-    # Bit 0 moved to its tie-high cell, as revision E's metal change does: the ties read 5, not revision D's 4.
+    # Bit 0 moved to its tie-low cell, as a metal change would do it: the ties read 6, not revision G's 7.
     design = copy.deepcopy(base)
     disconnect(design, "u_revision.g_bit[0].u_tie_high", "H")
     disconnect(design, "u_revision.g_bit[0].u_tie_low", "L")
-    design["nets"]["version[0]"].append(("u_revision.g_bit[0].u_tie_high", "H"))
+    design["nets"]["version[0]"].append(("u_revision.g_bit[0].u_tie_low", "L"))
     yield "revision_value", design, chain
 
 

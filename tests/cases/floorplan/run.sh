@@ -144,8 +144,8 @@ expect_own_fault "revision bit net on neither cell" revision_neither "revision_n
   "revision_net/bit1: neither cell drives a load"
 expect_own_fault "revision bit net on both cells" revision_both "revision_net/bit3" \
   "revision_net/bit3: net version[3] on both cells"
-expect_own_fault "revision bit 0 moved to its tie-high cell" revision_value "revision_value" \
-  "revision_value: the ties read 5, wanted 4"
+expect_own_fault "revision bit 0 moved to its tie-low cell" revision_value "revision_value" \
+  "revision_value: the ties read 6, wanted 7"
 
 echo "$shown of $tried bad inputs fail as they should"
 [ "$missed" -eq 0 ]

@@ -49,9 +49,9 @@ pimc8_cases() {
   expect_fail "mbist_netlist, pimc8, uplink macro with a stuck read bit" "MBIST fails on uplink (13 macros" \
     python3 "$checks/mbist_netlist.py" "$final" --top pimc8 \
     --macro-model "fakeram_256x64=$cases/mbist_netlist/fakeram_256x64_stuck.v"
-  expect_fail "mbist_netlist, pimc8, the six-term part and revision" "IDCODE after reset reads 45043001" \
+  expect_fail "mbist_netlist, pimc8, the six-term part and revision" "IDCODE after reset reads 75043001" \
     python3 "$checks/mbist_netlist.py" "$renamed/six_term.v" --top pimc8
-  expect_fail "xcheck, pimc8, the six-term VERSION" "read responses 50494d43 00040006" \
+  expect_fail "xcheck, pimc8, the six-term VERSION" "read responses 50494d43 00070006" \
     python3 "$checks/xcheck.py" "$renamed/six_term.v" --top pimc8 --scenario running_spaced
 }
 
