@@ -16,7 +16,8 @@ set_case_analysis 0 [get_ports test_mode]
 source [file join [file dirname [info script]] ports.tcl]
 
 # ASYNCHRONOUS RESETS
-# rst_n is asynchronous and meets only the synchroniser's first stage here; its wire is bounded to one clk period.
+# rst_n is asynchronous and meets only the synchroniser's first stage and the clear of the uplink output's valid
+# here; its wire is bounded to one clk period.
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 # A hold check has no meaning on the asynchronous rst_n.
 set_false_path -hold -from [get_ports rst_n]

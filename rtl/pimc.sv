@@ -453,6 +453,8 @@ module pimc #(
     .scan_en       (scan_en),
     .rst           (rst),
     .ready_rst     (ready_rst),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .hold          (stream_hold),
     .ul_in_tdata   (ul_in_tdata),
     .ul_in_tvalid  (ul_in_tvalid),

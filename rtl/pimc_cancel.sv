@@ -4,6 +4,8 @@ module pimc_cancel (
   input  logic scan_en,
   input  logic rst,
   input  logic ready_rst,                        // reset one cycle ahead of rst
+  input  logic rst_n,                            // reset pin, not synchronised
+  input  logic test_mode,
   input  logic hold,
 
   // UPLINK STREAMS
@@ -262,10 +264,26 @@ module pimc_cancel (
     if (rst) begin
       ul_out_tdata_q <= 32'd0;
       ul_out_tuser_q <= 1'b0;
-      ul_out_tvalid_q <= 1'b0;
     end else begin
       ul_out_tdata_q <= clean ? out_capture_q : rsp_data;
       ul_out_tuser_q <= !clean && rsp_valid;
+    end
+  end
+
+  // The core reset reaches the output register only at the fourth edge after rst_n falls, and AXI4-Stream wants
+  // TVALID low throughout a reset, so rst_n clears the valid at once. The clear is released while rst still holds
+  // the register's input low, so the release can't change its state. This flop has no scan twin and stays out of
+  // the chains, as the TAP's start bit does; in test mode the tester owns the reset and the clear is off.
+  logic out_clear_n;
+
+  assign out_clear_n = rst_n || test_mode;
+
+  always_ff @(posedge clk or negedge out_clear_n) begin
+    if (!out_clear_n) begin
+      ul_out_tvalid_q <= 1'b0;
+    end else if (rst) begin
+      ul_out_tvalid_q <= 1'b0;
+    end else begin
       ul_out_tvalid_q <= clean || rsp_valid;
     end
   end

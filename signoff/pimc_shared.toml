@@ -124,6 +124,13 @@ modes = ["shift"]
 reason = "the TAP's data registers end scan chain 8; in shift the tester runs tck with the waveform of clk, so the path to scan_out[8] is timed as synchronous against clk with the south edge's budget"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_cancel.ul_out_tvalid_q*"]
+modes = ["func"]
+reason = "asynchronous clear of the uplink output's valid, so that no beat leaves while rst_n is low; it is released while the synchronised core reset still holds the flop's input at the cleared value, so the release cannot change the flop"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
