@@ -173,8 +173,9 @@ simulations.
    * - R18
      - minor
      - The interface note said that a 1 written to MBIST_CTRL starts MBIST. A 1 written over a 1 after a run
-       and ``rst_n``, or a rise less than 4 ``clk`` periods after ``rst_n``, starts nothing.
-     - The note now names a rise from 0 to 1 at least 4 ``clk`` periods after ``rst_n``.
+       and ``rst_n`` starts nothing, and a rise less than 4 ``clk`` periods after ``rst_n`` may start a run or not.
+     - The note now names a rise from 0 to 1 at least 4 ``clk`` periods after ``rst_n``, and the integration
+       notes say that MBIST_STATUS shows whether an earlier rise started a run.
      - ``test=tap`` (``rst_n`` alone after a run: the level stays 1 and nothing starts). A write of 1 over 1 has
        no run of its own.
    * - R19

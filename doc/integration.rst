@@ -589,8 +589,8 @@ Running a test
 
 MBIST runs in functional mode: ``test_mode`` and ``scan_en`` low, ``clk`` at 941 ps, ``tck`` at 20 ns or
 slower. The falling edge in Update-DR that writes the start must come at least 4 core cycles after ``rst_n``
-rises (the synchroniser and the core's reset register), or its edge meets the core in reset and starts
-nothing.
+rises (the synchroniser and the core's reset register) to start a run. An earlier start may start a run or not,
+and MBIST_STATUS shows which.
 
 The TAP takes ``tms`` and ``tdi`` at the rising edge of ``tck`` and changes ``tdo`` at the falling edge. The
 tester sets ``tms`` and ``tdi`` after a falling edge and reads ``tdo`` at the next rising edge, in the same
@@ -773,8 +773,9 @@ The figure includes the polling interval of the check.
 Streams during and after MBIST
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the start both TREADY fall within a few core cycles and stay low until the next ``rst_n``. Beats in
-flight are dropped and no stall is raised. After the run the macros hold March data and the status stays
+From the start both TREADY fall within a few core cycles and stay low until the next ``rst_n``. Cleaned samples
+and a pending read response can still leave up to 7 ``clk`` periods after the falling ``tck`` edge in Update-DR,
+with their values; after that nothing leaves until ``rst_n``. No stall is raised. After the run the macros hold March data and the status stays
 readable until ``rst_n``. The block then needs a core reset and its 256-cycle clear sweep before it takes
 samples again. A second run needs ``rst_n`` and a new rising edge of the start bit (0, then 1), because a level
 that stays high across ``rst_n`` starts nothing.

@@ -130,7 +130,13 @@ accepted, that stream's TREADY is low for the next 31 cycles. The line rate of 3
 - while the next downlink sample would pass the lead limit. Sample i belongs to block b = floor(i / 128), and
   may be accepted only if b <= T + 2, where T counts the slots whose term-pass input has ended (256 x K
   cycles after the slot start) or that were skipped (at the decision). The downlink can therefore lead the
-  uplink by two blocks.
+  uplink by two blocks. Configuration beats wait too, so no register can be read or written until the uplink
+  lets the slot two blocks behind finish its term passes.
+
+When a read response is loaded into the output register at edge q, ``dl_tready`` is high from q + 1, and the
+next downlink beat can be accepted from q + 2. A slot that started at edge S is counted in T at edge S + 256 x K
+(a skipped slot at the edge at which it is skipped), and a beat held by the lead limit can be accepted from two
+edges after that.
 
 ``ul_in_tready`` is low while the core is in reset or the sweep runs, from an MBIST start until the next
 ``rst_n``, and for 31 cycles after an accepted beat. Nothing else holds the uplink back. When the downlink lags
@@ -143,7 +149,9 @@ Every TREADY condition takes effect one cycle after the event that causes it, be
 After ``rst_n`` falls, a TREADY can stay high up to the third rising clock edge. The core's own registers take
 the reset from the fourth edge on, one edge after both TREADY are low, so no beat is accepted at an edge where
 the logic behind the port is in reset. A beat accepted in those three edges is lost with the rest of the
-core's state.
+core's state. ``ul_out_tvalid`` is low while ``rst_n`` is low, from its fall on, and can first be high at a
+rising edge after ``rst_n`` is high again, as AXI4-Stream requires of a master. A cleaned sample or read response
+that was due while ``rst_n`` is low does not leave.
 
 Uplink samples are counted from 0 after reset. Accepting sample s (s >= 255) makes cleaned sample s - 255 appear
 on ``ul_out`` exactly P_OUT cycles later, with ``ul_out_tvalid`` high and ``ul_out_tuser`` low. Samples 0 to 254
@@ -204,9 +212,9 @@ Registers
    * - 0x01
      - VERSION
      - RO
-     - 0x00050006
-     - ``[15:0]`` NUM_TERMS, ``[19:16]`` revision (6 for revision F, 5 for revision E, 4 for revision D),
-       ``[31:20]`` 0
+     - 0x00070006
+     - ``[15:0]`` NUM_TERMS, ``[19:16]`` revision (7 for revision G, 6 for revision F, 5 for revision E, 4 for
+       revision D), ``[31:20]`` 0
    * - 0x02
      - CONTROL
      - RW
@@ -221,12 +229,15 @@ Registers
      - STATUS
      - RO, write 1 to clear
      - 0
-     - ``[0]`` SKIPPED, sticky, set when a slot is skipped
+     - ``[0]`` SKIPPED, sticky. A slot skipped at edge D sets it at D + 1, so a read accepted at D does not show
+       it and one accepted at D + 1 does. A write of 1 accepted at edge a clears it at a + 1 unless it is set at
+       that edge.
    * - 0x05
      - SLOT_COUNT
      - RO
      - 0
-     - ``[15:0]`` slots run, ``[31:16]`` slots skipped, each wrapping
+     - ``[15:0]`` slots run, ``[31:16]`` slots skipped, each wrapping. A slot is counted at its start edge, a
+       skipped slot at the edge at which it is skipped, so a read accepted at that edge shows it.
    * - 0x06
      - BLOCK_CYCLES
      - RO (write to clear from revision F)
@@ -256,7 +267,7 @@ while it is, so a second read waits on the stream until the first response has b
 Peak clear
 ~~~~~~~~~~
 
-From revision F of the six-term block and revision 2 of ``pimc8``, a configuration write to BLOCK_CYCLES (0x06)
+From revision F of the six-term block and revision 2 of ``pimc8`` on, a configuration write to BLOCK_CYCLES (0x06)
 clears it, so that software can measure the longest slot over a window of its own choosing without a reset. The
 write's data is ignored. A read of 0x06 clears nothing, and a write to any other address leaves BLOCK_CYCLES as
 it is. Earlier revisions ignore the write, as the register table says of a read-only register.
@@ -290,28 +301,33 @@ Where requests meet
    * - Read while a response is pending
      - Not accepted until the pending response has been sent. No response is lost or reordered.
    * - Write then read of one register, back to back
-     - The read returns the written value. BLOCK_CYCLES from revision F returns 0, or the length of a slot that
+     - The read returns the written value. BLOCK_CYCLES from revision F on returns 0, or the length of a slot that
        ended after the write, as "Peak clear" states.
    * - Read response and cleaned sample due in one cycle
      - The cleaned sample goes first, and the response takes the next cycle without a sample. Cleaned samples
        are never delayed.
    * - MBIST start during traffic
-     - Both TREADY fall within a few cycles of the start and stay low until the next ``rst_n``. Beats in flight
-       are dropped, no stall is raised, and the run passes. After ``rst_n`` the clear sweep removes the March
+     - Both TREADY fall within a few cycles of the start and stay low until the next ``rst_n``. Cleaned samples
+       and a pending read response can still leave up to 7 ``clk`` periods after the falling ``tck`` edge in
+       Update-DR, with their values; after that nothing leaves until ``rst_n``. No stall is raised, and the run
+       passes. After ``rst_n`` the clear sweep removes the March
        data, and the block starts from its reset state.
    * - Uplink sample-side accesses and the engine on the uplink delay macro
      - The sample side owns the macro in two fixed cycles after each uplink acceptance (output read and
        input write). An inverse-pass or error-pass access that falls in such a cycle waits: the transform
        pipeline stalls for that cycle. Two sample-side accesses in consecutive cycles cost two stall cycles.
+       Samples 0 to 254 make only the write, in cycle a + 3.
        Outputs are bit-exact whatever the phase.
    * - Downlink more than two blocks ahead
-     - ``dl_tready`` is low until the slot two blocks behind has finished its term passes.
+     - ``dl_tready`` is low until the slot two blocks behind has finished its term passes. Configuration beats
+       wait too, so no register can be read or written until the uplink lets the slot two blocks behind finish
+       its term passes.
    * - Downlink later than the lag limit
      - The slot is skipped, its 128 samples leave uncancelled (the error field equals the uplink sample), STATUS
        SKIPPED is set, the skip count rises, and the next slot does not adapt.
-   * - Skip and a write of 1 to STATUS in one cycle
+   * - A write of 1 to STATUS accepted at the edge at which a slot is skipped
      - The skip wins: SKIPPED stays set, so no skip goes unseen.
-   * - Slot end and a write to BLOCK_CYCLES in one cycle (revision F, ``pimc8`` revision 2)
+   * - Slot end and a write to BLOCK_CYCLES in one cycle (from revision F, ``pimc8`` revision 2)
      - The clear wins: that slot is not counted, and BLOCK_CYCLES reads 0 until a later slot ends.
 
 Test access port
@@ -330,7 +346,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads 
    * - 0001
      - IDCODE
      - 32
-     - 0x55043001 (0x45043001 in revision D, 0x65043001 in revision F), selected in Test-Logic-Reset. Bits 31:28 hold the revision, the same value as VERSION bits 19:16. The manufacturer field reads 0x000, so the chip reports its maker in its own IDCODE.
+     - 0x75043001 (0x45043001 in revision D, 0x55043001 in revision E, 0x65043001 in revision F), selected in Test-Logic-Reset. Bits 31:28 hold the revision, the same value as VERSION bits 19:16. The manufacturer field reads 0x000, so the chip reports its maker in its own IDCODE.
    * - 1000
      - MBIST_CTRL
      - 1
@@ -390,11 +406,12 @@ the same. The derivative is specified in the "Eight-term derivative specificatio
      - ``pimc``
      - ``pimc8``
    * - IDCODE
-     - 0x55043001 (revision F 0x65043001)
-     - 0x15038001: revision 1, part number 0x5038, manufacturer 0x000, fixed 1 (revision 2 0x25038001)
+     - 0x75043001 (revision G)
+     - 0x35038001: revision 3, part number 0x5038, manufacturer 0x000, fixed 1 (revision 1 0x15038001, revision 2
+       0x25038001)
    * - VERSION (0x01)
-     - 0x00050006 (revision F 0x00060006)
-     - 0x00010008: revision 1, NUM_TERMS 8 (revision 2 0x00020008)
+     - 0x00070006 (revision G)
+     - 0x00030008: revision 3, NUM_TERMS 8 (revision 1 0x00010008, revision 2 0x00020008)
    * - NCO_FREQ[k]
      - 0x10 to 0x15 (0x16 and 0x17 read 0 and ignore writes)
      - 0x10 to 0x17

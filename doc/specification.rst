@@ -322,7 +322,8 @@ Stalls
 ~~~~~~
 
 The uplink delay macro serves the sample side in two fixed cycles after each uplink acceptance in cycle a: the
-read of the oldest word for output in cycle a + 2 and the write of the new sample in cycle a + 3. When an inverse-pass or error-pass access falls in one of
+read of the oldest word for output in cycle a + 2 and the write of the new sample in cycle a + 3. Samples 0 to
+254 make only the write, in cycle a + 3. When an inverse-pass or error-pass access falls in one of
 those cycles, the sequencer stalls the transform pipeline (engine, weight unit, sequencer counters and error
 former) by clock enables. Macros and the registers that capture their read data are not stopped by a stall: a
 read capture's clock gate opens in the cycle after every read of its macro, stalled or not, and in no other cycle.
@@ -369,7 +370,7 @@ Cancellation
 
 The uplink delay line holds 256 samples at address s mod 256. Accepting sample s writes (d, d) there, so a
 sample's error field equals the sample until its slot writes it, and reads the word at (s + 1) mod 256, the
-oldest, whose error field leaves as cleaned sample s - 255.
+oldest, whose error field leaves as cleaned sample s - 255. Samples 0 to 254 make only the write, in cycle a + 3.
 
 In the inverse pass, odd position p carries time t = bitrev8(p) in 128 to 255. For j = t - 128 and s = 128n + j
 the cancellation reads the word at s mod 256 and writes back (d, e) with e = sat16(d - y). Reads and writes
@@ -466,7 +467,7 @@ Memories
      - Term passes read and write one word every four cycles. The inverse pass reads one word a cycle. The
        error pass writes one word every four cycles.
    * - Uplink delay
-     - Two sample-side accesses a sample. The inverse pass reads and writes on alternate cycles for 256
+     - Two sample-side accesses a sample (samples 0 to 254 make only the write, in cycle a + 3). The inverse pass reads and writes on alternate cycles for 256
        cycles, and the error pass reads 128 words.
    * - Engine lines
      - One read and one write every advancing cycle.
