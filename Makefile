@@ -36,8 +36,6 @@ include tools/tools.mk
 include tools/hooks/ownchecks.mk
 include flow/stages.mk
 include flow/handoff.mk
-include flow/functional_eco.mk
-include flow/metal_eco.mk
 
 # STEPS
 synth: $(SYNTH_NETLIST)
@@ -87,41 +85,20 @@ revision-bench:
 	grep '^BENCH ' $(REVISION_BENCH_DIR)/simulator.log | tail -n 1 | grep -x 'BENCH PASS'
 
 # SIGN-OFF
-# Release 2.2's layout from a clean checkout and the metal ECO of revision E on it, each with its hand-off views.
-# Then for each the sign-off command, the project's own checks, the TAP paths and the floorplan check, and for the
-# ECO the mask comparison, the views against 2.2's and the proofs of its netlist. Revision F follows on revision E's
-# layout, then the eight-term derivative, built to GDS with its views and signed off with its own checks, and its
-# revision 2, and then the integration trial of both blocks.
-# Every step runs before the verdict, so that one run lists all misses. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
+# Each level from a clean checkout to GDS with its hand-off views, then its whole sign-off and the project's own
+# checks, and last the integration trial that reads both blocks' views together. Every step runs before the
+# verdict, so that one run lists all misses. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: $(FINAL_GDS) $(FINAL_DEF) handoff metal-eco metal-eco-handoff
+signoff:
 	status=0; \
-	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) ownchecks || status=1; \
-	$(MAKE) tap-paths || status=1; \
-	$(MAKE) check-floorplan-final || status=1; \
-	$(METAL_ECO_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) metal-eco-ownchecks || status=1; \
-	$(MAKE) metal-eco-tap-paths || status=1; \
-	$(MAKE) metal-eco-check-floorplan || status=1; \
-	$(MAKE) metal-eco-check-floorplan-selftest || status=1; \
-	$(MAKE) metal-eco-masks || status=1; \
-	$(MAKE) metal-eco-masks-selftest || status=1; \
-	$(MAKE) metal-eco-views || status=1; \
-	$(MAKE) metal-eco-revision-arcs || status=1; \
-	$(MAKE) metal-eco-equivalence || status=1; \
-	$(MAKE) metal-eco-proof || status=1; \
-	$(MAKE) --no-print-directory signoff-revision LEVEL=pimc REVISION=F || status=1; \
+	$(MAKE) --no-print-directory signoff-level LEVEL=pimc || status=1; \
 	$(MAKE) --no-print-directory signoff-level LEVEL=pimc8 || status=1; \
-	$(MAKE) --no-print-directory signoff-revision LEVEL=pimc8 REVISION=2 || status=1; \
 	$(MAKE) handoff-integration || status=1; \
 	$(MAKE) handoff-integration-selftest || status=1; \
 	exit $$status
 
-# One level's layout with its hand-off views, its whole sign-off, the own checks of its final layout and its port
-# paths. make signoff runs it for the eight-term derivative after the six-term block and revision E, and then reads
-# both blocks' views together as chip integration would.
+# One level's layout with its hand-off views, its whole sign-off, the own checks of its final layout, its TAP and
+# port paths, the floorplan check and the timing models against flat timing.
 signoff-level: $(FINAL_GDS) $(FINAL_DEF) handoff
 	status=0; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
@@ -262,52 +239,49 @@ revision-change-final: $(FINAL_NETLIST)
 	$(MAKE) --no-print-directory revision-change-layout REVISION_LAYOUT_NETLIST=$(FINAL_NETLIST)
 
 # RELEASED NETLIST
-# Revision E is drawn on release 2.2's database, and a changed synthesis input can redraw every cell, so the
-# six-term synthesised netlist must stay byte-identical to release 2.2's. The self-test changes one byte of a copy
-# and must see the comparison fail.
-RELEASE_NETLIST_HASH = tests/cases/netlist/pimc_release_2_2.sha256
+# A metal ECO is drawn on the released database, and a changed synthesis input can redraw every cell, so each
+# level's synthesised netlist must stay byte-identical to the one its released layout was built from. The hash is
+# written by make release-netlist-commit from the release's build. The self-test changes one byte of a copy and
+# must see the comparison fail.
+RELEASE_NETLIST_HASH = tests/cases/netlist/$(LEVEL).sha256
 define compare_release_netlist
 	echo "$$(cat $(RELEASE_NETLIST_HASH))  $(1)" | sha256sum --check --status
 endef
 
 release-netlist: $(SYNTH_NETLIST)
-	@test "$(LEVEL)" = pimc || { echo "release-netlist compares the six-term level only"; false; }
 	$(call compare_release_netlist,$(SYNTH_NETLIST)) \
-	  || { echo "$(SYNTH_NETLIST) differs from release 2.2's synthesised netlist"; false; }
-	echo "$(SYNTH_NETLIST) is byte-identical to release 2.2's synthesised netlist"
+	  || { echo "$(SYNTH_NETLIST) differs from the released synthesised netlist"; false; }
+	echo "$(SYNTH_NETLIST) is byte-identical to the released synthesised netlist"
 
 release-netlist-selftest: $(SYNTH_NETLIST)
 	mkdir -p $(SYNTH_DIR)/selftest
 	sed '0,/ wire / s// wira /' $(SYNTH_NETLIST) > $(SYNTH_DIR)/selftest/changed.v
 	if $(call compare_release_netlist,$(SYNTH_DIR)/selftest/changed.v); then \
-	  echo "a changed netlist passed the comparison with release 2.2's"; false; \
+	  echo "a changed netlist passed the comparison with the released one"; false; \
 	fi
-	echo "a netlist changed in one word fails the comparison with release 2.2's, as it should"
+	echo "a netlist changed in one word fails the comparison with the released one, as it should"
+
+release-netlist-commit: $(SYNTH_NETLIST)
+	sha256sum $(SYNTH_NETLIST) | cut -d ' ' -f 1 > $(RELEASE_NETLIST_HASH)
 
 # CONTINUOUS INTEGRATION
 # Both levels run side by side as make jobs, each with part of the threads and its steps in order. For each level:
 # sources, bench, coverage and mutants, then the flow through global placement, its constraints, the floorplan
-# targets and the proof that the placed netlist still equals the RTL. Each level adds the bench on its metal
-# revisions' patched copies (revisions E and F, pimc8's revision 2), the revision bits' change and the peak clear's
-# change on its placed netlist, each against the same change on the synthesised netlist, and the six-term level the
-# comparison of its synthesised netlist with release 2.2's.
+# targets and the proof that the placed netlist still equals the RTL, the revision bits' change on the placed
+# netlist against the same change on the synthesised one, and the comparison of the synthesised netlist with the
+# released one.
 CI_THREADS_pimc ?= 8
 CI_THREADS_pimc8 ?= 7
-CI_STEPS = verify place early check-floorplan check-floorplan-selftest equivalence-placed
-CI_STEPS_pimc = metal-eco-bench metal-eco-bench-f revision-change-placed metal-eco-placed release-netlist \
-  release-netlist-selftest
-CI_STEPS_pimc8 = metal-eco-bench revision-change-placed metal-eco-placed
+CI_STEPS = verify place early check-floorplan check-floorplan-selftest equivalence-placed revision-change-placed \
+  release-netlist release-netlist-selftest
 
-# Revision F's patched bench, beside revision E's.
-metal-eco-bench-f:
-	$(MAKE) --no-print-directory metal-eco-bench LEVEL=pimc REVISION=F
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-pimc ci-pimc8
 
 ci-pimc ci-pimc8: ci-%:
 	$(MAKE) --no-print-directory -j 1 ci-level LEVEL=$* THREADS=$(CI_THREADS_$*)
 
-ci-level: $(CI_STEPS) $(CI_STEPS_$(LEVEL))
+ci-level: $(CI_STEPS)
 
 # On the placed netlist, so that a split of a revision net by placement's repair fails it. The proof of the changed
 # synthesised netlist against the changed RTL is left to the release: its search is bounded by wall time and
@@ -318,4 +292,4 @@ revision-change-placed: $(PLACED_NETLIST)
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/signoff
 
-.PHONY: metal-eco-bench-f vt-swaps signoff-level release-netlist release-netlist-selftest ci-pimc ci-pimc8 ci-level check-floorplan-final revision-change revision-change-placed revision-change-layout revision-change-final revision-equivalence synth floorplan place equivalence check-floorplan check-floorplan-selftest port-paths tap-paths power-breakdown early bench mutants verify revision-bench signoff ownchecks ownchecks-selftest ci clean
+.PHONY: vt-swaps signoff-level release-netlist release-netlist-selftest release-netlist-commit ci-pimc ci-pimc8 ci-level check-floorplan-final revision-change revision-change-placed revision-change-layout revision-change-final revision-equivalence synth floorplan place equivalence check-floorplan check-floorplan-selftest port-paths tap-paths power-breakdown early bench mutants verify revision-bench signoff ownchecks ownchecks-selftest ci clean

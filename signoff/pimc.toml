@@ -6,13 +6,10 @@ synth = "build/synth/pimc.v"
 def = "build/pnr/final.def"
 gds = "build/pnr/final.gds"
 
-# HAND-OFF VIEWS
-# handoff/ holds revision E's views from release 2.3 on, so signoff/pimc_metal_eco.toml holds them to its build.
-# make metal-eco-views compares this layout's views with revision E's.
-
 # POWER
-# Full-load power of revision D: release 2.1 drew 46.10 mW in the same workload and corner, and the spare cells
-# and revision ties may add their leakage only, so the bar is 2.1's figure plus 1%. Leakage is recorded beside it.
+# Full-load power: release 2.1 drew 46.10 mW in the same workload and corner, and the spare cells, revision ties,
+# peak clear and output valid clear may add their leakage only, so the bar is 2.1's figure plus 1%. Leakage is
+# recorded beside it.
 [[goal]]
 figure = "power_mw"
 max = 46.6
@@ -39,7 +36,8 @@ plusargs = [
   "+test=stress +seed=2",
   "+test=mbist_fault",
   "+test=tap_update",
-  "+test=tap_reset"
+  "+test=tap_reset",
+  "+test=out_reset"
 ]
 
 # REVISION VALUE

@@ -226,7 +226,7 @@ module model_tb;
     value = model.dl_config(0, 8'h00, 0, predictable);
     check(value == 32'h5049_4D43 && predictable, "registers: ID");
     value = model.dl_config(0, 8'h01, 0, predictable);
-    check(value == 32'h0004_0006, "registers: VERSION");
+    check(value == 32'h0007_0006, "registers: VERSION");
 
     value = model.dl_config(1, 8'h02, 32'hFFFF_FFFF, predictable);
     value = model.dl_config(0, 8'h02, 0, predictable);
@@ -250,7 +250,7 @@ module model_tb;
 
     eight_terms = new(8);
     value = eight_terms.dl_config(0, 8'h01, 0, predictable);
-    check(value == 32'h0001_0008, "registers: VERSION of the eight-term part");
+    check(value == 32'h0003_0008, "registers: VERSION of the eight-term part");
     value = eight_terms.dl_config(1, 8'h17, 32'h0012_3456, predictable);
     value = eight_terms.dl_config(0, 8'h17, 0, predictable);
     check(value == 32'h0012_3456, "registers: NCO_FREQ[7] at eight terms");
