@@ -36,8 +36,7 @@ plusargs = [
   "+test=stress +seed=2",
   "+test=mbist_fault",
   "+test=tap_update",
-  "+test=tap_reset",
-  "+test=out_reset"
+  "+test=tap_reset"
 ]
 
 # REVISION VALUE

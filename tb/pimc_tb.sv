@@ -2481,6 +2481,184 @@ module pimc_tb;
     drain();
   endtask
 
+  // OUTPUT VALID IN RESET
+  // The general output check looks away from ul_out for ENTRY_CYCLES after rst_n falls, so this run samples
+  // ul_out_tvalid itself, from the fall until a TREADY is high again after the clear sweep.
+  localparam int OUT_RESET_SAMPLE = 299;         // its acceptance makes cleaned sample 44 due
+  localparam real FALL_PHASE = 0.2;              // of a period after the edge, before the bench's step
+
+  int out_reset_falls = 0;
+  int out_reset_edges = 0;
+  int out_reset_low_edges = 0;
+
+  // Returns a tenth of a period after rising edge target.
+  task automatic after_edge(longint target);
+    @(negedge clk);
+    if (cycle >= target)
+      fail($sformatf("bench reached edge %0d too late to act after it", target));
+    while (cycle < target) begin
+      @(posedge clk);
+      #(period_ns * 0.1);
+    end
+  endtask
+
+  task automatic out_reset_fall(longint fall_edge);
+    after_edge(fall_edge);
+    #(period_ns * (FALL_PHASE - 0.1));
+    rst_n = 0;
+    out_reset_falls++;
+    fork
+      begin
+        #(period_ns * RESET_CYCLES);
+        rst_n = 1;
+      end
+    join_none
+  endtask
+
+  function automatic void expect_valid_low(string when, string what);
+    if (ul_out_tvalid !== 1'b0)
+      fail($sformatf("ul_out_tvalid %b %s, for %s (user %b data 0x%08h)", ul_out_tvalid, when, what, ul_out_tuser,
+                     ul_out_tdata));
+  endfunction
+
+  // No beat can be due before the core takes one, so the watch ends once a TREADY is high after the rise.
+  task automatic watch_out_reset(longint fall_edge, string what);
+    bit low;
+    bit ready;
+    int count;
+    longint rise_edge;
+    #(period_ns * 0.1);
+    expect_valid_low($sformatf("just after rst_n fell after edge %0d", fall_edge), what);
+
+    ready = 0;
+    count = 0;
+    rise_edge = 0;
+    while (!ready && count < RESET_CYCLES + SWEEP_CYCLES + 2 * SETTLE) begin
+      @(posedge clk);
+      low = !rst_n;
+      #(period_ns * 0.1);
+      count++;
+      out_reset_edges++;
+      if (low) begin
+        out_reset_low_edges++;
+        expect_valid_low($sformatf("at edge %0d, edge %0d with rst_n low", cycle, count), what);
+      end else begin
+        if (rise_edge == 0)
+          rise_edge = cycle;
+        if (cycle == rise_edge)
+          expect_valid_low($sformatf("at edge %0d, the first after rst_n rose", cycle), what);
+        else
+          expect_valid_low($sformatf("at edge %0d, %0d edges after rst_n rose and before any TREADY", cycle,
+                                     cycle - rise_edge + 1), what);
+        ready = ul_in_tready === 1'b1 || dl_tready === 1'b1;
+      end
+    end
+    if (!ready)
+      fail($sformatf("no TREADY high %0d edges after rst_n fell, for %s", count, what));
+    $display("%s: ul_out_tvalid checked at %0d edges", what, count);
+  endtask
+
+  // The uplink runs at the fastest spacing, so sample 299 comes exactly SAMPLE_GAP after sample 298.
+  task automatic out_reset_sample(int offset);
+    longint accepted;
+    longint due;
+    longint fall_edge;
+    string what;
+    wait_ul(OUT_RESET_SAMPLE);
+    accepted = ul_accept_cycle[OUT_RESET_SAMPLE - 1] + SAMPLE_GAP;
+    due = accepted + P_OUT;
+    fall_edge = due - offset;
+    what = $sformatf("cleaned sample %0d due at edge %0d with rst_n falling after edge %0d (offset %0d)",
+                     OUT_RESET_SAMPLE - 255, due, fall_edge, offset);
+    out_reset_fall(fall_edge);
+
+    // beat in place
+    if (offset < P_OUT) begin
+      if (cleaned_queue.size() == 0 || cleaned_queue[$].cycle != due
+          || cleaned_queue[$].sample != OUT_RESET_SAMPLE - 255)
+        fail($sformatf("bench did not plan %s", what));
+    end else if (offset == P_OUT && !(ul_offered_previous && ul_ready_previous))
+      fail($sformatf("uplink sample %0d not accepted at edge %0d, for %s", OUT_RESET_SAMPLE, accepted, what));
+
+    watch_out_reset(fall_edge, what);
+    wait_live();
+  endtask
+
+  // The new epoch that the fall starts offers the same read at the same edge again, so a fall ahead of the
+  // acceptance still meets the read in the edges where dl_tready may stay high.
+  task automatic out_reset_read(int offset);
+    bit [7:0] address;
+    longint accepted;
+    longint due;
+    longint fall_edge;
+    string what;
+    config_beat_t read;
+    wait_config();
+    address = (offset % 2 == 0) ? ADDR_VERSION : ADDR_ID;
+    @(negedge clk);
+    accepted = cycle + 2 * SETTLE;
+    due = accepted + R_OUT;
+    fall_edge = due - offset;
+    what = $sformatf("read response of 0x%02h due at edge %0d with rst_n falling after edge %0d (offset %0d)",
+                     address, due, fall_edge, offset);
+    read = beat(0, address, 0, 0, accepted);
+    epoch_configs = '{read};
+    config_queue.push_back(read);
+    out_reset_fall(fall_edge);
+
+    // beat in place, with no cleaned sample in the way
+    if (cleaned_queue.size() != 0)
+      fail($sformatf("cleaned sample planned next to the %s", what));
+    if (offset < R_OUT) begin
+      if (!response_waiting || response_accept != accepted)
+        fail($sformatf("bench did not plan the %s", what));
+    end else if (offset == R_OUT
+                 && !(dl_offered_previous && dl_ready_previous && dl_busy_config && !dl_config_beat.write))
+      fail($sformatf("read of 0x%02h not accepted at edge %0d, for the %s", address, accepted, what));
+
+    watch_out_reset(fall_edge, what);
+    wait_live();
+  endtask
+
+  task automatic test_out_reset();
+    bit [31:0] value;
+    // both resets together after test_reset's runs, as at power-up
+    workload_settings(workload_mu_m, workload_mu_s, 1);
+    set_ul_mode(STREAM_FAST);
+    set_dl_mode(STREAM_FAST);
+    fork
+      pulse_trst(2 * TCK_PERIOD);
+      pulse_reset(RESET_CYCLES + 4);
+    join
+    wait_live();
+
+    // cleaned samples, the fall from before the acceptance to the output edge
+    for (int offset = 0; offset <= P_OUT + ENTRY_CYCLES; offset++)
+      out_reset_sample(offset);
+
+    // read responses with the uplink stopped, so that no cleaned sample competes for ul_out
+    drain();
+    for (int offset = 0; offset <= R_OUT + ENTRY_CYCLES; offset++)
+      out_reset_read(offset);
+    wait_config();
+
+    // power-up style release, then a normal stream and a read
+    workload_settings(workload_mu_m, workload_mu_s, 1);
+    fork
+      pulse_trst(2 * TCK_PERIOD);
+      pulse_reset(RESET_CYCLES + 4);
+    join
+    wait_live();
+    set_ul_mode(STREAM_LINE);
+    set_dl_mode(STREAM_LINE);
+    wait_ul(2 * BLOCK + 255);
+    read_register(ADDR_VERSION, value);
+    read_register(ADDR_SLOT_COUNT, value);
+    drain();
+    $display("ul_out_tvalid checked at %0d edges after %0d falls of rst_n, %0d of them with rst_n low",
+             out_reset_edges, out_reset_falls, out_reset_low_edges);
+  endtask
+
   // MAIN
   initial begin
     longint watchdog_ns;
@@ -2508,7 +2686,10 @@ module pimc_tb;
     case (test_name)
       "workload": test_workload();
       "lag": test_lag();
-      "reset": test_reset();
+      "reset": begin
+        test_reset();
+        test_out_reset();
+      end
       "stall": test_stall();
       "config": test_config();
       "tap": test_tap();
