@@ -54,7 +54,7 @@ def session(script, mode, corner, args, groups_file, work):
     with open(log, "w") as output:
         result = subprocess.run(["sta", "-no_init", "-exit", str(Path(__file__).with_name(f"{script}.tcl"))],
                                 stdout=output, stderr=subprocess.STDOUT, env=env, timeout=1800)
-    tag = "PORTPATH " if script == "port_paths" else "SCANENABLE "
+    tag = {"port_paths": "PORTPATH ", "scan_enable": "SCANENABLE ", "reset_clear": "RESETCLEAR "}[script]
     lines = [line.split() for line in log.read_text().splitlines() if line.startswith(tag)]
     if result.returncode != 0 or not lines or "Error" in log.read_text():
         raise SystemExit(f"{script} {mode} {corner}: timing session failed, see {log}")
@@ -83,6 +83,7 @@ def main():
                                    for (edge, direction), names in sorted(groups.items())))
 
     jobs = [("port_paths", mode, "SS") for mode in MODES] + [("scan_enable", "shift", corner) for corner in ("SS", "FF")]
+    jobs += [("reset_clear", "func", corner) for corner in ("SS", "FF")]
     with ThreadPoolExecutor(len(jobs)) as pool:
         results = list(pool.map(lambda job: session(*job, args, groups_file, work), jobs))
 
@@ -95,6 +96,10 @@ def main():
                     raise SystemExit(f"{mode}: no result for the {key[0]} {key[1]}s")
                 slack, start, end = found[key]
                 rows.append([args.label, mode, corner, f"{key[0]} {key[1]}", "setup_slack_ps", slack, start, end])
+        elif script == "reset_clear":
+            delay, slack, end = lines[0][1:4]
+            rows.append([args.label, mode, corner, "rst_n clear", "delay_ps", delay, "rst_n", end])
+            rows.append([args.label, mode, corner, "rst_n clear", "slack_ps", slack, "rst_n", end])
         else:
             found = {words[1]: words[2:] for words in lines}
             for key in ("buffers", "sinks", "insertion", "slew", "setup", "hold"):
