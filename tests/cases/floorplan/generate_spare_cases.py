@@ -334,7 +334,7 @@ def cases(base):
     yield "revision_order", design, chain
 
     design = copy.deepcopy(base)
-    disconnect(design, "u_revision.g_bit[1].u_tie_high", "H")
+    disconnect(design, "u_revision.g_bit[3].u_tie_low", "L")
     yield "revision_neither", design, chain
 
     design = copy.deepcopy(base)

@@ -140,8 +140,8 @@ expect_own_fault "revision pair split apart" revision_split "revision_pair/bit0"
 expect_own_fault "revision tie-high of bit 2 missing" revision_missing "revision_cells/bit2/u_tie_high" \
   "revision_cells/bit2/u_tie_high: no u_revision.g_bit[2].u_tie_high"
 expect_own_fault "revision pairs of bits 0 and 1 swapped" revision_order "revision_row" "revision_row"
-expect_own_fault "revision bit net on neither cell" revision_neither "revision_net/bit1" \
-  "revision_net/bit1: neither cell drives a load"
+expect_own_fault "revision bit net on neither cell" revision_neither "revision_net/bit3" \
+  "revision_net/bit3: neither cell drives a load"
 expect_own_fault "revision bit net on both cells" revision_both "revision_net/bit3" \
   "revision_net/bit3: net version[3] on both cells"
 expect_own_fault "revision bit 0 moved to its tie-low cell" revision_value "revision_value" \

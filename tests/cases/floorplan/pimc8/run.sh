@@ -108,7 +108,7 @@ expect_own_fault "spare group missing from a tile with room" spare_missing "spar
 expect_own_fault "revision tie-low of bit 1 missing" tie_missing "revision_cells/bit1/u_tie_low" \
   "revision_cells/bit1/u_tie_low: no u_core.u_revision.g_bit[1].u_tie_low"
 expect_own_fault "revision bit 0 moved to its tie-low cell" revision_value "revision_value" \
-  "revision_value: the ties read 0, wanted 1"
+  "revision_value: the ties read 2, wanted 3"
 expect_own_fault "M2 guard of the 0.225 um track missing" guard_missing "revision_guard/0.225" \
   "revision_guard/0.225: the M2 track at y"
 expect_own_fault "V1 via of bit 0 on a guarded M2 track, added to the placed layout" via_track "revision_via/bit0" \
