@@ -134,7 +134,7 @@ reason = "asynchronous clear of the uplink output's valid, so that no beat leave
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "asynchronous core reset, which meets only the two-flop reset synchroniser"
+reason = "asynchronous core reset, which meets only the two-flop reset synchroniser and, under the entry above, the clear of the uplink output's valid"
 
 [[crossing]]
 scheme = "other"
