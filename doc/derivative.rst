@@ -12,8 +12,7 @@ outline, floorplan and sizes, which this document replaces, and its revisions an
 six-term part. The ports, port names and widths, clocks, modes, resets, number formats, fixed latencies, pin order
 by edge and the FIGURE lines of the workload run are the six-term block's, and the interface note holds for it
 with the values of its section "Eight-term derivative". This document gives what the derivative changes or adds.
-The six-term block stays as released: its synthesised netlist, its layout and revision E rebuild unchanged beside
-the derivative.
+Both parts are built from the same RTL, revision G of the six-term block and revision 3 of the derivative.
 
 Main numbers
 ------------
@@ -63,13 +62,13 @@ Main numbers
      - 8,820 + P_OUT
      - 255 samples at line rate, limit 8,854
    * - IDCODE
-     - 0x55043001 (revision E)
-     - 0x15038001
-     - Revision 1 and part number 0x5038, "Identification and revisions"
+     - 0x75043001 (revision G)
+     - 0x35038001
+     - Revision 3 and part number 0x5038, "Identification and revisions"
    * - VERSION
-     - 0x00050006
-     - 0x00010008
-     - Revision 1 and NUM_TERMS 8
+     - 0x00070006
+     - 0x00030008
+     - Revision 3 and NUM_TERMS 8
    * - MBIST_STATUS
      - 13 bits
      - 15 bits
@@ -127,12 +126,11 @@ We therefore added parameters only where their defaults keep the six-term elabor
 no logic. With the parameters in, ``make synth`` gives release 2.2's six-term netlist byte for byte (sha256
 c1e85202c4fc06127ee6d3199553941349d1db2b5250a43d98096a77ca1d5672), so ``rtl/`` was changed in place and the
 derivative needs no patch. Had synthesis moved a single cell, ``rtl/`` would have stayed as frozen and the
-derivative's changes would have been a patch that make applies to a copy, as ``eco/`` does for revision E. CI
-compares the six-term netlist's hash with release 2.2's (``make release-netlist``, against
-``tests/cases/netlist/pimc_release_2_2.sha256``), so that a later change to ``rtl/`` that redraws that netlist fails
-there, and its self-test (``make release-netlist-selftest``) must see the comparison fail on a copy changed in one
-word. Revision E's patch still changes ``VALUE`` of ``pimc_revision``, the six-term part's revision, and only its
-context moved.
+derivative's changes would have been a patch that make applies to a copy, as ``eco/`` does for revision E. From
+revision G both levels are built anew from ``rtl/``, and CI compares each level's synthesised netlist with the
+hash of the one its layout was built from (``make release-netlist``, against ``tests/cases/netlist/LEVEL.sha256``),
+so that a later change to ``rtl/`` that redraws a netlist fails there, and the self-test (``make
+release-netlist-selftest``) must see the comparison fail on a copy changed in one word.
 
 A fault that only eight terms reach is fixed in logic that only eight terms elaborate. A fault that the six-term
 block has as well is listed with its failing case for a revision of the six-term block, and is not fixed here.
@@ -152,7 +150,7 @@ Identification and revisions
      - ``pimc8``
    * - IDCODE (TAP)
      - 31:28
-     - ``version``, 1
+     - ``version``, 3
    * - IDCODE (TAP)
      - 27:0
      - 0x5038001: part number 0x5038, manufacturer 0x000, fixed 1
@@ -161,13 +159,14 @@ Identification and revisions
      - 0
    * - VERSION (address 0x01)
      - 19:16
-     - ``version``, 1
+     - ``version``, 3
    * - VERSION (address 0x01)
      - 15:0
      - ``NUM_TERMS``, 8
 
-``pimc8`` therefore reads IDCODE 0x15038001 and VERSION 0x00010008. The part number tells the two products apart,
-so each numbers its revisions on its own. The derivative's first release is its revision A and reads 1. A later
+``pimc8`` therefore reads IDCODE 0x35038001 and VERSION 0x00030008, its revision C. The part number tells the two
+products apart, so each numbers its revisions on its own. The derivative's first release is its revision A and
+reads 1. A later
 revision reads its letter's place in the alphabet, as the six-term block does (B reads 2, C reads 3), up to 15 in
 the 4-bit field. The value comes from the derivative's own four tie pairs under the rules of the specification's
 "Revision D: revision value and spare cells". A metal-only revision of ``pimc8`` moves its own pairs, and its RTL
@@ -175,10 +174,9 @@ change is ``DERIVATIVE_REVISION`` in ``pimc8``, never ``VALUE`` of ``pimc_revisi
 
 Each bit's move may go either way. The derivative's revision B (1 to 2), for example, moves bit 0 from its tie-high
 cell to its tie-low cell and bit 1 from its tie-low cell to its tie-high cell. The proofs of a revision change take
-the level ("Verification"), but the metal ECO stage that draws a change on a routed layout (``flow/metal_eco.tcl``
-and its make rules) is still the six-term block's. It finds the pairs by the six-term names, without ``u_core.``,
-and its rules draw bit 0 alone on release 2.2's database. The stage must take the level's names, bits and base
-layout before the first metal revision of ``pimc8`` (finding D9).
+the level ("Verification"), and so does the metal ECO stage that draws a change on a routed layout
+(``flow/metal_eco.tcl``, finding D9), which drew revision 2 on release 3.0's layout. Revision 3 is a new layout
+from the RTL, so the stage and its make rules are not part of its build.
 
 Function at eight terms
 -----------------------
@@ -677,7 +675,8 @@ tiles without a free place under the north row and the south macros, and reached
 (``make floorplan LEVEL=pimc8``, FLW-0026 to FLW-0028).
 
 The eight tie cells stand at x 127.926 to 129.222 um in the row at y 8.100 um, above the TAP pins, with bit 0 on its
-tie-high cell and bits 1 to 3 on their tie-low cells for revision 1.
+tie-high cell and bits 1 to 3 on their tie-low cells for revision 1, and bits 0 and 1 on their tie-high cells for
+revision 3.
 
 Each bit's V1 via must be able to move from one cell's pin to the other's in a straight line. Release 2.3 found
 that bit 2 of the six-term block would need a drawn jog, because its via sat on the M2 track at y 0.225 um in the
@@ -730,9 +729,9 @@ Verification
   25 samples of lag, and the fault runs on each of the 13 macros. No slot start depends on the slot length, so
   ``test=config`` ends with a read of BLOCK_CYCLES 5 cycles after T_SLOT has passed from slot 0's start, which
   fails at either size with a slot 512 cycles short.
-- IDCODE 0x15038001 and VERSION 0x00010008 are read on the final netlist of ``pimc8``, with MBIST passing on all
+- IDCODE 0x35038001 and VERSION 0x00030008 are read on the final netlist of ``pimc8``, with MBIST passing on all
   13 macros.
-- CI compares the six-term synthesised netlist's hash with release 2.2's (``make release-netlist``), and its
+- CI compares each level's synthesised netlist's hash with the released one's (``make release-netlist``), and its
   self-test sees the comparison fail on a netlist changed in one word (``make release-netlist-selftest``, finding
   D1).
 - The floorplan check runs on the placed and final layouts of ``pimc8``: north row and channels, pin plan, chains,

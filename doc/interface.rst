@@ -26,7 +26,7 @@ Ports
      - in
      - 1
      - south
-     - Core reset, asynchronous, active low, synchronised inside
+     - Core reset, asynchronous, active low, synchronised inside. It also clears ``ul_out_tvalid`` at once
    * - ``dl_tdata``
      - in
      - 64
@@ -108,8 +108,8 @@ Ports
      - south
      - High in both scan modes. It hands the core reset directly to ``rst_n``.
 
-Every east-edge port meets a register next to its pin with no logic in between, because the channel filters
-leave only about 300 ps inside the block.
+Every east-edge port meets a register with no logic but buffers in between, because the channel filters leave
+only about 300 ps inside the block.
 
 Streams
 -------
@@ -149,9 +149,13 @@ Every TREADY condition takes effect one cycle after the event that causes it, be
 After ``rst_n`` falls, a TREADY can stay high up to the third rising clock edge. The core's own registers take
 the reset from the fourth edge on, one edge after both TREADY are low, so no beat is accepted at an edge where
 the logic behind the port is in reset. A beat accepted in those three edges is lost with the rest of the
-core's state. ``ul_out_tvalid`` is low while ``rst_n`` is low, from its fall on, and can first be high at a
-rising edge after ``rst_n`` is high again, as AXI4-Stream requires of a master. A cleaned sample or read response
-that was due while ``rst_n`` is low does not leave.
+core's state. ``ul_out_tvalid`` is low while ``rst_n`` is low, and can first be high at a rising edge after
+``rst_n`` is high again, as AXI4-Stream requires of a master. It falls asynchronously, at most 329 ps after
+``rst_n`` falls at its pin (the east output budget within ``rst_n``'s maximum delay of one period), so the
+receiver must take the same reset, as AXI4-Stream's one reset for master and slave has it. A cleaned sample or
+read response that was due while ``rst_n`` is low does not leave, and one whose valid is high when ``rst_n``
+falls is cut short and is not transferred. In test mode the tester's reset reaches the output register through
+the bypass, and ``ul_out_tvalid`` is low from the second rising edge after ``rst_n`` falls.
 
 Uplink samples are counted from 0 after reset. Accepting sample s (s >= 255) makes cleaned sample s - 255 appear
 on ``ul_out`` exactly P_OUT cycles later, with ``ul_out_tvalid`` high and ``ul_out_tuser`` low. Samples 0 to 254

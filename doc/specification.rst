@@ -533,9 +533,11 @@ the second cycle of ``rst_n``.
 Resets
 ~~~~~~
 
-``rst_n`` is the core reset. It passes through a two-stage synchroniser, and every core register has a
-synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. In test mode the synchroniser
-is bypassed so that the tester owns the reset. ``rst_n`` must be held low for at least 16 clock cycles, which
+``rst_n`` is the core reset. It passes through a two-stage synchroniser, and every core register but one has a
+synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. The exception is the valid of
+``ul_out``, which ``rst_n`` clears at once ("Revision G: output valid in reset"). In test mode the synchroniser
+is bypassed so that the tester owns the reset. ``rst_n`` must be free of glitches: a pulse shorter than the minimum
+below can clear the output valid, and drop the beat that it carries, without resetting the core. ``rst_n`` must be held low for at least 16 clock cycles, which
 covers the two synchroniser stages, the registered reset distribution and the MBIST start synchroniser's two
 stages with margin. On its own it resets the whole core (streams, counters, registers, MBIST state and the hold
 after MBIST) and leaves the TAP as it is. After the synchronised reset ends, the sequencer clears the basis
@@ -1320,7 +1322,10 @@ Verification
 Revision F: peak clear by metal
 -------------------------------
 
-Release 3.1 carries the first change of function made in metal only, on both released parts. BLOCK_CYCLES (0x06)
+Revision F of the six-term block and revision 2 of ``pimc8`` were the first change of function made in metal only,
+on both released parts, and were signed off in the working build but not released. Revision G carries the same
+clear in its RTL on a new layout, so the ECO below is not part of the build or CI. Its patches, stage and
+configurations run at commit 7433a2f. BLOCK_CYCLES (0x06)
 holds the longest slot since reset, so system software cannot measure the peak over a window of its own without
 resetting the block. From this revision a configuration write to 0x06 clears it, as the interface note states
 under "Peak clear". Nothing else changes: no port, no other register and no timing exception.
@@ -1543,6 +1548,86 @@ Verification
   on a read (``bench``), a decode of three address bits (``bench``), a taken spare's input left on its tie
   net (``equiv``), and the update gate given the ungated slot end again, so that an ending slot wins over the
   clear (``equiv``).
+
+Revision G: output valid in reset
+---------------------------------
+
+Revision G of the six-term block and revision 3 of ``pimc8`` are a new layout of both parts from one RTL. It holds
+revision F's peak clear and one further change: ``ul_out_tvalid`` is low while ``rst_n`` is low, as the interface
+note states under "Cleaned samples".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Part
+     - IDCODE
+     - VERSION
+   * - Six-term block, revision G
+     - 0x75043001
+     - 0x00070006
+   * - ``pimc8``, revision 3
+     - 0x35038001
+     - 0x00030008
+
+The fault
+~~~~~~~~~
+
+``ul_out`` is an AXI4-Stream master, and the standard wants its TVALID low throughout a reset. The core reset
+reaches the output register at the fourth rising edge after ``rst_n`` falls, or the fifth where the first
+synchroniser stage misses the fall (two synchroniser stages and the register ``rst``). Until then the register
+went on loading cleaned samples and pending read responses, so a beat could leave with ``rst_n`` low at any of
+the first three edges. The two TREADY outputs may stay high in those edges, as the standard allows of a slave,
+and a beat accepted there is lost with the core's state.
+
+The change
+~~~~~~~~~~
+
+The valid bit ``u_cancel.ul_out_tvalid_q`` has an asynchronous clear, ``out_clear_n = rst_n | test_mode``, and
+keeps its synchronous reset and next state. ``rst_n`` clears it at once, and the bit falls at the pin within the
+east output budget: the path from ``rst_n`` through the clear to the port is timed with clear arcs on against
+``rst_n``'s maximum delay of one period less the output delay, 329 ps (``make port-paths``). The clear is
+released while the synchronised reset still holds the bit's input at 0, since ``rst_n`` is low for at least 16
+cycles and ``rst`` ends three or four edges after it rises, so the release cannot change the flop and needs no
+synchroniser. The receiver on the chip takes the same ``rst_n``, as AXI4-Stream has one reset for master and
+slave, so the asynchronous fall meets a receiver in reset. The data and
+user bits keep their synchronous reset, because they carry no meaning while the valid is low. In test mode the
+clear is off, and the tester's reset reaches the bit through the bypass as it reaches every other register.
+
+Synthesis maps the bit to ``DFFASRHQNx1``, which has no scan twin, so it stays out of the chains as the TAP's
+start bit does. Scan observes neither its input gate nor the clear, so a tester checks the clear in
+functional mode (``ul_out_tvalid`` low with ``rst_n`` low). The pin still meets a register with no logic in
+between, so the east edge's output budget is unchanged. The crossing check takes the raw reset's path to the clear
+under an entry of its own, with the reason above, and ``rst_n``'s maximum delay of one ``clk`` period bounds its
+wire to the clear as it bounds the wire to the synchroniser.
+
+A new layout
+~~~~~~~~~~~~
+
+The change needs a flop with an asynchronous clear, fed from the ``rst_n`` pin on the south edge, at the east
+edge's output. No spare group holds such a flop (the spare flops are scan flops without a reset), so it cannot
+be drawn in metal, and both parts are built again from the RTL. The peak clear and the revision values 7 and 3
+stand in ``rtl/``, the bench and the checks, and the synthesised netlists are new. The floorplans, pin plans,
+outlines, grids, spare groups and scripts are the released ones. The committed hand-off views are written again
+from the new layouts, and the integration notes give what changed in them.
+
+Targets
+~~~~~~~
+
+The locked limits of each level, and the bars of release 2.2: setup +20 ps or more at SS in func and capture, hold
++5 ps or more at FF in every mode, and 46.6 mW at full load for the six-term block. The port paths must keep the
+east input's +60 ps.
+
+Verification
+~~~~~~~~~~~~
+
+- The bench's run ``test=reset`` drops ``rst_n`` in each of the edges before a cleaned sample and before a read
+  response is due, and checks ``ul_out_tvalid`` at every edge while ``rst_n`` is low and at the first edges after
+  it rises. It fails on the RTL without the clear at both levels.
+- The bench's peak clear checks, from revision F, run in the ``config`` run on the RTL and the netlists.
+- The own checks read IDCODE 0x75043001 and 0x35038001 on the final netlists, and the floorplan check reads
+  revisions 7 and 3 from the ties.
+
 Floorplan and clocking
 ----------------------
 

@@ -44,8 +44,12 @@ Each run is named by its plusargs. The figures in the last column come from the 
      - 2,591 samples; 2 slots skipped, both as predicted; 7 decisions within one cycle of the count
    * - ``test=reset``
      - ``rst_n`` at its minimum length in the middle of a slot, twice inside the clear sweep, and in test mode,
-       with beats offered in every cycle around each release.
-     - 1,485 samples over 18 slots
+       with beats offered in every cycle around each release. Then, after both resets, ``rst_n`` falls in each
+       of the eight edges up to a cleaned sample's output edge and in each of the six up to a read response's,
+       with the uplink stopped for the responses. ``ul_out_tvalid`` must be 0 just after each fall, at every
+       edge while ``rst_n`` is low, and at every edge after the rise until a TREADY is high again.
+     - 2,065 samples over 38 slots; ``ul_out_tvalid`` checked at 3,864 edges after 14 falls, 224 of them with
+       ``rst_n`` low
    * - ``test=stall``
      - Uplink with random spacing of 32 to 39 cycles, then a spacing of 33 that walks the sample-side accesses
        one cycle a sample across the inverse and error passes, then the fastest spacing. Over the last 32
@@ -507,12 +511,12 @@ but does not compare.
 - The GDS comparison (``make metal-eco-masks``) must find V1 and M2 changed inside the pair's outline and every
   other layer equal, and fails on two equal files (``make metal-eco-masks-selftest``).
 
-Revision F and ``pimc8`` revision 2
------------------------------------
+Peak clear
+----------
 
-The peak clear (specification, "Revision F: peak clear by metal") is tested from the ports at the end of run
-``test=config``, so the bench keeps its twelve runs. The checks were written from the interface note ("Peak
-clear") by an engineer who did not write the ECO stage.
+The peak clear (specification, "Revision F: peak clear by metal", and in the RTL from revision G) is tested from
+the ports at the end of run ``test=config``. The checks were written from the interface note ("Peak clear") by an
+engineer who did not write the ECO stage, first as a patch of the bench for revision F's ECO.
 
 - The response check knows the edge a of every accepted write to 0x06. A read of 0x06 accepted at edge r must
   return the longest slot that ended at an edge from a + 2 to r, or 0, exactly where every slot that can end in
@@ -525,22 +529,19 @@ clear") by an engineer who did not write the ECO stage.
   clear at a = e returns 0, and so does the collision, a clear at a = e - 1, read at a + 2 and 400 cycles later.
   A clear at a = e - 2 with a read at e returns the length. The clears carry data 0, all ones and random values.
 
-In the sign-off command's bench runs on scratch copies of the patched sources, both levels passed all twelve
-runs, and on the released RTL each failed in ``test=config`` alone, by the new checks. Coverage of the patched
+In the sign-off command's bench runs on scratch copies of revision F's patched sources, both levels passed all
+twelve runs, and on the RTL without the clear each failed in ``test=config`` alone, by the new checks. Coverage of the patched
 six-term RTL was 967 of 967 lines and 447 of 447 branches. The sign-off's mutant draws (three draws, 150
 mutants) put none on the new lines, so 14 mutants of the new lines were made by hand at each level and all were
 caught: a read that clears, each address bit left out of the decode, no clear, a clear one edge late, a clear
 lasting two edges, and the slot end winning over the clear, written two ways. The slot end winning is caught only
 by the collision case, and the late and long clears only by the read at a + 2.
 
-The revision patches set 6 and 2 in the RTL, the model, the revision bench, ``mbist_netlist``, ``xcheck`` and the
-floorplan check. ``tests/unit/model/model_tb.sv`` expects the released values and is left as it is, since no
-make target runs it on a patched copy. The patched floorplan check counts the five taken spares and holds their
-connections, and ``tests/cases/floorplan/taken_spares.sh`` builds its cases from the base's final layout with the
-ECO's change list: the good case passes, and the base's layout, a taken spare moved two rows, an input left
-open, a new net without loads, the AO22's B1 untied and an untaken spare loaded each fail on their own rule alone.
-The query of the ECO stage fails on revision F's own final netlist, where the change is made already, since the
-peak register's update-or-reset net is then an inverter's output, not a gate of ``rst``.
+Revision F's ECO, which runs at commit 7433a2f, had its own checks: the patched floorplan check counted the five
+taken spares and held their connections, and ``tests/cases/floorplan/taken_spares.sh`` built its cases from the
+base's final layout with the ECO's change list. The good case passed, and the base's layout, a taken spare moved
+two rows, an input left open, a new net without loads, the AO22's B1 untied and an untaken spare loaded each
+failed on their own rule alone. Those cases are not part of revision G's build.
 
 
 The floorplan check (``make check-floorplan``) reads the placed DEF, the scan description beside it and the
@@ -655,12 +656,12 @@ Every constant of the bench that depends on the size is derived from K:
      - 13, 15
    * - IDCODE
      - revision, part number, 0x001
-     - 0x45043001
-     - 0x15038001
+     - 0x75043001
+     - 0x35038001
    * - VERSION
      - revision, K
-     - 0x00040006
-     - 0x00010008
+     - 0x00070006
+     - 0x00030008
 
 The fault list of ``test=mbist_fault`` is built in fail-bit order: basis window 0 to K/2 - 1, weight store 0 to
 K/2 - 1, spectra, uplink delay, and the delay lines of 128, 64 and 32 words. We checked this order against the
@@ -669,9 +670,9 @@ order. The fourth basis window and weight store macros of the derivative hold th
 other macros keep their bits, so the six-term runs are unchanged.
 
 The reference model gives the part from the term count. ``part_number`` and ``part_revision`` return 0x5043 and
-``REVISION`` at six terms, and 0x5038 and 1 at eight. ``REVISION`` stays the six-term block's own (revision D),
-which revision E's patch raises to 5, and the model's VERSION takes the same value as the bench's IDCODE. The
-model's unit bench now expects VERSION 0x00010008 at eight terms.
+``REVISION`` at six terms, and 0x5038 and 3 at eight. ``REVISION`` is the six-term block's own (7, revision G),
+and the model's VERSION takes the same value as the bench's IDCODE. The model's unit bench expects VERSION
+0x00070006 and 0x00030008.
 
 Both streams need at least 128 x 32 = 4,096 cycles for a block, more than T_SLOT at either size, so no slot start
 that the bench predicts depends on T_SLOT. With T_SLOT left at 3,200 at eight terms, all twelve runs passed. The
@@ -697,9 +698,9 @@ macro's gate, both fired at eight terms:
    ... u_core.u_sequencer.u_capture_check.g_macro[0].u_check.FUNCTION: basis window capture gate closed in a cycle that loads its registers
    ... u_core.u_weight.u_capture_check.g_macro[0].u_check.FUNCTION: weight store capture gate closed in a cycle that loads its registers
 
-The revision bench takes the same define and then expects revision 1, part number 0x5038 and eight terms. Its
-bound module finds the revision unit at ``u_core.u_revision`` by its module name. It read IDCODE 0x15038001 and
-VERSION 0x00010008 as built and followed every forced value. ``signoff/pimc8.toml`` runs the clock gate assertions
+The revision bench takes the same define and then expects revision 3, part number 0x5038 and eight terms. Its
+bound module finds the revision unit at ``u_core.u_revision`` by its module name. It reads IDCODE 0x35038001 and
+VERSION 0x00030008 as built and follows every forced value. ``signoff/pimc8.toml`` runs the clock gate assertions
 and the revision bench as extra benches with the define, as ``signoff/pimc.toml`` does for the six-term block.
 ``LEVEL=pimc8 tb/run_bench.sh`` builds and runs the twelve runs and the revision bench with the defines of
 ``designs/pimc8.json``. ``make revision-bench`` builds the six-term block only, and we ran the revision bench at
@@ -813,9 +814,9 @@ channels, and the guard and via rules where the level guards its tie row (``REVI
        and repair add (SOURCE TIMING in the DEF), from the level's lowest (53.5% for ``pimc8``, 52.5% for the
        six-term block) to 55%. It reads about the same on every layout of one netlist.
    * - ``revision_value``
-     - The ties read the revision of the level's RTL: ``pimc8``'s ``DERIVATIVE_REVISION`` (1), or for the six-term
-       block the revision unit's ``VALUE`` (4), which must also equal the released revision in the check
-       (``revision_rtl``), where the metal change's patch sets it.
+     - The ties read the revision of the level's RTL: ``pimc8``'s ``DERIVATIVE_REVISION`` (3), or for the six-term
+       block the revision unit's ``VALUE`` (7), which must also equal the released revision in the check
+       (``revision_rtl``).
    * - ``revision_guard``
      - Each M2 track of the tie row that crosses only one output pin of a pair (a V1 cut on it lies inside one pin's
        M1 and not the other's) is blocked over the whole row. The tracks are found from the DEF's tracks and the
@@ -832,8 +833,8 @@ guard setting.
 The own checks of the final layout (``scripts/signoff/run_all.sh``) take the level's layout folder, the top
 ``pimc8`` and the outline of ``flow/levels/pimc8.tcl``. The netlist bench instantiates the top that the checks
 define, MBIST expects 13 macros in the fail-bit order bw0 to bw3, ws0 to ws3, spectra, uplink, line128, line64
-and line32 with IDCODE 0x15038001, and the four-state check expects the read responses 0x50494D43 and
-0x00010008. The TAP path report takes the top and the core's instance path (``u_core.``), the port path report
+and line32 with IDCODE 0x35038001, and the four-state check expects the read responses 0x50494D43 and
+0x00030008. The TAP path report takes the top and the core's instance path (``u_core.``), the port path report
 the top. Their make targets take the level's parasitics, ``build/signoff/pimc8/parasitics``.
 
 First layout
@@ -880,12 +881,12 @@ compared with a tolerance, and a gap narrower than one site counts as closed.
 The floorplan self-test of ``pimc8`` (``tests/cases/floorplan/pimc8/``) writes its cases from the built placed
 layout, one fault each, and wants each case's own misses and no other rule: bw1 mirrored, ws3 0.96 um off the east
 edge, the bw1 and bw2 pair opened, ``dl_tready`` beside bw0, the weight unit's named cells missing, a spare group
-missing, bit 1's tie-low cell missing, bit 0 moved to its tie-low cell (the ties read 0), the guard of the 0.225 um
+missing, bit 1's tie-low cell missing, bit 0 moved to its tie-low cell (the ties read 2), the guard of the 0.225 um
 track missing, and a V1 via of bit 0 on the 0.225 um track, added to the placed layout. Where the final layout has
 been built, bit 0's via on it is moved to the 0.225 um track as well, and must fail ``revision_via/bit0`` alone.
 The own checks' self-test (``LEVEL=pimc8``) runs a stuck uplink macro on the final netlist (MBIST fails on
-``uplink``, the 13-macro map), the six-term final netlist given the name ``pimc8`` (IDCODE reads 0x45043001 and the
-VERSION response 0x00040006), and two small cases under the top ``pimc8``.
+``uplink``, the 13-macro map), the six-term final netlist given the name ``pimc8`` (IDCODE reads 0x75043001 and the
+VERSION response 0x00070006), and two small cases under the top ``pimc8``.
 
 Open points of these checks:
 

@@ -1,5 +1,5 @@
 First clock tree and route
-=========================
+===========================
 
 The clock tree, routing and finishing stages ran on the second synthesis netlist (54,598 cells) from the placed
 database, and sign-off's slack, electrical and clocks checks ran on the result. Setup is repaired at the slow
