@@ -799,3 +799,76 @@ E's. It ran no bench, no sign-off and no layout of its own.
      - "All of the function of one spare group" misdescribed two groups.
      - Corrected.
      - None needed
+
+Revision G
+----------
+
+The change of revision G (specification, "Revision G: output valid in reset", with the interface note's rule and
+the RTL) was reviewed by an engineer who had no part in it, on the first routed layout of the working build. The
+review worked the resets edge by edge through the RTL, read the constraints, the scan swap and the crossing
+entries, ran the bench's reset run at both levels and a small bench of its own for short pulses, and read the
+sign-off's timing, crossing and equivalence results on that layout. It ran no layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - serious
+     - ``rst_n`` falling between two clock edges now drops ``ul_out_tvalid`` at the pin about 0.2 ns later, at any
+       phase of ``clk``, on a path that timing left out, since clear arcs are off by default. A receiver clocked
+       by ``clk`` could take a changing valid.
+     - The receiver takes the same ``rst_n``, as AXI4-Stream has one reset for master and slave, so the fall meets
+       a receiver in reset; the interface and integration notes say so. The path is timed with clear arcs on
+       against ``rst_n``'s maximum delay less the east output budget (329 ps).
+     - ``make port-paths``: 254.7 ps at SS (+74.6 ps), 134.4 ps at FF; the session fails where the arc is off
+   * - G2
+     - minor
+     - A pulse of ``rst_n`` shorter than a period clears the valid and drops the response that it carries, and
+       the core, which never sees the reset, does not send it again.
+     - Outside the specification's minimum length of 16 cycles. The specification now asks for a glitch-free
+       ``rst_n`` and says what a short pulse does.
+     - None: no run drives a pulse under the minimum
+   * - G3
+     - minor
+     - Several statements were no longer true: every core register has a synchronous reset, ``rst_n`` meets only
+       the synchroniser, the scan flop counts, the crossing entry's reason, a run name that no longer exists.
+     - Corrected in the specification, the interface note, the integration notes and the configurations.
+     - None needed
+   * - G4
+     - minor
+     - The fault's paragraph said no beat is accepted in the first three edges, where the note says such a beat
+       is lost, and gave edge counts that hold only when the first synchroniser stage takes the fall at once.
+     - Corrected.
+     - None needed
+   * - G5
+     - minor
+     - The one-period maximum delay on ``rst_n`` alone does not bound when the valid falls, so "low from its fall
+       on" rested on this layout's short wire.
+     - The note gives the bound, 329 ps after the fall at the pin, which the port path report times.
+     - ``make port-paths``
+   * - G6
+     - minor
+     - A beat whose valid is high when ``rst_n`` falls is cut short and never transferred, which the rule did not
+       say.
+     - The note says it.
+     - Run ``test=reset``, offset 0 of each kind
+   * - G7
+     - minor
+     - The valid flop is out of scan, so its input gate, the clear's gate and the output buffers are not tested by
+       scan, and a part whose clear does not work passes scan, MBIST and IDCODE.
+     - The specification and the integration notes name the loss and a functional tester check (``ul_out_tvalid``
+       low with ``rst_n`` low).
+     - None: capture is not simulated
+   * - G8
+     - minor
+     - The placer put the valid flop beside the reset synchroniser, 108 um from its pin, with a BUFx6f between,
+       so the east edge's worst output path is now the valid's.
+     - Recorded. The path keeps +151.2 ps at SS, above release 2.1's +122.4 ps, and the note's rule now reads
+       "no logic but buffers".
+     - ``make port-paths``
