@@ -1,7 +1,10 @@
 Release 3.1: revision F and pimc8 revision 2
 ============================================
 
-Release 3.1 makes the first change of function by metal only, on both released parts (specification, "Revision F:
+Release 3.1 was not made. Both revisions below were signed off in the working build, and revision G then carried
+the peak clear in its RTL on a new layout of both parts (``revision_g.rst``). This record keeps their runs.
+
+Release 3.1 was to make the first change of function by metal only, on both released parts (specification, "Revision F:
 peak clear by metal"). A configuration write to BLOCK_CYCLES (0x06) clears it, the clear winning over a slot that
 ends in the write's cycle. The six-term block becomes revision F (IDCODE 0x65043001, VERSION 0x00060006) on
 revision E's routed database, and ``pimc8`` becomes revision 2 (IDCODE 0x25038001, VERSION 0x00020008) on release

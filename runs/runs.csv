@@ -53,3 +53,5 @@ run,netlist,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,D
 52,pimc8 revision 2,"make signoff-revision LEVEL=pimc8 THREADS=8 SIGNOFF_FLAGS=--record in the working build at 906e81b (82 minutes): SIGNOFF PASS, 31 passed (frozen 11 of 11, goals 10 of 10 with nets_rerouted 13, faults 6 of 6, record written); own checks, floorplan check with 5 taken spares and its cases, masks V1 to V5 and M2 to M6, views as release 3.0's within 0.45 ps, ECO legs 2.6 ps at most and +163.5 ps through the spares at SS, final netlist EQUIVALENT; port rows 14 of 30 within 1 ps (every row 2.4 ps, reference pin)",+33.8,0.0,+10.1 (FF),0,0 (deck),22952,55.2,release_3_1.rst
 53,revision F,"signoff run signoff/pimc_revision_f.toml --record -j 8 in the working build at 63e6c2c (52 minutes): SIGNOFF PASS, 31 passed (faults 7 of 7, the seventh, bits moved and no spare taken, failing gate simulation by the config run's peak clear check), record written",+35.2,0.0,+8.9 (FF),0,0 (deck),19767,54.4,release_3_1.rst
 54,pimc and pimc8,"bash .ci/run on a clean clone of 63e6c2c beside the locked limits: passed in 11 minutes, lock 2 of 2 on each level, the patched benches of revisions E, F and 2, and the peak clear on each placed netlist EQUIVALENT to the change on the synthesised one",,,,,,,,release_3_1.rst
+55,revision G RTL of c68352f (51097 cells) and pimc8 revision 3 (52141 cells),"routed by the flow in the working build (8 threads each, 0 router violations); sign-off parts with --only in folders of their own: pimc design, bench, coverage 100%, mutants 27 of 30 and 18 of 20, gatesim, structure, crossings 15 of 15 with the valid's clear listed, equiv, rtl, slack, electrical, corners pass; pimc8 the same layout checks and gatesim pass; a thirteenth bench run failed design (12 at most); make port-paths: six-term east input +57.9 ps and west output +351.1 ps under release 2.1's floors, rst_n to ul_out_tvalid 254.7 ps at SS (+74.6 ps)",+35.7,0.0,+7.8 (FF),0,0 by the router,19816,54.9,revision_g.rst
+56,revision G (51086 cells) and pimc8 revision 3 (52128 cells) from the RTL of 17f8999,"make signoff SIGNOFF_FLAGS=--record THREADS=8 on a clean checkout of 17f8999 beside the locked limits (108 minutes, exit 0): pimc SIGNOFF PASS (28 passed), pimc8 SIGNOFF PASS (28 passed), lock 2 of 2 on each, record rows written; own checks 7 of 7 on each (IDCODE 0x75043001 and 0x35038001), TAP paths, floorplan checks (ties 7 and 3), model comparisons within 1.00 ps and the integration trial pass; pimc 46.08 mW, IR 0.89%; pimc8 +27.7 ps, +8.4 ps (FF), 57.25 mW, IR 1.13%; pimc's final DEF equals run 55's",+35.7,0.0,+7.8 (FF),0,0 (deck),19816,54.9,revision_g.rst
