@@ -126,17 +126,15 @@ accepted, that stream's TREADY is low for the next 31 cycles. The line rate of 3
 - while the core is in reset or the clear sweep after reset runs (256 cycles after the synchronised reset ends),
 - from the start of an MBIST run until the next ``rst_n``,
 - for 31 cycles after an accepted sample beat, and for 1 cycle after an accepted configuration beat,
-- while a read response is pending,
+- while a read response is pending (with the response loaded into the output register at edge q,
+  ``dl_tready`` is high from q + 1, and the next downlink beat can be accepted from q + 2),
 - while the next downlink sample would pass the lead limit. Sample i belongs to block b = floor(i / 128), and
   may be accepted only if b <= T + 2, where T counts the slots whose term-pass input has ended (256 x K
   cycles after the slot start) or that were skipped (at the decision). The downlink can therefore lead the
   uplink by two blocks. Configuration beats wait too, so no register can be read or written until the uplink
-  lets the slot two blocks behind finish its term passes.
-
-When a read response is loaded into the output register at edge q, ``dl_tready`` is high from q + 1, and the
-next downlink beat can be accepted from q + 2. A slot that started at edge S is counted in T at edge S + 256 x K
-(a skipped slot at the edge at which it is skipped), and a beat held by the lead limit can be accepted from two
-edges after that.
+  lets the slot two blocks behind finish its term passes. A slot that started at edge S is counted in T at edge
+  S + 256 x K (a skipped slot at the edge at which it is skipped), and a beat held by the lead limit can be
+  accepted from two edges after that.
 
 ``ul_in_tready`` is low while the core is in reset or the sweep runs, from an MBIST start until the next
 ``rst_n``, and for 31 cycles after an accepted beat. Nothing else holds the uplink back. When the downlink lags
