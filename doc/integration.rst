@@ -6,16 +6,16 @@ six-term canceller ``pimc`` or, for radio units whose intermodulation needs the 
 eight-term derivative ``pimc8``. ``pimc`` is a hard block of 236.3 x 159.8 um in ASAP7 with 11 SRAM macros, the
 core clock ``clk``, the test clock ``tck``, two resets, an IEEE 1149.1 test access port and 16 scan chains.
 ``pimc8`` has the same ports, clocks, resets and pin order on a larger outline of 252.7 x 170.6 um with 13 macros,
-and the part "Eight-term derivative pimc8" at the end gives what differs for it. The notes before that part
-describe release 2.3, revision E of ``pimc``. Revision E is release 2.2 (revision D) after a metal-only change that
-moves the revision value from 4 to 5, so a chip made with release 2.2's base layers takes it by new V1 and M2 masks
-only ("Revision and metal changes"). Its function is revision D's apart from that value. Revision D reports its
-revision in IDCODE and VERSION from tie cells that a metal change can rewire, and holds 54 groups of spare cells
-for metal ECOs. The function, ports and outline are release 2.1's. The LEF, pin order, pin table, Liberty models,
-SDC and scan description of revision E are those of release 2.2, byte for byte, and the LEF, pin order and pin
-table are those of releases 1.1 to 2.1 as well. Every figure in those notes comes from the whole sign-off of
-release 2.2's layout in ``make signoff`` on a clean checkout of commit 471b428, unless its line names another run.
-Revision E's own sign-off gave the same figures within the bars of its record.
+and the part "Eight-term derivative pimc8" at the end gives what differs for it.
+
+The notes describe release 4.0: revision G of ``pimc``, and in the last part revision 3 of ``pimc8``. Both are new
+layouts from one RTL, on the released floorplans, pin plans, outlines, power grids and spare groups. Against
+releases 2.3 and 3.0 the function differs in two points. A configuration write to BLOCK_CYCLES clears it ("Revision
+and metal changes"), and ``ul_out_tvalid`` is low while ``rst_n`` is low ("Resets"). The LEF, pin order and pin
+table are those of releases 1.1 to 2.3 byte for byte, and the spare cell list differs from release 2.3's only in
+the revision ties' nets. The Liberty models and every other view are new. Every figure in these notes comes from
+run 56 in the table of runs, ``make signoff`` on a clean checkout of commit 17f8999, unless its line names another
+run.
 
 Views
 -----
@@ -55,6 +55,11 @@ refreshed from the same build.
      - The 16 chains as a DEF SCANCHAINS section, and each scan cell's clock and inversion
    * - Spare cells (``handoff/pimc_spares.csv``)
      - Each spare cell and revision tie: group, instance, cell, place, orientation and nets
+   * - Revision ties (``pimc_revision.csv``)
+     - Each revision bit's pair, the cell that drives the bit, its V1 via and whether the via moves straight onto
+       the other pin
+   * - MBIST description (``pimc_mbist.csv``)
+     - Each macro with its collar, fail register, status bit and place, in the fail-bit order of "MBIST and TAP"
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Each Liberty model was written in
 a session of its own, with only its corner's libraries loaded and from its mode's SDC without the driving cells.
@@ -63,11 +68,12 @@ and hold of ``scan_en`` against both clocks. ``test_mode`` has no arc in any mod
 case analysis. The capture models differ from the func ones only in the ``rst_n`` arc, which the reset bypass
 of test mode changes.
 
-Each output pin's capacitance in the Liberty models includes the block's own wire from its port buffer to the
-pin (up to 15.1 fF on ``ul_out_tdata``), so the chip's timer must keep that pin load on the net it drives. Left
-out, the east outputs read early, by up to 58 ps on the layout of release 1.0. The models carry no arc for the bounds between ``clk`` and
-``tck`` (set_max_delay between the clocks), since the model writer drops such exceptions, and the two reset
-inputs are bounded by a maximum delay only.
+Each output pin's capacitance in the Liberty models includes the block's own wire from its port buffer to the pin
+(up to 18.2 fF on ``ul_out_tdata``), so the chip's timer must keep that pin load on the net it drives. Left out,
+the east outputs read early. The models carry no arc for the bounds between ``clk`` and ``tck`` (set_max_delay
+between the clocks), since the model writer drops such exceptions, and the two reset inputs are bounded by a
+maximum delay only. No model has an arc from ``rst_n`` to ``ul_out_tvalid``, so the chip's timer does not see the
+valid's asynchronous clear ("Resets").
 
 Clocks
 ------
@@ -107,19 +113,20 @@ the chip's clock balancing, the insertion delay from the pin to the register clo
      - SS
      - FF
    * - ``clk``
-     - 202.1 to 265.0 ps
-     - 122.5 to 163.3 ps
+     - 209.8 to 269.2 ps
+     - 132.2 to 167.3 ps
    * - ``tck``
-     - 76.9 to 97.5 ps
-     - 47.0 to 59.1 ps
+     - 79.7 to 98.9 ps
+     - 48.9 to 59.6 ps
 
-These come from the own clock check (``make ownchecks``) with the extracted parasitics of the sign-off. They
-are the same in func, shift and capture, since the clock gates pass the clock in every mode.
+These come from the own clock check (``make ownchecks``) with the extracted parasitics of the sign-off, which puts
+the skew at 27.7 ps on ``clk`` and 6.0 ps on ``tck`` at SS. They are the same in func, shift and capture, since the
+clock gates pass the clock in every mode.
 
 The port budgets count from the mean arrival of the clock at the block's registers, not from the pin. The
-sign-off clock check gives that mean as 229.3 ps at SS and 141.2 ps at FF for ``clk``, and 90.1 and 54.5 ps for
-``tck``. The clock gates of revision C lengthen the gated branches, so the mean for ``clk`` stands about 17 ps
-later at SS than in release 2.0 (212.9 ps). A chip register that exchanges data with the block is balanced to that mean arrival.
+sign-off clock check gives that mean as 240.4 ps at SS and 149.5 ps at FF for ``clk``, and
+91.7 and 55.2 ps for ``tck``. A chip register that exchanges data with the block is balanced to
+that mean arrival.
 
 Resets
 ------
@@ -135,8 +142,8 @@ Resets
    * - ``rst_n``
      - ``clk``
      - 16 ``clk`` cycles
-     - The core: streams, counters, registers, the MBIST state and status, and the hold after MBIST. The TAP
-       keeps its state.
+     - The core: streams, counters, registers, the MBIST state and status, and the hold after MBIST.
+       ``ul_out_tvalid`` falls at once. The TAP keeps its state.
    * - ``trst_n``
      - ``tck``
      - 40 ns, with ``tck`` running or stopped
@@ -144,25 +151,39 @@ Resets
        its state.
 
 Both resets are asynchronous and active low. In functional mode ``rst_n`` passes a two-stage synchroniser, and
-every core register has a synchronous reset or none. After the reset the core clears the basis window, the
-weight store, the spectra store and the uplink delay line in one 256-cycle sweep, and no input is ready until
+every core register but one has a synchronous reset or none. After the reset the core clears the basis window,
+the weight store, the spectra store and the uplink delay line in one 256-cycle sweep, and no input is ready until
 the sweep ends. A TREADY can still be high for a few ``clk`` edges after ``rst_n`` falls (interface note,
 "Cleaned samples"), and a beat accepted then is lost.
 
-At power-up both resets are asserted, ``rst_n`` for at least 16 ``clk`` cycles with ``clk`` running and
-``trst_n`` for at least 40 ns, and ``trst_n`` falls at least 10 ns before ``rst_n`` rises. ``trst_n`` clears the
-MBIST start bit at once, so the cleared level has crossed the start synchroniser before the core leaves reset.
-The resets may be released in either order, and ``tck`` may be stopped throughout. Release 1.2 needed ``tck``
-running and ``rst_n`` released at least 3 ``clk`` periods after ``trst_n``. From then on either reset can be
-asserted alone at any time, in mid-traffic or during MBIST, and neither starts an MBIST run. A ``trst_n`` that
-falls within 3 ``clk`` periods after the falling ``tck`` edge in Update-DR that writes a 1 may cancel that start,
-and MBIST_STATUS shows whether the run started.
+The exception is the valid register of ``ul_out`` (``u_cancel.ul_out_tvalid_q``), which ``rst_n`` clears
+asynchronously, so ``ul_out_tvalid`` is low while ``rst_n`` is low, as AXI4-Stream asks of a master. The fall
+reaches the pin at most 329 ps after ``rst_n`` falls at its own pin, which is ``rst_n``'s maximum delay of one
+``clk`` period less the east output budget. The path takes 254.7 ps at SS and 134.4 ps at FF, timed with the clear
+arcs by ``make port-paths``. A beat whose valid is high when ``rst_n`` falls is cut short and is not transferred.
+The clear is released while the synchronised reset still holds the register's input low, so the rise of ``rst_n``
+cannot change the register and needs no timing against ``clk``. The chip must therefore:
 
-In test mode (``test_mode`` high) gates bypass the synchroniser, and the core reset follows ``rst_n`` directly.
-The two input-ready registers take it at the next ``clk`` edge and the rest of the core one edge later. The
-tester thereby owns the core reset in capture. The shift and capture constraints bound the path from ``rst_n``
-to one ``clk`` period and check no hold on it. In functional mode ``rst_n`` meets only the synchroniser's first
-stage.
+- reset the receiver of ``ul_out`` with the same ``rst_n``, so that the asynchronous fall of the valid meets a
+  receiver in reset. A receiver whose reset takes effect only at its own clock edges can capture a changing
+  valid in its last edge before the reset, and must discard what it takes there,
+- keep ``rst_n`` free of glitches, because a pulse shorter than the minimum above can clear the valid, and drop the
+  beat that it carries, without resetting the core.
+
+At power-up both resets are asserted, ``rst_n`` for at least 16 ``clk`` cycles with ``clk`` running and ``trst_n``
+for at least 40 ns, and ``trst_n`` falls at least 10 ns before ``rst_n`` rises. ``trst_n`` clears the MBIST start
+bit at once, so the cleared level has crossed the start synchroniser before the core leaves reset. The resets may
+be released in either order, and ``tck`` may be stopped throughout. From then on either reset can be asserted alone
+at any time, in mid-traffic or during MBIST, and neither starts an MBIST run. A ``trst_n`` that falls within 3
+``clk`` periods after the falling ``tck`` edge in Update-DR that writes a 1 may cancel that start, and MBIST_STATUS
+shows whether the run started.
+
+In test mode (``test_mode`` high) gates bypass the synchroniser and turn the valid's clear off, and the core
+reset follows ``rst_n`` directly. The two input-ready registers take it at the next ``clk`` edge and the rest of
+the core, the valid included, one edge later. The tester thereby owns the core reset in capture. The shift and
+capture constraints bound the path from ``rst_n`` to one ``clk`` period and check no hold on it. In functional
+mode ``rst_n`` meets only the synchroniser's first stage and the valid's clear, and the func constraints bound its
+wire to both to one ``clk`` period.
 
 Port budgets
 ------------
@@ -170,7 +191,7 @@ Port budgets
 A budget is the share of the period that the chip uses outside the block: the input delay before the block's
 first register, or the output delay after its last one. It counts from the mean clock arrival at the block's
 registers (see "Clocks"). The constraints drive every input with a BUFx4_ASAP7_75t_R, load every output with
-5 fF, and take 0 ps as the minimum delay on both sides.
+5 fF, and take 0 ps as the minimum delay on both sides. Sign-off holds both sides to these budgets.
 
 .. list-table::
    :header-rows: 1
@@ -219,10 +240,6 @@ registers (see "Clocks"). The constraints drive every input with a BUFx4_ASAP7_7
      - half a ``tck`` period
      - 10 ns
      - 5 ns
-
-Against release 2.0's models, the west and east inputs need 46 to 77 ps less setup and 60 to 75 ps more hold
-at SS before the clock at the block's pin (21 to 37 ps less and 30 to 37 ps more at FF), because hold repair now
-leaves their setup branches free and the clock arrives later. Sign-off holds both sides to the budgets above.
 
 Every port but the two clocks meets a buffer beside its pin, which timing repair keeps. On the east edge that
 buffer and a register are all that stand between the pin and the core, because the channel filters leave the
@@ -317,19 +334,21 @@ at no less than the specification's figure (2.5 mW for a 256x128 or 64x256 macro
    * - Figure
      - Value
    * - Full-load power, TT
-     - 45.95 mW, of which 28.31 mW in the macros (release 2.1: 46.10 mW)
+     - 46.08 mW, of which 28.32 mW in the macros
    * - Full-load power of the chip's eight blocks, TT
-     - 367.6 mW (release 2.1: 368.8 mW)
+     - 368.7 mW
    * - Leakage at TT, in the above
-     - 1.50 mW, of which 1.42 mW in the macros
+     - 1.49 mW, of which 1.42 mW in the macros
    * - Full-load current from each rail at 0.70 V
-     - 65.6 mA
+     - 65.8 mA
    * - Worst static drop at full load
-     - VDD 0.88% (6.15 mV), VSS 0.75% (5.23 mV)
+     - VDD 0.89% (6.2 mV), VSS 0.84% (5.9 mV)
    * - Worst static drop at 1.25 times full load
-     - VDD 1.10%, VSS 0.93% (static drop scales with the current)
+     - VDD 1.11%, VSS 1.05% (static drop scales with the current)
 
-The figures come from the sign-off's power and IR checks.
+The figures come from the power and IR checks of the whole sign-off of ``pimc``. The macros' share of
+the leakage is summed from the power check's report by instance, and the current and the drop at 1.25 times full
+load are scaled from its figures.
 
 The limit is the specification's: 3% per rail at 1.25 times full-load power, the same bar as 2.4% at full load.
 These drops are the block's own, from ideal bumps to its cells. The chip's drop from its supply to the bumps
@@ -338,12 +357,11 @@ adds to them, so the chip's budget at the bumps is what its total leaves after t
 Scan
 ----
 
-Each block has 16 full-scan chains from ``scan_in[i]`` to ``scan_out[i]``, stitched in placement order after
-global placement. They hold 8,868 scan flops, 8,834 on ``clk`` and 34 on ``tck``. The spare flops are scan cells
-but join no chain ("Spare cells"). The tester drives them as the
-specification's "Scan protocol" gives: shift at 10 ns with ``tck`` on the edges of ``clk``, capture at 941 ps
-with ``tck`` low, ``test_mode`` high, ``trst_n`` low and ``tms`` high throughout. In test mode ``rst_n`` is the
-core reset (see "Resets").
+Each block has 16 full-scan chains from ``scan_in[i]`` to ``scan_out[i]``, stitched in placement order after global
+placement. They hold 8,867 scan flops, 8,833 on ``clk`` and 34 on ``tck``. The spare flops are scan cells but join
+no chain ("Spare cells"). The tester drives them as the specification's "Scan protocol" gives: shift at 10 ns with
+``tck`` on the edges of ``clk``, capture at 941 ps with ``tck`` low, ``test_mode`` high, ``trst_n`` low and ``tms``
+high throughout. In test mode ``rst_n`` is the core reset (see "Resets").
 
 .. list-table::
    :header-rows: 1
@@ -353,18 +371,18 @@ core reset (see "Resets").
      - Flops
      - Clock
      - ``scan_out`` against ``scan_in``
-   * - 1 to 3, 6, 7, 9, 11 to 15
+   * - 0 to 4, 6, 7, 10 to 15
      - 554
      - ``clk``
      - Not inverted
-   * - 0, 4, 5, 10
+   * - 5, 9
      - 555
      - ``clk``
      - Inverted
    * - 8
-     - 554 (520, lockup latch, 34)
+     - 555 (521, lockup latch, 34)
      - ``clk``, then ``tck``
-     - Not inverted
+     - Inverted
 
 Which chain holds 555 flops follows from the stitch and changes with the layout. The scan
 description in ``build/handoff/`` is the reference: each chain's ports, length and ordered cells with the
@@ -379,9 +397,8 @@ The first cell behind it is a rising-edge ``tck`` flop, which takes the latch's 
 adds no shift cycle. The ``tck`` part holds the TAP's 32-bit data shift register and both stages of the MBIST
 done synchroniser. In capture ``tck`` stays low, so these 34 cells keep the bits that the load put into them.
 
-Chain 8 shifts at its length with ``tck`` late or early against ``clk`` by up to about half the shift period,
-less the trees' skew. Release 1.2's limit of 50 ps of ``tck`` lag is gone, because its falling-edge start bit has
-left the chain. ``scan_out[8]`` is launched by ``tck``, so its valid window counts from ``tck``'s rising edges,
+Chain 8 shifts at its length with ``tck`` late or early against ``clk`` by up to about half the shift period, less
+the trees' skew. ``scan_out[8]`` is launched by ``tck``, so its valid window counts from ``tck``'s rising edges,
 and the tester strobes it against ``tck``.
 
 These cells are not in the chains:
@@ -405,8 +422,12 @@ These cells are not in the chains:
      - Falling edge of ``tck`` with an asynchronous reset. ``tdo`` stays low during test.
    * - MBIST start bit
      - 1
-     - Falling edge of ``tck`` with an asynchronous reset on ``trst_n``, since revision B. It stays 0 during
-       test, so the MBIST start synchroniser sees a steady 0.
+     - Falling edge of ``tck`` with an asynchronous reset on ``trst_n``. It stays 0 during test, so the MBIST
+       start synchroniser sees a steady 0.
+   * - Valid register of ``ul_out`` (``u_cancel.ul_out_tvalid_q``)
+     - 1
+     - Asynchronous clear from ``rst_n`` (DFFASRHQNx1_ASAP7_75t_L), which no ASAP7 scan flop has. In test
+       mode the clear is off and the register takes the core reset through the bypass.
    * - SRAM macros
      - 11
      - Tested by MBIST. Their read data are unknown to a scan pattern.
@@ -414,10 +435,13 @@ These cells are not in the chains:
      -
      - Their test enable is ``scan_en``, which holds every gate open in shift.
 
+Scan therefore observes neither the valid register's input gate nor its clear. The tester checks the clear in
+functional mode: with ``test_mode`` low and ``rst_n`` low, ``ul_out_tvalid`` must read low.
+
 Scan enable
 ~~~~~~~~~~~
 
-``scan_en`` drives the SE pins of the 8,868 scan flops and the test enables of the 33 clock gates through a
+``scan_en`` drives the SE pins of the 8,867 scan flops and the test enables of the 33 clock gates through a
 tree of 309 buffers: a root beside the pin, four branch buffers that each serve four neighbouring chains and
 the clock gates over the same quarter of the width, one buffer for each chain, and leaves of 32 flops. Timing
 repair leaves the tree as the stitching built it. The shift constraints time ``scan_en`` as an input against
@@ -431,29 +455,28 @@ repair leaves the tree as the stitching built it. The shift constraints time ``s
      - SS
      - FF
    * - Insertion, root input to SE pins
-     - 123.2 to 309.0 ps
-     - 93.0 to 200.7 ps
+     - 132.1 to 318.7 ps
+     - 96.8 to 218.1 ps
    * - Largest slew in the tree
-     - 178.4 ps
-     - 145.3 ps
+     - 169.2 ps
+     - 158.4 ps
    * - Worst setup, at 10 ns
-     - +5,436.8 ps
+     - +5,428.9 ps
      -
    * - Worst hold
      -
-     - +79.6 ps
+     - +71.6 ps
 
-The figures come from ``make port-paths`` on the release's layout and sign-off parasitics. The worst setup is a
-``tck`` register of the data shift register (``u_tap.dr_shift_q[14]``), which takes ``scan_en`` at the rising
-edge, as every scan flop does since the start bit left the chains. Release 1.2 had +531.1 ps at that bit's SE
-pin, which took ``scan_en`` at the falling edge of ``tck``.
+The figures come from ``make port-paths`` on the final layout with the sign-off's parasitics. The worst
+setup is a ``tck`` register of the data shift register (``u_tap.dr_shift_q[26]``), which takes ``scan_en`` at the
+rising edge, as every scan flop does.
 
 A flush test shifts a known sequence with the shift levels and no capture. Each ``scan_out[i]`` then repeats
 ``scan_in[i]`` L shift cycles late, where L is the chain's length, and inverted on a chain of odd length. The bit
 that ``scan_in[i]`` holds for one shift edge is on ``scan_out[i]`` when the tester strobes before the L-th edge
 after it. With 0011 repeated, a chain of 554 gives back 0011 and a chain of 555 gives 1100. Before the chain is
-filled, ``scan_out[i]`` shows its earlier content, which is unknown after power-up. Chain 8 is 554 cycles late
-like the other chains of 554. On the release's layout the own scan shift check (``make ownchecks``) shifted random bits
+filled, ``scan_out[i]`` shows its earlier content, which is unknown after power-up. Chain 8 is 555 cycles late
+like the other chains of 555. The own scan shift check (``make ownchecks``) shifted random bits
 through all 16 chains of the routed netlist with these levels and found every chain at its length with this
 inversion.
 
@@ -474,7 +497,7 @@ Test-Logic-Reset. Every register shifts least significant bit first, on ``tdi`` 
    * - 0001
      - IDCODE
      - 32
-     - 0x55043001 in revision E (0x45043001 in revision D), table in "Revision and metal changes"
+     - 0x75043001 in revision G, table in "Revision and metal changes"
    * - 1000
      - MBIST_CTRL
      - 1
@@ -499,7 +522,7 @@ Test-Logic-Reset. Every register shifts least significant bit first, on ``tdi`` 
      - Value
    * - 31:28
      - Version
-     - 0x5 in revision E, the revision, from the revision ties
+     - 0x7 in revision G, the revision, from the revision ties
    * - 27:12
      - Part number
      - 0x5043
@@ -766,9 +789,8 @@ A block that passes reads 1 (done), then twelve zeros. A failing macro sets its 
 again. IDCODE is read the same way with 32 shifts, and needs no instruction load after Test-Logic-Reset.
 
 The own MBIST check (``make ownchecks``) starts a run the same way on the final netlist in a four-state
-simulation and polls the status until done:
-done within 2,954 core cycles of the start, against the specification's 50,000.
-The figure includes the polling interval of the check.
+simulation and polls the status until done. It saw done within 2,954 core cycles of the start, the
+polling interval included, against the specification's 50,000, and read IDCODE 0x75043001.
 
 Streams during and after MBIST
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -804,7 +826,7 @@ Revision and metal changes
 Every release reports its revision in IDCODE bits 31:28 and in VERSION bits 19:16, from one source. Releases 1.0
 to 2.1 held the value as a constant that no revision changed, so they all read 1 and cannot be told apart by a
 test program. From revision D the value comes from tie cells that a metal-only change can rewire: 4 in revision
-D, and 5 in revision E, which is that change made.
+D, 5 in revision E and 7 in revision G.
 
 .. list-table::
    :header-rows: 1
@@ -858,98 +880,69 @@ D, and 5 in revision E, which is that change made.
      - 0x55043001
      - 0x00050006
      - Revision value by a metal change of 2.2
-   * - 3.1
+   * - not released
      - F
-     - in the README
+     - 7433a2f
      - 0x65043001
      - 0x00060006
      - BLOCK_CYCLES cleared by a write, by a metal change of 2.3 with spare cells
+   * - 4.0
+     - G
+     - in the README
+     - 0x75043001
+     - 0x00070006
+     - BLOCK_CYCLES cleared by a write and ``ul_out_tvalid`` low in reset, a new layout from the RTL
 
-Between releases 2.2 and 2.3 only the V1 and M2 masks differ, and only inside the outline of bit 0's tie pair
-(x 119.718 to 120.042 um, y 8.100 to 8.370 um): one V1 via moved 0.162 um west and the M2 stub above it 0.162 um
-longer. Every other mask, M1 and the base layers included, is identical, as the layer-by-layer comparison of the
-two GDS files in ``make metal-eco-masks`` shows. A chip made with release 2.2's base layers takes revision E with
-new V1 and M2 masks and release 2.2's masks for every other layer.
+Between releases 2.2 and 2.3 only the V1 and M2 masks differ, inside the outline of bit 0's tie pair, so a chip
+made with release 2.2's base layers takes revision E with those two masks. Revision G is a new layout, and a chip
+takes every mask of release 4.0.
+
+Revision G differs in function from revision E in two points. A configuration write to BLOCK_CYCLES (0x06) clears
+it, with its data ignored, so software that measures the peak over a window writes 0x06 at its start and reads
+0x06 at its end (interface note, "Peak clear"). Revisions D and E ignore that write, and VERSION bits 19:16 tell
+them apart. ``ul_out_tvalid`` is low while ``rst_n`` is low ("Resets"). The pins and the other registers are
+unchanged.
 
 Revision F
 ~~~~~~~~~~
 
-Revision F is revision E after a second metal-only change, the first that changes a function (specification,
-"Revision F: peak clear by metal"). A configuration write to BLOCK_CYCLES (0x06) clears it, with its data ignored,
-and the register then reads 0 until a slot ends. A slot that ends in the clearing write's own cycle is not counted,
-and a read of 0x06 clears nothing. The interface note gives the edges ("Peak clear"). Software that measures the
-peak over a window writes 0x06 at its start and reads 0x06 at its end. On revisions D and E the same write does
-nothing, and VERSION bits 19:16 (6 from revision F) tell the two apart. No port, other register, constraint or
-timing exception changes.
-
-A chip made with release 2.3's base layers takes revision F by new V1 to V5 and M2 to M6 masks. M1, M7 to M9,
-V6 to V9 and every base layer are those of release 2.3, as the layer-by-layer comparison of the two GDS files in
-``make metal-eco-masks LEVEL=pimc REVISION=F`` shows. Every difference lies between the revision ties (y 8.2 um)
-and the sequencer (y 63.6 um), from x 81.1 to 120.4 um.
-
-Revision F took five spare cells, none of them a flop, so the scan chains, the scan description and the clock
-tree are revision E's:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 42 40
-
-   * - Group
-     - Taken
-     - Left
-   * - ``spare_c3_r2`` (x 81.8 um, y 59.7 um)
-     - ``nor2_0``, the clear's decode
-     - two NAND2, one NOR2, the AOI22, the AO22, two INV, two BUF, the flop
-   * - ``spare_c4_r2`` (x 103.0 um, y 59.7 um)
-     - ``nor2_0``, ``inv_0``, ``inv_1``, ``ao22``
-     - two NAND2, one NOR2, the AOI22, two BUF, the flop
-   * - The other 52 groups
-     - none
-     - all
-
-Group ``spare_c4_r2``, beside the sequencer, has no inverter and no AO22 left, so a later ECO in that area takes
-them from ``spare_c5_r2`` or ``spare_c4_r3``. The spare cell list ``handoff/revision_f/pimc_spares.csv`` gives
-every spare with its nets, the five taken ones with their new connections, and
-``handoff/revision_f/pimc_revision.csv`` the revision ties, which read 6. Every other committed view (LEF, pin
-order, pin table, the nine Liberty models, SDC, scan description) is revision E's, the Liberty models within
-0.01 ps, so the views under ``handoff/`` serve revision F.
+Revision F made the same peak clear by a metal-only change of release 2.3 with five spare cells. It was drawn and
+signed off in the working build but not released, and revision G carries the clear in its RTL. Its ECO, patches and
+sign-off configuration run at commit 7433a2f, and its spare cell and revision tie lists stay under
+``handoff/revision_f/``.
 
 Changing a revision bit in metal
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each bit i has a tie-high cell ``u_revision.g_bit[i].u_tie_high`` and a tie-low cell ``u_tie_low`` side by side,
 fixed in one row at y 8.100 um, from x 119.718 to 121.014 um, north of the TAP pins. The bit's net is on one of
-them and the other output is unloaded.
+them and the other output is unloaded. The revision tie list ``pimc_revision.csv`` in ``build/handoff/`` gives each
+pair with its net and V1 via.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 14 30 14 32
+   :widths: 10 14 36 40
 
    * - Bit
-     - Revision D
+     - Revision G
      - Its net is on
-     - Revision E
-     - Its net is on
+     - V1 via on the pin (um)
    * - 0
-     - 0
-     - ``g_bit[0].u_tie_low``
      - 1
      - ``g_bit[0].u_tie_high``
+     - (119.853, 8.289)
    * - 1
-     - 0
-     - ``g_bit[1].u_tie_low``
-     - 0
-     - ``g_bit[1].u_tie_low``
+     - 1
+     - ``g_bit[1].u_tie_high``
+     - (120.177, 8.325)
    * - 2
      - 1
      - ``g_bit[2].u_tie_high``
-     - 1
-     - ``g_bit[2].u_tie_high``
+     - (120.501, 8.325)
    * - 3
      - 0
      - ``g_bit[3].u_tie_low``
-     - 0
-     - ``g_bit[3].u_tie_low``
+     - (120.987, 8.289)
 
 To change bit i, the net's V1 via and M2 stub on the old cell's output pin are removed and drawn on the other
 cell's pin, 0.162 um away, with the M2 or M3 segment that joins them to the rest of the net. No cell is moved or
@@ -958,13 +951,9 @@ REVISION_BITS=i`` makes such a change in a copy of the synthesised netlist and p
 i changed, and unequal to the RTL as it is. ``make revision-change-final`` adds the proof that the same change on
 the final netlist equals the change on the synthesised one.
 
-Revision E made this change for bit 0 on release 2.2's routed database (specification, "Revision E: metal-only
-change"). ``make metal-eco`` finds the pair by name, moves the connection, moves the V1 via and the end of the M2
-stub from (120.015, 8.289) to (119.853, 8.289) um, copies every other shape as it is, and checks the whole block
-with the router's rule check. The same script changes another bit with ``METAL_ECO_BITS``. On scratch copies of
-release 2.2's database it moved bit 3 to the end with no router violation, and bit 1 in a run that then stopped
-on bit 2 (FLW-0127). Bit 2's via sits at y 8.325 um on its tie-high pin, above the top of the tie-low pin (8.300
-um), so a change of bit 2 needs the via lower on the new pin and a jog in M2, drawn and checked on its own.
+Bits 0 and 3 move by a straight via. The vias of bits 1 and 2 sit at y 8.325 um on their tie-high pins, above the
+top of the tie-low pin (8.300 um), so a change of either needs the via lower on the new pin and a jog in M2, drawn
+and checked on its own.
 
 Spare cells
 ~~~~~~~~~~~
@@ -976,9 +965,9 @@ one ``AOI22x1``, one ``AO22x1``, two ``INVx2``, two ``BUFx2`` and one ``SDFHx1``
 output is unloaded, and the cells are fixed and named ``spare_c<column>_r<row>_<cell>``. Every place where a
 standard cell can stand lies within 25 um of a group, a wire that costs at most 25 ps at SS from an LVT x1 cell.
 
-Release 2.2 holds 54 groups in 54 of the 70 tiles (the other 16 lie under the north macros, between the
-macros of a pair or beside the uplink delay macro): 648 cells, 70.1 um\ :sup:`2` of the block's 8,315.5
-um\ :sup:`2` of cells, and 0.64 uW of leakage at TT. No row site is more than 23.8 um from a group. The hand-off
+Revision G holds 54 groups in 54 of the 70 tiles (the other 16 lie under the north macros, between the macros of a
+pair or beside the uplink delay macro): 648 cells, 70.1 um\ :sup:`2` of the block's 8,364.3 um\ :sup:`2` of cells,
+and 0.63 uW of leakage at TT. No row site is more than 23.8 um from a group, and every spare is free. The hand-off
 view ``pimc_spares.csv`` lists each spare cell and revision tie with its place, orientation and nets.
 
 A metal ECO takes a spare as follows:
@@ -987,27 +976,23 @@ A metal ECO takes a spare as follows:
    cell costs about 24 ps at SS, and a gate put into a path at full reach about 70 to 90 ps, so take a spare only
    into a path with that slack.
 2. Take the spare's inputs off the tie net and wire them to the function's nets, and wire its output to the
-   loads. Destroy and reroute the wires of every net whose pins change, the function's nets that lose a load
-   included, since a via left on a pin that has moved to another net is a short. A group has no tie-high: an
-   input that needs a 1 is shorted to another input of the gate or takes a 1 from a function net.
+   loads. Destroy and reroute the wires of every net that loses a pin, the function's nets that lose a load
+   included, since a via left on a pin that has moved to another net is a short. A net that only gains a pin
+   keeps its wires and gets a branch, because routing it whole again can move a neighbour's wire. A group has no
+   tie-high: an input that needs a 1 is shorted to another input of the gate or takes a 1 from a function net.
 3. For the flop, wire its clock pin to the nearest leaf net of the clock that it needs, on M4 and above as the
    tree is routed. A flop that retimes a clock gate's enable takes the gate's input clock, not a leaf below the
    gate. The flop has no reset, so it is unknown after power-up until its clock runs.
-4. To keep the flop in scan, wire SE to ``scan_en`` and put it in a chain of 554 flops, so that the chains stay
-   within one flop of each other. The chain then inverts (555 flops), and the scan description and the chain table
-   in "Scan" change. A flop left out of scan loses more than its own faults, since the logic that it feeds
-   loses a controllable input.
-5. Keep the fill cells and run no placement step. Route the touched nets only, with every other net held, and
-   sign off with the frozen check holding the base layers (the same cells in the same places, fill included)
-   to the release's layout. Take as the synthesis netlist the release's synthesised netlist with the same change
-   made in it, proved against the changed RTL. A resynthesis of the changed RTL is no such netlist: revision E's
-   remapped the whole block (51,715 cells against 50,431) for a changed constant.
-
-Revision F (and ``pimc8``'s revision 2) ran these steps with ``make metal-eco``, whose query finds the nets by
-their function and chooses the groups within reach. Two points differ from the steps as first written: a net
-that only gains a pin keeps its wires and gets a branch, since routing it whole again moved a neighbour's wire,
-and the routed nets may reach any signal layer, M1 to M7, because the detailed router leaves a global route held
-to lower layers.
+4. To keep the flop in scan, wire SE to ``scan_en`` and put it in a chain of 554 flops, so that the chains
+   stay within one flop of each other. The chain then inverts (555 flops), and the scan description and the
+   chain table in "Scan" change. A flop left out of scan loses more than its own faults, since the logic that it
+   feeds loses a controllable input.
+5. Keep the fill cells and run no placement step. Route the touched nets only, with every other net held, and let
+   them reach any signal layer from M1 to M7, because the detailed router leaves a global route that is held to the
+   lower layers. Sign off with the frozen check holding the base layers (the same cells in the same places, fill
+   included) to the release's layout. Take as the synthesis netlist the release's synthesised netlist with the same
+   change made in it, proved against the changed RTL. A resynthesis of the changed RTL is no such netlist, since a
+   changed constant can remap the whole block.
 
 Estimates and what is not delivered
 -----------------------------------
@@ -1026,6 +1011,8 @@ Not delivered:
   average power.
 - Parasitics for more than one set of extraction rules, an antenna check (the kit's technology LEF has no
   antenna rules) and LVS with device extraction (LVS traces the metal to the cells' pins).
+- A metal ECO stage for revision G's layout. The stage that drew revisions E and F (``make metal-eco``) runs at
+  commit 7433a2f on release 2.3's layout and is not part of this build.
 - The block with four terms, which needs a floorplan of its own. The eight-term block is ``pimc8``, below.
 
 Eight-term derivative pimc8
@@ -1034,14 +1021,14 @@ Eight-term derivative pimc8
 ``pimc8`` is the canceller at eight basis terms, hardened as a flat block of its own in ASAP7 at 1.0625 GHz and
 specified in the "Eight-term derivative specification". It has the ports, port names and widths, clocks, resets,
 modes and pin order by edge of ``pimc``, 13 SRAM macros and the cell name ``pimc8``, so the views of both blocks
-can sit in one library. The notes above hold for ``pimc8`` except where this part says otherwise. Its revision
-is 1, the first of its own numbering. It is released in release 3.0.
+can sit in one library. The notes above hold for ``pimc8`` except where this part says otherwise. This part
+describes its revision 3, released in release 4.0 beside revision G of ``pimc`` and built from the same RTL, with
+the same two changes of function. Revision 1 was released in release 3.0.
 
-The figures in this part come from run 46 in the table of runs, release 3.0's ``make signoff`` on a clean
-checkout of commit 70c54df, which rebuilt both blocks from their sources and gave SIGNOFF PASS for ``pimc8`` (28
-passed). Each table names the part of that run that gave it, either the whole sign-off of ``pimc8``
-(``signoff/pimc8.toml``), the own checks, the port path and TAP path reports that the run made on ``pimc8``'s final
-layout with the sign-off's parasitics, or the integration trial. A figure from another run names it.
+The figures in this part come from run 56, which built both blocks from their sources and gave SIGNOFF PASS for
+``pimc8`` (28 passed). Each table names the part of that run that gave it, either the whole sign-off of
+``pimc8`` (``signoff/pimc8.toml``), the own checks, the port path and TAP path reports that the run made on
+``pimc8``'s final layout with the sign-off's parasitics, or the integration trial.
 
 Views of pimc8
 ~~~~~~~~~~~~~~
@@ -1057,8 +1044,8 @@ Both blocks' views can be read together. ``make handoff-integration`` reads the 
 their func models at SS, TT and FF into one timing session, links a small top that holds one block of each kind,
 places both on one die in a placement database, and checks the names and pins. It fails where a cell, pin or
 module name clashes, where a final netlist defines a module that the other also defines, or where a model's pins,
-directions and bus widths differ from its LEF or from its netlist's top ports. On the views of release 2.2's layout
-and ``pimc8`` in run 46 it printed:
+directions and bus widths differ from its LEF or from its netlist's top ports. On the views of both blocks in run
+56 it printed:
 
 .. code-block:: text
 
@@ -1068,10 +1055,10 @@ and ``pimc8`` in run 46 it printed:
    session: instance u_pimc8 pimc8 BLOCK pimc8_func_SS/pimc8,pimc8_func_TT/pimc8,pimc8_func_FF/pimc8
    HANDOFF integration PASS 2 blocks (pimc, pimc8) with 6 models and 644 masters in one session, 2 instances linked and placed; no cell, pin or module name clashes, and every model's pins match its LEF and netlist
 
-Each final netlist defines its top module alone, with the kit's cells and macros as leaves, so the two netlists
-can be read into one session. The session's slacks through the models (setup +81.8 ps at SS, hold -21.0 ps at SS
-on ``tms``) come from ideal clocks at the block pins, whereas the port budgets count from the mean arrival inside
-each block ("Port budgets"), so they are not a check. Its self-test sees the check fail on a ``pimc8`` abstract with
+Each final netlist defines its top module alone, with the kit's cells and macros as leaves, so the two netlists can
+be read into one session. The session's slacks through the models (setup +98.3 ps at SS, hold -24.9 ps at SS on
+``tms``) come from ideal clocks at the block pins, whereas the port budgets count from the mean arrival inside each
+block ("Port budgets"), so they are not a check. Its self-test sees the check fail on a ``pimc8`` abstract with
 ``scan_en`` renamed and on a ``pimc8`` netlist that also defines ``pimc``.
 
 Outline and pins
@@ -1134,12 +1121,12 @@ reaches the eight copies in one order without crossings.
      - x 128.364 to 128.748
 
 A span runs from the first to the last pin centre of the group, in um from the die's lower left corner. Both
-columns were read from the final DEFs of run 46, release 2.2's layout for ``pimc`` (revision E keeps its pins) and
-the final layout of ``pimc8``. The east groups keep their height above the south edge, and the west group's top pin
-keeps its distance of 90.468 um below the north edge, under the end macro of the north row. On the south edge
-``clk`` stays within 0.012 um of the die's vertical centre line, with the test controls west of it and the TAP east
-of it, and the 16 scan pairs spread over the wider edge. A copy placed mirrored has bit 0 as its northmost pin, as
-in "Pin order". The pin table ``handoff/pimc8/pins.rst`` gives every pin with its budget.
+columns were read from the final DEFs of run 56. The LEF, pin order and pin table of both blocks are those of
+releases 2.3 and 3.0 byte for byte. The east groups keep their height above the south edge, and the west group's
+top pin keeps its distance of 90.468 um below the north edge, under the end macro of the north row. On the south
+edge ``clk`` stays within 0.012 um of the die's vertical centre line, with the test controls west of it and the TAP
+east of it, and the 16 scan pairs spread over the wider edge. A copy placed mirrored has bit 0 as its northmost
+pin, as in "Pin order". The pin table ``handoff/pimc8/pins.rst`` gives every pin with its budget.
 
 Power of pimc8
 ~~~~~~~~~~~~~~
@@ -1161,37 +1148,36 @@ with the real sites.
      - ``pimc8``
      - ``pimc``
    * - Full-load power, TT
-     - 57.08 mW, of which 35.49 mW in the macros
-     - 45.95 mW
+     - 57.25 mW, of which 35.49 mW in the macros
+     - 46.08 mW
    * - Full-load power of the chip's eight blocks, TT
-     - 456.6 mW
-     - 367.6 mW
+     - 458.0 mW
+     - 368.7 mW
    * - Leakage at TT, in the above
      - 1.76 mW, of which 1.68 mW in the macros
-     - 1.50 mW
+     - 1.49 mW
    * - Full-load current from each rail at 0.70 V
-     - 81.5 mA
-     - 65.6 mA
+     - 81.8 mA
+     - 65.8 mA
    * - Worst static drop at full load
-     - ``VDD`` 1.05% (7.32 mV), ``VSS`` 1.11% (7.78 mV)
-     - ``VDD`` 0.88%, ``VSS`` 0.75%
+     - ``VDD`` 1.13% (7.9 mV), ``VSS`` 1.11% (7.8 mV)
+     - ``VDD`` 0.89%, ``VSS`` 0.84%
    * - Worst static drop at 1.25 times full load
-     - ``VDD`` 1.31%, ``VSS`` 1.39%
-     - ``VDD`` 1.10%, ``VSS`` 0.93%
+     - ``VDD`` 1.41%, ``VSS`` 1.39%
+     - ``VDD`` 1.11%, ``VSS`` 1.05%
 
-The ``pimc8`` figures come from the power and IR checks of the whole sign-off of ``pimc8`` in run 46, and the
-``pimc`` figures, which that run reproduced, from "Power". The
-macros' share of the leakage is summed from that power check's report by instance, and the current and the drop
-at 1.25 times full load are scaled from its figures. Both rails stay under the specification's 3% at 1.25 times
-full load. On ``pimc8`` the worst rail is ``VSS``, near the middle of the core (x 119.9 um, y 57.2 um).
+The ``pimc8`` figures come from the power and IR checks of the whole sign-off of ``pimc8`` in run 56, and the
+``pimc`` figures from "Power". The macros' share of the leakage is summed from that power check's report by
+instance, and the current and the drop at 1.25 times full load are scaled from its figures. Both rails stay under
+the specification's 3% at 1.25 times full load. On ``pimc8`` the worst rail is ``VDD``, near the middle of the core
+(x 120.2 um, y 57.0 um).
 
 Clocks and port budgets of pimc8
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The constraints of each mode name only ports, clocks and library cells, so they serve ``pimc8`` unchanged. The
 clocks, the uncertainties and derates ("Clocks") and the port budgets ("Port budgets") are therefore the six-term
-block's. Each budget counts from the mean clock arrival at the block's own registers, which is later on
-``pimc8``:
+block's. Each budget counts from the mean clock arrival at the block's own registers:
 
 .. list-table::
    :header-rows: 1
@@ -1203,32 +1189,32 @@ block's. Each budget counts from the mean clock arrival at the block's own regis
      - ``pimc`` SS
      - ``pimc`` FF
    * - ``clk`` insertion, pin to register clock pins
-     - 209.7 to 264.9
-     - 128.3 to 168.9
-     - 202.1 to 265.0
-     - 122.5 to 163.3
+     - 213.0 to 271.2
+     - 130.0 to 171.6
+     - 209.8 to 269.2
+     - 132.2 to 167.3
    * - ``tck`` insertion, pin to register clock pins
-     - 84.9 to 106.5
-     - 51.3 to 64.0
-     - 76.9 to 97.5
-     - 47.0 to 59.1
+     - 82.7 to 104.0
+     - 50.2 to 62.9
+     - 79.7 to 98.9
+     - 48.9 to 59.6
    * - ``clk`` mean arrival at the registers
-     - 238.0
-     - 146.9
-     - 229.3
-     - 141.2
+     - 240.6
+     - 147.6
+     - 240.4
+     - 149.5
    * - ``tck`` mean arrival at the registers
-     - 98.7
-     - 59.2
-     - 90.1
-     - 54.5
+     - 96.3
+     - 58.0
+     - 91.7
+     - 55.2
 
-The insertion ranges come from the own clock check of run 46 with the sign-off's extracted parasitics, and are the
+The insertion ranges come from the own clock check of run 56 with the sign-off's extracted parasitics, and are the
 same in func, shift and capture. The mean arrivals come from the clock check of the whole sign-off in the same run.
-The same checks of run 46 on ``pimc`` gave its columns, as in "Clocks". The own check puts the ``clk`` skew at 19.8
-ps (31.4 ps on ``pimc``) and the ``tck`` skew at 8.9 ps. In func the 176 port registers on ``clk`` lie within 6.3
-ps of the mean at SS (sign-off's limit 47.05 ps). A chip register that exchanges data with ``pimc8`` is balanced to
-its mean arrival, 8.7 ps later at SS than ``pimc``'s.
+The same checks on ``pimc`` gave its columns, as in "Clocks". The own check puts the ``clk`` skew of ``pimc8`` at
+22.7 ps and its ``tck`` skew at 9.0 ps. In func the 176 port registers on ``clk`` lie within 9.7 ps of the mean at
+SS (sign-off's limit 47.05 ps). A chip register that exchanges data with ``pimc8`` is balanced to its mean arrival,
+which lies 0.3 ps later than ``pimc``'s at SS and 1.8 ps earlier at FF.
 
 Every port path of ``pimc8`` meets its budget. The worst path of each edge in func at SS:
 
@@ -1241,22 +1227,21 @@ Every port path of ``pimc8`` meets its budget. The worst path of each edge in fu
      - Worst ports of ``pimc8``
      - ``pimc`` in, out (ps)
    * - west
-     - +89.5, +357.9
-     - ``dl_tvalid`` into the downlink port's ready register, ``dl_tready``
-     - +134.5, +392.8
+     - +130.6, +347.3
+     - ``dl_tvalid`` into the downlink port's gap counter, ``dl_tready``
+     - +137.2, +351.1
    * - east
-     - +79.5, +145.7
-     - ``ul_in_tdata[20]``, ``ul_in_tready``
-     - +82.0, +160.5
+     - +72.2, +160.0
+     - ``ul_in_tvalid``, ``ul_out_tvalid``
+     - +57.9, +151.2
    * - south
-     - +302.7, +183.5
-     - ``scan_in[8]``, ``scan_out[8]`` from the done synchroniser
-     - +322.2, +151.7
+     - +312.5, +199.8
+     - ``scan_in[10]``, ``scan_out[8]`` from the done synchroniser
+     - +314.4, +170.6
 
-These come from ``make port-paths LEVEL=pimc8`` in run 46, and the first full pass gave the same. The ``pimc``
-column is release 2.3's (run record "First full pass of pimc8"). Capture gives the same figures as func. The west input has 45 ps
-less than on ``pimc``. The clock tree stage's setup repair rebuilt the buffer tree of the port's accept net at
-eight terms, where at six terms it only resized the path's cells ("Closure of pimc8 at margin" in the run records).
+These come from ``make port-paths`` on each level in run 56. Capture gives the same figures as func. The same
+report times the path from ``rst_n`` through the valid's clear to ``ul_out_tvalid`` ("Resets") at 245.3 ps at SS
+and 132.8 ps at FF on ``pimc8``, within the 329 ps that ``pimc`` also meets.
 
 Identification and registers of pimc8
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1269,14 +1254,14 @@ interface note gives them all in its section "Eight-term derivative", and the ma
    :widths: 28 26 46
 
    * - Item
-     - ``pimc`` (revision E)
-     - ``pimc8`` (revision 1)
+     - ``pimc`` (revision G)
+     - ``pimc8`` (revision 3)
    * - IDCODE
-     - 0x55043001
-     - 0x15038001: version 1, part number 0x5038, manufacturer 0x000, fixed 1
+     - 0x75043001
+     - 0x35038001: version 3, part number 0x5038, manufacturer 0x000, fixed 1
    * - VERSION (0x01)
-     - 0x00050006
-     - 0x00010008: revision 1, NUM_TERMS 8
+     - 0x00070006
+     - 0x00030008: revision 3, NUM_TERMS 8
    * - NCO_FREQ[k]
      - 0x10 to 0x15 (0x16 and 0x17 read 0 and ignore writes)
      - 0x10 to 0x17
@@ -1294,8 +1279,9 @@ interface note gives them all in its section "Eight-term derivative", and the ma
      - 587 or 588 flops
 
 The part number tells the two blocks apart, since each numbers its revisions on its own. A test program therefore
-reads the whole IDCODE, not the version field alone. In run 46 the own MBIST check read IDCODE 0x15038001 through
-the TAP on the final netlist, and the sign-off's revision bench read both values.
+reads the whole IDCODE, not the version field alone. Revision 1 of ``pimc8`` reads 0x15038001 and 0x00010008. In
+run 56 the own MBIST check read IDCODE 0x35038001 through the TAP on the final netlist, and the sign-off's revision
+bench read both values.
 
 MBIST of pimc8
 ~~~~~~~~~~~~~~
@@ -1303,7 +1289,7 @@ MBIST of pimc8
 MBIST runs the six-term block's March C- sequence over 256 addresses on all 13 macros in parallel, so a run takes
 as long as on ``pimc``. The start, the wait and the status read are those of "Running a test", except that
 MBIST_STATUS is 15 bits long. The read therefore shifts 15 times in Shift-DR (``tms`` 0 fourteen times, then 1),
-and ``tdo`` gives status bits 0 to 14. A block that passes reads 1 (done), then fourteen zeros. In run 46 the own
+and ``tdo`` gives status bits 0 to 14. A block that passes reads 1 (done), then fourteen zeros. In run 56 the own
 MBIST check on the final netlist saw done within 2,827 core cycles of the start, polling included, with all 13
 macros passing, against the specification's 50,000.
 
@@ -1367,10 +1353,12 @@ The instances are those of the final layout. ``pimc8_mbist.csv`` carries the sam
 Scan of pimc8
 ~~~~~~~~~~~~~
 
-The 9,402 scan flops of ``pimc8``, 9,368 on ``clk`` and 34 on ``tck``, form 16 chains stitched in placement
+The 9,401 scan flops of ``pimc8``, 9,367 on ``clk`` and 34 on ``tck``, form 16 chains stitched in placement
 order, and its 60 spare flops join none. The test mode sequence is the six-term block's. The levels, the shift
 and capture protocol, the core reset in test mode, the scan enable's timing and the cells left out of the chains
-are as given in "Scan", "Scan enable" and "Resets", with 13 macros left out instead of 11.
+are as given in "Scan", "Scan enable" and "Resets", with 13 macros left out instead of 11. The valid register of
+``ul_out`` (``u_core.u_cancel.ul_out_tvalid_q``) is left out as on ``pimc``, and the tester checks its clear in
+functional mode in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -1380,20 +1368,20 @@ are as given in "Scan", "Scan enable" and "Resets", with 13 macros left out inst
      - Flops
      - Clock
      - ``scan_out`` against ``scan_in``
-   * - 0, 2 to 4, 9, 10, 12 to 14
+   * - 1 to 3, 5, 7, 9, 10, 12, 13
      - 588
      - ``clk``
      - Not inverted
-   * - 1, 5 to 7, 11, 15
+   * - 0, 4, 6, 11, 14, 15
      - 587
      - ``clk``
      - Inverted
    * - 8
-     - 588 (554, lockup latch, 34)
+     - 587 (553, lockup latch, 34)
      - ``clk``, then ``tck``
-     - Not inverted
+     - Inverted
 
-The chains are those of the final layout of run 46, and the scan description in ``build/pimc8/handoff/`` is the
+The chains are those of the final layout of run 56, and the scan description in ``build/pimc8/handoff/`` is the
 reference. Which chains hold 587 flops follows from the stitch. A pattern loads and unloads in 588 shift cycles,
 and a chain of 587 takes one padding bit first. In a flush test with 0011 repeated, a chain of 588 gives back 0011
 and a chain of 587 gives 1100.
@@ -1404,15 +1392,14 @@ synchroniser, but the chain ends on the synchroniser's second stage
 (``u_core.u_mbist_done_sync.sync_stage_q[1]``), where ``pimc``'s ends on a TAP data register (design review D6).
 ``scan_out[8]`` is launched by ``tck`` on both blocks, so the tester strobes it against ``tck`` as before.
 
-The own checks of run 46 found 16 chains of 587 to 588 flops with the stitching at 2.25% of the signal wire, and
+The own checks of run 56 found 16 chains of 587 to 588 flops with the stitching at 2.02% of the signal wire, and
 shifted random bits through every chain of the final netlist at its length with the inversion above, with ``tck``
 up to 1,000 ps early or late against ``clk``. The TAP path report of the same run gave the shift hold from the
-lockup latch into ``tck`` at FF as +5,080.0 ps.
+lockup latch into ``tck`` at FF as +5,094.8 ps (+5,087.0 ps on ``pimc``).
 
-``scan_en`` drives 9,402 SE pins and the test enables of 37 clock gates through a tree of 325 buffers. In run 46,
-``make port-paths LEVEL=pimc8`` gave an insertion of
-144.1 to 323.2 ps at SS (106.1 to 221.3 ps at FF), a largest slew of 173.7 ps, a worst setup of +5,430.4 ps at
-SS in shift and a worst hold of +108.9 ps at FF.
+``scan_en`` drives 9,401 SE pins and the test enables of 37 clock gates through a tree of 325 buffers. In run 56,
+``make port-paths LEVEL=pimc8`` gave an insertion of 131.8 to 297.6 ps at SS (94.1 to 198.6 ps at FF), a largest
+slew of 191.1 ps at SS, a worst setup of +5,437.3 ps at SS in shift and a worst hold of +89.6 ps at FF.
 
 Revision ties of pimc8
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1427,7 +1414,7 @@ the rules of "Changing a revision bit in metal". Each bit i has ``u_core.u_revis
    :widths: 10 14 36 40
 
    * - Bit
-     - Revision 1
+     - Revision 3
      - Its net is on
      - V1 via on the pin (um)
    * - 0
@@ -1435,67 +1422,41 @@ the rules of "Changing a revision bit in metal". Each bit i has ``u_core.u_revis
      - ``g_bit[0].u_tie_high``
      - (128.061, 8.289)
    * - 1
-     - 0
-     - ``g_bit[1].u_tie_low``
-     - (128.547, 8.253)
+     - 1
+     - ``g_bit[1].u_tie_high``
+     - (128.385, 8.289)
    * - 2
      - 0
      - ``g_bit[2].u_tie_low``
-     - (128.871, 8.217)
+     - (128.871, 8.253)
    * - 3
      - 0
      - ``g_bit[3].u_tie_low``
      - (129.195, 8.253)
 
-A metal change can move every bit, either way. Each via sits on its cell's output bar on an M2 track that both
-bars of the pair cross, so the via and its M2 stub move 0.162 um sideways onto the other cell's bar in a straight
-line. Unlike bit 2 of ``pimc``, no bit needs a jog, because the floorplan blocks M2 on the two tracks that cross
+A metal change can move every bit, either way. Each via sits on its cell's output bar on an M2 track that both bars
+of the pair cross, so the via and its M2 stub move 0.162 um sideways onto the other cell's bar in a straight line.
+Unlike bits 1 and 2 of ``pimc``, no bit needs a jog, because the floorplan blocks M2 on the two tracks that cross
 only one bar (y 8.145 and 8.325 um) over the whole row, and blocks V1 over each pin's tab beside its bar, where a
-via would not move straight (design review D7). The floorplan check's rule ``revision_via`` holds the straight
-move on the final layout. The vias in the table are those of ``handoff/pimc8/pimc8_revision.csv``.
+via would not move straight (design review D7). The floorplan check's rule ``revision_via`` holds the straight move
+on the final layout. The vias in the table are those of ``pimc8_revision.csv`` from run 56.
 
-Revision 2 reads 2 and moves bits 0 and 1. The RTL change of a metal revision of ``pimc8`` is
+The RTL change of a metal revision of ``pimc8`` is
 ``DERIVATIVE_REVISION`` in ``pimc8``, never ``VALUE`` of ``pimc_revision``, which is the six-term part's. ``make
 revision-change LEVEL=pimc8`` and ``make revision-change-placed LEVEL=pimc8`` prove such a change on the
 synthesised and placed netlists.
 
-The derivative has 60 groups of spare cells (720 cells) on a grid of 12 x 8 tiles, and the final floorplan check
-of run 46 found every row site within 22.5 um of a group. The steps of "Spare cells" apply, with a spare flop put
-into a chain of 587 flops to keep the chains within one flop.
+The derivative has 60 groups of spare cells (720 cells) on a grid of 12 x 8 tiles, every one of them free in
+revision 3, and the final floorplan check of run 56 found every row site within 22.5 um of a group. The steps of
+"Spare cells" apply, with a spare flop put into a chain of 587 flops to keep the chains within one flop.
 
 Revision 2 of pimc8
 ~~~~~~~~~~~~~~~~~~~
 
-Revision 2 is release 3.0's layout after a metal-only change that carries the six-term block's revision F into
-``pimc8``: a configuration write to BLOCK_CYCLES clears it, as "Revision F" above and the interface note's "Peak
-clear" describe. IDCODE reads 0x25038001 and VERSION 0x00020008. Bits 0 and 1 of the ties moved, bit 1 by a
-straight via and bit 0 routed again by the router from the tie-low pin at (128.223, 8.253) um up to its M5 trunk,
-after the drawn M2 segment broke a rule.
-
-A chip made with release 3.0's base layers takes revision 2 by new V1 to V5 and M2 to M6 masks, all from x 92.4 to
-128.6 um and y 8.2 to 75.1 um. M1, M7 to M9, V6 to V9 and every base layer are release 3.0's.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 42 40
-
-   * - Group
-     - Taken
-     - Left
-   * - ``spare_c4_r3`` (x 92.8 um, y 74.8 um)
-     - ``nor2_0``, the clear's decode
-     - two NAND2, one NOR2, the AOI22, the AO22, two INV, two BUF, the flop
-   * - ``spare_c5_r3`` (x 113.3 um, y 73.4 um)
-     - ``nor2_0``, ``inv_0``, ``inv_1``, ``ao22``
-     - two NAND2, one NOR2, the AOI22, two BUF, the flop
-   * - The other 58 groups
-     - none
-     - all
-
-``handoff/pimc8/revision_2/`` holds the spare cell list with the taken rows and the revision tie list (ties read
-2). Every other committed view under ``handoff/pimc8/`` serves revision 2: the LEF, pin order, pin table, SDC,
-scan and MBIST descriptions are identical, and the Liberty models lie within 0.12 ps on every port arc (tck's
-minimum period at FF within 0.45 ps).
+Revision 2 made the peak clear of revision F in ``pimc8`` by a metal-only change of release 3.0 with five spare
+cells, and read IDCODE 0x25038001 and VERSION 0x00020008. It was drawn and signed off in the working build but not
+released, and revision 3 carries the clear in its RTL. Its ECO, patches and sign-off configuration run at commit
+7433a2f, and its spare cell and revision tie lists stay under ``handoff/pimc8/revision_2/``.
 
 Estimates and what is not delivered for pimc8
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1507,7 +1468,9 @@ estimate as well. No port arc passes through a macro.
 
 Not delivered for ``pimc8``:
 
-- A metal ECO stage for its layout (design review D9), and any metal ECO on its spare cells.
+- A metal ECO stage in revision 3's build. The stage takes the level's names, bits and base layout (design review
+  D9, closed) and drew revision 2 on release 3.0's layout, but it runs at commit 7433a2f and is not part of this
+  build.
 - Everything that "Estimates and what is not delivered" lists for ``pimc``: scan patterns and a coverage figure,
   the power of shift, capture and MBIST and any dynamic IR drop, parasitics for more than one set of extraction
   rules, an antenna check and LVS with device extraction.
