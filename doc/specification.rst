@@ -1158,7 +1158,8 @@ the metal path is proved on a change whose outcome is known before a fix depends
 
 The change is an ECO of release 2.2. The RTL, the bench and the scripts of release 2.2 stay as they are, so that
 make rebuilds its database. The change to the sources is a patch in ``eco/``, the layout change is a script on
-release 2.2's routed database, and the ECO is judged by a sign-off configuration of its own.
+release 2.2's routed database, and the ECO is judged by a sign-off configuration of its own. Revision G is a new
+layout, so this ECO, like revision F's, runs at commit 7433a2f and is not part of the build.
 
 The patch
 ~~~~~~~~~

@@ -56,8 +56,17 @@ Runs
   thirteenth bench run failed the design check (``bench/runs: 13 runs (at most 12)``), so they joined
   ``test=reset``.
 - Run 56, ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of 17f8999 beside the locked
-  limits, in 108 minutes, exit 0. Its final DEF of ``pimc`` equals the working build's byte for
-  byte.
+  limits, in 108 minutes, exit 0. Its final DEFs of both levels equal the working build's byte for byte.
+- Run 57, ``bash .ci/run`` on a clean clone of d92161b beside the locked limits: passed in 14 minutes.
+- Runs 58 and 59, ``signoff run signoff/pimc.toml --release -j 8`` and the same for ``pimc8`` in the checkout of
+  run 56 at a49e5a4, the release commit, whose design files are those of 17f8999 (32 and 36 minutes):
+
+  .. code-block:: text
+
+     PASS  record       17 of 17 items passed
+     SIGNOFF PASS pimc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     PASS  record       17 of 17 items passed
+     SIGNOFF PASS pimc8: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Verdicts
 --------
@@ -186,7 +195,6 @@ them would need a drawn jog, as bit 2 did in release 2.2. ``pimc8``'s guard keep
 Not run or not checked
 ----------------------
 
-- ``signoff run --release`` on either configuration, and the tag of release 4.0.
 - The new reset checks at other phases of ``rst_n`` against the clock, at other lengths, and in test mode.
 - Capture, which is not simulated, and so the scan loss around the valid flop.
 - The Liberty models carry no ``rst_n`` to ``ul_out_tvalid`` arc, since the model writer leaves clear arcs out.

@@ -55,3 +55,6 @@ run,netlist,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,D
 54,pimc and pimc8,"bash .ci/run on a clean clone of 63e6c2c beside the locked limits: passed in 11 minutes, lock 2 of 2 on each level, the patched benches of revisions E, F and 2, and the peak clear on each placed netlist EQUIVALENT to the change on the synthesised one",,,,,,,,release_3_1.rst
 55,revision G RTL of c68352f (51097 cells) and pimc8 revision 3 (52141 cells),"routed by the flow in the working build (8 threads each, 0 router violations); sign-off parts with --only in folders of their own: pimc design, bench, coverage 100%, mutants 27 of 30 and 18 of 20, gatesim, structure, crossings 15 of 15 with the valid's clear listed, equiv, rtl, slack, electrical, corners pass; pimc8 the same layout checks and gatesim pass; a thirteenth bench run failed design (12 at most); make port-paths: six-term east input +57.9 ps and west output +351.1 ps under release 2.1's floors, rst_n to ul_out_tvalid 254.7 ps at SS (+74.6 ps)",+35.7,0.0,+7.8 (FF),0,0 by the router,19816,54.9,revision_g.rst
 56,revision G (51086 cells) and pimc8 revision 3 (52128 cells) from the RTL of 17f8999,"make signoff SIGNOFF_FLAGS=--record THREADS=8 on a clean checkout of 17f8999 beside the locked limits (108 minutes, exit 0): pimc SIGNOFF PASS (28 passed), pimc8 SIGNOFF PASS (28 passed), lock 2 of 2 on each, record rows written; own checks 7 of 7 on each (IDCODE 0x75043001 and 0x35038001), TAP paths, floorplan checks (ties 7 and 3), model comparisons within 1.00 ps and the integration trial pass; pimc 46.08 mW, IR 0.89%; pimc8 +27.7 ps, +8.4 ps (FF), 57.25 mW, IR 1.13%; pimc's final DEF equals run 55's",+35.7,0.0,+7.8 (FF),0,0 (deck),19816,54.9,revision_g.rst
+57,pimc and pimc8,"bash .ci/run on a clean clone of d92161b beside the locked limits: passed in 14 minutes, lock 2 of 2 on each level, placed netlists EQUIVALENT to the RTL, the revision change on the placed netlist proved, each level's synthesised netlist byte-identical to run 56's by hash",,,,,,,,revision_g.rst
+58,revision G (51086 cells),"signoff run signoff/pimc.toml --release -j 8 at a49e5a4 in the checkout of run 56 (32 minutes): SIGNOFF PASS (29 passed; lock 2 of 2, goals 4 of 4, record 17 of 17)",+35.7,0.0,+7.8 (FF),0,0 (deck),19816,54.9,revision_g.rst
+59,pimc8 revision 3 (52128 cells),"signoff run signoff/pimc8.toml --release -j 8 at a49e5a4 in the checkout of run 56 (36 minutes): SIGNOFF PASS (29 passed; lock 2 of 2, goals 3 of 3, record 17 of 17)",+27.7,0.0,+8.4 (FF),0,0 (deck),22948,55.5,revision_g.rst

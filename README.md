@@ -21,7 +21,9 @@ byte those of releases 2.2 to 3.0, and the Liberty models and scan descriptions 
 (run 56) gave SIGNOFF PASS for `pimc` (28 passed) and `pimc8` (28 passed), with `signoff/pending` empty, and the own
 checks, TAP and port path reports, floorplan checks, model comparisons and the integration trial passed. The
 sign-off bars are met on both parts. Two port paths of the six-term block miss the project's own floors of
-release 2.1 (below). Figures that rest on the kit's typical-only SRAM views are estimates.
+release 2.1 (below). Release 4.0 is commit a49e5a4, whose design files are those of 17f8999, and `signoff run
+--release` there gave SIGNOFF PASS for `pimc` (29 passed, record 17 of 17) and `pimc8` (29 passed, record 17 of 17); CI passed on d92161b,
+whose design files are the same, in 14 minutes. Figures that rest on the kit's typical-only SRAM views are estimates.
 
 ## Targets and results
 
@@ -109,6 +111,7 @@ with no clash.
 | 2.2 | 69edfce | revision D: the revision (4) in IDCODE and VERSION from metal-programmable tie pairs, 54 groups of spare cells for metal ECOs, output paths sized on the routed block, pin-compatible with 2.1, and its hand-off views |
 | 2.3 | 07ddec7 | revision E: the revision value 5 by a metal-only ECO of release 2.2's routed layout (V1 and M2 at bit 0's tie pair), signed off with its base layers frozen, and its hand-off views (every committed view byte-identical to 2.2's but two rows of the spare cell list) |
 | 3.0 | 9dd5dd9 | the eight-term derivative `pimc8` released beside release 2.3: its outline goal and cell ceiling in the locked limits, closure at release 2.2's bars, the revision vias kept off the tie pins' tabs, its hand-off views with an MBIST description and a revision tie list, integration notes, and an integration trial of both blocks; the six-term block's netlist, layouts and views as released |
+| 4.0 | a49e5a4 | revision G of `pimc` and revision 3 of `pimc8`, a new layout of both from one RTL: `ul_out_tvalid` low while `rst_n` is low by an asynchronous clear timed to the port, BLOCK_CYCLES cleared by a write, pin-compatible with 3.0 (LEF, pin order and pin table byte-identical), signed off with nothing pending, and the hand-off views of both |
 
 Release 3.1 was not made: revisions F and 2, the peak clear by metal on releases 2.3's and 3.0's layouts, were
 signed off in the working build only (`runs/release_3_1.rst`), and revision G carries the clear in its RTL. Each
@@ -143,12 +146,11 @@ integration notes give `pimc8` a part of its own.
 
 ## Status
 
-- Revision G and `pimc8` revision 3, in work for release 4.0: `ul_out_tvalid` low while `rst_n` is low, by an
+- Closed in 4.0, revision G and `pimc8` revision 3: `ul_out_tvalid` low while `rst_n` is low, by an
   asynchronous clear that is timed to the port with clear arcs on (`make port-paths`) and listed with its reason in
   the crossing check; the bench's `test=reset` drops `rst_n` in each edge before a cleaned sample and a read
   response and fails on the RTL without the clear; the peak clear in the RTL; both parts laid out again and signed
-  off from a clean checkout (run 56). Open: `signoff run --release` on both configurations and the tag of 4.0;
-  the two six-term port paths under release 2.1's floors (west output +351.1 against +378.6, east input +57.9
+  off from a clean checkout (run 56) and at the release (runs 58 and 59). Open: the two six-term port paths under release 2.1's floors (west output +351.1 against +378.6, east input +57.9
   against +60), which sizing of the port registers and of the input paths' cells could recover.
 - Weak points found in the review of revision G: the valid falls asynchronously, so the chip's receiver must take
   the same `rst_n`, which AXI4-Stream's single reset implies; the Liberty models carry no arc from `rst_n` to
