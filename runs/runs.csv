@@ -58,3 +58,4 @@ run,netlist,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,D
 57,pimc and pimc8,"bash .ci/run on a clean clone of d92161b beside the locked limits: passed in 14 minutes, lock 2 of 2 on each level, placed netlists EQUIVALENT to the RTL, the revision change on the placed netlist proved, each level's synthesised netlist byte-identical to run 56's by hash",,,,,,,,revision_g.rst
 58,revision G (51086 cells),"signoff run signoff/pimc.toml --release -j 8 at a49e5a4 in the checkout of run 56 (32 minutes): SIGNOFF PASS (29 passed; lock 2 of 2, goals 4 of 4, record 17 of 17)",+35.7,0.0,+7.8 (FF),0,0 (deck),19816,54.9,revision_g.rst
 59,pimc8 revision 3 (52128 cells),"signoff run signoff/pimc8.toml --release -j 8 at a49e5a4 in the checkout of run 56 (36 minutes): SIGNOFF PASS (29 passed; lock 2 of 2, goals 3 of 3, record 17 of 17)",+27.7,0.0,+8.4 (FF),0,0 (deck),22948,55.5,revision_g.rst
+60,pimc and pimc8,"bash .ci/run on a clean clone of 0151b83 beside the locked limits: passed in 14 minutes; the commits after it change the port path report's design loading (same rows on run 56's layout) and runs/ only",,,,,,,,revision_g.rst
