@@ -136,6 +136,10 @@ port-paths:
 	  --lib $(LIBERTY_SS) $(LIBERTY_MACROS) --lib-fast $(LIBERTY_FF) $(LIBERTY_MACROS) \
 	  --work $(PORT_PATHS_WORK) --csv $(PORT_PATHS_WORK).csv --label $(PORT_PATHS_LABEL)
 
+# The floors of PORT_PATH_FLOORS, held to earlier reports' tables: release 4.0's misses them, as it should.
+port-paths-selftest:
+	tests/cases/port_paths/run.sh $(LEVEL)
+
 # TAP PATHS
 # The paths into and out of the TAP's update registers at SS (setup) and FF (hold), in func and shift, on the
 # sign-off parasitics. The hold from clk to tck in shift at FF must cover the 1,000 ps offsets of the scan check.
@@ -272,8 +276,8 @@ release-netlist-commit: $(SYNTH_NETLIST)
 # released one.
 CI_THREADS_pimc ?= 8
 CI_THREADS_pimc8 ?= 7
-CI_STEPS = verify place early check-floorplan check-floorplan-selftest equivalence-placed revision-change-placed \
-  release-netlist release-netlist-selftest
+CI_STEPS = verify place early check-floorplan check-floorplan-selftest port-paths-selftest equivalence-placed \
+  revision-change-placed release-netlist release-netlist-selftest
 
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-pimc ci-pimc8
@@ -292,4 +296,4 @@ revision-change-placed: $(PLACED_NETLIST)
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/signoff
 
-.PHONY: vt-swaps signoff-level release-netlist release-netlist-selftest release-netlist-commit ci-pimc ci-pimc8 ci-level check-floorplan-final revision-change revision-change-placed revision-change-layout revision-change-final revision-equivalence synth floorplan place equivalence check-floorplan check-floorplan-selftest port-paths tap-paths power-breakdown early bench mutants verify revision-bench signoff ownchecks ownchecks-selftest ci clean
+.PHONY: vt-swaps signoff-level release-netlist release-netlist-selftest release-netlist-commit ci-pimc ci-pimc8 ci-level check-floorplan-final revision-change revision-change-placed revision-change-layout revision-change-final revision-equivalence synth floorplan place equivalence check-floorplan check-floorplan-selftest port-paths port-paths-selftest tap-paths power-breakdown early bench mutants verify revision-bench signoff ownchecks ownchecks-selftest ci clean

@@ -190,6 +190,12 @@ set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M7
 set SETUP_SLACK_MARGIN 0.0
 
+# PORT REGISTERS
+# The interface note has every east-edge port meet a register next to its pin. The floorplan check holds each
+# within PORT_REGISTER_REACH of its pin (register centre to pin, in x plus y).
+set PORT_REGISTER_EDGES {east}
+set PORT_REGISTER_REACH 15.0
+
 # IR ESTIMATE
 # Power at the typical corner. Each macro counts at the larger of its Liberty power and its figure below.
 set IR_SUPPLY_VOLTAGE 0.7

@@ -16,7 +16,7 @@ SETTING_NAMES = [
     "IO_PLACER_H", "IO_PLACER_V", "PIN_PITCH_TRACKS", "TAP_CELL_NAME", "SYNCHRONIZER_FIRST_STAGE",
     "SPARE_PREFIX", "SPARE_COLUMNS", "SPARE_ROWS", "SPARE_REACH", "SPARE_PIN_KEEPOUT", "MACRO_GRID_X",
     "NORTH_ROW_MACROS", "NORTH_ROW_FIRST_ORIENTATION", "NORTH_ROW_END_CHANNELS", "REVISION_TIE_PATTERN",
-    "REVISION_TIE_ACCESS_GUARD", "UTILIZATION_START_LOWEST",
+    "REVISION_TIE_ACCESS_GUARD", "UTILIZATION_START_LOWEST", "PORT_REGISTER_EDGES", "PORT_REGISTER_REACH",
 ]
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 UTILIZATION_BELOW = 2.0
@@ -930,6 +930,89 @@ def net_of_pins(design):
     return design["pin_net"]
 
 
+# PORT REGISTERS
+PASSING_CELL = re.compile(r"(BUF|INV|HB)")
+
+
+def is_register(master):
+    return "CLK" in master["pins"] and master["class"].startswith("CORE")
+
+
+def port_registers(design, masters, port):
+    """Registers that meet a port through buffers and inverters alone: for an input, those whose data pin it
+    reaches; for an output, the one that drives it. Also returns the first other cell met, if any."""
+    pin_net = net_of_pins(design)
+    net = pin_net.get(("PIN", port))
+    if net is None:
+        return [], "no net"
+    components = design["components"]
+
+    def direction(instance, pin):
+        return masters[components[instance]["master"]]["pins"].get(pin, {}).get("direction", "")
+
+    registers, other = [], None
+    if not any(instance != "PIN" and direction(instance, pin) == "OUTPUT" for instance, pin in design["nets"][net]):
+        nets, seen = [net], {net}
+        while nets:
+            current = nets.pop(0)
+            for instance, pin in design["nets"][current]:
+                if instance == "PIN" or direction(instance, pin) != "INPUT":
+                    continue
+                master = masters[components[instance]["master"]]
+                if is_register(master):
+                    if pin == "D" and instance not in registers:
+                        registers.append(instance)
+                elif PASSING_CELL.match(components[instance]["master"]):
+                    for output in signal_pins(master, "OUTPUT"):
+                        following = pin_net.get((instance, output))
+                        if following and following not in seen:
+                            seen.add(following)
+                            nets.append(following)
+                elif other is None:
+                    other = instance
+        return registers, other
+    while net is not None:
+        drivers = [(i, p) for i, p in design["nets"][net] if i != "PIN" and direction(i, p) == "OUTPUT"]
+        if len(drivers) != 1:
+            return registers, f"{len(drivers)} drivers on {net}"
+        instance = drivers[0][0]
+        master = masters[components[instance]["master"]]
+        if is_register(master):
+            return [instance], None
+        if not PASSING_CELL.match(components[instance]["master"]):
+            return [], instance
+        inputs = signal_pins(master, "INPUT")
+        net = pin_net.get((instance, inputs[0])) if len(inputs) == 1 else None
+    return [], "an open input"
+
+
+def check_port_registers(check, design, masters, settings):
+    reach = float(settings["PORT_REGISTER_REACH"])
+    edges = tcl_list(settings["PORT_REGISTER_EDGES"])
+    die = design["die_dbu"]
+    dbu = design["dbu"]
+    count, farthest = 0, 0.0
+    for edge in edges:
+        ports = sorted(n for n, p in design["pins"].items() if not p["special"] and pin_edge(p, die) == edge)
+        check.expect(ports, f"port_register_edge/{edge}", "no signal pin on this edge")
+        for port in ports:
+            registers, other = port_registers(design, masters, port)
+            check.expect(registers, f"port_register/{port}",
+                         f"meets no register through buffers and inverters alone (first other cell: {other})")
+            x0, y0, x1, y1 = (v / dbu for v in design["pins"][port]["box"])
+            for register in registers:
+                component = design["components"][register]
+                master = masters[component["master"]]
+                width, height = oriented_size(master, component["orient"])
+                distance = (abs(component["x"] + width / 2 - (x0 + x1) / 2)
+                            + abs(component["y"] + height / 2 - (y0 + y1) / 2))
+                check.expect(distance <= reach + TOLERANCE, f"port_register_reach/{port}",
+                             f"{register} stands {distance:.1f} um from its pin, more than {reach:g} um")
+                count += 1
+                farthest = max(farthest, distance)
+    print(f"port registers: {count} on the {', '.join(edges)} edge, the farthest {farthest:.1f} um from its pin")
+
+
 # REVISION TIES
 def rtl_revision(level):
     """Revision that the level's RTL gives its ties: the derivative's own value, else the revision unit's default."""
@@ -1205,6 +1288,7 @@ def main():
     check_chains(check, design, settings, chains_path)
     check_spares(check, design, masters, settings, core, macros)
     check_revision(check, design, masters, settings, args.level)
+    check_port_registers(check, design, masters, settings)
 
     for miss in check.misses:
         print(f"MISS {miss}")

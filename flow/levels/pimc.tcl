@@ -8,6 +8,16 @@ set CORE_HEIGHT 155.520
 # 52.4%.
 set UTILIZATION_START_LOWEST 52.5
 
+# PORT PATH FLOORS
+# Worst setup slack of each edge and direction at SS in func and capture, in ps: within 10 ps of release 2.1's
+# (west +136.6 and +378.6, east +65.6 and +122.4, south +303.7 and +119.1, inputs then outputs), and the east
+# input at +60 or more, as the specification's targets have it. The port path report fails under them.
+set PORT_PATH_FLOORS {
+  {west input} 126.6 {west output} 368.6
+  {east input} 60.0 {east output} 112.4
+  {south input} 293.7 {south output} 109.1
+}
+
 # NORTH MACRO ROW
 # Six macros, R0 first, so the row has a pin channel at each end as well as two of MACRO_CHANNEL between the
 # pairs: bw0 bw1 | bw2 ws0 | ws1 ws2.

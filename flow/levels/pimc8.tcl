@@ -8,6 +8,16 @@ set CORE_HEIGHT 166.320
 # cancellation unit it would start at 53.4%, which the six-term bar of 52.5% would pass.
 set UTILIZATION_START_LOWEST 53.5
 
+# PORT PATH FLOORS
+# Worst setup slack of each edge and direction at SS in func and capture, in ps: within 10 ps of release 3.0's,
+# the derivative's first (west +89.5 and +357.9, east +79.5 and +145.7, south +302.7 and +183.5, inputs then
+# outputs), and the east input at +60 or more. The port path report fails under them.
+set PORT_PATH_FLOORS {
+  {west input} 79.5 {west output} 347.9
+  {east input} 69.5 {east output} 135.7
+  {south input} 292.7 {south output} 173.5
+}
+
 # NORTH MACRO ROW
 # Eight macros, MY first, with the end macros backed onto the west and east core edges. Four channels of equal
 # width serve all eight pin edges: bw0 | bw1 bw2 | bw3 ws0 | ws1 ws2 | ws3.

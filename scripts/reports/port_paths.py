@@ -12,6 +12,74 @@ import def_pins  # noqa: E402
 PROJECT_DIR = Path(__file__).resolve().parents[2]
 MODES = ("func", "shift", "capture")
 EDGE_TOLERANCE = 1.0
+# The floors hold at SS in the modes that run at the clock's period; shift runs at the tester's.
+FLOOR_MODES = ("func", "capture")
+FLOOR_GROUPS = [f"{edge} {direction}" for edge in ("west", "east", "south") for direction in ("input", "output")]
+
+
+def read_floors(level):
+    """The level's PORT_PATH_FLOORS from the flow's settings, as {"edge direction": ps}."""
+    script = (
+        "set ::env(RESULTS_DIR) [file normalize /tmp/port_paths_settings]\n"
+        f"set ::env(LEVEL) {{{level}}}\n"
+        f"source {{{PROJECT_DIR / 'flow' / 'settings.tcl'}}}\n"
+        "foreach {group floor} $PORT_PATH_FLOORS { puts \"FLOOR\t$group\t$floor\" }\n"
+    )
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    floors = {}
+    for line in result.stdout.splitlines():
+        tag, group, floor = line.split("\t")
+        if tag != "FLOOR":
+            raise SystemExit(f"settings of {level}: unparsed line {line!r}")
+        floors[group] = float(floor)
+    if result.returncode != 0 or sorted(floors) != sorted(FLOOR_GROUPS):
+        raise SystemExit(f"settings of {level}: PORT_PATH_FLOORS gives {sorted(floors)}, wanted {FLOOR_GROUPS}"
+                         f" ({result.stderr.strip()})")
+    return floors
+
+
+def check_floors(rows, floors):
+    """Holds each edge and direction's worst setup slack at SS in the floor modes to its floor, and the path from
+    rst_n through the valid's clear to its port to its budget. Returns the misses."""
+    misses = 0
+    for mode in FLOOR_MODES:
+        for group in FLOOR_GROUPS:
+            found = [row for row in rows if row[1:5] == [mode, "SS", group, "setup_slack_ps"]]
+            if len(found) != 1:
+                print(f"PORTPATH FLOOR FAIL {mode} SS {group}: {len(found)} figures, wanted one")
+                misses += 1
+                continue
+            slack, start, end = float(found[0][5]), found[0][6], found[0][7]
+            verdict = "PASS" if slack >= floors[group] else "FAIL"
+            misses += verdict == "FAIL"
+            print(f"PORTPATH FLOOR {verdict} {mode} SS {group} {slack:+.1f} ps, floor {floors[group]:+.1f} ps "
+                  f"({start} to {end})")
+    # rst_n's fall reaches ul_out_tvalid through the clear within the east output budget at both corners.
+    for corner in ("SS", "FF"):
+        found = [row for row in rows if row[1:5] == ["func", corner, "rst_n clear", "slack_ps"]]
+        if len(found) != 1:
+            print(f"PORTPATH FLOOR FAIL func {corner} rst_n clear: {len(found)} figures, wanted one")
+            misses += 1
+            continue
+        slack = float(found[0][5])
+        verdict = "PASS" if slack >= 0 else "FAIL"
+        misses += verdict == "FAIL"
+        print(f"PORTPATH FLOOR {verdict} func {corner} rst_n clear {slack:+.1f} ps, floor +0.0 ps (rst_n to {found[0][7]})")
+    return misses
+
+
+def read_csv_rows(path):
+    with open(path) as source:
+        lines = source.read().splitlines()
+    if not lines or lines[0] != "layout,mode,corner,item,figure,value,from,to":
+        raise SystemExit(f"{path}: not a port path table")
+    rows = []
+    for line in lines[1:]:
+        fields = line.split(",")
+        if len(fields) != 8:
+            raise SystemExit(f"{path}: unparsed line {line!r}")
+        rows.append(fields)
+    return rows
 
 
 def edges_of(def_path):
@@ -63,17 +131,27 @@ def session(script, mode, corner, args, groups_file, work):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", default="pimc", help="top module of the netlist, the level's name")
-    parser.add_argument("--spef", required=True)
-    parser.add_argument("--spef-fast", required=True)
-    parser.add_argument("--lib", nargs="+", required=True)
-    parser.add_argument("--lib-fast", nargs="+", required=True)
-    parser.add_argument("--work", required=True)
-    parser.add_argument("--csv", required=True)
-    parser.add_argument("--label", required=True)
+    parser.add_argument("--floors-of", metavar="CSV",
+                        help="hold the figures of an earlier report to the level's floors, and nothing else")
+    parser.add_argument("--def", dest="def_path")
+    parser.add_argument("--netlist")
+    parser.add_argument("--spef")
+    parser.add_argument("--spef-fast")
+    parser.add_argument("--lib", nargs="+")
+    parser.add_argument("--lib-fast", nargs="+")
+    parser.add_argument("--work")
+    parser.add_argument("--csv")
+    parser.add_argument("--label")
     args = parser.parse_args()
+    floors = read_floors(args.top)
+    if args.floors_of:
+        misses = check_floors(read_csv_rows(args.floors_of), floors)
+        print(f"PORTPATH FLOORS {'FAIL' if misses else 'PASS'} {misses} under their floors")
+        return 1 if misses else 0
+    for name in ("def_path", "netlist", "spef", "spef_fast", "lib", "lib_fast", "work", "csv", "label"):
+        if not getattr(args, name):
+            parser.error(f"--{name.replace('_path', '').replace('_', '-')} is required for a timing run")
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
@@ -120,7 +198,10 @@ def main():
             output.write(",".join(row) + "\n")
     for row in rows:
         print(" ".join(field for field in row if field))
+    misses = check_floors(rows, floors)
+    print(f"PORTPATH FLOORS {'FAIL' if misses else 'PASS'} {misses} under their floors")
+    return 1 if misses else 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

@@ -61,6 +61,33 @@ expect_fail "pin plan, dl_tdata[5] and dl_tdata[6] swapped" "$cases/swapped_bits
 expect_fail "macros, pins and a chain out of place" "$cases/misplaced.def" "" \
   "north_row_order" "macro_orientation/u_spectra.u_macro" "pin_side/clk" "chain_end/chain0"
 
+# PORT REGISTERS
+# The placed design with the output valid's register moved 100 um west, where the placer had put it beside the
+# reset synchroniser, must miss the reach of that port alone.
+port_case=${PORT_REGISTER_CASE:-$root/build/floorplan_port_register}
+rm -rf "$port_case"
+mkdir -p "$port_case"
+if [ -f "$placed_def" ] && python3 "$cases/port_register_case.py" "$placed_def" \
+     "$(dirname "$placed_def")/scan_chains.json" "$port_case/port_register_far.def" \
+     'u_cancel.ul_out_tvalid_q$_DFF_PP0_' -100; then
+  tried=$((tried + 1))
+  output=$(python3 "$check" "$port_case/port_register_far.def" --chains "$port_case/port_register_far_scan_chains.json" \
+    --level pimc 2>&1)
+  code=$?
+  wanted='MISS port_register_reach/ul_out_tvalid: u_cancel.ul_out_tvalid_q$_DFF_PP0_ stands'
+  if [ "$code" -ne 0 ] && [[ $output == *"$wanted"* ]] && [ "$(grep -c '^MISS' <<< "$output")" -eq 1 ]; then
+    echo "output valid's register 100 um from its pin: fails on ${wanted#MISS }"
+    shown=$((shown + 1))
+  else
+    echo "output valid's register 100 um from its pin: wanted that miss alone"
+    grep '^MISS\|passed' <<< "$output" | tail -n 8
+    missed=$((missed + 1))
+  fi
+else
+  echo "port register case: not written"
+  missed=$((missed + 1))
+fi
+
 # SPARE CELLS AND REVISION TIES
 # These cases come from one small layout, spares_good, which misses only what a band of rows cannot meet
 # (utilization, pins, chain count). A bad case must add the named misses and no other rule than its own.

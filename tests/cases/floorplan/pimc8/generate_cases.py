@@ -18,6 +18,8 @@ TIE = "u_core.u_revision.g_bit[{}].u_tie_{}"
 SHARED_TRACK = 0.189
 GUARDED_TRACKS = (0.225, 0.045)
 OFF_EDGE = 0.96
+VALID_REGISTER = "u_core.u_cancel.ul_out_tvalid_q$_DFF_PP0_"
+PORT_REGISTER_MOVE = 100.0
 
 
 # DEF TEXT
@@ -191,6 +193,11 @@ def placed_cases(path, masters):
     case = base.copy()
     case.remove_unit("u_core.u_weight.")
     yield "unit_lost", case
+
+    # The output valid's register 100 um west of its pin, where the placer had put it beside the reset synchroniser.
+    case = base.copy()
+    case.move(VALID_REGISTER, -PORT_REGISTER_MOVE, dbu)
+    yield "port_register_far", case
 
     case = base.copy()
     prefix = "spare_c0_r1"

@@ -103,6 +103,8 @@ expect_own_fault "port dl_tready beside the west end macro" port_beside_macro \
   "north_row_ports/west|pin_order/dl_tready" "north_row_ports/west: 1 ports above"
 expect_own_fault "weight unit's named cells missing" unit_lost "utilization_start|utilization" \
   "utilization_start:"
+expect_own_fault "output valid's register 100 um from its pin" port_register_far "port_register_reach/ul_out_tvalid" \
+  "port_register_reach/ul_out_tvalid: u_core.u_cancel.ul_out_tvalid_q\$_DFF_PP0_ stands"
 expect_own_fault "spare group missing from a tile with room" spare_missing "spare_count/spare_c0_r1|spare_reach" \
   "spare_count/spare_c0_r1: no group"
 expect_own_fault "revision tie-low of bit 1 missing" tie_missing "revision_cells/bit1/u_tie_low" \
