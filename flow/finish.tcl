@@ -4,7 +4,7 @@ source $FLOW_DIR/route_common.tcl
 set_thread_count $LAYOUT_THREADS
 
 # READ DESIGN
-read_layout_design $RESULTS_DIR/5_3_output_paths.odb
+read_layout_design $RESULTS_DIR/5_3_port_paths.odb
 set ::clock_tree_built 1
 read_mode_constraints
 

@@ -1,3 +1,9 @@
+# CLEAR ARCS
+# rst_n clears the valid of ul_out asynchronously, and its path through the clear to the port has the east output
+# budget within rst_n's maximum delay (329 ps at SS). Timing leaves clear and preset arcs out unless asked, so
+# every layout stage that sources this file asks, and placement and repair see that path.
+set ::sta_preset_clear_arcs_enabled 1
+
 # CONSTRAINTS
 # An SDC object query that matches nothing only warns in the timer, so the warnings are caught here and fail the
 # stage.

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $FLOW_DIR/floorplan_checks.tcl
 source $FLOW_DIR/place_scan_description.tcl
+source $FLOW_DIR/place_port_registers.tcl
 set_thread_count $THREADS
 
 # READ DESIGN
@@ -19,11 +20,15 @@ proc report_stage {label} {
     [expr {[rsz::design_area] * 1e12}]]
 }
 
+# PORT REGISTERS
+set port_registers [place_port_registers]
+
 # GLOBAL PLACEMENT
 # The scan enable's 8,866 loads would otherwise be buffered by the placer's timing-driven repair, since the net is
 # over every load limit; its tree is built by the stitching below instead, and kept from repair after.
 [[ord::get_db_block] findNet $SCAN_ENABLE_PORT] setDoNotTouch 1
 global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
+release_port_registers $port_registers
 
 # SCAN CHAINS
 source $FLOW_DIR/place_scan_stitch.tcl
@@ -44,6 +49,7 @@ write_def $RESULTS_DIR/3_1_global_place.def
 # Buffers any net over its slew, load or fanout limit, the scan enable tree included, then legalizes.
 repair_design
 detailed_placement
+fix_port_registers $port_registers
 estimate_parasitics -placement
 report_stage "after electrical repair"
 

@@ -130,8 +130,10 @@ proc repair_input_hold {parasitics} {
         if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} {
           continue
         }
-        # The pin behind a port stays free: its net is the port's own.
-        if {[llength [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]] == 0} {
+        # The pin behind a port stays free: its net is the port's own. So does a pin of a dont_touch cell (a port
+        # buffer behind the general hold repair's buffers), which takes no buffer before it.
+        if {[llength [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]] == 0
+            || [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] isDoNotTouch]} {
           continue
         }
         set setup [get_property $pin slack_max]

@@ -36,6 +36,11 @@ foreach inst [$block getInsts] {
 set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $GLOBAL_ROUTE_ADJUSTMENT
 global_route -congestion_report_file $REPORTS_DIR/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
+# The port budgets count from the register whose clock arrival lies nearest the mean when the constraints are
+# read. Read before any wire had its parasitics, they took a register that the routed tree puts off the mean, and
+# repair on them left dl_tdata[15] 3.6 ps short of hold at FF in pimc8's sign-off; read again on the global
+# routes, they take one near the mean of the routed tree, as sign-off does.
+read_mode_constraints
 report_layout_stage "after global route"
 
 # REPAIR ON GLOBAL ROUTES

@@ -191,9 +191,14 @@ set MAX_ROUTING_LAYER M7
 set SETUP_SLACK_MARGIN 0.0
 
 # PORT REGISTERS
-# The interface note has every east-edge port meet a register next to its pin. The floorplan check holds each
-# within PORT_REGISTER_REACH of its pin (register centre to pin, in x plus y).
+# The interface note has every east-edge port meet a register next to its pin. The 68 east port registers stand
+# in three columns, 1.5, 5.0 and 8.5 um in from the core edge, on every other row level with the pins, and the
+# floorplan check holds each within PORT_REGISTER_REACH of its pin (register centre to pin, in x plus y).
 set PORT_REGISTER_EDGES {east}
+set PORT_REGISTER_COLUMNS 3
+set PORT_REGISTER_COLUMN_STEP 3.5
+set PORT_REGISTER_EDGE_GAP 1.5
+set PORT_REGISTER_ROW_STEP 2
 set PORT_REGISTER_REACH 15.0
 
 # IR ESTIMATE
@@ -239,9 +244,15 @@ set CTS_CLOCK_WIRE_LAYER M5
 set SETUP_REPAIR_MARGIN 10
 set HOLD_REPAIR_MARGIN 10
 
-# OUTPUT PATHS
-# At SS a sharp edge at the port buffer's input is under 50 ps (an x2 inverter into a few microns of wire).
+# PORT PATHS
+# At SS a sharp edge at the port buffer's input is under 50 ps (an x2 inverter into a few microns of wire). A
+# port within PORT_PATH_SIZING_MARGIN of its floor has every cell of its path sized, its register among them,
+# which may take the sizes of the scan twins that the scan swap makes and the valid's clear flop. The floors of
+# each level, PORT_PATH_FLOORS, stand in its own settings.
 set OUTPUT_PATH_MAX_SLEW 50
+set PORT_PATH_SIZING_MARGIN 20.0
+set PORT_PATH_SIZING_ROUNDS 4
+set PORT_REGISTER_SIZES {SDFHx1 SDFHx2 SDFHx3 DFFASRHQNx1}
 
 # HOLD ON INPUT PATHS
 # The guard lies above the setup slack of every input path on clk in func and capture, and far below that of

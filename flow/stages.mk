@@ -4,7 +4,7 @@ ROUTE_COMMON = flow/settings.tcl $(LEVEL_SETTINGS) flow/floorplan_checks.tcl flo
 CTS_DB = $(PNR_DIR)/4_cts.odb
 GLOBAL_ROUTE_DB = $(PNR_DIR)/5_1_global_route.odb
 ROUTED_DB = $(PNR_DIR)/5_route.odb
-OUTPUT_PATHS_DB = $(PNR_DIR)/5_3_output_paths.odb
+PORT_SIZING_DB = $(PNR_DIR)/5_3_port_paths.odb
 FINAL_DB = $(PNR_DIR)/6_final.odb
 FINAL_DEF = $(PNR_DIR)/final.def
 FINAL_NETLIST = $(PNR_DIR)/final.v
@@ -35,10 +35,10 @@ $(GLOBAL_ROUTE_DB): $(CTS_DB) flow/route_global.tcl $(ROUTE_COMMON)
 $(ROUTED_DB): $(GLOBAL_ROUTE_DB) flow/route_detail.tcl $(ROUTE_COMMON)
 	RESULTS_DIR=$(PNR_DIR) $(PNR_TOOL) -log $(PNR_DIR)/route_detail.log flow/route_detail.tcl
 
-$(OUTPUT_PATHS_DB): $(ROUTED_DB) flow/route_output_paths.tcl $(ROUTE_COMMON)
-	RESULTS_DIR=$(PNR_DIR) $(PNR_TOOL) -log $(PNR_DIR)/route_output_paths.log flow/route_output_paths.tcl
+$(PORT_SIZING_DB): $(ROUTED_DB) flow/route_port_paths.tcl flow/place_port_registers.tcl $(ROUTE_COMMON)
+	RESULTS_DIR=$(PNR_DIR) $(PNR_TOOL) -log $(PNR_DIR)/route_port_paths.log flow/route_port_paths.tcl
 
-$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) &: $(OUTPUT_PATHS_DB) flow/finish.tcl $(ROUTE_COMMON)
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) &: $(PORT_SIZING_DB) flow/finish.tcl $(ROUTE_COMMON)
 	RESULTS_DIR=$(PNR_DIR) $(PNR_TOOL) -log $(PNR_DIR)/finish.log flow/finish.tcl
 
 $(FINAL_GDS): $(FINAL_DEF) flow/gds.py

@@ -11,7 +11,8 @@ set UTILIZATION_START_LOWEST 52.5
 # PORT PATH FLOORS
 # Worst setup slack of each edge and direction at SS in func and capture, in ps: within 10 ps of release 2.1's
 # (west +136.6 and +378.6, east +65.6 and +122.4, south +303.7 and +119.1, inputs then outputs), and the east
-# input at +60 or more, as the specification's targets have it. The port path report fails under them.
+# input at +60 or more, as the specification's targets have it. The port path sizing of routing aims at them and
+# the port path report fails under them.
 set PORT_PATH_FLOORS {
   {west input} 126.6 {west output} 368.6
   {east input} 60.0 {east output} 112.4

@@ -11,7 +11,8 @@ set UTILIZATION_START_LOWEST 53.5
 # PORT PATH FLOORS
 # Worst setup slack of each edge and direction at SS in func and capture, in ps: within 10 ps of release 3.0's,
 # the derivative's first (west +89.5 and +357.9, east +79.5 and +145.7, south +302.7 and +183.5, inputs then
-# outputs), and the east input at +60 or more. The port path report fails under them.
+# outputs), and the east input at +60 or more. The port path sizing of routing aims at them and the port path
+# report fails under them.
 set PORT_PATH_FLOORS {
   {west input} 79.5 {west output} 347.9
   {east input} 69.5 {east output} 135.7

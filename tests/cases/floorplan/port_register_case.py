@@ -19,7 +19,7 @@ def main():
     dbu = int(next(re.match(r"UNITS DISTANCE MICRONS (\d+) ;", line).group(1)
                    for line in lines if line.startswith("UNITS DISTANCE MICRONS")))
     start = "    - " + args.component.replace("[", "\\[").replace("]", "\\]") + " "
-    index = next((i for i, line in enumerate(lines) if line.startswith(start) and "PLACED (" in line), None)
+    index = next((i for i, line in enumerate(lines) if line.startswith(start) and re.search(r"\+ (PLACED|FIXED) \(", line)), None)
     if index is None:
         raise SystemExit(f"no placed component {args.component} in {args.placed_def}")
     match = re.search(r"\( (-?\d+) (-?\d+) \)", lines[index])
