@@ -1,34 +1,34 @@
 name,figure,value
 pimc,bench_block_cycles,3116
 pimc,bench_latency_cycles,8824
-pimc,cell_area_um2,8364.34
+pimc,cell_area_um2,8366.38
 pimc,core_area_um2,36078.2
 pimc,die_area_um2,37770.8
 pimc,excepted_endpoints,194
 pimc,exceptions,25
-pimc,hold_slack_ns,0.007783
+pimc,hold_slack_ns,0.009851
 pimc,max_delays_ns,15.941
 pimc,period_ns,0.941
-pimc,power_mw,46.0834
-pimc,setup_slack_ns,0.035686
+pimc,power_mw,46.3377
+pimc,setup_slack_ns,0.033198
 pimc,synth_cells,51086
 pimc,timed_endpoints,66567
-pimc,wire_length_um,363934
+pimc,wire_length_um,362378
 pimc8,bench_block_cycles,3628
 pimc8,bench_latency_cycles,8824
-pimc8,cell_area_um2,8686.21
+pimc8,cell_area_um2,8697.57
 pimc8,core_area_um2,41313.9
 pimc8,die_area_um2,43124.1
 pimc8,excepted_endpoints,202
 pimc8,exceptions,25
-pimc8,hold_slack_ns,0.008441
+pimc8,hold_slack_ns,0.009354
 pimc8,max_delays_ns,15.941
 pimc8,period_ns,0.941
-pimc8,power_mw,57.2489
-pimc8,setup_slack_ns,0.027693
+pimc8,power_mw,57.207
+pimc8,setup_slack_ns,0.032431
 pimc8,synth_cells,52128
 pimc8,timed_endpoints,71149
-pimc8,wire_length_um,404543
+pimc8,wire_length_um,400129
 pimc8_revision_2,bench_block_cycles,3628
 pimc8_revision_2,bench_latency_cycles,8824
 pimc8_revision_2,cell_area_um2,8690.03
