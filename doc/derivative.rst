@@ -721,6 +721,13 @@ derivative's RTL freeze as a goal and a ceiling of 105,000 cells. ``make handoff
 six-term block's set of hand-off views under the cell name ``pimc8``, with an MBIST description and a revision tie
 list of its own, and the integration notes describe them.
 
+The port registers of the east edge are placed beside their pins as at six terms, and the port path floors of
+``pimc8`` stand in ``flow/levels/pimc8.tcl``: the worst setup slack of each edge and direction at SS in func and
+capture within 10 ps of release 3.0's, the derivative's first (west +89.5 and +357.9 ps, east +79.5 and +145.7,
+south +302.7 and +183.5, inputs then outputs), and the east input at +60 ps or more, so 79.5, 347.9, 69.5, 135.7,
+292.7 and 173.5 ps. The six-term block's floors, from release 2.1, would have put release 3.0's west input
+(+89.5 ps) 37 ps under its floor.
+
 Verification
 ------------
 
@@ -736,7 +743,8 @@ Verification
   D1).
 - The floorplan check runs on the placed and final layouts of ``pimc8``: north row and channels, pin plan, chains,
   starting utilization of at least 53.5%, spare grid, tie pairs, the M2 blockage over them and, on the final
-  layout, each revision via's straight move onto the other pin, also from a tab.
+  layout, each revision via's straight move onto the other pin, also from a tab, and every east-edge port
+  register within 15 um of its pin.
 - ``make revision-change LEVEL=pimc8`` moves all four revision bits on the synthesised netlist and proves it equal
   to the RTL with the value 14 and different from the RTL with 1. CI runs ``make revision-change-placed
   LEVEL=pimc8``, which proves the same change on the placed netlist equal to the synthesised one's (finding D8).

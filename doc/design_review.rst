@@ -869,6 +869,7 @@ sign-off's timing, crossing and equivalence results on that layout. It ran no la
      - minor
      - The placer put the valid flop beside the reset synchroniser, 108 um from its pin, with a BUFx6f between,
        so the east edge's worst output path is now the valid's.
-     - Recorded. The path keeps +151.2 ps at SS, above release 2.1's +122.4 ps, and the note's rule now reads
-       "no logic but buffers".
-     - ``make port-paths``
+     - Placement puts every east-edge port register, the valid's flop among them, beside its pin and keeps it
+       there, and the note's rule reads as released ("next to its pin with no logic in between").
+     - Floorplan check rule ``port_register_reach`` (within 15 um), placed and final layouts; ``make
+       port-paths``

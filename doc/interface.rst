@@ -108,8 +108,8 @@ Ports
      - south
      - High in both scan modes. It hands the core reset directly to ``rst_n``.
 
-Every east-edge port meets a register with no logic but buffers in between, because the channel filters leave
-only about 300 ps inside the block.
+Every east-edge port meets a register next to its pin with no logic in between, because the channel filters
+leave only about 300 ps inside the block.
 
 Streams
 -------

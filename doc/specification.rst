@@ -1122,10 +1122,11 @@ Output paths
 
 The spares change the placement, and in the first layout of revision D the placer left the small inverter
 between ``u_dl_port.dl_tready`` and its port buffer 18 um from the register, so the west output lost 21.5 ps
-against release 2.1. A sizing step on the routed database now gives every cell on an output port's worst setup
-path whose output slew at SS exceeds 50 ps the size of its function that gives the path the most slack, unless
-that takes its hold slack under the hold repair margin. Registers keep their cells, only the resized cells move,
-and only their nets are routed again.
+against release 2.1. A sizing step on the routed database gives every cell on an output port's worst setup path
+whose output slew at SS exceeds 50 ps the size of its function that gives the path the most slack, unless that
+takes its hold slack under the hold repair margin. Only the resized cells move, and only their nets are routed
+again. Revision G's layout extends the step to registers and input paths near their floors (section "Revision G:
+output valid in reset", "Port registers and port paths").
 
 Verification
 ~~~~~~~~~~~~
@@ -1597,8 +1598,9 @@ clear is off, and the tester's reset reaches the bit through the bypass as it re
 
 Synthesis maps the bit to ``DFFASRHQNx1``, which has no scan twin, so it stays out of the chains as the TAP's
 start bit does. Scan observes neither its input gate nor the clear, so a tester checks the clear in
-functional mode (``ul_out_tvalid`` low with ``rst_n`` low). The pin still meets a register with no logic in
-between, so the east edge's output budget is unchanged. The crossing check takes the raw reset's path to the clear
+functional mode (``ul_out_tvalid`` low with ``rst_n`` low). The pin still meets its register next to it with no
+logic in between (placement keeps the flop beside the pin, below), so the east edge's output budget is unchanged.
+The crossing check takes the raw reset's path to the clear
 under an entry of its own, with the reason above, and ``rst_n``'s maximum delay of one ``clk`` period bounds its
 wire to the clear as it bounds the wire to the synchroniser.
 
@@ -1609,15 +1611,43 @@ The change needs a flop with an asynchronous clear, fed from the ``rst_n`` pin o
 edge's output. No spare group holds such a flop (the spare flops are scan flops without a reset), so it cannot
 be drawn in metal, and both parts are built again from the RTL. The peak clear and the revision values 7 and 3
 stand in ``rtl/``, the bench and the checks, and the synthesised netlists are new. The floorplans, pin plans,
-outlines, grids, spare groups and scripts are the released ones. The committed hand-off views are written again
-from the new layouts, and the integration notes give what changed in them.
+outlines, grids and spare groups are the released ones. The committed hand-off views are written again from
+the new layouts, and the integration notes give what changed in them.
+
+Port registers and port paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing in placement kept a port register at its pin. In the first layout of revision G the placer put the valid
+flop beside the reset synchroniser that drives its clear, 110 um from its pin, and 36 of the other 67 east-edge
+port registers 15.9 to 85.9 um from theirs (51 of 67 in ``pimc8``); and the sizing step of the routed block left
+registers as synthesis chose them and looked at output paths only. The layout therefore does three things for the
+ports:
+
+- A port register is one that meets its port through buffers and inverters alone. Before global placement the
+  68 of the east edge are put on sites in three columns 1.5 to 10 um in from the core edge, on every other row
+  level with the pins and in the pins' order, and kept there while the placer builds the rest of the logic round
+  them; legalization then moves them by a few sites at most. The floorplan check holds each within 15 um of its
+  pin (register centre to pin, in x plus y) on the placed and the final layout.
+- The path from ``rst_n`` through the valid's clear to ``ul_out_tvalid`` now crosses the block from the south
+  edge's test controls to the east edge, so every layout stage times clear arcs, and placement and repair buffer
+  that path for its 329 ps.
+- The sizing step on the routed block (section "Revision D", "Output paths") becomes a port path sizing step. A
+  port whose worst setup slack at SS lies within 20 ps of its floor has every cell of its worst path sized, its
+  register among them (the scan twins' sizes SDFHx1 to SDFHx3 and every threshold voltage, and the valid's
+  ``DFFASRHQNx1`` in each), and again on the path that is then its worst, up to four rounds. Port buffers keep
+  their cells, since the hand-off views give their pin loads.
+
+The floors are the worst setup slack of each edge and direction at SS in func and capture: within 10 ps of
+release 2.1's for the six-term block and of release 3.0's for ``pimc8``, and the east input at +60 ps or more.
+The port path report fails under a floor, and where the clear path misses its budget at SS or FF.
 
 Targets
 ~~~~~~~
 
 The locked limits of each level, and the bars of release 2.2: setup +20 ps or more at SS in func and capture, hold
-+5 ps or more at FF in every mode, and 46.6 mW at full load for the six-term block. The port paths must keep the
-east input's +60 ps.
++5 ps or more at FF in every mode, and 46.6 mW at full load for the six-term block. Every port path keeps its
+floor (above), the east input's +60 ps among them, and every east-edge port register stands within 15 um of its
+pin.
 
 Verification
 ~~~~~~~~~~~~
@@ -1628,6 +1658,9 @@ Verification
 - The bench's peak clear checks, from revision F, run in the ``config`` run on the RTL and the netlists.
 - The own checks read IDCODE 0x75043001 and 0x35038001 on the final netlists, and the floorplan check reads
   revisions 7 and 3 from the ties.
+- The floorplan check's rule ``port_register_reach`` and the port path report's floors fail on release 4.0's
+  layouts (the first of revision G), and their self-tests show them failing on a register moved from its pin, on
+  release 4.0's port path tables, on a missing row and on a clear path over its budget.
 
 Floorplan and clocking
 ----------------------

@@ -594,6 +594,39 @@ add its own misses to the good layout's and no other, and the test regenerates t
 committed files are the generator's. The spare flop listed in a chain is still tied, so that case also breaks
 the chain's trace.
 
+Port registers and port path floors
+-----------------------------------
+
+Two own checks hold the ports of both levels. Neither is a sign-off check; both run in ``make signoff`` on the
+final layout, and their self-tests run in CI.
+
+- The floorplan check's rule ``port_register_reach`` takes every signal pin of the edges in
+  ``PORT_REGISTER_EDGES`` (the east edge) and follows it through buffers and inverters alone: from an input to
+  every register whose data pin it reaches, from an output back to the register that drives it. Each such
+  register must stand within ``PORT_REGISTER_REACH`` (15 um) of its pin, register centre to pin centre in x plus
+  y, and a port that meets no register so (``port_register``) fails as well. It runs on the placed and the final
+  layout (``make check-floorplan``, ``make check-floorplan-final``).
+- The port path report (``make port-paths``) holds the worst setup slack of each edge and direction at SS in func
+  and capture to the level's ``PORT_PATH_FLOORS``, and the path from ``rst_n`` through the valid's clear to
+  ``ul_out_tvalid`` to its budget (slack 0 or more at SS and FF), and exits 1 on a miss. A missing figure is a
+  miss. ``--floors-of`` applies the same test to a table that the report wrote earlier.
+
+On release 4.0's layouts (run 56) both fail, as they should: the floorplan check finds 37 east port registers of
+the six-term block 15.9 to 110.0 um from their pins (52 of ``pimc8``'s, up to 113.9 um), on the placed layout as
+on the final one, and the report's tables miss four floors of the six-term block (the west output +351.1 ps
+against +368.6 and the east input +57.9 against +60, in func and capture) and two of ``pimc8`` (the west output
++347.3 against +347.9).
+
+The self-tests:
+
+- ``make check-floorplan-selftest`` moves the output valid's register 100 um west on the placed layout and wants
+  the miss ``port_register_reach/ul_out_tvalid`` alone (``tests/cases/floorplan/port_register_case.py``; in
+  ``pimc8``'s test, the case ``port_register_far``).
+- ``make port-paths-selftest`` (``tests/cases/port_paths/run.sh``) wants release 4.0's tables to fail on exactly
+  the floors above, a trial layout's table to fail on its clear path alone (-160.7 ps at SS, the flow then not
+  timing clear arcs), a table without the func row of the east input to fail on that row, and a table with each
+  figure raised to its floor to pass.
+
 Open points
 -----------
 
