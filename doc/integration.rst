@@ -8,21 +8,23 @@ core clock ``clk``, the test clock ``tck``, two resets, an IEEE 1149.1 test acce
 ``pimc8`` has the same ports, clocks, resets and pin order on a larger outline of 252.7 x 170.6 um with 13 macros,
 and the part "Eight-term derivative pimc8" at the end gives what differs for it.
 
-The notes describe release 4.0: revision G of ``pimc``, and in the last part revision 3 of ``pimc8``. Both are new
-layouts from one RTL, on the released floorplans, pin plans, outlines, power grids and spare groups. Against
-releases 2.3 and 3.0 the function differs in two points. A configuration write to BLOCK_CYCLES clears it ("Revision
-and metal changes"), and ``ul_out_tvalid`` is low while ``rst_n`` is low ("Resets"). The LEF, pin order and pin
-table are those of releases 1.1 to 2.3 byte for byte, and the spare cell list differs from release 2.3's only in
-the revision ties' nets. The Liberty models and every other view are new. Every figure in these notes comes from
-run 56 in the table of runs, ``make signoff`` on a clean checkout of commit 17f8999, unless its line names another
-run.
+The notes describe release 4.1: revision G of ``pimc``, and in the last part revision 3 of ``pimc8``. Release 4.1
+is a second layout of release 4.0's RTL for both parts, on the released floorplans, pin plans, outlines, power
+grids and spare groups. Every east-edge port register now stands next to its pin ("Port budgets"). The function,
+IDCODE, VERSION, LEF, pin order, pin table and outline are those of release 4.0, and the Liberty models, the DEF,
+the netlists and the GDS are new ("Views"). Against releases 2.3 and 3.0 the function differs in two points. A
+configuration write to BLOCK_CYCLES clears it ("Revision and metal changes"), and ``ul_out_tvalid`` is low while
+``rst_n`` is low ("Resets"). Every figure in these notes comes from run 62 in the table of runs, ``make signoff``
+on a clean checkout of commit 44dd4b5, unless its line names another run.
 
 Views
 -----
 
 ``make handoff`` builds every view from the final database into ``build/handoff/``. The LEF, the nine Liberty
 files, the pin order file, the pin table and the spare cell list are also committed under ``handoff/`` and are
-refreshed from the same build.
+refreshed from the same build. Against release 4.0 the Liberty models, the DEF, the netlists, the SPEF, the GDS,
+the scan description and the revision tie list are new. The LEF, pin order and pin table are those of releases 1.1
+to 4.0 byte for byte, and the spare cell list is release 4.0's byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -65,15 +67,19 @@ The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Each
 a session of its own, with only its corner's libraries loaded and from its mode's SDC without the driving cells.
 The shift models carry the scan ports' arcs against ``clk``, ``scan_out[8]`` against ``tck``, and the setup
 and hold of ``scan_en`` against both clocks. ``test_mode`` has no arc in any mode, since every mode holds it by
-case analysis. The capture models differ from the func ones only in the ``rst_n`` arc, which the reset bypass
+case analysis. The capture models differ from the func ones only in the ``rst_n`` arcs, which the reset bypass
 of test mode changes.
 
 Each output pin's capacitance in the Liberty models includes the block's own wire from its port buffer to the pin
-(up to 18.2 fF on ``ul_out_tdata``), so the chip's timer must keep that pin load on the net it drives. Left out,
-the east outputs read early. The models carry no arc for the bounds between ``clk`` and ``tck`` (set_max_delay
-between the clocks), since the model writer drops such exceptions, and the two reset inputs are bounded by a
-maximum delay only. No model has an arc from ``rst_n`` to ``ul_out_tvalid``, so the chip's timer does not see the
-valid's asynchronous clear ("Resets").
+(up to 7.5 fF, on ``tdo``), so the chip's timer must keep that pin load on the net it drives. Left out, the
+outputs read early. The models carry no arc for the bounds between ``clk`` and ``tck`` (set_max_delay between the
+clocks), since the model writer drops such exceptions, and the two reset inputs are bounded by a maximum delay
+only. The models do carry the asynchronous clears. Every model has an arc from ``trst_n`` to the fall of ``tdo``,
+and the func models have one from ``rst_n`` to the fall of ``ul_out_tvalid`` (the valid's clear, "Resets"), which
+is off in test mode. With the clears timed, every func and capture model also gives ``trst_n`` a setup check
+against ``clk``, from the TAP's cleared registers to the core's registers. ``trst_n`` stays an asynchronous input
+bounded by its maximum delay, and the chip may treat that check as such. The model comparison of ``make
+handoff-compare`` does not cover these arcs.
 
 Clocks
 ------
@@ -113,19 +119,19 @@ the chip's clock balancing, the insertion delay from the pin to the register clo
      - SS
      - FF
    * - ``clk``
-     - 209.8 to 269.2 ps
-     - 132.2 to 167.3 ps
+     - 214.8 to 271.8 ps
+     - 131.3 to 169.2 ps
    * - ``tck``
-     - 79.7 to 98.9 ps
-     - 48.9 to 59.6 ps
+     - 80.4 to 101.3 ps
+     - 49.0 to 61.2 ps
 
 These come from the own clock check (``make ownchecks``) with the extracted parasitics of the sign-off, which puts
-the skew at 27.7 ps on ``clk`` and 6.0 ps on ``tck`` at SS. They are the same in func, shift and capture, since the
+the skew at 20.5 ps on ``clk`` and 8.7 ps on ``tck`` at SS. They are the same in func, shift and capture, since the
 clock gates pass the clock in every mode.
 
 The port budgets count from the mean arrival of the clock at the block's registers, not from the pin. The
-sign-off clock check gives that mean as 240.4 ps at SS and 149.5 ps at FF for ``clk``, and
-91.7 and 55.2 ps for ``tck``. A chip register that exchanges data with the block is balanced to
+sign-off clock check gives that mean as 242.0 ps at SS and 150.1 ps at FF for ``clk``, and
+94.0 and 56.7 ps for ``tck``. A chip register that exchanges data with the block is balanced to
 that mean arrival.
 
 Resets
@@ -159,7 +165,7 @@ the sweep ends. A TREADY can still be high for a few ``clk`` edges after ``rst_n
 The exception is the valid register of ``ul_out`` (``u_cancel.ul_out_tvalid_q``), which ``rst_n`` clears
 asynchronously, so ``ul_out_tvalid`` is low while ``rst_n`` is low, as AXI4-Stream asks of a master. The fall
 reaches the pin at most 329 ps after ``rst_n`` falls at its own pin, which is ``rst_n``'s maximum delay of one
-``clk`` period less the east output budget. The path takes 254.7 ps at SS and 134.4 ps at FF, timed with the clear
+``clk`` period less the east output budget. The path takes 192.8 ps at SS and 116.2 ps at FF, timed with the clear
 arcs by ``make port-paths``. A beat whose valid is high when ``rst_n`` falls is cut short and is not transferred.
 The clear is released while the synchronised reset still holds the register's input low, so the rise of ``rst_n``
 cannot change the register and needs no timing against ``clk``. The chip must therefore:
@@ -243,9 +249,14 @@ registers (see "Clocks"). The constraints drive every input with a BUFx4_ASAP7_7
 
 Every port but the two clocks meets a buffer beside its pin, which timing repair keeps. On the east edge that
 buffer and a register are all that stand between the pin and the core, because the channel filters leave the
-block about 300 ps. ``scan_en`` is timed in shift mode as an input against ``clk``, with the south edge's budget
-of 4.0 ns (see "Scan enable"), and held at 0 in func and capture. ``test_mode`` is held constant in every mode,
-so its budget does not bind, and the scan protocol gives its timing.
+block about 300 ps. The one exception is ``ul_in_tvalid``, which also reaches the input ready register and its
+gap counter (``u_cancel.gap_q``) through a gate. Every east-edge port register (the 68 registers that meet an east
+port through buffers and inverters alone, the valid's clear flop among them) is placed next to its pin and kept
+there. The final floorplan check holds each within 15 um of its pin, and the farthest stands 13.2 um away.
+
+``scan_en`` is timed in shift mode as an input against ``clk``, with the south edge's budget of 4.0 ns (see "Scan
+enable"), and held at 0 in func and capture. ``test_mode`` is held constant in every mode, so its budget does
+not bind, and the scan protocol gives its timing.
 
 Pin order
 ---------
@@ -334,17 +345,17 @@ at no less than the specification's figure (2.5 mW for a 256x128 or 64x256 macro
    * - Figure
      - Value
    * - Full-load power, TT
-     - 46.08 mW, of which 28.32 mW in the macros
+     - 46.34 mW, of which 28.32 mW in the macros
    * - Full-load power of the chip's eight blocks, TT
-     - 368.7 mW
+     - 370.7 mW
    * - Leakage at TT, in the above
      - 1.49 mW, of which 1.42 mW in the macros
    * - Full-load current from each rail at 0.70 V
-     - 65.8 mA
+     - 66.2 mA
    * - Worst static drop at full load
-     - VDD 0.89% (6.2 mV), VSS 0.84% (5.9 mV)
+     - VDD 0.83% (5.8 mV), VSS 0.82% (5.8 mV)
    * - Worst static drop at 1.25 times full load
-     - VDD 1.11%, VSS 1.05% (static drop scales with the current)
+     - VDD 1.03%, VSS 1.03% (static drop scales with the current)
 
 The figures come from the power and IR checks of the whole sign-off of ``pimc``. The macros' share of
 the leakage is summed from the power check's report by instance, and the current and the drop at 1.25 times full
@@ -371,11 +382,11 @@ high throughout. In test mode ``rst_n`` is the core reset (see "Resets").
      - Flops
      - Clock
      - ``scan_out`` against ``scan_in``
-   * - 0 to 4, 6, 7, 10 to 15
+   * - 0 to 4, 6, 7, 9 to 12, 14, 15
      - 554
      - ``clk``
      - Not inverted
-   * - 5, 9
+   * - 5, 13
      - 555
      - ``clk``
      - Inverted
@@ -455,20 +466,20 @@ repair leaves the tree as the stitching built it. The shift constraints time ``s
      - SS
      - FF
    * - Insertion, root input to SE pins
-     - 132.1 to 318.7 ps
-     - 96.8 to 218.1 ps
+     - 139.5 to 344.6 ps
+     - 105.7 to 238.6 ps
    * - Largest slew in the tree
-     - 169.2 ps
-     - 158.4 ps
+     - 209.0 ps
+     - 202.3 ps
    * - Worst setup, at 10 ns
-     - +5,428.9 ps
+     - +5,394.7 ps
      -
    * - Worst hold
      -
-     - +71.6 ps
+     - +87.6 ps
 
 The figures come from ``make port-paths`` on the final layout with the sign-off's parasitics. The worst
-setup is a ``tck`` register of the data shift register (``u_tap.dr_shift_q[26]``), which takes ``scan_en`` at the
+setup is a ``tck`` register of the data shift register (``u_tap.dr_shift_q[22]``), which takes ``scan_en`` at the
 rising edge, as every scan flop does.
 
 A flush test shifts a known sequence with the shift levels and no capture. Each ``scan_out[i]`` then repeats
@@ -892,10 +903,16 @@ D, 5 in revision E and 7 in revision G.
      - 0x75043001
      - 0x00070006
      - BLOCK_CYCLES cleared by a write and ``ul_out_tvalid`` low in reset, a new layout from the RTL
+   * - 4.1
+     - G
+     - in the README
+     - 0x75043001
+     - 0x00070006
+     - A second layout of 4.0's RTL, every east port register next to its pin
 
 Between releases 2.2 and 2.3 only the V1 and M2 masks differ, inside the outline of bit 0's tie pair, so a chip
-made with release 2.2's base layers takes revision E with those two masks. Revision G is a new layout, and a chip
-takes every mask of release 4.0.
+made with release 2.2's base layers takes revision E with those two masks. Releases 4.0 and 4.1 are two layouts
+of revision G. A chip takes every mask of one of them, and both read the same IDCODE and VERSION.
 
 Revision G differs in function from revision E in two points. A configuration write to BLOCK_CYCLES (0x06) clears
 it, with its data ignored, so software that measures the peak over a window writes 0x06 at its start and reads
@@ -930,11 +947,11 @@ pair with its net and V1 via.
    * - 0
      - 1
      - ``g_bit[0].u_tie_high``
-     - (119.853, 8.289)
+     - (119.853, 8.325)
    * - 1
      - 1
      - ``g_bit[1].u_tie_high``
-     - (120.177, 8.325)
+     - (120.177, 8.181)
    * - 2
      - 1
      - ``g_bit[2].u_tie_high``
@@ -951,7 +968,7 @@ REVISION_BITS=i`` makes such a change in a copy of the synthesised netlist and p
 i changed, and unequal to the RTL as it is. ``make revision-change-final`` adds the proof that the same change on
 the final netlist equals the change on the synthesised one.
 
-Bits 0 and 3 move by a straight via. The vias of bits 1 and 2 sit at y 8.325 um on their tie-high pins, above the
+Bits 1 and 3 move by a straight via. The vias of bits 0 and 2 sit at y 8.325 um on their tie-high pins, above the
 top of the tie-low pin (8.300 um), so a change of either needs the via lower on the new pin and a jog in M2, drawn
 and checked on its own.
 
@@ -966,7 +983,7 @@ output is unloaded, and the cells are fixed and named ``spare_c<column>_r<row>_<
 standard cell can stand lies within 25 um of a group, a wire that costs at most 25 ps at SS from an LVT x1 cell.
 
 Revision G holds 54 groups in 54 of the 70 tiles (the other 16 lie under the north macros, between the macros of a
-pair or beside the uplink delay macro): 648 cells, 70.1 um\ :sup:`2` of the block's 8,364.3 um\ :sup:`2` of cells,
+pair or beside the uplink delay macro): 648 cells, 70.1 um\ :sup:`2` of the block's 8,366.4 um\ :sup:`2` of cells,
 and 0.63 uW of leakage at TT. No row site is more than 23.8 um from a group, and every spare is free. The hand-off
 view ``pimc_spares.csv`` lists each spare cell and revision tie with its place, orientation and nets.
 
@@ -1022,10 +1039,10 @@ Eight-term derivative pimc8
 specified in the "Eight-term derivative specification". It has the ports, port names and widths, clocks, resets,
 modes and pin order by edge of ``pimc``, 13 SRAM macros and the cell name ``pimc8``, so the views of both blocks
 can sit in one library. The notes above hold for ``pimc8`` except where this part says otherwise. This part
-describes its revision 3, released in release 4.0 beside revision G of ``pimc`` and built from the same RTL, with
-the same two changes of function. Revision 1 was released in release 3.0.
+describes its revision 3, released in release 4.0 and laid out again for release 4.1 beside revision G of ``pimc``,
+built from the same RTL, with the same two changes of function. Revision 1 was released in release 3.0.
 
-The figures in this part come from run 56, which built both blocks from their sources and gave SIGNOFF PASS for
+The figures in this part come from run 62, which built both blocks from their sources and gave SIGNOFF PASS for
 ``pimc8`` (28 passed). Each table names the part of that run that gave it, either the whole sign-off of
 ``pimc8`` (``signoff/pimc8.toml``), the own checks, the port path and TAP path reports that the run made on
 ``pimc8``'s final layout with the sign-off's parasitics, or the integration trial.
@@ -1038,14 +1055,16 @@ from its final database. The LEF (``pimc8.lef``), the nine Liberty models (``pim
 ``pimc8_func_SS.lib``), the pin order (``pimc8_pins.csv``) and the pin table (``pins.rst``) are committed under
 ``handoff/pimc8/``. Two views are the derivative's own: the MBIST description ``pimc8_mbist.csv`` and the revision
 tie list ``pimc8_revision.csv``. The spare cell list, the MBIST description and the revision tie list are
-committed with them.
+committed with them. Against release 4.0 the Liberty models, the revision tie list, the DEF, the netlists, the
+SPEF, the GDS and the scan description are new. The LEF, pin order, pin table, spare cell list and MBIST
+description are release 4.0's byte for byte. The largest output pin capacitance in the models is 10.4 fF, on ``tdo``.
 
 Both blocks' views can be read together. ``make handoff-integration`` reads the kit's LEF, both blocks' LEF and
 their func models at SS, TT and FF into one timing session, links a small top that holds one block of each kind,
 places both on one die in a placement database, and checks the names and pins. It fails where a cell, pin or
 module name clashes, where a final netlist defines a module that the other also defines, or where a model's pins,
 directions and bus widths differ from its LEF or from its netlist's top ports. On the views of both blocks in run
-56 it printed:
+62 it printed:
 
 .. code-block:: text
 
@@ -1056,7 +1075,7 @@ directions and bus widths differ from its LEF or from its netlist's top ports. O
    HANDOFF integration PASS 2 blocks (pimc, pimc8) with 6 models and 644 masters in one session, 2 instances linked and placed; no cell, pin or module name clashes, and every model's pins match its LEF and netlist
 
 Each final netlist defines its top module alone, with the kit's cells and macros as leaves, so the two netlists can
-be read into one session. The session's slacks through the models (setup +98.3 ps at SS, hold -24.9 ps at SS on
+be read into one session. The session's slacks through the models (setup +123.7 ps at SS, hold -20.4 ps at SS on
 ``tms``) come from ideal clocks at the block pins, whereas the port budgets count from the mean arrival inside each
 block ("Port budgets"), so they are not a check. Its self-test sees the check fail on a ``pimc8`` abstract with
 ``scan_en`` renamed and on a ``pimc8`` netlist that also defines ``pimc``.
@@ -1121,11 +1140,12 @@ reaches the eight copies in one order without crossings.
      - x 128.364 to 128.748
 
 A span runs from the first to the last pin centre of the group, in um from the die's lower left corner. Both
-columns were read from the final DEFs of run 56. The LEF, pin order and pin table of both blocks are those of
-releases 2.3 and 3.0 byte for byte. The east groups keep their height above the south edge, and the west group's
-top pin keeps its distance of 90.468 um below the north edge, under the end macro of the north row. On the south
-edge ``clk`` stays within 0.012 um of the die's vertical centre line, with the test controls west of it and the TAP
-east of it, and the 16 scan pairs spread over the wider edge. A copy placed mirrored has bit 0 as its northmost
+columns were read from the final DEFs of run 62. The LEF, pin order and pin table of ``pimc`` are those of
+releases 1.1 to 4.0 byte for byte, and those of ``pimc8`` are those of releases 3.0 and 4.0. The east groups keep
+their height above the south edge, and the west group's top pin keeps its distance of 90.468 um below the north
+edge, under the end macro of the north row. On the south edge ``clk`` stays within 0.012 um of the die's vertical
+centre line, with the test controls west of it and the TAP east of it, and the 16 scan pairs spread over the wider
+edge. A copy placed mirrored has bit 0 as its northmost
 pin, as in "Pin order". The pin table ``handoff/pimc8/pins.rst`` gives every pin with its budget.
 
 Power of pimc8
@@ -1148,25 +1168,25 @@ with the real sites.
      - ``pimc8``
      - ``pimc``
    * - Full-load power, TT
-     - 57.25 mW, of which 35.49 mW in the macros
-     - 46.08 mW
+     - 57.21 mW, of which 35.46 mW in the macros
+     - 46.34 mW
    * - Full-load power of the chip's eight blocks, TT
-     - 458.0 mW
-     - 368.7 mW
+     - 457.7 mW
+     - 370.7 mW
    * - Leakage at TT, in the above
      - 1.76 mW, of which 1.68 mW in the macros
      - 1.49 mW
    * - Full-load current from each rail at 0.70 V
-     - 81.8 mA
-     - 65.8 mA
+     - 81.7 mA
+     - 66.2 mA
    * - Worst static drop at full load
-     - ``VDD`` 1.13% (7.9 mV), ``VSS`` 1.11% (7.8 mV)
-     - ``VDD`` 0.89%, ``VSS`` 0.84%
+     - ``VDD`` 1.06% (7.5 mV), ``VSS`` 1.04% (7.3 mV)
+     - ``VDD`` 0.83%, ``VSS`` 0.82%
    * - Worst static drop at 1.25 times full load
-     - ``VDD`` 1.41%, ``VSS`` 1.39%
-     - ``VDD`` 1.11%, ``VSS`` 1.05%
+     - ``VDD`` 1.33%, ``VSS`` 1.30%
+     - ``VDD`` 1.03%, ``VSS`` 1.03%
 
-The ``pimc8`` figures come from the power and IR checks of the whole sign-off of ``pimc8`` in run 56, and the
+The ``pimc8`` figures come from the power and IR checks of the whole sign-off of ``pimc8`` in run 62, and the
 ``pimc`` figures from "Power". The macros' share of the leakage is summed from that power check's report by
 instance, and the current and the drop at 1.25 times full load are scaled from its figures. Both rails stay under
 the specification's 3% at 1.25 times full load. On ``pimc8`` the worst rail is ``VDD``, near the middle of the core
@@ -1189,32 +1209,32 @@ block's. Each budget counts from the mean clock arrival at the block's own regis
      - ``pimc`` SS
      - ``pimc`` FF
    * - ``clk`` insertion, pin to register clock pins
-     - 213.0 to 271.2
-     - 130.0 to 171.6
-     - 209.8 to 269.2
-     - 132.2 to 167.3
+     - 207.3 to 267.9
+     - 126.5 to 176.3
+     - 214.8 to 271.8
+     - 131.3 to 169.2
    * - ``tck`` insertion, pin to register clock pins
-     - 82.7 to 104.0
-     - 50.2 to 62.9
-     - 79.7 to 98.9
-     - 48.9 to 59.6
+     - 91.6 to 111.4
+     - 55.4 to 67.1
+     - 80.4 to 101.3
+     - 49.0 to 61.2
    * - ``clk`` mean arrival at the registers
-     - 240.6
-     - 147.6
-     - 240.4
-     - 149.5
+     - 236.4
+     - 145.7
+     - 242.0
+     - 150.1
    * - ``tck`` mean arrival at the registers
-     - 96.3
-     - 58.0
-     - 91.7
-     - 55.2
+     - 103.7
+     - 62.4
+     - 94.0
+     - 56.7
 
-The insertion ranges come from the own clock check of run 56 with the sign-off's extracted parasitics, and are the
+The insertion ranges come from the own clock check of run 62 with the sign-off's extracted parasitics, and are the
 same in func, shift and capture. The mean arrivals come from the clock check of the whole sign-off in the same run.
 The same checks on ``pimc`` gave its columns, as in "Clocks". The own check puts the ``clk`` skew of ``pimc8`` at
-22.7 ps and its ``tck`` skew at 9.0 ps. In func the 176 port registers on ``clk`` lie within 9.7 ps of the mean at
-SS (sign-off's limit 47.05 ps). A chip register that exchanges data with ``pimc8`` is balanced to its mean arrival,
-which lies 0.3 ps later than ``pimc``'s at SS and 1.8 ps earlier at FF.
+26.1 ps at SS (30.5 ps at FF) and its ``tck`` skew at 5.6 ps. In func the 175 port registers on ``clk`` lie within
+13.6 ps of the mean at SS (sign-off's limit 47.05 ps). A chip register that exchanges data with ``pimc8`` is
+balanced to its mean arrival, which lies 5.6 ps earlier than ``pimc``'s at SS and 4.4 ps earlier at FF.
 
 Every port path of ``pimc8`` meets its budget. The worst path of each edge in func at SS:
 
@@ -1227,21 +1247,23 @@ Every port path of ``pimc8`` meets its budget. The worst path of each edge in fu
      - Worst ports of ``pimc8``
      - ``pimc`` in, out (ps)
    * - west
-     - +130.6, +347.3
-     - ``dl_tvalid`` into the downlink port's gap counter, ``dl_tready``
-     - +137.2, +351.1
+     - +128.0, +348.4
+     - ``dl_tvalid`` into the ``dl_tready`` register, ``dl_tready``
+     - +180.9, +418.8
    * - east
-     - +72.2, +160.0
-     - ``ul_in_tvalid``, ``ul_out_tvalid``
-     - +57.9, +151.2
+     - +79.2, +196.3
+     - ``ul_in_tvalid``, ``ul_in_tready``
+     - +83.0, +170.1
    * - south
-     - +312.5, +199.8
-     - ``scan_in[10]``, ``scan_out[8]`` from the done synchroniser
-     - +314.4, +170.6
+     - +317.5, +341.3
+     - ``scan_in[15]``, ``scan_out[1]``
+     - +318.1, +306.7
 
-These come from ``make port-paths`` on each level in run 56. Capture gives the same figures as func. The same
-report times the path from ``rst_n`` through the valid's clear to ``ul_out_tvalid`` ("Resets") at 245.3 ps at SS
-and 132.8 ps at FF on ``pimc8``, within the 329 ps that ``pimc`` also meets.
+These come from ``make port-paths`` on each level in run 62. Capture gives the same figures as func. The same
+report times the path from ``rst_n`` through the valid's clear to ``ul_out_tvalid`` ("Resets") at 199.1 ps at SS
+and 119.9 ps at FF on ``pimc8``, within the 329 ps that ``pimc`` also meets. As on ``pimc``, the 68 east-edge port
+registers of ``pimc8`` are placed next to their pins, and the final floorplan check found the farthest 13.1 um from
+its pin.
 
 Identification and registers of pimc8
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1280,7 +1302,7 @@ interface note gives them all in its section "Eight-term derivative", and the ma
 
 The part number tells the two blocks apart, since each numbers its revisions on its own. A test program therefore
 reads the whole IDCODE, not the version field alone. Revision 1 of ``pimc8`` reads 0x15038001 and 0x00010008. In
-run 56 the own MBIST check read IDCODE 0x35038001 through the TAP on the final netlist, and the sign-off's revision
+run 62 the own MBIST check read IDCODE 0x35038001 through the TAP on the final netlist, and the sign-off's revision
 bench read both values.
 
 MBIST of pimc8
@@ -1289,7 +1311,7 @@ MBIST of pimc8
 MBIST runs the six-term block's March C- sequence over 256 addresses on all 13 macros in parallel, so a run takes
 as long as on ``pimc``. The start, the wait and the status read are those of "Running a test", except that
 MBIST_STATUS is 15 bits long. The read therefore shifts 15 times in Shift-DR (``tms`` 0 fourteen times, then 1),
-and ``tdo`` gives status bits 0 to 14. A block that passes reads 1 (done), then fourteen zeros. In run 56 the own
+and ``tdo`` gives status bits 0 to 14. A block that passes reads 1 (done), then fourteen zeros. In run 62 the own
 MBIST check on the final netlist saw done within 2,827 core cycles of the start, polling included, with all 13
 macros passing, against the specification's 50,000.
 
@@ -1368,20 +1390,20 @@ functional mode in the same way.
      - Flops
      - Clock
      - ``scan_out`` against ``scan_in``
-   * - 1 to 3, 5, 7, 9, 10, 12, 13
+   * - 1, 4, 6, 9, 12 to 15
      - 588
      - ``clk``
      - Not inverted
-   * - 0, 4, 6, 11, 14, 15
+   * - 0, 2, 3, 5, 7, 10, 11
      - 587
      - ``clk``
      - Inverted
    * - 8
-     - 587 (553, lockup latch, 34)
+     - 588 (554, lockup latch, 34)
      - ``clk``, then ``tck``
-     - Inverted
+     - Not inverted
 
-The chains are those of the final layout of run 56, and the scan description in ``build/pimc8/handoff/`` is the
+The chains are those of the final layout of run 62, and the scan description in ``build/pimc8/handoff/`` is the
 reference. Which chains hold 587 flops follows from the stitch. A pattern loads and unloads in 588 shift cycles,
 and a chain of 587 takes one padding bit first. In a flush test with 0011 repeated, a chain of 588 gives back 0011
 and a chain of 587 gives 1100.
@@ -1392,14 +1414,14 @@ synchroniser, but the chain ends on the synchroniser's second stage
 (``u_core.u_mbist_done_sync.sync_stage_q[1]``), where ``pimc``'s ends on a TAP data register (design review D6).
 ``scan_out[8]`` is launched by ``tck`` on both blocks, so the tester strobes it against ``tck`` as before.
 
-The own checks of run 56 found 16 chains of 587 to 588 flops with the stitching at 2.02% of the signal wire, and
+The own checks of run 62 found 16 chains of 587 to 588 flops with the stitching at 2.10% of the signal wire, and
 shifted random bits through every chain of the final netlist at its length with the inversion above, with ``tck``
 up to 1,000 ps early or late against ``clk``. The TAP path report of the same run gave the shift hold from the
-lockup latch into ``tck`` at FF as +5,094.8 ps (+5,087.0 ps on ``pimc``).
+lockup latch into ``tck`` at FF as +5,071.5 ps (+5,093.5 ps on ``pimc``).
 
-``scan_en`` drives 9,401 SE pins and the test enables of 37 clock gates through a tree of 325 buffers. In run 56,
-``make port-paths LEVEL=pimc8`` gave an insertion of 131.8 to 297.6 ps at SS (94.1 to 198.6 ps at FF), a largest
-slew of 191.1 ps at SS, a worst setup of +5,437.3 ps at SS in shift and a worst hold of +89.6 ps at FF.
+``scan_en`` drives 9,401 SE pins and the test enables of 37 clock gates through a tree of 325 buffers. In run 62,
+``make port-paths LEVEL=pimc8`` gave an insertion of 138.9 to 364.7 ps at SS (104.7 to 264.4 ps at FF), a largest
+slew of 252.5 ps at SS, a worst setup of +5,387.4 ps at SS in shift and a worst hold of +100.9 ps at FF.
 
 Revision ties of pimc8
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1424,7 +1446,7 @@ the rules of "Changing a revision bit in metal". Each bit i has ``u_core.u_revis
    * - 1
      - 1
      - ``g_bit[1].u_tie_high``
-     - (128.385, 8.289)
+     - (128.385, 8.217)
    * - 2
      - 0
      - ``g_bit[2].u_tie_low``
@@ -1436,10 +1458,10 @@ the rules of "Changing a revision bit in metal". Each bit i has ``u_core.u_revis
 
 A metal change can move every bit, either way. Each via sits on its cell's output bar on an M2 track that both bars
 of the pair cross, so the via and its M2 stub move 0.162 um sideways onto the other cell's bar in a straight line.
-Unlike bits 1 and 2 of ``pimc``, no bit needs a jog, because the floorplan blocks M2 on the two tracks that cross
+Unlike bits 0 and 2 of ``pimc``, no bit needs a jog, because the floorplan blocks M2 on the two tracks that cross
 only one bar (y 8.145 and 8.325 um) over the whole row, and blocks V1 over each pin's tab beside its bar, where a
 via would not move straight (design review D7). The floorplan check's rule ``revision_via`` holds the straight move
-on the final layout. The vias in the table are those of ``pimc8_revision.csv`` from run 56.
+on the final layout. The vias in the table are those of ``pimc8_revision.csv`` from run 62.
 
 The RTL change of a metal revision of ``pimc8`` is
 ``DERIVATIVE_REVISION`` in ``pimc8``, never ``VALUE`` of ``pimc_revision``, which is the six-term part's. ``make
@@ -1447,7 +1469,7 @@ revision-change LEVEL=pimc8`` and ``make revision-change-placed LEVEL=pimc8`` pr
 synthesised and placed netlists.
 
 The derivative has 60 groups of spare cells (720 cells) on a grid of 12 x 8 tiles, every one of them free in
-revision 3, and the final floorplan check of run 56 found every row site within 22.5 um of a group. The steps of
+revision 3, and the final floorplan check of run 62 found every row site within 22.5 um of a group. The steps of
 "Spare cells" apply, with a spare flop put into a chain of 587 flops to keep the chains within one flop.
 
 Revision 2 of pimc8

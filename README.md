@@ -10,52 +10,51 @@ eight-term derivative `pimc8` is a block of its own with 13 macros, built from t
 ![routed block](runs/pimc_routed_small.png)
 
 Both parts are revision G of the six-term block (IDCODE 0x75043001, VERSION 0x00070006) and revision 3 of `pimc8`
-(0x35038001, 0x00030008): a new layout of each from one RTL, on the released floorplans, pin plans and outlines.
-Against releases 2.3 and 3.0 the function changes twice. A configuration write to BLOCK_CYCLES clears it
-(interface note, "Peak clear"), and `ul_out_tvalid` is low while `rst_n` is low, as AXI4-Stream asks of a master
-in reset (interface note, "Cleaned samples"), by an asynchronous clear of the valid flop. That clear needs a flop
-that no spare group holds, so it could not be drawn in metal, and both parts were laid out again
-(specification, "Revision G: output valid in reset"). The LEF, pin order and pin table of both parts are byte for
-byte those of releases 2.2 to 3.0, and the Liberty models and scan descriptions are new.
-`make signoff SIGNOFF_FLAGS=--record THREADS=8` on a clean checkout of commit 17f8999 beside the locked limits
-(run 56) gave SIGNOFF PASS for `pimc` (28 passed) and `pimc8` (28 passed), with `signoff/pending` empty, and the own
-checks, TAP and port path reports, floorplan checks, model comparisons and the integration trial passed. The
-sign-off bars are met on both parts. Two port paths of the six-term block miss the project's own floors of
-release 2.1 (below). Release 4.0 is commit a49e5a4, whose design files are those of 17f8999, and `signoff run
---release` there gave SIGNOFF PASS for `pimc` (29 passed, record 17 of 17) and `pimc8` (29 passed, record 17 of 17); CI passed on d92161b,
-whose design files are the same, in 14 minutes. Figures that rest on the kit's typical-only SRAM views are estimates.
+(0x35038001, 0x00030008), from one RTL, on the released floorplans, pin plans and outlines. Against releases 2.3
+and 3.0 the function changes twice. A configuration write to BLOCK_CYCLES clears it (interface note, "Peak clear"),
+and `ul_out_tvalid` is low while `rst_n` is low, as AXI4-Stream asks of a master in reset (interface note, "Cleaned
+samples"), by an asynchronous clear of the valid flop (specification, "Revision G: output valid in reset").
+Release 4.1 is the second layout of both parts. Every east-edge port register stands next to its pin, the valid
+flop among them, and every port path meets the project's own floor, which release 4.0's layouts missed on two
+six-term paths and one `pimc8` path (specification, "Port registers and port paths"). The LEF, pin order and pin
+table of both parts are byte for byte those of releases 2.2 to 4.0, and the Liberty models are new.
+`make signoff SIGNOFF_FLAGS=--record THREADS=8` on a clean checkout of commit 44dd4b5 beside the locked limits
+(run 62) gave SIGNOFF PASS for `pimc` (28 passed) and `pimc8` (28 passed), with `signoff/pending` empty, and
+the own checks, TAP and port path reports with their floors, floorplan checks, model comparisons and the
+integration trial passed. CI passed on 44dd4b5 in 14 minutes (run 63). Release 4.1 is commit bfee0f4, whose design files are those of
+44dd4b5. Figures that rest on the kit's typical-only SRAM views are estimates.
 
 ## Targets and results
 
-From run 56 (`runs/revision_g.rst`; main figures in `runs/signoff.csv`): the whole sign-off of `pimc`, and the own
+From run 62 (`runs/release_4_1.rst`; main figures in `runs/signoff.csv`): the whole sign-off of `pimc`, and the own
 checks, TAP and port path reports that the same run made on its final layout with the sign-off's parasitics.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| power at full load (workload, TT) | at most 46.6 mW (release 2.1's 46.10 mW plus 1%) | 46.08 mW, leakage 1.49 mW | whole sign-off, run 56 |
-| setup at SS, func and capture | 941 ps met (at least +20 ps, release 2.2's bar) | +35.7 ps | same |
-| setup at SS, shift (`clk` and `tck` at 10 ns) | met | +838.7 ps (`tdo`) | same |
-| hold at SS and FF, every mode | met (at least +5 ps at FF) | +23.6 ps at SS, +7.8 ps at FF | same |
-| worst port paths at SS, func (west, east, south; in/out) | met (own floors: within 10 ps of release 2.1's or better, east input at least +60 ps) | +137.2/+351.1, +57.9/+151.2, +314.4/+170.6 ps: the west output 27.5 ps under 2.1's +378.6 and the east input 2.1 ps under +60 miss the own floors | `make port-paths`, run 56 |
-| `ul_out_tvalid` after `rst_n` falls | within the east output budget, 329 ps | 254.7 ps at SS (+74.6 ps), 134.4 ps at FF | `make port-paths` (clear arcs on), run 56 |
-| static IR drop per rail at full load, macros at the specification's power | 2.4% (3% at 1.25 times) | VDD 0.89%, VSS 0.84% at 46.08 mW | whole sign-off |
+| power at full load (workload, TT) | at most 46.6 mW (release 2.1's 46.10 mW plus 1%) | 46.34 mW, leakage 1.49 mW | whole sign-off, run 62 |
+| setup at SS, func and capture | 941 ps met (at least +20 ps, release 2.2's bar) | +33.2 ps | same |
+| setup at SS, shift (`clk` and `tck` at 10 ns) | met | +829.1 ps | same |
+| hold at SS and FF, every mode | met (at least +5 ps at FF) | +25.4 ps at SS, +9.9 ps at FF | same |
+| worst port paths at SS, func and capture (west, east, south; in/out) | own floors: within 10 ps of release 2.1's, east input at least +60 ps (126.6/368.6, 60.0/112.4, 293.7/109.1 ps) | +180.9/+418.8, +83.0/+170.1, +318.1/+306.7 ps | `make port-paths`, run 62 |
+| `ul_out_tvalid` after `rst_n` falls | within the east output budget, 329 ps | +136.5 ps at SS, +213.2 ps at FF | `make port-paths` (clear arcs on), run 62 |
+| east-edge port registers | next to their pins (within 15 um) | all 68, the farthest 13.2 um away | floorplan check, placed and final, run 62 |
+| static IR drop per rail at full load, macros at the specification's power | 2.4% (3% at 1.25 times) | VDD 0.83%, VSS 0.82% at 46.34 mW | whole sign-off |
 | outline (`die_area_um2`) | at most 37,800 um2 | 37,771 um2 (236.3 x 159.8 um), release 2.1's outline | same |
-| SLVT share of cells | 35% | 10.1% (10.0% with the spares) | own checks |
+| SLVT share of cells | 35% | 7.7% | own checks |
 | scan chains | 16, within one flop | 16 chains of 554 to 555 flops (8,867), one lockup latch, 54 spare flops outside them, shifting at their length with `tck` up to 1 ns early or late | same |
-| scan stitching wirelength | under 3% of signal wire | 2.00% (routed) | same |
-| shift hold of the lockup latch into `tck` at FF | at least 1,000 ps (own bar) | +5,087.0 ps | `make tap-paths`, run 56 |
+| scan stitching wirelength | under 3% of signal wire | 2.16% (routed) | same |
+| shift hold of the lockup latch into `tck` at FF | at least 1,000 ps (own bar) | +5,093.5 ps | `make tap-paths`, run 62 |
 | power-up and `trst_n` with `tck` stopped | no unknown control output, no MBIST start | 0 unknown in 5 power-up scenarios | own checks, bench run `tap_reset` |
 | MBIST and IDCODE on the final netlist | passes within 50,000 cycles | all 11 macros pass, done within 2,954 cycles, IDCODE reads 0x75043001 | own checks |
 | engine cycles for one block (`block_cycles`) | 4,427 | 3,116 | RTL and gate-level benches |
 | delay of a cleaned sample at line rate (`latency_cycles`) | 8,854 | 8,824 | same |
 | DRC, LVS | no class beyond a stock block's | deck markers only in the 16 rule classes that stock blocks break too, 0 router violations, LVS clean (ASAP7 has no device extraction) | whole sign-off |
-| size | about 50,000 instances | 51,086 cells after synthesis, 56,936 placed with 648 spares (54.9% of the core) | same |
+| size | about 50,000 instances | 51,086 cells after synthesis, 56,949 placed with 648 spares (54.9% of the core) | same |
 
 Core 232.0 x 155.5 um. Coverage 100% of lines and branches by the bench alone, with no exclusion; mutants 27 of
-30 overall and 18 of 20 in control logic, the five survivors those of release 2.3's draw. The west output's path
-starts at the `dl_tready` register, an x1 scan flop that the output path sizing leaves as it is, and the east input
-reaches `u_cancel.gap_q[2]` through five gates on a flop clocked 40 ps before the mean arrival
-(`runs/revision_g.rst`). Both keep the locked port budgets with margin.
+30 overall and 18 of 20 in control logic, the five survivors those of release 2.3's draw. The port path sizing
+took the `dl_tready` register to an x2 SLVT scan flop and two gates of the east input to SLVT, and the east
+input's worst path now ends at `u_cancel.gap_q[1]` (`runs/release_4_1.rst`).
 
 ## Eight-term derivative `pimc8`
 
@@ -67,37 +66,37 @@ LEVEL=pimc8` builds it into `build/pimc8/` from the same sources, constraints an
 
 ![pimc8 routed](runs/pimc8_routed_small.png)
 
-From the whole sign-off of `pimc8` in run 56, and the own checks, TAP and port path reports, the floorplan check,
+From the whole sign-off of `pimc8` in run 62, and the own checks, TAP and port path reports, the floorplan check,
 the model comparison and the integration trial of the same run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, func and capture | 941 ps met (at least +20 ps, release 2.2's bar) | +27.7 ps | whole sign-off of `pimc8`, run 56 |
-| setup at SS, shift | met | +830.5 ps (`tdo`) | same |
-| hold at SS and FF, every mode | met (at least +5 ps at FF) | +23.4 ps at SS, +8.4 ps at FF | same |
-| worst port paths at SS, func (west, east, south; in/out) | met | +130.6/+347.3, +72.2/+160.0, +312.5/+199.8 ps | `make port-paths LEVEL=pimc8`, run 56 |
-| `ul_out_tvalid` after `rst_n` falls | within the east output budget, 329 ps | 245.3 ps at SS (+84.0 ps), 132.8 ps at FF | same |
-| power at full load (workload at eight terms, TT) | none; 458.0 mW for eight blocks | 57.25 mW, 35.49 mW of it in the macros, leakage 1.76 mW | whole sign-off |
-| static IR drop per rail at full load, macros at the specification's power | 2.4% (3% at 1.25 times) | VDD 1.13%, VSS 1.11% | same |
+| setup at SS, func and capture | 941 ps met (at least +20 ps, release 2.2's bar) | +32.4 ps | whole sign-off of `pimc8`, run 62 |
+| setup at SS, shift | met | +827.3 ps | same |
+| hold at SS and FF, every mode | met (at least +5 ps at FF) | +24.8 ps at SS, +9.4 ps at FF | same |
+| worst port paths at SS, func and capture (west, east, south; in/out) | own floors: within 10 ps of release 3.0's, east input at least +60 ps (79.5/347.9, 69.5/135.7, 292.7/173.5 ps) | +128.0/+348.4, +79.2/+196.3, +317.5/+341.3 ps | `make port-paths LEVEL=pimc8`, run 62 |
+| `ul_out_tvalid` after `rst_n` falls | within the east output budget, 329 ps | +130.3 ps at SS, +209.4 ps at FF | same |
+| east-edge port registers | next to their pins (within 15 um) | all 68, the farthest 13.1 um away | floorplan check, placed and final, run 62 |
+| power at full load (workload at eight terms, TT) | none; 458.0 mW for eight blocks | 57.21 mW, 35.46 mW of it in the macros, leakage 1.76 mW | whole sign-off |
+| static IR drop per rail at full load, macros at the specification's power | 2.4% (3% at 1.25 times) | VDD 1.06%, VSS 1.04% | same |
 | outline (`die_area_um2`) | at most 43,125 um2, from the RTL freeze | 43,124 um2 (252.72 x 170.64 um) | same |
-| size | at most 105,000 cells | 52,128 cells after synthesis, 58,834 placed with 720 spares (55.5% of the core) | same |
-| SLVT share of cells | 35% | 10.8% (10.7% with the spares) | own checks, same run |
+| size | at most 105,000 cells | 52,128 cells after synthesis, 58,766 placed with 720 spares (55.6% of the core) | same |
+| SLVT share of cells | 35% | 10.6% (10.5% with the spares) | own checks, same run |
 | scan chains | 16, within one flop | 16 chains of 587 to 588 flops (9,401), one lockup latch, shifting at their length with `tck` up to 1 ns early or late | same |
-| scan stitching wirelength | under 3% of signal wire | 2.02% (routed) | same |
-| shift hold of the lockup latch into `tck` at FF | at least 1,000 ps (own bar) | +5,094.8 ps | `make tap-paths LEVEL=pimc8`, same run |
+| scan stitching wirelength | under 3% of signal wire | 2.10% (routed) | same |
+| shift hold of the lockup latch into `tck` at FF | at least 1,000 ps (own bar) | +5,071.5 ps | `make tap-paths LEVEL=pimc8`, same run |
 | power-up and `trst_n` with `tck` stopped | no unknown control output | 0 unknown in 5 power-up scenarios | own checks |
 | MBIST and IDCODE on the final netlist | 13 macros within 50,000 cycles | all pass, done within 2,827 cycles, IDCODE 0x35038001 | same |
 | revision vias | each bit moves by a straight via | bits 0 to 3 | hand-off revision tie list, same run |
 | engine cycles for one block (`block_cycles`) | 4,427 | 3,628 | RTL and gate-level benches |
 | delay of a cleaned sample at line rate (`latency_cycles`) | 8,854 | 8,824 | same |
-| DRC, LVS | no class beyond a stock block's | 0 router violations, deck markers only in 15 stock classes, LVS clean (ASAP7 has no device extraction) | whole sign-off |
+| DRC, LVS | no class beyond a stock block's | 0 router violations, deck markers only in 17 stock classes, LVS clean (ASAP7 has no device extraction) | whole sign-off |
 
 Core 248.4 x 166.3 um. Coverage 100% of lines and branches by the bench alone; mutants 30 of 30 overall and 19 of
 20 in control logic, the one survivor the equivalent one of release 3.0 (bit 5 of the term-pass count, which
-nothing reads). Setup has 6.1 ps less than release 3.0's +33.8 ps, on the transform engine's fourth stage; both
-parts' own checks, TAP and port path reports, floorplan checks (ties read 7 and 3) and model comparisons (arcs
-within 1.00 ps of flat timing) passed in run 56, and the integration trial read both blocks' views in one session
-with no clash.
+nothing reads). Both parts' own checks, TAP and port path reports, floorplan checks (ties read 7 and 3) and model
+comparisons (arcs within 0.47 ps of flat timing) passed in run 62, and the integration trial read both blocks'
+views in one session with no clash.
 
 ## Releases
 
@@ -112,6 +111,7 @@ with no clash.
 | 2.3 | 07ddec7 | revision E: the revision value 5 by a metal-only ECO of release 2.2's routed layout (V1 and M2 at bit 0's tie pair), signed off with its base layers frozen, and its hand-off views (every committed view byte-identical to 2.2's but two rows of the spare cell list) |
 | 3.0 | 9dd5dd9 | the eight-term derivative `pimc8` released beside release 2.3: its outline goal and cell ceiling in the locked limits, closure at release 2.2's bars, the revision vias kept off the tie pins' tabs, its hand-off views with an MBIST description and a revision tie list, integration notes, and an integration trial of both blocks; the six-term block's netlist, layouts and views as released |
 | 4.0 | a49e5a4 | revision G of `pimc` and revision 3 of `pimc8`, a new layout of both from one RTL: `ul_out_tvalid` low while `rst_n` is low by an asynchronous clear timed to the port, BLOCK_CYCLES cleared by a write, pin-compatible with 3.0 (LEF, pin order and pin table byte-identical), signed off with nothing pending, and the hand-off views of both |
+| 4.1 | bfee0f4 | the second layout of revision G and `pimc8` revision 3 from the same RTL: every east-edge port register next to its pin, the clear path from `rst_n` timed in layout, the port paths sized to the own floors, which the port path report and the floorplan check now hold; pin-compatible with 4.0 (LEF, pin order and pin table byte-identical), signed off with nothing pending, and the hand-off views of both |
 
 Release 3.1 was not made: revisions F and 2, the peak clear by metal on releases 2.3's and 3.0's layouts, were
 signed off in the working build only (`runs/release_3_1.rst`), and revision G carries the clear in its RTL. Each
@@ -132,7 +132,7 @@ tree, outside the build and CI:
 database: GDS, DEF, netlists with and without supplies, SPEF for SS, TT and FF, the LEF abstract, Liberty models
 of each mode at SS, TT and FF, one stand-alone SDC per mode, the pin order and the scan chain description. The
 abstract, the nine models, the pin order and the spare cell list are committed under `handoff/`, written from
-run 56's build. `handoff/revision_f/` and `handoff/pimc8/revision_2/` hold the unreleased metal revisions' spare
+run 62's build. `handoff/revision_f/` and `handoff/pimc8/revision_2/` hold the unreleased metal revisions' spare
 and tie lists. `doc/integration.rst` holds the integration notes:
 clocks, resets and what the chip must do at power-up, port budgets, the pin plan and pin table, power, and the
 scan, scan enable and MBIST descriptions. `runs/handoff_views.rst` compares the views with the layout.
@@ -146,20 +146,25 @@ integration notes give `pimc8` a part of its own.
 
 ## Status
 
-- Closed in 4.0, revision G and `pimc8` revision 3: `ul_out_tvalid` low while `rst_n` is low, by an
-  asynchronous clear that is timed to the port with clear arcs on (`make port-paths`) and listed with its reason in
-  the crossing check; the bench's `test=reset` drops `rst_n` in each edge before a cleaned sample and a read
-  response and fails on the RTL without the clear; the peak clear in the RTL; both parts laid out again and signed
-  off from a clean checkout (run 56) and at the release (runs 58 and 59). Open: the two six-term port paths under release 2.1's floors (west output +351.1 against +378.6, east input +57.9
-  against +60), which sizing of the port registers and of the input paths' cells could recover.
+- Closed in 4.1, the second layout of revision G and `pimc8` revision 3: every east-edge port register, the valid
+  flop among them, placed next to its pin and held there by the floorplan check (rule `port_register_reach`, 15 um);
+  the clear path from `rst_n` timed in every layout stage; a port path sizing step that sizes registers and input
+  paths near their floors; and every port path at or above its floor, which the port path report now enforces. Both
+  checks fail on release 4.0's layouts (run 56). Since the layout stages time the clears, the Liberty models carry
+  the arc from `rst_n` to `ul_out_tvalid`, and the func and capture models a setup check of `trst_n` against `clk`
+  that the chip may treat as asynchronous (integration notes, "Views"). Open: `pimc8`'s west output meets its
+  floor by 0.5 ps (+348.4 against +347.9), and the flow's own hold figure after port path sizing reads -3.9 ps for
+  `pimc8` where sign-off reads +9.4 ps.
+- Closed in 4.0, revision G and `pimc8` revision 3: `ul_out_tvalid` low while `rst_n` is low, by an asynchronous
+  clear that is timed to the port with clear arcs on (`make port-paths`) and listed with its reason in the crossing
+  check; the bench's `test=reset` drops `rst_n` in each edge before a cleaned sample and a read response and fails
+  on the RTL without the clear; the peak clear in the RTL; both parts laid out again.
 - Weak points found in the review of revision G: the valid falls asynchronously, so the chip's receiver must take
-  the same `rst_n`, which AXI4-Stream's single reset implies; the Liberty models carry no arc from `rst_n` to
-  `ul_out_tvalid` (the port path report times it); scan observes neither the valid flop's input nor its clear, so a
+  the same `rst_n`, which AXI4-Stream's single reset implies; scan observes neither the valid flop's input nor its clear, so a
   tester checks the clear functionally; a pulse of `rst_n` shorter than its minimum can drop a beat without
-  resetting the core, so `rst_n` must be free of glitches; the valid flop stands 108 um from its pin, beside the
-  reset synchroniser. The six-term floorplan keeps release 2.2's tie row without the M2 guard of `pimc8`, so with
-  revision G's value 7 bits 1 and 2 need a drawn jog for a metal change (the revision tie list says which bits
-  move straight).
+  resetting the core, so `rst_n` must be free of glitches. The six-term floorplan keeps release 2.2's tie row
+  without the M2 guard of `pimc8`, so with revision G's value 7 in release 4.1's layout bits 0 and 2 need a drawn
+  jog for a metal change (the revision tie list says which bits move straight).
 - Not made, for release 3.1: revisions F and 2 were built and signed off in the working build only (runs 49 to 53).
   Their ECO stage closed design review D9 and R41, and R50 to R70 stand answered in the design review.
 - Closed in 3.0: `pimc8` released with SIGNOFF PASS from a clean checkout beside the locked limits, its outline goal
@@ -169,7 +174,8 @@ integration notes give `pimc8` a part of its own.
 - Closed in 2.3: the first metal-only change of the block, revision E, on release 2.2's routed database, signed off
   with its base layers, placement, clock tree, pins, outline and M3 to M9 frozen.
 - Closed in 2.2: the revision in IDCODE and VERSION from one source, changeable in metal, the spare cells for
-  metal ECOs with their grid, ties and reach held by the floorplan check, and the output path sizing.
+  metal ECOs with their grid, ties and reach held by the floorplan check, and the output path sizing (since 4.1
+  the port path sizing).
 - Closed in 2.1: the power revision (46.10 mW against the goal of 49.5 mW) and the input port margins. Closed in
   2.0: design review R15 and R16, by the start bit's asynchronous clear. Closed in 1.2: the TAP's update edge.
   Closed in 1.1: the pin plan by bus and bit, the timing and tree of `scan_en`, models of every mode. Closed in
@@ -201,7 +207,7 @@ integration notes give `pimc8` a part of its own.
 | `tb/` | the top-level testbench, the clock gate assertions and the gate-level bench of the own checks |
 | `designs/` | the design description of the eight-term derivative `pimc8` (the six-term block's is `design.json`) |
 | `constraints/` | the timing constraints, one file per mode (`func`, `shift`, `capture`), shared by both levels |
-| `flow/levels/` | each level's own outline, north macro row, spare grid and revision tie settings |
+| `flow/levels/` | each level's own outline, north macro row, spare grid, revision tie settings and port path floors |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finishing, GDS and hand-off scripts, and the functional and metal ECO stages (outside the build, run at 7433a2f) |
 | `scripts/` | the floorplan check, the own sign-off checks, the hand-off checks and model comparison, the port and TAP path reports, the functional ECO's change list, the revision change's netlist, mask and netlist comparisons, and the table generator |
 | `tools/` | everything that names a particular tool: synthesis script, make rules, equivalence job, hooks, versions |
@@ -225,8 +231,8 @@ Everything runs from the repository's root, and every output goes to `build/`.
 | `make cts`, `make route`, `make finish`, `make gds` | clock tree, routing, fill and the final files, GDS |
 | `make equivalence` | proves the synthesized netlist equal to the RTL |
 | `make early` | runs the sign-off command's early checks on the placed design |
-| `make check-floorplan` | holds the placed design to the floorplan, pin plan and scan targets (`make check-floorplan-selftest` shows it failing on bad layouts) |
-| `make port-paths` | the worst port path of each edge in every mode at SS and the scan enable tree's figures, on the sign-off parasitics |
+| `make check-floorplan` | holds the placed design to the floorplan, pin plan, port register and scan targets (`make check-floorplan-selftest` shows it failing on bad layouts) |
+| `make port-paths` | the worst port path of each edge in every mode at SS, the path from `rst_n` through the valid's clear, and the scan enable tree's figures, on the sign-off parasitics; fails under the level's floors (`make port-paths-selftest` shows it failing on earlier tables) |
 | `make bench`, `make verify` | the sign-off command's design and bench checks; with coverage and mutants |
 | `make handoff` | the hand-off views from the final database, checked on the way (`make handoff-compare` against flat timing) |
 | `make power-breakdown` | where the sign-off power goes, by kind, unit, cell class, clock gate, register and threshold voltage |
@@ -246,7 +252,7 @@ six-term block in `build/`. `make signoff` builds and signs off both, with the h
 integration trial.
 
 The test command is `make ci`. It runs both levels side by side, each with part of the threads: the testbench,
-coverage and mutants through the sign-off command, the flow through global placement, the early constraint
-checks, the floorplan checks and their self-test, the equivalence of the placed netlist with the RTL, the
-revision change on it, and the comparison of each level's synthesised netlist with the hash of the released
-one. It fails on any miss.
+coverage and mutants through the sign-off command, the flow through global placement, the early constraint checks,
+the floorplan checks and their self-test, the port path floors' self-test, the equivalence of the placed netlist
+with the RTL, the revision change on it, and the comparison of each level's synthesised netlist with the hash of
+the released one. It fails on any miss.
