@@ -90,8 +90,18 @@ Runs
 - Run 63, ``bash .ci/run`` on a clean clone of 44dd4b5 beside the locked limits: passed in 14 minutes, with the
   port path floors' self-test and the port register case of both floorplan self-tests.
 - Runs 64 and 65, ``signoff run signoff/pimc.toml --release -j 7`` and the same for ``pimc8`` in the checkout of
-  run 62 at bfee0f4, the release commit, whose design files are those of 44dd4b5.
-- Run 66, ``bash .ci/run`` on a clean clone of bfee0f4.
+  run 62 at bfee0f4, the release commit, whose design files are those of 44dd4b5, side by side with run 66 (53 and
+  56 minutes):
+
+  .. code-block:: text
+
+     PASS  record       17 of 17 items passed
+     SIGNOFF PASS pimc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     PASS  record       17 of 17 items passed
+     SIGNOFF PASS pimc8: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+- Run 66, ``bash .ci/run`` on a clean clone of bfee0f4 beside the locked limits: passed in 28 minutes, beside runs
+  64 and 65 on the same machine.
 
 Verdicts
 --------

@@ -62,3 +62,6 @@ run,netlist,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,D
 61,revision G (51086 cells) and pimc8 revision 3 (52128 cells) from the RTL of 17f8999,"trial layouts in the working build at THREADS=8 toward 44dd4b5: port registers placed (clear path 490.0 ps against 329 until clear arcs were timed; pimc8 east input +68.2 ps under its floor until the sizing took rounds; a repair move of ready_q 28.6 um until the registers were fixed after legalization; global routing stopped on a hold buffer before a dont_touch port buffer; pimc8 hold -3.6 ps at FF until global routing read the constraints again); last trial: signoff run --only slack pimc +33.2 ps and +9.9 ps (FF), pimc8 +32.4 and +9.4, every port path at or above its floor",+33.2,0.0,+9.9 (FF),0,0 by the router,19818,54.9,release_4_1.rst
 62,revision G (51086 cells) and pimc8 revision 3 (52128 cells) from the RTL of 17f8999,"make signoff SIGNOFF_FLAGS=--record THREADS=8 on a clean checkout of 44dd4b5 beside the locked limits (120 minutes, exit 0): pimc SIGNOFF PASS (28 passed), pimc8 SIGNOFF PASS (28 passed), record rows written; own checks 7 of 7 on each, TAP paths, port paths at or above every floor (six-term west output +418.8 ps, east input +83.0 ps; pimc8 +348.4 and +79.2 ps), clear path +136.5 and +130.3 ps at SS, floorplan checks with every east port register within 13.2 um of its pin, model comparisons within 0.47 ps and the integration trial pass; pimc 46.34 mW, IR 0.83%; pimc8 +32.4 ps, +9.4 ps (FF), 57.21 mW, IR 1.06%",+33.2,0.0,+9.9 (FF),0,0 (deck),19818,54.9,release_4_1.rst
 63,pimc and pimc8,"bash .ci/run on a clean clone of 44dd4b5 beside the locked limits: passed in 14 minutes, the port path floors' self-test and both floorplan self-tests with their port register case among its steps",,,,,,,,release_4_1.rst
+64,revision G (51086 cells),"signoff run signoff/pimc.toml --release -j 7 at bfee0f4 in the checkout of run 62 (53 minutes, beside runs 65 and 66): SIGNOFF PASS (29 passed; lock 2 of 2, goals 4 of 4, record 17 of 17)",+33.2,0.0,+9.9 (FF),0,0 (deck),19818,54.9,release_4_1.rst
+65,pimc8 revision 3 (52128 cells),"signoff run signoff/pimc8.toml --release -j 7 at bfee0f4 in the checkout of run 62 (56 minutes): SIGNOFF PASS (29 passed; lock 2 of 2, goals 3 of 3, record 17 of 17)",+32.4,0.0,+9.4 (FF),0,0 (deck),22959,55.6,release_4_1.rst
+66,pimc and pimc8,"bash .ci/run on a clean clone of bfee0f4 beside the locked limits: passed in 28 minutes beside runs 64 and 65",,,,,,,,release_4_1.rst

@@ -22,7 +22,8 @@ table of both parts are byte for byte those of releases 2.2 to 4.0, and the Libe
 (run 62) gave SIGNOFF PASS for `pimc` (28 passed) and `pimc8` (28 passed), with `signoff/pending` empty, and
 the own checks, TAP and port path reports with their floors, floorplan checks, model comparisons and the
 integration trial passed. CI passed on 44dd4b5 in 14 minutes (run 63). Release 4.1 is commit bfee0f4, whose design files are those of
-44dd4b5. Figures that rest on the kit's typical-only SRAM views are estimates.
+44dd4b5, and `signoff run --release` there gave SIGNOFF PASS for `pimc` and `pimc8` (29 passed each, record 17 of
+17; runs 64 and 65), and CI passed on bfee0f4 (run 66). Figures that rest on the kit's typical-only SRAM views are estimates.
 
 ## Targets and results
 
